@@ -1,0 +1,284 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and results of bft
+.. ===========================================================================
+
+=====================================
+Beamforming training solver interface
+=====================================
+
+The block ``bft`` takes four receive chains' training samples and a report from
+the synchronizer, and returns the best transmit and receive sector pair with
+its singular values and vectors. This document gives what is seen at the ports
+and registers. The arithmetic is specified in *Correlator and tap select*
+(training format, channel matrices, norms) and in *SVD engine and capacity
+unit* (singular values, vectors, score).
+
+1 Ports
+=======
+
+The table lists every port. Widths are in bits, and every bus is little-endian
+(bit 0 is the least significant).
+
+==================  ====  =====  ============  ==================================
+Port                Dir   Width  Clock         Function
+==================  ====  =====  ============  ==================================
+``clk_core``        in    1                    core clock, 850 MHz
+``clk_sample``      in    1                    sample clock, 440 MHz
+``clk_reg``         in    1                    register clock, 200 MHz
+``rst_core_n``      in    1      async         core reset, active low
+``rst_sample_n``    in    1      async         sample reset, active low
+``rst_reg_n``       in    1      async         register reset, active low
+``rx0_valid``       in    1      clk_sample    chain 0 word valid
+``rx0_data``        in    64     clk_sample    chain 0 word, four samples
+``rx1_*``           in           clk_sample    chain 1, as chain 0
+``rx2_*``           in           clk_sample    chain 2, as chain 0
+``rx3_*``           in           clk_sample    chain 3, as chain 0
+``sync_valid``      in    1      clk_core      synchronizer report strobe
+``sync_delay``      in    16     clk_core      path delay in samples
+``sync_pairs``      in    9      clk_core      subfield count, 1 to 256
+``res_valid``       out   1      clk_core      result beat valid
+``res_last``        out   1      clk_core      last beat of a packet
+``res_data``        out   64     clk_core      result beat
+``res_ready``       in    1      clk_core      result beat accepted
+``reg_req``         in    1      clk_reg       register request
+``reg_we``          in    1      clk_reg       write when 1, read when 0
+``reg_addr``        in    12     clk_reg       byte address
+``reg_wdata``       in    32     clk_reg       write data
+``reg_ack``         out   1      clk_reg       register acknowledge
+``reg_rdata``       out   32     clk_reg       read data, valid with ``reg_ack``
+``scan_en``         in    1                    scan shift enable, 0 in function
+``scan_in``         in    8                    scan chain inputs
+``scan_out``        out   8                    scan chain outputs
+==================  ====  =====  ============  ==================================
+
+The three clocks are mutually asynchronous. In function mode ``scan_en`` is
+held at 0 and ``scan_in`` is ignored.
+
+2 Resets
+========
+
+Each reset input is asynchronous and active low. Inside the block both of its
+edges pass a two-stage synchronizer in every clock domain that it clears,
+followed by one register. A domain therefore enters reset on the third rising
+edge of its clock after the input falls, and leaves it on the third rising
+edge after the input rises (one edge later when the input changes close to an
+edge). The table gives what each reset clears and its minimum length.
+
+================  =====================================================  =========
+Reset             Clears                                                 Minimum
+================  =====================================================  =========
+``rst_core_n``    the whole core domain, the register values, the FIFO   20 ns
+                  write sides, both halves of the register handshake
+``rst_sample_n``  the four FIFOs (both sides); aborts a field in         10 ns
+                  collection
+``rst_reg_n``     both halves of the register handshake                  20 ns
+================  =====================================================  =========
+
+The minimum is four cycles of the slowest clock that the reset clears, so
+every domain concerned is in reset at the same time and the FIFO pointers and
+the handshake halves are cleared together. The resets may be asserted in any
+order and overlap freely.
+
+A reset of one domain alone has these effects on the others:
+
+* ``rst_sample_n`` alone aborts a field in collection, which counts in
+  ``ABORTS``. A refinement, a pending result packet and the registers are not
+  affected.
+* ``rst_reg_n`` alone drops a register request in flight. Register values,
+  fields, refinements and packets are not affected.
+* ``rst_core_n`` clears everything except the synchronizers of the other
+  domains. Sample words arriving while it is active are dropped.
+
+No port accepts a transfer while the logic behind it is in reset. Sample words
+are dropped, a report is ignored and not counted, ``res_valid`` and
+``reg_ack`` are held low, and a register request waits.
+
+3 Sample streams
+================
+
+Each chain has a valid-only stream. A word is transferred on each rising edge
+of ``clk_sample`` at which ``rxN_valid`` is 1. A word holds four complex
+samples, sample j (0 the earliest) in bits 16j+15 to 16j, with I in the low
+byte and Q in the high byte, both two's complement. The stream has no back
+pressure. Each chain's words enter a 64-word FIFO that the core domain empties
+at up to 1.93 times the peak word rate, so a FIFO overflows only while the
+core domain is in reset or its clock is stopped. A word that finds the FIFO
+full is dropped and counted in ``OVERFLOWS``.
+
+Words arriving outside a field are read and discarded. The four rx valids must
+all be 0 from 20 ns before until 5 ns after the ``clk_core`` edge that samples
+a report, so that the FIFOs are empty when a field starts. Each chain counts
+its own samples from the first sample of its first word after the report.
+
+4 Synchronizer report
+=====================
+
+A report is one ``clk_core`` cycle with ``sync_valid`` at 1. ``sync_delay``
+gives the sample index of the first subfield along the main path and
+``sync_pairs`` the number of subfields, which is the number of sector pairs
+trained. The report is accepted when all of these hold:
+
+* ``sync_pairs`` is 1 to 256,
+* ``sync_delay`` is at least ``floor((TAPS-1)/2)``, so the earliest tap lies
+  at sample 0 or later,
+* no completed field is waiting for its refinement to load its last
+  candidate.
+
+An accepted report increments ``FIELDS`` and starts a field. If a field was
+still in collection, that field is aborted first (``ABORTS`` and
+``STATUS.ABORTED``). A refused report increments ``REFUSED`` and sets
+``STATUS.REFUSED``, and the samples that follow it are discarded.
+
+A field in collection is also aborted by ``rst_sample_n``, by a FIFO overflow,
+and when the receive chains drift too far apart (the skew limit is given in
+*Correlator and tap select*). An aborted field writes no more matrices and
+starts no refinement.
+
+5 Refinement and results
+========================
+
+When the last subfield of a field has been stored, the sorter holds the
+``min(16, sync_pairs)`` pairs with the largest norm. The refinement of that
+field starts once the SVD engine is idle and the result unit has taken the
+winner of the previous refinement. It copies the candidates and the
+``SWEEPS`` and ``SNR`` values at its start. The next report can be accepted
+once the refinement has loaded its last candidate.
+
+A refinement writes the singular vectors of its candidates to the vector store
+only after the previous result packet has been accepted to its last beat.
+Until then it stalls before its first vector write, and the previous packet
+keeps its pair, score and singular values. A refinement ends within 6,500
+``clk_core`` cycles, counted from the cycle in which the last sample word of
+the field leaves its FIFO to the cycle in which the last result beat is
+accepted, with ``res_ready`` held at 1 and no earlier packet pending.
+
+5.1 Result stream
+-----------------
+
+A beat is transferred on each ``clk_core`` edge at which ``res_valid`` and
+``res_ready`` are both 1. While ``res_valid`` is 1 and ``res_ready`` is 0,
+``res_valid``, ``res_last`` and ``res_data`` hold their values. A packet has
+19 beats, and ``res_last`` is 1 on beat 18 only.
+
+The table gives the layout of a packet.
+
+=====  ==============  =========================================================
+Beat   Bits            Contents
+=====  ==============  =========================================================
+0      7:0             pair index of the winner
+0      12:8            candidate count, 1 to 16
+0      19:16           winner's candidate rank, 0 to 15
+0      31:20           0
+0      63:32           winner's capacity score
+1      31:0, 63:32     singular values of columns 0 and 1
+2      31:0, 63:32     singular values of columns 2 and 3
+3-10   63:0            U, word w = 0 to 7 on beat 3+w
+11-18  63:0            V, word w = 0 to 7 on beat 11+w
+=====  ==============  =========================================================
+
+Word w of U or V holds entry 2w in bits 31:0 and entry 2w+1 in bits 63:32.
+Entry ``e = 4*row + col`` is a complex value with I in bits 15:0 and Q in bits
+31:16. Column ``col`` of U and V belongs to singular value ``col``. The number
+formats are those of *SVD engine and capacity unit*.
+
+6 Register port
+===============
+
+6.1 Handshake
+-------------
+
+The register port uses a four-phase handshake on ``clk_reg``. The host raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds
+them until ``reg_ack`` is 1. The block executes the access in the core domain
+and raises ``reg_ack``, with the read data on ``reg_rdata``. The host then
+lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may start
+once ``reg_ack`` is 0. An access takes about ten ``clk_reg`` cycles.
+
+A request is taken when ``reg_req`` is 1, ``reg_ack`` is 0 and both the
+register and the core domains are out of reset. A request in flight when
+either domain enters reset is dropped without an acknowledge, and may or may
+not have been executed. A request that is still held when the resets end is
+taken again. Every access is idempotent (no register changes on a read, and a
+repeated write leaves the same state), so an access that is executed twice has
+the effect of one.
+
+Bits 1:0 of ``reg_addr`` are ignored. A read of an address not in the map
+returns 0, and a write to it or to a read-only register is acknowledged and
+ignored.
+
+6.2 Register map
+----------------
+
+The table lists the registers. RW registers read back what was written.
+Counter registers saturate at their largest value, and a write of any value
+clears them.
+
+=======  ===========  ======  ============  ===================================
+Address  Name         Access  Reset         Contents
+=======  ===========  ======  ============  ===================================
+0x000    ID           RO      0xBF70000T    bits 3:0 the tap count ``TAPS``
+0x004    SWEEPS       RW      4             bits 2:0 sweep count, 1 to 4
+0x008    SCALE        RW      3             bits 1:0 correlator right shift
+0x00C    SNR          RW      see below     bits 3:0 capacity scale
+0x010    STATUS       RO/W1C  0             see below
+0x014    FIELDS       RO/WC   0             bits 15:0 accepted reports
+0x018    REFUSED      RO/WC   0             bits 15:0 refused reports
+0x01C    ABORTS       RO/WC   0             bits 15:0 aborted fields
+0x020    OVERFLOWS    RO/WC   0             bits 8c+7:8c dropped words of
+                                            chain c
+0x030    HADDR        RW      0             bits 7:0 pair, bits 11:8 entry
+0x034    HDATA        RO                    matrix store entry at ``HADDR``
+=======  ===========  ======  ============  ===================================
+
+``SWEEPS`` accepts only the values 1 to 4. A write of any other value is
+refused: the register keeps its value and ``STATUS.CFG_ERROR`` is set. The
+reset value and range of ``SNR`` are given in *SVD engine and capacity unit*.
+``SCALE`` is copied when a field starts, and ``SWEEPS`` and ``SNR`` when a
+refinement starts, so a write applies to the next field or refinement.
+
+The table gives the bits of ``STATUS``. Writing 1 to a sticky bit clears it.
+
+=====  ===============  ======  ==============================================
+Bit    Name             Access  Meaning
+=====  ===============  ======  ==============================================
+0      FIELD_ACTIVE     RO      a field is in collection
+1      REFINE_BUSY      RO      a refinement is running or waiting to start
+2      PACKET_PENDING   RO      a result packet has not been fully accepted
+8      ABORTED          W1C     a field was aborted
+9      REFUSED          W1C     a report was refused
+10     CFG_ERROR        W1C     a register write was refused
+11     OVERFLOW         W1C     a sample word was dropped
+=====  ===============  ======  ==============================================
+
+``HDATA`` returns entry ``HADDR[11:8]`` of the channel matrix of pair
+``HADDR[7:0]`` as the matrix store holds it, in the entry format of section
+5.1. Matrices of pairs that the current field has not reached yet read as
+their previous contents.
+
+7 Requests that meet
+====================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+=============================================  ===============================
+Case                                           Outcome
+=============================================  ===============================
+``HDATA`` read while the correlator writes or  The read waits for a free store
+the SVD reads the matrix store                 cycle (at most a few cycles).
+                                               Against a write of the same
+                                               pair the order is free: the
+                                               old or the new entry is read.
+Counter read in the cycle it increments        The order is free.
+Counter clear in the cycle it increments       The clear wins.
+Sticky bit cleared in the cycle it is set      The set wins.
+Register written during a field or refinement  Applies to the next one.
+Report during a field in collection            The field is aborted and the
+                                               new one starts.
+Report while a completed field waits for its   Refused and counted.
+refinement to load its last candidate
+Refinement ready while a packet is pending     It runs, and stalls before its
+                                               first vector write until the
+                                               packet's last beat.
+Report during a reset of the core domain       Ignored, not counted.
+=============================================  ===============================
