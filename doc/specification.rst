@@ -1,0 +1,255 @@
+.. ===========================================================================
+.. specification.rst : block specification, floorplan and clocking
+.. ===========================================================================
+
+======================================================
+Beamforming training solver (bft): block specification
+======================================================
+
+1 Design
+========
+
+The block finds the best transmit and receive sector pair during MIMO beam
+refinement of a 60 GHz WLAN modem. Four receive chains stream training
+samples into four two-clock FIFOs. A correlator bank despreads each training
+subfield into one 4x4 complex channel matrix per sector pair and stores it. A
+sorter keeps the 16 pairs with the largest Frobenius norm. A one-sided complex
+Jacobi SVD engine decomposes those candidates, a capacity unit scores their
+singular values, and the winner's singular values and vectors leave on a
+64-bit result stream. A request and acknowledge register port configures the
+block and reads its status.
+
+The block is one flat level, ``bft``, implemented on ASAP7 with 14 SRAM
+macros. All datapath logic runs on the core clock. The sample clock only
+writes the FIFOs, and the register clock only runs the register handshake.
+
+The ports, registers and results are specified in *Beamforming training
+solver interface*. The front-end arithmetic is specified in *Correlator and
+tap select*, and the SVD and capacity arithmetic in *SVD engine and capacity
+unit*. The unit boundaries are listed in *Units and their interfaces*.
+
+2 Data flow
+===========
+
+The units are listed in data-flow order. Cell counts are the plan's estimates
+for ``TAPS`` = 4, including scan. The measured counts of each synthesis are
+recorded in the run records.
+
+==================  ==========================================  ===========================  ======
+Unit                Function                                    Storage                      Cells
+==================  ==========================================  ===========================  ======
+``bft_fifo`` (x4)   two-clock FIFO, Gray pointers, overflow     one 64x64 two-clock macro    1,000
+``bft_corr``        Golay dot product per chain, tap and        accumulators, holding banks  20,000
+                    slot, cover-code despreading
+``bft_tapsel``      joins the chains, strongest tap, scaling,                                3,000
+                    Frobenius norm
+``bft_hstore``      matrix store by pair, 512 bits a pair       eight 256x64 macros          500
+``bft_sort``        16 largest norms, ties to the lower pair    16 entries                   2,500
+``bft_svd``         one-sided complex Jacobi, two candidates    column store of A and V      20,000
+                    in flight
+``bft_cap``         capacity through a log2 table, winner       log table                    2,500
+``bft_vstore``,     U and V of 16 candidates, result packet     two 128x64 macros            1,500
+``bft_result``
+``bft_regs``,       register handshake, registers, sequencing                                3,000
+``bft_ctrl``
+==================  ==========================================  ===========================  ======
+
+A training field holds 1 to 256 subfields, one per sector pair in order. A
+subfield is four cover slots of one 128-chip Golay sequence, 512 samples or
+128 sample clocks, which is about 247 core cycles. Each chain's lanes read
+their own FIFO whenever it holds a word, one word per core cycle, which is
+1.93 times the sample word rate. The chains are joined per subfield at the
+holding banks, and a chain that drifts too far behind aborts the field.
+
+The correlator tap window ``TAPS`` is a top-level parameter, planned 4 and
+allowed 2 to 8. It sets most of the block's size, at about 5,000 cells a tap.
+
+3 Clocks, resets and modes
+==========================
+
+The three clocks are mutually asynchronous. The SDC names each clock after
+its port.
+
+==============  =========  =============  ================================================
+Clock           Frequency  Period in SDC  Domain
+==============  =========  =============  ================================================
+``clk_core``    850 MHz    1176 ps        datapath, control, registers, FIFO read sides
+``clk_sample``  440 MHz    2272 ps        FIFO write sides
+``clk_reg``     200 MHz    5000 ps        register port handshake
+==============  =========  =============  ================================================
+
+There are two modes. In ``func`` the clocks run as above and ``scan_en`` is 0.
+In ``shift`` every clock port is driven at 100 MHz and ``scan_en`` is 1. Setup
+uncertainty is 35 ps and hold uncertainty 8 ps on every clock in both modes.
+Timing is signed off at the SS corner (0.63 V, 100 C) for setup and at SS and
+FF for hold, with 5% on-chip variation on cells and nets, and 10% on the
+macros, whose timing views are typical only.
+
+Each reset is asynchronous at the port, and both of its edges pass a
+two-stage synchronizer in every domain that it clears. Assertion is
+synchronized too, so every flop of a domain enters reset on one clock edge.
+This keeps a reset that falls close to an edge from clearing part of a
+register (the read data of the register port, say) while its valid flag
+keeps its old value. The flops then use synchronous reset, which suits the
+kit's scan flops, since they have no reset pin. The reset lengths and the
+effect of each reset on the other domains are given in the interface
+specification, section 2.
+
+4 Memories
+==========
+
+Every macro sits behind a wrapper module. The models of the two macros that
+the kit ships without a usable one are the project's own
+(``tb/macros/fakeram7_128x64.sv`` and ``tb/macros/fakeregfile_64x64.sv``).
+
+===================  =====================  =====  ==================================  ============
+Use                  Macro                  Count  Clocks                              Size (um)
+===================  =====================  =====  ==================================  ============
+Sample FIFOs         ``fakeregfile_64x64``  4      write clk_sample, read clk_core     8.36 x 28.0
+Channel matrices     ``fakeram_256x64``     8      clk_core                            16.72 x 42.0
+Singular vectors     ``fakeram7_128x64``    2      clk_core                            16.72 x 21.6
+===================  =====================  =====  ==================================  ============
+
+The macros have typical timing views only, so timing derates them by 10%.
+Their clock-to-output of 218 ps becomes about 240 ps. All pins sit on one
+side edge on M4, and M1 to M4 are blocked over them. Figures that rest on
+these views are estimates.
+
+5 Latency and throughput
+========================
+
+5.1 Rotation write-back
+-----------------------
+
+A rotation must write back its two columns of A within 42 core cycles of
+reading its first row, so that the next rotation sharing a column reads the
+new values. Issue is gated by write-back, never by a fixed pattern. The
+planned split of the read-to-write-back latency L is 38 cycles, given with
+the measured schedule in *SVD engine and capacity unit*.
+
+5.2 Refinement
+--------------
+
+Refinement must end within 6,500 core cycles, measured from the cycle in
+which the last sample of the last subfield leaves its FIFO to the cycle in
+which the last result beat is accepted, with ``res_ready`` held high. The
+apply unit takes 8 cycles a rotation, so a candidate's round takes L + 8
+cycles. The table gives the worst case at the largest sweep count of 4.
+
+=====================================================================  ==========  ==========
+Phase                                                                  L = 38      L = 42
+=====================================================================  ==========  ==========
+Last subfield drained, tap chosen, matrix written, sorter updated      250         250
+8 candidate pairs x 4 sweeps x 3 rounds x (L + 8)                      4,416       4,800
+7 changeovers of 36 cycles                                             252         252
+Last U normalization, capacity, winner                                 60          60
+Result packet                                                          40          40
+Total                                                                  5,018       5,402
+=====================================================================  ==========  ==========
+
+The sweep count is therefore limited to 1 to 4: at 5 sweeps the worst case
+exceeds 6,500 cycles at L = 42. The testbench's workload run measures the
+figure (``bench_refine_cycles``), which the locked goal holds at 6,500.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a rectangle of width W and height H with its northeast corner
+removed. The notch is W/3 wide and 0.4 H tall, snapped to the site grid, and
+holds the front end's rate converter. The core is the L-shaped remainder, and
+its area A_core = W H (1 - 0.4/3) = 0.8667 W H. The outline is sized for a
+starting utilization of 53%:
+
+    A_core = (A_cells + A_macros) / 0.53
+
+with A_cells the synthesized cell area including scan, and A_macros = 7,277
+um2 for the 14 macros. The aspect ratio H/W is kept at the plan's 0.84. The
+floorplan script derives W and H from the netlist, and the outline is fixed
+at RTL freeze.
+
+6.2 Regions
+-----------
+
+The regions place each unit along the data flow and keep the sample fan-out
+away from the 512-bit matrix read. Coordinates are fractions of W and H from
+the southwest corner.
+
+==================  ============  ======================  =================================================
+Region              x             y                       Contents
+==================  ============  ======================  =================================================
+Matrix store        0 to 0.5      0 to the macro stack    eight 256x64 macros in four columns of two, each
+                                  and its halo            pair of columns facing one shared pin channel
+SVD                 0 to 0.45     above the store to 0.8  column store along the south side, capacity unit
+West band           0 to 0.45     0.8 to 1                the 128x64 macros at the west edge, result
+                                                          stream, register port
+Correlator south    0.5 to 1      0 to 0.6                rx0 and rx1 FIFOs under the notch's south edge
+                                                          with their lanes, tap select, sorter, control
+Correlator north    0.45 to 0.67  0.6 to 1                rx2 and rx3 FIFOs beside the notch's west edge
+                                                          with their lanes
+==================  ============  ======================  =================================================
+
+The 512-bit matrix read runs north from the store's pin channels into the
+SVD, at least 0.15 W from the notch's inner corner. Each chain's 64-bit word
+fans out only inside its own cluster, and the clusters pass tap select a
+narrow drain bus. Macros are placed by script from these regions, in R0 or
+MY only so that their M4 pins stay reachable, with a keep-out halo at the pin
+edge for hold buffers.
+
+6.3 Pins
+--------
+
+Sample pins sit on the notch's inner edges, in chain order from the inner
+corner outwards: rx0 and rx1 on the notch's south edge, rx2 and rx3 on its
+west edge, with ``clk_sample`` and ``rst_sample_n`` at the corner. The
+register port, synchronizer, result stream, ``clk_core``, ``clk_reg`` and
+their resets sit on the upper 60% of the west edge, with ``clk_core`` at
+mid-height. Scan ports sit on the south edge under the correlator.
+
+7 Power grid
+============
+
+The grid has M1 and M2 rails, M5 and M6 straps over the core and the macros,
+which reach the macros' M4 pins, and an M8 and M9 mesh that also forms the
+block's supply pins. M7 carries signals and short landing pads only. Nothing
+is drawn in the notch. Static drop stays within 2% per rail at the typical
+corner, with 1.5 mW per 256x64 macro and 0.8 mW per other macro.
+
+8 Clock structure
+=================
+
+``clk_core`` enters at mid-height on the west edge and runs as a trunk to the
+middle of the block before the tree is built. The macros' clock pins hang on
+the register tree, not on a tree of their own. Clock gates sit at each
+correlator lane group, the holding banks, the sorter, each SVD candidate slot
+and the stores. ``clk_sample`` gets a small tree at the notch's inner corner,
+and ``clk_reg`` one on the west edge.
+
+9 Scan
+======
+
+The block has full scan in eight chains. Each chain stays inside one clock
+domain, so no chain needs a lockup latch: chains 0 to 5 on ``clk_core``,
+chain 6 on ``clk_sample`` and chain 7 on ``clk_reg``. The flow swaps every
+flop for its scan twin after the floorplan and stitches the chains by
+location after a first global placement. No chain ends on a synchronizer's
+first stage. The kit's scan flops have only an inverted output, so a chain
+may invert, and the shift simulation allows for each chain's parity.
+
+10 Flow
+=======
+
+The flow is synthesis, then the project's own Tcl stages in the
+place-and-route tool: floorplan, power grid, scan insertion, placement, scan
+stitching, clock tree, global route, detailed route, finishing (fill,
+extraction, GDS) and ECO. Each stage writes a database and a DEF and restarts
+from its own input. A set-up step builds the technology views from the
+installed kit at build time, and may only remove cells or tighten rules. It
+writes the cell lists, the merged Liberty per corner and the layer RC.
+
+Each pre-route stage repairs setup to a written margin, derived from the
+measured miscorrelation between that stage's estimate and the routed,
+extracted result. The margins and the correlation record behind them are
+kept with the block's files.
