@@ -494,10 +494,13 @@ module bft_svd_seq (
   logic v_read_early;
   logic pass_read_early;
 
-  assign a_read_early    = issue && (a_pending(issue_slot, issue_op.p) || a_pending(issue_slot, issue_op.q));
-  assign v_read_early    = stage[24] && |stage[31:25]
-                        && (touches(op_24, op_16.slot, op_16.p) || touches(op_24, op_16.slot, op_16.q));
-  assign pass_read_early = pass_step && in_flight(pass_slot);
+  // always_comb, so the functions' reads of stage and op_* wake the checks
+  always_comb begin
+    a_read_early    = issue && (a_pending(issue_slot, issue_op.p) || a_pending(issue_slot, issue_op.q));
+    v_read_early    = stage[24] && |stage[31:25]
+                   && (touches(op_24, op_16.slot, op_16.p) || touches(op_24, op_16.slot, op_16.q));
+    pass_read_early = pass_step && in_flight(pass_slot);
+  end
 
   read_after_write_back : assert property (@(posedge clk) disable iff (rst) !a_read_early);
   v_read_after_write_back : assert property (@(posedge clk) disable iff (rst) !v_read_early);
