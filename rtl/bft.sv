@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module bft #(
-  parameter int TAPS = 4
+  parameter int TAPS = 2
 ) (
   input  logic        clk_core,
   input  logic        clk_sample,

@@ -1,0 +1,234 @@
+# ===========================================================================
+# flow.mk : generic block flow, stages and content stamps
+# ===========================================================================
+
+# Make variables
+#
+#   BLOCK               block name; its own files are in block/$(BLOCK)/
+#   BUILD_DIR           build root (build)
+#   BLOCK_BUILD         this block's results, build/$(BLOCK)/<stage>/
+#   KIT_DIR             installed ASAP7 platform ($(FLOW_HOME)/platforms/asap7)
+#   PLATFORM_DIR        run-time technology views (build/platform)
+#   DESIGN_JSON         design description with the RTL file list
+#   RTL_FILES           the "files" list of DESIGN_JSON
+#
+#   From block/$(BLOCK)/block.mk:
+#   DESIGN_NAME, TAPS, MACROS, CLOCKS, RESET_PORTS, MODES, SDC_FUNC,
+#   SDC_SHIFT, SDC_FILES, SCAN_ENABLE_PORT, SCAN_IN_PORTS, SCAN_OUT_PORTS,
+#   SYNTH_KEEP_MODULES
+#
+#   Platform, exported with OpenROAD flow names:
+#   TECH_LEF, SC_LEF, ADDITIONAL_LEFS, GDS_FILES, LIB_FILES, SLOW_LIB_FILES,
+#   TYPICAL_LIB_FILES, FAST_LIB_FILES, SS_LIB_FILES, TT_LIB_FILES,
+#   FF_LIB_FILES, MACRO_LIB_FILES, DONT_USE_FILE, DONT_USE_CELLS, FILL_CELLS,
+#   TAP_CELL_NAME, HOLD_CELLS, CTS_BUF_LIST, CLOCK_INVERTERS, CLOCK_GATE_CELLS,
+#   TIE_CELLS, LVT_CELLS_FILE, SLVT_CELLS_FILE, SET_RC_TCL, RCX_RULES, KLAYOUT_TECH_FILE,
+#   KLAYOUT_LAYER_FILE, PLACE_SITE, TRACKS_TCL, MIN_ROUTING_LAYER,
+#   MAX_ROUTING_LAYER, PLATFORM_STAMP
+#
+#   Stages:
+#   SYNTH_DIR, SYNTH_NETLIST, SYNTH_STAMP, EQCHECK_DIR, PLACED_NETLIST
+#
+#   content_stamp       $(call content_stamp,FILES,SETTINGS) in the recipe of
+#                       a stamp file that depends on FORCE. The stamp is only
+#                       rewritten when the hash of the files' contents and the
+#                       settings text changes, so a stage that depends on it
+#                       is redone on a change of content, never of date.
+
+BLOCK        ?= bft
+BLOCK_DIR    := block/$(BLOCK)
+BUILD_DIR    ?= build
+BLOCK_BUILD  := $(BUILD_DIR)/$(BLOCK)
+KIT_DIR      ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR ?= $(BUILD_DIR)/platform
+DESIGN_JSON  ?= design.json
+PYTHON       ?= python3
+
+include $(BLOCK_DIR)/block.mk
+include tools/tools.mk
+
+RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(1)) /dev/null; printf '%s\n' '$(strip $(2))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(@D) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Technology set-up
+# ---------------------------------------------------------------------------
+
+PLATFORM_STAMP  := $(PLATFORM_DIR)/inputs.sha
+PLATFORM_DONE   := $(PLATFORM_DIR)/setup.done
+PLATFORM_INPUTS  = flow/setup/platform.py \
+                   $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_*_nldm_2*.lib*) \
+                   $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_*_nldm_2*.lib*) \
+                   $(foreach macro,$(MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib $(KIT_DIR)/lef/$(macro).lef) \
+                   $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*L_1x_220121a.lef) \
+                   $(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*L_220121a.gds) \
+                   $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/openRoad/make_tracks.tcl \
+                   $(wildcard $(KIT_DIR)/KLayout/asap7.ly*)
+
+$(PLATFORM_STAMP): FORCE
+	$(call content_stamp,$(PLATFORM_INPUTS),$(KIT_DIR) $(MACROS))
+
+$(PLATFORM_DONE): $(PLATFORM_STAMP)
+	$(PYTHON) flow/setup/platform.py --kit $(KIT_DIR) --out $(PLATFORM_DIR) --macros $(MACROS)
+	cp $(KIT_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/make_tracks.tcl
+	touch $@
+
+.PHONY: setup
+setup: $(PLATFORM_DONE)
+
+# Views, by OpenROAD flow names
+lines = $(strip $(shell cat $(PLATFORM_DIR)/lists/$(1).txt 2>/dev/null))
+
+export PLATFORM_DIR
+export PLATFORM_STAMP
+export TECH_LEF          = $(PLATFORM_DIR)/lef/tech.lef
+export SC_LEF            = $(PLATFORM_DIR)/lef/cells_lvt.lef $(PLATFORM_DIR)/lef/cells_slvt.lef
+export ADDITIONAL_LEFS   = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export GDS_FILES         = $(PLATFORM_DIR)/gds/cells_lvt.gds $(PLATFORM_DIR)/gds/cells_slvt.gds
+export MACRO_LIB_FILES   = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro).lib)
+export SS_LIB_FILES      = $(PLATFORM_DIR)/lib/cells_SS.lib $(MACRO_LIB_FILES)
+export TT_LIB_FILES      = $(PLATFORM_DIR)/lib/cells_TT.lib $(MACRO_LIB_FILES)
+export FF_LIB_FILES      = $(PLATFORM_DIR)/lib/cells_FF.lib $(MACRO_LIB_FILES)
+export SLOW_LIB_FILES    = $(SS_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TT_LIB_FILES)
+export FAST_LIB_FILES    = $(FF_LIB_FILES)
+export LIB_FILES         = $(SS_LIB_FILES)
+export DONT_USE_FILE     = $(PLATFORM_DIR)/lists/dont_use.txt
+export DONT_USE_CELLS    = $(call lines,dont_use)
+export FILL_CELLS        = $(call lines,fill)
+export TAP_CELL_NAME     = $(call lines,tap)
+export HOLD_CELLS        = $(call lines,hold)
+export CTS_BUF_LIST      = $(call lines,clock_buffers)
+export CLOCK_INVERTERS   = $(call lines,clock_inverters)
+export CLOCK_GATE_CELLS  = $(call lines,clock_gates)
+export TIE_CELLS         = $(call lines,tie)
+export LVT_CELLS_FILE    = $(PLATFORM_DIR)/lists/vt_lvt.txt
+export SLVT_CELLS_FILE   = $(PLATFORM_DIR)/lists/vt_slvt.txt
+export SET_RC_TCL        = $(PLATFORM_DIR)/layer_rc.tcl
+export RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/klayout/asap7.lyt
+export KLAYOUT_LAYER_FILE = $(PLATFORM_DIR)/klayout/asap7.lyp
+export TRACKS_TCL        = $(PLATFORM_DIR)/make_tracks.tcl
+export PLACE_SITE        = asap7sc7p5t
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ---------------------------------------------------------------------------
+# Block
+# ---------------------------------------------------------------------------
+
+export BLOCK
+export BLOCK_DIR
+export BLOCK_BUILD
+export DESIGN_NAME
+export DESIGN_JSON
+export TAPS
+export SDC_FUNC
+export SDC_SHIFT
+export SDC_FILES
+export CLOCKS
+export RESET_PORTS
+export SCAN_ENABLE_PORT
+export SCAN_IN_PORTS
+export SCAN_OUT_PORTS
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_DIR      := $(BLOCK_BUILD)/synth
+SYNTH_STAMP    := $(SYNTH_DIR)/inputs.sha
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+SYNTH_INPUTS    = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) $(BLOCK_DIR)/block.mk \
+                  $(SYNTH_TOOL_FILES) $(PLATFORM_STAMP)
+SYNTH_SETTINGS  = $(DESIGN_NAME) TAPS=$(TAPS) $(RESET_PORTS) $(SYNTH_KEEP_MODULES) $(SYNTH_TOOL_SETTINGS)
+
+$(SYNTH_STAMP): FORCE | $(PLATFORM_DONE)
+	@test -n "$(strip $(RTL_FILES))" || { echo "flow: $(DESIGN_JSON) lists no RTL files" >&2; exit 1; }
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
+	@rm -f $@
+	$(SYNTH_RUN)
+	@test -s $@
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Equivalence of the synthesized netlist
+# ---------------------------------------------------------------------------
+
+EQCHECK_DIR    := $(BLOCK_BUILD)/eqcheck
+EQCHECK_SYNTH  := $(EQCHECK_DIR)/synth
+EQCHECK_INPUTS  = $(SYNTH_NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_TOOL_FILES) $(PLATFORM_STAMP)
+
+$(EQCHECK_SYNTH)/inputs.sha: FORCE | $(SYNTH_NETLIST)
+	$(call content_stamp,$(EQCHECK_INPUTS),$(DESIGN_NAME) TAPS=$(TAPS) $(EQUIV_TOOL_SETTINGS))
+
+$(EQCHECK_SYNTH)/pass: $(EQCHECK_SYNTH)/inputs.sha
+	@rm -f $@
+	$(call EQUIV_RUN,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(EQCHECK_SYNTH),)
+	touch $@
+
+.PHONY: eqcheck-synth
+eqcheck-synth: $(EQCHECK_SYNTH)/pass
+
+# ---------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ---------------------------------------------------------------------------
+
+# The placement stage writes this netlist beside its database. Taps and fill
+# have no function and are left out of the comparison.
+PLACED_NETLIST ?= $(BLOCK_BUILD)/place/$(DESIGN_NAME).v
+EQCHECK_PLACE  := $(EQCHECK_DIR)/place
+EQCHECK_PLACE_INPUTS = $(PLACED_NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_TOOL_FILES) $(PLATFORM_STAMP)
+
+$(EQCHECK_PLACE)/inputs.sha: FORCE | $(PLACED_NETLIST)
+	$(call content_stamp,$(EQCHECK_PLACE_INPUTS),$(DESIGN_NAME) TAPS=$(TAPS) $(EQUIV_TOOL_SETTINGS))
+
+$(EQCHECK_PLACE)/pass: $(EQCHECK_PLACE)/inputs.sha
+	@rm -f $@
+	$(call EQUIV_RUN,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(EQCHECK_PLACE),$(TAP_CELL_NAME) $(FILL_CELLS))
+	touch $@
+
+.PHONY: eqcheck-place
+eqcheck-place: $(EQCHECK_PLACE)/pass
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+
+# flow/layout.mk adds the stages from floorplan to finish. Each one it
+# defines is listed in LAYOUT_STAGES, and the rest fail here with a note.
+LAYOUT_STAGES_ALL = floorplan pdn place cts grt route finish
+-include flow/layout.mk
+
+.PHONY: $(LAYOUT_STAGES_ALL)
+$(filter-out $(LAYOUT_STAGES),$(LAYOUT_STAGES_ALL)):
+	@echo "flow: stage $@ is not defined yet (flow/layout.mk)" >&2
+	@exit 1
+
+# ---------------------------------------------------------------------------
+# Housekeeping
+# ---------------------------------------------------------------------------
+
+.PHONY: clean-synth clean-platform
+clean-synth:
+	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR)
+
+clean-platform:
+	rm -rf $(PLATFORM_DIR)
