@@ -1,0 +1,139 @@
+# ===========================================================================
+# checks.mk : own sign-off checks beside the signoff command
+# ===========================================================================
+
+# A check reads what the flow has built and builds none of it, so a stage
+# result that is missing fails the check instead of starting the flow.
+
+include tools/checks.mk
+
+OWN_CHECKS = xprop scan_shift slvt_share utilization rc_correlation slack_correlation
+CHECKS_DIR := $(BUILD_DIR)/checks
+
+# $(call run_check,KEY,COMMAND)
+define run_check
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@$(2) > $(CHECKS_DIR)/$(1)/check.log 2>&1; status=$$?; cat $(CHECKS_DIR)/$(1)/check.log; exit $$status
+endef
+
+# Layout sessions read the slow and fast cells as the back-end stages do.
+CHECK_LIB_FILES  = $(filter-out $(MACRO_LIB_FILES),$(SS_LIB_FILES) $(FF_LIB_FILES)) $(MACRO_LIB_FILES)
+CHECK_LAYOUT_ENV = env THREADS=$(CHECK_THREADS) LIB_FILES="$(CHECK_LIB_FILES)"
+
+# ---------------------------------------------------------------------------
+# Simulation models
+# ---------------------------------------------------------------------------
+
+# The kit's cell models with the LVT and SLVT names
+CHECK_CELLS = $(CHECKS_DIR)/models/cells.v
+
+$(CHECK_CELLS): scripts/check_sim_cells.py $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v)
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/check_sim_cells.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $@
+
+# The kit's model of the 256x64 macro ORs each write into the old word. The
+# copy writes the word, as the macro does, because from an unknown start
+# the OR leaves every stored bit unknown.
+CHECK_RAM_256 = $(CHECKS_DIR)/models/fakeram_256x64.v
+
+$(CHECK_RAM_256): $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+	@mkdir -p $(dir $@)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
+	@grep -q 'mem\[addr_in\] <= wd_in;' $@ || { echo "checks: $< no longer has the OR write" >&2; rm -f $@; exit 1; }
+
+CHECK_MODELS = $(CHECK_CELLS) $(CHECK_RAM_256) tb/macros/fakeram7_128x64.sv tb/macros/fakeregfile_64x64.sv
+
+# ---------------------------------------------------------------------------
+# Four-state start-up
+# ---------------------------------------------------------------------------
+
+XPROP_RTL = $(or $(strip $(RTL_FILES)),$(wildcard rtl/*.sv))
+
+.PHONY: xprop
+xprop: $(CHECK_MODELS)
+	$(call run_check,xprop,$(PYTHON) scripts/check_xprop.py --rtl $(XPROP_RTL) --taps $(TAPS) \
+	    --netlist synth=$(SYNTH_NETLIST) final=$(BLOCK_BUILD)/final/$(DESIGN_NAME).v \
+	    --models $(CHECK_MODELS) --bench tests/xprop/tb_xprop.sv --work $(CHECKS_DIR)/xprop \
+	    --simulate '$(CHECK_SIM_RUN)')
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+# The final netlist, or else the netlist of the latest stitched layout
+SCAN_FINAL   = $(BLOCK_BUILD)/final/$(DESIGN_NAME).v
+SCAN_DB      = $(firstword $(wildcard $(addprefix $(BLOCK_BUILD)/,droute/$(DESIGN_NAME).odb \
+                 groute/$(DESIGN_NAME).odb cts/$(DESIGN_NAME).odb place/$(DESIGN_NAME).odb)) \
+                 $(BLOCK_BUILD)/place/$(DESIGN_NAME).odb)
+SCAN_SOURCE  = $(if $(wildcard $(SCAN_FINAL)),--netlist $(SCAN_FINAL),--database $(SCAN_DB) --tool '$(CHECK_LAYOUT_RUN)')
+SCAN_CHAINS  = $(BLOCK_BUILD)/place/scan_chains.txt
+
+.PHONY: scan_shift
+scan_shift: $(CHECK_MODELS)
+	$(call run_check,scan_shift,$(CHECK_LAYOUT_ENV) $(PYTHON) scripts/check_scan_shift.py $(SCAN_SOURCE) \
+	    --chains $(SCAN_CHAINS) --chain-count 8 --models $(CHECK_MODELS) --bench tests/scan/tb_scan.sv \
+	    --work $(CHECKS_DIR)/scan_shift --simulate '$(CHECK_SIM_RUN)')
+
+# ---------------------------------------------------------------------------
+# SLVT share
+# ---------------------------------------------------------------------------
+
+# The final netlist, else the latest stage's layout, else synthesis
+SLVT_NETLIST = $(firstword $(wildcard $(addprefix $(BLOCK_BUILD)/,final/$(DESIGN_NAME).v \
+                 droute/$(DESIGN_NAME).def groute/$(DESIGN_NAME).def cts/$(DESIGN_NAME).def \
+                 place/$(DESIGN_NAME).def floorplan/$(DESIGN_NAME).def)) $(SYNTH_NETLIST))
+
+.PHONY: slvt_share
+slvt_share:
+	$(call run_check,slvt_share,$(PYTHON) scripts/check_slvt_share.py --netlist $(SLVT_NETLIST) \
+	    --slvt $(SLVT_CELLS_FILE) --lvt $(LVT_CELLS_FILE) --physical $(FILL_CELLS) $(TAP_CELL_NAME) \
+	    --macros $(MACROS) --limit 35)
+
+# ---------------------------------------------------------------------------
+# Utilization at the floorplan
+# ---------------------------------------------------------------------------
+
+.PHONY: utilization
+utilization:
+	$(call run_check,utilization,$(PYTHON) scripts/check_utilization.py \
+	    --def $(BLOCK_BUILD)/floorplan/$(DESIGN_NAME).def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --tap $(TAP_CELL_NAME) --target 53 --tolerance 0.5)
+
+# ---------------------------------------------------------------------------
+# Correlation
+# ---------------------------------------------------------------------------
+
+ROUTED_DB = $(firstword $(wildcard $(BLOCK_BUILD)/final/$(DESIGN_NAME).odb $(BLOCK_BUILD)/droute/$(DESIGN_NAME).odb) \
+                        $(BLOCK_BUILD)/final/$(DESIGN_NAME).odb)
+
+.PHONY: rc_correlation
+rc_correlation:
+	$(call run_check,rc_correlation,$(CHECK_LAYOUT_ENV) $(PYTHON) scripts/check_rc_correlation.py \
+	    --db $(ROUTED_DB) --rules $(KIT_DIR)/rcx_patterns.rules --layer-rc $(SET_RC_TCL) \
+	    --layers M2 M3 M4 M5 M6 M7 --limit 10 --work $(CHECKS_DIR)/rc_correlation --tool '$(CHECK_LAYOUT_RUN)' \
+	    --extract-options='$(CHECK_EXTRACT_OPTIONS)' --fault-pattern '$(CHECK_EXTRACT_FAULT)')
+
+# The finishing stage's extraction, or another SPEF of the same layout
+SLACK_SPEF ?= $(BLOCK_BUILD)/final/$(DESIGN_NAME)_SS.spef
+
+.PHONY: slack_correlation
+slack_correlation:
+	$(call run_check,slack_correlation,$(CHECK_LAYOUT_ENV) $(PYTHON) scripts/check_slack_correlation.py \
+	    --final-db $(BLOCK_BUILD)/final/$(DESIGN_NAME).odb --final-spef $(SLACK_SPEF) \
+	    --groute-db $(BLOCK_BUILD)/groute/$(DESIGN_NAME).odb --cts-db $(BLOCK_BUILD)/cts/$(DESIGN_NAME).odb \
+	    --place-db $(BLOCK_BUILD)/place/$(DESIGN_NAME).odb --margins $(wildcard $(BLOCK_DIR)/margins*.tcl) \
+	    --count 200 --work $(CHECKS_DIR)/slack_correlation --tool '$(CHECK_LAYOUT_RUN)')
+
+# ---------------------------------------------------------------------------
+# All
+# ---------------------------------------------------------------------------
+
+# Every check runs, and the target fails after the last one if any failed.
+CHECKS_TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+.PHONY: own-checks
+own-checks:
+	@rm -f $(foreach key,$(OWN_CHECKS),$(CHECKS_DIR)/$(key)/check.log)
+	@$(MAKE) --no-print-directory -k -f $(CHECKS_TOP_MAKEFILE) $(OWN_CHECKS); status=$$?; \
+	for key in $(OWN_CHECKS); do tail -1 $(CHECKS_DIR)/$$key/check.log 2>/dev/null || echo "$$key: FAIL no log"; done; \
+	exit $$status

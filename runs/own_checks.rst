@@ -1,0 +1,179 @@
+.. ===========================================================================
+.. own_checks.rst : own sign-off checks, results and failure runs
+.. ===========================================================================
+
+==========================
+Own sign-off checks of bft
+==========================
+
+1 Checks
+========
+
+Six targets of the specification are not measured by the signoff command and
+are held by the project's own scripts. Each one runs as ``make <key>``
+(``make own-checks`` runs all six), prints one line per item and ends with
+``<key>: PASS`` or ``<key>: FAIL`` and its figure. A missing input, an
+unparsed line, a crash or a time-out fails the check. The simulator and
+layout tool command lines are in ``tools/checks.mk``, the targets in
+``flow/checks.mk`` and the results in ``build/checks/<key>``.
+
+The table gives what each check reads and the rule it holds.
+
+=====================  ================================  ==========================================
+Key                    Reads                             Rule
+=====================  ================================  ==========================================
+``xprop``              RTL, synthesized netlist, final   no control output unknown after any reset,
+                       netlist when built                data known while its valid or ack is high
+``scan_shift``         final netlist (else the latest    every chain shifts three patterns out after
+                       stitched layout), chain record    exactly its length with its parity, and
+                                                         every flop holds its bit and shifts on its
+                                                         chain's clock
+``slvt_share``         final netlist, else the latest    SLVT instances at most 35 % of standard
+                       layout or synthesis               cells, fill and taps left out
+``utilization``        floorplan DEF, cell LEF sizes     cell, tap and macro area over the L core
+                                                         within 53.0 +/- 0.5 %
+``rc_correlation``     routed database, kit extraction   fitted R and C per um of M2 to M7 within
+                       rules, layer RC file              10 % of the values used before extraction
+``slack_correlation``  final database and SPEF, global-  each of the 200 worst routed setup
+                       route database, margins           endpoints (func, SS) within the global-
+                                                         route margin of its estimate
+=====================  ================================  ==========================================
+
+2 Method notes
+==============
+
+2.1 Simulation models
+---------------------
+
+Both simulation checks run in four states with the cells' timing off. The
+kit's cell models carry the RVT suffix only, so ``scripts/check_sim_cells.py``
+writes a run-time copy with LVT and SLVT names under ``build/checks/models``.
+In that copy every flop and latch switches 10 ps after its clock while clock
+buffers and clock gates stay at zero delay, so a flop behind a deeper clock
+tree cannot see its neighbour's new value. The kit's model of
+``fakeram_256x64`` ORs each write into the stored word, which from an unknown
+start keeps the stored bits unknown. The run-time copy writes the word. It
+still drives unknown read data while ``ce_in`` is low, which reaches no
+control output.
+
+2.2 Four-state start-up
+-----------------------
+
+The bench ``tests/xprop/tb_xprop.sv`` starts with every register and memory
+unknown, and drives every data input unknown while its valid, request or
+report strobe is low. It asserts all three resets together at their minimum
+lengths (20, 10 and 20 ns), then runs a short register access, one field of
+one pair with its 19-beat result packet, and each reset alone (the sample
+reset in mid-field, the register reset during an access). Monitors start on
+the third rising edge after the first release and stay on. At every falling
+clock edge they flag an unknown ``res_valid``, ``res_last``, ``reg_ack`` or
+``scan_out``, and an unknown ``res_data`` or ``reg_rdata`` while its valid or
+acknowledge is high. A phase also fails when its accesses or its packet do
+not complete. The RTL runs with the block's ``TAPS``. The design's own
+assertions are switched off until the first reset has reached every domain,
+because before that they read unknown state.
+
+2.3 Scan shift
+--------------
+
+``scripts/check_scan_shift.py`` checks the chain record against the netlist
+(every flop a scan flop, every scan flop on exactly one chain, positions,
+lengths and parities consistent) and writes the chain description that
+``tests/scan/tb_scan.sv`` includes. The bench holds ``scan_en`` at 1 and runs
+all three clock ports at the 100 MHz shift rate, each with its own phase in
+the shift cycle (``clk_core`` first, then ``clk_sample``, then ``clk_reg``).
+It shifts an alternating pattern, a walking one and pseudo-random bits
+through all eight chains, and compares ``scan_out`` in every cycle with the
+input bit of exactly one chain length earlier, inverted for odd parity. In 32
+consecutive cycles of the random pattern it reads every flop of every chain
+after each of the three clock edges, so that each flop must hold its bit and
+must shift on the clock that the record gives its chain. The four-state
+simulator of ``tools/checks.mk`` runs the 74,240-cell final netlist with the
+kit's cell models through 8,113 shifts in about 3 s, so a two-state build
+with cells from Liberty functions is not needed at this size.
+
+2.4 Counts and areas
+--------------------
+
+``slvt_share`` counts instances whose cell is on the set-up's SLVT list
+against those on its SLVT and LVT lists. Macros and fill and tap cells of
+either flavour are left out, and a cell on neither list fails the check.
+``utilization`` takes cell sizes from the LEF and everything else from the
+floorplan DEF. The core is the die polygon moved in by the row margin, which
+must be equal on all four sides. The tolerance of 0.5 points covers the
+snapping of the outline and the notch to the 0.054 um site and 0.27 um row
+grid (under 0.2 points) and the taps, which the floorplan only estimates.
+
+3 Results on the block
+======================
+
+Only synthesis has been built in the block's own build folder, so the layout
+checks were run on a flow run made for them from the same synthesized netlist
+(TAPS 2, 64,977 cells, identical file) with the flow scripts as they stand.
+That run reached detailed routing with 531 routing violations left. Its
+finishing stage wrote the database and netlist and then stopped at extraction
+on a short (net ``_0498_``), so it has no SPEF of its own. The table gives
+the result of each check.
+
+=====================  ======  ===========================================================
+Key                    Result  Figure
+=====================  ======  ===========================================================
+``xprop``              FAIL    RTL and synthesized netlist pass all 6 phases. The final
+                               netlist fails all 6 on ``scan_out`` only (see 5)
+``scan_shift``         PASS    8 of 8 chains, 12,562 flops, final netlist
+``slvt_share``         PASS    4.00 % (2,970 of 74,240 cells, final netlist); 3.37 %
+                               after synthesis
+``utilization``        PASS    52.76 % of the L core (17,684.8 over 33,521.1 um2)
+``rc_correlation``     FAIL    capacitance of M2 to M5 and M7 off by 11 to 46 %,
+                               resistance within 0.1 %
+``slack_correlation``  FAIL    136 of 200 endpoints outside the 10 ps margin, largest
+                               difference +18.7 ps
+=====================  ======  ===========================================================
+
+The correlation figures and the margins derived from them are in the record
+of the correlation runs. ``slack_correlation`` took its routed slack from the
+SPEF of ``rc_correlation`` (``SLACK_SPEF=build/checks/rc_correlation/extracted.spef``),
+which uses the same rules, because the run has no SPEF of its own.
+
+4 Failure runs
+==============
+
+Every check was made to fail once on a bad input. The table gives the input
+and the closing line it printed.
+
+=====================  =====================================================  ==================================================
+Key                    Bad input                                              Printed
+=====================  =====================================================  ==================================================
+``xprop``              copy of ``rtl/bft_result.sv`` without the reset of     ``FAIL rtl reset_all ... res_valid unknown 41
+                       ``res_valid``                                          times, first x at 26.000 ns``, ``xprop: FAIL 2 of
+                                                                              6 phases with unknown outputs or missing traffic``
+``scan_shift``         chain record with positions 100 and 101 of chain 3     ``FAIL chain 3 clk_core output errors 0 ...; 2 of
+                       swapped                                                2016 flops wrong, first at position 100``,
+                                                                              ``scan_shift: FAIL 7 of 8 chains, 12562 flops``
+``scan_shift``         chain record giving chain 7 (``clk_reg``) to           ``FAIL chain 7 clk_sample output errors 0 ...; 88
+                       ``clk_sample``                                         of 88 flops wrong``
+``slvt_share``         synthesized netlist with every LVT cell renamed to     ``slvt_share: FAIL 100.00 % SLVT (64971 of 64971
+                       its SLVT twin                                          cells, limit 35 %)``
+``utilization``        floorplan DEF with the notch taken out of the die      ``FAIL outline 4 vertices ... not an L``,
+                                                                              ``utilization: FAIL 45.57 % of the L core``
+``rc_correlation``     fitted layer RC with the M4 capacitance raised 15 %    ``FAIL M4 ... +15.0%``, ``rc_correlation: FAIL
+                       (the unchanged fitted file passes at 0.0 %)            largest difference 15.0 %``
+``slack_correlation``  the margins as they stand (10 ps); with 20 ps the      ``slack_correlation: FAIL largest difference
+                       same run passes                                        +18.7 ps ... (global-route margin 10 ps, 200
+                                                                              endpoints)``
+=====================  =====================================================  ==================================================
+
+5 Open points
+=============
+
+* The final netlist drives ``scan_out`` unknown in function mode after every
+  reset, because each chain ends on a flop that no reset clears (the bits
+  become known one by one as data reaches those flops, bit 6 never in the
+  run). Ending each chain on a flop that reset clears, or gating the scan
+  outputs with ``scan_en``, would mend it. The synthesized netlist ties
+  ``scan_out`` and cannot show this.
+* No check has run on a layout in the block's own build folder, and
+  ``slack_correlation`` has not run on a SPEF written by the finishing stage.
+* The capacitance fit moves by up to 12 % (M3) with the choice of nets and
+  terms, and the verdicts on M3 and M4 depend on it (see the record of the
+  correlation runs). The misses on M2, M5 and M7 hold in every variant.
