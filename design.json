@@ -77,7 +77,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_sample +seed=5",
+      "+test=reset_reg +seed=6",
+      "+test=reset_all +seed=7",
+      "+test=reset_all +seed=8 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=sweep_register +seed=9",
+      "+test=sweep_fifo +seed=10",
+      "+test=skew +seed=11",
+      "+test=fields +seed=12",
+      "+test=corner +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
@@ -91,8 +102,7 @@
   "flow": {
     "config": "block/bft/block.mk",
     "sdc": [
-      "constraints/bft_func.sdc",
-      "constraints/bft_shift.sdc"
+      "constraints/bft_func.sdc"
     ]
   },
   "goal": {

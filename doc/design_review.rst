@@ -30,7 +30,7 @@ The table lists the findings of the first review.
      - high
      - A full-scale rank-one channel grows a column to 1.41 times full scale and wraps, and the other column to 0, so later rotations take the reciprocal square root of 0 and U divides by 0.
      - Tap select scales into +/-8,191 (two guard bits). Norms and singular values carry 18 bits or more. A rotation below the inner-product floor is skipped, and a singular value below the floor gives a zero U column.
-     - Run ``extremes`` (full-scale rank-one, zero matrix) bit-exact against the model. The model's singular values are held to a double-precision SVD (``model/check_svd.py``).
+     - Run ``corner`` (full-scale rank-one, zero matrix) bit-exact against the model. The model's singular values are held to a double-precision SVD (``model/check_svd.py``).
    * - R2
      - high
      - A sweep count of 6 to 8 exceeds 6,500 cycles, and a fixed issue pattern reads a column before its write-back for latencies of 39 to 42.
@@ -50,7 +50,7 @@ The table lists the findings of the first review.
      - medium
      - A read is acknowledged with data that a core reset cleared, and a register reset alone lets the core execute a request twice.
      - Either domain's reset clears both handshake halves. ``reg_ack`` stays low until both domains are out of reset. Every access is idempotent, so a repeated request has the effect of one.
-     - ``reset_core``, ``reset_reg`` and ``crossing_resets``: each reset in each cycle of a register transfer, and an access in the first cycle after each reset.
+     - ``reset_core``, ``reset_reg`` and ``sweep_register`` and ``sweep_fifo``: each reset in each cycle of a register transfer, and an access in the first cycle after each reset.
    * - R6
      - medium
      - A second field overwrote candidates not yet loaded, a held-back packet lost its vectors, and the correlator and the SVD could meet on the matrix store.
@@ -90,7 +90,7 @@ The second review found five more cases, listed below.
      - medium
      - An asynchronously asserted reset reaches part of a register before an edge and part after it.
      - Both edges of every reset pass a two-stage synchronizer in each domain that it clears, and the minimum lengths allow for it.
-     - ``crossing_resets``: resets in each cycle of a register access. The crossings check of sign-off.
+     - ``sweep_register`` and ``sweep_fifo``: resets in each cycle of a register access. The crossings check of sign-off.
    * - S5
      - medium
      - Refusing a report cannot protect a pending packet's vectors from a refinement that was accepted earlier.

@@ -173,16 +173,26 @@ module bft_ctrl #(
   // Checks
   // ==========================================================================
 
+  // A random start state can break these before the first reset, so they
+  // wait for one
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A completed field is never followed by a second one before its
   // refinement has loaded the last candidate.
-  field_after_load : assert property (@(posedge clk) disable iff (rst)
+  field_after_load : assert property (@(posedge clk) disable iff (rst || !checks_on)
     field_complete |-> !(refine_pending || loading));
 
-  start_with_candidates : assert property (@(posedge clk) disable iff (rst)
+  start_with_candidates : assert property (@(posedge clk) disable iff (rst || !checks_on)
     refine_start |-> (cand_count != 5'd0));
 
   // The front end is active only inside a field that this unit started.
-  front_in_field : assert property (@(posedge clk) disable iff (rst)
+  front_in_field : assert property (@(posedge clk) disable iff (rst || !checks_on)
     field_active |-> collecting);
 
   // Every refinement ends with one done and one winner.
@@ -198,10 +208,10 @@ module bft_ctrl #(
     end
   end
 
-  done_after_start : assert property (@(posedge clk) disable iff (rst)
+  done_after_start : assert property (@(posedge clk) disable iff (rst || !checks_on)
     svd_done |-> svd_open);
 
-  winner_after_start : assert property (@(posedge clk) disable iff (rst)
+  winner_after_start : assert property (@(posedge clk) disable iff (rst || !checks_on)
     win_valid |-> winner_due);
 
 endmodule

@@ -94,7 +94,18 @@ module bft_hstore (
   // Checks
   // ==========================================================================
 
-  write_apart_from_read : assert property (@(posedge clk) disable iff (rst)
+  // A random start state can break these before the first reset, so they
+  // wait for one
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+
+  write_apart_from_read : assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(wr_en && rd_en));
 
 endmodule

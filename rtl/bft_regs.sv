@@ -392,7 +392,18 @@ module bft_regs #(
   // Checks
   // ==========================================================================
 
-  host_ack_expected : assert property (@(posedge clk) disable iff (link_rst)
+  // A random start state can break these before the first reset, so they
+  // wait for one
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+
+  host_ack_expected : assert property (@(posedge clk) disable iff (link_rst || !checks_on)
     host_ack |-> host_req);
 
 endmodule

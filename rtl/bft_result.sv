@@ -185,12 +185,22 @@ module bft_result (
   // Checks
   // ==========================================================================
 
+  // A random start state can break these before the first reset, so they
+  // wait for one
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The SVD stalls its vector writes while a packet is pending, so the next
   // winner can only follow the last beat.
-  winner_after_packet : assert property (@(posedge clk) disable iff (rst)
+  winner_after_packet : assert property (@(posedge clk) disable iff (rst || !checks_on)
     win_valid |-> !packet_pending);
 
-  queue_bounded : assert property (@(posedge clk) disable iff (rst)
+  queue_bounded : assert property (@(posedge clk) disable iff (rst || !checks_on)
     (queue_count + {1'b0, inflight}) <= 2'd2);
 
 endmodule

@@ -110,10 +110,21 @@ module bft_sort (
     end
   end
 
-  pair_order : assert property (@(posedge clk) disable iff (rst || clear)
+  // A random start state can break these before the first reset, so they
+  // wait for one
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+
+  pair_order : assert property (@(posedge clk) disable iff (rst || clear || !checks_on)
     (ins_valid && cand_count != 5'd0) |-> (ins_pair > last_pair));
 
-  insert_spacing : assert property (@(posedge clk) disable iff (rst)
+  insert_spacing : assert property (@(posedge clk) disable iff (rst || !checks_on)
     insert_valid |-> !ins_valid);
 
 endmodule

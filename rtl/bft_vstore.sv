@@ -47,8 +47,18 @@ module bft_vstore (
 
   assign rd_data = data_sel ? bank_data[1] : bank_data[0];
 
+  // A random start state can break these before the first reset, so they
+  // wait for one
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Writes wait while a packet is pending, and reads happen only then.
-  write_apart_from_read : assert property (@(posedge clk) disable iff (rst)
+  write_apart_from_read : assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(wr_en && rd_en));
 
 endmodule

@@ -20,7 +20,7 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-S
   --top-module tb_ctrl -Mdir "$work/obj" -o tb_ctrl \
   "$root/tests/unit/ctrl/bench_pkg.sv" \
   "$root/tests/unit/ctrl/standins.sv" \
-  "$root/tests/unit/ctrl/fakeram_256x64.sv" \
+  "$root/tb/macros/fakeram_256x64.sv" \
   "$root/tests/unit/ctrl/tb_ctrl.sv" \
   "$rtl/bft.sv" \
   "$rtl/bft_ctrl.sv" \
