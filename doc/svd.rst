@@ -294,30 +294,40 @@ that carries ``sv_last``.
 ----------------------
 
 A rotation, or a normalization pass of section 7, is issued in cycle t and
-then runs on fixed offsets from t, as the table below lists. Every product is
-formed in one registered stage.
+then runs on fixed offsets from t, as the table below lists. Every product and
+square is formed in two registered stages. The first registers the partial
+products of the operand halves and the second their sum.
 
 ==========  ===========================================================
 Offset      Step
 ==========  ===========================================================
 0 to 3      read rows 0 to 3 of columns p and q of A
-1 to 5      products and sums, complete at the end of offset 5
-6 to 8      differences, magnitudes, common scaling
-9 to 10     squares and x
-11 to 13    seed, Newton step, y
-14 to 15    cos2, sin_i, sin_q and c2, or sigma_p
-16 to 18    seed, Newton step, k
-19 to 20    c, u, s_i and s_q, or sigma_q and the U weights
-20 to 23    read rows 0 to 3 of A into the apply unit
-24 to 27    read rows 0 to 3 of V into the apply unit
-24 to 27    write rows 0 to 3 of A
-28 to 31    write rows 0 to 3 of V
+1 to 6      products and sums, complete at the end of offset 6
+7 to 9      differences and magnitudes, leading ones, common scaling
+10 to 12    squares and x
+13 to 16    seed, Newton step, y
+17 to 19    cos2, sin_i, sin_q and c2, or sigma_p
+20 to 23    seed, Newton step, k
+24 to 26    c, u, s_i and s_q, or sigma_q and the U weights
+26 to 29    read rows 0 to 3 of A into the apply unit
+30 to 33    read rows 0 to 3 of V into the apply unit
+31 to 34    write rows 0 to 3 of A
+35 to 38    write rows 0 to 3 of V
 ==========  ===========================================================
 
-A row read at offset n is written back at the end of offset n + 4. The
-read-to-write-back latency L is therefore 28 cycles. A rotation that shares a
-column with one issued in cycle t can issue in cycle t + 28, 14 cycles inside
-the limit of 42.
+A row read into the apply unit at offset n is written back at the end of
+offset n + 5. The read-to-write-back latency L is therefore 35 cycles. A
+rotation that shares a column with one issued in cycle t can issue in cycle
+t + 35, 7 cycles inside the limit of 42 and 3 inside the planned 38.
+
+The controls of the sums, the apply unit, the write-back and the singular
+value store are decoded from the issue shift register one cycle ahead and
+registered. Registers that feed many multiplier inputs or wide selects are
+kept in one copy for each group that they drive. These are the restart flags
+of the sums, the rows into the products, the coefficients and the load flags
+of the column store. In a normalization pass the weights are cleared after
+the last row of A has entered the apply products, so the rows of V are
+written back unchanged.
 
 10.2 Issue
 ----------
@@ -329,7 +339,7 @@ value that the pipeline keeps for more than one cycle is written at one offset
 and read within the next 8, so two rotations never share a register. The
 slots take turns by rounds: a slot issues both rotations of its round and then
 gives way to the other slot. A slot whose columns are not yet written back
-lets the other slot issue. A slot's round therefore starts L + 8 = 36 cycles
+lets the other slot issue. A slot's round therefore starts L + 8 = 43 cycles
 after its previous round, and the other slot's round fits in between. The
 normalization passes form a last round, issued in the same way.
 
@@ -359,17 +369,17 @@ the engine waits, so a stall delays only the changeover.
 
 The unit testbench measured the cycles from ``start`` to ``done`` with
 ``vs_wr_allow`` high, listed below. For 16 candidates they follow
-288 (3S + 1) + 200 for S sweeps.
+344 (3S + 1) + 200 for S sweeps, where 344 is 8 (L + 8).
 
 ==========  ======  ======
 Candidates  Sweeps  Cycles
 ==========  ======  ======
-16          4       3,944
-16          3       3,080
-16          2       2,216
-16          1       1,352
-2           4       518
-1           4       501
+16          4       4,672
+16          3       3,640
+16          2       2,608
+16          1       1,576
+2           4       609
+1           4       592
 0           4       2
 ==========  ======  ======
 
@@ -380,10 +390,10 @@ holds as follows, with the planned figures for the other steps.
 Step                                                     Cycles
 ======================================================  ======
 Last subfield drained, tap chosen, matrix written        250
-Refinement, 16 candidates at 4 sweeps                    3,944
+Refinement, 16 candidates at 4 sweeps                    4,672
 Winner after ``done``                                    9
 Result packet                                            40
-Total                                                    4,243
+Total                                                    4,971
 ======================================================  ======
 
 11 Special cases
@@ -440,15 +450,37 @@ and 16, all sweep counts, snr of 0, 3, 5, 8 and 15, equal scores, and
 cycles. The matrix store stand-in drives noise on ``hs_rd_data`` except in the
 cycle after ``hs_rd_en``. Every singular value, U and V word and winner
 matched the model bit for bit. With ``--corrupt`` one expected value is
-changed and the run fails. Two changed copies of the sequencer, one that
-ignores a column's write-back and one that releases columns 7 cycles early,
-each stopped the testbench on the write-back assertion. These copies are not
-kept.
+changed and the run fails. Four changed copies of the sequencer each stopped
+the testbench on an assertion. Three of them, which ignore the write-back of
+column q or release the columns of A 7 cycles or 1 cycle early, failed the
+read check of section 10.2, and the fourth, which releases the columns of V
+4 cycles early, failed the changeover check. These copies are not kept.
 
-Trial synthesis of ``bft_svd`` alone at the SS corner (0.63 V, 100 C), LVT
-cells only, 1176 ps with 35 ps setup uncertainty and a 5% late derate, gave
-30,292 cells, 5,364 of them registers, and a worst setup slack of +47 ps, on
-an 18 by 17 product of the angle unit. It was run with an internal target of
-950 ps, because at the nominal target the synthesis trades slack for area and
-its own timing report then shows -97 ps on the multipliers. The unit contains 20 multipliers of up to 18 by 20 bits
-and 7 squarers, and ``bft_cap`` one squarer of 24 bits. No placement was run.
+Trial synthesis of ``bft_svd`` and ``bft_cap`` alone used the block flow's
+SS library (0.63 V, 100 C), dont-use list and register policy, with the
+functional clock of 1176 ps, 35 ps setup uncertainty and a 5% late derate.
+Inputs arrive 150 ps after the clock edge (the matrix store data 260 ps) and
+outputs are needed 300 ps before it. The synthesis aims at a share of the
+period and spends the time that is left on smaller cells, so the slack
+depends on that aim as much as on the pipeline. The table below gives cells
+and worst setup slack in ps, by the synthesis timer with ideal clocks and
+wires by fan-out, before any repair.
+
+=============================  ===========  ======  ===========  ======
+Synthesis aim                  ``bft_svd``  Slack   ``bft_cap``  Slack
+=============================  ===========  ======  ===========  ======
+Full period (the flow's aim)   40,787       -78.5   2,742        -25.2
+80% of the period              41,854       +166.1  2,760        +212.7
+Built for a 760 ps period      42,582       +316.9  2,775        +324.6
+=============================  ===========  ======  ===========  ======
+
+At the full period every stage ends near zero slack. At 80% of the period
+every path of both units keeps more than the 150 ps that placement and the
+clock tree are expected to take, for 2.6% more cells. The worst of those paths
+run from the coefficient registers into the first stage of the apply
+products. The whole block, synthesized with the flow's script at the 80% aim,
+gave ``bft_svd`` 42,241 cells and ``bft_cap`` 2,749, and no path of either
+unit below +172 ps. ``bft_svd`` contains 20 multipliers of up to 18 by 20 bits
+and 7 squarers. ``bft_cap`` forms its 24-bit square as three products of the
+halves of the root and adds them in its noise sum, which keeps its latency.
+No placement was run.

@@ -69,7 +69,6 @@ module bft_cap (
   // --------------------------------------------------------------------------
 
   logic [23:0] root;
-  logic [47:0] square;
 
   always_ff @(posedge clk) begin
     root <= feed[0] ? value[31:8]
@@ -78,14 +77,22 @@ module bft_cap (
           : value[127:104];
   end
 
-  bft_svd_square #(.WIDTH(24), .SIGNED(1'b0)) u_square (
-    .clk(clk), .a(root), .product(square)
-  );
+  // The square is registered as three partial products of the root halves
+  // h and l, which the noise sum then adds, so the score keeps its latency.
+  logic [23:0] h_h;
+  logic [23:0] h_l;
+  logic [23:0] l_l;
+
+  always_ff @(posedge clk) begin
+    h_h <= root[23:12] * root[23:12];
+    h_l <= root[23:12] * root[11:0];
+    l_l <= root[11:0] * root[11:0];
+  end
 
   logic [48:0] power;
 
   always_ff @(posedge clk) begin
-    power <= 49'(square) + (49'd1 << (5'd16 + 5'(noise)));
+    power <= {1'b0, h_h, 24'd0} + {12'd0, h_l, 13'd0} + 49'(l_l) + (49'd1 << (5'd16 + 5'(noise)));
   end
 
   // --------------------------------------------------------------------------

@@ -32,7 +32,7 @@ module bft_svd (
   // Control
   // ==========================================================================
 
-  logic [31:1] stage;
+  logic [38:1] stage;
   logic        norm;
   logic        preload_capture;
   logic        preload_shift;
@@ -46,7 +46,6 @@ module bft_svd (
   logic [1:0]  apply_p;
   logic [1:0]  apply_q;
   logic        apply_scale;
-  logic        apply_identity;
   logic        write_active;
   logic        write_slot;
   logic        write_v;
@@ -61,7 +60,9 @@ module bft_svd (
   logic        pass_high;
   logic        pass_shift_a;
   logic        pass_shift_v;
-  logic        pass_load;
+  logic        fill_start;
+  logic        fill_slot;
+  logic        fill_end;
   logic [1:0]  identity_row;
   logic        sv_capture;
 
@@ -91,7 +92,6 @@ module bft_svd (
     .apply_p         (apply_p),
     .apply_q         (apply_q),
     .apply_scale     (apply_scale),
-    .apply_identity  (apply_identity),
     .write_active    (write_active),
     .write_slot      (write_slot),
     .write_v         (write_v),
@@ -106,7 +106,9 @@ module bft_svd (
     .pass_high       (pass_high),
     .pass_shift_a    (pass_shift_a),
     .pass_shift_v    (pass_shift_v),
-    .pass_load       (pass_load),
+    .fill_start      (fill_start),
+    .fill_slot       (fill_slot),
+    .fill_end        (fill_end),
     .identity_row    (identity_row),
     .vs_wr_allow     (vs_wr_allow),
     .vs_wr_en        (vs_wr_en),
@@ -172,6 +174,7 @@ module bft_svd (
 
     bft_svd_store u_store (
       .clk          (clk),
+      .rst          (rst),
       .scan_en      (scan_en),
       .a_shift      (a_shift),
       .v_shift      (v_shift),
@@ -181,7 +184,8 @@ module bft_svd (
       .write_q      (write_q),
       .write_p_data (result[31:0]),
       .write_q_data (result[63:32]),
-      .load         (here_pass && pass_load && (pass_shift_a || pass_shift_v)),
+      .fill_start   (fill_start && fill_slot == 1'(slot)),
+      .fill_end     (fill_end),
       .load_row     (load_row),
       .identity_row (identity_row),
       .a_head       (a_head[slot]),
@@ -221,10 +225,10 @@ module bft_svd (
     .gamma_q (gamma_q)
   );
 
-  logic [16:0] coef_u_p;
-  logic [16:0] coef_u_q;
-  logic [16:0] coef_s_i;
-  logic [16:0] coef_s_q;
+  logic [1:0][16:0] coef_u_p;
+  logic [1:0][16:0] coef_u_q;
+  logic [3:0][16:0] coef_s_i;
+  logic [3:0][16:0] coef_s_q;
   logic [3:0]  shift_p;
   logic [3:0]  shift_q;
   logic        zero_p;
@@ -233,7 +237,7 @@ module bft_svd (
 
   bft_svd_angle u_angle (
     .clk      (clk),
-    .stage    (stage),
+    .stage    (stage[31:1]),
     .norm     (norm),
     .alpha    (alpha),
     .beta     (beta),
@@ -258,7 +262,6 @@ module bft_svd (
     .shift_q  (shift_q),
     .zero_p   (zero_p),
     .zero_q   (zero_q),
-    .identity (apply_identity),
     .coef_u_p (coef_u_p),
     .coef_u_q (coef_u_q),
     .coef_s_i (coef_s_i),

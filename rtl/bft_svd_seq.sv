@@ -22,7 +22,7 @@ module bft_svd_seq (
   output logic         preload_shift,
 
   // rotation pipeline
-  output logic [31:1]  stage,
+  output logic [38:1]  stage,
   output logic         norm,
   output logic         read_active,
   output logic         read_slot,
@@ -34,7 +34,6 @@ module bft_svd_seq (
   output logic [1:0]   apply_p,
   output logic [1:0]   apply_q,
   output logic         apply_scale,
-  output logic         apply_identity,
   output logic         write_active,
   output logic         write_slot,
   output logic         write_v,
@@ -51,7 +50,9 @@ module bft_svd_seq (
   output logic         pass_high,
   output logic         pass_shift_a,
   output logic         pass_shift_v,
-  output logic         pass_load,
+  output logic         fill_start,
+  output logic         fill_slot,
+  output logic         fill_end,
   output logic [1:0]   identity_row,
 
   // vector store and results
@@ -152,7 +153,7 @@ module bft_svd_seq (
     if (rst) begin
       stage <= '0;
     end else begin
-      stage <= {stage[30:1], issue};
+      stage <= {stage[37:1], issue};
     end
   end
 
@@ -161,6 +162,7 @@ module bft_svd_seq (
   op_t op_8;
   op_t op_16;
   op_t op_24;
+  op_t op_32;
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -175,6 +177,9 @@ module bft_svd_seq (
     if (stage[24]) begin
       op_24 <= op_16;
     end
+    if (stage[32]) begin
+      op_32 <= op_24;
+    end
   end
 
   // ==========================================================================
@@ -182,38 +187,45 @@ module bft_svd_seq (
   // ==========================================================================
 
   op_t read_op;
-  op_t apply_op;
-  op_t write_op;
-  op_t sigma_op;
 
-  assign read_op      = issue ? issue_op : op_0;
-  assign read_active  = issue | (|stage[3:1]);
-  assign read_slot    = read_op.slot;
-  assign read_p       = read_op.p;
-  assign read_q       = read_op.q;
+  assign read_op     = issue ? issue_op : op_0;
+  assign read_active = issue | (|stage[3:1]);
+  assign read_slot   = read_op.slot;
+  assign read_p      = read_op.p;
+  assign read_q      = read_op.q;
 
-  assign norm         = op_0.norm;
+  assign norm = op_0.norm;
 
-  assign apply_op       = (|stage[24:20]) ? op_16 : op_24;
-  assign apply_active   = |stage[27:20];
-  assign apply_v        = |stage[27:24];
-  assign apply_slot     = apply_op.slot;
-  assign apply_p        = apply_op.p;
-  assign apply_q        = apply_op.q;
-  assign apply_scale    = (|stage[23:20]) & apply_op.norm;
-  assign apply_identity = (|stage[27:24]) & apply_op.norm;
+  // The apply, write and singular value controls are decoded one offset
+  // ahead and registered, so that the wide selects they drive start at a
+  // register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apply_active <= 1'b0;
+      apply_v      <= 1'b0;
+      write_active <= 1'b0;
+      write_v      <= 1'b0;
+      sigma_write  <= 1'b0;
+    end else begin
+      apply_active <= |stage[32:25];
+      apply_v      <= |stage[32:29];
+      write_active <= |stage[37:30];
+      write_v      <= |stage[37:34];
+      sigma_write  <= (stage[19] & op_16.norm) | (stage[26] & op_24.norm);
+    end
+  end
 
-  assign write_op     = stage[24] ? op_16 : op_24;
-  assign write_active = |stage[31:24];
-  assign write_v      = |stage[31:28];
-  assign write_slot   = write_op.slot;
-  assign write_p      = write_op.p;
-  assign write_q      = write_op.q;
-
-  assign sigma_op     = stage[16] ? op_8 : op_16;
-  assign sigma_write  = (stage[16] | stage[21]) & sigma_op.norm;
-  assign sigma_slot   = sigma_op.slot;
-  assign sigma_column = stage[16] ? sigma_op.p : sigma_op.q;
+  always_ff @(posedge clk) begin
+    apply_slot   <= op_24.slot;
+    apply_p      <= op_24.p;
+    apply_q      <= op_24.q;
+    apply_scale  <= (|stage[28:25]) & op_24.norm;
+    write_slot   <= (|stage[32:30]) ? op_24.slot : op_32.slot;
+    write_p      <= (|stage[32:30]) ? op_24.p : op_32.p;
+    write_q      <= (|stage[32:30]) ? op_24.q : op_32.q;
+    sigma_slot   <= stage[19] ? op_16.slot : op_24.slot;
+    sigma_column <= stage[19] ? op_16.p : op_24.q;
+  end
 
   // ==========================================================================
   // Changeover passes
@@ -222,6 +234,7 @@ module bft_svd_seq (
   logic       pass_active;
   logic       pass_output;
   logic [3:0] pass_count;
+  logic       pass_load;
   logic [3:0] pass_rank;
   logic [7:0] pass_pair;
 
@@ -259,6 +272,9 @@ module bft_svd_seq (
   assign pass_shift_v = pass_step && (pass_output ? (pass_count[3] && pass_count[0]) : 1'b1);
   assign identity_row = pass_output ? pass_count[2:1] : pass_count[1:0];
   assign preload_shift = pass_shift_a && pass_load;
+  assign fill_start    = pass_start && preload_full;
+  assign fill_slot     = pass_start_slot;
+  assign fill_end      = pass_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -301,8 +317,8 @@ module bft_svd_seq (
     assign issued        = issue && issue_slot == 1'(slot);
     assign passed        = pass_end && pass_slot == 1'(slot);
     assign issue_columns = issued ? (4'(1) << issue_op.p) | (4'(1) << issue_op.q) : 4'd0;
-    assign a_clear       = (stage[27] && op_24.slot == 1'(slot)) ? (4'(1) << op_24.p) | (4'(1) << op_24.q) : 4'd0;
-    assign v_clear       = (stage[31] && op_24.slot == 1'(slot)) ? (4'(1) << op_24.p) | (4'(1) << op_24.q) : 4'd0;
+    assign a_clear       = (stage[34] && op_32.slot == 1'(slot)) ? (4'(1) << op_32.p) | (4'(1) << op_32.q) : 4'd0;
+    assign v_clear       = (stage[38] && op_32.slot == 1'(slot)) ? (4'(1) << op_32.p) | (4'(1) << op_32.q) : 4'd0;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -480,14 +496,16 @@ module bft_svd_seq (
     a_pending = (stage[8] && touches(op_0, slot, column))
              || (|stage[16:9] && touches(op_8, slot, column))
              || (|stage[24:17] && touches(op_16, slot, column))
-             || (|stage[27:25] && touches(op_24, slot, column));
+             || (|stage[32:25] && touches(op_24, slot, column))
+             || (|stage[34:33] && touches(op_32, slot, column));
   endfunction
 
   function automatic logic in_flight(input logic slot);
     in_flight = (|stage[8:1] && op_0.slot == slot)
              || (|stage[16:9] && op_8.slot == slot)
              || (|stage[24:17] && op_16.slot == slot)
-             || (|stage[31:25] && op_24.slot == slot);
+             || (|stage[32:25] && op_24.slot == slot)
+             || (|stage[38:33] && op_32.slot == slot);
   endfunction
 
   logic a_read_early;
@@ -497,8 +515,8 @@ module bft_svd_seq (
   // always_comb, so the functions' reads of stage and op_* wake the checks
   always_comb begin
     a_read_early    = issue && (a_pending(issue_slot, issue_op.p) || a_pending(issue_slot, issue_op.q));
-    v_read_early    = stage[24] && |stage[31:25]
-                   && (touches(op_24, op_16.slot, op_16.p) || touches(op_24, op_16.slot, op_16.q));
+    v_read_early    = stage[30] && |stage[38:31]
+                   && (touches(op_32, op_24.slot, op_24.p) || touches(op_32, op_24.slot, op_24.q));
     pass_read_early = pass_step && in_flight(pass_slot);
   end
 

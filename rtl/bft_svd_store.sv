@@ -4,6 +4,7 @@
 
 module bft_svd_store (
   input  logic         clk,
+  input  logic         rst,
   input  logic         scan_en,
   input  logic [3:0]   a_shift,
   input  logic [3:0]   v_shift,
@@ -13,7 +14,8 @@ module bft_svd_store (
   input  logic [1:0]   write_q,
   input  logic [31:0]  write_p_data,
   input  logic [31:0]  write_q_data,
-  input  logic         load,
+  input  logic         fill_start,
+  input  logic         fill_end,
   input  logic [127:0] load_row,
   input  logic [1:0]   identity_row,
   output logic [127:0] a_head,
@@ -28,6 +30,25 @@ module bft_svd_store (
   // in any pair, so each takes one write source only.
   for (genvar column = 0; column < 4; column++) begin : g_column
 
+    // A pass that loads the next candidate sets these flags for its whole
+    // length, one copy for each column of A and of V. The tail selects need
+    // no shift condition, since a column without a shift ignores its tail.
+    logic a_fill;
+    logic v_fill;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        a_fill <= 1'b0;
+        v_fill <= 1'b0;
+      end else if (fill_start) begin
+        a_fill <= 1'b1;
+        v_fill <= 1'b1;
+      end else if (fill_end) begin
+        a_fill <= 1'b0;
+        v_fill <= 1'b0;
+      end
+    end
+
     // A column
     logic        a_clock;
     logic [31:0] a_rows [4];
@@ -35,7 +56,7 @@ module bft_svd_store (
 
     always_comb begin
       a_tail = a_rows[0];
-      if (load) begin
+      if (a_fill) begin
         a_tail = load_row[32*column +: 32];
       end else if (a_write && column != 3 && write_p == 2'(column)) begin
         a_tail = write_p_data;
@@ -67,7 +88,7 @@ module bft_svd_store (
 
     always_comb begin
       v_tail = v_rows[0];
-      if (load) begin
+      if (v_fill) begin
         v_tail = (identity_row == 2'(column)) ? ONE : 32'd0;
       end else if (v_write && column != 3 && write_p == 2'(column)) begin
         v_tail = write_p_data;

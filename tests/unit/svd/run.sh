@@ -2,11 +2,11 @@
 # ============================================================================
 # run.sh : build and run the SVD unit bench
 # ============================================================================
-# Usage: tests/unit/svd/run.sh [--corrupt]   (from the repository root)
+# Usage: tests/unit/svd/run.sh [--corrupt]   (SVD_UNIT_OUT sets the build folder)
 
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/svd/unit"
+out="${SVD_UNIT_OUT:-$root/build/svd/unit}"
 mkdir -p "$out"
 
 python3 "$root/model/svd.py" tables "$root/rtl" --check
