@@ -84,6 +84,11 @@ read_rtl -top $top -parameter TAPS=$env(TAPS) {*}$rtl_files
 
 read_sdc -read_dir $env(SYNTH_SDC_READ_DIR) $env(SYNTH_SDC)
 
+# Aim at 80% of the period: at the full period the tool spends the spare time
+# on area and the fan-out timer lands 50 to 80 ps short, which placement only
+# widens. The held 20% is the synthesis-to-placement margin.
+set_layout_estimate -figures {aim 0.8}
+
 synthesize -effort $env(SYNTH_EFFORT) -stages [file join $out stages]
 
 # ---------------------------------------------------------------------------
