@@ -233,6 +233,16 @@ module bft_cap (
 
   assign win_score = {15'd0, best_score};
 
-  sv_while_scoring : assert property (@(posedge clk) disable iff (rst) sv_valid |-> (feed == 4'd0 && step[5:0] == 6'd0));
+  // A random start state can break these before the first reset, so they
+  // wait for one
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  sv_while_scoring : assert property (@(posedge clk) disable iff (rst || !checks_on) sv_valid |-> (feed == 4'd0 && step[5:0] == 6'd0));
 
 endmodule

@@ -147,6 +147,16 @@ module bft_svd (
   logic [3:0]   apply_mask [2];
   logic [3:0]   write_mask [2];
 
+  // A random start state can break these before the first reset, so they
+  // wait for one
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     logic [3:0] a_shift;
     logic [3:0] v_shift;
@@ -193,7 +203,7 @@ module bft_svd (
     );
 
     // A column shifts for one reason at a time
-    shift_sources_apart : assert property (@(posedge clk) disable iff (rst)
+    shift_sources_apart : assert property (@(posedge clk) disable iff (rst || !checks_on)
       (read_mask[slot] & (apply_v ? 4'd0 : apply_mask[slot])) == 4'd0
       && (read_mask[slot] & (write_v ? 4'd0 : write_mask[slot])) == 4'd0
       && (apply_v != write_v || (apply_mask[slot] & write_mask[slot]) == 4'd0)

@@ -485,6 +485,16 @@ module bft_svd_seq (
   // Checks
   // ==========================================================================
 
+  // A random start state can break these before the first reset, so they
+  // wait for one
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The busy flags gate the issue. These checks use the operations that the
   // pipeline holds instead: a read of a column while an operation in flight
   // has still to write it back fails (review finding R2).
@@ -520,9 +530,9 @@ module bft_svd_seq (
     pass_read_early = pass_step && in_flight(pass_slot);
   end
 
-  read_after_write_back : assert property (@(posedge clk) disable iff (rst) !a_read_early);
-  v_read_after_write_back : assert property (@(posedge clk) disable iff (rst) !v_read_early);
-  pass_after_write_back : assert property (@(posedge clk) disable iff (rst) !pass_read_early);
-  issue_spacing : assert property (@(posedge clk) disable iff (rst) issue |-> ~|stage[7:1]);
+  read_after_write_back : assert property (@(posedge clk) disable iff (rst || !checks_on) !a_read_early);
+  v_read_after_write_back : assert property (@(posedge clk) disable iff (rst || !checks_on) !v_read_early);
+  pass_after_write_back : assert property (@(posedge clk) disable iff (rst || !checks_on) !pass_read_early);
+  issue_spacing : assert property (@(posedge clk) disable iff (rst || !checks_on) issue |-> ~|stage[7:1]);
 
 endmodule
