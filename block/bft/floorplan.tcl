@@ -1,0 +1,382 @@
+# ===========================================================================
+# floorplan.tcl : bft outline, regions and macro placement
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Plan figures
+# ---------------------------------------------------------------------------
+
+set target_utilization  0.53
+set aspect_ratio        [expr {164.0 / 196.0}]
+set notch_width_share   [expr {1.0 / 3.0}]
+set notch_height_share  0.40
+set core_margin         1.08
+set site_width          0.054
+set row_height          0.27
+set row_halo_x          0.54
+set row_halo_y          1.08
+set min_row_width       14.0
+
+# Hold buffers in front of each macro input, sized for about 50 ps
+set hold_buffers_per_input  5
+set hold_buffer_master      BUFx2_ASAP7_75t_L
+set hold_buffer_density     0.5
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# ---------------------------------------------------------------------------
+# Area from the netlist
+# ---------------------------------------------------------------------------
+
+# Scan flops replace the plain ones after the floorplan, so their extra
+# area is counted here.
+set cell_area  0.0
+set scan_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavor]} {
+    set twin [$db findMaster SDFHx${drive}_$flavor]
+    set scan_area [expr {$scan_area + ([$twin getWidth] - [$master getWidth]) \
+                                      * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+
+# Taps stand at the tap pitch in every row. Endcaps close both ends of every
+# row and of every row piece that a macro cuts.
+set tap_master   [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_width    [expr {[$tap_master getWidth] / double($dbu)}]
+set tap_area     [expr {$tap_width * $row_height}]
+set macro_rows   0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_rows [expr {int(ceil([[$inst getMaster] getHeight] / double($dbu) / $row_height))}]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# The core is the L-shaped die less the margin on every edge, the notch's
+# inner edges included. Width is found by bisection, then snapped to sites
+# and rows so that the core and the notch fall on the placement grid.
+proc utilization_at {width} {
+  global aspect_ratio notch_width_share notch_height_share core_margin row_height
+  global cell_area scan_area macro_area tap_area tap_width macro_rows
+  set height [expr {$aspect_ratio * $width}]
+  set core   [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) \
+                    - $notch_width_share * $width * $notch_height_share * $height}]
+  set rows   [expr {($height - 2 * $core_margin) / $row_height}]
+  set taps   [expr {($core - $macro_area) / $row_height / (2.0 * $::env(TAP_DISTANCE)) \
+                    + 2 * ($rows + $macro_rows)}]
+  return [expr {($cell_area + $scan_area + $macro_area + $taps * $tap_area) / $core}]
+}
+
+set low  10.0
+set high 2000.0
+while {$high - $low > 0.001} {
+  set middle [expr {($low + $high) / 2.0}]
+  if {[utilization_at $middle] > $target_utilization} {
+    set low $middle
+  } else {
+    set high $middle
+  }
+}
+
+set die_width    [snap $high $site_width]
+set die_height   [snap [expr {$aspect_ratio * $die_width}] $row_height]
+set notch_width  [snap [expr {$notch_width_share * $die_width}] $site_width]
+set notch_height [snap [expr {$notch_height_share * $die_height}] $row_height]
+set notch_x      [expr {$die_width - $notch_width}]
+set notch_y      [expr {$die_height - $notch_height}]
+set m            $core_margin
+
+set die_polygon [list 0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y \
+                      $notch_x $die_height  0 $die_height]
+set core_polygon [list $m $m  [expr {$die_width - $m}] $m \
+                       [expr {$die_width - $m}] [expr {$notch_y - $m}] \
+                       [expr {$notch_x - $m}] [expr {$notch_y - $m}] \
+                       [expr {$notch_x - $m}] [expr {$die_height - $m}] \
+                       $m [expr {$die_height - $m}]]
+set core_l_area [expr {($die_width - 2 * $m) * ($die_height - 2 * $m) - $notch_width * $notch_height}]
+
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $::env(PLACE_SITE)
+source $::env(TRACKS_TCL)
+
+puts [format "floorplan: cells %.0f um2, scan %.0f um2, macros %.0f um2" \
+        $cell_area $scan_area $macro_area]
+puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, L core %.0f um2" \
+        $die_width $die_height $notch_width $notch_height $core_l_area]
+
+# ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+
+# Boxes in microns from the die's origin, {x1 y1 x2 y2}. The matrix store is
+# set by its macro stack, and the rest follow the plan's shares of W and H.
+set W $die_width
+set H $die_height
+
+set ram_master      [$db findMaster fakeram_256x64]
+set ram_width       [expr {[$ram_master getWidth] / double($dbu)}]
+set ram_height      [expr {[$ram_master getHeight] / double($dbu)}]
+set vector_master   [$db findMaster fakeram7_128x64]
+set vector_width    [expr {[$vector_master getWidth] / double($dbu)}]
+set vector_height   [expr {[$vector_master getHeight] / double($dbu)}]
+set fifo_master     [$db findMaster fakeregfile_64x64]
+set fifo_width      [expr {[$fifo_master getWidth] / double($dbu)}]
+set fifo_height     [expr {[$fifo_master getHeight] / double($dbu)}]
+
+# Two channels between four columns. A channel must keep rows of at least
+# the tap width after the row halo on both sides.
+set channel_min   [snap_up [expr {$min_row_width + 2 * $row_halo_x + $site_width}] $site_width]
+set channel_width [expr {max($channel_min, \
+                    floor((0.5 * $W - $m - 4 * $ram_width) / 2.0 / $site_width) * $site_width)}]
+set store_east    [expr {$m + 4 * $ram_width + 2 * $channel_width}]
+set store_top     [expr {$m + 2 * $ram_height + $row_halo_y}]
+
+set region(matrix_store)     [list 0 0 $store_east $store_top]
+set region(svd)              [list 0 $store_top [expr {0.45 * $W}] [expr {0.8 * $H}]]
+set region(west_band)        [list 0 [expr {0.8 * $H}] [expr {0.45 * $W}] $H]
+set region(correlator_south) [list $store_east 0 $W $notch_y]
+set region(correlator_north) [list [expr {0.45 * $W}] $notch_y $notch_x $H]
+
+foreach name [lsort [array names region]] {
+  puts [format "floorplan: region %-17s %7.2f %7.2f %7.2f %7.2f" $name {*}$region($name)]
+}
+
+# ---------------------------------------------------------------------------
+# Macro queries
+# ---------------------------------------------------------------------------
+
+proc macros_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# A FIFO belongs to the receive chain whose port reaches its write data,
+# through at most a few cells.
+proc chain_of_fifo {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[string match wdata_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^rx(\d)_} [$bterm getName] -> chain]} {
+          return $chain
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  error "floorplan: no receive chain reaches $name"
+}
+
+set matrix_macros [macros_of fakeram_256x64]
+set vector_macros [macros_of fakeram7_128x64]
+set fifo_macros   [macros_of fakeregfile_64x64]
+if {[llength $matrix_macros] != 8 || [llength $vector_macros] != 2 || [llength $fifo_macros] != 4} {
+  error "floorplan: expected 8, 2 and 4 macros, found\
+         [llength $matrix_macros], [llength $vector_macros] and [llength $fifo_macros]"
+}
+foreach name $fifo_macros {
+  set fifo_of_chain([chain_of_fifo $name]) $name
+}
+if {[lsort [array names fifo_of_chain]] ne {0 1 2 3}} {
+  error "floorplan: FIFOs map to chains [array names fifo_of_chain]"
+}
+
+# ---------------------------------------------------------------------------
+# Macro placement
+# ---------------------------------------------------------------------------
+
+# Every macro keeps its pins on the west edge (R0) or turns them east (MY).
+# Rows of macros go on multiples of the M4 pitch, which puts their M4 pins
+# on tracks; those flush with a top edge are snapped down into the core.
+# Pin-side keep-outs hold normal logic back so that hold buffers can go
+# there later. The placer avoids them, and detailed placement may fill them.
+set macro_plan {}
+set pin_pitch  [expr {[[[$db getTech] findLayer M4] getPitch] / double($dbu)}]
+
+proc keep_out_depth {master} {
+  global hold_buffers_per_input hold_buffer_master hold_buffer_density dbu site_width
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"
+        && ![string match *clk* [$mterm getName]]} {
+      incr inputs
+    }
+  }
+  set buffer [[ord::get_db] findMaster $hold_buffer_master]
+  set buffer_area [expr {[$buffer getWidth] * [$buffer getHeight] / double($dbu * $dbu)}]
+  set edge [expr {[$master getHeight] / double($dbu)}]
+  set depth [expr {$inputs * $hold_buffers_per_input * $buffer_area / $edge / $hold_buffer_density}]
+  return [snap_up [expr {max($depth, 1.0)}] $site_width]
+}
+
+proc put_macro {name x y orientation} {
+  global macro_plan m W H notch_x notch_y dbu
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set x2 [expr {[$box xMax] / double($dbu)}]
+  set y2 [expr {[$box yMax] / double($dbu)}]
+  set eps 1e-6
+  if {$x1 < $m - $eps || $y1 < $m - $eps || $x2 > $W - $m + $eps || $y2 > $H - $m + $eps
+      || ($x2 > $notch_x - $m + $eps && $y2 > $notch_y - $m + $eps)} {
+    error "floorplan: $name at $x1 $y1 $x2 $y2 leaves the core"
+  }
+  lappend macro_plan $name
+}
+
+# Matrix store, columns of two, pins into the two channels
+set column_x [list $m \
+                   [expr {$m + $ram_width + $channel_width}] \
+                   [expr {$m + 2 * $ram_width + $channel_width}] \
+                   [expr {$m + 3 * $ram_width + 2 * $channel_width}]]
+set column_orientation {MY R0 MY R0}
+foreach name $matrix_macros index {0 1 2 3 4 5 6 7} {
+  set column [expr {$index / 2}]
+  set y [snap_up [expr {$m + ($index % 2) * $ram_height}] $pin_pitch]
+  put_macro $name [lindex $column_x $column] $y [lindex $column_orientation $column]
+}
+
+# Vector store in the west band's corner, sharing one channel
+set vector_y [snap_down [expr {$H - $m - $vector_height}] $pin_pitch]
+put_macro [lindex $vector_macros 0] $m $vector_y MY
+put_macro [lindex $vector_macros 1] [expr {$m + $vector_width + $channel_width}] $vector_y R0
+
+# FIFOs of chains 0 and 1 under the notch's south edge, chain 1 flush east
+set fifo_top  [snap_down [expr {$notch_y - $m - $fifo_height}] $pin_pitch]
+set fifo_1_x  [expr {$W - $m - $fifo_width}]
+set fifo_gap  [expr {($fifo_1_x - ($notch_x - $m) - $fifo_width) / 2.0}]
+set fifo_0_x  [snap [expr {$notch_x - $m + $fifo_gap}] $site_width]
+put_macro $fifo_of_chain(0) $fifo_0_x $fifo_top R0
+put_macro $fifo_of_chain(1) $fifo_1_x $fifo_top R0
+
+# FIFOs of chains 2 and 3 beside the notch's west edge, chain 3 flush north
+set fifo_east [expr {$notch_x - $m - $fifo_width}]
+put_macro $fifo_of_chain(2) $fifo_east [snap_up [expr {$notch_y - $m}] $pin_pitch] R0
+put_macro $fifo_of_chain(3) $fifo_east [snap_down [expr {$H - $m - $fifo_height}] $pin_pitch] R0
+
+# ---------------------------------------------------------------------------
+# Keep-outs
+# ---------------------------------------------------------------------------
+
+foreach name $macro_plan {
+  set inst   [$block findInst $name]
+  set box    [$inst getBBox]
+  set depth  [expr {round([keep_out_depth [$inst getMaster]] * $dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [$box xMax]
+    set x2 [expr {[$box xMax] + $depth}]
+  } else {
+    set x1 [expr {[$box xMin] - $depth}]
+    set x2 [$box xMin]
+  }
+  set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+  $blockage setSoft
+  odb::dbBox_create $inst [expr {round($row_halo_x * $dbu)}] [expr {round($row_halo_y * $dbu)}] \
+                          [expr {round($row_halo_x * $dbu)}] [expr {round($row_halo_y * $dbu)}]
+  puts [format "floorplan: %-40s %-3s at %8.3f %8.3f, pin keep-out %.2f um" $name \
+          [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+          [expr {$depth / double($dbu)}]]
+}
+
+# ---------------------------------------------------------------------------
+# Region shares
+# ---------------------------------------------------------------------------
+
+# Cell area of each region's units, found by instance name, against the
+# region's free area. At the core's mean density a region's share should
+# match its units' share; the log shows where the synthesized units differ.
+set unit_regions {
+  {^u_(svd|cap)[./]}                         svd
+  {^u_(vstore|result|regs)[./]}              west_band
+  {^u_hstore[./]}                            matrix_store
+  {^(u_corr[./]g_chain|g_fifo)\\?\[[23]}     correlator_north
+}
+foreach name [array names region] {
+  set unit_area($name) 0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set home correlator_south
+  foreach {pattern name} $unit_regions {
+    if {[regexp $pattern [$inst getName]]} {
+      set home $name
+      break
+    }
+  }
+  set unit_area($home) [expr {$unit_area($home) + [$master getWidth] * [$master getHeight] \
+                                                  / double($dbu * $dbu)}]
+}
+set mean_density [expr {$cell_area / ($core_l_area - $macro_area)}]
+foreach name [lsort [array names region]] {
+  lassign $region($name) x1 y1 x2 y2
+  set free [expr {(min($x2, $W - $m) - max($x1, $m)) * (min($y2, $H - $m) - max($y1, $m))}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {$cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2} {
+        set free [expr {$free - [$box dx] * [$box dy] / double($dbu * $dbu)}]
+      }
+    }
+  }
+  puts [format "floorplan: %-17s units %6.0f um2 in %6.0f um2 free, density %.2f against %.2f" \
+          $name $unit_area($name) $free [expr {$unit_area($name) / $free}] $mean_density]
+}
+
+# Rows stop a halo short of every macro, and pieces narrower than a tap
+# pitch allows are removed, so every row left gets its taps.
+cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y -row_min_width $min_row_width

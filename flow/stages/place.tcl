@@ -1,0 +1,56 @@
+# ===========================================================================
+# place.tcl : placement, scan stitching and setup repair
+# ===========================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(SDC_FUNC)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join $::env(BLOCK_DIR) margins.tcl]
+
+# Tie cells
+insert_tiecells
+
+# First placement, for stitching
+global_placement -density $::env(PLACE_DENSITY)
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Every port and endpoint constrained, the scan ports included
+if {![check_setup -verbose]} {
+  error "place: the constraints leave ports or endpoints untimed"
+}
+
+# Timing- and routability-driven placement
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Electrical repair, the scan enable tree included
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+# Setup repair to the stage margin
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+check_placement -verbose
+
+# Reports at the slow corner
+estimate_parasitics -placement
+set report [file join $::env(RESULTS_DIR) timing.rpt]
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_design_area >> $report
+puts [format "place: utilization %.2f %% of the core polygon" [core_utilization]]
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+write_stage
