@@ -216,6 +216,9 @@ eqcheck-place: $(EQCHECK_PLACE)/pass
 # defines is listed in LAYOUT_STAGES, and the rest fail here with a note.
 LAYOUT_STAGES_ALL = floorplan pdn place cts grt route finish
 -include flow/layout.mk
+-include flow/backend.mk
+-include flow/checks.mk
+-include flow/ci.mk
 
 .PHONY: $(LAYOUT_STAGES_ALL)
 $(filter-out $(LAYOUT_STAGES),$(LAYOUT_STAGES_ALL)):

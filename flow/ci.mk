@@ -1,0 +1,24 @@
+# ===========================================================================
+# ci.mk : continuous integration and sign-off entry points
+# ===========================================================================
+
+GUARD_DIR := $(BLOCK_BUILD)/guards
+
+# A name lookup that misses, in any mode's SDC, is a fault of the flow
+SDC_MISS_PATTERN = \[WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)
+
+# ---------------------------------------------------------------------------
+# Placed-design guards
+# ---------------------------------------------------------------------------
+
+.PHONY: place-guards
+place-guards: $(PLACE_DB)
+	@mkdir -p $(GUARD_DIR)
+	env GUARD_DB=$(PLACE_DB) GUARD_SDC="$(SDC_FUNC) $(SDC_SHIFT)" \
+	    $(OPENROAD_EXE) -exit scripts/check_place_guards.tcl > $(GUARD_DIR)/guards.log 2>&1 \
+	    || { grep -E "^(PASS|FAIL)|ERROR|Error" $(GUARD_DIR)/guards.log >&2; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(GUARD_DIR)/guards.log
+	@if grep -E "$(SDC_MISS_PATTERN)" $(GUARD_DIR)/guards.log $(PLACE_DIR)/stage.log; then \
+	    echo "FAIL sdc_names            a constraint matches nothing"; exit 1; \
+	 else echo "PASS sdc_names            every constraint matches"; fi
+	@grep -q "^place_guards: PASS" $(GUARD_DIR)/guards.log
