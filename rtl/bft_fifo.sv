@@ -1,0 +1,148 @@
+// ===========================================================================
+// bft_fifo.sv : two-clock sample FIFO, 64 words
+// ===========================================================================
+
+module bft_fifo (
+  input  logic        clk_wr,
+  input  logic        wr_rst,
+  input  logic        wr_valid,
+  input  logic [63:0] wr_data,
+  input  logic        clk_rd,
+  input  logic        rd_rst,
+  output logic        rd_valid,
+  output logic [63:0] rd_data,
+  output logic        rd_overflow,
+  input  logic        scan_en
+);
+
+  logic [6:0] wr_bin;
+  logic [6:0] wr_gray;
+  logic [6:0] wr_bin_next;
+  logic [6:0] rd_gray_at_wr;
+  logic       full;
+  logic       write;
+  logic [7:0] drop_bin;
+  logic [7:0] drop_bin_next;
+  logic [7:0] drop_gray;
+
+  logic [6:0] rd_bin;
+  logic [6:0] rd_gray;
+  logic [6:0] rd_bin_next;
+  logic [6:0] wr_gray_at_rd;
+  logic       empty;
+  logic       read;
+  logic [7:0] drop_gray_at_rd;
+  logic [7:0] drop_seen;
+  logic [7:0] drop_reported;
+
+  logic       wr_gclk;
+  logic       rd_gclk;
+
+  // ---------------------------------------------------------------------------
+  // Pointer crossings
+  // ---------------------------------------------------------------------------
+
+  for (genvar i = 0; i < 7; i++) begin : g_ptr_sync
+    bft_sync u_rd_to_wr (.clk(clk_wr), .d(rd_gray[i]), .q(rd_gray_at_wr[i]));
+    bft_sync u_wr_to_rd (.clk(clk_rd), .d(wr_gray[i]), .q(wr_gray_at_rd[i]));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write side
+  // ---------------------------------------------------------------------------
+
+  assign full        = wr_gray == {~rd_gray_at_wr[6:5], rd_gray_at_wr[4:0]};
+  assign write       = wr_valid & ~full & ~wr_rst;
+  assign wr_bin_next   = wr_bin + 7'd1;
+  assign drop_bin_next = drop_bin + 8'd1;
+
+  always_ff @(posedge clk_wr) begin
+    if (wr_rst) begin
+      wr_bin    <= '0;
+      wr_gray   <= '0;
+      drop_bin  <= '0;
+      drop_gray <= '0;
+    end else begin
+      if (write) begin
+        wr_bin  <= wr_bin_next;
+        wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+      end
+      if (wr_valid & full) begin
+        drop_bin  <= drop_bin_next;
+        drop_gray <= drop_bin_next ^ (drop_bin_next >> 1);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read side
+  // ---------------------------------------------------------------------------
+
+  assign empty       = rd_gray == wr_gray_at_rd;
+  assign read        = ~empty & ~rd_rst;
+  assign rd_bin_next = rd_bin + 7'd1;
+
+  always_ff @(posedge clk_rd) begin
+    if (rd_rst) begin
+      rd_bin   <= '0;
+      rd_gray  <= '0;
+      rd_valid <= 1'b0;
+    end else begin
+      if (read) begin
+        rd_bin  <= rd_bin_next;
+        rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      end
+      rd_valid <= read;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Overflow count
+  // ---------------------------------------------------------------------------
+
+  // Dropped words are counted in Gray code, which crosses like a pointer.
+  // A FIFO overflows mostly while the core clock is stopped, so a single
+  // toggle would lose drops. The count keeps up to 255 of them.
+  for (genvar i = 0; i < 8; i++) begin : g_drop_sync
+    bft_sync u_drop_sync (.clk(clk_rd), .d(drop_gray[i]), .q(drop_gray_at_rd[i]));
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      drop_seen[i] = ^(drop_gray_at_rd >> i);
+    end
+  end
+
+  always_ff @(posedge clk_rd) begin
+    if (rd_rst) begin
+      drop_reported <= drop_seen;
+      rd_overflow   <= 1'b0;
+    end else begin
+      rd_overflow <= drop_reported != drop_seen;
+      if (drop_reported != drop_seen) begin
+        drop_reported <= drop_reported + 8'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macro
+  // ---------------------------------------------------------------------------
+
+  // The macro's clock pins draw power on every edge, whatever the enables, so
+  // each clock is gated by its own enable.
+  bft_clock_gate u_wr_gate (.clk(clk_wr), .enable(write), .scan_en(scan_en), .gclk(wr_gclk));
+  bft_clock_gate u_rd_gate (.clk(clk_rd), .enable(read),  .scan_en(scan_en), .gclk(rd_gclk));
+
+  bft_regfile_64x64 u_ram (
+    .wclk  (wr_gclk),
+    .wen   (write),
+    .waddr (wr_bin[5:0]),
+    .wdata (wr_data),
+    .rclk  (rd_gclk),
+    .ren   (read),
+    .raddr (rd_bin[5:0]),
+    .rdata (rd_data)
+  );
+
+endmodule
