@@ -197,7 +197,8 @@ Port                    Dir     Meaning
 ``clk_rd``, ``rd_rst``  in      core clock and read-side reset
 ``rd_valid``            out     a word leaves the FIFO in this cycle
 ``rd_data[63:0]``       out     that word
-``rd_overflow``         out     pulse, core domain, one for each dropped word
+``rd_overflow``         out     core domain, words were dropped
+``rd_drops[15:0]``      out     with ``rd_overflow``, how many words
 ``scan_en``             in      test enable of the unit's clock gates
 ======================  ======  ==================================================
 
@@ -205,10 +206,12 @@ A word written at a ``clk_sample`` edge leaves the FIFO in the third or
 fourth core cycle that starts after that edge, depending on the phase of the
 two clocks. A word that finds the FIFO full is dropped and counted in the
 write domain. The count crosses into the core domain in Gray code, one bit
-changing per dropped word, and the read side gives one ``rd_overflow`` pulse
-per cycle until it has reported every dropped word. A FIFO overflows mostly
-while the core clock is stopped, so the count keeps up to 255 unreported
-words. Either reset clears its own side, and the read side takes the count as
+changing per dropped word. The read side compares the count with the one
+it reported last and gives the difference on ``rd_drops`` with one
+``rd_overflow`` pulse, so every drop is reported a few cycles after the core
+clock runs again. A FIFO overflows mostly
+while the core clock is stopped, so the count is 16 bits wide and keeps up
+to 65,535 unreported words. Either reset clears its own side, and the read side takes the count as
 reported while it is in reset. The top level resets both sides whenever
 either domain is in reset.
 

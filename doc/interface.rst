@@ -103,7 +103,8 @@ byte and Q in the high byte, both two's complement. The stream has no back
 pressure. Each chain's words enter a 64-word FIFO that the core domain empties
 at up to 1.93 times the peak word rate, so a FIFO overflows only while the
 core domain is in reset or its clock is stopped. A word that finds the FIFO
-full is dropped and counted in ``OVERFLOWS``.
+full is dropped and counted in ``OVERFLOWS``. The count is exact for up to
+65,535 words dropped while the core clock is stopped.
 
 Words arriving outside a field are read and discarded. The four rx valids must
 all be 0 from 20 ns before until 5 ns after the ``clk_core`` edge that samples

@@ -81,7 +81,8 @@ Port                    Dir     Meaning
 ``clk_rd``, ``rd_rst``  in      core clock and read-side reset
 ``rd_valid``            out     a word leaves the FIFO in this cycle
 ``rd_data[63:0]``       out     that word
-``rd_overflow``         out     pulse, core domain, one for each dropped word
+``rd_overflow``         out     core domain, words were dropped
+``rd_drops[15:0]``      out     with ``rd_overflow``, how many words
 ``scan_en``             in      test enable of the unit's clock gates
 ======================  ======  ==================================================
 

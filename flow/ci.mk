@@ -22,3 +22,15 @@ place-guards: $(PLACE_DB)
 	    echo "FAIL sdc_names            a constraint matches nothing"; exit 1; \
 	 else echo "PASS sdc_names            every constraint matches"; fi
 	@grep -q "^place_guards: PASS" $(GUARD_DIR)/guards.log
+
+# ---------------------------------------------------------------------------
+# Checks of every landing
+# ---------------------------------------------------------------------------
+
+.PHONY: check
+check:
+	scripts/ci_check.sh
+
+# The placement stage writes its netlist beside its database
+$(PLACED_NETLIST): $(PLACE_DB)
+	@test -s $@

@@ -159,6 +159,7 @@ module bft #(
   logic [3:0]   word_valid;
   logic [255:0] word_data;
   logic [3:0]   overflow;
+  logic [63:0]  drops;
 
   for (genvar chain = 0; chain < 4; chain++) begin : g_fifo
     bft_fifo u_fifo (
@@ -171,6 +172,7 @@ module bft #(
       .rd_valid    (word_valid[chain]),
       .rd_data     (word_data[64*chain +: 64]),
       .rd_overflow (overflow[chain]),
+      .rd_drops    (drops[16*chain +: 16]),
       .scan_en     (scan_en)
     );
   end
@@ -479,6 +481,7 @@ module bft #(
     .event_refused  (event_refused),
     .event_abort    (event_abort),
     .overflow       (overflow),
+    .drops          (drops),
     .host_req       (host_req),
     .host_pair      (host_pair),
     .host_entry     (host_entry),

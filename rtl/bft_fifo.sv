@@ -12,6 +12,7 @@ module bft_fifo (
   output logic        rd_valid,
   output logic [63:0] rd_data,
   output logic        rd_overflow,
+  output logic [15:0] rd_drops,
   input  logic        scan_en
 );
 
@@ -21,9 +22,9 @@ module bft_fifo (
   logic [6:0] rd_gray_at_wr;
   logic       full;
   logic       write;
-  logic [7:0] drop_bin;
-  logic [7:0] drop_bin_next;
-  logic [7:0] drop_gray;
+  logic [15:0] drop_bin;
+  logic [15:0] drop_bin_next;
+  logic [15:0] drop_gray;
 
   logic [6:0] rd_bin;
   logic [6:0] rd_gray;
@@ -31,9 +32,10 @@ module bft_fifo (
   logic [6:0] wr_gray_at_rd;
   logic       empty;
   logic       read;
-  logic [7:0] drop_gray_at_rd;
-  logic [7:0] drop_seen;
-  logic [7:0] drop_reported;
+  logic [15:0] drop_gray_at_rd;
+  logic [15:0] drop_seen;
+  logic [15:0] drop_seen_bin;
+  logic [15:0] drop_reported;
 
   logic       wr_gclk;
   logic       rd_gclk;
@@ -54,7 +56,7 @@ module bft_fifo (
   assign full        = wr_gray == {~rd_gray_at_wr[6:5], rd_gray_at_wr[4:0]};
   assign write       = wr_valid & ~full & ~wr_rst;
   assign wr_bin_next   = wr_bin + 7'd1;
-  assign drop_bin_next = drop_bin + 8'd1;
+  assign drop_bin_next = drop_bin + 16'd1;
 
   always_ff @(posedge clk_wr) begin
     if (wr_rst) begin
@@ -102,26 +104,29 @@ module bft_fifo (
 
   // Dropped words are counted in Gray code, which crosses like a pointer.
   // A FIFO overflows mostly while the core clock is stopped, so a single
-  // toggle would lose drops. The count keeps up to 255 of them.
-  for (genvar i = 0; i < 8; i++) begin : g_drop_sync
+  // toggle would lose drops. The count keeps up to 65,535 of them.
+  for (genvar i = 0; i < 16; i++) begin : g_drop_sync
     bft_sync u_drop_sync (.clk(clk_rd), .d(drop_gray[i]), .q(drop_gray_at_rd[i]));
   end
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       drop_seen[i] = ^(drop_gray_at_rd >> i);
     end
   end
 
+  // The read side reports all new drops at once, so the register count is
+  // right a few cycles after the core clock restarts.
   always_ff @(posedge clk_rd) begin
+    drop_seen_bin <= drop_seen;
     if (rd_rst) begin
-      drop_reported <= drop_seen;
+      drop_reported <= drop_seen_bin;
+      rd_drops      <= '0;
       rd_overflow   <= 1'b0;
     end else begin
-      rd_overflow <= drop_reported != drop_seen;
-      if (drop_reported != drop_seen) begin
-        drop_reported <= drop_reported + 8'd1;
-      end
+      drop_reported <= drop_seen_bin;
+      rd_drops      <= drop_seen_bin - drop_reported;
+      rd_overflow   <= drop_seen_bin != drop_reported;
     end
   end
 

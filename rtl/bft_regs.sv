@@ -32,6 +32,7 @@ module bft_regs #(
   input  logic        event_refused,
   input  logic        event_abort,
   input  logic [3:0]  overflow,
+  input  logic [63:0] drops,
 
   output logic        host_req,
   output logic [7:0]  host_pair,
@@ -344,12 +345,17 @@ module bft_regs #(
     end
   end
 
+  // A FIFO reports every drop of a stopped core clock in one cycle.
   for (genvar chain = 0; chain < 4; chain++) begin : g_overflow
+    logic [16:0] sum;
+
+    assign sum = {9'd0, count_overflows[8*chain +: 8]} + {1'b0, drops[16*chain +: 16]};
+
     always_ff @(posedge clk) begin
       if (rst || (write && sel_overflows)) begin
         count_overflows[8*chain +: 8] <= '0;
-      end else if (overflow[chain] && count_overflows[8*chain +: 8] != '1) begin
-        count_overflows[8*chain +: 8] <= count_overflows[8*chain +: 8] + 8'd1;
+      end else if (overflow[chain]) begin
+        count_overflows[8*chain +: 8] <= (sum > 17'd255) ? 8'd255 : sum[7:0];
       end
     end
   end

@@ -51,4 +51,5 @@ proc write_stage {} {
   file mkdir $::env(RESULTS_DIR)
   write_db  [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME).odb]
   write_def [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME).def]
+  write_verilog [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME).v]
 }

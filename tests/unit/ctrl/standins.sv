@@ -16,6 +16,7 @@ module bft_fifo (
   output logic        rd_valid,
   output logic [63:0] rd_data,
   output logic        rd_overflow,
+  output logic [15:0] rd_drops,
   input  logic        scan_en
 );
 
@@ -38,8 +39,10 @@ module bft_fifo (
   always_ff @(posedge clk_rd) begin
     if (rd_rst) begin
       rd_overflow <= 1'b0;
+      rd_drops    <= '0;
     end else begin
       rd_overflow <= bench_pkg::inject_overflow[chain[1:0]];
+      rd_drops    <= {15'd0, bench_pkg::inject_overflow[chain[1:0]]};
     end
   end
 

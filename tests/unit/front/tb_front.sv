@@ -62,6 +62,7 @@ module tb_front;
   logic [3:0]    rd_valid;
   logic [255:0]  rd_data;
   logic [3:0]    rd_overflow;
+  logic [15:0]   rd_drops [4];
 
   for (genvar r = 0; r < 4; r++) begin : g_fifo
     bft_fifo u_fifo (
@@ -74,6 +75,7 @@ module tb_front;
       .rd_valid    (rd_valid[r]),
       .rd_data     (rd_data[64 * r +: 64]),
       .rd_overflow (rd_overflow[r]),
+      .rd_drops    (rd_drops[r]),
       .scan_en     (1'b0)
     );
   end
@@ -255,7 +257,7 @@ module tb_front;
   always @(posedge clk_core) begin
     int index;
     if (!core_rst) begin
-      overflows <= overflows + $countones(rd_overflow);
+      overflows <= overflows + rd_drops[0] + rd_drops[1] + rd_drops[2] + rd_drops[3];
       delivered <= delivered + $countones(rd_valid);
       if (mat_valid) begin
         index = matrices - matrix_base;

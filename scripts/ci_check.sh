@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_check.sh : the checks of every landing
+# ============================================================================
+# Runs every step even after a failure, prints one line a step and a closing
+# count, and exits non-zero when any step failed.
+set -u
+cd "$(dirname "$0")/.."
+
+block=${BLOCK:-bft}
+build=build/$block
+logs=build/ci
+mkdir -p "$logs"
+
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+        tail -15 "$logs/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Function: design, bench, coverage and mutants, beside the layout flow
+function_start=$SECONDS
+signoff run signoff/$block.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci-function > "$logs/function.log" 2>&1 &
+function_pid=$!
+
+# Layout through placement, with its guards and the floorplan targets
+step place make place
+step place_guards make place-guards
+step floorplan_targets make check-floorplan
+step equivalence make eqcheck-place
+step early signoff run signoff/$block.toml --early $build/place/$block.def
+
+if wait $function_pid; then
+    passed=$((passed + 1))
+    echo "PASS function ($((SECONDS - function_start)) s)"
+else
+    failed=$((failed + 1))
+    failures="$failures function"
+    echo "FAIL function ($((SECONDS - function_start)) s), last lines of $logs/function.log:"
+    tail -25 "$logs/function.log" | sed 's/^/    /'
+fi
+grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" "$logs/function.log" | sed 's/^/    /'
+
+echo "check: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
