@@ -43,3 +43,38 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_sample_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "in shift the synchronizer flops take their scan input, not the raw reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_sample_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "outside resets, both edges synchronized in every domain that each clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*wr_gray*", "*rd_gray*", "*drop_gray*"]
+reason = "Gray-coded FIFO pointers and drop count, one bit changes a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*req_level*", "*ack_level*", "*core_ready*"]
+reason = "levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*hold_we*", "*hold_index*", "*hold_wdata*"]
+reason = "request fields held from the request level until the acknowledge, copied once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*core_rdata*"]
+reason = "read data held from the acknowledge level until the request falls, copied once the synchronized acknowledge is seen"
