@@ -128,7 +128,9 @@ trained. The report is accepted when all of these hold:
 An accepted report increments ``FIELDS`` and starts a field. If a field was
 still in collection, that field is aborted first (``ABORTS`` and
 ``STATUS.ABORTED``). A refused report increments ``REFUSED`` and sets
-``STATUS.REFUSED``, and the samples that follow it are discarded.
+``STATUS.REFUSED``, and changes nothing else. A field in collection goes on
+as if the report had not come, and when no field is in collection the
+samples that follow it are discarded.
 
 A field in collection is also aborted by ``rst_sample_n``, by a FIFO overflow,
 and when the receive chains drift too far apart (the skew limit is given in
@@ -278,6 +280,8 @@ Report during a field in collection            The field is aborted and the
                                                new one starts.
 Report while a completed field waits for its   Refused and counted.
 refinement to load its last candidate
+Malformed report during a field in collection  Refused and counted; the
+                                               field goes on.
 Refinement ready while a packet is pending     It runs, and stalls before its
                                                first vector write until the
                                                packet's last beat.
