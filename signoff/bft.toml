@@ -45,14 +45,16 @@ stage  = "layout"
 reason = "the chains are stitched by location after placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port ignores the byte bits of its address"
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_sample_n", "rst_reg_n"]
-modes  = ["shift"]
-reason = "in shift the synchronizer flops take their scan input, not the raw reset"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_sample_n", "rst_reg_n"]

@@ -23,6 +23,9 @@ if {![check_setup -verbose]} {
   error "place: the constraints leave ports or endpoints untimed"
 }
 
+# A buffer at every signal port, so each port sees one known cell
+buffer_ports -inputs -outputs
+
 # Timing- and routability-driven placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
