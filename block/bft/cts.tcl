@@ -1,0 +1,39 @@
+# ===========================================================================
+# cts.tcl : bft clock tree settings
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Trunks
+# ---------------------------------------------------------------------------
+
+# Buffer points as shares of the die's width and height from its southwest
+# corner. A clock's tree is built from the net behind its last point.
+# clk_core enters at mid-height of the west edge, above the matrix store.
+# Its trunk runs east through the SVD region to the middle of the L-shaped
+# core, where the SVD, both correlator regions and the matrix store meet.
+set clock_trunk(clk_core)   {{0.03 0.50} {0.17 0.50} {0.31 0.50} {0.47 0.50}}
+
+# clk_sample enters at the notch's inner corner, between the four FIFOs'
+# write sides, and gets its root buffer just inside that corner. clk_reg
+# enters at the top of the west edge beside the first vector macro, and its
+# root buffer sits on the same edge just under that macro.
+set clock_trunk(clk_sample) {{0.66 0.59}}
+set clock_trunk(clk_reg)    {{0.04 0.86}}
+
+set clock_trunk_buffer      BUFx24_ASAP7_75t_L
+
+# ---------------------------------------------------------------------------
+# Tree
+# ---------------------------------------------------------------------------
+
+# Without a bound the tree builder spends skew on data paths.
+set clock_max_skew          30
+
+# Clock pins must stay under 60 ps at the typical corner. The tree's own
+# leaves aim at about 33 ps at the slow corner. A macro's leaf buffer is held
+# to this slew there, which leaves room for slews a third higher than typical.
+set clock_max_slew          45
+
+set clock_root_buffer       BUFx24_ASAP7_75t_L
+set clock_buffers           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                             BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

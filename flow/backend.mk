@@ -1,0 +1,176 @@
+# ===========================================================================
+# backend.mk : clock tree, routing, finishing and hand-off views
+# ===========================================================================
+#
+# Make variables
+#
+#   OPENROAD_EXE             place-and-route tool (tools/tools.mk), run as
+#                            OPENROAD_EXE -exit SCRIPT
+#   DROUTE_THREADS           threads of detailed routing, part of the
+#                            stage's settings so that a rerun gives the
+#                            same wires
+#   BACKEND_CPUS             CPU list that the stages are pinned to with
+#                            taskset; empty leaves them unpinned
+#   MIN_CLOCK_ROUTING_LAYER  lowest layer of the clock nets above the leaves
+#   VIEW_CORNERS             corners of the timing views and SPEF files
+#
+#   Each stage reads the database that the one before it saved. Results are
+#   in build/$(BLOCK)/<stage>/, with the log, reports and time.txt (wall
+#   seconds and peak memory).
+# ===========================================================================
+
+export DROUTE_THREADS          ?= $(THREADS)
+export MIN_CLOCK_ROUTING_LAYER ?= M5
+BACKEND_CPUS                   ?=
+VIEW_CORNERS                   ?= SS TT FF
+KLAYOUT_PYTHON                 ?= $(or $(PYTHON_EXE),python3)
+
+export SPEF_CORNERS = $(VIEW_CORNERS)
+export MODE_SDCS    = $(subst :, ,$(join $(addsuffix :,$(MODES)),$(SDC_FILES)))
+export RCX_RULES
+
+# Setup at the slow corner, hold at the slow and fast corners, with each
+# macro view read once
+BACKEND_LIB_FILES = $(filter-out $(MACRO_LIB_FILES),$(SS_LIB_FILES) $(FF_LIB_FILES)) $(MACRO_LIB_FILES)
+
+LAYOUT_STAGES += cts grt route finish
+
+CTS_DIR    := $(BLOCK_BUILD)/cts
+GROUTE_DIR := $(BLOCK_BUILD)/groute
+DROUTE_DIR := $(BLOCK_BUILD)/droute
+FINAL_DIR  := $(BLOCK_BUILD)/final
+VIEWS_DIR  := $(BLOCK_BUILD)/views
+
+CTS_DB     := $(CTS_DIR)/$(DESIGN_NAME).odb
+GROUTE_DB  := $(GROUTE_DIR)/$(DESIGN_NAME).odb
+DROUTE_DB  := $(DROUTE_DIR)/$(DESIGN_NAME).odb
+FINAL_DB   := $(FINAL_DIR)/$(DESIGN_NAME).odb
+FINAL_GDS  := $(FINAL_DIR)/$(DESIGN_NAME).gds
+
+BACKEND_SETTINGS = THREADS=$(THREADS) MIN_CLOCK_ROUTING_LAYER=$(MIN_CLOCK_ROUTING_LAYER) \
+                   $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) $(MODE_SDCS) \
+                   $(shell $(OPENROAD_EXE) -version 2>/dev/null)
+
+PIN_CPUS = $(if $(strip $(BACKEND_CPUS)),taskset -c $(BACKEND_CPUS))
+
+# $(call backend_stage,SCRIPT,INPUT,FOLDER)
+define backend_stage
+	@mkdir -p $(3)
+	@rm -f $(3)/$(DESIGN_NAME).odb $(3)/$(DESIGN_NAME).def
+	env STAGE_INPUT=$(2) RESULTS_DIR=$(3) LIB_FILES="$(BACKEND_LIB_FILES)" \
+	    /usr/bin/time -o $(3)/time.txt -f "%e s wall, %M kB peak" \
+	    $(PIN_CPUS) $(OPENROAD_EXE) -exit $(1) > $(3)/stage.log 2>&1 \
+	    || { tail -20 $(3)/stage.log >&2; exit 1; }
+	@test -s $(3)/$(DESIGN_NAME).odb && test -s $(3)/$(DESIGN_NAME).def
+	@cat $(3)/time.txt
+endef
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+CTS_INPUTS = $(PLACE_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/cts.tcl flow/stages/load.tcl \
+             $(BLOCK_DIR)/cts.tcl $(BLOCK_DIR)/margins_backend.tcl
+
+$(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DB)
+	$(call content_stamp,$(CTS_INPUTS),$(BACKEND_SETTINGS))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha
+	$(call backend_stage,flow/stages/cts.tcl,$(PLACE_DB),$(CTS_DIR))
+
+.PHONY: cts
+cts: $(CTS_DB)
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+GROUTE_INPUTS = $(CTS_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/groute.tcl flow/stages/load.tcl \
+                $(BLOCK_DIR)/margins_backend.tcl
+
+$(GROUTE_DIR)/inputs.sha: FORCE | $(CTS_DB)
+	$(call content_stamp,$(GROUTE_INPUTS),$(BACKEND_SETTINGS))
+
+$(GROUTE_DB): $(GROUTE_DIR)/inputs.sha
+	$(call backend_stage,flow/stages/groute.tcl,$(CTS_DB),$(GROUTE_DIR))
+
+.PHONY: groute grt
+groute grt: $(GROUTE_DB)
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+DROUTE_INPUTS = $(GROUTE_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/droute.tcl flow/stages/load.tcl
+
+$(DROUTE_DIR)/inputs.sha: FORCE | $(GROUTE_DB)
+	$(call content_stamp,$(DROUTE_INPUTS),$(BACKEND_SETTINGS) DROUTE_THREADS=$(DROUTE_THREADS))
+
+$(DROUTE_DB): $(DROUTE_DIR)/inputs.sha
+	$(call backend_stage,flow/stages/droute.tcl,$(GROUTE_DB),$(DROUTE_DIR))
+
+.PHONY: droute route
+droute route: $(DROUTE_DB)
+
+# ---------------------------------------------------------------------------
+# Finishing and GDS
+# ---------------------------------------------------------------------------
+
+FINAL_INPUTS = $(DROUTE_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/finish.tcl flow/stages/load.tcl \
+               flow/stages/gds.py
+
+$(FINAL_DIR)/inputs.sha: FORCE | $(DROUTE_DB)
+	$(call content_stamp,$(FINAL_INPUTS),$(BACKEND_SETTINGS) $(VIEW_CORNERS))
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha
+	$(call backend_stage,flow/stages/finish.tcl,$(DROUTE_DB),$(FINAL_DIR))
+
+# The memory macros ship no layout and stay LEF abstracts in the GDS.
+$(FINAL_GDS): $(FINAL_DB)
+	@rm -f $@
+	$(KLAYOUT_PYTHON) flow/stages/gds.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --lyt $(KLAYOUT_TECH_FILE) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
+	    --abstract '$(shell echo $(MACROS) | tr " " "|")' --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/gds.log >&2; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds.log
+
+.PHONY: finish
+finish: $(FINAL_DB) $(FINAL_GDS)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# One session a corner. The first corner also writes the abstract.
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_LEF  = $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_INPUTS = $(FINAL_DB) $(PLATFORM_STAMP) $(SDC_FUNC) flow/stages/views.tcl flow/stages/load.tcl
+
+$(VIEWS_DIR)/inputs.sha: FORCE | $(FINAL_DB)
+	$(call content_stamp,$(VIEW_INPUTS),$(BACKEND_SETTINGS) $(VIEW_CORNERS))
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/inputs.sha
+	@rm -f $@
+	env STAGE_INPUT=$(FINAL_DB) RESULTS_DIR=$(VIEWS_DIR) \
+	    LIB_FILES="$(filter-out $(MACRO_LIB_FILES),$($*_LIB_FILES)) $(MACRO_LIB_FILES)" \
+	    VIEW_CORNER=$* VIEW_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$*.spef \
+	    VIEW_ABSTRACT=$(if $(filter $*,$(firstword $(VIEW_CORNERS))),1,0) \
+	    $(PIN_CPUS) $(OPENROAD_EXE) -exit flow/stages/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$*.log >&2; exit 1; }
+	@test -s $@
+
+$(VIEW_LEF): $(VIEWS_DIR)/$(DESIGN_NAME)_$(firstword $(VIEW_CORNERS)).lib
+	@test -s $@
+
+# The netlist, SPEF and the constraints of each mode are copied beside the
+# views, so that the folder is the whole hand-off.
+.PHONY: views
+views: $(VIEW_LIBS) $(VIEW_LEF) $(FINAL_GDS)
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef) $(VIEWS_DIR)/
+	cp $(foreach mode,$(MODES),$(FINAL_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
+.PHONY: clean-backend
+clean-backend:
+	rm -rf $(CTS_DIR) $(GROUTE_DIR) $(DROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
