@@ -34,3 +34,15 @@ check:
 # The placement stage writes its netlist beside its database
 $(PLACED_NETLIST): $(PLACE_DB)
 	@test -s $@
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+
+# The last layout stage, whose database and GDS signoff/$(BLOCK).toml names
+SIGNOFF_LAYOUT ?= finish
+
+.PHONY: signoff
+signoff:
+	$(MAKE) $(SIGNOFF_LAYOUT) views
+	scripts/signoff_all.sh

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff_all.sh : whole sign-off of the block and the own checks
+# ============================================================================
+# The layout is rebuilt by make first. A failing own check counts as open
+# when signoff/pending lists its key, as the sign-off command treats its own
+# items; anything else fails the run.
+set -u
+cd "$(dirname "$0")/.."
+
+block=${BLOCK:-bft}
+logs=build/signoff-all
+mkdir -p "$logs"
+status=0
+
+signoff run signoff/$block.toml 2>&1 | tee "$logs/signoff.log"
+verdict=$(tail -1 "$logs/signoff.log")
+case "$verdict" in
+    "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+    *) status=1 ;;
+esac
+
+for key in xprop scan_shift slvt_share utilization rc_correlation slack_correlation; do
+    if make --no-print-directory "$key" > "$logs/$key.log" 2>&1; then
+        echo "PASS $key"
+    elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+        echo "OPEN $key (listed in signoff/pending): $(grep -E "^$key: " "$logs/$key.log" | tail -1)"
+    else
+        echo "FAIL $key: $(grep -E "^$key: " "$logs/$key.log" | tail -1)"
+        status=1
+    fi
+done
+
+exit $status
