@@ -650,6 +650,7 @@ module bft_tb;
   bit      stream_tail_forever;
   bit      stream_tail_end;
   bit      stream_busy;
+  bit      stream_pause;
   int      stream_sent [4];
   realtime field_end_capture;
   realtime word_drive_time;
@@ -665,6 +666,7 @@ module bft_tb;
     stream_tail         = 0;
     stream_tail_forever = 1'b0;
     stream_tail_end     = 1'b0;
+    stream_pause        = 1'b0;
     word_mark           = -1;
   endtask
 
@@ -706,7 +708,10 @@ module bft_tb;
         for (int c = 0; c < 4; c++) begin
           if (stream_tail_forever && !stream_tail_end && stream_stop[c] < 0)
             limit[c] = sent[c] + 1;
-          if (delay[c] > 0) begin
+          if (stream_pause) begin
+            rx_valid[c] = 1'b0;
+            active = 1'b1;
+          end else if (delay[c] > 0) begin
             delay[c]--;
             rx_valid[c] = 1'b0;
             active = 1'b1;
@@ -1782,7 +1787,13 @@ module bft_tb;
     int limit;
     int allowed;
     int lead;
+    int band_aborts;
     logic [31:0] status;
+    logic [31:0] aborts_before;
+    logic [31:0] aborts_after;
+    logic [64*BEATS-1:0] packet;
+    bit      got;
+    realtime accepted;
     start_run(2.0);
     load_case(0, "small_a");
     load_case(1, "small_b");
@@ -1847,6 +1858,36 @@ module bft_tb;
     reg_expect(ADDR_OVERFLOWS, 0, "OVERFLOWS after skew and stopped chains");
     note("skew beyond the limit and stopped chains abort the field");
 
+    // Chain 3 leads by 40 to 48 samples more than the limit, inside the band
+    // where the clock phases decide. Its lane of tap 0 runs on into the extra
+    // subfield, which can end on a bank entry already freed by the drain.
+    configure(2);
+    band_aborts = 0;
+    for (lead = limit / 4 + 10; lead <= limit / 4 + 12; lead++) begin
+      stream_plain();
+      for (int c = 0; c < 3; c++)
+        stream_start[c] = lead;
+      stream_tail = 200;
+      reg_read(ADDR_ABORTS, aborts_before);
+      field(2);
+      take_packet(packet, got, accepted, 3000);
+      reg_read(ADDR_ABORTS, aborts_after);
+      if (got) begin
+        compare_packet(2, packet, $sformatf("chain 3 leading by %0d samples", 4 * lead));
+        check(aborts_after == aborts_before,
+              $sformatf("chain 3 leading by %0d samples: a packet and an abort", 4 * lead));
+      end else begin
+        check(aborts_after == aborts_before + 1,
+              $sformatf("chain 3 leading by %0d samples: neither a packet nor an abort", 4 * lead));
+        band_aborts++;
+      end
+      status_read(status);
+      check(status[FIELD_ACTIVE] === 1'b0,
+            $sformatf("STATUS 0x%08h after chain 3 led by %0d samples", status, 4 * lead));
+    end
+    reg_write(ADDR_STATUS, 32'h1 << ABORTED);
+    reg_expect(ADDR_OVERFLOWS, 0, "OVERFLOWS after the skew band");
+
     // working afterwards
     configure(2);
     stream_plain();
@@ -1854,7 +1895,7 @@ module bft_tb;
     stream_skew_cap     = allowed / 2;
     field(2);
     expect_packet(2, "field after the aborts");
-    counters_expect(6, 0, 3, "end of run");
+    counters_expect(9, 0, 3 + band_aborts, "end of run");
     reg_expect(ADDR_OVERFLOWS, 0, "OVERFLOWS at the end");
   endtask
 
@@ -1945,8 +1986,34 @@ module bft_tb;
     field(3);
     expect_packet(3, "field after one a word short");
     counters_expect(7, 1, 2, "field one word short");
-    reg_expect(ADDR_OVERFLOWS, 0, "OVERFLOWS at the end");
     note("a field one word short stays open until the next report");
+
+    // Malformed reports in the middle of a field, with the rx valids quiet
+    // around each. A delay below the tap centre exists only for TAPS of 3
+    // or more.
+    reg_write(ADDR_STATUS, 32'hF00);
+    configure(2);
+    stream_plain();
+    report(case_delay[2], case_pairs[2]);
+    stream_launch(2, case_words[2]);
+    wait (stream_sent[0] >= case_words[2] / 2);
+    stream_pause = 1'b1;
+    report(case_delay[2], 0);
+    report(case_delay[2], 300);
+    if (tap_centre > 0)
+      report(tap_centre - 1, 1);
+    status_read(status);
+    check(status[FIELD_ACTIVE] === 1'b1 && status[REFUSED] === 1'b1 && status[ABORTED] === 1'b0,
+          $sformatf("STATUS 0x%08h after malformed reports during a field", status));
+    while ($realtime < report_time + SETTLE_NS + 0.1)
+      @(posedge clk_sample);
+    stream_pause = 1'b0;
+    wait (!stream_busy);
+    expect_packet(2, "field with malformed reports during its collection");
+    hdata_expect_matrix(2, case_pairs[2] - 1, "last pair of the field with malformed reports");
+    counters_expect(8, (tap_centre > 0) ? 4 : 3, 2, "malformed reports during a field");
+    reg_expect(ADDR_OVERFLOWS, 0, "OVERFLOWS at the end");
+    note("malformed reports during a field are refused and the field goes on");
   endtask
 
   // =========================================================================
@@ -2151,6 +2218,7 @@ module bft_tb;
     word_drive_time = 0;
     word_mark = -1;
     stream_busy = 1'b0;
+    stream_pause = 1'b0;
     stream_go = 1'b0;
     report_go = 1'b0;
     host_go = 1'b0;

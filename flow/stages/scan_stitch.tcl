@@ -219,6 +219,75 @@ proc net_of_port {name} {
   return [$bterm getNet]
 }
 
+# ---------------------------------------------------------------------------
+# Scan output gates
+# ---------------------------------------------------------------------------
+
+# Cells that placement may not move, and the ones placed here
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Fixes a cell on the free site nearest to a point, in the row nearest to it
+proc fix_near {inst x y} {
+  global fixed_boxes
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] - $width} {
+      continue
+    }
+    if {$best eq "" || abs([$box yMin] - $y) < abs([[$best getBBox] yMin] - $y)} {
+      set best $row
+    }
+  }
+  if {$best eq ""} {
+    error "scan_stitch: no row for [$inst getName] at $x $y"
+  }
+  set box   [$best getBBox]
+  set site  [[$best getSite] getWidth]
+  set first [expr {$x - ($x - [$box xMin]) % $site}]
+  for {set step 0} {$step < 400} {incr step} {
+    set left [expr {$first + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+    if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+      continue
+    }
+    set free 1
+    foreach other $fixed_boxes {
+      lassign $other x1 y1 x2 y2
+      if {$left < $x2 && $left + $width > $x1 && [$box yMin] < $y2 && [$box yMin] + $height > $y1} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $inst setOrient [$best getOrient]
+      $inst setLocation $left [$box yMin]
+      $inst setPlacementStatus FIRM
+      lappend fixed_boxes [list $left [$box yMin] [expr {$left + $width}] [expr {[$box yMin] + $height}]]
+      return
+    }
+  }
+  error "scan_stitch: no free site for [$inst getName] near $x $y"
+}
+
+set gate_master   [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$gate_master eq "NULL" || $buffer_master eq "NULL"} {
+  error "scan_stitch: AND2x2_ASAP7_75t_L or BUFx2_ASAP7_75t_L missing from the libraries"
+}
+set scan_enable_net [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+if {$scan_enable_net eq "NULL"} {
+  error "scan_stitch: $::env(SCAN_ENABLE_PORT) drives no net"
+}
+
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
   if {[$iterm getNet] eq "NULL"} {
@@ -232,8 +301,10 @@ set record [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
 puts $record "# chain position instance clock inversions"
 puts $record "# Instance names are the netlist's, without escapes."
 puts $record "# A scan flop has only QN, so the value loaded from scan_in reaches"
-puts $record "# position N inverted N times. Scan_out is the last flop's QN, so a"
-puts $record "# chain's parity (its length modulo 2) says whether scan_out is inverted."
+puts $record "# position N inverted N times. Scan_out is the last flop's QN through"
+puts $record "# an AND2 with scan_en and a buffer, which hold it at 0 in function mode"
+puts $record "# and pass it unchanged in shift, so a chain's parity (its length modulo 2)"
+puts $record "# says whether scan_out is inverted."
 
 set chain 0
 foreach entry $chain_flops {
@@ -273,7 +344,28 @@ foreach entry $chain_flops {
       odb::dbNet_destroy $old_net
     }
   }
-  $port connect $previous
+
+  # No reset clears the last flop, so the port is gated with scan_en to
+  # read 0 in function mode, as the RTL ties it. The port's buffer is added
+  # here, because port buffering skips an output that is constant in the
+  # function constraints. Both are fixed at the pin.
+  set gate   [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  set gated  [odb::dbNet_create $block "scan_out_gated_$chain"]
+  set driven [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$gate findITerm A] connect $scan_enable_net
+  [$gate findITerm B] connect $previous
+  [$gate findITerm Y] connect $gated
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $driven
+  $port connect $driven
+
+  set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  fix_near $buffer $pin_x $pin_y
+  fix_near $gate [[$buffer getBBox] xMin] $pin_y
+
   puts $record "# chain $chain $clock [llength $order] flops, scan_out parity [expr {[llength $order] % 2}]"
   puts [format "scan_stitch: chain %d on %-10s %5d flops, scan_out parity %d" \
           $chain $clock [llength $order] [expr {[llength $order] % 2}]]
