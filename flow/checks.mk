@@ -106,12 +106,16 @@ utilization:
 ROUTED_DB = $(firstword $(wildcard $(BLOCK_BUILD)/final/$(DESIGN_NAME).odb $(BLOCK_BUILD)/droute/$(DESIGN_NAME).odb) \
                         $(BLOCK_BUILD)/final/$(DESIGN_NAME).odb)
 
+# Names the run in the header of the fitted layer RC
+RC_RUN_LABEL ?= $(shell git describe --always --dirty 2>/dev/null)
+
 .PHONY: rc_correlation
 rc_correlation:
 	$(call run_check,rc_correlation,$(CHECK_LAYOUT_ENV) $(PYTHON) scripts/check_rc_correlation.py \
-	    --db $(ROUTED_DB) --rules $(KIT_DIR)/rcx_patterns.rules --layer-rc $(SET_RC_TCL) \
+	    --db $(ROUTED_DB) --rules $(KIT_DIR)/rcx_patterns.rules --layer-rc $(SET_RC_TCL) --tech-lef $(TECH_LEF) \
 	    --layers M2 M3 M4 M5 M6 M7 --limit 10 --work $(CHECKS_DIR)/rc_correlation --tool '$(CHECK_LAYOUT_RUN)' \
-	    --extract-options='$(CHECK_EXTRACT_OPTIONS)' --fault-pattern '$(CHECK_EXTRACT_FAULT)')
+	    --extract-options='$(CHECK_EXTRACT_OPTIONS)' --fault-pattern '$(CHECK_EXTRACT_FAULT)' \
+	    --label '$(RC_RUN_LABEL)')
 
 # The finishing stage's extraction, or another SPEF of the same layout
 SLACK_SPEF ?= $(BLOCK_BUILD)/final/$(DESIGN_NAME)_SS.spef

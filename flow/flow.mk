@@ -9,6 +9,8 @@
 #   BLOCK_BUILD         this block's results, build/$(BLOCK)/<stage>/
 #   KIT_DIR             installed ASAP7 platform ($(FLOW_HOME)/platforms/asap7)
 #   PLATFORM_DIR        run-time technology views (build/platform)
+#   LAYER_RC_FITTED     layer RC fitted to extraction, used in place of the
+#                       values that the set-up takes from the kit's rules
 #   DESIGN_JSON         design description with the RTL file list
 #   RTL_FILES           the "files" list of DESIGN_JSON
 #
@@ -68,7 +70,8 @@ FORCE:
 
 PLATFORM_STAMP  := $(PLATFORM_DIR)/inputs.sha
 PLATFORM_DONE   := $(PLATFORM_DIR)/setup.done
-PLATFORM_INPUTS  = flow/setup/platform.py \
+LAYER_RC_FITTED ?= flow/setup/layer_rc_fitted.tcl
+PLATFORM_INPUTS  = flow/setup/platform.py $(LAYER_RC_FITTED) \
                    $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_*_nldm_2*.lib*) \
                    $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_*_nldm_2*.lib*) \
                    $(foreach macro,$(MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib $(KIT_DIR)/lef/$(macro).lef) \
@@ -82,7 +85,8 @@ $(PLATFORM_STAMP): FORCE
 	$(call content_stamp,$(PLATFORM_INPUTS),$(KIT_DIR) $(MACROS))
 
 $(PLATFORM_DONE): $(PLATFORM_STAMP)
-	$(PYTHON) flow/setup/platform.py --kit $(KIT_DIR) --out $(PLATFORM_DIR) --macros $(MACROS)
+	$(PYTHON) flow/setup/platform.py --kit $(KIT_DIR) --out $(PLATFORM_DIR) --macros $(MACROS) \
+	    $(if $(LAYER_RC_FITTED),--layer-rc-fitted $(LAYER_RC_FITTED))
 	cp $(KIT_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/make_tracks.tcl
 	touch $@
 

@@ -9,138 +9,299 @@ Correlation with the routed block
 1 Design
 ========
 
-Every stage before extraction times the block with per-layer wire resistance
-and capacitance from the layer RC file of the technology set-up. Placement,
-clock tree and global route each repair setup to a written margin above zero,
-which must cover the miscorrelation of that stage's estimate against the
-routed, extracted result. The specification asks for the layer RC of M2 to
-M7 within 10 % of extraction and for the 200 worst routed, extracted setup
-endpoints within the global-route margin of their global-route estimate.
-``make rc_correlation`` and ``make slack_correlation`` measure both and print
-every figure below.
+Every stage before extraction times the block with the wire resistance and
+capacitance per um of each layer, and the resistance of each via, from the
+layer RC of the technology set-up. Placement, clock tree and global route
+each repair setup to a written margin above zero, which must cover the
+miscorrelation of that stage's estimate against the routed, extracted
+result. The specification asks for the layer RC of M2 to M7 within 10 % of
+extraction and for the 200 worst routed, extracted setup endpoints within
+the global-route margin of their global-route estimate. ``make
+rc_correlation`` and ``make slack_correlation`` measure both and print every
+figure below.
 
-The figures below come from one flow run of the synthesized netlist (TAPS 2,
-64,977 cells) through detailed routing, with the flow scripts and margins as
-they stand. Routing left 531 violations, and extraction in the finishing
-stage stopped on one short, so the routed slack was taken from the SPEF that
-``rc_correlation`` extracts with the kit's rules (``rcx_patterns.rules``),
-which keeps the shorted net (``make slack_correlation
-SLACK_SPEF=build/checks/rc_correlation/extracted.spef``). No run of the block's own build folder has reached routing yet.
+The set-up now takes the layer RC from ``flow/setup/layer_rc_fitted.tcl``,
+which ``scripts/check_rc_correlation.py`` wrote from a routed run, in place
+of the values that ``flow/setup/platform.py`` works out from the kit's
+extraction rules. ``LAYER_RC_FITTED`` names the file, and an empty value
+goes back to the rules. No cell list or design rule changes with it.
 
-2 Layer RC
+2 Runs
+======
+
+Four whole runs were made, from synthesis to finishing, with ``make finish
+BUILD_DIR=build/corr/<run>`` on 4 threads, each in about five minutes. Each
+used a clean export of commit ``5f7c924`` with the files named in the table
+laid over it, so that no uncommitted edit entered it. All were made on
+2026-12-25.
+
+=========== ===================================================== ==========
+Run         Files over ``5f7c924``                                Finished
+=========== ===================================================== ==========
+corr/raw    none (layer RC from the extraction rules)             02:35
+corr/fit    set-up with the layer RC fitted on corr/raw, no vias  02:47
+corr/vias   set-up with layer and via RC fitted on corr/fit       02:56
+corr/final  corr/vias and the margin files with their reasons     03:12
+=========== ===================================================== ==========
+
+The margin values of every run are those of the commit (placement 60 ps,
+clock tree 20 ps, global route 20 ps). The margin files of corr/final differ
+from the ones now kept only in their comments, which name both runs. The
+flow is not repeatable to the last cell, so corr/vias and corr/final are two
+layouts of the same inputs.
+
+The table gives the block as each run left it, at SS in function mode from
+the finishing stage's extraction.
+
+=========== ========= ======== ========= ============ ============
+Run         WNS (ps)  TNS (ps) Hold (ps) Route DRC    Area (um2)
+=========== ========= ======== ========= ============ ============
+corr/raw    98.6      0        6.1       531          19,851
+corr/fit    115.5     0        6.1       531          19,849
+corr/vias   105.1     0        7.3       531          20,041
+corr/final  99.7      0        6.0       531          19,937
+=========== ========= ======== ========= ============ ============
+
+Hold is the worst of SS and FF. Every run left the same 531 detailed-route
+violations, and extraction stopped on no net of any of them.
+
+3 Layer RC
 ==========
-
-2.1 Method
-----------
-
-The routed database is written as DEF and extracted with the kit's rules. The
-DEF gives each net's routed length on every layer and its vias by type, and
-the SPEF gives its total capacitance (coupling included) and the sum of its
-resistors. A least-squares fit over all nets with at least 2 um of wire then
-gives resistance and capacitance per um of every layer, with a resistance and
-capacitance per via of each type fitted alongside, so that vias do not load a
-layer. Nets on a non-default rule (the clock trunks) and nets that touch
-another net are left out. The fitted values are written as
-``build/checks/rc_correlation/layer_rc_fitted.tcl`` in the form of the layer
-RC file, for the set-up to adopt.
-
-2.2 Result
-----------
-
-The fit used 27,339 nets. Resistance is fitted exactly (r2 1.0000),
-capacitance with r2 0.971. The table compares the values used before
-extraction with the fit, the difference being relative to the fit.
-
-=====  ============  ============  ======  ===========  ===========  ======
-Layer  R before      R fitted      Diff    C before     C fitted     Diff
-       (kohm/um)     (kohm/um)             (fF/um)      (fF/um)
-=====  ============  ============  ======  ===========  ===========  ======
-M2     2.971e-02     2.970e-02     +0.0 %  0.1349       0.1866       -27.7 %
-M3     3.129e-02     3.129e-02     -0.0 %  0.1410       0.1589       -11.3 %
-M4     1.804e-02     1.804e-02     -0.0 %  0.1658       0.1465       +13.2 %
-M5     1.899e-02     1.899e-02     +0.0 %  0.1670       0.1414       +18.1 %
-M6     1.188e-02     1.187e-02     +0.1 %  0.1561       0.1591       -1.9 %
-M7     1.251e-02     1.250e-02     +0.1 %  0.1722       0.1178       +46.2 %
-=====  ============  ============  ======  ===========  ===========  ======
-
-Resistance meets the target on every layer, since both sides take it from
-the same minimum-width entry of the rules. Capacitance misses it on five of
-the six layers. The set-up averages neighbours at minimum spacing and one
-track away. The fit lies above that on M2 and M3 and below it on M4, M5 and
-M7, which suggests denser wiring than assumed on the lower layers and sparser
-on the upper ones. The coupling of each layer has not been measured apart.
-The fitted vias come out at 15.6 to 27.8 ohm, which the layer RC file has no
-place for yet.
-
-With the fitted file given as the layer RC, the same check passes at 0.0 %.
-
-The capacitance fit depends on the choice of nets more than the resistance
-fit does. The table gives the largest change of each layer's fitted
-capacitance over twelve fits (nets of at least 2, 10 or 30 um, with or
-without the via terms, with or without a constant per net), and the median
-capacitance per um of the nets of at least 10 um that run 90 % or more on one
-layer.
-
-=====  ==============  ===============  ==============
-Layer  Largest change  Single-layer     Single-layer
-       of the fit      nets             median (fF/um)
-=====  ==============  ===============  ==============
-M2     8.7 %           20               0.1675
-M3     12.4 %          381              0.1458
-M4     7.4 %           188              0.1440
-M5     6.0 %           79               0.1429
-M6     4.6 %           75               0.1312
-M7     7.9 %           10               0.1459
-=====  ==============  ===============  ==============
-
-The misses on M2, M5 and M7 hold in every variant. M3 ranges from -11 to
--21 % and M4 from +5 to +14 %, so their verdict rests on the method. The
-single-layer nets are few on M2 and M7 and are not typical of the block's
-wiring, and on M6 and M7 they differ from the fit by about a fifth. A fit to
-extraction of long single-layer wires at the block's own density would
-settle the upper layers, and has not been run. The fitted values should be
-taken again from the block once its routing is clean.
-
-3 Stage margins
-===============
 
 3.1 Method
 ----------
 
-The 200 worst setup endpoints of the routed, extracted block (func mode, SS
-corner) are timed again on the placement, clock tree and global-route
-databases, each with the estimate that its stage repairs against: placement
-parasitics and ideal clocks after placement, placement parasitics and the
-built tree after the clock tree, global-route parasitics after global route.
-The difference d is the estimated slack less the routed slack, so a positive
-d is an optimistic estimate that the stage margin must cover.
+The routed database is written as DEF and extracted with the kit's rules
+once as they are, and once more for each metal level with every table of
+that level scaled by two (coupling, fringe and resistance). The change of a
+net's extracted capacitance (to ground and to other nets together, as the
+timer counts it) and of the sum of its resistors is that level's share of
+the net. Summed over every routed net on the default rule and divided by the
+layer's routed length from the DEF, the shares give each layer's
+capacitance and resistance per um. Capacitance that couples a wire to
+another layer counts on the layer whose rules price it. The resistance that
+is left of a net after its layers' shares belongs to its vias, and a
+least-squares fit on the via count of each cut layer gives the resistance
+of one via there.
+
+No net is chosen or weighed and no model is fitted for the layers, so the
+result does not rest on a sample. The earlier fit, a regression of each
+net's total on its length per layer, moved by up to 12 % with its choice of
+nets and terms. The check fails unless the layers' shares add up to the
+whole extraction within 1 % and the via fit reaches r2 0.99. On the four runs the shares came to 0.17 to 0.18 % under the
+whole and the via fit to r2 0.99992 to 0.99999. Two halves of the nets,
+drawn by name, gave every layer's capacitance within 1 % of the whole block
+on every run. Nets under 10 um differ by up to 15 % on M5 and M6 and by up
+to 45 % on M7, where they hold little of the layer's wire.
+
+The table compares the two methods on corr/raw.
+
+=====  =================  ==================  ======
+Layer  Regression         Layer shares        Diff
+       (fF/um)            (fF/um)
+=====  =================  ==================  ======
+M2     0.1901             0.1973              -3.6 %
+M3     0.1466             0.1426              +2.8 %
+M4     0.1432             0.1477              -3.1 %
+M5     0.1370             0.1383              -0.9 %
+M6     0.1542             0.1485              +3.8 %
+M7     0.1291             0.1295              -0.4 %
+=====  =================  ==================  ======
 
 3.2 Result
 ----------
 
-The table gives the miscorrelation of each stage on these 200 endpoints,
-with the margin that each stage now repairs to.
+Before the fit the layer RC came from the rules alone, which take each layer
+between full metal below and above, with neighbours at minimum spacing and
+one track away. The table gives it against extraction of corr/raw, the
+difference being relative to extraction.
 
-=============  ======  =====  ======  ======  ========  ========  ======
-Stage          Mean d  SD     Min d   Max d   Mean+3SD  Max abs   Margin
-               (ps)    (ps)   (ps)    (ps)    (ps)      d (ps)    (ps)
-=============  ======  =====  ======  ======  ========  ========  ======
-Placement      36.0    20.1   14.4    108.0   96.3      108.0     60
-Clock tree     10.4    5.1    -1.7    22.4    25.7      22.4      20
-Global route   10.9    4.9    -3.0    18.7    25.6      18.7      10
-=============  ======  =====  ======  ======  ========  ========  ======
+=====  ===========  ===========  ======  =========  =========  =======
+Layer  R used       R extracted  Diff    C used     C extr.    Diff
+       (kohm/um)    (kohm/um)            (fF/um)    (fF/um)
+=====  ===========  ===========  ======  =========  =========  =======
+M2     2.971e-02    2.920e-02    +1.7 %  0.1349     0.1973     -31.6 %
+M3     3.129e-02    3.103e-02    +0.8 %  0.1410     0.1426     -1.1 %
+M4     1.804e-02    1.796e-02    +0.4 %  0.1658     0.1477     +12.3 %
+M5     1.899e-02    1.894e-02    +0.3 %  0.1670     0.1383     +20.7 %
+M6     1.188e-02    1.187e-02    +0.1 %  0.1561     0.1485     +5.1 %
+M7     1.251e-02    1.249e-02    +0.1 %  0.1722     0.1295     +32.9 %
+=====  ===========  ===========  ======  =========  =========  =======
 
-Every stage is optimistic on average. A margin of the mean plus three
-standard deviations leaves, if the differences are normal, about one endpoint
-in 740 whose routed slack falls short of its estimate by more than the
-margin. On that rule the margins become 97 ps after placement, 26 ps after
-the clock tree and 26 ps after global route. The global-route margin of 26 ps also covers the
-largest difference seen (18.7 ps), while the present 10 ps leaves 136 of the
-200 endpoints outside it, so ``slack_correlation`` fails. The placement
-estimate is the loosest because its clocks are ideal and its wires are not yet
-detoured, and its largest difference (108 ps) lies beyond three standard
-deviations.
+``rc_correlation`` failed on M2, M4, M5 and M7. M2 is denser than the rules
+assume and M4, M5 and M7 sparser. Extraction put 64 % of all net resistance
+in vias, which the layer RC had none of.
 
-These margins rest on the layer RC as it stands. Once the fitted layer RC is
-adopted, the estimates of every stage change, and the miscorrelation must be
-measured again before the margins are written.
+The fit of corr/raw was taken into the set-up for corr/fit, and the check
+then passed at 1.5 %. The fit of corr/fit, now with the vias, is the one in
+``flow/setup/layer_rc_fitted.tcl``. The table gives it against extraction
+of corr/final.
+
+=====  ===========  ===========  ======  =========  =========  =======
+Layer  R used       R extracted  Diff    C used     C extr.    Diff
+       (kohm/um)    (kohm/um)            (fF/um)    (fF/um)
+=====  ===========  ===========  ======  =========  =========  =======
+M2     2.920e-02    2.921e-02    -0.0 %  0.1975     0.1963     +0.6 %
+M3     3.103e-02    3.105e-02    -0.1 %  0.1435     0.1432     +0.2 %
+M4     1.796e-02    1.797e-02    -0.1 %  0.1485     0.1453     +2.2 %
+M5     1.894e-02    1.896e-02    -0.1 %  0.1404     0.1364     +2.9 %
+M6     1.186e-02    1.187e-02    -0.1 %  0.1506     0.1543     -2.4 %
+M7     1.249e-02    1.250e-02    -0.1 %  0.1298     0.1286     +0.9 %
+=====  ===========  ===========  ======  =========  =========  =======
+
+The via resistance in use is given below with the fit of corr/final.
+
+=========  ========  =============  ========
+Cut layer  Used      Extracted      Vias
+           (ohm)     (ohm)
+=========  ========  =============  ========
+V1         27.70     27.72          277,565
+V2         27.83     27.81          340,307
+V3         27.82     27.83          74,558
+V4         20.80     20.80          21,537
+V5         20.88     20.89          8,336
+V6         15.60     15.59          3,478
+=========  ========  =============  ========
+
+``rc_correlation`` passes on corr/vias at 2.4 % and on corr/final at 2.9 %::
+
+    ok   closure    layer shares sum to 77389.6 fF of 77526.5 fF (-0.18 %, limit 1 %)
+    ok   via fit    6 cut layers, rank 6, r2 0.99999, rms 0.87 ohm
+    ok   M5          1.89361e-02  1.89603e-02    -0.1%  1.40436e-01  1.36427e-01    +2.9%  (64372 um)
+    rc_correlation: PASS largest difference 2.9 % on M2, M3, M4, M5, M6, M7, V1, V2, V3, V4, V5, V6 (limit 10 %)
+
+3.3 Seen to fail
+----------------
+
+On corr/fit the check passed at 0.0 % with its own fitted file as the layer
+RC, and with the M4 capacitance of that file raised 15 % it printed ``FAIL
+M4 ... +15.0%`` and ``rc_correlation: FAIL largest difference 15.0 %``. An
+early version that read only the first metal level of the rules failed on
+closure (``-99.71 %``) instead of printing a result.
+
+4 Stage margins
+===============
+
+4.1 Method
+----------
+
+The 200 worst setup endpoints of the routed, extracted block (func mode, SS
+corner) are timed again with the estimate that each stage repairs against:
+placement parasitics and ideal clocks for placement, placement parasitics
+and the built tree for the clock tree, and global-route parasitics for
+global route. The difference d is the estimated slack less the routed slack, so a
+positive d is an optimistic estimate that the stage margin must cover.
+
+Each estimate is taken on its own stage's database. Placement and clock tree
+are also timed on the routed netlist. Between those stages and routing the
+repairs resize cells on paths that meet their margins, trading slack for
+area (on corr/vias the global-route repair resized 1,699 cells, 1,450 of
+them down), so on the stage's own database d holds that trade as well as
+the error of the estimate. On the routed netlist the cells
+are the same on both sides and d is the error of the estimate alone, which
+is what a margin must cover, since a later repair spends only slack above
+its own margin. The global-route stage is followed by no resizing, so its
+own database serves. ``slack_correlation`` holds each endpoint within the
+global-route margin of its global-route estimate, and the placement and
+clock-tree margins at or above the largest d of their estimates on the
+routed netlist.
+
+A margin is the mean of d plus three standard deviations, or the worst d
+(on the optimistic side, and on both sides for global route), whichever is
+larger, rounded up to 5 ps. It is taken over corr/vias and corr/final
+together, the two layouts made with the layer RC in use.
+
+4.2 Result
+----------
+
+The table gives d over the 200 endpoints of each run, in ps.
+
+==========  ===================  =====  ====  ======  =====  ========
+Run         Estimate             Mean   SD    Min     Max    Mean+3SD
+==========  ===================  =====  ====  ======  =====  ========
+corr/raw    placement, stage     17.4   21.8  -36.1   72.4   82.7
+corr/raw    placement, routed    29.5   10.6  6.1     58.5   61.2
+corr/raw    clock tree, stage    8.5    5.2   -4.0    22.2   24.0
+corr/raw    clock tree, routed   8.8    5.0   -3.3    22.1   23.8
+corr/raw    global route         11.9   3.9   4.1     23.5   23.6
+corr/fit    placement, routed    30.2   9.6   8.6     50.5   59.2
+corr/fit    clock tree, routed   7.2    6.8   -7.6    25.3   27.7
+corr/fit    global route         5.3    3.9   -4.2    15.6   17.0
+corr/vias   placement, stage     72.3   22.1  -16.9   122.2  138.5
+corr/vias   placement, routed    27.0   9.8   6.8     53.1   56.5
+corr/vias   clock tree, stage    45.2   27.3  -55.8   99.7   127.0
+corr/vias   clock tree, routed   4.8    4.4   -13.4   15.3   18.1
+corr/vias   global route         -2.2   3.4   -12.9   9.5    8.1
+corr/final  placement, stage     41.6   23.3  -30.4   121.3  111.4
+corr/final  placement, routed    27.7   11.7  1.8     51.6   63.0
+corr/final  clock tree, stage    6.2    6.1   -6.5    25.6   24.5
+corr/final  clock tree, routed   5.4    4.8   -6.9    17.1   19.9
+corr/final  global route         -2.8   4.4   -19.3   7.0    10.3
+==========  ===================  =====  ====  ======  =====  ========
+
+With the layer RC from the rules the global-route estimate was 11.9 ps
+optimistic on average and four endpoints lay outside the 20 ps margin. The
+fitted layer RC halved that bias, and the via resistance took out the rest.
+On corr/vias and corr/final the estimate is 2 to 3 ps pessimistic, and no
+endpoint lies outside 20 ps::
+
+    info miscorrelation groute stage                  200      -2.8     4.4    -19.3      7.0      10.3     19.3       20.0
+    ok   margin cts                                   20 ps against the largest optimistic difference +17.1 ps on the routed netlist
+    slack_correlation: PASS largest difference -19.3 ps at u_corr.g_chain[2].u_chain.g_lane[0].u_lane.group_sum_i[10]$_DFF_P_/D (global-route margin 20 ps, 200 endpoints), 0 failed
+
+The placement estimate stays about 27 ps optimistic, mostly from the
+tree's latency under OCV, which ideal clocks do not see. On the stage's own
+database placement and clock tree swing widely from run to run (the
+clock-tree mean from 6.2 to 45.2 ps), with how much slack the later repairs
+spent on area.
+
+4.3 Margins
+-----------
+
+The table gives each margin from corr/vias and corr/final together (400
+endpoint samples).
+
+============  =====  ====  ========  ======  ========  ======
+Stage         Mean   SD    Mean+3SD  Worst   Margin    Before
+              (ps)   (ps)  (ps)      (ps)    (ps)      (ps)
+============  =====  ====  ========  ======  ========  ======
+Placement     27.4   10.8  59.8      +53.1   60        60
+Clock tree    5.1    4.6   19.0      +17.1   20        20
+Global route  -2.5   3.9   9.3       -19.3   20        20
+============  =====  ====  ========  ======  ========  ======
+
+No margin had to grow. The placement margin was a starting value and is now
+measured. The clock-tree margin would have had to grow to 30 ps without the
+via resistance (corr/fit, worst +25.3 ps). ``block/bft/margins.tcl`` and
+``block/bft/margins_backend.tcl`` give each value with its measurement.
+
+4.4 Seen to fail
+----------------
+
+On corr/vias the check failed with the global-route margin set to 10 ps
+(three endpoints outside it, ``global-route margin 10 ps``) and with the
+placement margin set to 50 ps (``FAIL margin place 50 ps against the
+largest optimistic difference +53.1 ps``). With the margins in use the same
+run passes. On corr/raw it fails, on four endpoints beyond 20 ps and on
+the clock-tree margin.
+
+5 Open points
+=============
+
+* The runs are of commit ``5f7c924``. Changes to the floorplan, pins,
+  clock tree, routing and finishing that are not in it will move every
+  figure here, and both checks must run again on the block's own build
+  once they are in.
+* The worst routed endpoint meets by about 100 ps, so no stage repaired
+  setup near its margin, and the 200 endpoints are paths that no repair
+  held at the margin. A tighter block must measure again.
+* The global-route estimate reached -19.3 ps on corr/final, at the
+  correlator lanes' ``group_sum_i[10]``, which were also the worst on
+  corr/vias. A later layout can pass 20 ps there, and the margin will then
+  have to grow.
+* Only function mode at SS was measured. Shift mode and the other corners
+  were not.
+* The 14 to 16 clock nets on a non-default rule are left out of the fit.
+  The clock estimate takes the mean of M5 and M6, whose fit holds signal
+  wires at default spacing.
+* Every run left 531 detailed-route violations.

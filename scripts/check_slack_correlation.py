@@ -16,8 +16,13 @@ KEY = "slack_correlation"
 MARGIN = re.compile(r"^\s*set\s+(\w+)_setup_margin\s+(\S+)", re.M)
 
 
+FAILED = []
+
+
 def item(ok, name, text):
     print(f"{'ok  ' if ok else 'FAIL'} {name:<44} {text}")
+    if not ok:
+        FAILED.append(name)
     return ok
 
 
@@ -26,14 +31,15 @@ def finish(ok, figure):
     sys.exit(0 if ok else 1)
 
 
-def run_stage(args, stage, database, work, endpoints=None):
-    out = work / f"{stage}.txt"
+def run_stage(args, stage, database, work, endpoints=None, label=None):
+    label = label or stage
+    out = work / f"{label}.txt"
     out.unlink(missing_ok=True)
     environment = dict(os.environ, SLACK_STAGE=stage, SLACK_DB=database, SLACK_OUT=str(out),
                        SLACK_COUNT=str(args.count), SLACK_SPEF=args.final_spef or "",
                        SLACK_ENDPOINTS=str(endpoints or ""))
     script = pathlib.Path(__file__).with_suffix(".tcl")
-    log_path = work / f"{stage}.log"
+    log_path = work / f"{label}.log"
     try:
         with open(log_path, "w") as log:
             result = subprocess.run(shlex.split(args.tool) + [str(script)], stdout=log,
@@ -106,6 +112,19 @@ def main():
     if "groute" not in estimates:
         finish(False, "global-route timing unavailable")
 
+    # The placement and clock-tree estimates again, on the routed netlist.
+    # Between a stage and routing the later repairs resize cells on paths
+    # that meet their own margins, and this leaves that out, so what is
+    # left is the error of the estimate alone, which the stage margin must
+    # cover.
+    on_routed = {}
+    for stage in ("place", "cts"):
+        slacks, where = run_stage(args, stage, args.final_db, work, work / "final.txt", f"{stage}_routed")
+        if slacks is None:
+            ok &= item(False, f"{stage} on routed", where)
+            continue
+        on_routed[stage] = slacks
+
     # Per endpoint: estimate minus routed. Positive means the estimate was
     # optimistic.
     groute = estimates["groute"]
@@ -123,24 +142,35 @@ def main():
                    f"routed {routed:8.1f} ps, global route {estimate:8.1f} ps, difference {difference:+7.1f} ps")
 
     # Miscorrelation of every stage, for the margins. Positive differences
-    # are optimistic estimates, which a stage margin must cover.
+    # are optimistic estimates. The placement and clock-tree margins must
+    # cover those of their estimates on the routed netlist.
     print(f"info {'miscorrelation, estimate - routed':<44} endpoints, mean, sd, min, max, mean+3sd, max |d|, margin (ps)")
-    table = ["stage     endpoints   mean ps   sd ps   min ps   max ps  mean+3sd  max |d|  margin ps"]
-    for stage, slacks in estimates.items():
+    table = ["estimate          endpoints   mean ps   sd ps   min ps   max ps  mean+3sd  max |d|  margin ps"]
+    rows = [(stage, f"{stage} stage", slacks) for stage, slacks in estimates.items()]
+    rows += [(stage, f"{stage} routed", slacks) for stage, slacks in on_routed.items()]
+    for stage, label, slacks in rows:
         differences = [slacks[name] - routed for name, routed in final.items() if slacks.get(name) is not None]
         if len(differences) < 2:
+            ok &= item(False, label, f"{len(differences)} endpoints timed")
             continue
         mean = statistics.mean(differences)
         spread = statistics.stdev(differences)
-        line = (f"{stage:<9} {len(differences):9d} {mean:9.1f} {spread:7.1f} {min(differences):8.1f} "
+        line = (f"{label:<17} {len(differences):9d} {mean:9.1f} {spread:7.1f} {min(differences):8.1f} "
                 f"{max(differences):8.1f} {mean + 3 * spread:9.1f} {max(abs(value) for value in differences):8.1f} "
                 f"{margins.get(stage, float('nan')):10.1f}")
         table.append(line)
-        print(f"info {'miscorrelation ' + stage:<44} " + line[10:].strip())
+        print(f"info {'miscorrelation ' + label:<44} " + line[18:].strip())
+        if label.endswith("routed"):
+            if stage not in margins:
+                ok &= item(False, label, "no setup margin")
+            else:
+                ok &= item(max(differences) <= margins[stage], f"margin {stage}",
+                           f"{margins[stage]:g} ps against the largest optimistic difference "
+                           f"{max(differences):+.1f} ps on the routed netlist")
     (work / "miscorrelation.txt").write_text("\n".join(table) + "\n")
 
     finish(ok, f"largest difference {worst:+.1f} ps at {worst_name} (global-route margin {limit:g} ps, "
-               f"{len(final)} endpoints)")
+               f"{len(final)} endpoints), {len(FAILED)} failed")
 
 
 if __name__ == "__main__":

@@ -2,11 +2,12 @@
 # margins.tcl : bft setup margin of the placement stage
 # ===========================================================================
 
-# Placement repairs setup to 60 ps (5% of the 1176 ps core period) above
-# zero. The estimate after placement has ideal clocks and wires from the
-# layer RC, and the clock tree, detours and coupling still come. No routed,
-# extracted run of this block exists yet to measure that miscorrelation, so
-# this is a starting value. It is to be fitted from the correlation of the
-# placement estimate against the routed, extracted slack of the same
-# endpoints, and changed here with that record as its reason.
+# Placement repairs setup to this margin in ps. It covers the placement
+# estimate, which has ideal clocks, less the routed and extracted slack of
+# the 200 worst setup endpoints (func, SS) of runs corr/vias and corr/final,
+# taken on the routed netlist so that later resizing is left out: mean +
+# 3 SD or the worst optimistic difference, whichever is larger, rounded up
+# to 5 ps.
+
+# corr/vias and corr/final: +27.4 +/- 10.8 ps, worst +53.1, mean + 3 SD 59.8
 set place_setup_margin 60

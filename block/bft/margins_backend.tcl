@@ -2,17 +2,19 @@
 # margins_backend.tcl : bft margins of clock tree and global route
 # ===========================================================================
 
-# Margins are in ps. They were measured on the first three routed runs of
-# the block (placed databases 479b9e9a, 7a707211 and 52b8a2bf), over the 200
-# worst setup endpoints at the slow corner in functional mode, as the
-# stage's estimate less the routed and extracted slack of the same endpoint.
+# Margins are in ps. A setup margin covers the stage's estimate less the
+# routed and extracted slack of the 200 worst setup endpoints (func, SS)
+# of runs corr/vias and corr/final, both with the fitted layer RC: mean +
+# 3 SD or the worst difference, whichever is larger, rounded up to 5 ps. The
+# clock-tree estimate is taken on the routed netlist, so that later
+# resizing is left out. Hold margins come from the first three routed runs
+# of the block (placed databases 479b9e9a, 7a707211 and 52b8a2bf).
 
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# The estimate after the tree ranged from 18.9 ps pessimistic to 15.8 ps
-# optimistic, so 20 ps covers its optimistic side.
+# corr/vias and corr/final: +5.1 +/- 4.6 ps, worst +17.1, mean + 3 SD 19.0
 set cts_setup_margin     20
 
 # Worst hold at the fast corner fell by up to 4.9 ps from the tree to the
@@ -24,9 +26,7 @@ set cts_hold_margin      10
 # Global route
 # ---------------------------------------------------------------------------
 
-# The estimate on global routes ranged from 1.8 ps pessimistic to 16.4 ps
-# optimistic. The margin is also the bound on each endpoint's difference
-# between estimate and extraction, so it is set above the largest one.
+# corr/vias and corr/final: -2.5 +/- 3.9 ps, worst -19.3, mean + 3 SD 9.3
 set groute_setup_margin  20
 
 # Worst hold at the fast corner fell by up to 4.4 ps from global routes to
