@@ -1,5 +1,5 @@
 # ===========================================================================
-# backend.mk : clock tree, routing, finishing and hand-off views
+# backend.mk : clock tree, routing, ECO, finishing and hand-off views
 # ===========================================================================
 #
 # Make variables
@@ -13,10 +13,16 @@
 #                            taskset; empty leaves them unpinned
 #   MIN_CLOCK_ROUTING_LAYER  lowest layer of the clock nets above the leaves
 #   VIEW_CORNERS             corners of the timing views and SPEF files
+#   ECO_SETUP_MARGIN         setup slack in ps that the ECO stage repairs to
+#   ECO_HOLD_MARGIN          hold slack in ps that the ECO stage repairs to
 #
 #   Each stage reads the database that the one before it saved. Results are
 #   in build/$(BLOCK)/<stage>/, with the log, reports and time.txt (wall
-#   seconds and peak memory).
+#   seconds and peak memory). The stages run in the order cts, groute,
+#   droute, eco and finish. Fill goes in before detailed routing, the ECO
+#   stage repairs the routed block on its own extraction, and finish
+#   extracts the result and writes the GDS, so the sign-off layout is
+#   always build/$(BLOCK)/final/.
 # ===========================================================================
 
 export DROUTE_THREADS          ?= $(THREADS)
@@ -24,6 +30,13 @@ export MIN_CLOCK_ROUTING_LAYER ?= M5
 BACKEND_CPUS                   ?=
 VIEW_CORNERS                   ?= SS TT FF
 KLAYOUT_PYTHON                 ?= $(or $(PYTHON_EXE),python3)
+
+# On four layouts the worst setup slack of the flow's extraction read 8 to
+# 18 ps below sign-off's, so setup gets a small margin. Hold between
+# registers agreed within 1 ps, but a hold path into a macro pin read 5.9 ps
+# more slack in the flow than at sign-off, and the hold margin covers that.
+export ECO_SETUP_MARGIN        ?= 5
+export ECO_HOLD_MARGIN         ?= 6
 
 export SPEF_CORNERS = $(VIEW_CORNERS)
 export MODE_SDCS    = $(subst :, ,$(join $(addsuffix :,$(MODES)),$(SDC_FILES)))
@@ -33,17 +46,19 @@ export RCX_RULES
 # macro view read once
 BACKEND_LIB_FILES = $(filter-out $(MACRO_LIB_FILES),$(SS_LIB_FILES) $(FF_LIB_FILES)) $(MACRO_LIB_FILES)
 
-LAYOUT_STAGES += cts grt route finish
+LAYOUT_STAGES += cts grt route eco finish
 
 CTS_DIR    := $(BLOCK_BUILD)/cts
 GROUTE_DIR := $(BLOCK_BUILD)/groute
 DROUTE_DIR := $(BLOCK_BUILD)/droute
+ECO_DIR    := $(BLOCK_BUILD)/eco
 FINAL_DIR  := $(BLOCK_BUILD)/final
 VIEWS_DIR  := $(BLOCK_BUILD)/views
 
 CTS_DB     := $(CTS_DIR)/$(DESIGN_NAME).odb
 GROUTE_DB  := $(GROUTE_DIR)/$(DESIGN_NAME).odb
 DROUTE_DB  := $(DROUTE_DIR)/$(DESIGN_NAME).odb
+ECO_DB     := $(ECO_DIR)/$(DESIGN_NAME).odb
 FINAL_DB   := $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_GDS  := $(FINAL_DIR)/$(DESIGN_NAME).gds
 
@@ -113,17 +128,38 @@ $(DROUTE_DB): $(DROUTE_DIR)/inputs.sha
 droute route: $(DROUTE_DB)
 
 # ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+# Slew, capacitance, fanout, setup and hold are repaired on the routed
+# block with its extracted parasitics. Only new and resized cells are
+# placed, and only their nets are routed again. A block that meets every
+# limit passes through unchanged, and eco.rpt lists what was changed.
+ECO_INPUTS = $(DROUTE_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/eco.tcl flow/stages/load.tcl \
+             $(BLOCK_DIR)/margins_backend.tcl
+
+$(ECO_DIR)/inputs.sha: FORCE | $(DROUTE_DB)
+	$(call content_stamp,$(ECO_INPUTS),$(BACKEND_SETTINGS) $(VIEW_CORNERS) DROUTE_THREADS=$(DROUTE_THREADS) \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+
+$(ECO_DB): $(ECO_DIR)/inputs.sha
+	$(call backend_stage,flow/stages/eco.tcl,$(DROUTE_DB),$(ECO_DIR))
+
+.PHONY: eco
+eco: $(ECO_DB)
+
+# ---------------------------------------------------------------------------
 # Finishing and GDS
 # ---------------------------------------------------------------------------
 
-FINAL_INPUTS = $(DROUTE_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/finish.tcl flow/stages/load.tcl \
+FINAL_INPUTS = $(ECO_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/finish.tcl flow/stages/load.tcl \
                flow/stages/gds.py
 
-$(FINAL_DIR)/inputs.sha: FORCE | $(DROUTE_DB)
+$(FINAL_DIR)/inputs.sha: FORCE | $(ECO_DB)
 	$(call content_stamp,$(FINAL_INPUTS),$(BACKEND_SETTINGS) $(VIEW_CORNERS))
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha
-	$(call backend_stage,flow/stages/finish.tcl,$(DROUTE_DB),$(FINAL_DIR))
+	$(call backend_stage,flow/stages/finish.tcl,$(ECO_DB),$(FINAL_DIR))
 
 # The memory macros ship no layout and stay LEF abstracts in the GDS.
 $(FINAL_GDS): $(FINAL_DB)
@@ -136,6 +172,19 @@ $(FINAL_GDS): $(FINAL_DB)
 
 .PHONY: finish
 finish: $(FINAL_DB) $(FINAL_GDS)
+
+# Picture of the final layout, drawn as the placement's is
+FINAL_PICTURE := $(FINAL_DIR)/$(DESIGN_NAME).png
+
+$(FINAL_PICTURE): $(FINAL_DB) scripts/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def \
+	    PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    $(PICTURE_EXE) -exit -no_init scripts/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/picture.log >&2; exit 1; }
+	@test -s $@
+
+.PHONY: picture-final
+picture-final: $(FINAL_PICTURE)
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -173,4 +222,4 @@ views: $(VIEW_LIBS) $(VIEW_LEF) $(FINAL_GDS)
 
 .PHONY: clean-backend
 clean-backend:
-	rm -rf $(CTS_DIR) $(GROUTE_DIR) $(DROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
+	rm -rf $(CTS_DIR) $(GROUTE_DIR) $(DROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR)

@@ -243,8 +243,10 @@ result [expr {[llength $channels] == 2 && $clearance >= $read_clearance_share * 
 # Pin sides
 # ---------------------------------------------------------------------------
 
+# A pin on a notch edge stands back from it by at most its layer's spacing
+# to wide metal, which the router holds to the notch.
 proc edge_of {bterm} {
-  global W H notch_x notch_y
+  global W H notch_x notch_y dbu
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set x1 [um [$box xMin]]
@@ -253,16 +255,17 @@ proc edge_of {bterm} {
       set y2 [um [$box yMax]]
       set middle_x [expr {($x1 + $x2) / 2.0}]
       set middle_y [expr {($y1 + $y2) / 2.0}]
+      set setback  [um [[$box getTechLayer] getSpacing [expr {10 * $dbu}] 0]]
       if {abs($x1) < 1e-6} {
         return [list west $middle_y]
       }
       if {abs($y1) < 1e-6} {
         return [list south $middle_x]
       }
-      if {abs($x2 - $notch_x) < 1e-6 && $y1 >= $notch_y - 1e-6} {
+      if {$x2 <= $notch_x + 1e-6 && $x2 >= $notch_x - $setback - 1e-6 && $y1 >= $notch_y - 1e-6} {
         return [list notch_west [expr {$middle_y - $notch_y}]]
       }
-      if {abs($y2 - $notch_y) < 1e-6 && $x1 >= $notch_x - 1e-6} {
+      if {$y2 <= $notch_y + 1e-6 && $y2 >= $notch_y - $setback - 1e-6 && $x1 >= $notch_x - 1e-6} {
         return [list notch_south [expr {$middle_x - $notch_x}]]
       }
       return [list other 0]
@@ -480,8 +483,31 @@ proc clock_of {inst} {
   return ""
 }
 
-# Scan inputs and scan outputs that a net reaches through buffers and
-# inverters, each as {instance_or_port inversions}
+# A net driven from the scan enable port through buffers alone
+proc from_scan_enable {net} {
+  for {set level 0} {$level < 32 && $net ne "NULL"} {incr level} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# Scan inputs and scan outputs that a net reaches through buffers,
+# inverters and the scan output gate (an AND2 with scan enable), each as
+# {instance_or_port inversions}
 proc scan_loads {net inversions} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -503,6 +529,12 @@ proc scan_loads {net inversions} {
           set step [expr {[regexp {^(INV|CKINV)} $master] ? 1 : 0}]
           lappend found {*}[scan_loads [$output getNet] [expr {$inversions + $step}]]
         }
+      }
+    } elseif {[regexp {^AND2x} $master]} {
+      set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+      set output [$inst findITerm Y]
+      if {[$other getNet] ne "NULL" && [from_scan_enable [$other getNet]] && [$output getNet] ne "NULL"} {
+        lappend found {*}[scan_loads [$output getNet] $inversions]
       }
     }
   }

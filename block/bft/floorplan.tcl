@@ -154,7 +154,14 @@ set channel_min   [snap_up [expr {$min_row_width + 2 * $row_halo_x + $site_width
 set channel_width [expr {max($channel_min, \
                     floor((0.5 * $W - $m - 4 * $ram_width) / 2.0 / $site_width) * $site_width)}]
 set store_east    [expr {$m + 4 * $ram_width + 2 * $channel_width}]
-set store_top     [expr {$m + 2 * $ram_height + $row_halo_y}]
+
+# The two macros of a column are not abutted. The lowest signal pin of the
+# upper one lies 0.048 um above its edge, and its M4 wire then came within
+# the wide-metal spacing (0.072 um) of the lower one's obstruction. A gap of
+# one row pitch, rounded up to the M4 pitch, clears that and takes no row.
+set pin_pitch     [expr {[[[$db getTech] findLayer M4] getPitch] / double($dbu)}]
+set stack_gap     [snap_up $row_height $pin_pitch]
+set store_top     [expr {$m + 2 * $ram_height + $stack_gap + $row_halo_y}]
 
 set region(matrix_store)     [list 0 0 $store_east $store_top]
 set region(svd)              [list 0 $store_top [expr {0.45 * $W}] [expr {0.8 * $H}]]
@@ -238,7 +245,6 @@ if {[lsort [array names fifo_of_chain]] ne {0 1 2 3}} {
 # Pin-side keep-outs hold normal logic back so that hold buffers can go
 # there later. The placer avoids them, and detailed placement may fill them.
 set macro_plan {}
-set pin_pitch  [expr {[[[$db getTech] findLayer M4] getPitch] / double($dbu)}]
 
 proc keep_out_depth {master} {
   global hold_buffers_per_input hold_buffer_master hold_buffer_density dbu site_width
@@ -282,7 +288,7 @@ set column_x [list $m \
 set column_orientation {MY R0 MY R0}
 foreach name $matrix_macros index {0 1 2 3 4 5 6 7} {
   set column [expr {$index / 2}]
-  set y [snap_up [expr {$m + ($index % 2) * $ram_height}] $pin_pitch]
+  set y [snap_up [expr {$m + ($index % 2) * ($ram_height + $stack_gap)}] $pin_pitch]
   put_macro $name [lindex $column_x $column] $y [lindex $column_orientation $column]
 }
 

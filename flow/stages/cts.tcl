@@ -330,7 +330,7 @@ close $handle
 # Repair
 # ---------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement

@@ -1,5 +1,5 @@
 # ===========================================================================
-# droute.tcl : detailed route on M1 to M7
+# droute.tcl : fill and detailed route on M1 to M7
 # ===========================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -25,6 +25,28 @@ source $::env(SET_RC_TCL)
 # The thread count is fixed by the make rule, so that a rerun gives the
 # same wires.
 set_thread_count $::env(DROUTE_THREADS)
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+# Fill goes in ahead of the router, so that the router sees the decap
+# cells' metal and every later extraction counts it. Fill must match the
+# threshold flavour of its neighbours, and the list names the LVT cells
+# only, so each one's SLVT twin is added.
+report_design_area
+puts [format "droute: utilization %.1f%% before fill" [core_utilization]]
+set fillers {}
+foreach cell $::env(FILL_CELLS) {
+  lappend fillers $cell
+  regsub {_L$} $cell _SL twin
+  if {$twin ne $cell && [[ord::get_db] findMaster $twin] ne "NULL"} {
+    lappend fillers $twin
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
 
 # ---------------------------------------------------------------------------
 # Detailed route

@@ -1,5 +1,5 @@
 # ===========================================================================
-# finish.tcl : fill, final database, netlist and extraction
+# finish.tcl : final database, netlist, extraction and reports
 # ===========================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -21,14 +21,11 @@ set main_mode [lindex $::env(MODE_SDCS) 0]
 set_mode $main_mode
 
 # ---------------------------------------------------------------------------
-# Fill and supplies
+# Supplies
 # ---------------------------------------------------------------------------
 
-report_design_area
-puts [format "finish: utilization %.1f%% before fill" [core_utilization]]
-
-# Fill must match the threshold flavour of its neighbours, and the list
-# names the LVT cells only, so each one's SLVT twin is added.
+# Fill was placed before detailed routing. The netlist leaves it out, with
+# the SLVT twin of every listed fill cell.
 set fillers {}
 foreach cell $::env(FILL_CELLS) {
   lappend fillers $cell
@@ -37,7 +34,6 @@ foreach cell $::env(FILL_CELLS) {
     lappend fillers $twin
   }
 }
-filler_placement $fillers
 global_connect
 check_placement
 
@@ -60,12 +56,16 @@ write_verilog -include_pwr_gnd [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach corner $::env(SPEF_CORNERS) {
-  set spef [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME)_$corner.spef]
-  write_spef $spef
+  write_spef [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME)_$corner.spef]
 }
 
-# The timer takes the extraction only from a SPEF file.
-read_spef $spef
+# The timer takes the extraction only from a SPEF file. Each scene reads its
+# own corner's file.
+foreach scene [sta::scenes] {
+  set name   [$scene name]
+  set corner [string toupper [lindex [split $name _] 0]]
+  read_spef -corner $name [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME)_$corner.spef]
+}
 
 # Constraints of each mode as read on this layout, with reference pins
 foreach {mode sdc} $::env(MODE_SDCS) {

@@ -47,7 +47,7 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -setup -setup_margin $groute_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $groute_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(RESULTS_DIR) congestion_repair.rpt]

@@ -34,9 +34,41 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
-# Setup repair to the stage margin
+# Scan enable is held by case analysis in both modes, and the timer finds
+# no slew on a constant net. Setup repair in later stages shrank the tree's
+# root buffers to delay cells, and sign-off read 610 ps of slew there
+# against the 320 ps limit. The tree keeps the buffers sized here, and the
+# ECO stage repairs its slew with the case analysis lifted.
+set scan_enable_buffers {}
+set nets [list [[[ord::get_db_block] findBTerm $::env(SCAN_ENABLE_PORT)] getNet]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [lindex [get_lib_cells -of_objects [get_cells [$inst getName]]] 0]
+      if {![$iterm isInputSignal] || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+        continue
+      }
+      lappend scan_enable_buffers [get_cells [$inst getName]]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set nets $next
+}
+set_dont_touch $scan_enable_buffers
+puts "place: [llength $scan_enable_buffers] scan enable buffers kept as sized"
+
+# Setup repair to the stage margin. Buffer removal is left out in every
+# stage. With it, setup repair after the tree took out 77 buffers and put
+# back 18, and the scan enable net behind one of them grew from 33 to 64
+# loads.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $place_setup_margin
+repair_timing -setup -setup_margin $place_setup_margin -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 
