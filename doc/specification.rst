@@ -170,6 +170,27 @@ um2 for the 14 macros. The aspect ratio H/W is kept at the plan's 0.84. The
 floorplan script derives W and H from the netlist, and the outline is fixed
 at RTL freeze.
 
+The RTL was frozen at commit ``c4f90cc`` with ``TAPS`` = 2. The outline
+derived from its netlist at 53% of the L-shaped core is fixed as below. Later
+RTL changes need a reason from a report, a review or a failing test.
+
+======================  =========================================================
+Item                    Value
+======================  =========================================================
+Die polygon (um)        (0, 0), (225.936, 0), (225.936, 113.400),
+                        (150.606, 113.400), (150.606, 189.000), (0, 189.000)
+Bounding box            225.936 x 189.000 um, 42,701.9 um2
+Die area                37,007.0 um2
+Notch                   75.330 x 75.600 um at the northeast corner
+Core                    the die less 1.08 um on every edge, 36,115 um2
+======================  =========================================================
+
+The block's cell count at freeze is 71,587 cells at ``TAPS`` = 2, against
+the planned 50,000. The SVD engine holds 42,000 of them against the planned
+20,000, because its multipliers are pipelined in two stages for the slow
+corner and every flop of the kit has an inverted output only, so each
+register carries an inverter.
+
 6.2 Regions
 -----------
 

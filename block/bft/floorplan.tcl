@@ -108,6 +108,13 @@ set die_width    [snap $high $site_width]
 set die_height   [snap [expr {$aspect_ratio * $die_width}] $row_height]
 set notch_width  [snap [expr {$notch_width_share * $die_width}] $site_width]
 set notch_height [snap [expr {$notch_height_share * $die_height}] $row_height]
+puts [format "floorplan: outline for this netlist %.3f x %.3f um, notch %.3f x %.3f um" \
+        $die_width $die_height $notch_width $notch_height]
+
+# Outline fixed at RTL freeze, from the netlist of that commit. An ECO or a
+# later netlist keeps it; the computed one above is printed for comparison.
+set frozen_outline {225.936 189.000 75.330 75.600}
+lassign $frozen_outline die_width die_height notch_width notch_height
 set notch_x      [expr {$die_width - $notch_width}]
 set notch_y      [expr {$die_height - $notch_height}]
 set m            $core_margin
