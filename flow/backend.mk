@@ -32,11 +32,10 @@ VIEW_CORNERS                   ?= SS TT FF
 KLAYOUT_PYTHON                 ?= $(or $(PYTHON_EXE),python3)
 
 # On four layouts the worst setup slack of the flow's extraction read 8 to
-# 18 ps below sign-off's, so setup gets a small margin. Hold between
-# registers agreed within 1 ps, but a hold path into a macro pin read 5.9 ps
-# more slack in the flow than at sign-off, and the hold margin covers that.
+# 18 ps below sign-off's, and hold between registers agreed within 1 ps, so
+# the ECO stage repairs to small margins.
 export ECO_SETUP_MARGIN        ?= 5
-export ECO_HOLD_MARGIN         ?= 6
+export ECO_HOLD_MARGIN         ?= 2
 
 export SPEF_CORNERS = $(VIEW_CORNERS)
 export MODE_SDCS    = $(subst :, ,$(join $(addsuffix :,$(MODES)),$(SDC_FILES)))

@@ -205,6 +205,10 @@ if {[dict size $changed] > 0} {
   }
   set changed [changed_cells]
 }
+if {$repairs} {
+  filler_placement $fillers
+  global_connect
+}
 check_placement
 
 # The repairs here add and resize cells only. A removed cell would leave
@@ -265,11 +269,6 @@ if {[dict size $touched] > 0} {
   detailed_route -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc [file join $::env(RESULTS_DIR) drc.rpt] -verbose 1
 }
-if {$repairs} {
-  filler_placement $fillers
-  global_connect
-  check_placement
-}
 
 set drc_report [file join $::env(RESULTS_DIR) drc_check.rpt]
 detailed_route -check_only -output_drc $drc_report
@@ -282,5 +281,11 @@ close $report
 set handle [open [file join $::env(RESULTS_DIR) eco.rpt]]
 puts -nonewline [read $handle]
 close $handle
+
+# A layout that the router did not close is not written, so that make stops
+# here and runs the stage again next time.
+if {$violations > 0} {
+  error "eco: $violations routing violations left, listed in $drc_report"
+}
 
 write_stage
