@@ -125,9 +125,8 @@ set electrical [tcl::mathop::+ {*}[limit_violations]]
 set repairs [expr {$electrical > 0 || [worst_slack max] < $::env(ECO_SETUP_MARGIN)
                    || [worst_slack min] < $::env(ECO_HOLD_MARGIN)}]
 
-# Fill is taken out while cells are added, and put back after the route.
-# Put back before it, decap cells beside a new hold buffer left its input
-# pin out of the router's reach.
+# Fill is taken out while cells are added, and put back once they stand,
+# ahead of the route.
 set fillers {}
 foreach cell $::env(FILL_CELLS) {
   lappend fillers $cell
