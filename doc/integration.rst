@@ -11,7 +11,9 @@ Integration notes
 
 The block is delivered as a hard macro with a notched outline. The notch at
 the northeast corner is left free for the front end's rate converter, which
-drives the four sample streams into the notch's two inner edges. Nothing of
+drives the four sample streams into the notch's two inner edges. The pins
+on those edges stand 0.072 um inside the die edge, the wide-metal spacing of
+their layer, so a top that joins them by abutment must bridge that gap. Nothing of
 the block is drawn in the notch, on any layer. The register port, the
 synchronizer report and the result stream sit on the upper part of the west
 edge, and the scan ports on the south edge.

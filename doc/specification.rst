@@ -264,8 +264,10 @@ may invert, and the shift simulation allows for each chain's parity.
 
 The flow is synthesis, then the project's own Tcl stages in the
 place-and-route tool: floorplan, power grid, scan insertion, placement, scan
-stitching, clock tree, global route, detailed route, finishing (fill,
-extraction, GDS) and ECO. Each stage writes a database and a DEF and restarts
+stitching, clock tree, global route, detailed route with fill, ECO, and
+finishing (extraction, netlist, GDS). The ECO stage repairs the routed
+database with its own extracted parasitics and stops when the router leaves
+a violation, so finishing always reads a closed layout. Each stage writes a database and a DEF and restarts
 from its own input. A set-up step builds the technology views from the
 installed kit at build time, and may only remove cells or tighten rules. It
 writes the cell lists, the merged Liberty per corner and the layer RC.
