@@ -10,4 +10,5 @@
 # to 5 ps.
 
 # corr/vias and corr/final: +27.4 +/- 10.8 ps, worst +53.1, mean + 3 SD 59.8
-set place_setup_margin 60
+# whole sign-off run at b6c544f: +31.0 +/- 9.8 ps, worst +64.9, mean + 3 SD 60.4
+set place_setup_margin 65
