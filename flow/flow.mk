@@ -29,7 +29,7 @@
 #   MAX_ROUTING_LAYER, PLATFORM_STAMP
 #
 #   Stages:
-#   SYNTH_DIR, SYNTH_NETLIST, SYNTH_STAMP, EQCHECK_DIR, PLACED_NETLIST
+#   SYNTH_DIR, SYNTH_NETLIST, SYNTH_STAMP, EQUIV_CHECK_DIR, PLACED_NETLIST
 #
 #   content_stamp       $(call content_stamp,FILES,SETTINGS) in the recipe of
 #                       a stamp file that depends on FORCE. The stamp is only
@@ -176,20 +176,20 @@ synth: $(SYNTH_NETLIST)
 # Equivalence of the synthesized netlist
 # ---------------------------------------------------------------------------
 
-EQCHECK_DIR    := $(BLOCK_BUILD)/eqcheck
-EQCHECK_SYNTH  := $(EQCHECK_DIR)/synth
-EQCHECK_INPUTS  = $(SYNTH_NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_TOOL_FILES) $(PLATFORM_STAMP)
+EQUIV_CHECK_DIR    := $(BLOCK_BUILD)/equiv
+EQUIV_CHECK_SYNTH  := $(EQUIV_CHECK_DIR)/synth
+EQUIV_CHECK_INPUTS  = $(SYNTH_NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_TOOL_FILES) $(PLATFORM_STAMP)
 
-$(EQCHECK_SYNTH)/inputs.sha: FORCE | $(SYNTH_NETLIST)
-	$(call content_stamp,$(EQCHECK_INPUTS),$(DESIGN_NAME) TAPS=$(TAPS) $(EQUIV_TOOL_SETTINGS))
+$(EQUIV_CHECK_SYNTH)/inputs.sha: FORCE | $(SYNTH_NETLIST)
+	$(call content_stamp,$(EQUIV_CHECK_INPUTS),$(DESIGN_NAME) TAPS=$(TAPS) $(EQUIV_TOOL_SETTINGS))
 
-$(EQCHECK_SYNTH)/pass: $(EQCHECK_SYNTH)/inputs.sha
+$(EQUIV_CHECK_SYNTH)/pass: $(EQUIV_CHECK_SYNTH)/inputs.sha
 	@rm -f $@
-	$(call EQUIV_RUN,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(EQCHECK_SYNTH),)
+	$(call EQUIV_RUN,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_CHECK_SYNTH),)
 	touch $@
 
-.PHONY: eqcheck-synth
-eqcheck-synth: $(EQCHECK_SYNTH)/pass
+.PHONY: equiv-synth
+equiv-synth: $(EQUIV_CHECK_SYNTH)/pass
 
 # ---------------------------------------------------------------------------
 # Equivalence of the placed netlist
@@ -198,19 +198,19 @@ eqcheck-synth: $(EQCHECK_SYNTH)/pass
 # The placement stage writes this netlist beside its database. Taps and fill
 # have no function and are left out of the comparison.
 PLACED_NETLIST ?= $(BLOCK_BUILD)/place/$(DESIGN_NAME).v
-EQCHECK_PLACE  := $(EQCHECK_DIR)/place
-EQCHECK_PLACE_INPUTS = $(PLACED_NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_TOOL_FILES) $(PLATFORM_STAMP)
+EQUIV_CHECK_PLACE  := $(EQUIV_CHECK_DIR)/place
+EQUIV_CHECK_PLACE_INPUTS = $(PLACED_NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_TOOL_FILES) $(PLATFORM_STAMP)
 
-$(EQCHECK_PLACE)/inputs.sha: FORCE | $(PLACED_NETLIST)
-	$(call content_stamp,$(EQCHECK_PLACE_INPUTS),$(DESIGN_NAME) TAPS=$(TAPS) $(EQUIV_TOOL_SETTINGS))
+$(EQUIV_CHECK_PLACE)/inputs.sha: FORCE | $(PLACED_NETLIST)
+	$(call content_stamp,$(EQUIV_CHECK_PLACE_INPUTS),$(DESIGN_NAME) TAPS=$(TAPS) $(EQUIV_TOOL_SETTINGS))
 
-$(EQCHECK_PLACE)/pass: $(EQCHECK_PLACE)/inputs.sha
+$(EQUIV_CHECK_PLACE)/pass: $(EQUIV_CHECK_PLACE)/inputs.sha
 	@rm -f $@
-	$(call EQUIV_RUN,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(EQCHECK_PLACE),$(TAP_CELL_NAME) $(FILL_CELLS))
+	$(call EQUIV_RUN,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_CHECK_PLACE),$(TAP_CELL_NAME) $(FILL_CELLS))
 	touch $@
 
-.PHONY: eqcheck-place
-eqcheck-place: $(EQCHECK_PLACE)/pass
+.PHONY: equiv-place
+equiv-place: $(EQUIV_CHECK_PLACE)/pass
 
 # ---------------------------------------------------------------------------
 # Layout stages
@@ -235,7 +235,7 @@ $(filter-out $(LAYOUT_STAGES),$(LAYOUT_STAGES_ALL)):
 
 .PHONY: clean-synth clean-platform
 clean-synth:
-	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR)
+	rm -rf $(SYNTH_DIR) $(EQUIV_CHECK_DIR)
 
 clean-platform:
 	rm -rf $(PLATFORM_DIR)

@@ -15,7 +15,7 @@ netlist is built at the slow corner (SS, 0.63 V, 100 C) from LVT and SLVT
 cells against the functional constraints, with registers kept by name and
 the units kept as modules for counting. The command was::
 
-    make synth eqcheck-synth TAPS=4 DESIGN_JSON=<design.json with every rtl/*.sv>
+    make synth equiv-synth TAPS=4 DESIGN_JSON=<design.json with every rtl/*.sv>
 
 and the same for ``TAPS`` of 2, 3 and 5, each in a build folder of its own.
 ``design.json`` listed no RTL files at the time, so the runs read a copy of
@@ -121,7 +121,7 @@ register starts the three worst paths of the timer, into the sum register
 4 Checks on the netlist
 =======================
 
-The ``TAPS = 2`` netlist was proved equal to the RTL (``make eqcheck-synth``,
+The ``TAPS = 2`` netlist was proved equal to the RTL (``make equiv-synth``,
 under a minute)::
 
     Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0;

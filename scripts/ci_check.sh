@@ -41,7 +41,7 @@ function_pid=$!
 step place make place
 step place_guards make place-guards
 step floorplan_targets make check-floorplan
-step equivalence make eqcheck-place
+step equivalence make equiv-place
 step early signoff run signoff/$block.toml --early $build/place/$block.def
 
 if wait $function_pid; then
