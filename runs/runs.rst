@@ -34,7 +34,7 @@ last column names one.
      - not timed
      - 
      - 
-     - 9,640 at TAPS 2
+     - 11,265 at TAPS 4
      - ``synthesis.rst``
    * - 2
      - ``09154ce`` with edits, 12-25 01:23
@@ -44,7 +44,7 @@ last column names one.
      - -11.3, ideal clocks
      - 
      - 
-     - 19,846 with macros
+     - 
      - this table
    * - 3
      - ``5f7c924`` (back-end scripts before commit), 12-25 02:25
@@ -56,3 +56,23 @@ last column names one.
      - 531
      - 
      - ``first_signoff.rst`` (layout of 12-25 01:44)
+   * - 4
+     - ``7fdc5aa`` with later edits, 12-25 03:56
+     - finishing, partial sign-off
+     - +162.0
+     - 0
+     - +8.7 at FF
+     - 0
+     - 0 (router)
+     - 
+     - routing, electrical and slack checks pass
+   * - 5
+     - ``b6c544f``, 12-25 04:35, clean checkout
+     - whole sign-off
+     - +162.0
+     - 0
+     - +8.7
+     - 0
+     - 124 (deck, M4.S.2)
+     - 12,634
+     - ``signoff_whole.rst``
