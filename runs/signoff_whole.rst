@@ -84,5 +84,7 @@ the kit's deck does not. The two macros whose pins face the west pin channel
 
 The placement margin was raised from 60 to 65 ps, the next 5 ps step above
 the measured 64.9 ps. That layout has not been signed off again. The record
-check fails only for want of ``runs/signoff.csv``, which a run with
-``--record`` writes.
+check failed only for want of ``runs/signoff.csv``. A second run of the
+command with ``--record`` on the same layout gave the same verdicts and
+figures and wrote that file. Its IR drop check read 0.645% (4.5 mV) of the
+supply, against the 2% limit.

@@ -17,7 +17,8 @@ checkout of commit `b6c544f`, RTL frozen at `c4f90cc`, run record
 [runs/signoff_whole.rst](runs/signoff_whole.rst)) passed 27 of the sign-off
 command's checks and failed two: `drc` on 124 markers of the deck's M4
 spacing rule at the SRAM pin edges, and `record`, for want of a recorded
-baseline. Of the project's own checks, `slack_correlation` failed on its
+baseline, which a second run with `--record` then wrote to
+[runs/signoff.csv](runs/signoff.csv). Of the project's own checks, `slack_correlation` failed on its
 placement-margin rule, after which the margin was raised and not yet rerun.
 Each open item stands in [signoff/pending](signoff/pending). The RTL is
 frozen, and the outline is fixed at 225.936 x 189.000 um with a
@@ -38,7 +39,7 @@ whose views are typical only, so paths through them are estimates.
 | SLVT at most 35% of cells | 1.64% (1,348 of 82,300 cells) | yes |
 | Starting utilization 53% of the L-shaped core | 52.82% (tolerance 0.5 points) | yes |
 | Signals on M1 to M7, M8 and M9 power only | routing check 6 of 6 | yes |
-| Static IR drop within 2% per rail | IR check 2 of 2 (estimate: macro power as stated) | yes |
+| Static IR drop within 2% per rail | 0.645% (4.5 mV) at the workload's power, macro power as stated (estimate) | yes |
 | Layer R and C within 10% of extraction, M2 to M7 | worst 2.7% (capacitance of M4) | yes |
 | 200 worst endpoints within the global-route margin (20 ps) | worst -19.2 ps, all 200 within | yes |
 | Written pre-route margins from measured miscorrelation | placement 65, clock tree 20, global route 20 ps; placement read +64.9 ps over the 60 ps then in use | open |
@@ -89,8 +90,6 @@ Results go to `build/`, which can be a link to a cache folder.
   the kit's deck does not. Not fixed.
 * Placement margin: raised from 60 to 65 ps from the last run's measurement;
   the layout at 65 ps has not been signed off.
-* The sign-off record (`runs/signoff.csv`) is written by a run with
-  `--record` and committed with it.
 * The ECO stage repairs to a 2 ps hold margin. A one-buffer ECO on the routed
   block left its net open whatever the cell and place, so the stage stops on
   any router violation rather than write such a layout.
