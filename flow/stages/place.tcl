@@ -88,4 +88,7 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
+# Cells added by stitching and repair get their supplies
+global_connect
+
 write_stage
