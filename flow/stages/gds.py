@@ -59,6 +59,13 @@ def main():
     if refused:
         sys.exit(f"gds: no layout for {len(refused)} cells, first {refused[0]}")
 
+    # Macros without GDS are written as empty cells, which the sign-off takes
+    # as black boxes whose pins it draws itself. A LEF abstract left in the
+    # cell counts as the macro's own metal, and the SRAM abstract's signal
+    # pins sit 24 nm from its own M4 supply straps, under the 40 nm spacing.
+    for name in missing:
+        layout.cell(name).clear()
+
     # The GDS files hold the whole library. Cells that the design does not
     # place are dropped, and the design's cell stays the only top cell.
     for index in [cell.cell_index() for cell in layout.top_cells()]:
@@ -69,7 +76,7 @@ def main():
 
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     layout.write(str(arguments.out))
-    print(f"gds: {top.name}, {len(placed)} cells placed, {len(missing)} kept abstract: {' '.join(missing)}")
+    print(f"gds: {top.name}, {len(placed)} cells placed, {len(missing)} left empty as black boxes: {' '.join(missing)}")
 
 
 if __name__ == "__main__":
