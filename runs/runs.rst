@@ -76,3 +76,13 @@ last column names one.
      - 124 (deck, M4.S.2)
      - 12,634
      - ``signoff_whole.rst``
+   * - 6
+     - ``eefd637``, 12-25 05:30
+     - finishing, DRC, LVS and routing checks
+     - +151.0
+     - 0
+     - +8.6 at FF
+     - 0
+     - 1 (deck, V0.M1.AUX.3)
+     - 
+     - ``signoff_whole.rst``, section 5

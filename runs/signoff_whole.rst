@@ -88,3 +88,34 @@ check failed only for want of ``runs/signoff.csv``. A second run of the
 command with ``--record`` on the same layout gave the same verdicts and
 figures and wrote that file. Its IR drop check read 0.645% (4.5 mV) of the
 supply, against the 2% limit.
+
+5 After the run
+===============
+
+Two changes followed, and the layout was rebuilt at commit ``eefd637``
+without a whole sign-off. The merged GDS now leaves the three SRAM macros as
+empty cells, which the command takes as black boxes, as in a stock block. The
+M4.S.2 markers were gaps of 24 nm between the SRAM abstract's own signal pins
+and its M4 supply straps. The placement margin went from 60 to 65 ps.
+
+A run of the command with ``--only drc,lvs,routing,macros`` on that layout
+printed::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  drc          3 of 5 items passed
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the
+            direction perpendicular to the M1 length' at (171.37, 65.75) in bft; stock blocks have none
+
+The finishing stage read setup +151.0 ps and hold +15.5 ps at SS and +8.6 ps
+at FF. The own check ``slack_correlation`` on the same layout failed::
+
+    info miscorrelation groute stage   200  -0.5  10.2  -22.8  38.5  30.0  38.5  20.0
+    info miscorrelation cts routed     200   5.0   6.3  -19.2  30.9  23.8  30.9  20.0
+    slack_correlation: FAIL largest difference +38.5 ps at u_sort.stays[0]$_DFF_P_/D
+        (global-route margin 20 ps, 200 endpoints), 18 failed
+
+All 18 endpoints are the sorter's ``stays`` registers, whose global-route
+estimate was 20 to 38 ps optimistic. Both items stand open in
+``signoff/pending``. The V0 marker has not been diagnosed.

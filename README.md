@@ -15,14 +15,19 @@ notched out for the front end's rate converter.
 **Status: not signed off.** The last whole sign-off (`make signoff` in a clean
 checkout of commit `b6c544f`, RTL frozen at `c4f90cc`, run record
 [runs/signoff_whole.rst](runs/signoff_whole.rst)) passed 27 of the sign-off
-command's checks and failed two: `drc` on 124 markers of the deck's M4
-spacing rule at the SRAM pin edges, and `record`, for want of a recorded
-baseline, which a second run with `--record` then wrote to
-[runs/signoff.csv](runs/signoff.csv). Of the project's own checks, `slack_correlation` failed on its
-placement-margin rule, after which the margin was raised and not yet rerun.
-Each open item stands in [signoff/pending](signoff/pending). The RTL is
-frozen, and the outline is fixed at 225.936 x 189.000 um with a
-75.330 x 75.600 um notch (bounding box 42,701.9 um2, die 37,007.0 um2).
+command's checks and failed `drc` (124 markers of the M4.S.2 spacing rule at
+the SRAM pin edges) and `record` (no baseline yet; a second run with
+`--record` then wrote [runs/signoff.csv](runs/signoff.csv)). The M4.S.2
+markers came from the SRAM abstracts written into the GDS; with the macros
+left as empty black-box cells (commit `eefd637`), a DRC, LVS and routing run
+of the rebuilt layout shows none, but one V0.M1.AUX.3 marker. The placement
+margin was raised to 65 ps, and on that layout `slack_correlation` fails:
+18 of the 200 worst endpoints, all in the sorter, lie up to 38.5 ps outside
+the 20 ps global-route margin. Each open item stands in
+[signoff/pending](signoff/pending). The layout at `eefd637` has not had a
+whole sign-off. The RTL is frozen, and the outline is fixed at
+225.936 x 189.000 um with a 75.330 x 75.600 um notch (bounding box
+42,701.9 um2, die 37,007.0 um2).
 
 ## Targets and results
 
@@ -41,11 +46,11 @@ whose views are typical only, so paths through them are estimates.
 | Signals on M1 to M7, M8 and M9 power only | routing check 6 of 6 | yes |
 | Static IR drop within 2% per rail | 0.645% (4.5 mV) at the workload's power, macro power as stated (estimate) | yes |
 | Layer R and C within 10% of extraction, M2 to M7 | worst 2.7% (capacitance of M4) | yes |
-| 200 worst endpoints within the global-route margin (20 ps) | worst -19.2 ps, all 200 within | yes |
-| Written pre-route margins from measured miscorrelation | placement 65, clock tree 20, global route 20 ps; placement read +64.9 ps over the 60 ps then in use | open |
+| 200 worst endpoints within the global-route margin (20 ps) | all 200 within (worst -19.2 ps) at `b6c544f`; 18 outside (worst +38.5 ps) at `eefd637` | open |
+| Written pre-route margins from measured miscorrelation | placement 65, clock tree 20, global route 20 ps; at `eefd637` the clock-tree estimate read +30.9 ps against its 20 ps | open |
 | Refinement within 6,500 core cycles | 4,742 cycles (testbench workload) | yes |
 | No sample overflow in the workload | 0 | yes |
-| DRC (no class beyond a stock block's) and LVS | LVS 7 of 7; DRC fails M4.S.2 with 124 markers | open |
+| DRC (no class beyond a stock block's) and LVS | LVS 7 of 7; DRC M4.S.2 124 markers at `b6c544f`, none at `eefd637`, where one V0.M1.AUX.3 marker remains | open |
 | About 50,000 cells (estimate) | 72,957 cells after synthesis at `TAPS` = 2 | over |
 | Power at the workload | 68.0 mW (estimate) | no target |
 
@@ -85,11 +90,14 @@ Results go to `build/`, which can be a link to a cache folder.
 
 ## Open items
 
-* DRC rule M4.S.2: routed M4 wires end within 24 nm of the M4 pins on the pin
-  edges of six of the eight 256x64 macros. The router's rules pass them and
-  the kit's deck does not. Not fixed.
-* Placement margin: raised from 60 to 65 ps from the last run's measurement;
-  the layout at 65 ps has not been signed off.
+* DRC rule V0.M1.AUX.3: one marker at (171.37, 65.75) on the layout of
+  `eefd637`; the deck runs on a sample of 88 of 437 windows. Cause not found.
+* Slack correlation on the layout of `eefd637`: the sorter's `stays`
+  registers read up to 38.5 ps better at global route than after routing,
+  and the clock-tree estimate up to 30.9 ps better than its 20 ps margin.
+  The margins or the sorter's placement need another pass.
+* No whole sign-off has run on `eefd637`. Its figures above come from the
+  partial runs named in [runs/signoff_whole.rst](runs/signoff_whole.rst).
 * The ECO stage repairs to a 2 ps hold margin. A one-buffer ECO on the routed
   block left its net open whatever the cell and place, so the stage stops on
   any router violation rather than write such a layout.
@@ -98,4 +106,3 @@ Results go to `build/`, which can be a link to a cache folder.
 * The FIFO drop count's equivalence rests partly on random cycles, and
   three mutants survive (one needs 8,192 dropped words; two were shown by
   reasoning to reach no output).
-
