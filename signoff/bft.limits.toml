@@ -82,3 +82,9 @@ max = 6500
 [[goal]]
 figure = "bench_sample_overflows"
 max = 0
+
+# Outline fixed at RTL freeze: 225.936 x 189.000 um bounding box of the
+# notched die (notch 75.330 x 75.600 um), from 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 42702
