@@ -8,11 +8,13 @@
 
 # A stage runs as $(OPENROAD_EXE) -exit SCRIPT, in the place-and-route tool
 # that tools/tools.mk names, and reads the database that the stage before it
-# saved. The tap distance is half the tap pitch within one row. The picture
-# needs OpenROAD with its GUI.
+# saved. The tap distance is half the tap pitch within one row. A placement
+# seed other than 0 draws the global placement anew, for the layouts that the
+# stage margins are measured on. The picture needs OpenROAD with its GUI.
 export THREADS       ?= 4
 export TAP_DISTANCE  ?= 25
 export PLACE_DENSITY ?= 0.45
+export PLACE_SEED    ?= 0
 PICTURE_EXE          ?= openroad
 PICTURE_WIDTH        ?= 900
 
@@ -31,7 +33,7 @@ LAYOUT_VERSION     = THREADS=$(THREADS) $(shell $(OPENROAD_EXE) -version 2>/dev/
 FLOORPLAN_SETTINGS = $(LAYOUT_VERSION) TAP_DISTANCE=$(TAP_DISTANCE) $(TAP_CELL_NAME) \
                      $(PLACE_SITE) $(SCAN_ENABLE_PORT)
 PDN_SETTINGS       = $(LAYOUT_VERSION)
-PLACE_SETTINGS     = $(LAYOUT_VERSION) PLACE_DENSITY=$(PLACE_DENSITY) \
+PLACE_SETTINGS     = $(LAYOUT_VERSION) PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SEED=$(PLACE_SEED) \
                      $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) $(CLOCKS) $(RESET_PORTS) \
                      $(SCAN_IN_PORTS) $(SCAN_OUT_PORTS) $(DONT_USE_CELLS)
 

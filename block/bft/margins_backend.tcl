@@ -43,3 +43,16 @@ set groute_hold_margin    5
 # in the rows, and the upper layers are opened for the long buses. Global
 # routing gave the same wire length and no overflow with a flat 0.25.
 set groute_layer_adjustments {M2 0.40 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+
+# ---------------------------------------------------------------------------
+# Long nets
+# ---------------------------------------------------------------------------
+
+# On the layout of eefd637 the detailed router ran 926 of the 1,994 nets with
+# over 20 um of M6 and M7 guides mostly on lower layers, M3 among them, and
+# the global-route estimate of the sorter's paths was up to 38.5 ps
+# optimistic. Nets whose pins span over 100 um are kept off M2 and M3 in
+# both routers. Held to M6 and M7 from 50 um instead, 1,639 nets crowded
+# those layers and the SVD's row sums lost 28 ps.
+set groute_long_net_length 100
+set groute_long_net_layers M4-M7

@@ -34,6 +34,49 @@ foreach {layer adjustment} $groute_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Long nets on the upper layers
+#
+# Left free, the detailed router moved long wires that had slack from their
+# guides on M6 and M7 down to M3 and M5, so the global-route estimate was
+# optimistic for them. Nets whose pins span more than the block's length are
+# held to the block's layer range in both routers, and buffers added later on
+# such a net take the setting over.
+if {[info exists groute_long_net_layers]} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set long_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] < 2} {
+      continue
+    }
+    set x_min inf; set y_min inf; set x_max -inf; set y_max -inf
+    foreach box $boxes {
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set x_min [expr {min($x_min, $x)}]; set x_max [expr {max($x_max, $x)}]
+      set y_min [expr {min($y_min, $y)}]; set y_max [expr {max($y_max, $y)}]
+    }
+    if {($x_max - $x_min + $y_max - $y_min) / $dbu > $groute_long_net_length} {
+      lappend long_nets [string map {[ \\[ ] \\]} [$net getName]]
+    }
+  }
+  if {[llength $long_nets] > 0} {
+    set_net_routing -layers $groute_long_net_layers [get_nets $long_nets]
+  }
+  puts [format "groute: %d nets over %g um held to %s" [llength $long_nets] $groute_long_net_length \
+          $groute_long_net_layers]
+}
+
 # Overflow stops the stage here, since no -allow_congestion is given.
 global_route -congestion_report_file [file join $::env(RESULTS_DIR) congestion.rpt] -verbose
 
