@@ -8,13 +8,14 @@
 
 # A stage runs as $(OPENROAD_EXE) -exit SCRIPT, in the place-and-route tool
 # that tools/tools.mk names, and reads the database that the stage before it
-# saved. The tap distance is half the tap pitch within one row. A placement
-# seed other than 0 draws the global placement anew, for the layouts that the
-# stage margins are measured on. The picture needs OpenROAD with its GUI.
+# saved. The tap distance is half the tap pitch within one row. The placer's
+# own seed is 1, and another seed draws the global placement anew, for the
+# further layouts that the stage margins are measured on. The picture needs
+# OpenROAD with its GUI.
 export THREADS       ?= 4
 export TAP_DISTANCE  ?= 25
 export PLACE_DENSITY ?= 0.45
-export PLACE_SEED    ?= 0
+export PLACE_SEED    ?= 1
 PICTURE_EXE          ?= openroad
 PICTURE_WIDTH        ?= 900
 

@@ -15,11 +15,7 @@ source [file join $::env(BLOCK_DIR) margins.tcl]
 insert_tiecells
 
 # First placement, for stitching
-set seed_args {}
-if {$::env(PLACE_SEED) != 0} {
-  set seed_args [list -random_seed $::env(PLACE_SEED)]
-}
-global_placement -density $::env(PLACE_DENSITY) {*}$seed_args
+global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Every port and endpoint constrained, the scan ports included
@@ -31,7 +27,8 @@ if {![check_setup -verbose]} {
 buffer_ports -inputs -outputs
 
 # Timing- and routability-driven placement
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) {*}$seed_args
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -random_seed $::env(PLACE_SEED)
 
 # Electrical repair, the scan enable tree included
 estimate_parasitics -placement
