@@ -37,7 +37,9 @@
 #                       settings text changes, so a stage that depends on it
 #                       is redone on a change of content, never of date.
 
-BLOCK        ?= bft
+ifeq ($(strip $(BLOCK)),)
+$(error flow: set BLOCK to the name of a folder under block/)
+endif
 BLOCK_DIR    := block/$(BLOCK)
 BUILD_DIR    ?= build
 BLOCK_BUILD  := $(BUILD_DIR)/$(BLOCK)
@@ -70,7 +72,7 @@ FORCE:
 
 PLATFORM_STAMP  := $(PLATFORM_DIR)/inputs.sha
 PLATFORM_DONE   := $(PLATFORM_DIR)/setup.done
-LAYER_RC_FITTED ?= flow/setup/layer_rc_fitted.tcl
+LAYER_RC_FITTED ?=
 PLATFORM_INPUTS  = flow/setup/platform.py $(LAYER_RC_FITTED) \
                    $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_*_nldm_2*.lib*) \
                    $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_*_nldm_2*.lib*) \

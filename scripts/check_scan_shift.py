@@ -16,7 +16,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
 STORAGE_CELL = re.compile(r"^(DFF|SDF|ASYNC_DFF)\w*_ASAP7_75t_\w+$")
 SCAN_CELL = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 RECORD_ROW = re.compile(r"^(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s+([01])$")
-RECORD_CHAIN = re.compile(r"^#\s*chain\s+(\d+)\s+(\S+)\s+(\d+)\s+flops,\s*scan_out parity\s+([01])")
+RECORD_CHAIN = re.compile(r"^#\s*chain\s+(\d+)\s+(\S+)\s+(\d+)\s+flops,\s*output parity\s+([01])")
 
 
 def item(ok, name, text):

@@ -14,6 +14,9 @@ TAPS         ?= 2
 
 MACROS        = fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
 
+# Layer and via RC fitted to extraction of this block's routed layout
+LAYER_RC_FITTED = $(BLOCK_DIR)/layer_rc_fitted.tcl
+
 # ---------------------------------------------------------------------------
 # Clocks and modes
 # ---------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 # Chains are numbered in the order of CLOCKS, and every chain stays inside
 # one clock domain, so none needs a lockup latch. Each chain runs up one
 # half of its strip and down the other, so that it starts and ends near the
-# south edge, where the scan ports are.
+# edge where the scan ports are.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -300,11 +300,11 @@ file mkdir $::env(RESULTS_DIR)
 set record [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
 puts $record "# chain position instance clock inversions"
 puts $record "# Instance names are the netlist's, without escapes."
-puts $record "# A scan flop has only QN, so the value loaded from scan_in reaches"
+puts $record "# A scan flop has only QN, so the value loaded from the scan input reaches"
 puts $record "# position N inverted N times. Scan_out is the last flop's QN through"
-puts $record "# an AND2 with scan_en and a buffer, which hold it at 0 in function mode"
+puts $record "# an AND2 with the scan enable and a buffer, which hold it at 0 in function mode"
 puts $record "# and pass it unchanged in shift, so a chain's parity (its length modulo 2)"
-puts $record "# says whether scan_out is inverted."
+puts $record "# says whether the scan output is inverted."
 
 set chain 0
 foreach entry $chain_flops {
@@ -345,14 +345,14 @@ foreach entry $chain_flops {
     }
   }
 
-  # No reset clears the last flop, so the port is gated with scan_en to
+  # No reset clears the last flop, so the port is gated with the scan enable to
   # read 0 in function mode, as the RTL ties it. The port's buffer is added
   # here, because port buffering skips an output that is constant in the
   # function constraints. Both are fixed at the pin.
-  set gate   [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  set gated  [odb::dbNet_create $block "scan_out_gated_$chain"]
-  set driven [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  set gate   [odb::dbInst_create $block $gate_master "chain_end_gate_$chain"]
+  set buffer [odb::dbInst_create $block $buffer_master "chain_end_buffer_$chain"]
+  set gated  [odb::dbNet_create $block "chain_end_gated_$chain"]
+  set driven [odb::dbNet_create $block "chain_end_buffered_$chain"]
   [$gate findITerm A] connect $scan_enable_net
   [$gate findITerm B] connect $previous
   [$gate findITerm Y] connect $gated
@@ -366,8 +366,8 @@ foreach entry $chain_flops {
   fix_near $buffer $pin_x $pin_y
   fix_near $gate [[$buffer getBBox] xMin] $pin_y
 
-  puts $record "# chain $chain $clock [llength $order] flops, scan_out parity [expr {[llength $order] % 2}]"
-  puts [format "scan_stitch: chain %d on %-10s %5d flops, scan_out parity %d" \
+  puts $record "# chain $chain $clock [llength $order] flops, output parity [expr {[llength $order] % 2}]"
+  puts [format "scan_stitch: chain %d on %-10s %5d flops, output parity %d" \
           $chain $clock [llength $order] [expr {[llength $order] % 2}]]
   incr chain
 }
