@@ -1,5 +1,5 @@
 # ===========================================================================
-# droute.tcl : fill and detailed route on M1 to M7
+# droute.tcl : fill and detailed route on M2 to M7
 # ===========================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -55,7 +55,11 @@ check_placement
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-detailed_route -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+# Signal wires stay off M1, and M1 pins are reached by vias only. A routed
+# M1 wire over a cell's V0 widens the metal around the cut, so the cut no
+# longer matches the M1 width (deck rule V0.M1.AUX.3).
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc [file join $::env(RESULTS_DIR) drc.rpt] -verbose 1
 
 # ---------------------------------------------------------------------------
