@@ -22,6 +22,57 @@ The block draws signals on M1 to M7. M8 and M9 carry its power mesh, whose
 straps are also its supply pins (``VDD`` and ``VSS``). The chip's grid must
 connect to those straps on M9 or above.
 
+1.1 Outline and keep-out
+------------------------
+
+The die is the bounding box of 225.936 x 189.000 um less the notch of 75.330
+x 75.600 um at the northeast corner. The abstract blocks every layer up to
+M9 and the pad layer over the whole notched outline, and cuts that blockage
+back around each signal pin on the pin's layer only. A top therefore routes
+nothing over the block, and its wires keep the normal spacing of their layer
+to the outline.
+
+The block needs no keep-out beyond its outline. Its cells stand at least
+1.08 um inside every edge, the notch's inner edges included, and its M8 and
+M9 straps end about 1 um short of the notch. The notch itself is free on
+every layer, for the rate converter or anything else. A top's cells abutting
+the block's edges, in the notch or outside, have not been checked against
+the kit's rules at a top.
+
+1.2 Pins
+--------
+
+Every signal pin is listed with its direction, clock, clock edge, layer,
+side and position in *Signal pins of bft*, which ``scripts/pin_table.py``
+generates from the final DEF. The table below groups the pins of the layout
+of commit ``30f0ba1`` (identical to ``eefd637``) by interface. Positions are
+pin centres in um from the die's southwest corner, and the inset is the gap
+in um between a pin's outer end and the die edge.
+
+=================  =====  ======  ===========  =========================  =====
+Pins               Count  Layer   Side         Span (um)                  Inset
+=================  =====  ======  ===========  =========================  =====
+``rx0_*``          65     M5      notch south  x 152.460 to 188.268       0.072
+``rx1_*``          65     M5      notch south  x 188.844 to 224.652       0.072
+``rx2_*``          65     M6      notch west   y 115.216 to 151.184       0.072
+``rx3_*``          65     M6      notch west   y 151.760 to 187.728       0.072
+``clk_sample``     1      M5      notch south  x 151.884                  0.072
+``rst_sample_n``   1      M6      notch west   y 114.704                  0.072
+``sync_*``         26     M4, M6  west         y 77.776 to 92.316         0
+``clk_core``       1      M4      west         y 94.524                   0
+``rst_core_n``     1      M4      west         y 98.268                   0
+``res_*``          67     M4      west         y 117.420 to 150.924       0
+``reg_*``          79     M4, M6  west         y 151.404 to 186.896       0
+``clk_reg``        1      M6      west         y 187.344                  0
+``rst_reg_n``      1      M6      west         y 187.792                  0
+``scan_*``         17     M5      south        x 126.924 to 211.980       0
+=================  =====  ======  ===========  =========================  =====
+
+Pins on the west edge are on M4, or on M6 where a macro stands within 3 um
+of the edge, and those on the notch's west edge are all on M6. Pins on a
+horizontal edge are on M5. Every pin shape is 0.3 um long, and the layer's
+minimum width wide.
+
 2 Clocks
 ========
 
@@ -45,6 +96,84 @@ chain 7 on ``clk_reg``. The scan flops have inverted outputs, so a chain's
 output can be the complement of its input. Each chain's length and parity are
 written by the flow with the netlist.
 
+2.1 Latency inside the block
+----------------------------
+
+The latency is the delay from the block's clock pin to the clock pins of its
+registers, in the routed block with its extraction. It was measured by
+``make clock-latency`` (``scripts/clock_latency.tcl``), one session a corner
+with that corner's cells and SPEF, in function mode, on the layout of commit
+``30f0ba1`` (identical to ``eefd637``). Every register clocks on the rising
+edge.
+
+The table gives the latency without derates, for a top that applies its own
+on-chip variation. Min is the earliest arrival and max the latest over every
+register of the clock (macros not counted), and mean is the mean over the
+registers of each one's early and late arrival. The port budgets count from
+the register whose latency lies nearest that mean.
+
+==============  ======  =========  ========  ========  ========
+Clock           Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
+==============  ======  =========  ========  ========  ========
+``clk_core``    SS      14,389     293.6     347.8     320.0
+``clk_core``    TT      14,389     225.7     263.8     244.6
+``clk_core``    FF      14,389     187.3     216.9     202.3
+``clk_sample``  SS      505        139.1     152.6     146.2
+``clk_sample``  TT      505        105.4     116.7     110.5
+``clk_sample``  FF      505        85.8      96.7      90.4
+``clk_reg``     SS      88         143.7     154.1     148.9
+``clk_reg``     TT      88         109.8     117.8     113.8
+``clk_reg``     FF      88         90.4      97.2      93.7
+==============  ======  =========  ========  ========  ========
+
+With the block's own derates (0.95 early and 1.05 late on cells and nets),
+as the block's sign-off timing sees it, the range widens to 278.9 to 365.2 ps
+for ``clk_core`` at SS, 132.2 to 160.2 ps for ``clk_sample`` and 136.6 to
+161.8 ps for ``clk_reg``. Every figure of both kinds is in
+``build/<block>/final/clock_latency_<corner>.txt``.
+
+The 14 macro clock pins hang on the ``clk_core`` register tree. Without
+derates they see 305.3 to 349.5 ps at SS, 231.1 to 262.3 ps at TT and
+189.1 to 213.2 ps at FF, figures that rest on the macros' typical-only pin
+loads (section 9).
+
+2.2 Skew at the port registers
+------------------------------
+
+Port registers are the registers that a signal port reaches through one
+stage of logic (input registers) or that launch into a signal output (output
+registers). Clocks, resets and ``scan_en`` are left out, and in function mode
+the scan outputs are held at 0, so they have no output registers. The table
+gives the spread of their latency without derates (max less min) and the
+offsets of min and max from the clock's mean register latency, from the same
+run as section 2.1.
+
+==============  ======  =====================  =====  ===========  ===============
+Clock           Corner  Port registers         Count  Spread (ps)  From mean (ps)
+==============  ======  =====================  =====  ===========  ===============
+``clk_core``    SS      input                  108    36.6         -12.7 to +24.0
+``clk_core``    SS      output                 66     16.7         -9.6 to +7.1
+``clk_core``    TT      input                  108    23.9         -9.1 to +14.9
+``clk_core``    TT      output                 66     12.7         -7.5 to +5.2
+``clk_core``    FF      input                  108    19.0         -7.5 to +11.5
+``clk_core``    FF      output                 66     10.3         -6.2 to +4.0
+``clk_sample``  SS      input                  261    13.5         -7.1 to +6.4
+``clk_sample``  TT      input                  261    10.8         -4.6 to +6.2
+``clk_sample``  FF      input                  261    10.4         -4.1 to +6.3
+``clk_reg``     SS      input                  48     10.3         -5.2 to +5.2
+``clk_reg``     SS      output                 33     8.8          -4.8 to +4.0
+``clk_reg``     TT      input                  48     8.0          -4.0 to +4.0
+``clk_reg``     TT      output                 33     6.6          -3.5 to +3.1
+``clk_reg``     FF      input                  48     6.8          -3.3 to +3.5
+``clk_reg``     FF      output                 33     5.4          -2.8 to +2.6
+==============  ======  =====================  =====  ===========  ===============
+
+With the block's derates the spread at SS is 69.2 ps (input) and 48.5 ps
+(output) on ``clk_core``, 28.0 ps on ``clk_sample`` and 25.2 ps (input) and
+23.7 ps (output) on ``clk_reg``. The sign-off command's port skew check
+passed on the layout of commit ``b6c544f`` (``clocks``, 22 of 22 items) and
+has not run on this layout.
+
 3 Resets
 ========
 
@@ -53,6 +182,23 @@ synchronization, because the block synchronizes both edges in every domain.
 Each reset must stay asserted for at least its minimum length (interface
 specification, section 2). The block leaves reset three clock cycles after the
 reset input rises, and ignores transfers until then.
+
+The table gives each reset's minimum length and what it clears.
+
+================  =======  ============================================================
+Reset             Minimum  Clears
+================  =======  ============================================================
+``rst_core_n``    20 ns    the whole core domain, the register values, the FIFO write
+                           sides and both halves of the register handshake
+``rst_sample_n``  10 ns    the four FIFOs, both sides
+``rst_reg_n``     20 ns    both halves of the register handshake
+================  =======  ============================================================
+
+A domain enters reset on the third rising edge of its clock after the input
+falls and leaves it on the third after the input rises, one edge later when
+the input changes close to an edge. The resets may be asserted and released
+in any order and may overlap. Each minimum is four cycles of the slowest
+clock that the reset clears, so those clocks must run while it is asserted.
 
 4 Front-end rules
 =================
@@ -69,3 +215,148 @@ The power figures of the block come from the sign-off run on the routed and
 extracted layout with the testbench's workload as activity. The macros are
 added at 1.5 mW for each 256x64 macro and 0.8 mW for each other macro, since
 their views carry no power.
+
+5.1 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are the block's only supply nets. Their pins are the
+straps of the M8 and M9 mesh, each 1.6 um wide. The M9 straps run north and
+south with the two nets alternating every 5.4 um, so each net has one strap
+every 10.8 um (20 for ``VDD``, 21 for ``VSS`` on the layout of commit
+``eefd637``). The M8 straps run east and west at the same pitch per net.
+Straps beside the notch end about 1 um short of it. The mesh is built by
+``block/bft/pdn.tcl``: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7
+landing pads only under the M8 straps, then M8 and M9. V6 and V8 cuts are
+drawn at a pitch of 0.078 um and 0.114 um to meet the kit's via spacing.
+
+The chip's grid joins the block on its M9 straps, from M9 or from the pad
+layer above, and must feed every M9 strap of both nets.
+
+5.2 IR drop
+-----------
+
+The specification allows a static drop of 2% per rail at the typical corner.
+The sign-off command's ``ir`` check on the layout of commit ``b6c544f`` read
+0.645% (4.5 mV) of the supply at the workload's power of 68.0 mW, with every
+M9 pin of the block held at the supply over its whole length. That is the
+share of the drop that the block used. The drop of the chip's grid up to the
+block's M9 straps comes on top of it, and the sign-off command checked the
+block alone. The figure has not been measured again on the layout of commit
+``eefd637``.
+
+6 Port timing
+=============
+
+The block's constraints assume the surroundings below in each mode. Every
+budget counts from the mean latency of the clock at the block's registers
+(section 2.1). An input delay is the time after that clock edge at which the
+input settles at the pin, and an output delay is the time that the
+surroundings need the output before the next such edge. Every minimum delay
+is 0, so an input may change no earlier than that edge, and the surroundings
+must accept an output that changes from that edge on.
+
+6.1 Function mode
+-----------------
+
+The table gives the function-mode budgets of every signal port.
+
+================================  ==============  ==============  ============
+Ports                             Clock           Input max       Output max
+================================  ==============  ==============  ============
+``rx*_valid``, ``rx*_data``       ``clk_sample``  900 ps
+``sync_*``, ``res_ready``         ``clk_core``    470 ps
+``res_valid``, ``res_last``,      ``clk_core``                    520 ps
+``res_data``
+``reg_req``, ``reg_we``,          ``clk_reg``     2500 ps
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``        ``clk_reg``                     2500 ps
+``scan_in[0:5]``,                 ``clk_core``    353 ps          353 ps
+``scan_out[0:5]``
+``scan_in[6]``, ``scan_out[6]``   ``clk_sample``  682 ps          682 ps
+``scan_in[7]``, ``scan_out[7]``   ``clk_reg``     1500 ps         1500 ps
+``scan_en``                       each clock      353, 682 and
+                                                  1500 ps
+``rst_*_n``                       own clock       0 ps (note)
+================================  ==============  ==============  ============
+
+Note: a raw reset is timed only to the first stage of its synchronizers,
+within one core period (1176 ps) without clock latency, and has no hold
+check.
+
+Scan ports and ``scan_en`` take 30% of their chain's period. The clocks
+carry a setup uncertainty of 35 ps and a hold uncertainty of 8 ps. Every
+input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF. In
+function mode ``scan_en`` is held at 0.
+
+6.2 Scan shift mode
+-------------------
+
+Every clock runs at 10 ns and ``scan_en`` is held at 1. Every signal port,
+scan ports included, has an input and output budget of 3000 ps (30% of the
+period) against the clock of its domain: ``clk_sample`` for ``rx*`` and
+``scan_in[6]``/``scan_out[6]``, ``clk_core`` for ``sync_*``, ``res_*`` and
+chains 0 to 5, ``clk_reg`` for ``reg_*`` and chain 7. ``scan_en`` is timed
+against all three clocks. Clock crossings keep the function mode's bound of
+1176 ps.
+
+7 Scan chains
+=============
+
+The block has eight chains, stitched by location after placement, each
+inside one clock domain. The table gives each chain of the layout of commit
+``eefd637`` as the placement stage recorded it (``scan_chains.txt`` beside
+the placed database). A scan flop has only an inverted output, so the value
+shifted in reaches position N inverted N times, and ``scan_out`` is the
+complement of ``scan_in`` delayed by the chain length when that length is
+odd.
+
+=====  ==============  ======  =================
+Chain  Clock           Flops   ``scan_out``
+=====  ==============  ======  =================
+0      ``clk_core``    2,398   not inverted
+1      ``clk_core``    2,398   not inverted
+2      ``clk_core``    2,398   not inverted
+3      ``clk_core``    2,398   not inverted
+4      ``clk_core``    2,398   not inverted
+5      ``clk_core``    2,399   inverted
+6      ``clk_sample``  505     inverted
+7      ``clk_reg``     88      not inverted
+=====  ==============  ======  =================
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Every flop shifts on the
+rising edge. Each ``scan_out`` passes an AND gate with ``scan_en``, so it
+reads 0 in function mode. A full load takes 2,399 shift cycles, set by the
+longest chains.
+
+8 Abstract and antennas
+=======================
+
+The abstract carries no antenna data. The kit's technology LEF has no
+antenna rules and its cell LEFs give no gate or diffusion areas, so neither
+the block's own antenna checks, which found no violation at global and
+detailed route of the layout of commit ``eefd637``, nor any abstract written
+from it can say anything about antennas. In the final netlist of that
+layout every signal input drives the input of exactly one cell, a buffer or
+a delay cell, but ``scan_en``, which drives two, and ``reg_addr[1:0]``,
+which are unread. A top that checks antennas must take each input pin's
+gate area from the cell that the final netlist connects to it.
+
+9 Estimates
+===========
+
+The SRAM macros have typical views only, which every corner reuses with a
+derate of 0.90 early and 1.10 late. They also carry no power. The figures
+below rest on those views and are estimates:
+
+* the power of 68.0 mW and the IR drop of 0.645% (section 5), which take the
+  macros' power as stated in section 5,
+* setup and hold of every path that starts or ends at a macro, at SS and FF,
+* the latency at the macros' clock pins (section 2.1), which rests on their
+  typical pin loads.
+
+No signal port reaches a macro pin without a register between them. On the
+layout of commit ``30f0ba1`` (identical to ``eefd637``) the timer found no
+macro pin in the fanout of any data input nor in the fanin of any output, in
+function mode. The register latencies, the port register skew, the port
+budgets and the timing views' port arcs therefore do not rest on the macros'
+views.

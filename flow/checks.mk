@@ -10,6 +10,8 @@ include tools/checks.mk
 OWN_CHECKS = xprop scan_shift slvt_share utilization rc_correlation slack_correlation
 CHECKS_DIR := $(BUILD_DIR)/checks
 
+include $(BLOCK_DIR)/checks.mk
+
 # $(call run_check,KEY,COMMAND)
 define run_check
 	@mkdir -p $(CHECKS_DIR)/$(1)
@@ -31,17 +33,7 @@ $(CHECK_CELLS): scripts/check_sim_cells.py $(wildcard $(FLOW_HOME)/platforms/asa
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/check_sim_cells.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $@
 
-# The kit's model of the 256x64 macro ORs each write into the old word. The
-# copy writes the word, as the macro does, because from an unknown start
-# the OR leaves every stored bit unknown.
-CHECK_RAM_256 = $(CHECKS_DIR)/models/fakeram_256x64.v
-
-$(CHECK_RAM_256): $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
-	@mkdir -p $(dir $@)
-	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
-	@grep -q 'mem\[addr_in\] <= wd_in;' $@ || { echo "checks: $< no longer has the OR write" >&2; rm -f $@; exit 1; }
-
-CHECK_MODELS = $(CHECK_CELLS) $(CHECK_RAM_256) tb/macros/fakeram7_128x64.sv tb/macros/fakeregfile_64x64.sv
+CHECK_MODELS = $(CHECK_CELLS) $(CHECK_MACRO_MODELS)
 
 # ---------------------------------------------------------------------------
 # Four-state start-up
@@ -51,9 +43,9 @@ XPROP_RTL = $(or $(strip $(RTL_FILES)),$(wildcard rtl/*.sv))
 
 .PHONY: xprop
 xprop: $(CHECK_MODELS)
-	$(call run_check,xprop,$(PYTHON) scripts/check_xprop.py --rtl $(XPROP_RTL) --taps $(TAPS) \
+	$(call run_check,xprop,$(PYTHON) scripts/check_xprop.py --rtl $(XPROP_RTL) $(XPROP_ARGS) \
 	    --netlist synth=$(SYNTH_NETLIST) final=$(BLOCK_BUILD)/final/$(DESIGN_NAME).v \
-	    --models $(CHECK_MODELS) --bench tests/xprop/tb_xprop.sv --work $(CHECKS_DIR)/xprop \
+	    --models $(CHECK_MODELS) --bench $(XPROP_BENCH) --work $(CHECKS_DIR)/xprop \
 	    --simulate '$(CHECK_SIM_RUN)')
 
 # ---------------------------------------------------------------------------
@@ -71,7 +63,7 @@ SCAN_CHAINS  = $(BLOCK_BUILD)/place/scan_chains.txt
 .PHONY: scan_shift
 scan_shift: $(CHECK_MODELS)
 	$(call run_check,scan_shift,$(CHECK_LAYOUT_ENV) $(PYTHON) scripts/check_scan_shift.py $(SCAN_SOURCE) \
-	    --chains $(SCAN_CHAINS) --chain-count 8 --models $(CHECK_MODELS) --bench tests/scan/tb_scan.sv \
+	    --chains $(SCAN_CHAINS) --chain-count $(SCAN_CHAIN_COUNT) --models $(CHECK_MODELS) --bench $(SCAN_BENCH) \
 	    --work $(CHECKS_DIR)/scan_shift --simulate '$(CHECK_SIM_RUN)')
 
 # ---------------------------------------------------------------------------
@@ -87,7 +79,7 @@ SLVT_NETLIST = $(firstword $(wildcard $(addprefix $(BLOCK_BUILD)/,final/$(DESIGN
 slvt_share:
 	$(call run_check,slvt_share,$(PYTHON) scripts/check_slvt_share.py --netlist $(SLVT_NETLIST) \
 	    --slvt $(SLVT_CELLS_FILE) --lvt $(LVT_CELLS_FILE) --physical $(FILL_CELLS) $(TAP_CELL_NAME) \
-	    --macros $(MACROS) --limit 35)
+	    --macros $(MACROS) --limit $(SLVT_LIMIT))
 
 # ---------------------------------------------------------------------------
 # Utilization at the floorplan
@@ -97,7 +89,7 @@ slvt_share:
 utilization:
 	$(call run_check,utilization,$(PYTHON) scripts/check_utilization.py \
 	    --def $(BLOCK_BUILD)/floorplan/$(DESIGN_NAME).def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-	    --tap $(TAP_CELL_NAME) --target 53 --tolerance 0.5)
+	    --tap $(TAP_CELL_NAME) --target $(UTILIZATION_TARGET) --tolerance 0.5)
 
 # ---------------------------------------------------------------------------
 # Correlation
@@ -127,6 +119,57 @@ slack_correlation:
 	    --groute-db $(BLOCK_BUILD)/groute/$(DESIGN_NAME).odb --cts-db $(BLOCK_BUILD)/cts/$(DESIGN_NAME).odb \
 	    --place-db $(BLOCK_BUILD)/place/$(DESIGN_NAME).odb --margins $(wildcard $(BLOCK_DIR)/margins*.tcl) \
 	    --count 200 --work $(CHECKS_DIR)/slack_correlation --tool '$(CHECK_LAYOUT_RUN)')
+
+# ---------------------------------------------------------------------------
+# Pins on the die edge
+# ---------------------------------------------------------------------------
+
+# Every signal pin ends on a die edge in the final DEF, the GDS and the
+# abstract, and no obstruction of the abstract lies over it or its way out.
+.PHONY: check-pin-edges
+check-pin-edges:
+	$(call run_check,pin_edges,$(KLAYOUT_PYTHON) scripts/check_pin_edges.py --design $(DESIGN_NAME) \
+	    --def $(BLOCK_BUILD)/final/$(DESIGN_NAME).def --gds $(BLOCK_BUILD)/final/$(DESIGN_NAME).gds \
+	    --lef $(BLOCK_BUILD)/views/$(DESIGN_NAME).lef --lyt $(KLAYOUT_TECH_FILE))
+
+# ---------------------------------------------------------------------------
+# Clock latency
+# ---------------------------------------------------------------------------
+
+# Latency at the register clock pins of the final database, one session a
+# corner with that corner's cells and extraction
+LATENCY_DIR   ?= $(BLOCK_BUILD)/final
+LATENCY_FILES  = $(foreach corner,$(VIEW_CORNERS),$(LATENCY_DIR)/clock_latency_$(corner).txt)
+
+$(LATENCY_DIR)/clock_latency_%.txt: FORCE
+	@mkdir -p $(LATENCY_DIR)
+	@rm -f $@
+	env STAGE_INPUT=$(BLOCK_BUILD)/final/$(DESIGN_NAME).odb LATENCY_CORNER=$* \
+	    LATENCY_SPEF=$(BLOCK_BUILD)/final/$(DESIGN_NAME)_$*.spef LATENCY_OUT=$@ THREADS=$(CHECK_THREADS) \
+	    LIB_FILES="$(filter-out $(MACRO_LIB_FILES),$($*_LIB_FILES)) $(MACRO_LIB_FILES)" \
+	    $(CHECK_LAYOUT_RUN) scripts/clock_latency.tcl > $(@:.txt=.log) 2>&1 \
+	    || { tail -20 $(@:.txt=.log) >&2; exit 1; }
+	@test -s $@
+
+.PHONY: clock-latency
+clock-latency: $(LATENCY_FILES)
+	@cat $(LATENCY_FILES)
+
+# ---------------------------------------------------------------------------
+# Generic flow
+# ---------------------------------------------------------------------------
+
+# Nothing under FLOW_CHECK_DIR may name the block, its units, instances,
+# ports or macros. Macros reach the flow through MACROS only.
+FLOW_CHECK_DIR ?= flow
+INTERFACE_DOC  ?= doc/interface.rst
+
+.PHONY: check-flow-generic
+check-flow-generic:
+	$(call run_check,flow_generic,scripts/check_flow_generic.sh --flow $(FLOW_CHECK_DIR) \
+	    --design $(DESIGN_NAME) --interface $(INTERFACE_DOC) --top $(filter %/$(DESIGN_NAME).sv,$(RTL_FILES)) \
+	    --rtl "$(RTL_FILES)" --names "$(strip $(CLOCKS) $(RESET_PORTS) $(SCAN_ENABLE_PORT) $(SCAN_IN_PORTS) \
+	    $(SCAN_OUT_PORTS) $(SYNTH_KEEP_MODULES) $(MACROS))")
 
 # ---------------------------------------------------------------------------
 # All

@@ -1,0 +1,494 @@
+.. ===========================================================================
+.. flow.rst : the block flow, for a new block
+.. ===========================================================================
+
+====================
+Block flow on ASAP7
+====================
+
+1 Design
+========
+
+The flow takes one flat block from its RTL to a routed, extracted layout and
+its hand-off views on ASAP7. It is made of three parts. ``flow/`` holds what
+every block shares, which is a technology set-up that builds run-time views
+from the installed kit, the make rules of every stage, and the stage scripts.
+``block/<name>/`` holds what one block decides for itself, namely its
+settings, outline and macro placement, pins, power grid, clock trunks and
+stage margins. ``tools/`` holds the command lines of the team's tools, so
+that the rest names none of them (see ``tools/README.rst``).
+
+Every stage is started by ``make`` from the repository root and writes its
+results to ``build/<name>/<stage>/``. A stage reads the database that the one
+before it saved, and is redone only when the content of its inputs or its
+settings changes. The block is chosen on the command line with ``BLOCK``,
+which defaults to the first block of the repository.
+
+The layout stages are OpenROAD Tcl scripts, run by the place-and-route tool
+that ``tools/tools.mk`` names (``OPENROAD_EXE``). Synthesis and equivalence
+are run through ``tools/``.
+
+2 Stages and their results
+==========================
+
+2.1 Order
+---------
+
+The stages run in this order: set-up, synthesis, floorplan, power grid,
+placement, clock tree, global route, detailed route, ECO, finishing and
+hand-off views. Equivalence of the synthesized and the placed netlist with
+the RTL runs beside them. A target builds every stage before it that is
+missing or out of date, so ``make finish BLOCK=<name>`` takes an empty build
+folder to GDS.
+
+The table lists each stage with its target, its folder under
+``build/<name>/`` and what it writes besides the database.
+
+===============  ===================  =============  =========================================
+Stage            Target               Folder         Results besides the database
+===============  ===================  =============  =========================================
+Set-up           ``setup``            (note 1)       views, cell lists, layer RC
+Synthesis        ``synth``            ``synth``      ``<name>.v`` (flat), ``<name>_hier.v``,
+                                                     ``stages/``, ``reports/``, ``synth.log``
+Equivalence      ``equiv-synth``,     ``equiv``      ``pass`` when the proof holds
+                 ``equiv-place``
+Floorplan        ``floorplan``        ``floorplan``  outline, macros, pins, taps, scan flops
+Power grid       ``pdn``              ``pdn``        grid checked on ``VDD`` and ``VSS``
+Placement        ``place``            ``place``      ``scan_chains.txt``, ``timing.rpt``
+Clock tree       ``cts``              ``cts``        ``cts.rpt``, ``clock_tree.rpt``,
+                                                     ``timing.rpt``, ``endpoints_ss.rpt``
+Global route     ``groute``           ``groute``     ``<name>.guide``, congestion reports,
+                                                     ``antenna.rpt``, ``timing.rpt``,
+                                                     ``endpoints_ss.rpt``
+Detailed route   ``droute``           ``droute``     fill, ``drc.rpt``, ``drc_check.rpt``,
+                                                     ``antenna.rpt``
+ECO              ``eco``              ``eco``        ``eco.rpt``, ``drc_check.rpt``
+Finishing        ``finish``           ``final``      GDS, SPEF of each corner, each mode's
+                                                     SDC, ``<name>_pg.v``, ``timing.rpt``,
+                                                     ``endpoints_ss.rpt``
+Hand-off views   ``views``            ``views``      section 9
+===============  ===================  =============  =========================================
+
+Note 1: the set-up writes to ``build/platform/`` (``PLATFORM_DIR``), which
+every block in one build folder shares (section 5.1).
+
+Every layout stage writes ``<name>.odb``, ``<name>.def`` and ``<name>.v`` and
+its log ``stage.log``. The stages from the clock tree on also write
+``time.txt`` (wall time and peak memory). The database, DEF and netlist of
+each stage are written at its end, after its checks, so a stage that stops
+on an error leaves no database behind.
+
+2.2 Restarting
+--------------
+
+A stage can be run alone once the stage before it has a database. ``make
+groute BLOCK=<name>`` redoes global route and nothing else when the clock
+tree's database and every other input are unchanged. A change to a block file
+redoes the first stage that reads it and every stage after it whose input
+database changed. Because each stamp holds the content of the database before
+it, a stage that writes the same database as before stops the rerun there.
+
+To redo a stage whose inputs have not changed, its stamp
+(``build/<name>/<stage>/inputs.sha``) is removed. The ``clean-synth``,
+``clean-layout`` and ``clean-backend`` targets remove whole groups of stage
+folders, and ``clean-platform`` the set-up.
+
+The own checks (``make own-checks`` and the single checks in
+``flow/checks.mk``) read what the stages have built and build nothing, so a
+missing stage result fails the check rather than starting the flow.
+``make clock-latency`` writes the clock latency at the register pins of the
+final database for integration, one file a corner
+(``final/clock_latency_<corner>.txt``).
+
+3 A new block
+=============
+
+A new block gets a folder of its own, ``block/<name>/``, and is built with
+``BLOCK=<name>`` on the make command line. Nothing under ``block/bft/`` and
+nothing under ``flow/`` is edited for it. The steps are:
+
+1. Write ``block/<name>/block.mk`` with the variables of section 3.1.
+2. Give the design description (``DESIGN_JSON``, by default ``design.json``)
+   the block's RTL under ``files``. A second block in the same checkout sets
+   ``DESIGN_JSON`` to a file of its own in its ``block.mk``.
+3. Write one SDC for each mode and name them in ``block.mk``.
+4. Write the block's Tcl files of section 3.2, using those of
+   ``block/bft/`` as examples of the commands, never as includes.
+5. Run ``make synth BLOCK=<name>``, then each layout stage in turn, reading
+   its ``stage.log`` and reports before the next one.
+
+The flow reads the block's RTL top as ``DESIGN_NAME`` and its macros'
+views from the kit by the names in ``MACROS``.
+
+3.1 Settings in block.mk
+------------------------
+
+The table lists the variables that every block sets in its ``block.mk``, as
+the header of ``flow/flow.mk`` names them.
+
+======================  ========================================================
+Variable                Meaning
+======================  ========================================================
+``DESIGN_NAME``         RTL top and the name of every result file
+``MACROS``              macro names, each with a LEF and a Liberty file in the
+                        kit, which the set-up copies
+``CLOCKS``              clock ports, in the order that scan chains are numbered
+``RESET_PORTS``         reset ports, marked as resets in synthesis and used by
+                        scan stitching to find synchronizer first stages
+``MODES``               mode names, in the order of ``SDC_FILES``, the first
+                        being the mode of the worst endpoint reports
+``SDC_FUNC``            functional SDC, read by synthesis and placement
+``SDC_SHIFT``           scan shift SDC
+``SDC_FILES``           the SDC of every mode, in the order of ``MODES``
+``SCAN_ENABLE_PORT``    scan enable, held by case analysis in each mode
+``SCAN_IN_PORTS``       scan input bus, whose width sets the number of chains
+``SCAN_OUT_PORTS``      scan output bus, as wide as the input bus
+``SYNTH_KEEP_MODULES``  units kept as modules in synthesis, so that every cell
+                        name starts with its unit's instance path
+``TAPS``                top-level parameter passed to synthesis and
+                        equivalence (section 10)
+======================  ========================================================
+
+A block may also set ``DESIGN_JSON`` and ``LAYER_RC_FITTED`` (section 5),
+which ``flow/flow.mk`` sets only where ``block.mk`` has not.
+
+3.2 Block files
+---------------
+
+The stages source the block's Tcl files at fixed points. The table lists each
+file, the stage that sources it and what it must leave behind.
+
+==========================  ===========  ===================================================
+File                        Stage        Must do or set
+==========================  ===========  ===================================================
+``floorplan.tcl``           floorplan    ``initialize_floorplan`` with the die and core,
+                                         ``source $::env(TRACKS_TCL)``, macros placed and
+                                         fixed, rows cut around them
+``pins.tcl``                floorplan    every signal port placed (``place_pin``), after
+                                         ``floorplan.tcl``, whose variables it may read
+``pdn.tcl``                 power grid   the whole grid (``pdngen``), with supply nets
+                                         ``VDD`` and ``VSS`` and the block's supply pins
+``margins.tcl``             placement    ``place_setup_margin`` in ps
+``cts.tcl``                 clock tree   ``clock_trunk(<clock>)`` (buffer points as shares of
+                                         the die), ``clock_trunk_buffer``, ``clock_root_buffer``,
+                                         ``clock_buffers``, ``clock_max_skew``,
+                                         ``clock_max_slew``
+``margins_backend.tcl``     clock tree,  ``cts_setup_margin``, ``cts_hold_margin``,
+                            global       ``groute_setup_margin``, ``groute_hold_margin``,
+                            route, ECO   ``groute_layer_adjustments``
+==========================  ===========  ===================================================
+
+After ``pins.tcl`` the floorplan stage cuts the outline's routing
+obstructions back around each pin, places taps every ``TAP_DISTANCE`` um and
+swaps every flop for its scan twin. Every clock-tree cell named in
+``cts.tcl`` must be on the set-up's clock buffer list, or the stage stops.
+
+4 Technology set-up
+===================
+
+4.1 Views
+---------
+
+``make setup`` runs ``flow/setup/platform.py`` on the installed kit
+(``KIT_DIR``, by default the ASAP7 platform under ``$FLOW_HOME``) and writes
+``build/platform/``. Every stage depends on its stamp, so a new kit file, a
+change to the script, to ``MACROS`` or to the fitted layer RC redoes the
+set-up and every stage after it. The set-up only takes cells away or
+tightens rules. It never adds a cell or loosens a rule of the kit.
+
+The table lists what the set-up writes.
+
+==========================  ==================================================
+File                        Contents
+==========================  ==================================================
+``lef/tech.lef``            the kit's technology LEF, copied
+``lef/cells_lvt.lef``,      the LVT and SLVT cell LEFs, copied
+``lef/cells_slvt.lef``
+``lef/<macro>.lef``         each macro of ``MACROS``
+``lib/cells_SS.lib``,       one Liberty per corner, with the LVT and SLVT cells
+``cells_TT.lib``,           merged into one library (the merge stops if two
+``cells_FF.lib``            files disagree on a unit, a template or a cell)
+``lib/<macro>.lib``         each macro's Liberty, copied (typical only)
+``gds/cells_*.gds``         the cell layouts of both flavours
+``lists/*.txt``             the cell lists of section 4.2
+``layer_rc.tcl``            layer and via RC for every estimate (section 5)
+``rcx_patterns.rules``      the kit's extraction rules, copied
+``klayout/asap7.ly*``       KLayout technology and layer files
+``make_tracks.tcl``         the kit's routing tracks
+==========================  ==================================================
+
+The set-up stops if any corner has other cells than SS, or if a cell has
+timing but no layout.
+
+4.2 Cell lists
+--------------
+
+The set-up writes one list per purpose, one cell a line, to
+``build/platform/lists/``. The table gives each list, how many cells the set-up
+of commit ``30f0ba1`` wrote to it, what it removes or restricts, and why.
+
+==========================  =====  ============================================================
+List                        Cells  Purpose
+==========================  =====  ============================================================
+``dont_use.txt``            169    Barred from every layout stage (``set_dont_use``). It holds
+                                   the flops without a scan twin (``DFFHQx4``, ``DFFLQx4``),
+                                   flops with asynchronous set and reset, since no scan flop
+                                   has them, negative-edge flops and latches, so that no
+                                   chain mixes edges, SLVT flops and clock gates, so that the
+                                   SLVT share goes to logic, the small cells with dense pins
+                                   (``xp`` and ``x1p`` drives, but the ``HB`` delay cells),
+                                   against congestion, and the full adder, whose adders were
+                                   slow on this kit.
+``dont_use_synthesis.txt``  181    The list above and the scan flops, which go in by swap
+                                   after the floorplan, and the ``HB`` delay cells, which are
+                                   kept for hold repair in layout.
+``vt_lvt.txt``              202    Every LVT cell with timing. The flow's threshold group
+                                   for flops, clock cells, taps and fill.
+``vt_slvt.txt``             202    Every SLVT cell with timing, which the SLVT share check
+                                   counts.
+``clock_buffers.txt``       7      LVT buffers of drive 4 to 24 that the clock tree may use
+                                   (``CTS_BUF_LIST``). The block's ``cts.tcl`` must choose
+                                   from these.
+``clock_inverters.txt``     6      LVT inverters of drive 4 to 13 (``CLOCK_INVERTERS``).
+``clock_gates.txt``         5      LVT integrated clock gates ``ICGx1`` to ``ICGx5``
+                                   (``CLOCK_GATE_CELLS``).
+``tap.txt``                 1      ``TAPCELL_ASAP7_75t_L``, used as tap and as endcap.
+``fill.txt``                7      LVT fillers and decaps. Fill and the ECO add the SLVT twin
+                                   of each, so that fill matches its neighbours' flavour.
+``hold.txt``                5      ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``, the cells of a
+                                   hold buffer that the ECO stage inserts by name.
+``tie.txt``                 2      ``TIEHIx1`` and ``TIELOx1``, given to synthesis.
+==========================  =====  ============================================================
+
+The dont-use list is read through ``DONT_USE_CELLS`` by placement, clock
+tree, global route and ECO, and it is part of the placement stamp. The clock
+inverter and clock gate lists are exported for the stages, and no stage of
+this flow reads them. Hold repair in the stages picks its own cells
+within the dont-use list.
+
+5 Layer and via RC
+==================
+
+5.1 Values in use
+-----------------
+
+Every estimate before extraction (synthesis, placement, clock tree, global
+route) times wires with the resistance and capacitance per um of each
+signal layer and the resistance of each via, from
+``build/platform/layer_rc.tcl``. The set-up writes that file from
+``flow/setup/layer_rc_fitted.tcl`` (``LAYER_RC_FITTED``). With
+``LAYER_RC_FITTED`` empty it works the values out from the kit's extraction
+rules instead, which price each layer for one fixed neighbourhood and give no
+via resistance. Signal nets are estimated over M2 to M7 and clock nets over
+M5 and M6.
+
+The fitted file in the flow was measured on the first block. There the
+rules' capacitance lay up to 33% from extraction (M7), and extraction put
+64% of all net resistance in vias, which the rules leave out (record
+*Correlation with the routed block*, section 3). A new block with another
+density of wiring must measure its own (section 5.2), and keeps its file in
+its own folder with ``LAYER_RC_FITTED = block/<name>/layer_rc_fitted.tcl`` in
+its ``block.mk``.
+
+Note that ``build/platform/`` is shared by every block built in one build
+folder. Two blocks with different ``MACROS`` or layer RC must each have their
+own set-up folder (``PLATFORM_DIR=build/platform_<name>``) or build folder,
+or each will redo the other's set-up and every stage after it.
+
+5.2 Refitting on a routed block
+-------------------------------
+
+The own check ``rc_correlation`` measures the layer RC on the routed block
+and always writes the fitted values. It has no separate fitting option. The
+procedure is:
+
+1. Build the block to ``finish`` (or at least ``droute``) with the layer RC
+   in use.
+2. Run ``make rc_correlation BLOCK=<name> RC_RUN_LABEL='<run>'``. The check
+   writes the routed DEF of the final database (else the detailed route's)
+   and extracts it once with the kit's rules and once for each metal level
+   with every table of that level doubled. The change of each net's
+   extracted capacitance and resistance is that level's share of the net.
+   Summed over every routed net on the default rule and divided by the
+   layer's routed length, the shares give each layer's R and C per um. What
+   is left of a net's resistance belongs to its vias, and a least-squares
+   fit on each net's via count per cut layer gives one via's resistance.
+3. Read the check's log (``build/checks/rc_correlation/check.log``). The
+   check fails unless the shares add up to the whole extraction within 1%,
+   the via fit reaches r2 0.99, and every layer of M2 to M7 and every via
+   layer lies within 10% of the values in use.
+4. Copy ``build/checks/rc_correlation/layer_rc_fitted.tcl``, whose header
+   names the routed database and the run label, to the block's
+   ``LAYER_RC_FITTED`` file.
+5. Rebuild. The set-up's stamp holds the file, so the set-up, synthesis and
+   every layout stage are redone. Run ``rc_correlation`` again on the new
+   layout, where it must pass, and then re-derive the stage margins
+   (section 6), which move with the layer RC.
+
+A net that the extraction finds touching another is left out of the fit, as
+are nets on a non-default rule (the clock trunks). The first block needed two
+rounds. The rules' values failed on M2, M4, M5 and M7, the first fit passed
+at 1.5%, and the fit of that layout, with the vias, passed at 2.4% and 2.9%
+on two further layouts (record *Correlation with the routed block*, section
+3).
+
+6 Stage margins
+===============
+
+6.1 Margins in use
+------------------
+
+Placement, clock tree and global route each repair setup to a margin above
+zero, and clock tree and global route repair hold to a margin. The ECO stage
+repairs the routed block on its own extraction to small margins. The table
+gives each margin of the first block and where it is set.
+
+==============================  =======  ============================================
+Margin                          Value    Set in
+==============================  =======  ============================================
+Placement setup                 65 ps    ``block/bft/margins.tcl``
+Clock tree setup                20 ps    ``block/bft/margins_backend.tcl``
+Clock tree hold                 10 ps    ``block/bft/margins_backend.tcl``
+Global route setup              20 ps    ``block/bft/margins_backend.tcl``
+Global route hold               5 ps     ``block/bft/margins_backend.tcl``
+ECO setup                       5 ps     ``ECO_SETUP_MARGIN``, ``flow/backend.mk``
+ECO hold                        2 ps     ``ECO_HOLD_MARGIN``, ``flow/backend.mk``
+==============================  =======  ============================================
+
+6.2 Written rule
+----------------
+
+A setup margin covers the difference d between the stage's estimate and the
+routed, extracted slack of the 200 worst setup endpoints (function mode, SS
+corner). A positive d is an optimistic estimate. The margin is the mean of d
+plus three standard deviations, or the worst d, whichever is larger, rounded
+up to 5 ps. It is taken over the endpoints of at least two layouts of one
+commit together. For placement and clock tree the estimate is taken on the
+routed netlist, so that resizing by later repairs is left out. For global
+route it is taken on the stage's own database and the worst d counts on both
+sides.
+
+A hold margin covers the largest fall of the worst fast-corner hold slack
+from the stage to the extracted layout, seen in the stage logs of the first
+routed layouts.
+
+The ECO margins rest on four layouts of the first block, on which the worst
+setup slack of the flow's extraction read 8 to 18 ps below the sign-off
+command's, and hold between registers agreed within 1 ps.
+
+Each margin file gives every value with its measurement in a comment, and a
+new value is written there with the runs that gave it.
+
+6.3 Re-deriving the margins
+---------------------------
+
+1. Build two layouts of one commit into two build folders, for example
+   ``make finish BLOCK=<name> BUILD_DIR=build/<run>_a`` and ``_b``. Two runs
+   of identical inputs at the pinned thread count give the same layout
+   (section 7), so the second layout is built at another thread count
+   (``THREADS=3``), which the stamps count as another setting.
+2. Run ``make slack_correlation BLOCK=<name> BUILD_DIR=build/<run>_a``, and
+   the same for ``_b``. Each run writes per-endpoint slacks to
+   ``build/<run>_a/checks/slack_correlation/`` (``final.txt``,
+   ``place_routed.txt``, ``cts_routed.txt``, ``groute.txt``) and a table of
+   mean, standard deviation, minimum, maximum and mean plus three standard
+   deviations per estimate to ``miscorrelation.txt``.
+3. Pool the differences of both layouts for each stage, apply the rule of
+   section 6.2, and write the values into the block's margin files with
+   their figures.
+4. Rebuild and run ``slack_correlation`` again. It fails if any of the 200
+   endpoints lies outside the global-route margin of its global-route
+   estimate, or if the placement or clock-tree margin is below the largest
+   optimistic difference of its estimate on the routed netlist.
+5. For the hold margins, compare the ``ff_func`` hold slack that the
+   ``cts`` and ``groute`` stage logs print with the one that the ``finish``
+   stage log prints, on the same layouts.
+
+The check was seen to fail with the global-route margin set to 10 ps and
+with the placement margin set to 50 ps on the first block (record
+*Correlation with the routed block*, section 4.4).
+
+7 Threads and repeatability
+===========================
+
+The layout stages run with ``THREADS`` threads, pinned to 4 in
+``flow/layout.mk``, and detailed routing with ``DROUTE_THREADS``, which
+defaults to ``THREADS``. Both are part of the stamps of the stages that use
+them, so a run at another count redoes those stages. ``BACKEND_CPUS`` can
+pin the stages from the clock tree on to a CPU list with ``taskset``.
+Synthesis and equivalence run with 4 threads each (``SYNTH_THREADS``,
+``EQUIV_THREADS``), and the own checks with ``CHECK_THREADS``.
+
+Every stage is redone when the content of its inputs changes, never their
+dates. Each stage has a stamp, ``inputs.sha``, that holds one hash of the
+contents of its input files and of its settings text (thread count, tool
+version, layer range, margins and the like). Make rewrites the stamp on every
+run, but replaces the old one only when the hash differs, and the stage
+depends on the stamp alone. A checkout, a copy or a ``touch`` therefore
+redoes nothing, and an edit that leaves a file's content as it was redoes
+nothing either.
+
+Two runs of identical inputs at the pinned thread count gave identical
+databases at every stage, compared by the DEF and the netlist of each
+stage. The baseline run of commit ``30f0ba1`` was compared with the layout of
+commit ``eefd637`` (run record *Closure*, section on repeatability).
+
+8 Generic flow check
+====================
+
+``make check-flow-generic`` runs ``scripts/check_flow_generic.sh``, which
+searches every file under ``flow/`` for the names of the block. The names
+are the design name, every port of the interface specification (read from
+its port table), every module of the RTL, every instance name that follows a
+module or its parameter list in the RTL, and the block's clocks, resets, scan
+ports, kept units and macros from ``block.mk``. Names match as whole words,
+and the design name also inside a longer name, such as an SDC file named
+after it. The check prints every line found and a count by name, and fails
+if any is found or if it cannot read its inputs. A macro's name may reach the
+flow only through ``MACROS``.
+
+The check was seen to pass on a copy of ``flow/`` in a build folder, in
+which the names it had found were replaced, and to fail on that copy with one
+instance name of the RTL planted in a comment of the clock-tree script, naming
+that line. Port names (including one matched by a bus pattern of the
+interface table), a macro name, a hierarchical instance path and the design
+name inside a file name were each found in a second planted copy, and two
+near names (``result_data``, ``abft``) were not.
+
+Run on ``flow/`` of commit ``30f0ba1`` with the edits then in the working
+tree, it failed on 11 lines. They hold the default ``BLOCK``, the macro model
+names of the own checks in ``flow/checks.mk``, the routed database named in
+the header of ``flow/setup/layer_rc_fitted.tcl``, and the scan port names in
+the messages of ``flow/stages/scan_stitch.tcl``. Some of the first block's
+choices are in ``flow/`` without a name the check can see, and a new block
+must know them:
+
+* ``TAPS``, a parameter of the first block's RTL, is part of the synthesis
+  and equivalence stamps and is passed to both.
+* The own checks in ``flow/checks.mk`` use the first block's testbenches
+  (``tests/xprop``, ``tests/scan``), its chain count of 8, its SLVT limit of
+  35% and its utilization target of 53%.
+* The fitted layer RC and the ECO margins were measured on the first block
+  (sections 5 and 6).
+
+9 Hand-off folder
+=================
+
+``make views`` writes the hand-off of the final database to
+``build/<name>/views/``: the abstract (``<name>.lef``), the logical and
+physical netlists, each mode's SDC, one timing model per corner, the GDS,
+the SPEF of each corner, ``NOTES.txt`` and ``MANIFEST.csv`` (size, checksum,
+stage and checkout of every file).
+
+The set-up's cell lists and layer RC go beside the views, so that a top built
+from the folder uses the same cells and wire estimates. The table gives their
+place.
+
+===================================  ==================================================
+File in ``build/<name>/views/``      Copied from
+===================================  ==================================================
+``platform/lists/*.txt``             ``build/platform/lists/``, every list of section 4.2
+``platform/layer_rc.tcl``            ``build/platform/layer_rc.tcl``
+===================================  ==================================================
+
+Both are listed in ``MANIFEST.csv`` with the stage ``setup``.
