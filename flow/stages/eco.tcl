@@ -119,11 +119,33 @@ read_constraints
 # Repairs
 # ---------------------------------------------------------------------------
 
-# Each repair runs only where something misses, so that a block which
-# already meets its limits leaves this stage unchanged.
+# ECO_FORCE_HOLD_PIN names register inputs that get one hold buffer each,
+# whatever their slack. It exercises the stage on the routed block, and is
+# empty in the flow.
+set forced_pins {}
+if {[info exists ::env(ECO_FORCE_HOLD_PIN)]} {
+  set forced_pins $::env(ECO_FORCE_HOLD_PIN)
+}
+
+# Each repair runs only where something misses. A block that already meets
+# its limits is passed on unchanged, files and all, and is not routed again.
 set electrical [tcl::mathop::+ {*}[limit_violations]]
-set repairs [expr {$electrical > 0 || [worst_slack max] < $::env(ECO_SETUP_MARGIN)
+set repairs [expr {[llength $forced_pins] > 0 || $electrical > 0
+                   || [worst_slack max] < $::env(ECO_SETUP_MARGIN)
                    || [worst_slack min] < $::env(ECO_HOLD_MARGIN)}]
+
+if {!$repairs} {
+  puts $report "eco      nothing misses, routed block passed on unchanged"
+  close $report
+  set handle [open [file join $::env(RESULTS_DIR) eco.rpt]]
+  puts -nonewline [read $handle]
+  close $handle
+  foreach extension {odb def v} {
+    file copy -force [file rootname $::env(STAGE_INPUT)].$extension \
+      [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME).$extension]
+  }
+  exit
+}
 
 # Fill is taken out while cells are added, and put back once they stand,
 # ahead of the route.
@@ -135,9 +157,7 @@ foreach cell $::env(FILL_CELLS) {
     lappend fillers $twin
   }
 }
-if {$repairs} {
-  remove_fillers
-}
+remove_fillers
 
 set masters_before {}
 set places_before {}
@@ -147,6 +167,19 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Forced hold buffers
+set hold_cell [lindex [concat [lsearch -all -inline -glob $::env(HOLD_CELLS) HB1*] $::env(HOLD_CELLS)] 0]
+set forced {}
+foreach name $forced_pins {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    close $report
+    error "eco: ECO_FORCE_HOLD_PIN $name names [llength $pin] pins"
+  }
+  dict set forced $name [get_property $pin slack_min]
+  insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+}
 
 # Setup repair keeps the logic, its pins and every buffer, and moves no
 # cell that it does not change, so that few wires are touched. Hold repair
@@ -204,10 +237,8 @@ if {[dict size $changed] > 0} {
   }
   set changed [changed_cells]
 }
-if {$repairs} {
-  filler_placement $fillers
-  global_connect
-}
+filler_placement $fillers
+global_connect
 check_placement
 
 # The repairs here add and resize cells only. A removed cell would leave
@@ -223,7 +254,18 @@ if {$removed > 0} {
   error "eco: $removed cells removed by the repairs"
 }
 
-# Every signal net on a changed cell loses its wires and is routed again.
+# ---------------------------------------------------------------------------
+# Incremental global route
+# ---------------------------------------------------------------------------
+
+# Every signal net on a changed cell is routed again. A net that a new cell
+# splits has already handed its wires to the global route's session, and
+# the router goes on from the part that still serves its old pins.
+# Destroying that wire before the edit left the far loads open, because the
+# session's guides cover only the new connection. Nets that still carry
+# wires here lose them. The session does not know such a net: after a
+# master swapped by hand its nets were left unrouted, and the check below
+# stopped the stage.
 set touched {}
 foreach name [dict keys $changed] {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -238,6 +280,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
 global_route -end_incremental
 
 # Old nets keep their extraction and new ones the repairs' estimates. The
@@ -258,16 +301,18 @@ puts $report [format "eco      cells added %d, resized %d, moved %d; nets routed
 foreach master [lsort [dict keys $counts]] {
   puts $report [format "eco      added %5d %s" [dict get $counts $master] $master]
 }
+foreach {name slack} $forced {
+  puts $report [format "eco      forced hold buffer on %s, hold %.1f ps before, %.1f ps estimated after" \
+                  $name $slack [get_property [get_pins $name] slack_min]]
+}
 
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
 
 set_thread_count $::env(DROUTE_THREADS)
-if {[dict size $touched] > 0} {
-  detailed_route -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc [file join $::env(RESULTS_DIR) drc.rpt] -verbose 1
-}
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc [file join $::env(RESULTS_DIR) drc.rpt] -verbose 1
 
 set drc_report [file join $::env(RESULTS_DIR) drc_check.rpt]
 detailed_route -check_only -output_drc $drc_report
