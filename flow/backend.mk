@@ -15,6 +15,9 @@
 #   VIEW_CORNERS             corners of the timing views and SPEF files
 #   ECO_SETUP_MARGIN         setup slack in ps that the ECO stage repairs to
 #   ECO_HOLD_MARGIN          hold slack in ps that the ECO stage repairs to
+#   ECO_FORCE_HOLD_PIN       register inputs that the ECO stage gives one hold
+#                            buffer each, whatever their slack; empty in the
+#                            flow
 #
 #   Each stage reads the database that the one before it saved. Results are
 #   in build/$(BLOCK)/<stage>/, with the log, reports and time.txt (wall
@@ -32,10 +35,15 @@ VIEW_CORNERS                   ?= SS TT FF
 KLAYOUT_PYTHON                 ?= $(or $(PYTHON_EXE),python3)
 
 # On four layouts the worst setup slack of the flow's extraction read 8 to
-# 18 ps below sign-off's, and hold between registers agreed within 1 ps, so
-# the ECO stage repairs to small margins.
+# 18 ps below sign-off's, so the ECO stage repairs setup to a small margin.
+# Its hold, read on its own extraction with each corner's SPEF, was 0.6 ps
+# above sign-off's at FF on the routed block of eefd637 (8.6 against 8.0
+# ps), and a forced hold buffer's estimate 0.1 ps above its extracted slack,
+# so 2 ps covers both (runs/eco.rst). After 2,076 new buffers the estimate
+# read 4.8 ps above sign-off, so a large hold repair must be signed off.
 export ECO_SETUP_MARGIN        ?= 5
 export ECO_HOLD_MARGIN         ?= 2
+export ECO_FORCE_HOLD_PIN      ?=
 
 export SPEF_CORNERS = $(VIEW_CORNERS)
 export MODE_SDCS    = $(subst :, ,$(join $(addsuffix :,$(MODES)),$(SDC_FILES)))
@@ -133,13 +141,14 @@ droute route: $(DROUTE_DB)
 # Slew, capacitance, fanout, setup and hold are repaired on the routed
 # block with its extracted parasitics. Only new and resized cells are
 # placed, and only their nets are routed again. A block that meets every
-# limit passes through unchanged, and eco.rpt lists what was changed.
+# limit is passed on as copied files, and eco.rpt lists what was changed.
 ECO_INPUTS = $(DROUTE_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/eco.tcl flow/stages/load.tcl \
              $(BLOCK_DIR)/margins_backend.tcl
 
 $(ECO_DIR)/inputs.sha: FORCE | $(DROUTE_DB)
 	$(call content_stamp,$(ECO_INPUTS),$(BACKEND_SETTINGS) $(VIEW_CORNERS) DROUTE_THREADS=$(DROUTE_THREADS) \
-	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_FORCE_HOLD_PIN=$(ECO_FORCE_HOLD_PIN))
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha
 	$(call backend_stage,flow/stages/eco.tcl,$(DROUTE_DB),$(ECO_DIR))
@@ -185,39 +194,106 @@ $(FINAL_PICTURE): $(FINAL_DB) scripts/picture.tcl
 .PHONY: picture-final
 picture-final: $(FINAL_PICTURE)
 
+# Floorplan of the final layout, cells coloured by unit, macros and pins named
+FLOORPLAN_PICTURE := $(FINAL_DIR)/floorplan.png
+
+$(FLOORPLAN_PICTURE): $(FINAL_DB) scripts/floorplan_picture.py
+	env QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/floorplan_picture.py \
+	    --def $(FINAL_DIR)/$(DESIGN_NAME).def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --out $@ --width 1000 --title "$(DESIGN_NAME) floorplan, final layout" \
+	    > $(FINAL_DIR)/floorplan.log 2>&1 || { tail -20 $(FINAL_DIR)/floorplan.log >&2; exit 1; }
+	@head -1 $(FINAL_DIR)/floorplan.log
+
+.PHONY: floorplan-picture
+floorplan-picture: $(FLOORPLAN_PICTURE)
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# One session a corner. The first corner also writes the abstract.
-VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
-VIEW_LEF  = $(VIEWS_DIR)/$(DESIGN_NAME).lef
-VIEW_INPUTS = $(FINAL_DB) $(PLATFORM_STAMP) $(SDC_FUNC) flow/stages/views.tcl flow/stages/load.tcl
+# Every view is written from the final database into one folder. One
+# session writes the abstract, both netlists and each mode's constraints,
+# and one a corner writes that corner's timing model. The GDS and the
+# extraction are the finish stage's, copied in.
+VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_LEF      = $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_WRITTEN  = $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_physical.v \
+                $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(VIEWS_DIR)/NOTES.txt
+VIEW_COPIES   = $(VIEWS_DIR)/$(DESIGN_NAME).gds \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+VIEW_FILES    = $(VIEW_LEF) $(VIEW_WRITTEN) $(VIEW_LIBS) $(VIEW_COPIES)
+VIEW_MANIFEST = $(VIEWS_DIR)/MANIFEST.csv
+VIEW_INPUTS   = $(FINAL_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/views.tcl flow/stages/load.tcl
 
 $(VIEWS_DIR)/inputs.sha: FORCE | $(FINAL_DB)
 	$(call content_stamp,$(VIEW_INPUTS),$(BACKEND_SETTINGS) $(VIEW_CORNERS))
 
+# $(call view_session,CORNER,LIBRARIES,SPEF,LOG)
+define view_session
+	env STAGE_INPUT=$(FINAL_DB) RESULTS_DIR=$(VIEWS_DIR) LIB_FILES="$(2)" VIEW_CORNER=$(1) VIEW_SPEF=$(3) \
+	    $(PIN_CPUS) $(OPENROAD_EXE) -exit flow/stages/views.tcl > $(4) 2>&1 \
+	    || { tail -20 $(4) >&2; exit 1; }
+endef
+
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/inputs.sha
 	@rm -f $@
-	env STAGE_INPUT=$(FINAL_DB) RESULTS_DIR=$(VIEWS_DIR) \
-	    LIB_FILES="$(filter-out $(MACRO_LIB_FILES),$($*_LIB_FILES)) $(MACRO_LIB_FILES)" \
-	    VIEW_CORNER=$* VIEW_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$*.spef \
-	    VIEW_ABSTRACT=$(if $(filter $*,$(firstword $(VIEW_CORNERS))),1,0) \
-	    $(PIN_CPUS) $(OPENROAD_EXE) -exit flow/stages/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$*.log >&2; exit 1; }
+	$(call view_session,$*,$(filter-out $(MACRO_LIB_FILES),$($*_LIB_FILES)) $(MACRO_LIB_FILES),$(FINAL_DIR)/$(DESIGN_NAME)_$*.spef,$(VIEWS_DIR)/views_$*.log)
 	@test -s $@
 
-$(VIEW_LEF): $(VIEWS_DIR)/$(DESIGN_NAME)_$(firstword $(VIEW_CORNERS)).lib
+$(VIEW_LEF): $(VIEWS_DIR)/inputs.sha
+	@rm -f $@ $(VIEW_WRITTEN)
+	$(call view_session,,$(SS_LIB_FILES),$(FINAL_DIR)/$(DESIGN_NAME)_SS.spef,$(VIEWS_DIR)/views.log)
 	@test -s $@
 
-# The netlist, SPEF and the constraints of each mode are copied beside the
-# views, so that the folder is the whole hand-off.
+$(VIEW_WRITTEN): $(VIEW_LEF)
+	@test -s $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_DB)
+	cp $(FINAL_DIR)/$(DESIGN_NAME)_$*.spef $@
+
+# Size, checksum, the stage that wrote it and the checkout of every file
+$(VIEW_MANIFEST): $(VIEW_FILES) FORCE
+	@commit=$$(git describe --always --dirty) || exit 1; \
+	{ echo "file,bytes,sha256,stage,commit"; \
+	  for file in $(notdir $(VIEW_FILES)); do \
+	    case $$file in *.gds|*.spef) stage=finish;; *) stage=views;; esac; \
+	    printf '%s,%s,%s,%s,%s\n' $$file $$(stat -c %s $(VIEWS_DIR)/$$file) \
+	      $$(sha256sum $(VIEWS_DIR)/$$file | cut -d ' ' -f 1) $$stage $$commit; \
+	  done; } > $@.new && mv $@.new $@
+
 .PHONY: views
-views: $(VIEW_LIBS) $(VIEW_LEF) $(FINAL_GDS)
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef) $(VIEWS_DIR)/
-	cp $(foreach mode,$(MODES),$(FINAL_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(VIEWS_DIR)/
+views: $(VIEW_FILES) $(VIEW_MANIFEST)
 	@ls $(VIEWS_DIR)
+
+# Port timing of each corner's model under a top, against the block's own
+# on its extraction. Both sides read the functional constraints.
+COMPARE_DIR     := $(BLOCK_BUILD)/views_compare
+COMPARE_THREADS ?= 1
+COMPARE_TABLES   = $(foreach corner,$(VIEW_CORNERS),$(COMPARE_DIR)/model_$(corner).tsv $(COMPARE_DIR)/block_$(corner).tsv)
+
+# $(call compare_session,SIDE,CORNER,LIBRARIES)
+define compare_session
+	@mkdir -p $(COMPARE_DIR)
+	@rm -f $@
+	env COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) COMPARE_OUT=$@ COMPARE_DIR=$(COMPARE_DIR) LIB_FILES="$(3)" THREADS=$(COMPARE_THREADS) \
+	    STAGE_INPUT=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$(2).spef \
+	    $(PIN_CPUS) $(OPENROAD_EXE) -exit scripts/compare_views.tcl > $(@:.tsv=.log) 2>&1 \
+	    || { tail -20 $(@:.tsv=.log) >&2; exit 1; }
+	@test -s $@
+endef
+
+$(COMPARE_DIR)/model_%.tsv: $(VIEW_LEF) $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib scripts/compare_views.tcl
+	$(call compare_session,model,$*,$(MACRO_LIB_FILES))
+
+$(COMPARE_DIR)/block_%.tsv: $(FINAL_DB) $(SDC_FUNC) scripts/compare_views.tcl
+	$(call compare_session,block,$*,$(filter-out $(MACRO_LIB_FILES),$($*_LIB_FILES)) $(MACRO_LIB_FILES))
+
+.PHONY: compare-views
+compare-views: $(COMPARE_TABLES) scripts/compare_views.py
+	$(PYTHON) scripts/compare_views.py --dir $(COMPARE_DIR) --corners $(VIEW_CORNERS) --out $(COMPARE_DIR)/tables.rst
 
 .PHONY: clean-backend
 clean-backend:

@@ -47,19 +47,9 @@ proc beside_macro {edge_x y} {
   return 0
 }
 
-# The router takes the notch as an obstruction, so a pin whose end touched
-# a notch edge broke the end-of-line and wide-metal spacing there, which no
-# wire can mend. Pins on the notch's edges are set back from the edge by the
-# layer's spacing to wide metal (0.072 um on M5 and M6).
-proc notch_setback {layer_name} {
-  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  return [expr {[$layer getSpacing [expr {10 * $dbu}] 0] / double($dbu)}]
-}
-
 # Spreads ports evenly over one stretch of an edge, in list order from
 # start to end. Vertical edges take M4 (M6 beside a macro), horizontal
-# edges M5.
+# edges M5. Every pin ends on its edge, the notch's inner edges included.
 proc place_edge {ports edge start end {layer ""}} {
   global pin_length notch_x notch_y
   set count [llength $ports]
@@ -78,16 +68,14 @@ proc place_edge {ports edge start end {layer ""}} {
       if {$pin_layer eq ""} {
         set pin_layer [expr {[beside_macro $edge_x $along] ? "M6" : "M4"}]
       }
-      set setback [expr {$edge eq "notch_west" ? [notch_setback $pin_layer] : 0.0}]
       set y [track_near $pin_layer $along]
-      set x [expr {$edge_x + $inward * ($setback + $pin_length / 2.0)}]
+      set x [expr {$edge_x + $inward * $pin_length / 2.0}]
       set width [[[[ord::get_db] getTech] findLayer $pin_layer] getWidth]
       set size [list $pin_length [expr {$width / 1000.0}]]
     } else {
       set pin_layer [expr {$layer eq "" ? "M5" : $layer}]
-      set setback [expr {$edge eq "notch_south" ? [notch_setback $pin_layer] : 0.0}]
       set x [track_near $pin_layer $along]
-      set y [expr {$edge_y + $inward * ($setback + $pin_length / 2.0)}]
+      set y [expr {$edge_y + $inward * $pin_length / 2.0}]
       set width [[[[ord::get_db] getTech] findLayer $pin_layer] getWidth]
       set size [list [expr {$width / 1000.0}] $pin_length]
     }

@@ -1,0 +1,351 @@
+.. ===========================================================================
+.. views.rst : hand-off views, notch pins and model timing
+.. ===========================================================================
+
+=========================
+Hand-off views of the bft
+=========================
+
+The bft is handed to the top as one folder of views, all written from the
+final database of one layout. This record gives the folder's contents, the
+move of the sample-stream pins onto the notch's edges, and the port timing
+of each timing model against the block's own timing on its extraction.
+
+Every figure below comes from one build of the working tree on commit
+30f0ba1 (``git describe`` gives ``30f0ba1-dirty``), made with
+``make finish views compare-views BUILD_DIR=build/views THREADS=3``. The
+working tree then also held uncommitted changes to the detailed-route and
+ECO stages, so the layout differs from that of eefd637 in more than its pins
+(section 2.4).
+
+1 Views
+=======
+
+``make views`` writes the folder ``$(BUILD_DIR)/bft/views/``. The views
+come from two kinds of session of the place-and-route tool on the final
+database: one writes the abstract, both netlists and the constraints of each
+mode, and one a corner writes that corner's timing model. The GDS and the
+SPEF files are copied from the finish stage. ``MANIFEST.csv`` lists every
+file with its size, SHA-256, the stage that wrote it and the checkout.
+
+The folder holds these files.
+
+==================  ========  ================================================
+File                Stage     Content
+==================  ========  ================================================
+bft.gds             finish    merged layout, the memory macros as empty cells
+bft.lef             views     abstract, notched outline, obstructions by layer
+bft_SS.lib          views     timing model, functional mode, slow corner
+bft_TT.lib          views     timing model, functional mode, typical corner
+bft_FF.lib          views     timing model, functional mode, fast corner
+bft.v               views     netlist without fill, decap and tap cells
+bft_physical.v      views     netlist with every cell and the supplies
+bft_SS.spef         finish    extraction, slow corner
+bft_TT.spef         finish    extraction, typical corner
+bft_FF.spef         finish    extraction, fast corner
+bft_func.sdc        views     functional constraints, written after reading
+bft_shift.sdc       views     shift constraints, written after reading
+NOTES.txt           views     what a user of the views must know
+MANIFEST.csv        views     size, checksum, stage and checkout of each file
+==================  ========  ================================================
+
+The three SPEF files hold the same extraction, because the kit has one set
+of extraction rules. The memory macros have no layout in the kit, so their
+cells in the GDS are empty and keep only their placement, as NOTES.txt says.
+The ASAP7 tap cell also closes every row, so the cells left out of
+``bft.v`` are the fill, decap and tap cells. The session finds them as the
+cells without a signal pin, which is also how endcap cells would be found.
+
+1.1 Abstract
+------------
+
+The abstract writer gives the block its bounding box and blocks every layer
+over it. Each such obstruction is turned into the die's polygon, so the
+notch is free for the top. On a layer that carries pins, the polygon is
+cut back around each pin by that layer's wide-metal spacing (0.072 um on M4
+to M6), so a wire of the top can land on the pin from its edge without
+meeting the obstruction. The session stops with an error when a signal pin
+does not end on a die edge.
+
+2 Pins on the notch edges
+=========================
+
+2.1 Cause
+---------
+
+Where the die is a polygon, the database fills its bounding box outside the
+polygon with a placement blockage and an obstruction on every layer. The
+router takes the obstruction on a routing layer as wide metal. The 262
+sample-stream pins on the notch's inner edges (M5 on the south edge, M6 on
+the west edge) therefore stood 0.072 um inside the die at eefd637, and the
+abstract's obstruction, the die polygon, covered both the pins and the gap
+to the edge. The rate converter at the top could reach them neither by
+abutment nor by a wire.
+
+2.2 Fix
+-------
+
+The pins now end on their edges (``block/bft/pins.tcl``). After the pins
+are placed, the floorplan stage cuts the notch obstruction of each pin's
+layer back around that pin by the layer's wide-metal spacing
+(``flow/stages/floorplan.tcl``). Elsewhere the obstruction stays on the
+edge, on every layer. This matters because sign-off rebuilds the
+obstruction from the outline in the DEF, on every layer and up to the
+edge, and so holds every wire other than the pin's own 0.072 um off the
+notch. A pin on the edge itself is not marked against that obstruction by
+the routing check, as the trials below show.
+
+The first two ways in the table were tried on copies of the eefd637
+global-route database, with the notch pins moved onto their edges and the
+block routed again without timing (``build/views/scratch``). The third is
+the fix, run in the flow. The table gives the router's count at the end of
+detailed routing and the sign-off routing check of the result.
+
+============================================  ======  ======================
+Notch obstruction                             Router  Sign-off routing check
+============================================  ======  ======================
+unchanged, on the edge on every layer         524     not run
+set back 0.072 um on every routing layer      0       9 markers (fail)
+cut back only around each pin, on its layer   0       pass
+============================================  ======  ======================
+
+With the obstruction unchanged the router reported one end-of-line and one
+short marker a pin ("violations lie between ports or fixed metal and a notch
+of the die, which counts as an obstruction ... No wire mends them"). With
+it set back on every layer, other nets' wires came within 0.072 um of the
+notch on M4 to M7, which the sign-off routing check marks as
+``Metal_Spacing`` against its own obstruction. The eefd637 DEF with only
+its notch pins moved onto the edge, its wires unchanged, passed the
+sign-off routing check (0 markers), which showed that a pin on the edge is
+not marked there.
+
+2.3 Results
+-----------
+
+``make check-pin-edges`` runs ``scripts/check_pin_edges.py`` on the final
+DEF and GDS and on the abstract. It fails on a signal pin that does not
+touch a die edge in any of the three, and on any area of an abstract
+obstruction of the pin's layer over the pin or over the strip between the
+pin and its nearest edge. The table compares the eefd637 layout, with an
+abstract written by the eefd637 views script, against this build. The
+eefd637 sign-off figures are those of "Whole sign-off, first complete",
+section 5.
+
+===========================================  ==================  ==========
+Check                                        eefd637             This build
+===========================================  ==================  ==========
+DEF pins touch the die edge                  262 fail            0 fail
+abstract pins touch the die edge             262 fail            0 fail
+no obstruction over a pin or its strip       717 fail            0 fail
+GDS pin shapes touch the die edge            262 fail            0 fail
+router markers after detailed route          0                   0
+sign-off routing check                       pass                pass
+sign-off DRC, sampled windows                fail (1 V0 marker)  pass
+===========================================  ==================  ==========
+
+On this build the sign-off command (``--only routing,drc``) printed::
+
+    PASS  routing      6 of 6 items passed, 420 s
+    PASS  drc          3 of 3 items passed, 1238 s
+            note: the deck ran on 88 of the die's 437 windows; --seed draws others
+
+On eefd637 the pin check printed, in part::
+
+    FAIL  DEF signal pins touch the die edge: 262 failures
+          clk_sample M5 0.072 um from its edge
+    FAIL  no abstract OBS over a pin or its strip to the edge: 717 failures
+          clk_core M4: 0.00720 um2 of OBS over the pin
+          clk_sample M5: 0.00173 um2 of OBS over the strip to the edge
+
+and exited 1. The 717 failures are the 455 signal pins, each under the die
+polygon of its layer, and the 262 strips of the notch pins.
+
+The sign-off DRC checks a sample of the die, here 88 of its 437 windows,
+and only one of those (window 86) held metal on a notch edge, nine shapes on
+the west edge. The kit's KLayout deck was therefore also run, outside
+sign-off, on two strips of the merged GDS along the notch's inner edges (3 um
+by 76 um on the south edge and 3.5 um by 76 um on the west edge), for this
+build and for eefd637 (``build/views/notch_drc``). Away from the strips' cut
+edges, where clipping leaves false markers, this build showed only markers
+of M4.S.5 (6) and M5.S.5 (6). Both rules are among those that the passing
+sign-off run lists but does not judge. The eefd637 strips showed the same
+two rules (6 and 4) and one M1.S.4-5 marker.
+
+2.4 Side effects
+----------------
+
+The table compares the finish stage's figures of both layouts. Both have
+no router marker after detailed routing.
+
+======================  ==========  ==========
+Scene, figure (ps)      eefd637     This build
+======================  ==========  ==========
+ss_func setup slack     151.0       101.6
+ss_func hold slack      15.5        17.9
+ff_func setup slack     407.4       371.3
+ff_func hold slack      8.6         7.5
+======================  ==========  ==========
+
+Setup at the slow corner is 49 ps lower. The build also carried the
+uncommitted detailed-route and ECO changes named above, and the share of
+the pin move in that change was not separated. Every scene still meets
+setup and hold.
+
+3 Timing of the models
+======================
+
+``make compare-views`` runs ``scripts/compare_views.tcl`` twice for each
+corner, once on the model side and once on the block side, and
+``scripts/compare_views.py`` then writes the tables below. The model side
+reads the technology LEF, the abstract and the corner's timing model into a
+fresh session, under a top that instantiates the block with every port
+passed straight through. The block side reads the final database with the
+corner's SPEF. Both read the functional constraints as the models were
+written from them (without input drivers), so the clocks, loads, derates,
+case analysis and exceptions are the same.
+
+The block's own port delays are taken from the mean clock arrival at its
+registers, which a model cannot hold. In both sessions each port group's
+delays are therefore set to zero against its clock at the port, and the
+clock uncertainty to zero. A slack then reads as the figure of the model:
+setup is the period less the setup slack, hold is the negated hold slack,
+and clock to output is the data arrival at the port. Each figure is the
+worst over the group's paths that start and end on the group's own clock.
+Paths across clocks and the reset inputs are left out.
+
+Note that the model must be the first library read in its session. The
+first library sets the units of the constraints, and with the memories'
+views (nanoseconds and picofarads) read first, every number of the
+constraints was taken in those units.
+
+The tables give, for each corner, the figure of the model and of the block
+and their difference. They were written by ``scripts/compare_views.py``
+from the run named at the top of this record.
+
+.. table:: Corner SS
+
+   ===============  ==========  ======================  ==========  ==========  ==================
+   Port group       Clock       Figure                  Model (ps)  Block (ps)  Model - block (ps)
+   ===============  ==========  ======================  ==========  ==========  ==================
+   sample_inputs    clk_sample  setup                   5.4         5.4         +0.0
+   sample_inputs    clk_sample  hold                    90.6        90.6        +0.0
+   core_inputs      clk_core    setup                   202.2       202.3       -0.1
+   core_inputs      clk_core    hold                    272.6       272.6       +0.0
+   core_outputs     clk_core    clock to output, late   541.8       541.7       +0.1
+   core_outputs     clk_core    clock to output, early  417.3       417.5       -0.2
+   register_in      clk_reg     setup                   229.6       229.7       -0.1
+   register_in      clk_reg     hold                    88.9        88.9        +0.0
+   register_out     clk_reg     clock to output, late   402.3       402.1       +0.2
+   register_out     clk_reg     clock to output, early  250.2       250.3       -0.1
+   scan_in_core     clk_core    setup                   -97.3       -97.3       +0.0
+   scan_in_core     clk_core    hold                    263.8       263.8       +0.0
+   scan_out_core    clk_core    clock to output, late   none        none        no path
+   scan_out_core    clk_core    clock to output, early  none        none        no path
+   scan_in_sample   clk_sample  setup                   -7.9        -7.9        +0.0
+   scan_in_sample   clk_sample  hold                    67.8        67.8        +0.0
+   scan_out_sample  clk_sample  clock to output, late   none        none        no path
+   scan_out_sample  clk_sample  clock to output, early  none        none        no path
+   scan_in_reg      clk_reg     setup                   51.7        51.7        +0.0
+   scan_in_reg      clk_reg     hold                    19.3        19.3        +0.0
+   scan_out_reg     clk_reg     clock to output, late   none        none        no path
+   scan_out_reg     clk_reg     clock to output, early  none        none        no path
+   ===============  ==========  ======================  ==========  ==========  ==================
+
+.. table:: Corner TT
+
+   ===============  ==========  ======================  ==========  ==========  ==================
+   Port group       Clock       Figure                  Model (ps)  Block (ps)  Model - block (ps)
+   ===============  ==========  ======================  ==========  ==========  ==================
+   sample_inputs    clk_sample  setup                   -7.8        -7.8        +0.0
+   sample_inputs    clk_sample  hold                    75.7        75.7        +0.0
+   core_inputs      clk_core    setup                   119.8       119.8       +0.0
+   core_inputs      clk_core    hold                    211.1       211.1       +0.0
+   core_outputs     clk_core    clock to output, late   398.0       397.7       +0.3
+   core_outputs     clk_core    clock to output, early  314.0       314.1       -0.1
+   register_in      clk_reg     setup                   157.0       156.9       +0.1
+   register_in      clk_reg     hold                    73.4        73.4        +0.0
+   register_out     clk_reg     clock to output, late   286.6       286.5       +0.1
+   register_out     clk_reg     clock to output, early  186.6       186.7       -0.1
+   scan_in_core     clk_core    setup                   -90.7       -90.7       +0.0
+   scan_in_core     clk_core    hold                    205.7       205.7       +0.0
+   scan_out_core    clk_core    clock to output, late   none        none        no path
+   scan_out_core    clk_core    clock to output, early  none        none        no path
+   scan_in_sample   clk_sample  setup                   -14.9       -14.9       +0.0
+   scan_in_sample   clk_sample  hold                    61.2        61.1        +0.1
+   scan_out_sample  clk_sample  clock to output, late   none        none        no path
+   scan_out_sample  clk_sample  clock to output, early  none        none        no path
+   scan_in_reg      clk_reg     setup                   38.0        38.0        +0.0
+   scan_in_reg      clk_reg     hold                    9.8         9.8         +0.0
+   scan_out_reg     clk_reg     clock to output, late   none        none        no path
+   scan_out_reg     clk_reg     clock to output, early  none        none        no path
+   ===============  ==========  ======================  ==========  ==========  ==================
+
+.. table:: Corner FF
+
+   ===============  ==========  ======================  ==========  ==========  ==================
+   Port group       Clock       Figure                  Model (ps)  Block (ps)  Model - block (ps)
+   ===============  ==========  ======================  ==========  ==========  ==================
+   sample_inputs    clk_sample  setup                   -14.1       -14.1       +0.0
+   sample_inputs    clk_sample  hold                    68.7        68.7        +0.0
+   core_inputs      clk_core    setup                   77.1        77.1        +0.0
+   core_inputs      clk_core    hold                    178.5       178.5       +0.0
+   core_outputs     clk_core    clock to output, late   320.4       320.0       +0.4
+   core_outputs     clk_core    clock to output, early  255.1       255.2       -0.1
+   register_in      clk_reg     setup                   119.5       119.6       -0.1
+   register_in      clk_reg     hold                    67.9        67.9        +0.0
+   register_out     clk_reg     clock to output, late   221.1       221.0       +0.1
+   register_out     clk_reg     clock to output, early  150.0       150.1       -0.1
+   scan_in_core     clk_core    setup                   -87.9       -87.9       +0.0
+   scan_in_core     clk_core    hold                    172.6       172.6       +0.0
+   scan_out_core    clk_core    clock to output, late   none        none        no path
+   scan_out_core    clk_core    clock to output, early  none        none        no path
+   scan_in_sample   clk_sample  setup                   -19.3       -19.3       +0.0
+   scan_in_sample   clk_sample  hold                    56.0        56.0        +0.0
+   scan_out_sample  clk_sample  clock to output, late   none        none        no path
+   scan_out_sample  clk_sample  clock to output, early  none        none        no path
+   scan_in_reg      clk_reg     setup                   30.9        30.9        +0.0
+   scan_in_reg      clk_reg     hold                    9.5         9.5         +0.0
+   scan_out_reg     clk_reg     clock to output, late   none        none        no path
+   scan_out_reg     clk_reg     clock to output, early  none        none        no path
+   ===============  ==========  ======================  ==========  ==========  ==================
+
+No difference exceeds 0.4 ps. The largest are on the clock-to-output
+figures, whose model arcs are tables over the clock port's slew and the
+output load. The 5 fF load of the constraints falls between their points,
+so the model interpolates where the block computes the delay on the
+extracted output net, and differences of this size are expected from that.
+
+The scan outputs have no timed path in the functional mode on either side.
+Each scan output is the AND of its chain's last register with the scan
+enable, which the functional mode holds low. The models accordingly carry no
+arc on the eight scan outputs. Their timing at the top needs the shift
+mode, for which no model is written.
+
+4 Not checked
+=============
+
+These were not run or stay weak.
+
+* Of sign-off, only the routing and DRC checks were run on this build
+  (``--only routing,drc -j 3``). LVS, the macro check and the timing checks
+  were not run after the pin move. The DRC sample reached the notch edges in
+  one window only, and the strips of section 2.3 were checked with the kit's
+  deck outside sign-off, without its list of judged rules.
+* The cut in the notch obstruction reaches one wide-metal spacing beside
+  each pin. In the router's view, a wire of another net on the track next to
+  a notch pin, on the pin's layer, could then end about 4 nm nearer the notch
+  than sign-off's obstruction allows. No such wire was marked in this build,
+  but nothing in the flow prevents one in a later build.
+* The timing comparison holds at one operating point: ideal input slews,
+  the 5 fF output load of the constraints, no clock uncertainty and port
+  delays of zero. The model's tables at other slews and loads, the reset
+  inputs, paths across clocks and the shift mode were not compared.
+* The abstract was read back only by the place-and-route tool, in the model
+  sessions of the comparison. No other reader was tried.
+* ``check-pin-edges`` is not in the list of the own checks, so
+  ``make own-checks`` does not run it.
+* The eefd637 abstract in section 2.3 was written by the eefd637 views
+  script from the eefd637 final database into the build folder of this
+  work, because the block's own views folder held an abstract of an older
+  layout. The router trials of section 2.2 ran on copies of the eefd637
+  global-route database, outside the flow.
