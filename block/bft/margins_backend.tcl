@@ -3,34 +3,38 @@
 # ===========================================================================
 
 # Margins are in ps. A setup margin covers the stage's estimate less the
-# routed and extracted slack of the 200 worst setup endpoints (func, SS)
-# of runs corr/vias and corr/final, both with the fitted layer RC: mean +
-# 3 SD or the worst difference, whichever is larger, rounded up to 5 ps. The
-# clock-tree estimate is taken on the routed netlist, so that later
-# resizing is left out. Hold margins come from the first three routed runs
-# of the block (placed databases 479b9e9a, 7a707211 and 52b8a2bf).
+# routed and extracted slack of the 200 worst setup endpoints (func, SS),
+# pooled over the layouts of placement seeds 1, 2 and 3 of the closure
+# commit: mean + 3 SD or the worst difference, whichever is larger, rounded
+# up to 5 ps. The clock-tree estimate is taken on the routed netlist, so that
+# later resizing is left out. A hold margin covers the fall of the worst hold
+# slack at the fast corner from the stage to the extracted layout, on the
+# same layouts.
 
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# corr/vias and corr/final: +5.1 +/- 4.6 ps, worst +17.1, mean + 3 SD 19.0
+# seeds 1, 2 and 3: +3.5 +/- 5.2 ps, worst optimistic +18.6, mean + 3 SD 19.1
 set cts_setup_margin     20
 
-# Worst hold at the fast corner fell by up to 4.9 ps from the tree to the
-# extracted layout (9.8 to 5.9, 10.0 to 5.1 and 10.0 to 5.8 ps). Hold is
-# repaired again after global route.
+# Worst hold at FF fell by up to 3.5 ps from the tree to the extracted
+# layout (10.0 to 7.5, 6.5 and 8.8 ps). Hold is repaired again after global
+# route.
 set cts_hold_margin      10
 
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
 
-# corr/vias and corr/final: -2.5 +/- 3.9 ps, worst -19.3, mean + 3 SD 9.3
-set groute_setup_margin  20
+# seeds 1, 2 and 3: -4.1 +/- 3.7 ps, worst -27.1, mean + 3 SD 7.1. The worst
+# differences are pessimistic. On seed 2 the estimate read each stage of the
+# tap select's adder chain 1 to 2 ps slower, and its clock 5 ps later, than
+# extraction did.
+set groute_setup_margin  30
 
-# Worst hold at the fast corner fell by up to 4.4 ps from global routes to
-# the extracted layout (7.5 to 5.9, 9.5 to 5.1 and 8.5 to 5.8 ps).
+# Worst hold at FF fell by up to 1.1 ps from global routes to the extracted
+# layout (8.6 to 7.5 and 7.1 to 6.5 ps; 7.5 rose to 8.8).
 set groute_hold_margin    5
 
 # ---------------------------------------------------------------------------
