@@ -22,7 +22,7 @@ Every stage is started by ``make`` from the repository root and writes its
 results to ``build/<name>/<stage>/``. A stage reads the database that the one
 before it saved, and is redone only when the content of its inputs or its
 settings changes. The block is chosen on the command line with ``BLOCK``,
-which defaults to the first block of the repository.
+which the top Makefile sets to ``bft`` and ``flow/flow.mk`` requires.
 
 The layout stages are OpenROAD Tcl scripts, run by the place-and-route tool
 that ``tools/tools.mk`` names (``OPENROAD_EXE``). Synthesis and equivalence
@@ -175,7 +175,15 @@ File                        Stage        Must do or set
                                          ``clock_max_slew``
 ``margins_backend.tcl``     clock tree,  ``cts_setup_margin``, ``cts_hold_margin``,
                             global       ``groute_setup_margin``, ``groute_hold_margin``,
-                            route, ECO   ``groute_layer_adjustments``
+                            route, ECO   ``groute_layer_adjustments``, and optionally
+                                         ``groute_long_net_length`` and
+                                         ``groute_long_net_layers`` (nets spanning more
+                                         than the length are held to the layer range)
+``checks.mk``               own checks   ``CHECK_MACRO_MODELS``, ``XPROP_BENCH``,
+                                         ``XPROP_ARGS``, ``SCAN_BENCH``,
+                                         ``SCAN_CHAIN_COUNT``, ``SLVT_LIMIT``,
+                                         ``UTILIZATION_TARGET`` (a make include)
+``layer_rc_fitted.tcl``     set-up       optional, named by ``LAYER_RC_FITTED``
 ==========================  ===========  ===================================================
 
 After ``pins.tcl`` the floorplan stage cuts the outline's routing
@@ -276,13 +284,13 @@ Every estimate before extraction (synthesis, placement, clock tree, global
 route) times wires with the resistance and capacitance per um of each
 signal layer and the resistance of each via, from
 ``build/platform/layer_rc.tcl``. The set-up writes that file from
-``flow/setup/layer_rc_fitted.tcl`` (``LAYER_RC_FITTED``). With
+the block's ``LAYER_RC_FITTED`` file (``block/bft/layer_rc_fitted.tcl``). With
 ``LAYER_RC_FITTED`` empty it works the values out from the kit's extraction
 rules instead, which price each layer for one fixed neighbourhood and give no
 via resistance. Signal nets are estimated over M2 to M7 and clock nets over
 M5 and M6.
 
-The fitted file in the flow was measured on the first block. There the
+The fitted file of the first block was measured on its routed layout. There the
 rules' capacitance lay up to 33% from extraction (M7), and extraction put
 64% of all net resistance in vias, which the rules leave out (record
 *Correlation with the routed block*, section 3). A new block with another
@@ -385,8 +393,9 @@ new value is written there with the runs that gave it.
 1. Build two layouts of one commit into two build folders, for example
    ``make finish BLOCK=<name> BUILD_DIR=build/<run>_a`` and ``_b``. Two runs
    of identical inputs at the pinned thread count give the same layout
-   (section 7), so the second layout is built at another thread count
-   (``THREADS=3``), which the stamps count as another setting.
+   (section 7), so the further layouts are drawn with other placement
+   seeds (``PLACE_SEED=2``, ``3``; the placer's own default is 1), which
+   the stamps count as another setting.
 2. Run ``make slack_correlation BLOCK=<name> BUILD_DIR=build/<run>_a``, and
    the same for ``_b``. Each run writes per-endpoint slacks to
    ``build/<run>_a/checks/slack_correlation/`` (``final.txt``,
@@ -456,20 +465,21 @@ name inside a file name were each found in a second planted copy, and two
 near names (``result_data``, ``abft``) were not.
 
 Run on ``flow/`` of commit ``30f0ba1`` with the edits then in the working
-tree, it failed on 11 lines. They hold the default ``BLOCK``, the macro model
-names of the own checks in ``flow/checks.mk``, the routed database named in
-the header of ``flow/setup/layer_rc_fitted.tcl``, and the scan port names in
-the messages of ``flow/stages/scan_stitch.tcl``. Some of the first block's
-choices are in ``flow/`` without a name the check can see, and a new block
-must know them:
+tree, it failed on 11 lines. They held the default ``BLOCK``, the macro model
+names of the own checks, the routed database named in the header of the
+fitted layer RC, and the scan port names in the messages of
+``flow/stages/scan_stitch.tcl``. The flow now asks for ``BLOCK``, the fitted
+layer RC lives in the block's folder, the own checks take their benches and
+limits from ``block/<name>/checks.mk`` (``CHECK_MACRO_MODELS``,
+``XPROP_BENCH``, ``XPROP_ARGS``, ``SCAN_BENCH``, ``SCAN_CHAIN_COUNT``,
+``SLVT_LIMIT``, ``UTILIZATION_TARGET``), and the scan stitching names its
+chain-end cells without the block's ports. The check then passed on
+``flow/``. Some of the first block's choices remain in ``flow/`` without a
+name the check can see, and a new block must know them:
 
 * ``TAPS``, a parameter of the first block's RTL, is part of the synthesis
   and equivalence stamps and is passed to both.
-* The own checks in ``flow/checks.mk`` use the first block's testbenches
-  (``tests/xprop``, ``tests/scan``), its chain count of 8, its SLVT limit of
-  35% and its utilization target of 53%.
-* The fitted layer RC and the ECO margins were measured on the first block
-  (sections 5 and 6).
+* The ECO margins were measured on the first block (section 6).
 
 9 Hand-off folder
 =================
