@@ -2,7 +2,8 @@
 # ============================================================================
 # signoff_all.sh : whole sign-off of the block and the own checks
 # ============================================================================
-# The layout is rebuilt by make first. A failing own check counts as open
+# The layout is rebuilt by make first. SIGNOFF_FLAGS passes --record or
+# --release to the sign-off command. A failing own check counts as open
 # when signoff/pending lists its key, as the sign-off command treats its own
 # items; anything else fails the run.
 set -u
@@ -13,7 +14,7 @@ logs=build/signoff-all
 mkdir -p "$logs"
 status=0
 
-signoff run signoff/$block.toml 2>&1 | tee "$logs/signoff.log"
+signoff run signoff/$block.toml ${SIGNOFF_FLAGS:-} 2>&1 | tee "$logs/signoff.log"
 verdict=$(tail -1 "$logs/signoff.log")
 case "$verdict" in
     "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
