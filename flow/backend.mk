@@ -18,6 +18,8 @@
 #   ECO_FORCE_HOLD_PIN       register inputs that the ECO stage gives one hold
 #                            buffer each, whatever their slack; empty in the
 #                            flow
+#   ECO_FORCE_RESIZE         pairs of instance and master that the ECO stage
+#                            resizes, whatever their slack; empty in the flow
 #
 #   Each stage reads the database that the one before it saved. Results are
 #   in build/$(BLOCK)/<stage>/, with the log, reports and time.txt (wall
@@ -44,6 +46,7 @@ KLAYOUT_PYTHON                 ?= $(or $(PYTHON_EXE),python3)
 export ECO_SETUP_MARGIN        ?= 5
 export ECO_HOLD_MARGIN         ?= 2
 export ECO_FORCE_HOLD_PIN      ?=
+export ECO_FORCE_RESIZE        ?=
 
 export SPEF_CORNERS = $(VIEW_CORNERS)
 export MODE_SDCS    = $(subst :, ,$(join $(addsuffix :,$(MODES)),$(SDC_FILES)))
@@ -148,7 +151,7 @@ ECO_INPUTS = $(DROUTE_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/eco.tcl flo
 $(ECO_DIR)/inputs.sha: FORCE | $(DROUTE_DB)
 	$(call content_stamp,$(ECO_INPUTS),$(BACKEND_SETTINGS) $(VIEW_CORNERS) DROUTE_THREADS=$(DROUTE_THREADS) \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_FORCE_HOLD_PIN=$(ECO_FORCE_HOLD_PIN))
+	    ECO_FORCE_HOLD_PIN=$(ECO_FORCE_HOLD_PIN) ECO_FORCE_RESIZE=$(ECO_FORCE_RESIZE))
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha
 	$(call backend_stage,flow/stages/eco.tcl,$(DROUTE_DB),$(ECO_DIR))

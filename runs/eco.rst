@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. eco.rst : ECO stage with added cells on the routed block
+.. eco.rst : ECO stage with added and resized cells on the routed block
 .. ===========================================================================
 
-=====================================
-ECO stage, cells added after routing
-=====================================
+=================================================
+ECO stage, cells added and resized after routing
+=================================================
 
 1 Design
 ========
@@ -21,8 +21,10 @@ reaches extraction.
 A block that meets every limit and margin is passed on unchanged. The stage
 then copies the routed database, DEF and netlist as they are and routes
 nothing. ``ECO_FORCE_HOLD_PIN`` names register inputs that get one hold
-buffer each, whatever their slack. It is empty in the flow and serves to
-exercise the stage on a block that needs no repair.
+buffer each, whatever their slack. ``ECO_FORCE_RESIZE`` gives pairs of
+instance and master, and each instance is resized, whatever its slack.
+Both are empty in the flow and serve to exercise the stage on a block that
+needs no repair.
 
 2 Cause of the open net
 =======================
@@ -81,8 +83,7 @@ No change of the routing steps was found that removes the fault.
 Destroying the split nets' wires, the first suspect, opens them, so ``flow/stages/eco.tcl`` keeps the order of the incremental
 route, leaves the split nets' wires to the session and says why in a
 comment. Only nets that still carry wires, those of resized or moved cells,
-are destroyed, and section 6 shows that this fails for a cell resized by
-hand. The check at the end of the stage remains the guard against an open
+are destroyed, and section 6 shows that a resized cell routes clean so. The check at the end of the stage remains the guard against an open
 net. The other changes are these:
 
 - A block with nothing to repair is passed on as copied files, with no
@@ -92,8 +93,8 @@ net. The other changes are these:
   and the report gives each pin's hold slack before and the estimate after.
 - The detailed route runs whenever the stage repairs.
 
-``ECO_FORCE_HOLD_PIN`` is part of the stage's content stamp in
-``flow/backend.mk``.
+``ECO_FORCE_HOLD_PIN`` and ``ECO_FORCE_RESIZE`` are part of the stage's
+content stamp in ``flow/backend.mk``.
 
 4 Demonstration
 ===============
@@ -107,10 +108,12 @@ database. It runs the ECO stage on the copy as it is, then ``make finish``
 with ``ECO_FORCE_HOLD_PIN`` set to ``report_delay[3]``'s D input, times that
 input on the finished layout with each corner's SPEF, and runs the sign-off
 checks ``lvs``, ``routing`` and ``drc`` on a copy of the configuration that
-points at the copy's files. The run recorded here was made on 2026-12-25
+points at the copy's files. The hold-buffer run recorded here was made on 2026-12-25
 with 3 threads and took 12 minutes. Its log is ``build/eco/eco_demo.log``.
 An earlier run of the same script gave the same reports. Since the
-recorded run, ``flow/stages/eco.tcl`` has changed in one comment only.
+recorded run, the stage has gained the forced resize and a comment at its
+detailed route, and the script takes the resize and the list of checks
+(section 6). The hold-buffer run was not repeated with them.
 
 On the block as it is, the stage reported::
 
@@ -208,22 +211,115 @@ room to spare. It does not cover a large repair, whose new nets the stage
 only estimates, so such a layout must have its hold signed off before it
 is taken.
 
-6 Not checked
+6 Resized cells
+===============
+
+The stage resizes a cell with ``replace_cell``, the resizer's own command,
+inside the incremental global route session. The cell is then
+legalized with every other cell locked, the wires of its nets are destroyed,
+and the session and the detailed router route those nets whole. The report
+gives each forced resize with its masters and places before and after.
+
+The two earlier probes that failed (``build/eco/exp/rz1`` and ``rz2``) ran
+their own detailed route with M1 as its lowest layer, while the flow routes
+signals from M2. The same probe scripts with only that layer changed
+(``build/eco2/exp/rz1m2`` and ``rz2m2``) routed both nets of the swapped
+inverter with 0 violations. The session and the stage's handling of the
+wires were not at fault, so the routing steps are unchanged. A comment at
+the stage's detailed route now says that its layers must stay those of the
+routed block.
+
+The trials in the table ran a copy of the stage with debug prints and
+switches (``build/eco2/exp/eco_try.tcl``) on a copy of the routed block of
+``eefd637``, each with one resize and no timing repair. Every one reported
+0 violations in the router's check, and both nets of the cell were wired
+again.
+
+====== ================================ ============ ===== =============== ============
+Trial  Cell and masters                 Swap         Moved Wires destroyed Router check
+====== ================================ ============ ===== =============== ============
+``t1`` ``rebuffer1306``, BUFx2 to BUFx3 replace_cell yes   by the stage    0
+``t2`` ``rebuffer1306``, BUFx2 to BUFx3 swapMaster   yes   by the stage    0
+``t3`` ``rebuffer1146``, BUFx2 to BUFx3 replace_cell no    by the stage    0
+``t5`` ``rebuffer1146``, BUFx2 to BUFx3 swapMaster   no    by the stage    0
+``t6`` ``rebuffer1146``, BUFx2 to BUFx3 replace_cell no    by the session  0
+``t4`` ``rebuffer2739``, INVx8 to INVx6 replace_cell no    by the stage    0
+``t7`` ``rebuffer2739``, INVx8 to INVx6 swapMaster   no    by the stage    0
+``t8`` ``rebuffer2739``, INVx8 to INVx6 replace_cell no    by the stage    0
+====== ================================ ============ ===== =============== ============
+
+``t7`` and ``t8`` ran without legalization, as the failed probe did. In
+``t6`` the stage left the wires alone, and the session removed them at its
+end with this warning::
+
+    [WARNING GRT-1278] This incremental session removed the detailed wires of 2 net(s)
+    whose global routes it kept (first: u_svd._02599_).
+
+The forced resize went through ``make finish`` by ``scripts/eco_demo.sh``
+with ``DEMO=build/eco2``, ``RESIZE="rebuffer1306 BUFx3_ASAP7_75t_L"`` and
+``CHECKS=lvs,routing``. Its log is ``build/eco2/eco_demo.log``. The buffer
+sits between both of its neighbours, and BUFx3 is one site wider, so
+legalization moved it one site right and one row down. The stage on the
+block as it is again passed it on unchanged, and with the resize it
+reported::
+
+    eco      cells added 0, resized 1, moved 0; nets routed again 2
+    eco      forced resize of rebuffer1306, BUFx2_ASAP7_75t_L at (172.314, 80.190)
+             to BUFx3_ASAP7_75t_L at (172.368, 79.920) um
+    eco      0 routing violations
+
+The finished layout gave::
+
+    endpoint rebuffer1306/Y setup slack 288.0 ps, hold slack 69.8 ps on the finished layout
+
+The sign-off command, run with ``--only lvs,routing -j 3`` into
+``build/eco2/signoff``, printed::
+
+    PASS  lvs          7 of 7 items passed, 90 s
+    PASS  routing      6 of 6 items passed, 346 s
+
+Its figures gave ``router_violations=0``. The ``lvs`` check found 0 of
+83,434 nets open and the ``routing`` check 0 of 83,432 signal nets. Since
+this run, ``flow/stages/eco.tcl`` has changed in one comment only.
+
+The table sets the earlier probes against the same probes routed from M2
+and the forced resize through the stage.
+
+=================================================== ============== ============= ====================
+Run                                                 Resize         Router check  Sign-off
+=================================================== ============== ============= ====================
+``eco/exp/rz1``, probe from M1                      INVx8 to INVx6 2 opens       no run
+``eco/exp/rz2``, probe from M1, pins reconnected    INVx8 to INVx6 1,341 spacing no run
+``eco2/exp/rz1m2``, probe from M2                   INVx8 to INVx6 0             no run
+``eco2/exp/rz2m2``, probe from M2, pins reconnected INVx8 to INVx6 0             no run
+Forced resize through the stage                     BUFx2 to BUFx3 0             lvs and routing pass
+=================================================== ============== ============= ====================
+
+The stage's checks of ``ECO_FORCE_RESIZE`` were seen to stop it on an odd
+count (``rebuffer1306`` alone), on an instance that does not exist
+(``rebuffer99999``) and on a master that does not exist (``BUFx9``), in
+``build/eco2/exp/bad_odd``, ``bad_cell`` and ``bad_master``.
+
+7 Not checked
 =============
 
 - The open of the earlier trial was not repeated on the present layout, in
   ten runs that added one to four buffers at eight places, so the stage has
   not been seen to route through that fault. Its check still stops it there,
   as it did in that trial.
-- No cell was resized or moved by the repairs in any run here, so the
-  stage has not been shown to resize. Two probes swapped the master of one
-  inverter (``rebuffer2739``, INVx8 to INVx6) inside the session. With the
-  stage's handling, which destroys the wires of nets that still carry them
-  (``build/eco/exp/rz1``), the router left both of its nets unrouted, two
-  opens. With the cell's pins disconnected and connected again instead
-  (``rz2``), both nets were routed but 1,341 spacing violations were left,
-  most on M1. A resize that keeps its wires is therefore an open fault of
-  the stage, which its end check stops.
+- No cell was resized or moved by the repairs themselves, because the
+  routed block misses nothing. They swap masters with the same command as
+  the forced resize, so they are expected to route alike, but that was not
+  run.
+- Why the router leaves the nets open when it may use M1 was not traced.
+  The cause rests on the two probes that differ in that layer alone.
+- The hold-buffer demonstration was not repeated with the changed script,
+  which now writes the sign-off results to ``$DEMO/signoff``.
+- Only one forced resize went through ``make``. Neighbours stay locked, so
+  a resize with no free site near the cell was not tried.
+- On the resized layout only ``lvs`` and ``routing`` were signed off. DRC,
+  timing and the GDS checks were not run, and its timing was read only at
+  the buffer's output, on the flow's own extraction.
 - The forced buffer sat on an input path with 19 ps of hold slack. A buffer
   on the block's worst hold endpoints, in the pin channels beside the
   macros, was not tried.

@@ -127,10 +127,21 @@ if {[info exists ::env(ECO_FORCE_HOLD_PIN)]} {
   set forced_pins $::env(ECO_FORCE_HOLD_PIN)
 }
 
+# ECO_FORCE_RESIZE pairs instances with the masters that they take, also
+# whatever their slack, and is empty in the flow too.
+set forced_sizes {}
+if {[info exists ::env(ECO_FORCE_RESIZE)]} {
+  set forced_sizes $::env(ECO_FORCE_RESIZE)
+}
+if {[llength $forced_sizes] % 2} {
+  close $report
+  error "eco: ECO_FORCE_RESIZE needs pairs of instance and master, got $forced_sizes"
+}
+
 # Each repair runs only where something misses. A block that already meets
 # its limits is passed on unchanged, files and all, and is not routed again.
 set electrical [tcl::mathop::+ {*}[limit_violations]]
-set repairs [expr {[llength $forced_pins] > 0 || $electrical > 0
+set repairs [expr {[llength $forced_pins] > 0 || [llength $forced_sizes] > 0 || $electrical > 0
                    || [worst_slack max] < $::env(ECO_SETUP_MARGIN)
                    || [worst_slack min] < $::env(ECO_HOLD_MARGIN)}]
 
@@ -179,6 +190,22 @@ foreach name $forced_pins {
   }
   dict set forced $name [get_property $pin slack_min]
   insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+}
+
+# Forced resizes, by the resizer's own command
+set resized {}
+foreach {name master} $forced_sizes {
+  set cell [get_cells $name]
+  if {[llength $cell] != 1 || [llength [get_lib_cells $master]] == 0} {
+    close $report
+    error "eco: ECO_FORCE_RESIZE pair $name $master matches [llength $cell] cells and [llength [get_lib_cells $master]] masters"
+  }
+  set inst [$block findInst $name]
+  dict set resized $name [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {![replace_cell $cell $master]} {
+    close $report
+    error "eco: $name cannot take $master"
+  }
 }
 
 # Setup repair keeps the logic, its pins and every buffer, and moves no
@@ -262,10 +289,9 @@ if {$removed > 0} {
 # splits has already handed its wires to the global route's session, and
 # the router goes on from the part that still serves its old pins.
 # Destroying that wire before the edit left the far loads open, because the
-# session's guides cover only the new connection. Nets that still carry
-# wires here lose them. The session does not know such a net: after a
-# master swapped by hand its nets were left unrouted, and the check below
-# stopped the stage.
+# session's guides cover only the new connection. Nets of resized and moved
+# cells still carry their wires here and lose them, and the session routes
+# them whole.
 set touched {}
 foreach name [dict keys $changed] {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -305,11 +331,23 @@ foreach {name slack} $forced {
   puts $report [format "eco      forced hold buffer on %s, hold %.1f ps before, %.1f ps estimated after" \
                   $name $slack [get_property [get_pins $name] slack_min]]
 }
+set dbu [$block getDbUnitsPerMicron]
+foreach {name before} $resized {
+  set inst [$block findInst $name]
+  lassign [lindex $before 1] x0 y0
+  lassign [$inst getLocation] x1 y1
+  puts $report [format "eco      forced resize of %s, %s at (%.3f, %.3f) to %s at (%.3f, %.3f) um" \
+                  $name [lindex $before 0] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+                  [[$inst getMaster] getName] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+}
 
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
 
+# The layers must stay those of the routed block. With M1 allowed here, the
+# nets of a resized inverter were left open, and with its pins connected
+# again 1,341 spacing violations were left.
 set_thread_count $::env(DROUTE_THREADS)
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc [file join $::env(RESULTS_DIR) drc.rpt] -verbose 1
