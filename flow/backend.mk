@@ -225,6 +225,7 @@ VIEW_WRITTEN  = $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_physic
 VIEW_COPIES   = $(VIEWS_DIR)/$(DESIGN_NAME).gds \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 VIEW_FILES    = $(VIEW_LEF) $(VIEW_WRITTEN) $(VIEW_LIBS) $(VIEW_COPIES)
+VIEW_SETUP    = $(BLOCK_BUILD)/views_setup.done
 VIEW_MANIFEST = $(VIEWS_DIR)/MANIFEST.csv
 VIEW_INPUTS   = $(FINAL_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/views.tcl flow/stages/load.tcl
 
@@ -257,18 +258,26 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_DB)
 	cp $(FINAL_DIR)/$(DESIGN_NAME)_$*.spef $@
 
+# The set-up's cell lists and layer RC, so that a top uses the same cells
+# and wire estimates
+$(VIEW_SETUP): $(PLATFORM_DONE) $(PLATFORM_STAMP)
+	rm -rf $(VIEWS_DIR)/platform
+	mkdir -p $(VIEWS_DIR)/platform
+	cp -r $(PLATFORM_DIR)/lists $(PLATFORM_DIR)/layer_rc.tcl $(VIEWS_DIR)/platform/
+	touch $@
+
 # Size, checksum, the stage that wrote it and the checkout of every file
-$(VIEW_MANIFEST): $(VIEW_FILES) FORCE
+$(VIEW_MANIFEST): $(VIEW_FILES) $(VIEW_SETUP) FORCE
 	@commit=$$(git describe --always --dirty) || exit 1; \
 	{ echo "file,bytes,sha256,stage,commit"; \
-	  for file in $(notdir $(VIEW_FILES)); do \
-	    case $$file in *.gds|*.spef) stage=finish;; *) stage=views;; esac; \
+	  for file in $(patsubst $(VIEWS_DIR)/%,%,$(VIEW_FILES)) $$(cd $(VIEWS_DIR) && find platform -type f | sort); do \
+	    case $$file in *.gds|*.spef) stage=finish;; platform/*) stage=setup;; *) stage=views;; esac; \
 	    printf '%s,%s,%s,%s,%s\n' $$file $$(stat -c %s $(VIEWS_DIR)/$$file) \
 	      $$(sha256sum $(VIEWS_DIR)/$$file | cut -d ' ' -f 1) $$stage $$commit; \
 	  done; } > $@.new && mv $@.new $@
 
 .PHONY: views
-views: $(VIEW_FILES) $(VIEW_MANIFEST)
+views: $(VIEW_FILES) $(VIEW_SETUP) $(VIEW_MANIFEST)
 	@ls $(VIEWS_DIR)
 
 # Port timing of each corner's model under a top, against the block's own
