@@ -1000,6 +1000,19 @@ module bft_tb;
   // Run: registers
   // =========================================================================
 
+  // Fill every FIFO with the core clock stopped, then drop the given number
+  // of words on each chain.
+  task automatic drop_batch(input int words);
+    core_cycles(100);
+    core_clock_on = 1'b0;
+    stream_plain();
+    report_time = $realtime - SETTLE_NS - 1.0;
+    stream(-1, 64 + words);
+    #20;
+    core_clock_on = 1'b1;
+    settle();
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] status;
@@ -1008,6 +1021,9 @@ module bft_tb;
     int          bad_values [6] = '{0, 5, 6, 7, 8, 12};
     int          refused;
     int          pairs;
+    int          batches [6] = '{8190, 1, 1, 1, 3000, 200};
+    int          dropped;
+    logic [31:0] expected;
     start_run(2.0);
     load_case(0, "field_a");
     load_case(1, "field_b");
@@ -1239,6 +1255,20 @@ module bft_tb;
     field_and_packet(2, "small field after the overflow");
     reg_expect(ADDR_OVERFLOWS, 0, "OVERFLOWS after the last field");
     counters_expect(4, 0, 2, "end of run");
+
+    // drop count across 8,192 words
+    reset_all(1.0);
+    reg_expect(ADDR_OVERFLOWS, 0, "OVERFLOWS after the resets");
+    dropped = 0;
+    foreach (batches[b]) begin
+      drop_batch(batches[b]);
+      dropped += batches[b];
+      expected = (batches[b] > 255) ? 255 : batches[b];
+      reg_expect(ADDR_OVERFLOWS, {4{expected[7:0]}},
+                 $sformatf("OVERFLOWS after %0d words, %0d dropped since the reset", batches[b], dropped));
+      reg_write(ADDR_OVERFLOWS, 0);
+    end
+    note($sformatf("OVERFLOWS exact and saturated around 8,192 dropped words (%0d in all)", dropped));
   endtask
 
 
@@ -2167,7 +2197,7 @@ module bft_tb;
     end
   end
 
-  // The longest run ends near 61 us.
+  // The longest run (registers) ends near 76 us.
   initial begin : watchdog
     #(WATCHDOG_US * 1000.0);
     fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, WATCHDOG_US));
