@@ -1,0 +1,229 @@
+.. ===========================================================================
+.. verification.rst : last mutants and the drop count's equivalence
+.. ===========================================================================
+
+=====================================
+Last mutants and drop-count proof
+=====================================
+
+1 Mutant 6: drop count past 8,192 words
+=======================================
+
+Each FIFO counts its dropped words in a 16-bit Gray count that crosses to
+the core clock, and the core adds the difference to the chain's 8-bit
+``OVERFLOWS`` field, which saturates at 255. Mutant 6 holds Gray bit 13 at 1
+in the parity that gives bit 11 of the count at the read side. The count is
+then wrong by 2,048 only while bit 13 is 0, and the error changes when the
+count passes 8,192, which no earlier test reached with ``OVERFLOWS`` below
+its saturation.
+
+The registers run (``+test=registers +seed=3``) now ends with a reset of all
+three domains and six batches of dropped words on every chain. Each batch
+stops the core clock, fills the FIFOs with 64 words and drops the given
+number, then restarts the clock, checks ``OVERFLOWS`` and clears it. The
+table lists the batches.
+
+=====  =======  ==================  ===================
+Batch  Dropped  Count after batch   ``OVERFLOWS`` field
+=====  =======  ==================  ===================
+1      8,190    8,190               255 (saturated)
+2      1        8,191               1
+3      1        8,192               1
+4      1        8,193               1
+5      3,000    11,193              255 (saturated)
+6      200      11,393              200
+=====  =======  ==================  ===================
+
+The run streams about 11,800 words at the sample clock. Its simulated time
+grew from 47 to 76 us and its time in the simulator from 0.85 to 1.25 s.
+The twelve runs of the bench took 5.4 s in all, and every run ended with
+``BENCH PASS``. The sign-off command's bench and gatesim checks passed on
+this bench (``--only bench``: 17 of 17 items, 66 s; ``--only gatesim -j 1``:
+24 of 24 items, 1,376 s). On the final netlist the registers run took 35 s
+in the simulator.
+
+The mutants check was run on this bench::
+
+    signoff run signoff/bft.toml --only mutants -j 3 --out build/verif/signoff-mut
+
+It printed the first line below, and its ``report.json`` holds the two
+items::
+
+    PASS  mutants      2 of 2 items passed, 300 s
+    all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+    control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Mutant 6 is caught by the registers run at batch 3, where chain 0 reads 255
+for one dropped word::
+
+    FAIL OVERFLOWS after 1 words, 8192 dropped since the reset: read 0x010101ff, expected 0x01010101
+
+Mutants 93 and 94 are the two survivors left.
+
+2 Mutants 93 and 94
+===================
+
+The two mutants are given below.
+
+======  ==========================================  ==============================================
+Mutant  Place                                       Change
+======  ==========================================  ==============================================
+93      ``u_corr.g_chain[3].u_chain.g_lane[0]``,    ``slot_real`` held at 1 in
+        ``bft_corr_lane.sv`` line 221               ``spread_write <= slot_real & (slot_index == 2'd3)``
+94      ``u_corr``, ``bft_corr.sv`` line 125        ``field_start`` held at 1 as the load condition
+                                                    of ``pairs_held``
+======  ==========================================  ==============================================
+
+Subfield P, the subfield past the end of the field that every lane counts
+only to catch a stopped chain, is never written in the frozen design. Mutant
+93 lets lane 0 of chain 3 write it, which changes only that lane's bank and
+``entry_full``. A chain is complete only when all its lanes are full, the
+clear at the end of the field or at the next field start empties the entry,
+and the next subfield rewrites all four bank words before a drain reads
+them. Mutant 94 makes ``pairs_held`` follow ``field_pairs`` in every cycle.
+The two values differ only between a reset and the next field start,
+because ``field_pairs`` has no reset, and ``pairs_held`` is read only by the
+drain, which runs after a field start.
+
+Each mutant was written into a copy of the RTL under ``build/verif/`` and
+proved in two steps by ``tools/mutant_equiv.py``, which ``make
+mutant-equiv`` runs. Mutant 93 sits in one lane of eight, so a parameter that
+is 0 everywhere else carries the change down to that instance. Synthesis
+builds the mutant's netlist, which is first proved equal to the mutant's
+own RTL. The same netlist is then compared with the frozen RTL after a
+reset held on all three domains for 16 clock ticks, with scan
+enable at 0. The second step is sequential, because the mutated register's
+next state differs from the frozen one. Each mutant ran on its own with one
+thread and a budget of 1,500 s, for example::
+
+    python3 tools/mutant_equiv.py --mutants 94 --out build/verif/mutants_94 --top bft \
+        --parameter TAPS=2 --design-json design.json --libs <SS cells and macros> \
+        --clocks clk_core clk_sample clk_reg --resets rst_core_n rst_sample_n rst_reg_n \
+        --scan-enable scan_en --threads 1 --wall 1500
+
+The script printed::
+
+    mutant 93: netlist against the mutant's RTL: exit 0
+    mutant 93: netlist against the frozen RTL from reset: exit 2
+    mutant_equiv: not proved: 93
+    mutant 94: netlist against the mutant's RTL: exit 0
+    mutant 94: netlist against the frozen RTL from reset: exit 2
+    mutant_equiv: not proved: 94
+
+Exit 2 means no answer. The equivalence checker found no relation between
+the registers of the two designs within its budget, and gave no
+counterexample. Two further attempts ended the same way. An earlier run of
+mutant 94 let synthesis merge the mutant's registers and did not couple the
+unreset registers of the two designs. A second run of each mutant with
+``--mode replace --wall 1800``, in which every start of the mutant after the
+reset must act as some start of the frozen design, printed::
+
+    mutant 93: netlist against the frozen RTL, mode replace: exit 2
+    mutant 94: netlist against the frozen RTL, mode replace: exit 2
+
+Neither mutant is proved, and neither can be killed by a test, because no
+difference was found to test. Both stay survivors, resting on the reasoning
+above. The make target fails until they are proved, which is the intended
+verdict of an undecided proof.
+
+3 Drop-count equivalence
+========================
+
+The sign-off command's rtl check compares the final netlist with the RTL
+register by register and leaves the points that its solver does not decide
+to 64 random runs of 20,000 cycles. Its note names the first three points in
+alphabetical order, which are bits of the FIFOs' drop count, but the drop
+count is a small part of the list. The whole sign-off run recorded in
+*Whole sign-off, first complete* printed::
+
+    PASS  rtl          7 of 7 items passed, 1034 s
+            note: not a full proof: 1246 of 46377 compare points rest on 20000 random cycles
+            (g_fifo[0].u_fifo.drop_seen_bin[0], g_fifo[0].u_fifo.drop_seen_bin[2],
+            g_fifo[0].u_fifo.drop_seen_bin[4] and 1243 more)
+
+The check was run again on the layout of commit ``eefd637`` and on two
+synthesized netlists. The check reads the final netlist from the layout's
+DEF, so each synthesized netlist was linked and written as an unplaced DEF,
+and a copy of ``signoff/bft.toml`` under ``build/verif/`` pointed its
+``synth`` and ``def`` entries at them::
+
+    signoff run signoff/bft.toml --only rtl -j 3 --out build/verif/signoff-rtl-base
+    signoff run build/verif/bft_base.toml --only rtl -j 3 --out build/verif/signoff-rtl-synthbase
+    signoff run build/verif/bft_prov.toml --only rtl -j 3 --out build/verif/signoff-rtl-prov
+
+The runs printed these notes::
+
+    not a full proof: 1261 of 46377 compare points rest on 20000 random cycles (final layout)
+    not a full proof: 1257 of 46377 compare points rest on 20000 random cycles (synthesis, current settings)
+    not a full proof: 1267 of 46377 compare points rest on 20000 random cycles (synthesis, provable rewrites)
+
+The table gives the undecided points of each run by unit, from the check's
+list of points.
+
+=========================  ==============  ===============  ================
+Unit                       Final layout    Synthesis,       Synthesis,
+                                           current          provable
+                                                            rewrites only
+=========================  ==============  ===============  ================
+``u_svd`` products, sums   1,090           1,078            1,090
+``u_tapsel`` energies      105             105              105
+``u_cap`` products         50              51               50
+``u_corr``, ``u_sort``     3               7                6
+FIFO drop count            13              16               16
+total of 46,377            1,261           1,257            1,267
+=========================  ==============  ===============  ================
+
+Nearly all points are products, squares and their sums in the SVD engine,
+the tap select and the capacity unit, with a few sums and compares in the
+correlator and the sorter. That is the case of restructured arithmetic that
+the check expects. The drop-count points are all bits of
+``drop_seen_bin``, the binary form of the synchronized Gray count, and only
+its even bits 0 to 6 (parities of 16, 14, 12 and 10 Gray bits). Every other
+bit of it and every other drop-count register (``drop_bin``, ``drop_gray``,
+the synchronizers, ``drop_reported``, ``rd_drops``) was proved.
+
+Synthesis neither merges, re-encodes nor retimes these registers. The
+register record of the synthesis run lists all 448 drop-count flops of the
+four FIFOs as kept under their RTL names, each storing the RTL's value
+(the flops' only output, QN, gives its complement), and no register of the
+block as retimed. The next state of every
+``drop_seen_bin`` bit was traced back to the synchronizer flops in the
+synthesized and in the final netlist, and equals the RTL's parity for 2,000
+random inputs in every FIFO. The form differs. Synthesis shares the 16
+parities as one chain of 15 XOR and XNOR gates (bit k is Gray bit k XOR bit
+k+1 of the result), while the RTL writes a separate reduction for every bit.
+The same cone cut out on its own, with the Gray bits as inputs, is proved at
+once by the same solver and budget, so the wide parities stay undecided only
+inside the whole-block comparison. Why they do there was not found.
+
+A synthesis run that leaves out the rewrites hardest to prove still builds
+the shared chain, and the check left 16 drop-count points and 1,267 in all.
+No synthesis setting was found that removes the points, and none is
+proposed. The synthesized netlist of the current settings is identical to
+``build/bft/synth/bft.v``, so the layout downstream stands as it is.
+
+The drop count is nevertheless proved without random runs. The table lists
+the proofs, of which the first and the last chain the RTL to the final
+netlist.
+
+========================================  ===================================  ======================
+Comparison                                Run                                  Result
+========================================  ===================================  ======================
+RTL and synthesized netlist               ``make equiv-synth``                 equivalent
+RTL and placed netlist                    ``make equiv-place``                 equivalent
+synthesized netlist and final netlist     ``signoff ... --only equiv``         6 of 6 items passed
+========================================  ===================================  ======================
+
+The first row was run here on ``build/verif/bft/synth/bft.v``
+(``BUILD_DIR=build/verif``), in about a minute, with scan enable held at 0.
+The second is the flow's own check of the layout of commit ``eefd637``. The
+third was run here on the same layout with ``-j 1 --out
+build/verif/signoff-equiv`` and printed::
+
+    PASS  equiv        6 of 6 items passed, 35 s
+            note: compared only with scan_en = 0
+
+The sign-off equiv check fails on any undecided point and printed no note of
+random runs. The drop count of the final netlist is therefore proved equal
+to the RTL with scan enable at 0, its functional value. The rtl check's own
+note stays as it is.
