@@ -4,22 +4,25 @@
 
 # Margins are in ps. A setup margin covers the stage's estimate less the
 # routed and extracted slack of the 200 worst setup endpoints (func, SS),
-# pooled over the layouts of placement seeds 1, 2 and 3 of the closure
-# commit: mean + 3 SD or the worst difference, whichever is larger, rounded
-# up to 5 ps. The clock-tree estimate is taken on the routed netlist, so that
-# later resizing is left out. A hold margin covers the fall of the worst hold
-# slack at the fast corner from the stage to the extracted layout, on the
-# same layouts.
+# pooled over the layouts of placement seeds 1, 2 and 3: mean + 3 SD or the
+# worst difference, whichever is larger, rounded up to 5 ps. The clock-tree
+# estimate is taken on the routed netlist, so that later resizing is left
+# out. Margins steer the repairs and so draw new layouts, so the rule was
+# applied to two rounds of seeds (555b554, then 5af3b42 with the first
+# round's margins), and each margin is the larger result. A hold margin
+# covers the fall of the worst hold slack at the fast corner from the stage
+# to the extracted layout, on the same layouts.
 
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# seeds 1, 2 and 3: +3.5 +/- 5.2 ps, worst optimistic +18.6, mean + 3 SD 19.1
-set cts_setup_margin     20
+# round 1: +3.5 +/- 5.2 ps, worst optimistic +18.6, mean + 3 SD 19.1
+# round 2: +2.1 +/- 6.6 ps, worst optimistic +15.4, mean + 3 SD 21.9
+set cts_setup_margin     25
 
 # Worst hold at FF fell by up to 3.5 ps from the tree to the extracted
-# layout (10.0 to 7.5, 6.5 and 8.8 ps). Hold is repaired again after global
+# layout (10.0 to 7.5, 6.5, 8.8, 8.7, 8.3 and 8.8 ps). Hold is repaired again after global
 # route.
 set cts_hold_margin      10
 
@@ -27,14 +30,15 @@ set cts_hold_margin      10
 # Global route
 # ---------------------------------------------------------------------------
 
-# seeds 1, 2 and 3: -4.1 +/- 3.7 ps, worst -27.1, mean + 3 SD 7.1. The worst
-# differences are pessimistic. On seed 2 the estimate read each stage of the
+# round 1: -4.1 +/- 3.7 ps, worst -27.1, mean + 3 SD 7.1
+# round 2: -5.3 +/- 4.5 ps, worst -22.3, mean + 3 SD 8.2
+# The worst differences are pessimistic. On seed 2 the estimate read each stage of the
 # tap select's adder chain 1 to 2 ps slower, and its clock 5 ps later, than
 # extraction did.
 set groute_setup_margin  30
 
 # Worst hold at FF fell by up to 1.1 ps from global routes to the extracted
-# layout (8.6 to 7.5 and 7.1 to 6.5 ps; 7.5 rose to 8.8).
+# layout (8.6 to 7.5, 7.1 to 6.5, 8.9 to 8.7; the others held or rose).
 set groute_hold_margin    5
 
 # ---------------------------------------------------------------------------
