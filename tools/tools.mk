@@ -14,6 +14,9 @@ EQUIV_TOOL   ?= eqcheck
 # The layout stages run OpenROAD scripts in the layout tool.
 export OPENROAD_EXE ?= $(shell command -v $(LAYOUT_TOOL))
 
+# Procedures that the layout stages call where OpenROAD has no command
+export LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
