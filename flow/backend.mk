@@ -110,7 +110,7 @@ cts: $(CTS_DB)
 # Global route
 # ---------------------------------------------------------------------------
 
-GROUTE_INPUTS = $(CTS_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/groute.tcl flow/stages/load.tcl \
+GROUTE_INPUTS = $(CTS_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/groute.tcl flow/stages/load.tcl $(LAYOUT_HOOKS) \
                 $(BLOCK_DIR)/margins_backend.tcl
 
 $(GROUTE_DIR)/inputs.sha: FORCE | $(CTS_DB)

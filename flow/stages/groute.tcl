@@ -71,7 +71,13 @@ if {[info exists groute_long_net_layers]} {
     }
   }
   if {[llength $long_nets] > 0} {
-    set_net_routing -layers $groute_long_net_layers [get_nets $long_nets]
+    if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+      source $::env(LAYOUT_HOOKS)
+    }
+    if {[info commands hold_nets_to_layers] eq ""} {
+      error "groute: no hook of LAYOUT_HOOKS holds nets to a layer range"
+    }
+    hold_nets_to_layers $long_nets $groute_long_net_layers
   }
   puts [format "groute: %d nets over %g um held to %s" [llength $long_nets] $groute_long_net_length \
           $groute_long_net_layers]
