@@ -285,8 +285,73 @@ largest optimistic difference +53.1 ps``). With the margins in use the same
 run passes. On corr/raw it fails, on four endpoints beyond 20 ps and on
 the clock-tree margin.
 
-5 Open points
+5 At the closure commit
+=======================
+
+The sections above record the first fit, on commit ``5f7c924``. This
+section gives the same measurements on the closure run of commit
+``13a811c`` (record *Closure*, section 6), whose layout rests on the fitted
+layer RC of section 3 (``block/bft/layer_rc_fitted.tcl``).
+
+5.1 Layer RC against extraction
+-------------------------------
+
+``rc_correlation`` fitted each layer's R and C per um and each via's
+resistance to the kit's extraction of the routed closure layout and
+compared them with the values in use. Vias held 64.5% of all net
+resistance (20,376.7 of 31,615.5 kohm), and the via fit reached r2 0.99997.
+
+=====  ==========  ===========  =======  ==========  ===========  =======  =========
+Layer  R in use    R fitted     Diff     C in use    C fitted     Diff     Length
+       (kohm/um)   (kohm/um)             (fF/um)     (fF/um)               (um)
+=====  ==========  ===========  =======  ==========  ===========  =======  =========
+M2     2.91993e-2  2.91364e-2   +0.2 %   0.197509    0.197742     -0.1 %   87,526
+M3     3.10317e-2  3.10036e-2   +0.1 %   0.143462    0.139945     +2.5 %   143,562
+M4     1.79550e-2  1.79642e-2   -0.1 %   0.148517    0.147203     +0.9 %   87,459
+M5     1.89361e-2  1.89579e-2   -0.1 %   0.140436    0.142944     -1.8 %   78,531
+M6     1.18638e-2  1.18687e-2   -0.0 %   0.150565    0.151634     -0.7 %   60,951
+M7     1.24910e-2  1.25240e-2   -0.3 %   0.129805    0.138314     -6.2 %   36,276
+=====  ==========  ===========  =======  ==========  ===========  =======  =========
+
+Every layer lies within the 10% target, and the largest difference is the
+capacitance of M7 (6.2%). Since the first fit, M7 also carries long nets
+that the global-route stage holds to M4 to M7. The fitted file was left as
+it is, because it passes.
+
+5.2 Stage margins
+-----------------
+
+The margins were measured again on three seeds of each of two commits and
+set by their written rule (record *Closure*, section 4): placement 70 ps,
+clock tree 25 ps and global route 30 ps, with the hold margins of 10 and
+5 ps unchanged.
+
+5.3 The 200 worst endpoints
+---------------------------
+
+On the closure layout every one of the 200 worst routed endpoints lies
+within the 30 ps global-route margin of its estimate. The table gives the
+estimate less the routed slack in ps.
+
+===========================  =========  ======  ====  ======  ======  ========  ======
+Estimate                     Endpoints  Mean    SD    Min     Max     Mean+3SD  Margin
+===========================  =========  ======  ====  ======  ======  ========  ======
+placement, stage netlist     200        +22.9   18.0  -20.8   +81.2   +76.9
+clock tree, stage netlist    200        -0.3    20.2  -61.7   +48.2   +60.3
+global route                 200        -3.9    3.4   -10.7   +2.9    +6.2      30
+placement, routed netlist    200        +26.0   12.7  +3.2    +57.5   +64.2     70
+clock tree, routed netlist   200        +4.2    4.0   -10.3   +13.9   +16.2     25
+===========================  =========  ======  ====  ======  ======  ========  ======
+
+The estimates on the stages' own netlists include the later repairs, and
+the margins are held against those on the routed netlist.
+
+6 Open points
 =============
+
+The points below were written on the first fit. The first and the third
+were settled at the closure (section 5, and the record *Closure*, section
+4), and the last concerns those runs alone.
 
 * The runs are of commit ``5f7c924``. Changes to the floorplan, pins,
   clock tree, routing and finishing that are not in it will move every

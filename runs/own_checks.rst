@@ -10,8 +10,9 @@ Own sign-off checks of bft
 ========
 
 Six targets of the specification are not measured by the signoff command and
-are held by the project's own scripts. Each one runs as ``make <key>``
-(``make own-checks`` runs all six), prints one line per item and ends with
+are held by the project's own scripts, and two more checks hold the hand-off.
+Each one runs as ``make <key>`` (``make own-checks`` runs the first six, and
+``make signoff`` all eight), prints one line per item and ends with
 ``<key>: PASS`` or ``<key>: FAIL`` and its figure. A missing input, an
 unparsed line, a crash or a time-out fails the check. The simulator and
 layout tool command lines are in ``tools/checks.mk``, the targets in
@@ -19,25 +20,30 @@ layout tool command lines are in ``tools/checks.mk``, the targets in
 
 The table gives what each check reads and the rule it holds.
 
-=====================  ================================  ==========================================
-Key                    Reads                             Rule
-=====================  ================================  ==========================================
-``xprop``              RTL, synthesized netlist, final   no control output unknown after any reset,
-                       netlist when built                data known while its valid or ack is high
-``scan_shift``         final netlist (else the latest    every chain shifts three patterns out after
-                       stitched layout), chain record    exactly its length with its parity, and
-                                                         every flop holds its bit and shifts on its
-                                                         chain's clock
-``slvt_share``         final netlist, else the latest    SLVT instances at most 35 % of standard
-                       layout or synthesis               cells, fill and taps left out
-``utilization``        floorplan DEF, cell LEF sizes     cell, tap and macro area over the L core
-                                                         within 53.0 +/- 0.5 %
-``rc_correlation``     routed database, kit extraction   fitted R and C per um of M2 to M7 within
-                       rules, layer RC file              10 % of the values used before extraction
-``slack_correlation``  final database and SPEF, global-  each of the 200 worst routed setup
-                       route database, margins           endpoints (func, SS) within the global-
-                                                         route margin of its estimate
-=====================  ================================  ==========================================
+========================  ================================  ==========================================
+Key                       Reads                             Rule
+========================  ================================  ==========================================
+``xprop``                 RTL, synthesized netlist, final   no control output unknown after any reset,
+                          netlist when built                data known while its valid or ack is high
+``scan_shift``            final netlist (else the latest    every chain shifts three patterns out after
+                          stitched layout), chain record    exactly its length with its parity, and
+                                                            every flop holds its bit and shifts on its
+                                                            chain's clock
+``slvt_share``            final netlist, else the latest    SLVT instances at most 35 % of standard
+                          layout or synthesis               cells, fill and taps left out
+``utilization``           floorplan DEF, cell LEF sizes     cell, tap and macro area over the L core
+                                                            within 53.0 +/- 0.5 %
+``rc_correlation``        routed database, kit extraction   fitted R and C per um of M2 to M7 within
+                          rules, layer RC file              10 % of the values used before extraction
+``slack_correlation``     final database and SPEF, global-  each of the 200 worst routed setup
+                          route database, margins           endpoints (func, SS) within the global-
+                                                            route margin of its estimate
+``check-pin-edges``       final DEF and GDS, abstract       every signal pin touches its die edge,
+                                                            and no obstruction lies over it or its
+                                                            way out
+``check-flow-generic``    ``flow/``, interface, RTL,        no file of the flow names the block, its
+                          block settings                    units, instances, ports or macros
+========================  ================================  ==========================================
 
 2 Method notes
 ==============
@@ -107,33 +113,27 @@ grid (under 0.2 points) and the taps, which the floorplan only estimates.
 3 Results on the block
 ======================
 
-Only synthesis has been built in the block's own build folder, so the layout
-checks were run on a flow run made for them from the same synthesized netlist
-(TAPS 2, 64,977 cells, identical file) with the flow scripts as they stand.
-That run reached detailed routing with 531 routing violations left. Its
-finishing stage wrote the database and netlist and then stopped at extraction
-on a short (net ``_0498_``), so it has no SPEF of its own. The table gives
-the result of each check.
+The table gives each check's line in the closure run (``make signoff`` from a
+clean checkout of commit ``13a811c``, record *Closure*, section 6).
 
-=====================  ======  ===========================================================
-Key                    Result  Figure
-=====================  ======  ===========================================================
-``xprop``              FAIL    RTL and synthesized netlist pass all 6 phases. The final
-                               netlist fails all 6 on ``scan_out`` only (see 5)
-``scan_shift``         PASS    8 of 8 chains, 12,562 flops, final netlist
-``slvt_share``         PASS    4.00 % (2,970 of 74,240 cells, final netlist); 3.37 %
-                               after synthesis
-``utilization``        PASS    52.76 % of the L core (17,684.8 over 33,521.1 um2)
-``rc_correlation``     FAIL    capacitance of M2 to M5 and M7 off by 11 to 46 %,
-                               resistance within 0.1 %
-``slack_correlation``  FAIL    136 of 200 endpoints outside the 10 ps margin, largest
-                               difference +18.7 ps
-=====================  ======  ===========================================================
+=======================  ======  ===========================================================
+Key                      Result  Figure
+=======================  ======  ===========================================================
+``xprop``                PASS    0 of 18 phases with unknown outputs or missing traffic
+                                 (RTL, synthesized and final netlists)
+``scan_shift``           PASS    8 of 8 chains, 14,982 flops
+``slvt_share``           PASS    0.23 % SLVT (189 of 83,022 cells)
+``utilization``          PASS    52.82 % of the L core
+``rc_correlation``       PASS    largest difference 6.2 % over M2 to M7 and V1 to V6
+``slack_correlation``    PASS    200 of 200 within the 30 ps global-route margin, worst
+                                 -10.7 ps; placement and clock-tree estimates within
+                                 their margins (+57.5 against 70 ps, +13.9 against 25 ps)
+``check-pin-edges``      PASS    455 signal pins on their edges in DEF, GDS and abstract
+``check-flow-generic``   PASS    19 files under ``flow/`` name nothing of the block
+=======================  ======  ===========================================================
 
-The correlation figures and the margins derived from them are in the record
-of the correlation runs. ``slack_correlation`` took its routed slack from the
-SPEF of ``rc_correlation`` (``SLACK_SPEF=build/checks/rc_correlation/extracted.spef``),
-which uses the same rules, because the run has no SPEF of its own.
+The margins and the measurements behind them are in the record *Closure*,
+section 4, and in the record of the correlation runs.
 
 4 Failure runs
 ==============
@@ -141,39 +141,37 @@ which uses the same rules, because the run has no SPEF of its own.
 Every check was made to fail once on a bad input. The table gives the input
 and the closing line it printed.
 
-=====================  =====================================================  ==================================================
-Key                    Bad input                                              Printed
-=====================  =====================================================  ==================================================
-``xprop``              copy of ``rtl/bft_result.sv`` without the reset of     ``FAIL rtl reset_all ... res_valid unknown 41
-                       ``res_valid``                                          times, first x at 26.000 ns``, ``xprop: FAIL 2 of
-                                                                              6 phases with unknown outputs or missing traffic``
-``scan_shift``         chain record with positions 100 and 101 of chain 3     ``FAIL chain 3 clk_core output errors 0 ...; 2 of
-                       swapped                                                2016 flops wrong, first at position 100``,
-                                                                              ``scan_shift: FAIL 7 of 8 chains, 12562 flops``
-``scan_shift``         chain record giving chain 7 (``clk_reg``) to           ``FAIL chain 7 clk_sample output errors 0 ...; 88
-                       ``clk_sample``                                         of 88 flops wrong``
-``slvt_share``         synthesized netlist with every LVT cell renamed to     ``slvt_share: FAIL 100.00 % SLVT (64971 of 64971
-                       its SLVT twin                                          cells, limit 35 %)``
-``utilization``        floorplan DEF with the notch taken out of the die      ``FAIL outline 4 vertices ... not an L``,
-                                                                              ``utilization: FAIL 45.57 % of the L core``
-``rc_correlation``     fitted layer RC with the M4 capacitance raised 15 %    ``FAIL M4 ... +15.0%``, ``rc_correlation: FAIL
-                       (the unchanged fitted file passes at 0.0 %)            largest difference 15.0 %``
-``slack_correlation``  the margins as they stand (10 ps); with 20 ps the      ``slack_correlation: FAIL largest difference
-                       same run passes                                        +18.7 ps ... (global-route margin 10 ps, 200
-                                                                              endpoints)``
-=====================  =====================================================  ==================================================
+========================  =====================================================  ==================================================
+Key                       Bad input                                              Printed
+========================  =====================================================  ==================================================
+``xprop``                 copy of ``rtl/bft_result.sv`` without the reset of     ``FAIL rtl reset_all ... res_valid unknown 41
+                          ``res_valid``                                          times, first x at 26.000 ns``, ``xprop: FAIL 2 of
+                                                                                 6 phases with unknown outputs or missing traffic``
+``scan_shift``            chain record with positions 100 and 101 of chain 3     ``FAIL chain 3 clk_core output errors 0 ...; 2 of
+                          swapped                                                2016 flops wrong, first at position 100``,
+                                                                                 ``scan_shift: FAIL 7 of 8 chains, 12562 flops``
+``scan_shift``            chain record giving chain 7 (``clk_reg``) to           ``FAIL chain 7 clk_sample output errors 0 ...; 88
+                          ``clk_sample``                                         of 88 flops wrong``
+``slvt_share``            synthesized netlist with every LVT cell renamed to     ``slvt_share: FAIL 100.00 % SLVT (64971 of 64971
+                          its SLVT twin                                          cells, limit 35 %)``
+``utilization``           floorplan DEF with the notch taken out of the die      ``FAIL outline 4 vertices ... not an L``,
+                                                                                 ``utilization: FAIL 45.57 % of the L core``
+``rc_correlation``        fitted layer RC with the M4 capacitance raised 15 %    ``FAIL M4 ... +15.0%``, ``rc_correlation: FAIL
+                          (the unchanged fitted file passes at 0.0 %)            largest difference 15.0 %``
+``slack_correlation``     the margins as they stand (10 ps); with 20 ps the      ``slack_correlation: FAIL largest difference
+                          same run passes                                        +18.7 ps ... (global-route margin 10 ps, 200
+                                                                                 endpoints)``
+``check-pin-edges``       final layout of ``eefd637``, whose notch pins stood    262 pins off the edge in the DEF, abstract and
+                          72 nm inside the die edge                              GDS, 717 obstruction overlaps, exit 1
+``check-flow-generic``    a copy of ``flow/`` with a unit's instance name in a   the line named, ``flow_generic: FAIL``
+                          comment of the clock-tree script
+========================  =====================================================  ==================================================
 
 5 Open points
 =============
 
-* The final netlist drives ``scan_out`` unknown in function mode after every
-  reset, because each chain ends on a flop that no reset clears (the bits
-  become known one by one as data reaches those flops, bit 6 never in the
-  run). Ending each chain on a flop that reset clears, or gating the scan
-  outputs with ``scan_en``, would mend it. The synthesized netlist ties
-  ``scan_out`` and cannot show this.
-* No check has run on a layout in the block's own build folder, and
-  ``slack_correlation`` has not run on a SPEF written by the finishing stage.
-* The capacitance fit moves by up to 12 % (M3) with the choice of nets and
-  terms, and the verdicts on M3 and M4 depend on it (see the record of the
-  correlation runs). The misses on M2, M5 and M7 hold in every variant.
+* ``slack_correlation`` and the margins rest on the 200 worst endpoints of
+  each layout. Paths with more slack were not compared.
+* ``rc_correlation`` compares the layer RC in use with a fit to extraction
+  of the same layout, so it shows how well the estimates track extraction,
+  not how well the kit's extraction rules track silicon.

@@ -86,3 +86,33 @@ last column names one.
      - 1 (deck, V0.M1.AUX.3)
      - 
      - ``signoff_whole.rst``, section 5
+   * - 7
+     - ``30f0ba1``, 12-25 05:51, clean checkout
+     - whole sign-off, killed for memory after 16 checks
+     - +151.0
+     - 0
+     - +8.6 at FF
+     - 0
+     - not judged
+     - 
+     - ``closure.rst``, section 1
+   * - 8
+     - ``30f0ba1`` with the long-net settings, 12-25 06:05 to 06:23
+     - finishing, three settings on one placement
+     - +141.4, +139.1, +140.2
+     - 0
+     - +8.5 to +8.6 at FF
+     - 0
+     - 
+     - 
+     - ``closure.rst``, section 3
+   * - 9
+     - ``555b554``, seeds 1, 2 and 3, 12-25 06:57 to 07:12
+     - finishing, slack correlation
+     - +101.5, +68.0, +104.0
+     - 0
+     - +7.5, +6.5, +8.8 at FF
+     - 0
+     - 
+     - 
+     - ``closure.rst``, section 4

@@ -1,0 +1,398 @@
+.. ===========================================================================
+.. closure.rst : closure of the routed block, causes and figures
+.. ===========================================================================
+
+=======
+Closure
+=======
+
+The block was routed and almost clean at commit ``eefd637``. This record
+takes it from there to the closure run. It gives the baseline, each class
+of violation with its cause and fix, the repeatability of the flow, the
+stage margins and the closure run's figures. Four classes have records of
+their own: the DRC marker (``drc_v0m1.rst``), the ECO stage (``eco.rst``),
+the notch pins and hand-off views (``views.rst``) and the last mutants and
+the drop count's equivalence (``verification.rst``).
+
+1 Baseline
+==========
+
+The baseline ran ``make signoff`` from a clean checkout of commit
+``30f0ba1`` (the layout inputs of ``eefd637`` and the new outline goal of
+the limits) into an empty build folder, from 05:51 to 06:16 on 12-25. The
+flow rebuilt every stage in 8 minutes. The sign-off command was then killed
+by the kernel for lack of memory, 385 s into its run, while other jobs of
+the closure ran beside it. It had printed sixteen checks:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  placement    4 of 4 items passed, 39 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  design       14 of 14 items passed, 54 s
+   PASS  grid         7 of 7 items passed, 78 s
+   PASS  bench        17 of 17 items passed, 111 s
+   PASS  equiv        6 of 6 items passed, 130 s
+   PASS  crossings    7 of 7 items passed, 144 s
+   PASS  coverage     3 of 3 items passed, 155 s
+   PASS  parasitics   3 of 3 items passed, 284 s
+   PASS  electrical   13 of 13 items passed, 286 s
+   PASS  corners      11 of 11 items passed, 292 s
+   PASS  slack        36 of 36 items passed, 295 s
+   PASS  lvs          7 of 7 items passed, 354 s
+   PASS  macros       15 of 15 items passed, 385 s
+
+The remaining checks (drc, routing, rtl, gatesim, mutants, power, IR drop,
+activity and record) gave no verdict. The layout is the one of ``eefd637``
+at every stage (section 2), so the partial run of that layout stands for
+them: DRC failed on one V0.M1.AUX.3 marker, and routing passed. The own
+checks ran after the kill:
+
+.. code-block:: text
+
+   PASS xprop
+   PASS scan_shift
+   PASS slvt_share
+   PASS utilization
+   PASS rc_correlation
+   OPEN slack_correlation (listed in signoff/pending): slack_correlation: FAIL largest
+        difference +38.5 ps at u_sort.stays[0]$_DFF_P_/D (global-route margin 20 ps,
+        200 endpoints), 18 failed
+
+The finishing stage read setup +151.0 ps at SS and hold +8.6 ps at FF. The
+whole sign-off of the closure is run with nothing else on the machine.
+
+2 Repeatability
+===============
+
+Two layouts of identical inputs had been seen to differ. Each stage's DEF
+and netlist of the baseline run were compared with those of the layout of
+``eefd637``, built earlier in another folder, with the comment and date lines
+left out. Both ran at the pinned count of four threads.
+
+=========  ================  ================  =========
+Stage      Baseline          ``eefd637``       Result
+=========  ================  ================  =========
+synth      ``744b6bec62ae``  ``744b6bec62ae``  same
+floorplan  ``af6ef3ff06f8``  ``af6ef3ff06f8``  same
+pdn        ``f178e31a3526``  ``f178e31a3526``  same
+place      ``170cd5a0990f``  ``170cd5a0990f``  same
+cts        ``b2141b66d1bc``  ``b2141b66d1bc``  same
+groute     ``9be0c1483640``  ``9be0c1483640``  same
+droute     ``951522d833e8``  ``951522d833e8``  same
+eco        ``951522d833e8``  ``951522d833e8``  same
+final      ``951522d833e8``  ``951522d833e8``  same
+=========  ================  ================  =========
+
+No stage differs, so the flow's scripts hold no unordered iteration, seed or
+free thread count that shows at these inputs. The earlier difference came
+from layouts whose inputs differed: the placement margin went from 60 to
+65 ps between them, and a change of any stage input, however small, gives
+another global placement and everything after it. Section 4 shows the size
+of that effect. The thread count is part of every stage's stamp, so a run at
+another count redoes the stages, and such layouts were not compared. The
+placement seed (``PLACE_SEED``, default 1, the placer's own) is now a setting
+of the flow. A run at seed 1 repeated the default layout exactly, stage for
+stage.
+
+3 Slack correlation
+===================
+
+3.1 Report
+----------
+
+On the layout of ``eefd637`` the own check read:
+
+.. code-block:: text
+
+   info miscorrelation groute stage   200  -0.5  10.2  -22.8  38.5  30.0  38.5  20.0
+   info miscorrelation cts routed     200   5.0   6.3  -19.2  30.9  23.8  30.9  20.0
+   slack_correlation: FAIL largest difference +38.5 ps at u_sort.stays[0]$_DFF_P_/D
+       (global-route margin 20 ps, 200 endpoints), 18 failed
+
+3.2 Diagnosis
+-------------
+
+The path to ``u_sort.stays[0]`` starts at the tap select's ``best_energy``
+registers and runs through an inverter and a buffer tree into the sorter's
+chain of sixteen compare gates. Its worst arrival was 1,189.7 ps at global
+route and 1,224.6 ps after routing, and 21 ps of the 35 ps lay on one net,
+``_1826_``, from the tap select at (122.6, 38.3) to the sorter's buffer at
+(112.9, 166.6). Its wire delay was 26.9 ps in the global-route estimate and
+47.8 ps extracted.
+
+The global route gave ``_1826_`` 139.7 um of M7. The detailed router ran it
+on 62.0 um of M3, 69.8 um of M5 and 8.8 um of M7. M3 has 2.5 times the
+resistance of M7 per um (0.031 against 0.012 ohm/um in the fitted layer RC),
+and the estimate prices the guides' layers. Over the whole block the same
+move was common:
+
+=====  ==============  ==============
+Layer  Guides (um)     Routed (um)
+=====  ==============  ==============
+M2     53,636          103,066
+M3     139,045         174,490
+M4     103,738         77,714
+M5     72,568          61,604
+M6     69,933          53,448
+M7     50,216          22,423
+=====  ==============  ==============
+
+Of the 1,994 nets with over 20 um of M6 and M7 guides, 926 were routed with
+under half of that length there. M2 gains also from pin access, which the
+guides do not count. M7 was 11.7% full at global route, so no crowding
+forced the move. The router chooses layers by slack, and the 200 worst
+endpoints all had over 150 ps. A detailed route of the same global route
+without timing moved the nets just the same and left 15 endpoints outside
+20 ps.
+
+The sorter sits at the top of the core, 150 um from the tap select, which
+is why its input nets are long. Its 640 entry registers stand with the SVD
+sequencer's candidate registers (centres at (66.2, 176.9) and (65.9,
+176.0)), which read the sorter's 128-bit candidate list, while 41 bits come
+in from the tap select through buffer trees. The placer shortens the wide
+bus, which is the sound choice, and the congestion map has no hot area near
+the sorter (the tightest, 89%, lies in the matrix store's pin channels at
+(70.7, 6.8)). The placement was kept, and the fix went to layer
+assignment.
+
+3.3 Fix
+-------
+
+The global-route stage holds every signal net whose pins span over a set
+length to a layer range, in both routers, and buffers added later on such a
+net take the setting over (``flow/stages/groute.tcl``, settings
+``groute_long_net_length`` and ``groute_long_net_layers`` in
+``block/bft/margins_backend.tcl``). Three settings were tried on the same
+placement, and the differences are global-route estimate less routed slack
+over the 200 worst endpoints (ps):
+
+==============================  =====  ====  =====  =====  =========  =========  ===========
+Setting                         Nets   Mean  SD     Min    Max        CTS max    Setup (ps)
+==============================  =====  ====  =====  =====  =========  =========  ===========
+none (``eefd637``)              0      -0.5  10.2   -22.8  +38.5      +30.9      +151.0
+over 50 um on M6 to M7          1,639  0.0   5.6    -14.3  +19.9      +39.4      +141.4
+over 100 um on M6 to M7         324    -3.2  5.9    -19.5  +14.1      +23.4      +139.1
+over 100 um on M4 to M7         324    -3.8  6.1    -21.0  +10.7      +18.2      +140.2
+==============================  =====  ====  =====  =====  =========  =========  ===========
+
+CTS max is the largest optimistic difference of the clock-tree estimate on
+the routed netlist. With 1,639 nets on M6 and M7 those layers grew crowded,
+and the SVD's row sums lost 28 ps on average. The last setting keeps long
+nets off M2 and M3 and leaves the router the choice among the faster
+layers. It was taken. The worst global-route difference is then on the
+pessimistic side (-21.0 ps at ``u_result.res_data[52]``), where the
+estimate of a 38-load buffer net exceeds its routed tree.
+
+4 Stage margins
+===============
+
+The margins were measured on three layouts of one commit each, drawn with
+placement seeds 1, 2 and 3 (``make finish BUILD_DIR=build/s2 PLACE_SEED=2``
+and so on, then ``make slack_correlation``). Each layout gives the 200 worst
+routed endpoints, and the written rule of the margin files (mean + 3 SD or
+the worst difference, whichever is larger, rounded up to 5 ps) was applied
+to the 600 differences together. A margin steers its stage's repair, which
+resized 10,779 cells at a placement margin of 65 ps and 5,191 at 55 ps, so a
+new margin draws new layouts. The rule was therefore applied in two rounds:
+at commit ``555b554`` with the old margins, and at ``5af3b42`` with the
+first round's results. Each margin is the larger of the two results.
+
+=========================  =====================  =====================  ===========
+Estimate against routed    Round 1 (``555b554``)  Round 2 (``5af3b42``)  Margin
+=========================  =====================  =====================  ===========
+placement, routed netlist  +25.3 +/- 9.5,         +29.2 +/- 12.5,        70 (65)
+                           max +49.9, rule 55     max +65.0, rule 70
+clock tree, routed         +3.5 +/- 5.2,          +2.1 +/- 6.6,          25 (20)
+netlist                    max +18.6, rule 20     max +15.4, rule 25
+global route               -4.1 +/- 3.7,          -5.3 +/- 4.5,          30 (20)
+                           worst -27.1, rule 30   worst -22.3, rule 25
+setup slack at SS (ps)     +101.5, +68.0, +104.0  +139.6, +74.8, +112.0
+=========================  =====================  =====================  ===========
+
+Each cell gives mean +/- SD of the difference in ps, the worst difference
+and the rule's value. The margin column gives the new value with the old in
+brackets. In round 2 the placement estimate of seed 3 lay +65.0 ps above
+its routed slack, over that round's 55 ps margin. The global-route margin
+rose for its pessimistic side. On seed 2 of round 1 the estimate of the
+path to ``u_tapsel.entry_energy[0][23]`` read 101.8 ps against 128.9 ps
+routed, with each stage of the tap select's adder chain 1 to 2 ps slower
+and the launch clock 5 ps later than extraction. No optimistic difference
+of either round exceeded +7.4 ps at global route. The seeds alone move the
+finished setup slack by up to 65 ps, which is the size of the effect that
+any change of a stage input has on the global placement.
+
+The hold margins were checked on the same six layouts. The worst hold at
+FF fell by at most 3.5 ps from the clock tree (margin 10 ps) and 1.1 ps from
+global route (margin 5 ps) to the extracted layout.
+
+5 The other classes
+===================
+
+=================================  ================================================  ================
+Class                              Cause and fix                                     Record
+=================================  ================================================  ================
+DRC V0.M1.AUX.3 at (171.37,        The detailed route ran from M1, and a router      ``drc_v0m1.rst``
+65.75)                             M1 wire over a cell's V0 widened the metal
+                                   round the cut. Signal routing now starts at
+                                   ``MIN_ROUTING_LAYER`` (M2) in the route and
+                                   the ECO. The construction stood at 2,244 cuts
+                                   of the old layout and at none after.
+Notch pins 72 nm inside the edge   The outline's obstruction over the notch was      ``views.rst``
+                                   wide metal to the router. It is now cut back by
+                                   the wide-metal spacing around each pin on its
+                                   own layer, and the pins end on the edge in the
+                                   DEF, GDS and abstract (``check-pin-edges``).
+ECO stage could not add a cell     The earlier open net could not be reproduced;     ``eco.rst``
+                                   the probes that failed routed from M1. One
+                                   forced hold buffer and one forced resize
+                                   routed with 0 violations and passed LVS, and an
+                                   unchanged block passes through as copied files.
+Mutant 6                           A new step of the registers run drops past        ``verification.rst``
+                                   8,192 words; the mutant is caught.
+Mutants 93 and 94                  Proofs against the frozen RTL ended undecided,    ``verification.rst``
+                                   so they stay survivors on the reasoning given.
+FIFO drop-count equivalence        The rtl check's undecided points are mostly       ``verification.rst``
+                                   SVD and tap-select arithmetic, of which the
+                                   drop count is 13 to 16. No synthesis setting
+                                   removes them. The drop count is proved through
+                                   the synthesized netlist with the equivalence
+                                   checker, and the final netlist against it.
+=================================  ================================================  ================
+
+6 Closure run
+=============
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+``13a811c`` with an empty build folder, on 12-25 from 08:16 to 08:34 (18
+minutes), with nothing else on the machine. It rebuilt every stage, the ECO
+(nothing to repair, the routed block passed through) and the views, ran the
+sign-off command, which wrote its figures to ``runs/signoff.csv``, and then
+the own checks. An earlier run of the same kind at ``5af3b42`` had also
+signed off (setup +146.1 ps, hold +8.4 ps); its margins were then raised by
+round 2 of section 4, which drew the layout anew.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 90 s
+   PASS  equiv        6 of 6 items passed, 123 s
+   PASS  coverage     3 of 3 items passed, 135 s
+   PASS  slack        36 of 36 items passed, 201 s
+   PASS  lvs          7 of 7 items passed, 294 s
+   PASS  power        5 of 5 items passed, 504 s
+   PASS  gatesim      24 of 24 items passed, 546 s
+   PASS  routing      6 of 6 items passed, 605 s
+   PASS  ir           2 of 2 items passed, 625 s
+   PASS  mutants      2 of 2 items passed, 630 s
+   PASS  drc          3 of 3 items passed, 636 s
+   PASS  rtl          7 of 7 items passed, 636 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_refine_cycles=4742 bench_sample_overflows=0 synth_cells=72957
+            die_area_um2=42702 core_area_um2=41810 cell_area_um2=12571
+            wire_length_um=4.9501e+05 power_mw=67.905 period_ns=1.176
+            setup_slack_ns=0.11082 hold_slack_ns=0.008515 timed_endpoints=62312
+   SIGNOFF PASS bft: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS xprop
+   PASS scan_shift
+   PASS slvt_share
+   PASS utilization
+   PASS rc_correlation
+   PASS slack_correlation
+   PASS check-pin-edges
+   PASS check-flow-generic
+
+The lines above are a selection; every check of the command passed or had
+nothing to judge. The own checks read:
+
+.. code-block:: text
+
+   xprop: PASS 0 of 18 phases with unknown outputs or missing traffic (rtl, synth, final)
+   scan_shift: PASS 8 of 8 chains, 14982 flops
+   slvt_share: PASS 0.23 % SLVT (189 of 83022 cells, limit 35 %)
+   utilization: PASS 52.82 % of the L core (target 53.0 +/- 0.5)
+   rc_correlation: PASS largest difference 6.2 % on M2, M3, M4, M5, M6, M7, V1, V2, V3, V4, V5, V6 (limit 10 %)
+   slack_correlation: PASS largest difference -10.7 ps at u_svd.u_sums.u_p_q_q_i.high[23]$_DFF_P_/D
+       (global-route margin 30 ps, 200 endpoints), 0 failed
+
+The figures before and after the closure are these.
+
+============================  =======================  =======================
+Figure                        ``eefd637`` (baseline)   ``13a811c`` (closure)
+============================  =======================  =======================
+Setup slack, sign-off (ps)    +162.0 (``b6c544f``)     +110.8
+Hold slack, sign-off (ps)     +8.7 (``b6c544f``)       +8.5
+DRC markers judged            1 (V0.M1.AUX.3)          0
+V0 cuts wider in M1           2,244                    0 (count at ``5af3b42``)
+Notch pins off the edge       262                      0
+Global-route difference (ps)  -22.8 to +38.5           -10.7 to +2.9
+Clock-tree estimate max (ps)  +30.9                    +13.9
+IR drop, VDD                  0.645 %                  0.741 %
+Power (mW)                    68.0                     67.9
+Cell area (um2)               12,634                   12,571
+============================  =======================  =======================
+
+The setup slack of the baseline column comes from the whole run of
+``b6c544f``, as the baseline's own run gave no verdict on it. The count of
+V0 cuts was taken by ``scripts/count_v0m1.py`` on the GDS of ``5af3b42``,
+whose routing settings are those of the closure.
+
+7 Worst paths
+=============
+
+``scripts/worst_paths.py`` read the sign-off command's timing reports of the
+closure run. The five worst setup paths at SS and hold paths at FF of each
+mode are:
+
+.. code-block:: text
+
+   func SS setup
+        110.8 ps  clk_core     u_svd.u_apply.u_u_q_q.high[0]  -> u_svd.u_apply.u_u_q_q.product[32]
+        112.5 ps  clk_core     u_svd.u_apply.u_s_i_q_i.high[0] -> u_svd.u_apply.u_s_i_q_i.product[32]
+        117.9 ps  clk_core     u_svd.u_angle.coef_s_q[36]     -> u_svd.u_apply.u_s_q_p_q.low[24]
+        122.9 ps  clk_core     u_svd.u_apply.u_u_p_q.high[0]  -> u_svd.u_apply.u_u_p_q.product[32]
+        124.5 ps  clk_core     u_svd.u_apply.row_s_i[56]      -> u_svd.u_apply.u_s_i_q_q.high[24]
+   func FF hold
+          8.5 ps  clk_core     u_svd.g_slot[1].u_store.g_column[1].a_rows[1][14] -> u_svd.g_slot[0].u_store.g_column[1].v_rows[1][14]
+          9.6 ps  clk_core     u_svd.g_slot[1].u_store.g_column[3].v_rows[2][24] -> u_svd.g_slot[0].u_store.g_column[1].v_rows[2][30]
+          9.6 ps  clk_core     u_svd.u_angle.u_square_h_i.product[3] -> u_svd.u_angle.u_square_h_q.product[2]
+          9.6 ps  clk_core     u_svd.u_preload.rows[0][96]    -> u_svd.u_preload.rows[0][22]
+          9.6 ps  clk_core     u_svd.u_preload.rows[1][81]    -> u_svd.u_preload.rows[3][81]
+   shift SS setup
+        946.8 ps  path delay   u_regs.hold_wdata[11]          -> u_regs.cmd_wdata[11]
+        962.5 ps  path delay   u_regs.core_rdata[16]          -> u_regs.reg_rdata[16]
+        973.9 ps  path delay   u_regs.hold_wdata[9]           -> u_regs.cmd_wdata[9]
+        978.1 ps  path delay   u_regs.core_rdata[23]          -> u_regs.reg_rdata[23]
+        981.0 ps  path delay   u_regs.hold_index[1]           -> u_regs.cmd_index[1]
+   shift FF hold
+          8.5 ps  (the same five paths as in func)
+
+The register suffixes ``$_DFF_P_`` and the like are left out. The setup
+paths in function mode are the SVD's pipelined products in the apply and
+angle units, from the registered partial products (``high``, ``low``) to the
+product register, and from the rotation coefficients into the next partial
+products. The arithmetic depth of one pipeline stage limits them. The hold
+paths are register-to-register moves inside the SVD's column stores and
+preloads with little logic between the registers. The repairs at the clock
+tree and global route (margins 10 and 5 ps) left them at 8.5 to 9.6 ps, on
+top of the 8 ps hold uncertainty of the constraints. In shift mode the
+worst setup paths are the register port's clock-domain crossings under
+their ``set_max_delay`` of 1.176 ns, far from binding, and the worst hold
+paths are the same five as in function mode.
+
+8 Not checked or still open
+===========================
+
+* The deck checks 88 of the 437 windows of the die. The V0 construction was
+  counted over the whole GDS, and the notch pins by ``check-pin-edges``, but
+  the other rules were seen only in those windows.
+* Mutants 93 and 94 survive; their proofs against the frozen RTL ended
+  undecided (``verification.rst``).
+* The rtl check rests on random cycles for 1,261 of 46,377 compare points,
+  mostly SVD and tap-select arithmetic, and notes it. The equivalence check
+  against the synthesized netlist proves all of them.
+* The ECO's resize was shown on one forced cell; resizing by the repairs
+  themselves was not exercised, because the routed block misses nothing.
+* Layouts at other thread counts were not compared.
+* Power and IR drop rest on the macros' stated power, and paths through the
+  macros on their typical-only views, so those figures are estimates.
