@@ -12,11 +12,11 @@ Integration notes
 The block is delivered as a hard macro with a notched outline. The notch at
 the northeast corner is left free for the front end's rate converter, which
 drives the four sample streams into the notch's two inner edges. The pins
-on those edges stand 0.072 um inside the die edge, the wide-metal spacing of
-their layer, so a top that joins them by abutment must bridge that gap. Nothing of
-the block is drawn in the notch, on any layer. The register port, the
-synchronizer report and the result stream sit on the upper part of the west
-edge, and the scan ports on the south edge.
+on those edges end on the die edge, as every other signal pin does, so the
+rate converter can join them by abutment or land a wire on them from the
+notch. Nothing of the block is drawn in the notch, on any layer. The
+register port, the synchronizer report and the result stream sit on the
+upper part of the west edge, and the scan ports on the south edge.
 
 The block draws signals on M1 to M7. M8 and M9 carry its power mesh, whose
 straps are also its supply pins (``VDD`` and ``VSS``). The chip's grid must
@@ -27,8 +27,9 @@ connect to those straps on M9 or above.
 
 The die is the bounding box of 225.936 x 189.000 um less the notch of 75.330
 x 75.600 um at the northeast corner. The abstract blocks every layer up to
-M9 and the pad layer over the whole notched outline, and cuts that blockage
-back around each signal pin on the pin's layer only. A top therefore routes
+M9 and the pad layer over the whole notched outline. Around each signal pin
+that blockage is cut back by the wide-metal spacing of the pin's own layer
+(0.072 um on M4 to M6), and on no other layer. A top therefore routes
 nothing over the block, and its wires keep the normal spacing of their layer
 to the outline.
 
@@ -44,20 +45,21 @@ the kit's rules at a top.
 
 Every signal pin is listed with its direction, clock, clock edge, layer,
 side and position in *Signal pins of bft*, which ``scripts/pin_table.py``
-generates from the final DEF. The table below groups the pins of the layout
-of commit ``30f0ba1`` (identical to ``eefd637``) by interface. Positions are
-pin centres in um from the die's southwest corner, and the inset is the gap
-in um between a pin's outer end and the die edge.
+generates from the final DEF. The table below groups the pins of the
+closure run of commit ``13a811c`` by interface. Positions are pin centres in
+um from the die's southwest corner, and the inset is the gap in um between a
+pin's outer end and the die edge. Every pin has an inset of 0, the notch pins
+included.
 
 =================  =====  ======  ===========  =========================  =====
 Pins               Count  Layer   Side         Span (um)                  Inset
 =================  =====  ======  ===========  =========================  =====
-``rx0_*``          65     M5      notch south  x 152.460 to 188.268       0.072
-``rx1_*``          65     M5      notch south  x 188.844 to 224.652       0.072
-``rx2_*``          65     M6      notch west   y 115.216 to 151.184       0.072
-``rx3_*``          65     M6      notch west   y 151.760 to 187.728       0.072
-``clk_sample``     1      M5      notch south  x 151.884                  0.072
-``rst_sample_n``   1      M6      notch west   y 114.704                  0.072
+``rx0_*``          65     M5      notch south  x 152.460 to 188.268       0
+``rx1_*``          65     M5      notch south  x 188.844 to 224.652       0
+``rx2_*``          65     M6      notch west   y 115.216 to 151.184       0
+``rx3_*``          65     M6      notch west   y 151.760 to 187.728       0
+``clk_sample``     1      M5      notch south  x 151.884                  0
+``rst_sample_n``   1      M6      notch west   y 114.704                  0
 ``sync_*``         26     M4, M6  west         y 77.776 to 92.316         0
 ``clk_core``       1      M4      west         y 94.524                   0
 ``rst_core_n``     1      M4      west         y 98.268                   0
@@ -102,9 +104,8 @@ written by the flow with the netlist.
 The latency is the delay from the block's clock pin to the clock pins of its
 registers, in the routed block with its extraction. It was measured by
 ``make clock-latency`` (``scripts/clock_latency.tcl``), one session a corner
-with that corner's cells and SPEF, in function mode, on the layout of commit
-``30f0ba1`` (identical to ``eefd637``). Every register clocks on the rising
-edge.
+with that corner's cells and SPEF, in function mode, on the closure run of
+commit ``13a811c``. Every register clocks on the rising edge.
 
 The table gives the latency without derates, for a top that applies its own
 on-chip variation. Min is the earliest arrival and max the latest over every
@@ -115,26 +116,26 @@ the register whose latency lies nearest that mean.
 ==============  ======  =========  ========  ========  ========
 Clock           Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
 ==============  ======  =========  ========  ========  ========
-``clk_core``    SS      14,389     293.6     347.8     320.0
-``clk_core``    TT      14,389     225.7     263.8     244.6
-``clk_core``    FF      14,389     187.3     216.9     202.3
-``clk_sample``  SS      505        139.1     152.6     146.2
-``clk_sample``  TT      505        105.4     116.7     110.5
-``clk_sample``  FF      505        85.8      96.7      90.4
-``clk_reg``     SS      88         143.7     154.1     148.9
-``clk_reg``     TT      88         109.8     117.8     113.8
-``clk_reg``     FF      88         90.4      97.2      93.7
+``clk_core``    SS      14,389     314.0     366.9     336.0
+``clk_core``    TT      14,389     239.5     277.4     255.6
+``clk_core``    FF      14,389     196.5     227.7     210.1
+``clk_sample``  SS      505        149.1     163.4     156.0
+``clk_sample``  TT      505        112.7     123.9     118.2
+``clk_sample``  FF      505        92.2      101.6     96.8
+``clk_reg``     SS      88         154.5     163.3     159.0
+``clk_reg``     TT      88         117.9     124.8     121.5
+``clk_reg``     FF      88         97.1      103.0     100.3
 ==============  ======  =========  ========  ========  ========
 
 With the block's own derates (0.95 early and 1.05 late on cells and nets),
-as the block's sign-off timing sees it, the range widens to 278.9 to 365.2 ps
-for ``clk_core`` at SS, 132.2 to 160.2 ps for ``clk_sample`` and 136.6 to
-161.8 ps for ``clk_reg``. Every figure of both kinds is in
+as the block's sign-off timing sees it, the range at SS widens to 298.3 to
+385.2 ps for ``clk_core``, 141.7 to 171.6 ps for ``clk_sample`` and 146.8 to
+171.5 ps for ``clk_reg``. Every figure of both kinds is in
 ``build/<block>/final/clock_latency_<corner>.txt``.
 
 The 14 macro clock pins hang on the ``clk_core`` register tree. Without
-derates they see 305.3 to 349.5 ps at SS, 231.1 to 262.3 ps at TT and
-189.1 to 213.2 ps at FF, figures that rest on the macros' typical-only pin
+derates they see 317.9 to 360.3 ps at SS, 242.9 to 272.7 ps at TT and
+200.6 to 223.9 ps at FF, figures that rest on the macros' typical-only pin
 loads (section 9).
 
 2.2 Skew at the port registers
@@ -151,28 +152,52 @@ run as section 2.1.
 ==============  ======  =====================  =====  ===========  ===============
 Clock           Corner  Port registers         Count  Spread (ps)  From mean (ps)
 ==============  ======  =====================  =====  ===========  ===============
-``clk_core``    SS      input                  108    36.6         -12.7 to +24.0
-``clk_core``    SS      output                 66     16.7         -9.6 to +7.1
-``clk_core``    TT      input                  108    23.9         -9.1 to +14.9
-``clk_core``    TT      output                 66     12.7         -7.5 to +5.2
-``clk_core``    FF      input                  108    19.0         -7.5 to +11.5
-``clk_core``    FF      output                 66     10.3         -6.2 to +4.0
-``clk_sample``  SS      input                  261    13.5         -7.1 to +6.4
-``clk_sample``  TT      input                  261    10.8         -4.6 to +6.2
-``clk_sample``  FF      input                  261    10.4         -4.1 to +6.3
-``clk_reg``     SS      input                  48     10.3         -5.2 to +5.2
-``clk_reg``     SS      output                 33     8.8          -4.8 to +4.0
-``clk_reg``     TT      input                  48     8.0          -4.0 to +4.0
-``clk_reg``     TT      output                 33     6.6          -3.5 to +3.1
-``clk_reg``     FF      input                  48     6.8          -3.3 to +3.5
-``clk_reg``     FF      output                 33     5.4          -2.8 to +2.6
+``clk_core``    SS      input                  108    39.9         -15.0 to +24.9
+``clk_core``    SS      output                 66     33.1         -13.8 to +19.3
+``clk_core``    TT      input                  108    29.1         -11.0 to +18.1
+``clk_core``    TT      output                 66     25.2         -10.6 to +14.5
+``clk_core``    FF      input                  108    23.9         -9.3 to +14.6
+``clk_core``    FF      output                 66     21.5         -9.3 to +12.2
+``clk_sample``  SS      input                  261    13.9         -6.5 to +7.4
+``clk_sample``  TT      input                  261    11.2         -5.5 to +5.7
+``clk_sample``  FF      input                  261    9.4          -4.6 to +4.8
+``clk_reg``     SS      input                  48     8.4          -4.0 to +4.3
+``clk_reg``     SS      output                 33     8.9          -4.5 to +4.3
+``clk_reg``     TT      input                  48     6.1          -2.8 to +3.3
+``clk_reg``     TT      output                 33     6.8          -3.6 to +3.2
+``clk_reg``     FF      input                  48     5.1          -2.4 to +2.7
+``clk_reg``     FF      output                 33     5.8          -3.2 to +2.6
 ==============  ======  =====================  =====  ===========  ===============
 
-With the block's derates the spread at SS is 69.2 ps (input) and 48.5 ps
-(output) on ``clk_core``, 28.0 ps on ``clk_sample`` and 25.2 ps (input) and
-23.7 ps (output) on ``clk_reg``. The sign-off command's port skew check
-passed on the layout of commit ``b6c544f`` (``clocks``, 22 of 22 items) and
-has not run on this layout.
+With the block's derates the spread at SS is 74.0 ps (input) and 67.0 ps
+(output) on ``clk_core``, 29.6 ps on ``clk_sample`` and 24.3 ps (input) and
+24.8 ps (output) on ``clk_reg``.
+
+The sign-off command's ``clocks`` check passed on the closure run of commit
+``13a811c`` (22 of 22 items). It takes its own clock arrivals and mean, so
+its figures are not those of the table above. The table gives its port skew
+in function mode, the largest offset of a port register's arrival from the
+clock's mean arrival, with the arrival of the register that sets it
+(Worst).
+
+==============  ======  =========  =========  ===========  =========  ==========
+Clock           Corner  Registers  Mean (ps)  Worst (ps)   Skew (ps)  Limit (ps)
+==============  ======  =========  =========  ===========  =========  ==========
+``clk_core``    SS      108        331.7      346.9        15.2       58.8
+``clk_core``    TT      108        251.1      261.9        10.8       58.8
+``clk_core``    FF      108        205.4      214.1        8.6        58.8
+``clk_sample``  SS      261        153.6      156.8        3.2        113.6
+``clk_sample``  TT      261        115.8      118.5        2.6        113.6
+``clk_sample``  FF      261        94.5       96.9         2.3        113.6
+``clk_reg``     SS      79         156.9      155.7        1.2        250.0
+``clk_reg``     TT      79         119.4      118.1        1.3        250.0
+``clk_reg``     FF      79         98.1       96.8         1.3        250.0
+==============  ======  =========  =========  ===========  =========  ==========
+
+The worst register is ``u_svd.u_apply.u_s_i_q_q.low[13]`` on ``clk_core``,
+``rx_data_q[171]`` on ``clk_sample`` and ``u_regs.reg_rdata[29]`` on
+``clk_reg``, at every corner. In scan shift mode the check counts 114, 262
+and 79 port registers, reads the same skews and allows 500 ps.
 
 3 Resets
 ========
@@ -222,8 +247,8 @@ their views carry no power.
 ``VDD`` and ``VSS`` are the block's only supply nets. Their pins are the
 straps of the M8 and M9 mesh, each 1.6 um wide. The M9 straps run north and
 south with the two nets alternating every 5.4 um, so each net has one strap
-every 10.8 um (20 for ``VDD``, 21 for ``VSS`` on the layout of commit
-``eefd637``). The M8 straps run east and west at the same pitch per net.
+every 10.8 um (20 for ``VDD``, 21 for ``VSS`` on the closure run of commit
+``13a811c``). The M8 straps run east and west at the same pitch per net.
 Straps beside the notch end about 1 um short of it. The mesh is built by
 ``block/bft/pdn.tcl``: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7
 landing pads only under the M8 straps, then M8 and M9. V6 and V8 cuts are
@@ -236,13 +261,20 @@ layer above, and must feed every M9 strap of both nets.
 -----------
 
 The specification allows a static drop of 2% per rail at the typical corner.
-The sign-off command's ``ir`` check on the layout of commit ``b6c544f`` read
-0.645% (4.5 mV) of the supply at the workload's power of 68.0 mW, with every
-M9 pin of the block held at the supply over its whole length. That is the
-share of the drop that the block used. The drop of the chip's grid up to the
-block's M9 straps comes on top of it, and the sign-off command checked the
-block alone. The figure has not been measured again on the layout of commit
-``eefd637``.
+The sign-off command's ``ir`` check on the closure run of commit ``13a811c``
+read the drops below at the workload's power of 67.9 mW, with every M9 pin
+of the block held at the supply over its whole length.
+
+=======  ========  =========  ================
+Rail     Drop (%)  Drop (mV)  Worst at (um)
+=======  ========  =========  ================
+``VDD``  0.741     5.19       18.954, 187.650
+``VSS``  0.609     4.26       18.954, 85.320
+=======  ========  =========  ================
+
+That is the share of the drop that the block used. The drop of the chip's
+grid up to the block's M9 straps comes on top of it, and the sign-off
+command checked the block alone.
 
 6 Port timing
 =============
@@ -303,12 +335,12 @@ against all three clocks. Clock crossings keep the function mode's bound of
 =============
 
 The block has eight chains, stitched by location after placement, each
-inside one clock domain. The table gives each chain of the layout of commit
-``eefd637`` as the placement stage recorded it (``scan_chains.txt`` beside
-the placed database). A scan flop has only an inverted output, so the value
-shifted in reaches position N inverted N times, and ``scan_out`` is the
-complement of ``scan_in`` delayed by the chain length when that length is
-odd.
+inside one clock domain. The table gives each chain of the closure run of
+commit ``13a811c`` as the placement stage recorded it (``scan_chains.txt``
+beside the placed database). A scan flop has only an inverted output, so the
+value shifted in reaches position N inverted N times, and ``scan_out`` is
+the complement of ``scan_in`` delayed by the chain length when that length
+is odd.
 
 =====  ==============  ======  =================
 Chain  Clock           Flops   ``scan_out``
@@ -334,11 +366,11 @@ longest chains.
 The abstract carries no antenna data. The kit's technology LEF has no
 antenna rules and its cell LEFs give no gate or diffusion areas, so neither
 the block's own antenna checks, which found no violation at global and
-detailed route of the layout of commit ``eefd637``, nor any abstract written
-from it can say anything about antennas. In the final netlist of that
-layout every signal input drives the input of exactly one cell, a buffer or
-a delay cell, but ``scan_en``, which drives two, and ``reg_addr[1:0]``,
-which are unread. A top that checks antennas must take each input pin's
+detailed route of the closure run of commit ``13a811c``, nor any abstract
+written from it can say anything about antennas. In the final netlist of
+that run every signal input drives the input of exactly one cell, a buffer,
+a delay cell or an inverter, but ``scan_en``, which drives four, and
+``reg_addr[1:0]``, which are unread. A top that checks antennas must take each input pin's
 gate area from the cell that the final netlist connects to it.
 
 9 Estimates
@@ -348,15 +380,17 @@ The SRAM macros have typical views only, which every corner reuses with a
 derate of 0.90 early and 1.10 late. They also carry no power. The figures
 below rest on those views and are estimates:
 
-* the power of 68.0 mW and the IR drop of 0.645% (section 5), which take the
-  macros' power as stated in section 5,
+* the power of 67.9 mW and the IR drop of 0.741% (``VDD``) and 0.609%
+  (``VSS``) (section 5), which take the macros' power as stated in section 5,
 * setup and hold of every path that starts or ends at a macro, at SS and FF,
 * the latency at the macros' clock pins (section 2.1), which rests on their
   typical pin loads.
 
-No signal port reaches a macro pin without a register between them. On the
-layout of commit ``30f0ba1`` (identical to ``eefd637``) the timer found no
-macro pin in the fanout of any data input nor in the fanin of any output, in
-function mode. The register latencies, the port register skew, the port
+No signal port reaches a macro pin without a register between them. In the
+final netlist of the closure run of commit ``13a811c``, a trace through the
+combinational cells found no macro pin in the fanout of any data input nor
+in the fanin of any output. ``scan_en`` reaches the write clocks of the four
+FIFO macros through the test enable of their clock gates, and is held at 0
+in function mode. The register latencies, the port register skew, the port
 budgets and the timing views' port arcs therefore do not rest on the macros'
 views.

@@ -116,3 +116,23 @@ last column names one.
      - 
      - 
      - ``closure.rst``, section 4
+   * - 10
+     - ``5af3b42``, 12-25 07:57, clean checkout
+     - whole sign-off, SIGNOFF PASS, then three seeds
+     - +146.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 12,617
+     - ``closure.rst``, sections 4 and 6
+   * - 11
+     - ``13a811c``, 12-25 08:34, clean checkout
+     - whole sign-off, SIGNOFF PASS, closure
+     - +110.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 12,571
+     - ``closure.rst``, section 6

@@ -349,3 +349,65 @@ These were not run or stay weak.
   work, because the block's own views folder held an abstract of an older
   layout. The router trials of section 2.2 ran on copies of the eefd637
   global-route database, outside the flow.
+
+5 Closure layout
+================
+
+The closure run of commit 13a811c wrote its views folder from its own final
+database, with every notch pin on its edge. Its models were compared with
+that database by ``scripts/compare_views.tcl`` and
+``scripts/compare_views.py`` as committed at 13a811c, which set the port
+delays and the clock uncertainty to zero as section 3 describes. Of the 48
+figures with a path, 37 differ by 0.0 ps, 7 by 0.1 ps, 3 by 0.2 ps and 1 by
+0.3 ps. The other 18 are the scan outputs, which again have no path in the
+functional mode on either side.
+
+The table gives the rows of each corner whose difference is 0.2 ps or more.
+
+======  ============  ========  ======================  ==========  ==========  ==================
+Corner  Port group    Clock     Figure                  Model (ps)  Block (ps)  Model - block (ps)
+======  ============  ========  ======================  ==========  ==========  ==================
+SS      register_out  clk_reg   clock to output, late   406.3       406.0       +0.3
+SS      core_outputs  clk_core  clock to output, early  418.6       418.8       -0.2
+TT      core_outputs  clk_core  clock to output, early  312.1       312.3       -0.2
+FF      register_out  clk_reg   clock to output, late   225.7       225.5       +0.2
+======  ============  ========  ======================  ==========  ==========  ==================
+
+The largest differences are again on the clock-to-output figures, for the
+reason given in section 3.
+
+The folder of the closure run holds the files below, as its ``MANIFEST.csv``
+lists them, each with commit 13a811c. Besides the files of section 1 it
+carries the layer RC settings and the cell lists of the platform setup
+stage under ``platform/``. ``MANIFEST.csv`` does not list itself, nor the
+session logs and ``inputs.sha`` that the folder also holds.
+
+=====================================  ======
+File                                   Stage
+=====================================  ======
+bft.lef                                views
+bft.v                                  views
+bft_physical.v                         views
+bft_func.sdc                           views
+bft_shift.sdc                          views
+NOTES.txt                              views
+bft_SS.lib                             views
+bft_TT.lib                             views
+bft_FF.lib                             views
+bft.gds                                finish
+bft_SS.spef                            finish
+bft_TT.spef                            finish
+bft_FF.spef                            finish
+platform/layer_rc.tcl                  setup
+platform/lists/clock_buffers.txt       setup
+platform/lists/clock_gates.txt         setup
+platform/lists/clock_inverters.txt     setup
+platform/lists/dont_use.txt            setup
+platform/lists/dont_use_synthesis.txt  setup
+platform/lists/fill.txt                setup
+platform/lists/hold.txt                setup
+platform/lists/tap.txt                 setup
+platform/lists/tie.txt                 setup
+platform/lists/vt_lvt.txt              setup
+platform/lists/vt_slvt.txt             setup
+=====================================  ======
