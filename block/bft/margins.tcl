@@ -8,9 +8,10 @@
 # that later resizing is left out: mean + 3 SD or the worst optimistic
 # difference, whichever is larger, rounded up to 5 ps, over the layouts of
 # placement seeds 1, 2 and 3. A margin steers the stage's repair and so
-# draws new layouts, so the rule was applied to two rounds of seeds, and
-# the margin is the larger result.
+# draws new layouts, so the rule was applied to three rounds of seeds, and
+# the margin is the largest result.
 
 # round 1 (555b554, margin 65): +25.3 +/- 9.5 ps, worst +49.9, mean + 3 SD 53.9
 # round 2 (5af3b42, margin 55): +29.2 +/- 12.5 ps, worst +65.0, mean + 3 SD 66.6
+# round 3 (13a811c, margin 70): +23.7 +/- 10.9 ps, worst +57.5, mean + 3 SD 56.3
 set place_setup_margin 70

@@ -8,10 +8,10 @@
 # worst difference, whichever is larger, rounded up to 5 ps. The clock-tree
 # estimate is taken on the routed netlist, so that later resizing is left
 # out. Margins steer the repairs and so draw new layouts, so the rule was
-# applied to two rounds of seeds (555b554, then 5af3b42 with the first
-# round's margins), and each margin is the larger result. A hold margin
-# covers the fall of the worst hold slack at the fast corner from the stage
-# to the extracted layout, on the same layouts.
+# applied to three rounds of seeds (555b554, 5af3b42 and 13a811c, each with
+# the margins of the round before), and each margin is the largest result.
+# A hold margin covers the fall of the worst hold slack at the fast corner
+# from the stage to the extracted layout, on the same layouts.
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -19,7 +19,8 @@
 
 # round 1: +3.5 +/- 5.2 ps, worst optimistic +18.6, mean + 3 SD 19.1
 # round 2: +2.1 +/- 6.6 ps, worst optimistic +15.4, mean + 3 SD 21.9
-set cts_setup_margin     25
+# round 3: -0.2 +/- 9.2 ps, worst optimistic +13.9, mean + 3 SD 27.3
+set cts_setup_margin     30
 
 # Worst hold at FF fell by up to 3.5 ps from the tree to the extracted
 # layout (10.0 to 7.5, 6.5, 8.8, 8.7, 8.3 and 8.8 ps). Hold is repaired again after global
@@ -32,6 +33,7 @@ set cts_hold_margin      10
 
 # round 1: -4.1 +/- 3.7 ps, worst -27.1, mean + 3 SD 7.1
 # round 2: -5.3 +/- 4.5 ps, worst -22.3, mean + 3 SD 8.2
+# round 3: -4.7 +/- 3.9 ps, worst -22.5, mean + 3 SD 7.1
 # The worst differences are pessimistic. On seed 2 the estimate read each stage of the
 # tap select's adder chain 1 to 2 ps slower, and its clock 5 ps later, than
 # extraction did.
