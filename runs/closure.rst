@@ -195,37 +195,47 @@ routed endpoints, and the written rule of the margin files (mean + 3 SD or
 the worst difference, whichever is larger, rounded up to 5 ps) was applied
 to the 600 differences together. A margin steers its stage's repair, which
 resized 10,779 cells at a placement margin of 65 ps and 5,191 at 55 ps, so a
-new margin draws new layouts. The rule was therefore applied in two rounds:
-at commit ``555b554`` with the old margins, and at ``5af3b42`` with the
-first round's results. Each margin is the larger of the two results.
+new margin draws new layouts. The rule was therefore applied in rounds, each
+at a commit that carried the margins of the round before, and each margin is
+the largest result.
 
-=========================  =====================  =====================  ===========
-Estimate against routed    Round 1 (``555b554``)  Round 2 (``5af3b42``)  Margin
-=========================  =====================  =====================  ===========
-placement, routed netlist  +25.3 +/- 9.5,         +29.2 +/- 12.5,        70 (65)
-                           max +49.9, rule 55     max +65.0, rule 70
-clock tree, routed         +3.5 +/- 5.2,          +2.1 +/- 6.6,          25 (20)
-netlist                    max +18.6, rule 20     max +15.4, rule 25
-global route               -4.1 +/- 3.7,          -5.3 +/- 4.5,          30 (20)
-                           worst -27.1, rule 30   worst -22.3, rule 25
-setup slack at SS (ps)     +101.5, +68.0, +104.0  +139.6, +74.8, +112.0
-=========================  =====================  =====================  ===========
+=========================  ==================  ==================  ==================  ========
+Estimate against routed    Round 1             Round 2             Round 3             Margin
+                           (``555b554``)       (``5af3b42``)       (``13a811c``)
+=========================  ==================  ==================  ==================  ========
+placement, routed netlist  +25.3 +/- 9.5,      +29.2 +/- 12.5,     +23.7 +/- 10.9,     70 (65)
+                           max +49.9, rule 55  max +65.0, rule 70  max +57.5, rule 60
+clock tree, routed         +3.5 +/- 5.2,       +2.1 +/- 6.6,       -0.2 +/- 9.2,       30 (20)
+netlist                    max +18.6, rule 20  max +15.4, rule 25  max +13.9, rule 30
+global route               -4.1 +/- 3.7,       -5.3 +/- 4.5,       -4.7 +/- 3.9,       30 (20)
+                           worst -27.1,        worst -22.3,        worst -22.5,
+                           rule 30             rule 25             rule 25
+margins in use (ps)        65, 20, 20          55, 20, 30          70, 25, 30
+setup slack at SS (ps)     +101.5, +68.0,      +139.6, +74.8,      +105.2, +139.6,
+                           +104.0              +112.0              +120.1
+=========================  ==================  ==================  ==================  ========
 
 Each cell gives mean +/- SD of the difference in ps, the worst difference
-and the rule's value. The margin column gives the new value with the old in
-brackets. In round 2 the placement estimate of seed 3 lay +65.0 ps above
-its routed slack, over that round's 55 ps margin. The global-route margin
-rose for its pessimistic side. On seed 2 of round 1 the estimate of the
-path to ``u_tapsel.entry_energy[0][23]`` read 101.8 ps against 128.9 ps
-routed, with each stage of the tap select's adder chain 1 to 2 ps slower
-and the launch clock 5 ps later than extraction. No optimistic difference
-of either round exceeded +7.4 ps at global route. The seeds alone move the
-finished setup slack by up to 65 ps, which is the size of the effect that
-any change of a stage input has on the global placement.
+and the rule's value. The margin column gives the value of the closure with
+the one before the closure in brackets. In round 2 the placement estimate
+of seed 3 lay +65.0 ps above its routed slack, over that round's 55 ps
+margin. In round 3 the clock-tree differences spread to -33.1 ps on the
+pessimistic side, and mean + 3 SD reached 27.3 ps while no optimistic
+difference exceeded +13.9 ps. The global-route margin rose for its
+pessimistic side. On seed 2 of round 1 the estimate of the path to
+``u_tapsel.entry_energy[0][23]`` read 101.8 ps against 128.9 ps routed,
+with each stage of the tap select's adder chain 1 to 2 ps slower and the
+launch clock 5 ps later than extraction. No optimistic difference of any
+round exceeded +7.4 ps at global route. The seeds alone move the finished
+setup slack by up to 65 ps, which is the size of the effect that any change
+of a stage input has on the global placement.
 
-The hold margins were checked on the same six layouts. The worst hold at
+The hold margins were checked on the same nine layouts. The worst hold at
 FF fell by at most 3.5 ps from the clock tree (margin 10 ps) and 1.1 ps from
 global route (margin 5 ps) to the extracted layout.
+
+A fourth round at the closure commit checks the margins of section 6's
+layout (section 9).
 
 5 The other classes
 ===================
@@ -265,13 +275,19 @@ FIFO drop-count equivalence        The rtl check's undecided points are mostly  
 =============
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
-``13a811c`` with an empty build folder, on 12-25 from 08:16 to 08:34 (18
+``41f7f14`` with an empty build folder, on 12-25 from 08:41 to 09:00 (20
 minutes), with nothing else on the machine. It rebuilt every stage, the ECO
 (nothing to repair, the routed block passed through) and the views, ran the
 sign-off command, which wrote its figures to ``runs/signoff.csv``, and then
-the own checks. An earlier run of the same kind at ``5af3b42`` had also
-signed off (setup +146.1 ps, hold +8.4 ps); its margins were then raised by
-round 2 of section 4, which drew the layout anew.
+the own checks. Two earlier runs of the same kind had also signed off: at
+``5af3b42`` (setup +146.1 ps, hold +8.4 ps) and at ``13a811c``, each followed
+by a round of section 4 that changed a margin. The clock-tree margin of
+``41f7f14`` changed the names and order of the clock-tree stage's hold
+buffers, but the final layout holds the same cells at the same places as
+that of ``13a811c``, and every figure, check line and path below is the same
+in both runs. The records that quote the layout of ``13a811c`` (the
+integration notes, the pin table and the views record) therefore hold for
+the closure.
 
 .. code-block:: text
 
@@ -318,7 +334,7 @@ nothing to judge. The own checks read:
 The figures before and after the closure are these.
 
 ============================  =======================  =======================
-Figure                        ``eefd637`` (baseline)   ``13a811c`` (closure)
+Figure                        ``eefd637`` (baseline)   ``41f7f14`` (closure)
 ============================  =======================  =======================
 Setup slack, sign-off (ps)    +162.0 (``b6c544f``)     +110.8
 Hold slack, sign-off (ps)     +8.7 (``b6c544f``)       +8.5

@@ -290,7 +290,7 @@ the clock-tree margin.
 
 The sections above record the first fit, on commit ``5f7c924``. This
 section gives the same measurements on the closure run of commit
-``13a811c`` (record *Closure*, section 6), whose layout rests on the fitted
+``41f7f14`` (record *Closure*, section 6), whose layout rests on the fitted
 layer RC of section 3 (``block/bft/layer_rc_fitted.tcl``).
 
 5.1 Layer RC against extraction
@@ -321,9 +321,9 @@ it is, because it passes.
 5.2 Stage margins
 -----------------
 
-The margins were measured again on three seeds of each of two commits and
+The margins were measured again on three seeds of each of three commits and
 set by their written rule (record *Closure*, section 4): placement 70 ps,
-clock tree 25 ps and global route 30 ps, with the hold margins of 10 and
+clock tree 30 ps and global route 30 ps, with the hold margins of 10 and
 5 ps unchanged.
 
 5.3 The 200 worst endpoints
@@ -340,7 +340,7 @@ placement, stage netlist     200        +22.9   18.0  -20.8   +81.2   +76.9
 clock tree, stage netlist    200        -0.3    20.2  -61.7   +48.2   +60.3
 global route                 200        -3.9    3.4   -10.7   +2.9    +6.2      30
 placement, routed netlist    200        +26.0   12.7  +3.2    +57.5   +64.2     70
-clock tree, routed netlist   200        +4.2    4.0   -10.3   +13.9   +16.2     25
+clock tree, routed netlist   200        +4.2    4.0   -10.3   +13.9   +16.2     30
 ===========================  =========  ======  ====  ======  ======  ========  ======
 
 The estimates on the stages' own netlists include the later repairs, and

@@ -114,7 +114,7 @@ grid (under 0.2 points) and the taps, which the floorplan only estimates.
 ======================
 
 The table gives each check's line in the closure run (``make signoff`` from a
-clean checkout of commit ``13a811c``, record *Closure*, section 6).
+clean checkout of commit ``41f7f14``, record *Closure*, section 6).
 
 =======================  ======  ===========================================================
 Key                      Result  Figure
@@ -127,7 +127,7 @@ Key                      Result  Figure
 ``rc_correlation``       PASS    largest difference 6.2 % over M2 to M7 and V1 to V6
 ``slack_correlation``    PASS    200 of 200 within the 30 ps global-route margin, worst
                                  -10.7 ps; placement and clock-tree estimates within
-                                 their margins (+57.5 against 70 ps, +13.9 against 25 ps)
+                                 their margins (+57.5 against 70 ps, +13.9 against 30 ps)
 ``check-pin-edges``      PASS    455 signal pins on their edges in DEF, GDS and abstract
 ``check-flow-generic``   PASS    19 files under ``flow/`` name nothing of the block
 =======================  ======  ===========================================================

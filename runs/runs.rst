@@ -136,3 +136,13 @@ last column names one.
      - 0
      - 12,571
      - ``closure.rst``, section 6
+   * - 12
+     - ``41f7f14``, 12-25 09:00, clean checkout
+     - whole sign-off, SIGNOFF PASS, closure
+     - +110.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 12,571
+     - ``closure.rst``, section 6
