@@ -412,3 +412,16 @@ paths are the same five as in function mode.
 * Layouts at other thread counts were not compared.
 * Power and IR drop rest on the macros' stated power, and paths through the
   macros on their typical-only views, so those figures are estimates.
+
+9 Margins at the closure commit
+===============================
+
+Seeds 2 and 3 were drawn again at the closure commit ``41f7f14``, whose
+clock-tree margin is 30 ps. As with seed 1 (section 6), each final layout
+holds the same cells at the same places as the same seed of ``13a811c``,
+and the own check gave the same differences. The rule therefore gives the
+figures of round 3 on the closure commit's three layouts: placement 60 ps,
+clock tree 30 ps and global route 25 ps, each at or under the margin in use
+(70, 30 and 30 ps). All three layouts pass ``slack_correlation``, the worst
+global-route differences being -10.7, -22.5 and -21.6 ps, and their setup
+slack at SS in the finishing stage is +105.2, +139.6 and +120.1 ps.
