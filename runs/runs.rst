@@ -146,3 +146,13 @@ last column names one.
      - 0
      - 12,571
      - ``closure.rst``, section 6
+   * - 13
+     - ``1cd0273``, 12-25 09:01, clean checkout
+     - release 1.0: whole sign-off, then ``--release``
+     - +110.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 12,571
+     - ``release_1_0.rst``

@@ -10,50 +10,70 @@ singular values and vectors. It is one flat block on ASAP7 with 14 SRAM macros
 and an 850 MHz core clock, laid out in a rectangle with its northeast corner
 notched out for the front end's rate converter.
 
-![Routed layout](runs/layout.png)
+![Floorplan](doc/floorplan.png)
 
-**Status: not signed off.** The last whole sign-off (`make signoff` in a clean
-checkout of commit `b6c544f`, RTL frozen at `c4f90cc`, run record
-[runs/signoff_whole.rst](runs/signoff_whole.rst)) passed 27 of the sign-off
-command's checks and failed `drc` (124 markers of the M4.S.2 spacing rule at
-the SRAM pin edges) and `record` (no baseline yet; a second run with
-`--record` then wrote [runs/signoff.csv](runs/signoff.csv)). The M4.S.2
-markers came from the SRAM abstracts written into the GDS; with the macros
-left as empty black-box cells (commit `eefd637`), a DRC, LVS and routing run
-of the rebuilt layout shows none, but one V0.M1.AUX.3 marker. The placement
-margin was raised to 65 ps, and on that layout `slack_correlation` fails:
-18 of the 200 worst endpoints, all in the sorter, lie up to 38.5 ps outside
-the 20 ps global-route margin. Each open item stands in
-[signoff/pending](signoff/pending). The layout at `eefd637` has not had a
-whole sign-off. The RTL is frozen, and the outline is fixed at
-225.936 x 189.000 um with a 75.330 x 75.600 um notch (bounding box
-42,701.9 um2, die 37,007.0 um2).
+The floorplan above is drawn by `scripts/floorplan_picture.py` from the final
+DEF of the closure layout (`make floorplan-picture`); a routed view is in
+[runs/layout.png](runs/layout.png).
 
 ## Targets and results
 
-Measured figures come from the whole run above unless the row says otherwise.
-SS is 0.63 V and 100 C; OCV is 5% on cells and nets and 10% on the macros,
-whose views are typical only, so paths through them are estimates.
+Every measured figure comes from the release run of release 1.0: `make signoff`
+and `signoff run signoff/bft.toml --release` from a clean checkout of commit
+`1cd0273` with an empty build folder (record
+[runs/release_1_0.rst](runs/release_1_0.rst)). SS is 0.63 V and 100 C; OCV is
+5% on cells and nets and 10% on the macros, whose views are typical only, so
+paths through them are estimates.
 
 | Target | Measured | Met |
 |---|---|---|
-| Core clock 850 MHz at SS with OCV, setup uncertainty 35 ps | worst setup slack +162.0 ps over both modes and all corners | yes |
-| Hold at SS and FF, uncertainty 8 ps | worst hold slack +8.7 ps | yes |
-| Sample 440 MHz, register 200 MHz, scan shift 100 MHz, all asynchronous | constraints check 22 of 22, crossings 7 of 7 | yes |
-| Port budgets (sample 0.9 ns, synchronizer 470 ps, result 520 ps, register 2.5 ns) | constraints and clock checks pass | yes |
-| SLVT at most 35% of cells | 1.64% (1,348 of 82,300 cells) | yes |
+| Core clock 850 MHz at SS with OCV, setup uncertainty 35 ps | worst setup slack +110.8 ps over both modes and all corners | yes |
+| Hold at SS and FF, uncertainty 8 ps | worst hold slack +8.5 ps | yes |
+| Sample 440 MHz, register 200 MHz, scan shift 100 MHz, all asynchronous | sdc 22 of 22, crossings 7 of 7, clocks 22 of 22 | yes |
+| Port budgets (sample 0.9 ns, synchronizer 470 ps, result 520 ps, register 2.5 ns) | constrained 19 of 19; port-register skew at most 15.2 ps against 58.8 ps (clk_core, SS) | yes |
+| SLVT at most 35% of cells | 0.23% (189 of 83,022 cells) | yes |
 | Starting utilization 53% of the L-shaped core | 52.82% (tolerance 0.5 points) | yes |
-| Signals on M1 to M7, M8 and M9 power only | routing check 6 of 6 | yes |
-| Static IR drop within 2% per rail | 0.645% (4.5 mV) at the workload's power, macro power as stated (estimate) | yes |
-| Layer R and C within 10% of extraction, M2 to M7 | worst 2.7% (capacitance of M4) | yes |
-| 200 worst endpoints within the global-route margin (20 ps) | all 200 within (worst -19.2 ps) at `b6c544f`; 18 outside (worst +38.5 ps) at `eefd637` | open |
-| Written pre-route margins from measured miscorrelation | placement 65, clock tree 20, global route 20 ps; at `eefd637` the clock-tree estimate read +30.9 ps against its 20 ps | open |
+| Outline fixed at 225.936 x 189.000 um (die area at most 42,702 um2) | 42,702 um2 bounding box, die polygon 37,007.0 um2 | yes |
+| Signals on M1 to M7, M8 and M9 power only | routing 6 of 6, 0 of 84,266 nets open, 0 router violations | yes |
+| DRC (no class beyond a stock block's) and LVS | drc 3 of 3 (deck on 88 of 437 windows), lvs 7 of 7 | yes |
+| Static IR drop within 2% per rail | 0.741% VDD (5.19 mV), 0.609% VSS, macro power as stated (estimate) | yes |
+| Layer R and C within 10% of extraction, M2 to M7 | worst 6.2% (capacitance of M7) | yes |
+| 200 worst endpoints within the global-route margin | all 200 within 30 ps, worst -10.7 ps | yes |
+| Written pre-route margins from measured miscorrelation | placement 70, clock tree 30, global route 30 ps, from nine layouts of three commits ([runs/closure.rst](runs/closure.rst), section 4) | yes |
 | Refinement within 6,500 core cycles | 4,742 cycles (testbench workload) | yes |
 | No sample overflow in the workload | 0 | yes |
-| DRC (no class beyond a stock block's) and LVS | LVS 7 of 7; DRC M4.S.2 124 markers at `b6c544f`, none at `eefd637`, where one V0.M1.AUX.3 marker remains | open |
+| Function: bench, coverage, mutants, gate-level simulation, equivalence | bench 17 of 17, lines 99.8%, branches 99.4%, mutants 30 of 30 and 18 of 20, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | yes |
+| Every pin reachable from its die edge | 455 of 455 pins on the edge in DEF, GDS and abstract (`check-pin-edges`) | yes |
 | About 50,000 cells (estimate) | 72,957 cells after synthesis at `TAPS` = 2 | over |
-| Power at the workload | 68.0 mW (estimate) | no target |
+| Power at the workload | 67.9 mW at TT (estimate) | no target |
 
+## Status
+
+**Signed off.** The closure run (commit `41f7f14`) and the release run
+(commit `1cd0273`) each ended `SIGNOFF PASS bft`, and every own check passed:
+`xprop`, `scan_shift`, `slvt_share`, `utilization`, `rc_correlation`,
+`slack_correlation`, `check-pin-edges` and `check-flow-generic`.
+[signoff/pending](signoff/pending) is empty. The RTL is frozen at `c4f90cc`.
+
+These points stand open or are estimates, and none fails a check:
+
+* Mutants 93 and 94 survive the mutants check, which passes at 18 of 20
+  control mutants. Their proofs against the frozen RTL ended undecided
+  ([runs/verification.rst](runs/verification.rst)).
+* The sign-off's rtl check rests on random cycles for 1,261 of 46,377
+  compare points, mostly SVD and tap-select arithmetic. No synthesis setting
+  removed them. The equivalence checker proves the synthesized netlist equal
+  to the RTL, and the sign-off proves the final netlist equal to it.
+* The DRC deck samples 88 of the die's 437 windows. The V0.M1.AUX.3
+  construction was counted over the whole GDS (0) and the notch pins checked
+  whole.
+* The ECO stage was shown adding one hold buffer and resizing one cell on a
+  copy of the routed block. Repairs of its own were not exercised, because
+  the routed block misses nothing.
+* Power, IR drop and paths through the SRAMs rest on their typical-only
+  views and stated power, so they are estimates.
+* The block holds 73,000 cells against the planned 50,000, mostly in the SVD
+  engine, whose products are pipelined for the slow corner.
 
 ## Using the repository
 
@@ -66,43 +86,27 @@ and the machine's sign-off command `signoff`, which judges the block.
 | Command | What it does |
 |---|---|
 | `make check` | The test command of every landing: function checks (design, testbench, coverage, mutants) beside synthesis, placement, the placed-design guards, the floorplan and scan targets, equivalence of the placed netlist and the early sign-off. About four minutes. |
-| `make signoff` | Rebuilds every stage from the checkout to GDS, the ECO and the hand-off views, then runs the sign-off command and the project's own checks. |
-| `make place`, `make finish`, `make views` | One part of the flow; each stage reruns only when its inputs' content changes. |
-| `make own-checks` | The project's own checks: `xprop`, `scan_shift`, `slvt_share`, `utilization`, `rc_correlation`, `slack_correlation`. |
+| `make signoff` | Rebuilds every stage from the checkout to GDS, the ECO and the hand-off views, then runs the sign-off command and the project's own checks. About 20 minutes on 15 cores. `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command. |
+| `make place`, `make finish`, `make views` | One part of the flow; each stage reruns only when its inputs' content changes. `make views` writes the hand-off folder `build/bft/views/` with its manifest. |
+| `make own-checks`, `make check-pin-edges`, `make check-flow-generic` | The project's own checks. |
+| `make compare-views`, `make clock-latency`, `make floorplan-picture` | Timing models against the block, clock latency per corner, the floorplan picture. |
 
-Results go to `build/`, which can be a link to a cache folder.
+Results go to `build/`, which can be a link to a cache folder. The flow for a
+new block is described in [doc/flow.rst](doc/flow.rst), and the block's
+integration in [doc/integration.rst](doc/integration.rst).
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification (floorplan, clocking, budgets), interface, correlator, SVD, unit interfaces, review table, integration notes |
+| `doc/` | Specification, interface, correlator, SVD, unit interfaces, review table, integration notes and pin table, the flow's own document |
 | `rtl/` | SystemVerilog, one module per file; `bft.sv` is the top |
 | `model/` | Bit-exact reference model and its checks against the specification and a double-precision SVD |
 | `tb/`, `tests/` | Top-level testbench and test plan, generated cases, unit benches, the own checks' benches |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | The generic flow: technology set-up, make rules and stage scripts |
-| `block/bft/` | The block's own floorplan, pins, power grid, clock and margins |
+| `flow/` | The generic flow: technology set-up, make rules and stage scripts; it names nothing of this block |
+| `block/bft/` | The block's own settings, floorplan, pins, power grid, clock, margins, fitted layer RC and own-check settings |
 | `signoff/` | Sign-off configuration, the locked limits and the open items |
-| `scripts/` | Own checks, guards, pictures |
+| `scripts/` | Own checks, guards, pictures and run helpers |
 | `tools/` | Everything that names the team's tools |
 | `runs/` | Table of runs and the records of the runs that decided something |
-
-## Open items
-
-* DRC rule V0.M1.AUX.3: one marker at (171.37, 65.75) on the layout of
-  `eefd637`; the deck runs on a sample of 88 of 437 windows. Cause not found.
-* Slack correlation on the layout of `eefd637`: the sorter's `stays`
-  registers read up to 38.5 ps better at global route than after routing,
-  and the clock-tree estimate up to 30.9 ps better than its 20 ps margin.
-  The margins or the sorter's placement need another pass.
-* No whole sign-off has run on `eefd637`. Its figures above come from the
-  partial runs named in [runs/signoff_whole.rst](runs/signoff_whole.rst).
-* The ECO stage repairs to a 2 ps hold margin. A one-buffer ECO on the routed
-  block left its net open whatever the cell and place, so the stage stops on
-  any router violation rather than write such a layout.
-* The block holds 73,000 cells against the planned 50,000, mostly in the SVD
-  engine, whose products are pipelined for the slow corner.
-* The FIFO drop count's equivalence rests partly on random cycles, and
-  three mutants survive (one needs 8,192 dropped words; two were shown by
-  reasoning to reach no output).
