@@ -354,10 +354,10 @@ gives each margin of the first block and where it is set.
 ==============================  =======  ============================================
 Margin                          Value    Set in
 ==============================  =======  ============================================
-Placement setup                 65 ps    ``block/bft/margins.tcl``
-Clock tree setup                20 ps    ``block/bft/margins_backend.tcl``
+Placement setup                 70 ps    ``block/bft/margins.tcl``
+Clock tree setup                30 ps    ``block/bft/margins_backend.tcl``
 Clock tree hold                 10 ps    ``block/bft/margins_backend.tcl``
-Global route setup              20 ps    ``block/bft/margins_backend.tcl``
+Global route setup              30 ps    ``block/bft/margins_backend.tcl``
 Global route hold               5 ps     ``block/bft/margins_backend.tcl``
 ECO setup                       5 ps     ``ECO_SETUP_MARGIN``, ``flow/backend.mk``
 ECO hold                        2 ps     ``ECO_HOLD_MARGIN``, ``flow/backend.mk``
@@ -376,9 +376,16 @@ routed netlist, so that resizing by later repairs is left out. For global
 route it is taken on the stage's own database and the worst d counts on both
 sides.
 
+A margin steers its stage's repair, and the layout tool's repair resizes
+cells even on paths that meet the margin, so a new margin draws new layouts.
+The rule is therefore applied in rounds, each at a commit that carries the
+margins of the round before, until a round's results lie at or under the
+margins in use. Each margin is the largest result of the rounds. The first
+block took three rounds (record *Closure*, sections 4 and 9).
+
 A hold margin covers the largest fall of the worst fast-corner hold slack
-from the stage to the extracted layout, seen in the stage logs of the first
-routed layouts.
+from the stage to the extracted layout, seen in the stage logs of the same
+layouts.
 
 The ECO margins rest on four layouts of the first block, on which the worst
 setup slack of the flow's extraction read 8 to 18 ps below the sign-off
