@@ -88,3 +88,10 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 42702
+
+# Power at the workload (TT), a third below release 1.0's 67.9 mW: the
+# matrix and vector stores are clocked in every cycle but enabled in about
+# 1% of them.
+[[goal]]
+figure = "power_mw"
+max = 45.0
