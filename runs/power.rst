@@ -1,0 +1,270 @@
+.. ===========================================================================
+.. power.rst : workload power of the block and its recovery
+.. ===========================================================================
+
+=====
+Power
+=====
+
+1 Release 1.0
+=============
+
+The figures in this section come from the sign-off's power check in the
+release 1.0 run (commit ``1cd0273``, run 13 of the run table). That check
+runs the workload test of the testbench on the final netlist, for 15,404 ns
+(13,098 core cycles at 1.176 ns), and computes power at TT from the
+extracted parasitics. Its per-instance table was sorted with
+``scripts/power_breakdown.py --run build/signoff/bft --limits
+signoff/bft.limits.toml``.
+
+1.1 Groups
+----------
+
+The sign-off's own figures split the 67.9 mW as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Note
+   * - Macros, stated power
+     - 16.80
+     - a fixed power for each macro instance, from the limits
+   * - Macros, Liberty clock pins
+     - 32.11
+     - 1.345 pJ for every edge at a macro clock pin
+   * - Macros, leakage
+     - 1.80
+     -
+   * - Registers
+     - 9.18
+     -
+   * - Clock tree and clock gates
+     - 4.71
+     -
+   * - Combinational logic
+     - 3.25
+     -
+   * - Total
+     - 67.91
+     - of which 1.91 mW leakage
+
+1.2 Units
+---------
+
+Per unit, with the macros' stated power left out (it adds 12.0 mW to the
+matrix store, 1.6 mW to the vector store and 3.2 mW to the FIFOs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Total mW
+     - Macros
+     - Registers
+     - Other cells
+   * - Matrix store (``u_hstore``)
+     - 19.34
+     - 19.33
+     - 0.00
+     - 0.00
+   * - FIFOs (four)
+     - 10.50
+     - 9.80
+     - 0.63
+     - 0.07
+   * - SVD engine (``u_svd``)
+     - 7.68
+     - 0
+     - 5.96
+     - 1.72
+   * - Top level (clock tree, hold and repair buffers, port registers)
+     - 5.30
+     - 0
+     - 0.27
+     - 5.03
+   * - Vector store (``u_vstore``)
+     - 4.83
+     - 4.83
+     - 0.00
+     - 0.00
+   * - Correlator (``u_corr``)
+     - 2.27
+     - 0
+     - 1.20
+     - 1.07
+   * - Capacity unit, taps, registers, result, control, sorter
+     - 1.17
+     - 0
+     - 1.12
+     - 0.05
+
+Of the top level's 5.03 mW in cells, the ``clk_core`` tree takes 3.86 mW
+(300 leaf buffers 3.15 mW, the upper levels 0.69 mW, the trunk 0.06 mW),
+the ``clk_sample`` and ``clk_reg`` trees 0.20 mW, the ten macro leaf
+buffers 0.15 mW, and 7,091 hold buffers 0.21 mW.
+
+1.3 Macro enables
+-----------------
+
+Each macro's enable duty is the share of the workload in which its enable
+is high. The clock edges are counted at the macro's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Enable duty
+     - Clock edges at the pin
+     - Clock-pin power, each
+   * - Matrix store banks (8, ``fakeram_256x64``)
+     - 0.37% (``ce_in``)
+     - every ``clk_core`` edge
+     - 2.29 mW
+   * - Vector store banks (2, ``fakeram7_128x64``)
+     - 1.04% (``ce_in``)
+     - every ``clk_core`` edge
+     - 2.29 mW
+   * - FIFO write side (4, ``fakeregfile_64x64``)
+     - 96.8% (``wen_in``)
+     - 96.8% of ``clk_sample`` edges (gated)
+     - 1.15 mW
+   * - FIFO read side (same macros)
+     - 50.1% (``ren_in``)
+     - 50.1% of ``clk_core`` edges (gated)
+     - 1.15 mW
+
+The ten store macros are clocked in every core cycle and accessed in about
+1% of them, so they take 22.9 mW of clock-pin power for 0.2 mW of
+accesses. The FIFO clocks are gated already, and each FIFO is written with
+every sample and read every second core cycle.
+
+1.4 Register enables
+--------------------
+
+For a register on a free clock, the table gives the share of its clock's
+edges at which its output changes, which is a lower bound of its load
+duty. For a register behind a clock gate, the clock duty is the share of
+``clk_core`` edges that pass the gate. Registers of the register and sample
+clocks are shown against their own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Registers
+     - mW
+     - Clock duty
+     - Output duty
+   * - SVD engine
+     - free
+     - 4,777
+     - 5.62
+     - 100%
+     - 3.3%
+   * - SVD engine
+     - gated
+     - 2,560
+     - 0.34
+     - 6.7%
+     - 1.6%
+   * - Correlator
+     - gated
+     - 3,416
+     - 0.70
+     - 10.2%
+     - 2.2%
+   * - Correlator
+     - free
+     - 452
+     - 0.51
+     - 100%
+     - 2.3%
+   * - FIFOs
+     - free
+     - 680
+     - 0.63
+     - 100%
+     - 2.4%
+   * - Capacity unit
+     - free
+     - 545
+     - 0.57
+     - 100%
+     - 0.6%
+   * - Top-level port registers
+     - free
+     - 291
+     - 0.27
+     - 100%
+     - 21%
+   * - Register unit
+     - free
+     - 271
+     - 0.22
+     - 100%
+     - 0.0%
+   * - Tap select, result, control, sorter
+     - free
+     - 272
+     - 0.29
+     - 100%
+     - 0.0 to 0.2%
+   * - Tap select, result, sorter, stores
+     - gated
+     - 1,701
+     - 0.02
+     - 0.0 to 0.8%
+     - 0.0 to 0.2%
+
+The SVD's free registers are of two kinds. About 1,760 registers in the
+block have a load enable in the RTL and a free clock (in the SVD's angle
+unit and sequencer and top, the capacity unit, the correlator lanes and the
+result unit), and they take about 1.9 mW. About 2,600 SVD registers have no
+enable at all: the multiplier pipelines of the sums, angle and apply units,
+which take 3.3 mW. They carry data only while the sequencer has an
+operation in one of its 38 stages, and each stage bit is set in 3.2% of
+the workload's cycles. The sequencer is busy in 35.7% of them.
+
+2 Plan
+======
+
+The measures are taken in the order of their estimated saving. Each
+estimate is the clock-pin power of the clock edges that no longer reach the
+pins, less the power of the gates that are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - What changes
+     - Estimated saving
+   * - 1. Macro clock gates
+     - A clock gate in each SRAM wrapper passes an edge only when the macro
+       is enabled, with its test enable from ``scan_en``. The FIFOs' two
+       gates move from the FIFO into the register-file wrapper.
+     - 22.9 mW (store macros, with their leaf buffers), nothing more at the FIFOs
+   * - 2. Inferred register gates
+     - Synthesis replaces the load-enable multiplexer of every group of
+       registers that share an enable by the kit's clock gate.
+     - 1.5 mW in registers, 0.3 mW in leaf buffers
+   * - 3. SVD datapath gate
+     - One gate in the SVD engine clocks the sums, angle and apply units only
+       while an operation is in flight (issued, or in one of the 38 stages).
+     - about 2.3 mW in registers and 0.4 mW in leaf buffers, if about
+       30% of cycles have an operation in flight
+   * - 4. Clock tree
+     - With most sinks behind gates, the tree is reviewed for its leaf
+       count, buffer sizes and trunk, within the skew and timing limits.
+     - included above; the remainder is judged on the first 1.1 layout
+   * - 5. Threshold mix
+     - Left as it is: leakage is 1.9 mW, of which 1.8 mW is in the macros.
+     - none
+
+Measures 1 to 3 give an estimate of 67.9 - 22.9 - 1.8 - 2.7 = 40.5 mW,
+against the goal of 45 mW at most. Measure 1 alone would leave about
+45.0 mW, so it is not enough by itself. The 16.8 mW of stated macro power
+and the FIFOs' 9.2 mW of clock-pin power stay, since every sample is
+written and read.
