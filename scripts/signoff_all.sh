@@ -4,7 +4,7 @@
 # ============================================================================
 # The layout is rebuilt by make first. SIGNOFF_FLAGS passes --record or
 # --release to the sign-off command. A failing own check counts as open
-# when signoff/pending lists its key, as the sign-off command treats its own
+# when tb/pending lists its key, as the sign-off command treats its own
 # items; anything else fails the run.
 set -u
 cd "$(dirname "$0")/.."
@@ -25,8 +25,8 @@ for key in xprop scan_shift slvt_share utilization rc_correlation slack_correlat
            check-pin-edges check-flow-generic; do
     if make --no-print-directory "$key" > "$logs/$key.log" 2>&1; then
         echo "PASS $key"
-    elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
-        echo "OPEN $key (listed in signoff/pending): $(grep -E "^$key: " "$logs/$key.log" | tail -1)"
+    elif grep -q "^$key[[:space:]]" tb/pending 2>/dev/null; then
+        echo "OPEN $key (listed in tb/pending): $(grep -E "^$key: " "$logs/$key.log" | tail -1)"
     else
         echo "FAIL $key: $(grep -E "^$key: " "$logs/$key.log" | tail -1)"
         status=1
