@@ -268,3 +268,28 @@ against the goal of 45 mW at most. Measure 1 alone would leave about
 45.0 mW, so it is not enough by itself. The 16.8 mW of stated macro power
 and the FIFOs' 9.2 mW of clock-pin power stay, since every sample is
 written and read.
+
+2.1 Structure of the gates
+--------------------------
+
+Every gate is the kit's integrated clock gate (a latch that is open while
+the clock is low, and an AND), instantiated through the block's clock gate
+wrapper. Its enable is the wrapper's access condition of the same cycle,
+and its test enable is ``scan_en``, so every gate passes the clock in the
+``shift`` mode.
+
+* Single-port SRAM wrapper (matrix store and vector store): the gate's
+  enable is the macro's ``ce``. The macro's ``ce``, ``we``, address and data
+  pins stay connected as before, so the macro still sees its enable at the
+  gated edge.
+* Register-file wrapper (FIFO): one gate on the write clock, enabled by the
+  write enable, and one on the read clock, enabled by the read enable.
+* SVD datapath: one gate clocks the sums, angle and apply units. Its enable
+  is the sequencer's issue strobe ORed with its 38 stage bits, so it is on
+  from the cycle in which an operation is issued until the cycle after it
+  leaves stage 38. Registers of these units that must hold between
+  operations keep their own enables.
+
+The clock tree builder balances the gated branches against the free ones,
+as it did for the FIFO macros' gates in release 1.0, so the macros no
+longer need leaf buffers of their own.
