@@ -82,14 +82,14 @@ slvt_share:
 	    --macros $(MACROS) --limit $(SLVT_LIMIT))
 
 # ---------------------------------------------------------------------------
-# Utilization at the floorplan
+# Frozen outline and its utilization at the floorplan
 # ---------------------------------------------------------------------------
 
 .PHONY: utilization
 utilization:
 	$(call run_check,utilization,$(PYTHON) scripts/check_utilization.py \
 	    --def $(BLOCK_BUILD)/floorplan/$(DESIGN_NAME).def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-	    --tap $(TAP_CELL_NAME) --target $(UTILIZATION_TARGET) --tolerance 0.5)
+	    --tap $(TAP_CELL_NAME) --outline $(FROZEN_OUTLINE) --derived-at $(OUTLINE_UTILIZATION) --tolerance 0.5)
 
 # ---------------------------------------------------------------------------
 # Correlation

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# check_utilization.py : cell area over the L-shaped core at floorplan
+# check_utilization.py : frozen outline and its utilization at floorplan
 # ===========================================================================
 
 import argparse
@@ -74,14 +74,23 @@ def polygon_area(points):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="utilization of the core polygon in a floorplan DEF")
+    parser = argparse.ArgumentParser(
+        description="the floorplan's die is the frozen outline, and the netlist's cell, tap and macro "
+                    "area fills at most the utilization that the outline was derived at")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tap", nargs="+", default=[], help="tap and endcap masters")
     parser.add_argument("--row-height", type=float, default=0.27)
-    parser.add_argument("--target", type=float, default=53.0, help="percent")
-    parser.add_argument("--tolerance", type=float, default=0.5, help="percentage points")
+    parser.add_argument("--outline", nargs="+", required=True,
+                        help="the frozen die polygon as x,y pairs in um, from the origin")
+    parser.add_argument("--derived-at", type=float, required=True,
+                        help="the starting utilization in percent that the outline was derived at")
+    parser.add_argument("--tolerance", type=float, default=0.5, help="percentage points above it")
     args = parser.parse_args()
+    try:
+        frozen = [tuple(float(value) for value in pair.split(",")) for pair in args.outline]
+    except ValueError:
+        parser.error("--outline takes x,y pairs")
 
     for path in [args.def_file, *args.lef]:
         if not pathlib.Path(path).is_file():
@@ -102,9 +111,14 @@ def main():
     xs = [x for x, _ in points]
     ys = [y for _, y in points]
     die_area = polygon_area(points)
-    ok &= item(len(points) == 6, "outline",
+    def corners(polygon):
+        return sorted((round(x, 3), round(y, 3)) for x, y in polygon)
+
+    same = corners(points) == corners(frozen)
+    ok &= item(same, "outline",
                f"{len(points)} vertices, {max(xs) - min(xs):.3f} x {max(ys) - min(ys):.3f} um, "
-               f"{die_area:.1f} um2" + ("" if len(points) == 6 else ", not an L"))
+               f"{die_area:.1f} um2" + (", the frozen outline" if same else
+                                         f", not the frozen outline {' '.join(args.outline)}"))
     if not rows:
         item(False, "core", "no rows")
         finish(False, "no rows")
@@ -141,11 +155,11 @@ def main():
     used = sum(area for _, area in totals.values())
 
     utilization = 100.0 * used / core_area
-    within = abs(utilization - args.target) <= args.tolerance
-    ok &= item(within, "utilization",
-               f"{used:.1f} um2 over {core_area:.1f} um2 = {utilization:.2f} %, "
-               f"target {args.target:.1f} +/- {args.tolerance:.1f}")
-    finish(ok, f"{utilization:.2f} % of the L core (target {args.target:.1f} +/- {args.tolerance:.1f})")
+    limit = args.derived_at + args.tolerance
+    ok &= item(utilization <= limit, "utilization",
+               f"{used:.1f} um2 over {core_area:.1f} um2 = {utilization:.2f} %, at most {limit:.1f} "
+               f"(the outline was derived at {args.derived_at:.1f})")
+    finish(ok, f"{utilization:.2f} % of the L core in the frozen outline (at most {limit:.1f})")
 
 
 if __name__ == "__main__":

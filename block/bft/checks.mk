@@ -27,4 +27,8 @@ XPROP_ARGS         = --taps $(TAPS)
 SCAN_BENCH         = tests/scan/tb_scan.sv
 SCAN_CHAIN_COUNT   = 8
 SLVT_LIMIT         = 35
-UTILIZATION_TARGET = 53
+
+# The outline was derived at 53% starting utilization and frozen with the
+# RTL of release 1.0. Later netlists are held to it and may fill it less.
+OUTLINE_UTILIZATION = 53
+FROZEN_OUTLINE      = 0,0 225.936,0 225.936,113.4 150.606,113.4 150.606,189 0,189
