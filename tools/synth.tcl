@@ -89,6 +89,12 @@ read_sdc -read_dir $env(SYNTH_SDC_READ_DIR) $env(SYNTH_SDC)
 # widens. The held 20% is the synthesis-to-placement margin.
 set_layout_estimate -figures {aim 0.8}
 
+# Register groups that share a load enable get a clock gate in place of
+# their multiplexers, from a size where the gate and its tree pay off.
+if {$env(REGISTER_CLOCK_GATE) ne ""} {
+    set_clock_gating -cells $env(REGISTER_CLOCK_GATE) -min_bits $env(REGISTER_CLOCK_GATE_MIN_BITS)
+}
+
 synthesize -effort $env(SYNTH_EFFORT) -stages [file join $out stages]
 
 # ---------------------------------------------------------------------------

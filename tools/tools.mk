@@ -37,6 +37,7 @@ define SYNTH_RUN
 	    SYNTH_LIB_FILES="$(SS_LIB_FILES)" SYNTH_DONT_USE=$(PLATFORM_DIR)/lists/dont_use_synthesis.txt \
 	    SYNTH_TIE_LIST=$(PLATFORM_DIR)/lists/tie.txt RESET_PORTS="$(RESET_PORTS)" \
 	    SYNTH_SDC=$(SDC_FUNC) SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" LAYER_RC_TCL=$(SET_RC_TCL) \
+	    REGISTER_CLOCK_GATE="$(REGISTER_CLOCK_GATE)" REGISTER_CLOCK_GATE_MIN_BITS=$(REGISTER_CLOCK_GATE_MIN_BITS) \
 	    $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log >&2; exit 1; }
 	$(PYTHON) tools/unit_counts.py --netlist $(SYNTH_DIR)/$(DESIGN_NAME)_hier.v --top $(DESIGN_NAME) \
