@@ -43,3 +43,8 @@ SCAN_OUT_PORTS    = scan_out
 # Units kept as modules, so that cells can be counted and placed by unit
 SYNTH_KEEP_MODULES = bft_fifo bft_corr bft_tapsel bft_hstore bft_sort \
                      bft_svd bft_cap bft_vstore bft_result bft_regs bft_ctrl
+
+# Inferred register clock gates, for groups of at least this many bits
+# (runs/power.rst). An empty cell name leaves every enable as a multiplexer.
+REGISTER_CLOCK_GATE          ?=
+REGISTER_CLOCK_GATE_MIN_BITS ?= 8
