@@ -242,11 +242,27 @@ corner, with 1.5 mW per 256x64 macro and 0.8 mW per other macro.
 =================
 
 ``clk_core`` enters at mid-height on the west edge and runs as a trunk to the
-middle of the block before the tree is built. The macros' clock pins hang on
-the register tree, not on a tree of their own. Clock gates sit at each
-correlator lane group, the holding banks, the sorter, each SVD candidate slot
-and the stores. ``clk_sample`` gets a small tree at the notch's inner corner,
-and ``clk_reg`` one on the west edge.
+middle of the block before the tree is built. ``clk_sample`` gets a small tree
+at the notch's inner corner, and ``clk_reg`` one on the west edge.
+
+Every macro clock pin is gated in its SRAM wrapper. The gate passes an edge
+only in a cycle in which the macro is enabled: ``ce`` for the matrix and
+vector stores, and the write and read enables for a FIFO's two clocks. The
+macros' enables stay connected, so a macro sees the same accesses as with a
+free clock. The gates hang on the register tree, and the tree builder
+balances the gated macro pins against the registers.
+
+Clock gates in the RTL also sit at each correlator lane group, the holding
+banks, the sorter, each SVD candidate slot, the column stores and the
+SVD's sums, angle and apply units, whose gates are open while a rotation is
+in flight (*SVD engine and capacity unit*, section 10.1). Synthesis adds a
+gate to every group of 8 or more register bits that share a load enable,
+except the result and register port registers, which stay on free
+branches. Every gate is the kit's ``ICGx2_ASAP7_75t_L``, and its test
+enable is ``scan_en``, so every clock runs in the ``shift`` mode. The flow
+joins the test enables of the inferred gates, which synthesis ties low, to
+``scan_en`` when it swaps in the scan flops. The power that the gates save
+is recorded in the power record of release 1.1.
 
 9 Scan
 ======

@@ -329,6 +329,14 @@ of the column store. In a normalization pass the weights are cleared after
 the last row of A has entered the apply products, so the rows of V are
 written back unchanged.
 
+The sums, angle and apply units hold nothing from one rotation to the next:
+each of their registers is written at an offset of its rotation and read at
+a later offset of the same one. Each unit is therefore clocked through a
+gate that is open from the issue cycle until offset 38 of the last rotation
+in flight, and while the core reset is asserted, which clears their
+registered controls. Between refinements and in idle cycles of a
+refinement their registers hold.
+
 10.2 Issue
 ----------
 

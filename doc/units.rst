@@ -46,7 +46,10 @@ reset reaches its flops one cycle after the synchronizer output.
 3 Wrappers
 ==========
 
-Each wrapper holds exactly one cell or macro, so the flow finds it by module.
+Each wrapper holds one cell or one macro, so the flow finds it by module. An
+SRAM wrapper also holds the clock gate of each of its macro's clock pins.
+The gate passes an edge only in a cycle in which the macro is enabled, and
+its test enable is ``scan_en``.
 
 =======================  =====================================================
 Module                   Contents and ports
@@ -55,12 +58,16 @@ Module                   Contents and ports
 ``bft_sync``             two plain flops; ``clk``, ``d``, ``q`` (one bit)
 ``bft_clock_gate``       ``ICGx2_ASAP7_75t_L``; ``clk``, ``enable``,
                          ``scan_en``, ``gclk``
-``bft_ram_256x64``       ``fakeram_256x64``; ``clk``, ``ce``, ``we``,
-                         ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
-``bft_ram_128x64``       ``fakeram7_128x64``; same ports, ``addr[6:0]``
-``bft_regfile_64x64``    ``fakeregfile_64x64``; ``wclk``, ``wen``,
-                         ``waddr[5:0]``, ``wdata[63:0]``, ``rclk``, ``ren``,
-                         ``raddr[5:0]``, ``rdata[63:0]``
+``bft_ram_256x64``       ``fakeram_256x64`` and a gate enabled by ``ce``;
+                         ``clk``, ``scan_en``, ``ce``, ``we``, ``addr[7:0]``,
+                         ``wdata[63:0]``, ``rdata[63:0]``
+``bft_ram_128x64``       ``fakeram7_128x64`` and a gate; same ports,
+                         ``addr[6:0]``
+``bft_regfile_64x64``    ``fakeregfile_64x64``, a gate on ``wclk`` enabled by
+                         ``wen`` and one on ``rclk`` enabled by ``ren``;
+                         ``wclk``, ``wen``, ``waddr[5:0]``, ``wdata[63:0]``,
+                         ``rclk``, ``ren``, ``raddr[5:0]``, ``rdata[63:0]``,
+                         ``scan_en``
 =======================  =====================================================
 
 Read data of every macro is valid in the cycle after the address is presented
@@ -205,7 +212,8 @@ Port (svd)                 Dir     Meaning
 port takes the ``vs_wr_*`` signals, and its read port ``rd_en``, ``rd_sel``,
 ``rd_addr[6:0]`` and ``rd_data[63:0]`` (one cycle later) serves the result
 unit. A write and a read of the same macro in one cycle never happen, because
-writes wait for ``vs_wr_allow``; an assertion checks it.
+writes wait for ``vs_wr_allow``; an assertion checks it. Its ``scan_en``
+input reaches the wrappers' clock gates.
 
 ``bft_result`` takes ``win_*``, reads the winner's words from the vector store
 and drives ``res_valid``, ``res_last`` and ``res_data``. Its output

@@ -390,7 +390,8 @@ module bft #(
     .rd_en    (vs_rd_en),
     .rd_sel   (vs_rd_sel),
     .rd_addr  (vs_rd_addr),
-    .rd_data  (vs_rd_data)
+    .rd_data  (vs_rd_data),
+    .scan_en  (scan_en)
   );
 
   bft_result u_result (

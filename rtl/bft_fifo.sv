@@ -37,8 +37,6 @@ module bft_fifo (
   logic [15:0] drop_seen_bin;
   logic [15:0] drop_reported;
 
-  logic       wr_gclk;
-  logic       rd_gclk;
 
   // ---------------------------------------------------------------------------
   // Pointer crossings
@@ -134,20 +132,16 @@ module bft_fifo (
   // Macro
   // ---------------------------------------------------------------------------
 
-  // The macro's clock pins draw power on every edge, whatever the enables, so
-  // each clock is gated by its own enable.
-  bft_clock_gate u_wr_gate (.clk(clk_wr), .enable(write), .scan_en(scan_en), .gclk(wr_gclk));
-  bft_clock_gate u_rd_gate (.clk(clk_rd), .enable(read),  .scan_en(scan_en), .gclk(rd_gclk));
-
   bft_regfile_64x64 u_ram (
-    .wclk  (wr_gclk),
+    .wclk  (clk_wr),
     .wen   (write),
     .waddr (wr_bin[5:0]),
     .wdata (wr_data),
-    .rclk  (rd_gclk),
+    .rclk  (clk_rd),
     .ren   (read),
     .raddr (rd_bin[5:0]),
-    .rdata (rd_data)
+    .rdata   (rd_data),
+    .scan_en (scan_en)
   );
 
 endmodule

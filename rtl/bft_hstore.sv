@@ -54,7 +54,8 @@ module bft_hstore (
     assign enable = wr_en | rd_en | (host_go & (host_entry[3:1] == 3'(bank)));
 
     bft_ram_256x64 u_ram (
-      .clk   (clk),
+      .clk     (clk),
+      .scan_en (scan_en),
       .ce    (enable),
       .we    (wr_en),
       .addr  (address),

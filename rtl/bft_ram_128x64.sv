@@ -4,6 +4,7 @@
 
 module bft_ram_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [6:0]  addr,
@@ -11,8 +12,13 @@ module bft_ram_128x64 (
   output logic [63:0] rdata
 );
 
+  // The macro's clock pin draws its energy on every edge, enabled or not
+  logic gclk;
+
+  bft_clock_gate u_gate (.clk(clk), .enable(ce), .scan_en(scan_en), .gclk(gclk));
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (gclk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

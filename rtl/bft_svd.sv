@@ -214,6 +214,22 @@ module bft_svd (
   // Sums, angle and apply
   // ==========================================================================
 
+  // The three units carry an operation's data from its issue to its last
+  // stage and hold nothing between operations, so they are clocked only
+  // while one is in flight. They also run in reset, which clears their
+  // stage strobes. Each unit has its own gate to keep the trees behind them
+  // small.
+  logic datapath_enable;
+  logic sums_clk;
+  logic angle_clk;
+  logic apply_clk;
+
+  assign datapath_enable = read_active | (|stage) | rst;
+
+  bft_clock_gate u_sums_gate  (.clk(clk), .enable(datapath_enable), .scan_en(scan_en), .gclk(sums_clk));
+  bft_clock_gate u_angle_gate (.clk(clk), .enable(datapath_enable), .scan_en(scan_en), .gclk(angle_clk));
+  bft_clock_gate u_apply_gate (.clk(clk), .enable(datapath_enable), .scan_en(scan_en), .gclk(apply_clk));
+
   logic [127:0] read_head;
   logic [127:0] apply_head;
 
@@ -226,7 +242,7 @@ module bft_svd (
   logic signed [34:0] gamma_q;
 
   bft_svd_sums u_sums (
-    .clk     (clk),
+    .clk     (sums_clk),
     .row     ({read_head[32*read_q +: 32], read_head[32*read_p +: 32]}),
     .first   (stage[2]),
     .alpha   (alpha),
@@ -246,7 +262,7 @@ module bft_svd (
   logic [31:0] sigma;
 
   bft_svd_angle u_angle (
-    .clk      (clk),
+    .clk      (angle_clk),
     .stage    (stage[31:1]),
     .norm     (norm),
     .alpha    (alpha),
@@ -265,7 +281,7 @@ module bft_svd (
   );
 
   bft_svd_apply u_apply (
-    .clk      (clk),
+    .clk      (apply_clk),
     .row      ({apply_head[32*apply_q +: 32], apply_head[32*apply_p +: 32]}),
     .scale    (apply_scale),
     .shift_p  (shift_p),

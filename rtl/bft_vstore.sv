@@ -14,7 +14,9 @@ module bft_vstore (
   input  logic        rd_en,
   input  logic        rd_sel,
   input  logic [6:0]  rd_addr,
-  output logic [63:0] rd_data
+  output logic [63:0] rd_data,
+
+  input  logic        scan_en
 );
 
   logic [63:0] bank_data [2];
@@ -30,7 +32,8 @@ module bft_vstore (
     assign address = write ? wr_addr : rd_addr;
 
     bft_ram_128x64 u_ram (
-      .clk   (clk),
+      .clk     (clk),
+      .scan_en (scan_en),
       .ce    (write | read),
       .we    (write),
       .addr  (address),
