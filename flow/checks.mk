@@ -64,7 +64,7 @@ SCAN_CHAINS  = $(BLOCK_BUILD)/place/scan_chains.txt
 scan_shift: $(CHECK_MODELS)
 	$(call run_check,scan_shift,$(CHECK_LAYOUT_ENV) $(PYTHON) scripts/check_scan_shift.py $(SCAN_SOURCE) \
 	    --chains $(SCAN_CHAINS) --chain-count $(SCAN_CHAIN_COUNT) --models $(CHECK_MODELS) --bench $(SCAN_BENCH) \
-	    --work $(CHECKS_DIR)/scan_shift --simulate '$(CHECK_SIM_RUN)')
+	    --work $(CHECKS_DIR)/scan_shift --simulate '$(CHECK_SIM_RUN)' --scan-enable $(SCAN_ENABLE_PORT))
 
 # ---------------------------------------------------------------------------
 # SLVT share

@@ -17,6 +17,13 @@ STORAGE_CELL = re.compile(r"^(DFF|SDF|ASYNC_DFF)\w*_ASAP7_75t_\w+$")
 SCAN_CELL = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 RECORD_ROW = re.compile(r"^(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s+([01])$")
 RECORD_CHAIN = re.compile(r"^#\s*chain\s+(\d+)\s+(\S+)\s+(\d+)\s+flops,\s*output parity\s+([01])")
+CLOCK_GATE_CELL = re.compile(r"^ICGx\w*_ASAP7_75t_\w+$")
+BUFFER_CELL = re.compile(r"^(BUFx\w*|HB\d+xp\d+)_ASAP7_75t_\w+$")
+INSTANCE_BODY = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
+INPUT = re.compile(r"^\s*input\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", re.M)
+DRIVER_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 
 def item(ok, name, text):
@@ -59,6 +66,50 @@ def read_record(path):
     return rows, summary
 
 
+def read_connections(text):
+    """Pins of every cell instance, the net that drives each net, and the inputs"""
+    instances = {}
+    drivers = {}
+    for match in INSTANCE_BODY.finditer(text):
+        cell, name, body = match.group(1), plain(match.group(2)).strip(), match.group(3)
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: plain(net).strip() for pin, net in PIN.findall(body)}
+        instances[name] = (cell, pins)
+        for pin, net in pins.items():
+            if pin in DRIVER_PINS and net:
+                drivers.setdefault(net, []).append((name, cell, pin))
+    for match in ASSIGN.finditer(text):
+        drivers.setdefault(plain(match.group(1)).strip(), []).append(
+            ("assign", "assign", plain(match.group(2)).strip()))
+    return instances, drivers, set(INPUT.findall(text))
+
+
+def trace(net, instances, drivers, inputs, through_gates):
+    """Follows a net back through buffers, and clock gates if asked, to an
+    input port. Returns the port, or None and the reason that it stopped."""
+    seen = set()
+    while net not in inputs:
+        if net in seen:
+            return None, f"loop at {net}"
+        seen.add(net)
+        if re.fullmatch(r"\d*'[bh][01xz]+|[01]", net):
+            return None, f"tied to {net}"
+        found = drivers.get(net, [])
+        if len(found) != 1:
+            return None, f"net {net or '(unconnected)'} has {len(found)} drivers"
+        name, cell, pin = found[0]
+        if cell == "assign":
+            net = pin
+        elif BUFFER_CELL.match(cell) and pin == "Y":
+            net = instances[name][1].get("A", "")
+        elif through_gates and CLOCK_GATE_CELL.match(cell) and pin == "GCLK":
+            net = instances[name][1].get("CLK", "")
+        else:
+            return None, f"driven by {cell} {name} pin {pin}"
+    return net, ""
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan shift simulation of a stitched netlist")
     parser.add_argument("--netlist", help="stitched netlist")
@@ -71,6 +122,7 @@ def main():
     parser.add_argument("--simulate", required=True,
                         help="command template with {files}, {top}, {seed}")
     parser.add_argument("--chain-count", type=int, default=8)
+    parser.add_argument("--scan-enable", default="scan_en", help="scan enable port")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -149,6 +201,30 @@ def main():
     if not ok:
         finish(False, f"{len(missing)} flops on no chain, {len(unknown)} unknown")
 
+    # Clock gates: test enable from the scan enable port through buffers
+    # alone, and the root clock port of each gate for the shift simulation
+    instances, drivers, inputs = read_connections(pathlib.Path(args.netlist).read_text())
+    gates = sorted(name for name, (cell, _) in instances.items() if CLOCK_GATE_CELL.match(cell))
+    gate_roots = []
+    bad_enables = []
+    bad_clocks = []
+    for name in gates:
+        cell, pins = instances[name]
+        port, reason = trace(pins.get("SE", ""), instances, drivers, inputs, False)
+        if port != args.scan_enable:
+            bad_enables.append(f"{name} ({reason or 'from port ' + port})")
+        port, reason = trace(pins.get("CLK", ""), instances, drivers, inputs, True)
+        if port is None:
+            bad_clocks.append(f"{name} ({reason})")
+        gate_roots.append(port)
+    ok &= item(bool(gates) and not bad_enables, "gate test enables",
+               f"{len(gates) - len(bad_enables)} of {len(gates)} clock gates take {args.scan_enable} "
+               f"through buffers alone" + (f", first other {bad_enables[0]}" if bad_enables else ""))
+    ok &= item(bool(gates) and not bad_clocks, "gate clocks",
+               f"{len(gates) - len(bad_clocks)} of {len(gates)} clock gates traced to a clock port"
+               + (f", first other {bad_clocks[0]}" if bad_clocks else ""))
+    roots = sorted({port for port in gate_roots if port})
+
     # Chain description for the bench
     max_length = max(len(names) for _, names, _ in chains)
     lines = ["// Generated by scripts/check_scan_shift.py from " + args.chains,
@@ -167,6 +243,41 @@ def main():
     lines.append("    default: return 1'bx;")
     lines.append("  endcase")
     lines.append("endfunction")
+
+    # Rising edges of every gated clock and every root clock port, printed
+    # at the end of the run
+    if gates:
+        lines.append(f"wire [{len(gates) - 1}:0] gate_clock = {{\n    "
+                     + ",\n    ".join(f"dut.{verilog_name(name)}.GCLK" for name in reversed(gates)) + "};")
+    else:
+        lines.append("wire [0:0] gate_clock = 1'b0;")
+    if roots:
+        lines.append(f"wire [{len(roots) - 1}:0] root_clock = {{"
+                     + ", ".join(f"dut.{verilog_name(port)}" for port in reversed(roots)) + "};")
+    else:
+        lines.append("wire [0:0] root_clock = 1'b0;")
+    lines += ["int gate_rises [$bits(gate_clock)];",
+              "int root_rises [$bits(root_clock)];",
+              "logic [$bits(gate_clock) - 1:0] gate_clock_last = 'x;",
+              "logic [$bits(root_clock) - 1:0] root_clock_last = 'x;",
+              "always @(gate_clock) begin",
+              "  for (int gate = 0; gate < $bits(gate_clock); gate++)",
+              "    if (gate_clock_last[gate] === 1'b0 && gate_clock[gate] === 1'b1)",
+              "      gate_rises[gate]++;",
+              "  gate_clock_last = gate_clock;",
+              "end",
+              "always @(root_clock) begin",
+              "  for (int root = 0; root < $bits(root_clock); root++)",
+              "    if (root_clock_last[root] === 1'b0 && root_clock[root] === 1'b1)",
+              "      root_rises[root]++;",
+              "  root_clock_last = root_clock;",
+              "end",
+              "final begin",
+              "  for (int gate = 0; gate < $bits(gate_clock); gate++)",
+              "    $display(\"GATE %0d %0d\", gate, gate_rises[gate]);",
+              "  for (int root = 0; root < $bits(root_clock); root++)",
+              "    $display(\"ROOT %0d %0d\", root, root_rises[root]);",
+              "end"]
     (work / "scan_chains.svh").write_text("\n".join(lines) + "\n")
     files = [f"+incdir+{work}", args.bench, args.netlist, *args.models]
     (work / "files.f").write_text("\n".join(files) + "\n")
@@ -193,6 +304,22 @@ def main():
             ok &= item(reported[chain][0], f"chain {chain} {clock}", reported[chain][1])
         else:
             ok &= item(False, f"chain {chain} {clock}", "no result in the simulation log")
+
+    # Every gated clock rises on every rising edge of its root clock
+    gate_counts = {int(number): int(count) for number, count in re.findall(r"^GATE (\d+) (\d+)$", log, re.M)}
+    root_counts = {int(number): int(count) for number, count in re.findall(r"^ROOT (\d+) (\d+)$", log, re.M)}
+    short = []
+    for index, (name, port) in enumerate(zip(gates, gate_roots)):
+        root_count = root_counts.get(roots.index(port)) if port in roots else None
+        count = gate_counts.get(index)
+        if count is None or not root_count or count != root_count:
+            short.append(f"{name} rose {count if count is not None else 'never reported'}, "
+                         f"{port or 'no root'} {root_count if root_count is not None else 'not reported'}")
+    root_text = ", ".join(f"{port} {root_counts.get(number, 'not reported')}" for number, port in enumerate(roots))
+    ok &= item(bool(gates) and not short, "gates in shift",
+               f"{len(gates) - len(short)} of {len(gates)} gated clocks rise on every rising edge of their "
+               f"root clock ({root_text or 'no root clock'})" + (f", first other {short[0]}" if short else ""))
+
     summary_line = [line for line in log.splitlines() if line.startswith("SCAN ")]
     errors = re.findall(r"^(?:ERROR|Error|%Error|\S+:\d+: error:).*$", log, re.M)
     run_ok = bool(result.returncode == 0 and summary_line and summary_line[-1].startswith("SCAN PASS"))

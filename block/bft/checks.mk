@@ -32,3 +32,11 @@ SLVT_LIMIT         = 35
 # RTL of release 1.0. Later netlists are held to it and may fill it less.
 OUTLINE_UTILIZATION = 53
 FROZEN_OUTLINE      = 0,0 225.936,0 225.936,113.4 150.606,113.4 150.606,189 0,189
+
+# ---------------------------------------------------------------------------
+# Lockstep with release 1.0
+# ---------------------------------------------------------------------------
+
+.PHONY: lockstep
+lockstep:
+	tests/lockstep/run.sh
