@@ -92,7 +92,11 @@ set_layout_estimate -figures {aim 0.8}
 # Register groups that share a load enable get a clock gate in place of
 # their multiplexers, from a size where the gate and its tree pay off.
 if {$env(REGISTER_CLOCK_GATE) ne ""} {
-    set_clock_gating -cells $env(REGISTER_CLOCK_GATE) -min_bits $env(REGISTER_CLOCK_GATE_MIN_BITS)
+    set except {}
+    if {$env(REGISTER_CLOCK_GATE_EXCEPT) ne ""} {
+        set except [list -except $env(REGISTER_CLOCK_GATE_EXCEPT)]
+    }
+    set_clock_gating -cells $env(REGISTER_CLOCK_GATE) -min_bits $env(REGISTER_CLOCK_GATE_MIN_BITS) {*}$except
 }
 
 synthesize -effort $env(SYNTH_EFFORT) -stages [file join $out stages]
