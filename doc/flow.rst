@@ -150,7 +150,18 @@ Variable                Meaning
 ======================  ========================================================
 
 A block may also set ``DESIGN_JSON`` and ``LAYER_RC_FITTED`` (section 5),
-which ``flow/flow.mk`` sets only where ``block.mk`` has not.
+which ``flow/flow.mk`` sets only where ``block.mk`` has not, and the
+register clock gates that synthesis infers:
+
+================================  ==============================================
+Variable                          Meaning
+================================  ==============================================
+``REGISTER_CLOCK_GATE``           the kit's clock gate cell; empty for none
+``REGISTER_CLOCK_GATE_MIN_BITS``  fewest register bits that share an enable
+                                  and get a gate
+``REGISTER_CLOCK_GATE_EXCEPT``    registers that keep their multiplexers, as
+                                  ``unit/register`` patterns
+================================  ==============================================
 
 3.2 Block files
 ---------------
@@ -182,13 +193,16 @@ File                        Stage        Must do or set
 ``checks.mk``               own checks   ``CHECK_MACRO_MODELS``, ``XPROP_BENCH``,
                                          ``XPROP_ARGS``, ``SCAN_BENCH``,
                                          ``SCAN_CHAIN_COUNT``, ``SLVT_LIMIT``,
-                                         ``UTILIZATION_TARGET`` (a make include)
+                                         ``OUTLINE_UTILIZATION``,
+                                         ``FROZEN_OUTLINE`` (a make include)
 ``layer_rc_fitted.tcl``     set-up       optional, named by ``LAYER_RC_FITTED``
 ==========================  ===========  ===================================================
 
 After ``pins.tcl`` the floorplan stage cuts the outline's routing
-obstructions back around each pin, places taps every ``TAP_DISTANCE`` um and
-swaps every flop for its scan twin. Every clock-tree cell named in
+obstructions back around each pin, places taps every ``TAP_DISTANCE`` um,
+swaps every flop for its scan twin and joins the test enable of every clock
+gate to the scan enable port. Synthesis ties the test enables of the gates
+that it infers low, and the registers behind them would not shift. Every clock-tree cell named in
 ``cts.tcl`` must be on the set-up's clock buffer list, or the stage stops.
 
 4 Technology set-up

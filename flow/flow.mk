@@ -161,7 +161,8 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 SYNTH_INPUTS    = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) $(BLOCK_DIR)/block.mk \
                   $(SYNTH_TOOL_FILES) $(PLATFORM_STAMP)
 SYNTH_SETTINGS  = $(DESIGN_NAME) TAPS=$(TAPS) $(RESET_PORTS) $(SYNTH_KEEP_MODULES) $(SYNTH_TOOL_SETTINGS) \
-                  gate=$(REGISTER_CLOCK_GATE) gate_bits=$(REGISTER_CLOCK_GATE_MIN_BITS)
+                  gate=$(REGISTER_CLOCK_GATE) gate_bits=$(REGISTER_CLOCK_GATE_MIN_BITS) \
+                  gate_except=$(REGISTER_CLOCK_GATE_EXCEPT)
 
 $(SYNTH_STAMP): FORCE | $(PLATFORM_DONE)
 	@test -n "$(strip $(RTL_FILES))" || { echo "flow: $(DESIGN_JSON) lists no RTL files" >&2; exit 1; }

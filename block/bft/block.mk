@@ -45,6 +45,8 @@ SYNTH_KEEP_MODULES = bft_fifo bft_corr bft_tapsel bft_hstore bft_sort \
                      bft_svd bft_cap bft_vstore bft_result bft_regs bft_ctrl
 
 # Inferred register clock gates, for groups of at least this many bits
-# (runs/power.rst). An empty cell name leaves every enable as a multiplexer.
-REGISTER_CLOCK_GATE          ?=
+# (runs/power.rst). The port registers keep their multiplexers, so that
+# their clocks stay on the free tree near the clock's mean arrival.
+REGISTER_CLOCK_GATE          ?= ICGx2_ASAP7_75t_L
 REGISTER_CLOCK_GATE_MIN_BITS ?= 8
+REGISTER_CLOCK_GATE_EXCEPT   ?= u_result/res_* u_regs/reg_*

@@ -61,3 +61,54 @@ if {[llength $skipped] > 0} {
   error "scan_swap: [llength $skipped] sequential cells without a scan twin,\
          first [lindex $skipped 0]"
 }
+
+# ---------------------------------------------------------------------------
+# Clock gate test enables
+# ---------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it infers low, which would
+# stop the registers behind them in scan shift. Each one joins the scan
+# enable, and a tie cell left without loads goes.
+set joined 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(CLOCK_GATE_CELLS)} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    lappend tie_nets $net
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+}
+set removed 0
+foreach net [lsort -unique $tie_nets] {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach driver $drivers {
+      if {![string match TIE* [[$driver getMaster] getName]]} {
+        error "scan_swap: [$net getName] held a clock gate's test enable and is driven by\
+               [$driver getName], not a tie cell"
+      }
+      odb::dbInst_destroy $driver
+      incr removed
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan_swap: $joined clock gate test enables joined to $::env(SCAN_ENABLE_PORT),\
+      $removed tie cells removed"
