@@ -174,11 +174,9 @@ With the block's derates the spread at SS is 74.0 ps (input) and 67.0 ps
 24.8 ps (output) on ``clk_reg``.
 
 The sign-off command's ``clocks`` check passed on the closure run of commit
-``13a811c`` (22 of 22 items). It takes its own clock arrivals and mean, so
-its figures are not those of the table above. The table gives its port skew
-in function mode, the largest offset of a port register's arrival from the
-clock's mean arrival, with the arrival of the register that sets it
-(Worst).
+``13a811c`` (22 of 22 items). The table gives its port skew in function
+mode, the largest offset of a port register's arrival from the clock's mean
+arrival, with the arrival of the register that sets it (Worst).
 
 ==============  ======  =========  =========  ===========  =========  ==========
 Clock           Corner  Registers  Mean (ps)  Worst (ps)   Skew (ps)  Limit (ps)
@@ -198,6 +196,27 @@ The worst register is ``u_svd.u_apply.u_s_i_q_q.low[13]`` on ``clk_core``,
 ``rx_data_q[171]`` on ``clk_sample`` and ``u_regs.reg_rdata[29]`` on
 ``clk_reg``, at every corner. In scan shift mode the check counts 114, 262
 and 79 port registers, reads the same skews and allows 500 ps.
+
+The check's means lie 2.1 to 4.7 ps below those of section 2.1, although
+both average the same registers (14,389, 505 and 88) at the midpoint of
+each one's early and late rising arrival. The two read different
+extractions of the same layout. The check extracts the layout itself and
+gives each via the kit's resistance (17.2 ohm on V1 to V3, 11.8 ohm on V4
+and V5, 8.2 ohm on V6 and V7). The latency script reads the finishing
+stage's extraction, which the timing views also read. The technology LEF
+gives vias no resistance, so the router's extractor applies its own, about
+28 ohm on V1 to V3 and 21 ohm on V4 and V5 (*Correlation with the routed
+block*, section 3.2). That extraction holds 30% more resistance and 10%
+more capacitance over all nets, and puts every register's arrival at SS 1
+to 7 ps later. The check also keeps the block's derates in place, which
+moves the midpoints up by at most 0.5 ps.
+
+On the release 1.0 layout (commit ``1cd0273``, the layout of ``13a811c``)
+the latency script, given the check's SPEF of each corner, read all nine of
+the check's means to within 0.1 ps with derates. Given the finishing
+stage's extraction redone with the kit's via resistance, it read 330.6 ps
+for ``clk_core`` at SS, 1.1 ps under the check, which is what the two
+extractors differ by.
 
 3 Resets
 ========

@@ -121,6 +121,31 @@ slack_correlation:
 	    --count 200 --work $(CHECKS_DIR)/slack_correlation --tool '$(CHECK_LAYOUT_RUN)')
 
 # ---------------------------------------------------------------------------
+# Hold paths
+# ---------------------------------------------------------------------------
+
+# Worst hold paths of the final layout at FF, one file a mode, scan inputs
+# apart from the other endpoint pins
+HOLD_DIR    ?= $(BLOCK_BUILD)/final
+HOLD_LAYOUT ?= $(BLOCK_BUILD)/final/$(DESIGN_NAME).odb
+HOLD_SPEF   ?= $(BLOCK_BUILD)/final/$(DESIGN_NAME)_FF.spef
+HOLD_LIBS   ?= $(FF_LIB_FILES)
+HOLD_FILES   = $(foreach mode,$(MODES),$(HOLD_DIR)/hold_paths_$(mode).txt)
+
+$(HOLD_DIR)/hold_paths_%.txt: FORCE
+	@mkdir -p $(HOLD_DIR)
+	@rm -f $@
+	env STAGE_INPUT=$(HOLD_LAYOUT) HOLD_MODE=$* HOLD_SDC=$(filter %_$*.sdc,$(SDC_FILES)) \
+	    HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$@ THREADS=$(CHECK_THREADS) LIB_FILES="$(HOLD_LIBS)" \
+	    $(CHECK_LAYOUT_RUN) scripts/hold_paths.tcl > $(@:.txt=.log) 2>&1 \
+	    || { tail -20 $(@:.txt=.log) >&2; exit 1; }
+	@test -s $@
+
+.PHONY: hold-paths
+hold-paths: $(HOLD_FILES)
+	@cat $(HOLD_FILES)
+
+# ---------------------------------------------------------------------------
 # Pins on the die edge
 # ---------------------------------------------------------------------------
 

@@ -357,8 +357,9 @@ whose routing settings are those of the closure.
 =============
 
 ``scripts/worst_paths.py`` read the sign-off command's timing reports of the
-closure run. The five worst setup paths at SS and hold paths at FF of each
-mode are:
+closure run (``41f7f14``) and of the release 1.0 run (``1cd0273``), whose
+layouts are the same, and found the same paths and figures in both. The five
+worst setup paths at SS of each mode are:
 
 .. code-block:: text
 
@@ -368,33 +369,114 @@ mode are:
         117.9 ps  clk_core     u_svd.u_angle.coef_s_q[36]     -> u_svd.u_apply.u_s_q_p_q.low[24]
         122.9 ps  clk_core     u_svd.u_apply.u_u_p_q.high[0]  -> u_svd.u_apply.u_u_p_q.product[32]
         124.5 ps  clk_core     u_svd.u_apply.row_s_i[56]      -> u_svd.u_apply.u_s_i_q_q.high[24]
-   func FF hold
-          8.5 ps  clk_core     u_svd.g_slot[1].u_store.g_column[1].a_rows[1][14] -> u_svd.g_slot[0].u_store.g_column[1].v_rows[1][14]
-          9.6 ps  clk_core     u_svd.g_slot[1].u_store.g_column[3].v_rows[2][24] -> u_svd.g_slot[0].u_store.g_column[1].v_rows[2][30]
-          9.6 ps  clk_core     u_svd.u_angle.u_square_h_i.product[3] -> u_svd.u_angle.u_square_h_q.product[2]
-          9.6 ps  clk_core     u_svd.u_preload.rows[0][96]    -> u_svd.u_preload.rows[0][22]
-          9.6 ps  clk_core     u_svd.u_preload.rows[1][81]    -> u_svd.u_preload.rows[3][81]
    shift SS setup
         946.8 ps  path delay   u_regs.hold_wdata[11]          -> u_regs.cmd_wdata[11]
         962.5 ps  path delay   u_regs.core_rdata[16]          -> u_regs.reg_rdata[16]
         973.9 ps  path delay   u_regs.hold_wdata[9]           -> u_regs.cmd_wdata[9]
         978.1 ps  path delay   u_regs.core_rdata[23]          -> u_regs.reg_rdata[23]
         981.0 ps  path delay   u_regs.hold_index[1]           -> u_regs.cmd_index[1]
-   shift FF hold
+
+The register suffixes ``$_DFF_P_`` and the like are left out here and
+below. The setup paths in function mode are the SVD's pipelined products in
+the apply and angle units, from the registered partial products (``high``,
+``low``) to the product register, and from the rotation coefficients into
+the next partial products. The arithmetic depth of one pipeline stage limits
+them. In shift mode the worst setup paths are the register port's
+clock-domain crossings under their ``set_max_delay`` of 1.176 ns, far from
+binding.
+
+7.1 Scan-chain hops
+-------------------
+
+The sign-off command's hold reports give five paths for each clock at FF.
+With ``--split-hold`` the script sorts them by the pin that each path ends
+on. In both modes the five worst, all on ``clk_core``, end on a scan input:
+
+.. code-block:: text
+
+   func FF hold, scan pins (7 of 15 reported paths)
+          8.5 ps  clk_core     u_svd.g_slot[1].u_store.g_column[1].a_rows[1][14] -> u_svd.g_slot[0].u_store.g_column[1].v_rows[1][14]
+          9.6 ps  clk_core     u_svd.g_slot[1].u_store.g_column[3].v_rows[2][24] -> u_svd.g_slot[0].u_store.g_column[1].v_rows[2][30]
+          9.6 ps  clk_core     u_svd.u_angle.u_square_h_i.product[3] -> u_svd.u_angle.u_square_h_q.product[2]
+          9.6 ps  clk_core     u_svd.u_preload.rows[0][96]    -> u_svd.u_preload.rows[0][22]
+          9.6 ps  clk_core     u_svd.u_preload.rows[1][81]    -> u_svd.u_preload.rows[3][81]
+   shift FF hold, scan pins (7 of 15 reported paths)
           8.5 ps  (the same five paths as in func)
 
-The register suffixes ``$_DFF_P_`` and the like are left out. The setup
-paths in function mode are the SVD's pipelined products in the apply and
-angle units, from the registered partial products (``high``, ``low``) to the
-product register, and from the rotation coefficients into the next partial
-products. The arithmetic depth of one pipeline stage limits them. The hold
-paths are register-to-register moves inside the SVD's column stores and
-preloads with little logic between the registers. The repairs at the clock
-tree and global route (margins 10 and 5 ps) left them at 8.5 to 9.6 ps, on
-top of the 8 ps hold uncertainty of the constraints. In shift mode the
-worst setup paths are the register port's clock-domain crossings under
-their ``set_max_delay`` of 1.176 ns, far from binding, and the worst hold
-paths are the same five as in function mode.
+Each of them is a hop of a scan chain, from one flop's ``QN`` straight to
+the ``SI`` pin of the next flop, with no cell between. The chains are
+stitched by location after placement, so a hop joins neighbouring flops of
+unrelated function, such as the ``a_rows`` store of one SVD slot and the
+``v_rows`` store of the other.
+
+The hops are timed in function mode too. The kit's scan flop has two hold
+arcs on ``SI`` that are conditioned on ``SE`` and a third with no
+condition, and the timer keeps that third arc when ``scan_en`` is held at 0.
+The ``D`` pin has the same third arc, so shift mode times the functional
+paths as well. Both modes have the same clock tree and the same 8 ps hold
+uncertainty, and the sign-off gives every hold endpoint of function mode
+the same slack in shift mode but two scan inputs, which have 3 to 4 ps more
+there (over 20 ps in both).
+
+A hop's data path is the launching flop's clock-to-output delay alone,
+about 30 ps at FF. The capture flop's late clock arrival, less the
+reconvergence credit, plus the 8 ps uncertainty and about 7 ps of library
+hold time, leaves the worst hop 8.5 ps. Of the 14,982 scan inputs, 19 have
+under 10 ps.
+
+7.2 Functional hold paths
+-------------------------
+
+The reports hold too few paths for the worst functional ones, as the five
+of ``clk_core`` are all hops. ``scripts/hold_paths.tcl`` therefore timed
+every hold endpoint of the final layout at FF, with the sign-off command's
+own extraction and each mode's constraints, and listed the worst of each
+class of endpoint pin. It was run in OpenROAD on the final DEF of the
+release run, with the sign-off command's copy of the kit's Liberty, and the
+same session gave the sign-off's slack at every hold endpoint of both modes
+to within 0.05 ps. Of the 31,022 endpoints of function mode, 14,982 are
+scan inputs, 15,941 are functional pins (``D``, clock-gate enables and
+macro data, address and enable pins) and 99 are output ports, which the
+script leaves out. The sign-off's copy leaves out the ``when`` condition of
+the clock gates' CLK to GCLK arc. With the flow's own Liberty, which keeps
+it, OpenROAD timed only 14,293 of the 31,030 hold endpoints of shift mode.
+
+The five worst functional hold paths are the same in both modes, with the
+same slack.
+
+=====  ====================================================  =================================================  ============
+Slack  Start                                                 End (``D`` pin)                                    Limit
+(ps)
+=====  ====================================================  =================================================  ============
+10.4   ``sync_delay[12]`` (input)                            ``report_delay[12]``                               input budget
+10.4   ``rx1_data[63]`` (input)                              ``rx_data_q[127]``                                 input budget
+10.5   ``reg_addr[9]`` (input)                               ``u_regs.hold_index[7]``                           input budget
+10.6   ``g_fifo[2].u_fifo.g_drop_sync[5].u_drop_sync.meta``  ``g_fifo[2].u_fifo.g_drop_sync[5].u_drop_sync.q``  flop to flop
+10.7   ``u_svd.u_angle.signs_8[1]``                          ``u_svd.u_angle.signs_9[1]``                       flop to flop
+=====  ====================================================  =================================================  ============
+
+An input path starts at the input budget's minimum delay of 0, taken at the
+early clock arrival of the budget's reference register. The capture
+register's late arrival comes 31 ps (``clk_core``), 12 ps (``clk_sample``)
+and 14 ps (``clk_reg``) after it, and a port path gets no reconvergence
+credit. The hold repair put a hold buffer (``HB1xp67`` or ``HB2xp67``) on
+each of these inputs, which leaves them at 10.4 to 10.5 ps. The two
+flop-to-flop paths, the second stage of a drop-count synchronizer and one
+stage of the angle unit's sign pipeline, run from one flop's ``QN`` through
+one inverter to the next flop's ``D``, about 35 ps at FF against 30 ps for
+a hop. The repairs at the clock tree and global route (margins 10 and 5 ps)
+treat scan inputs and functional pins alike, and the worst of the two
+classes lie 1.9 ps apart.
+
+The script also runs in the router's own timer, whose figures differ from
+the sign-off's. Paths from a register agree within 0.1 ps up to 15 ps of
+slack, and read up to 2.2 ps lower up to 20 ps and up to 15.6 ps lower over
+all. Input paths read up to 8.6 ps lower. Each input budget counts from the
+register that the session picks as the one nearest the clock's mean, and
+for ``report_delay[12]`` the router picks a register whose early arrival is
+1.0 ps earlier, so it reads 9.4 ps. Output ports read up to 18.2 ps lower.
+The larger differences were not traced, and the figures above are therefore
+those of the OpenROAD run.
 
 8 Not checked or still open
 ===========================

@@ -8,6 +8,11 @@ read_db $::env(STAGE_INPUT)
 # Functional mode with the propagated tree and this corner's extraction only
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+
+# The finishing stage's extraction prices vias higher than the sign-off's
+# own, which sets the kit's via resistance, so its arrivals are 1 to 7 ps
+# later at SS. With LATENCY_SPEF set to the sign-off's SPEF, the means are
+# those of the sign-off.
 read_spef $::env(LATENCY_SPEF)
 
 set corner $::env(LATENCY_CORNER)
