@@ -25,7 +25,7 @@ import tomllib
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
-CLOCK_BUF = re.compile(r"^(BUF|INV|HB)")
+CLOCK_TREE = re.compile(r"^(clkbuf_|clock_macro|clk_\w+_trunk)")
 
 
 def fail(text):
@@ -132,6 +132,8 @@ def main():
             elif CLOCK_GATE.match(cell):
                 kind = "clock gate"
                 gates[unit] += 1
+            elif CLOCK_TREE.match(instance.split(".")[-1]):
+                kind = "clock tree"
             elif cell.startswith(("FILLER", "DECAP", "TAPCELL")):
                 kind = "fill"
             else:
@@ -158,10 +160,14 @@ def main():
     print()
     print("Units (mW; the macros without their stated power)")
     print()
-    print(f"  {'unit':24s} {'all':>8s} {'macros':>8s} {'registers':>9s} {'gates':>7s} {'logic':>8s} {'leakage':>8s}")
+    print(f"  {'unit':24s} {'all':>8s} {'macros':>8s} {'registers':>9s} {'gates':>7s} {'tree':>7s} "
+          f"{'logic':>8s} {'leakage':>8s}")
     for unit, bucket in sorted(units.items(), key=lambda item: -item[1]["all"]):
         print(f"  {unit:24s} {bucket['all']:8.3f} {bucket['macro']:8.3f} {bucket['register']:9.3f} "
-              f"{bucket['clock gate']:7.3f} {bucket['logic']:8.3f} {bucket['leakage']:8.3f}")
+              f"{bucket['clock gate']:7.3f} {bucket['clock tree']:7.3f} {bucket['logic']:8.3f} {bucket['leakage']:8.3f}")
+    tree = sum(bucket["clock tree"] for bucket in units.values())
+    gate = sum(bucket["clock gate"] for bucket in units.values())
+    print(f"\n  clock tree buffers {tree:.3f} mW, clock gates {gate:.3f} mW")
     print()
     print("Macros (mW; enable duty = share of time the enable is high)")
     print()
