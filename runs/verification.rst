@@ -227,3 +227,179 @@ The sign-off equiv check fails on any undecided point and printed no note of
 random runs. The drop count of the final netlist is therefore proved equal
 to the RTL with scan enable at 0, its functional value. The rtl check's own
 note stays as it is.
+
+4 Proofs of mutants 93 and 94 by model checking
+===============================================
+
+Both mutants were taken again with the open model checker (SymbiYosys on
+Yosys, with ABC and Yices). The proofs are under ``tests/formal/`` and run
+with one command, which exits with 1 unless every named proof passes::
+
+    tests/formal/run.sh [ctrl_pairs] [m94] [m93] [m94z]
+
+Without arguments it runs ``ctrl_pairs``, ``m94`` and ``m93``, on one thread
+each and at most two at a time, in ``build/formal`` (``WORK_DIR`` moves it).
+The table gives the outcome.
+
+======  ==================================================  ========================  ==========
+Mutant  Method                                              Verdict                   Wall time
+======  ==================================================  ========================  ==========
+94      signal pairing, then k-induction of ``drain_last``  proved equivalent         30 s
+93      signal pairing, then PDR on the lane's outputs      undecided (time-out)      1,204 s
+======  ==================================================  ========================  ==========
+
+Mutant 94 is proved equivalent by model checking. Mutant 93 is not proved
+and stays a survivor that rests on the reasoning in section 2. The sign-off
+mutants check counts both as survivors in any case, because it does not read
+these proofs.
+
+4.1 Model
+---------
+
+``prepare.py`` copies the correlator's three RTL files and the tap select
+from ``rtl/`` and writes the mutant copy, with its module names given the
+suffix ``_mut``. Every edit names the frozen text that it replaces and stops
+the run if that text is not found exactly once. Mutant 93 is carried to lane
+0 of chain 3 by a parameter that is 0 in every other lane.
+
+The correlator runs on ``clk_core`` alone. Every register of ``bft_corr``,
+``bft_corr_chain`` and ``bft_corr_lane`` is on ``clk`` or on a clock gate
+of ``clk``, so the proofs use one clock (``multiclock off``). Each clock
+gate is replaced in the copies by an enable on ``clk``. The cell's latch
+passes ``ENA | SE`` while the clock is low, so with ``scan_en`` at 0 the
+gated register loads in exactly the cycles in which the enable is high.
+``prepare.py`` stops if a gate or its clock does not have the expected form.
+The ten gates of the four files are converted.
+
+The two copies power up in the same state. The 241 registers and memories
+of the correlator are listed from the elaborated unit and assumed equal in
+the first step, in which ``rst`` is held. From the second step on, ``rst``
+and every input are free, and ``scan_en`` is 0. ``TAPS`` is 2, as in the
+block.
+
+4.2 Mutant 94
+-------------
+
+Mutant 94 changes only the load of ``pairs_held`` in ``bft_corr``, which
+feeds only ``drain_last``. The proof has two steps.
+
+``corr_equiv.ys`` pairs every signal of the frozen and mutant correlators by
+name, apart from ``pairs_held`` and ``drain_last``, and proves each pair
+equal whenever the pairs that feed it were equal in the cycle before
+(``equiv_simple`` and ``equiv_induct``). From one power-up state this holds
+in every cycle, for any inputs and without a reset. The pairs are signal
+bits, and every register and memory bit of the correlator but
+``pairs_held`` is among them. It printed::
+
+    Found 9120 $equiv cells in equiv:
+      Of those cells 9120 are proven and 0 are unproven.
+      Equivalence successfully proven!
+
+Every output of the correlator other than ``drain_last`` is among these
+pairs, ``drain_pair`` included. The second step (``mutants.sby``, task
+``m94``, ``corr_miter.sv``) takes ``drain_pair`` as equal, leaves the drain
+controls free, and proves by k-induction of depth 3 (smtbmc with Yices) that
+``drain_last`` is equal in every cycle with ``drain_ready``. Two invariants
+are proved with it. The mutant's ``pairs_held`` is the ``field_pairs`` of the
+cycle before (0 after a reset), and the frozen ``pairs_held`` equals that
+value while ``field_active`` is high. SymbiYosys printed::
+
+    summary: engine_0 (smtbmc yices) returned pass for basecase
+    summary: engine_0 (smtbmc yices) returned pass for induction
+    summary: successful proof by k-induction.
+    DONE (PASS, rc=0)
+
+The second step assumes that ``field_pairs`` changes only in a cycle with
+``field_start``, or in the cycle after a reset. The control unit loads both
+registers from one condition, but loads ``field_pairs`` during a reset as
+well. ``ctrl_pairs.sby`` proves this on ``bft_ctrl`` with all its inputs
+free and from any state (ABC PDR, under 1 s). The control unit's own
+assertions are left out of that run, because they assume a driven bench.
+
+The unit of the proof is ``bft_corr``. Its outputs go only to the tap select
+and the control unit, and the tap select reads ``drain_last`` only when it
+takes a drain with ``drain_ready`` high (the pair and last flag register in
+``bft_tapsel.sv``). That use was read from the RTL and is not part of the
+proof. With it, the block's outputs are the same for the mutant as for the
+frozen design, from one power-up state and a reset.
+
+4.3 Mutant 93
+-------------
+
+Mutant 93 changes only lane 0 of chain 3, so ``lane_miter.sv`` places a
+mutant lane beside that lane of the frozen correlator and gives it the
+frozen lane's inputs. The frozen tap select drives the drain, with its tap
+choice (``chosen_tap``) left free, because it depends on the data and a free
+value covers every order in which taps can be read. The mutant lane's
+outputs are checked in the cycles in which the chain uses them. These are
+``collision`` in every cycle, ``entry_full`` while the other lane of the
+chain is full, and ``bank_head`` when the drain register of chain 3 takes
+tap 0. While the checks hold, the rest of the mutant block stays equal to
+the frozen block, so these inputs are the ones that the mutant lane would
+take in the block.
+
+``lane_equiv.ys`` first pairs the signals of the two lanes as for mutant
+94, with ``spread_write``, ``bank``, ``entry_full`` and the signals computed
+from them left out, and proves every pair equal (508 of 508 signal bits).
+The miter takes the equality of the paired lane registers as given.
+``slot_real`` and ``sum_real`` are not among them, because the mutant lane
+does not read them and its copies are removed as unused. ABC PDR then ran on
+the remaining problem (1,341 latches) with a time-out of 1,200 s and
+ended::
+
+    summary: Elapsed clock time [H:MM:SS (secs)]: 0:20:01 (1201)
+    summary: engine_0 (abc pdr) did not return a status
+    DONE (TIMEOUT, rc=8)
+
+Earlier attempts gave no verdict either. The same miter without the
+equalities of the first step reached the time-out of 1,200 s. Miters of
+two whole correlators on one tap select, whose copies powered up in
+unrelated states, were stopped after about four minutes for both mutants.
+For mutant 94, PDR on a miter of the two whole correlators and k-induction
+with the equality of every register as an invariant were each stopped after
+about four minutes, before the two-step proof above was written.
+
+A bounded check of the lane miter with ABC ``bmc3`` (a scratch variant of
+task ``m93``, run with a first equality list that still included
+``slot_real`` and ``sum_real``) found no difference in the first 159 cycles
+after the reset and then reached its time-out of 1,500 s. That depth reaches
+subfield P only in a field of 0 pairs, which the control unit refuses, and
+not a field of one pair with its drain, so it adds little and is no proof.
+
+Mutant 93 therefore stays unproved. ``run.sh m93`` fails on the time-out,
+which is the intended verdict of an undecided proof.
+
+4.4 Checks on bad inputs
+------------------------
+
+Each check was seen to fail once on a bad input, as the table lists.
+
+=============================================  ===========================================================
+Bad input                                      Result
+=============================================  ===========================================================
+``m94z``, the condition of line 125 held at 0  fails in the base case at step 2, on the invariant of the
+                                               mutant's ``pairs_held`` (``run.sh m94z`` exits with 1)
+``corr_equiv.ys`` with an empty skip list      9 of 9,130 pairs unproven, all bits of ``pairs_held``,
+                                               exit 1
+``lane_equiv.ys`` without the bank words       136 of 644 pairs unproven, all bits of ``bank``, exit 1
+``ctrl_pairs.sv`` without the reset exemption  assertion fails at step 1, where a reset loads
+                                               ``field_pairs`` without ``field_start``
+=============================================  ===========================================================
+
+4.5 Run times
+-------------
+
+The times below were taken with one thread per proof. The first row ran the
+two proofs side by side.
+
+==================================  ==========  ==================
+Command                             Wall time   Result
+==================================  ==========  ==================
+``run.sh ctrl_pairs m94``           30 s        PASS
+``run.sh m94z``                     27 s        FAIL (intended)
+``run.sh m93``                      1,204 s     FAIL (time-out)
+==================================  ==========  ==================
+
+``ctrl_pairs`` takes under 1 s. None of the proofs is part of CI, and the
+default run takes about 20 minutes because of ``m93``. The PDR step of
+``m93`` was not run on a bad input, because it never reached a verdict.
