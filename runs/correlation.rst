@@ -370,3 +370,29 @@ were settled at the closure (section 5, and the record *Closure*, section
   The clock estimate takes the mean of M5 and M6, whose fit holds signal
   wires at default spacing.
 * Every run left 531 detailed-route violations.
+
+7 Release 1.1
+=============
+
+The clock gates of release 1.1 change every layout, so the stage margins
+were measured again by their written rule on three layouts of the
+candidate's inputs (the layout of commit ``8d6debc``), drawn with placement
+seeds 1, 2 and 3 (``make finish BUILD_DIR=build/s2 PLACE_SEED=2`` and so
+on), each followed by ``make slack_correlation``. All three passed, with
+the worst global-route differences -19.2, -12.2 and -20.5 ps.
+``scripts/margin_rule.py`` pooled the 600 differences of each stage (ps):
+
+===========================  =========  ======  ====  ======  ======  ========  ======  ====  ======
+Estimate against routed      Endpoints  Mean    SD    Min     Max     Mean+3SD  Worst   Rule  In use
+===========================  =========  ======  ====  ======  ======  ========  ======  ====  ======
+placement, routed netlist    600        +30.4   10.3  +0.9    +65.7   61.2      +65.7   70    70
+clock tree, routed netlist   600        +0.1    8.5   -26.5   +14.2   25.6      +14.2   30    30
+global route                 600        -4.9    3.5   -20.5   +4.4    5.6       -20.5   25    30
+===========================  =========  ======  ====  ======  ======  ========  ======  ====  ======
+
+Each rule lies at or under the margin in use, so the margins of release 1.0
+stay, and the layouts that they drew stand. The worst hold at FF in the
+flow's own timing fell from 10.0 ps after the clock tree to 7.2, 9.1 and
+2.7 ps on the finished layouts, within the tree's hold margin of 10 ps,
+and by at most 4.6 ps from global route, within its margin of 5 ps. The
+sign-off read +5.4 ps of hold on seed 1.

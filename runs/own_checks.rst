@@ -28,11 +28,15 @@ Key                       Reads                             Rule
 ``scan_shift``            final netlist (else the latest    every chain shifts three patterns out after
                           stitched layout), chain record    exactly its length with its parity, and
                                                             every flop holds its bit and shifts on its
-                                                            chain's clock
+                                                            chain's clock; every clock gate's test
+                                                            enable comes from ``scan_en`` and its
+                                                            clock pulses with its port in shift
 ``slvt_share``            final netlist, else the latest    SLVT instances at most 35 % of standard
                           layout or synthesis               cells, fill and taps left out
-``utilization``           floorplan DEF, cell LEF sizes     cell, tap and macro area over the L core
-                                                            within 53.0 +/- 0.5 %
+``utilization``           floorplan DEF, cell LEF sizes     the die is the frozen outline, and cell,
+                                                            tap and macro area fill at most 53.5 % of
+                                                            its L core (the outline was derived at
+                                                            53 %)
 ``rc_correlation``        routed database, kit extraction   fitted R and C per um of M2 to M7 within
                           rules, layer RC file              10 % of the values used before extraction
 ``slack_correlation``     final database and SPEF, global-  each of the 200 worst routed setup
@@ -105,10 +109,14 @@ with cells from Liberty functions is not needed at this size.
 against those on its SLVT and LVT lists. Macros and fill and tap cells of
 either flavour are left out, and a cell on neither list fails the check.
 ``utilization`` takes cell sizes from the LEF and everything else from the
-floorplan DEF. The core is the die polygon moved in by the row margin, which
-must be equal on all four sides. The tolerance of 0.5 points covers the
-snapping of the outline and the notch to the 0.054 um site and 0.27 um row
-grid (under 0.2 points) and the taps, which the floorplan only estimates.
+floorplan DEF. The die must have the six corners of the frozen outline
+(``FROZEN_OUTLINE`` in ``block/bft/checks.mk``). The core is the die polygon
+moved in by the row margin, which must be equal on all four sides. The
+outline was derived at 53% starting utilization with the release 1.0
+netlist, and a later netlist may fill it less but not more. The tolerance of
+0.5 points above 53% covers the snapping of the outline and the notch to the
+0.054 um site and 0.27 um row grid (under 0.2 points) and the taps, which
+the floorplan only estimates. The check reports the netlist's utilization.
 
 3 Results on the block
 ======================
@@ -155,7 +163,12 @@ Key                       Bad input                                             
 ``slvt_share``            synthesized netlist with every LVT cell renamed to     ``slvt_share: FAIL 100.00 % SLVT (64971 of 64971
                           its SLVT twin                                          cells, limit 35 %)``
 ``utilization``           floorplan DEF with the notch taken out of the die      ``FAIL outline 4 vertices ... not an L``,
-                                                                                 ``utilization: FAIL 45.57 % of the L core``
+                          (the check before release 1.1)                         ``utilization: FAIL 45.57 % of the L core``
+``utilization``           a frozen outline 1 um taller than the die, and         ``FAIL outline ... not the frozen outline``;
+                          separately a derived utilization of 52 %               ``FAIL utilization ... 52.80 %, at most 52.5``
+``scan_shift``            release 1.0 final netlist with the test enable of      ``gate test enables`` 84 of 85 and ``gates in
+                          one FIFO read gate tied to 0 (the check before         shift`` 84 of 85 failed; the check before them
+                          release 1.1 passed it)                                 passed (*Lockstep*, section 6)
 ``rc_correlation``        fitted layer RC with the M4 capacitance raised 15 %    ``FAIL M4 ... +15.0%``, ``rc_correlation: FAIL
                           (the unchanged fitted file passes at 0.0 %)            largest difference 15.0 %``
 ``slack_correlation``     the margins as they stand (10 ps); with 20 ps the      ``slack_correlation: FAIL largest difference

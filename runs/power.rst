@@ -293,3 +293,144 @@ and its test enable is ``scan_en``, so every gate passes the clock in the
 The clock tree builder balances the gated branches against the free ones,
 as it did for the FIFO macros' gates in release 1.0, so the macros no
 longer need leaf buffers of their own.
+
+3 Release 1.1
+=============
+
+3.1 Runs
+--------
+
+Each measure was judged on a finished layout by the sign-off's power check
+(``signoff run ... --only power,clocks,slack,electrical``), whose figures
+are quoted below. The table lists the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Measures
+     - Power (mW)
+     - Setup, hold at sign-off (ps)
+   * - Release 1.0 (``1cd0273``, release run)
+     - none
+     - 67.91
+     - +110.8, +8.5
+   * - 1.1 working layout, 12-25 10:31
+     - 1 and 3, with one gate for the three SVD units and no
+       inferred gates (the RTL of ``036882d`` before the review's
+       findings G1 and G3 were taken in)
+     - 41.15
+     - +113.9, +8.3
+   * - 1.1 candidate (``8d6debc``, the layout of ``b6aee32``)
+     - 1, 2 and 3, with a gate for each SVD unit that also runs in reset
+     - 39.03
+     - +157.0, +5.4
+   * - Candidate with a clock tree of smaller buffers (measure 4,
+       not kept)
+     - 1, 2 and 3; tree buffers up to ``BUFx12f`` with a slew aim of
+       60 ps
+     - 39.06
+     -
+
+All four checks passed on each 1.1 layout. The goal of 45 mW is met
+with 6.0 mW to spare.
+
+3.2 Groups and units
+--------------------
+
+The sign-off's groups of the candidate against release 1.0 (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0
+     - 1.1
+     - Change
+   * - Macros, stated power
+     - 16.80
+     - 16.80
+     - 0
+   * - Macros, Liberty clock pins and leakage
+     - 33.96
+     - 11.18
+     - -22.78
+   * - Registers
+     - 9.18
+     - 4.95
+     - -4.23
+   * - Clock tree and clock gates
+     - 4.71
+     - 2.93
+     - -1.78
+   * - Combinational logic
+     - 3.25
+     - 3.17
+     - -0.08
+   * - Total
+     - 67.91
+     - 39.03
+     - -28.88
+
+By measure, as read from the per-instance table:
+
+* Measure 1 took the ten store macros from 24.17 to 1.41 mW, of which
+  1.29 mW is their leakage. Each matrix bank now sees 0.4% of the core
+  clock's edges and each vector bank 1.0%, their enable duties. The FIFO
+  macros stay at 9.78 mW, since they are written with every sample and
+  read every second core cycle.
+* Measure 3 took the SVD's registers from 5.96 to 3.40 mW on the working
+  layout. The SVD's gated registers see 24% of the core clock's edges on
+  average there and 20% in the candidate, against the 30% that the plan
+  assumed for the three units alone.
+* Measure 2 put 241 inferred gates over 2,950 register bits, and took the
+  registers from 6.62 to 4.95 mW and the clock from 3.30 to 2.93 mW
+  against the working layout. Synthesis gave 70,177 cells against 72,849
+  without inferred gates, because the gates replace the enables'
+  multiplexers.
+
+3.3 Clock tree
+--------------
+
+The ``clk_core`` tree is a trunk of four ``BUFx24`` from the west edge to
+the middle of the block and a tree from there, whose leaves also feed the
+clock gates, with a tree behind each gate. The sign-off's figures before
+and after (insertion delay at SS, skew and the worst clock-pin slew at
+TT, over all clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Insertion delay (ps)
+     - Skew (ps)
+     - Clock pin slew (ps)
+     - Tree buffers (mW)
+     - Clock gates (mW)
+   * - Release 1.0
+     - 331.7
+     - 31.6
+     - 31.4
+     - 4.61
+     - 0.10
+   * - 1.1 candidate
+     - 336.1
+     - 22.6
+     - 31.6
+     - 2.70
+     - 0.23
+
+The tree's power is mostly the switching of the leaf nets, whose
+capacitance is that of the register clock pins and their wires (1.65 of the
+2.70 mW in the candidate), and the gates remove it wherever they are shut.
+The trunk takes 0.06 mW. A tree of buffers no larger than ``BUFx12f``, with
+a slew aim of 60 ps at SS, was built from the same netlist: it used 933
+buffers against 662 and took 2.66 mW, 0.04 mW less, so it was not kept.
+The trunk and the tree settings of release 1.0 stay.
+
+3.4 Threshold mix
+-----------------
+
+Leakage is 1.92 mW, of which 1.80 mW is in the macros. The logic's share,
+0.11 mW, is too small for a change of threshold voltage to matter, so the
+mix stays as in release 1.0 (0.24% SLVT cells in the candidate).
