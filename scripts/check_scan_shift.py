@@ -19,6 +19,7 @@ RECORD_ROW = re.compile(r"^(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s+([01])$")
 RECORD_CHAIN = re.compile(r"^#\s*chain\s+(\d+)\s+(\S+)\s+(\d+)\s+flops,\s*output parity\s+([01])")
 CLOCK_GATE_CELL = re.compile(r"^ICGx\w*_ASAP7_75t_\w+$")
 BUFFER_CELL = re.compile(r"^(BUFx\w*|HB\d+xp\d+)_ASAP7_75t_\w+$")
+INVERTER_CELL = re.compile(r"^(INVx\w*|CKINVDCx\w*)_ASAP7_75t_\w+$")
 INSTANCE_BODY = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
@@ -85,10 +86,12 @@ def read_connections(text):
     return instances, drivers, set(INPUT.findall(text))
 
 
-def trace(net, instances, drivers, inputs, through_gates):
-    """Follows a net back through buffers, and clock gates if asked, to an
-    input port. Returns the port, or None and the reason that it stopped."""
+def trace(net, instances, drivers, inputs, through_gates, through_inverters=False):
+    """Follows a net back through buffers, and clock gates or pairs of
+    inverters if asked, to an input port. Returns the port, or None and the
+    reason that it stopped."""
     seen = set()
+    inversions = 0
     while net not in inputs:
         if net in seen:
             return None, f"loop at {net}"
@@ -103,10 +106,15 @@ def trace(net, instances, drivers, inputs, through_gates):
             net = pin
         elif BUFFER_CELL.match(cell) and pin == "Y":
             net = instances[name][1].get("A", "")
+        elif through_inverters and INVERTER_CELL.match(cell) and pin == "Y":
+            net = instances[name][1].get("A", "")
+            inversions += 1
         elif through_gates and CLOCK_GATE_CELL.match(cell) and pin == "GCLK":
             net = instances[name][1].get("CLK", "")
         else:
             return None, f"driven by {cell} {name} pin {pin}"
+    if inversions % 2:
+        return None, f"{inversions} inverters from port {net}"
     return net, ""
 
 
@@ -202,7 +210,8 @@ def main():
         finish(False, f"{len(missing)} flops on no chain, {len(unknown)} unknown")
 
     # Clock gates: test enable from the scan enable port through buffers
-    # alone, and the root clock port of each gate for the shift simulation
+    # and pairs of inverters, which repair puts on the long scan enable
+    # net, and the root clock port of each gate for the shift simulation
     instances, drivers, inputs = read_connections(pathlib.Path(args.netlist).read_text())
     gates = sorted(name for name, (cell, _) in instances.items() if CLOCK_GATE_CELL.match(cell))
     gate_roots = []
@@ -210,7 +219,7 @@ def main():
     bad_clocks = []
     for name in gates:
         cell, pins = instances[name]
-        port, reason = trace(pins.get("SE", ""), instances, drivers, inputs, False)
+        port, reason = trace(pins.get("SE", ""), instances, drivers, inputs, False, True)
         if port != args.scan_enable:
             bad_enables.append(f"{name} ({reason or 'from port ' + port})")
         port, reason = trace(pins.get("CLK", ""), instances, drivers, inputs, True)
@@ -219,7 +228,8 @@ def main():
         gate_roots.append(port)
     ok &= item(bool(gates) and not bad_enables, "gate test enables",
                f"{len(gates) - len(bad_enables)} of {len(gates)} clock gates take {args.scan_enable} "
-               f"through buffers alone" + (f", first other {bad_enables[0]}" if bad_enables else ""))
+               f"through buffers and an even number of inverters"
+               + (f", first other {bad_enables[0]}" if bad_enables else ""))
     ok &= item(bool(gates) and not bad_clocks, "gate clocks",
                f"{len(gates) - len(bad_clocks)} of {len(gates)} clock gates traced to a clock port"
                + (f", first other {bad_clocks[0]}" if bad_clocks else ""))
