@@ -196,7 +196,10 @@ them.
 Item                   Rule
 =====================  ====================================================
 ``gate test enables``  the SE pin of every clock gate cell is driven from
-                       the ``scan_en`` port through buffers alone
+                       the ``scan_en`` port through buffers alone (since
+                       widened to buffers and an even number of
+                       inverters, which the timing repair puts on the
+                       scan enable tree)
 ``gate clocks``        the CLK pin of every clock gate is traced to a clock
                        port through buffers and other clock gates
 ``gates in shift``     in the shift simulation, the GCLK pin of every clock

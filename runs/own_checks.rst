@@ -169,6 +169,9 @@ Key                       Bad input                                             
 ``scan_shift``            release 1.0 final netlist with the test enable of      ``gate test enables`` 84 of 85 and ``gates in
                           one FIFO read gate tied to 0 (the check before         shift`` 84 of 85 failed; the check before them
                           release 1.1 passed it)                                 passed (*Lockstep*, section 6)
+``scan_shift``            1.1 candidate's final netlist with one inferred        ``FAIL gate test enables 338 of 339 ... (1
+                          gate's test enable moved behind one inverter of the    inverters from port scan_en)``, ``scan_shift:
+                          scan enable tree                                       FAIL 7 of 8 chains``
 ``rc_correlation``        fitted layer RC with the M4 capacitance raised 15 %    ``FAIL M4 ... +15.0%``, ``rc_correlation: FAIL
                           (the unchanged fitted file passes at 0.0 %)            largest difference 15.0 %``
 ``slack_correlation``     the margins as they stand (10 ps); with 20 ps the      ``slack_correlation: FAIL largest difference
