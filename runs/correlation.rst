@@ -374,25 +374,61 @@ were settled at the closure (section 5, and the record *Closure*, section
 7 Release 1.1
 =============
 
-The clock gates of release 1.1 change every layout, so the stage margins
-were measured again by their written rule on three layouts of the
-candidate's inputs (the layout of commit ``8d6debc``), drawn with placement
-seeds 1, 2 and 3 (``make finish BUILD_DIR=build/s2 PLACE_SEED=2`` and so
-on), each followed by ``make slack_correlation``. All three passed, with
-the worst global-route differences -19.2, -12.2 and -20.5 ps.
-``scripts/margin_rule.py`` pooled the 600 differences of each stage (ps):
+7.1 Layer RC
+------------
 
-===========================  =========  ======  ====  ======  ======  ========  ======  ====  ======
-Estimate against routed      Endpoints  Mean    SD    Min     Max     Mean+3SD  Worst   Rule  In use
-===========================  =========  ======  ====  ======  ======  ========  ======  ====  ======
-placement, routed netlist    600        +30.4   10.3  +0.9    +65.7   61.2      +65.7   70    70
-clock tree, routed netlist   600        +0.1    8.5   -26.5   +14.2   25.6      +14.2   30    30
-global route                 600        -4.9    3.5   -20.5   +4.4    5.6       -20.5   25    30
-===========================  =========  ======  ====  ======  ======  ========  ======  ====  ======
+``rc_correlation`` on the first 1.1 candidate layout (the layout of commit
+``8d6debc``, seed 1) failed on one layer. The M7 capacitance fitted to
+extraction was 1.44441e-1 fF/um against 1.29805e-1 in use (-10.1%, limit
+10%), with every other layer and via within 2.7%. M7 carried 32,748 um of
+wire against 36,276 um at release 1.0, and its pieces under 10 um, whose
+capacitance per um lies 25.4% above the layer's mean, weighed more. The
+fitted file of that run replaced ``block/bft/layer_rc_fitted.tcl`` (commit
+``e9ff270``), as the flow document's refitting procedure says, and every
+stage was rebuilt. On the new layout the check passed with its largest
+difference at 2.6% (M7 capacitance, 30,489 um), vias 63.8% of all net
+resistance and a via fit of r2 0.99999.
+
+=====  ===========  ===========  =======  ===========  ===========  =======  =========
+Layer  R in use     R fitted     Diff     C in use     C fitted     Diff     Length
+       (kohm/um)    (kohm/um)             (fF/um)      (fF/um)               (um)
+=====  ===========  ===========  =======  ===========  ===========  =======  =========
+M2     2.91287e-2   2.91473e-2   -0.1 %   0.196919     0.197290     -0.2 %   85,454
+M3     3.10072e-2   3.10117e-2   -0.0 %   0.139722     0.141069     -1.0 %   142,634
+M4     1.79631e-2   1.79685e-2   -0.0 %   0.146620     0.146890     -0.2 %   89,787
+M5     1.89515e-2   1.89573e-2   -0.0 %   0.144286     0.146277     -1.4 %   77,313
+M6     1.18679e-2   1.18687e-2   -0.0 %   0.150123     0.153114     -2.0 %   60,547
+M7     1.24980e-2   1.24973e-2   +0.0 %   0.144441     0.140814     +2.6 %   30,489
+=====  ===========  ===========  =======  ===========  ===========  =======  =========
+
+7.2 Stage margins
+-----------------
+
+The stage margins were measured by their written rule on the three layouts
+of each candidate, drawn with placement seeds 1, 2 and 3 (``make finish
+BUILD_DIR=build/s2 PLACE_SEED=2`` and so on), each followed by ``make
+slack_correlation``. ``scripts/margin_rule.py`` pooled the 600 differences
+of each stage (ps). Round 4 is the first candidate (``8d6debc``), whose
+layer RC failed, and round 5 the candidate with the refitted layer RC
+(``e9ff270``).
+
+===========================  =============================  =============================  ======
+Estimate against routed      Round 4 (``8d6debc``)          Round 5 (``e9ff270``)          In use
+===========================  =============================  =============================  ======
+placement, routed netlist    +30.4 +/- 10.3, max +65.7,     +31.6 +/- 12.3, max +55.4,     70
+                             mean + 3 SD 61.2, rule 70      mean + 3 SD 68.6, rule 70
+clock tree, routed netlist   +0.1 +/- 8.5, max +14.2,       +0.7 +/- 8.9, max +17.6,       30
+                             mean + 3 SD 25.6, rule 30      mean + 3 SD 27.4, rule 30
+global route                 -4.9 +/- 3.5, worst -20.5,     -4.0 +/- 5.0, worst -29.5,     30
+                             mean + 3 SD 5.6, rule 25       mean + 3 SD 11.1, rule 30
+===========================  =============================  =============================  ======
 
 Each rule lies at or under the margin in use, so the margins of release 1.0
-stay, and the layouts that they drew stand. The worst hold at FF in the
-flow's own timing fell from 10.0 ps after the clock tree to 7.2, 9.1 and
-2.7 ps on the finished layouts, within the tree's hold margin of 10 ps,
-and by at most 4.6 ps from global route, within its margin of 5 ps. The
-sign-off read +5.4 ps of hold on seed 1.
+stay. All six layouts passed ``slack_correlation``. In round 5 the worst
+global-route differences were -29.5, -14.2 and -13.1 ps; the first, at
+``u_result.res_data[61]``, is pessimistic (the estimate read 108.1 ps
+against 137.6 ps routed) and lies 0.5 ps inside the margin. The worst hold
+at FF in the flow's own timing fell from 10.0 ps after the clock tree to
+7.9, 7.2 and 8.4 ps on the finished layouts of round 5, within the tree's
+hold margin of 10 ps, and by at most 1.0 ps from global route, within its
+margin of 5 ps.
