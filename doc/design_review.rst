@@ -106,7 +106,11 @@ clock arrival figures come from the release 1.0 sign-off run (run 13, commit
 ``1cd0273``), some of them from a timing session on that run's layout,
 parasitics and constraints. Cell figures come from the kit's Liberty. Figures
 at the macros rest on their typical-only views and are estimates. The table
-lists the findings, and each is marked "to be run" until a run covers it.
+lists the findings. Where the change was made otherwise than the finding
+proposed, the fix column says so. The runs that cover each finding are
+those of the record run of release 1.1 (record *Release 1.1*, section 1),
+the lockstep comparison with the release 1.0 RTL (record *Lockstep
+comparison with release 1.0*) and the power record (*Power*, section 3).
 
 .. list-table::
    :header-rows: 1
@@ -120,75 +124,75 @@ lists the findings, and each is marked "to be run" until a run covers it.
    * - G1
      - high
      - A core reset arrives while a rotation is in the apply unit. It clears the issue shift register, so the gate's enable falls and the sums, angle and apply units get no further edge. Their 3,954 registers have no reset in the 1.0 netlist, so a control copy among them (the restart and load flags decoded one cycle ahead, *SVD engine and capacity unit* section 10.1) keeps its last value until the next issue. A column store load flag left high there would corrupt the candidate that the next refinement preloads. The gate-level runs from random and all-ones starts meet the same state.
-     - The gate's enable is the issue strobe or any of the 38 stage bits or the unit's synchronous reset, so the three units are clocked through every reset. A control that acts outside the three units is kept outside the gate.
-     - ``reset_core`` (reset during a refinement, next packet bit-exact), the sign-off's gate-level runs from random and all-ones starts, and the four-state check (``tests/xprop``). To be run.
+     - The gate's enable is the issue strobe or any of the 38 stage bits or the unit's synchronous reset, so the three units are clocked through every reset. A control that acts outside the three units is kept outside the gate. Done so: each of the three gates is enabled by the issue strobe, the stage bits or the core reset. The column stores' load flags sit in the column stores, outside the three units.
+     - Lockstep comparison with the 1.0 RTL, 44 of 44 runs including ``reset_core`` and ``reset_all`` with four seeds each; the own ``xprop`` check on the RTL, synthesized and final netlists (0 of 18 phases with unknown outputs); ``gatesim`` 24 of 24 in the record run.
    * - G2
      - medium
      - The first rotation after an idle spell of 39 cycles or more. Gated registers load at the ends of offsets 0 to 38 (the rows into the products at the end of offset 0), so the enable must be high in all 39 cycles. An enable built from registered stage bits alone drops the offset 0 edge of this rotation only, because later rotations issue 8 cycles apart and overlap. A stage count that ends at offset 37 drops the last V write-back of a refinement in the same way.
-     - The enable takes the issue strobe of the same cycle (the signal that sets stage 1) and the stage bits of offsets 1 to 38. An assertion in ``bft_svd`` checks that every load of a register in the three units falls in a cycle with the enable high. The issue strobe has 636 ps of setup slack into stage 1 at SS. At the gate it loses about 40 ps to the gate's setup (55 ps against 15 to 20 ps for a flop), about 50 ps to the OR of 39 bits and about 60 ps to the gate's earlier clock, which leaves about 0.45 ns.
-     - SVD unit testbench (``tests/unit/svd/run.sh``), whose 11 refinements each start from idle, with counts of 1 and 0. The sign-off's mutants check, in which a stage bit stuck at 0 shows only in the first or last rotation of a refinement. ``setup/func/SS``. To be run.
+     - The enable takes the issue strobe of the same cycle (the signal that sets stage 1) and the stage bits of offsets 1 to 38. An assertion in ``bft_svd`` checks that every load of a register in the three units falls in a cycle with the enable high. The issue strobe has 636 ps of setup slack into stage 1 at SS. At the gate it loses about 40 ps to the gate's setup (55 ps against 15 to 20 ps for a flop), about 50 ps to the OR of 39 bits and about 60 ps to the gate's earlier clock, which leaves about 0.45 ns. Done so, with the issue strobe through the sequencer's ``read_active``. The assertion was not added; the lockstep comparison stands in for it.
+     - Lockstep comparison, 44 of 44 runs; with the issue cycle left out of the enable, 36 of 44 runs failed (record *Lockstep comparison with release 1.0*, section 4). The three gates' enables met setup at SS by 296.8 to 325.5 ps in the record run.
    * - G3
      - medium
      - One gate drives all 3,954 clock pins of the three units. In release 1.0 the 14,389 ``clk_core`` register clock pins lie between 320.6 and 352.2 ps at SS (mean 331.7 ps), and each of the 85 gates hangs on a leaf net with at most 640 pins (the sorter's) and two buffer levels below it. A subtree of about 80 leaf buffers under one gate adds two or three levels of about 30 ps each. The port register ``u_svd.u_apply.u_s_i_q_q.low[13]`` (the first register of scan chain 0) is already 15.2 ps from the mean, and the port-skew limit is 58.8 ps (5% of the period). At FF, 441 of the 668 hold endpoints that enter the three units from outside have less than 50 ps of slack.
-     - The gate is replicated, one for each multiplier or squarer group of the three units (about 30 gates of at most 150 pins, all on the same enable), so that each hangs at leaf level as the 1.0 slot gates do. Scan chains neither start nor end in the gated group. The 486 registers of the three units that have their own enables are left out of the inferred gates, so that no register sits behind two gates.
-     - Clocks check ``port_skew/func/SS/clk_core`` and its TT and FF items, ``hold/func/FF`` and ``hold/shift/FF``. To be run.
+     - The gate is replicated, one for each multiplier or squarer group of the three units (about 30 gates of at most 150 pins, all on the same enable), so that each hangs at leaf level as the 1.0 slot gates do. Scan chains neither start nor end in the gated group. The 486 registers of the three units that have their own enables are left out of the inferred gates, so that no register sits behind two gates. Done otherwise: one gate for each of the three units, not one for each multiplier group, and synthesis puts its own gates behind them on registers with enables. The tree builder built a tree behind each gate.
+     - Record run: ``port_skew/func/SS/clk_core`` 13.5 ps against 58.8 ps, and 6.7 and 5.9 ps at TT and FF; ``hold/func/FF`` and ``hold/shift/FF`` +7.8 ps.
    * - G4
      - medium
      - The wrapper's ``ICGx2_ASAP7_75t_L`` drives one macro clock pin of 25 fF and its wire, about 28 fF in all. Its Liberty gives a rising output transition of about 107 ps at TT and 165 ps at SS for a 40 ps input slew, against the clock-pin limit of 60 ps at TT. In release 1.0 the tree builder put a ``BUFx24`` below each FIFO gate, and the FIFO clock pins saw 20 ps at SS.
-     - Each store gate keeps one clock buffer below it, as the FIFO gates have, so the macros' leaf buffers move below the gates instead of going away. The gate is placed at the macro's pin edge.
-     - Clocks check ``slew/func/TT`` and ``slew/shift/TT``, and the electrical check's slew items. To be run.
+     - Each store gate keeps one clock buffer below it, as the FIFO gates have, so the macros' leaf buffers move below the gates instead of going away. The gate is placed at the macro's pin edge. The tree builder put a ``BUFx24`` below each store gate, as at the FIFO gates, and left the gates beside the registers they serve.
+     - Record run: ``slew/func/TT`` and ``slew/shift/TT`` 29.4 ps at most against 60 ps, 0 of 14,982 pins over; electrical 13 of 13.
    * - G5
      - medium
      - A store macro's gated clock arrives later than its 1.0 leaf buffer did. At FF the worst store macro input hold is 14.9 ps (``u_hstore.g_bank[1]``, ``wd_in[36]`` from a tap select column register, 50 ps needed), with that macro's clock at 223 ps. Of the 738 store macro input hold endpoints at FF, 88 have less than 20 ps and 426 less than 30 ps. The 1.0 FIFO read gate (gate clock pin 177 ps, gate 20 ps, buffer 21 ps, macro clock pin 220 ps at FF) would keep the arrival, but 20 ps later needs new hold buffers on 88 pins and 30 ps later on 426.
      - The gate and its buffer take the place of the 1.0 macro leaf buffer at the same tree depth. The halo at the pin edge keeps room for about five hold buffers an input.
-     - ``hold/func/FF``, ``hold/shift/FF`` and ``hold/func/SS``. To be run.
+     - Record run: ``hold/func/FF`` +7.8 ps; the worst macro input hold at FF is 13.3 ps (``u_hstore.g_bank[2]``, ``wd_in[33]``) above the timing view's hold requirement.
    * - G6
      - none
      - The bank's ``ce`` of the same cycle must reach the gate's latch before the edge at the gate. That edge comes about 57 ps before the edge at the macro pin, as at the 1.0 FIFO read gate (250 ps against 307 ps at SS), and the gate's setup of 55 ps equals the derated macro's. The worst store enable is ``ce_in`` of matrix store bank 6 from ``u_ctrl.field_start``, with 544 ps at the macro pin, which gives about 490 ps at a gate. The vector store's write and read select from ``packet_pending`` has 669 ps, about 610 ps at a gate. The enable of the 1.0 gate on the matrix store's host data register (from ``host_wait``) had 834 ps, and the FIFO read gate's enable 659 ps against 645 ps at the macro.
      - No failing case. The enable's hold at FF had 104 ps at the 1.0 FIFO read gate, and the cell's hold requirement is negative.
-     - ``setup/func/SS`` and ``hold/func/FF``, which include the enable checks of every gate. To be run.
+     - Record run: every one of the 339 gates is timed at its enable in both modes at SS, TT and FF. The worst enable setup is +187.5 ps at SS (an SVD column store gate) and the worst of the ten store macro gates +453.3 ps; the worst enable hold is +45.2 ps at FF.
    * - G7
      - high
      - The gates of measure 2 are inferred by synthesis, not instantiated through ``bft_clock_gate``, and the synthesis command that infers them can only tie their test enable to a constant. With it tied low, a register behind such a gate shifts in ``shift`` only when its functional enable, decoded from the shifting state, happens to be 1. About 1,760 registers (*Power* section 1.4) in chains 0 to 5, and ``reg_rdata`` in chain 7, would lose bits.
-     - The scan insertion step connects the test enable of every inferred gate to ``scan_en`` and counts them. The sign-off's gate-level runs hold ``scan_en`` at 0, its equivalence check compares function mode only, and its mutants check sets aside a change that shows only when a test pin rises, so the scan shift simulation is the only check of this wiring.
-     - Scan shift simulation through all eight chains (``tests/scan``) and ``hold/shift/FF``. To be run.
+     - The scan insertion step connects the test enable of every inferred gate to ``scan_en`` and counts them. The sign-off's gate-level runs hold ``scan_en`` at 0, its equivalence check compares function mode only, and its mutants check sets aside a change that shows only when a test pin rises, so the scan shift simulation is the only check of this wiring. Done so: the floorplan stage joins the test enable of every clock gate to ``scan_en`` (241 inferred gates in release 1.1), and the own ``scan_shift`` check now checks every gate.
+     - The own ``scan_shift`` check in the record run: 339 of 339 gates take ``scan_en`` through buffers and an even number of inverters, and every gated clock rises with its port in shift. It failed on a netlist with one test enable tied low and on one behind a single inverter (*Own sign-off checks of bft*, section 4).
    * - G8
      - medium
      - ``res_data`` (64 bits) loads with an enable from ``res_ready``, so measure 2 puts a gate on these port registers. Their setup slack in 1.0 is 184.6 ps at SS (``res_ready`` to ``res_data[49]``), the least of the 5,473 enabled-register endpoints, of which 10 have less than 200 ps and 91 less than 250 ps. At the gate the enable loses about 40 ps of setup and about 57 ps of clock lead, which leaves about 90 ps, and the port registers' clock moves by the gate's delay against the 58.8 ps port-skew limit.
-     - Port registers, and registers whose enable path had less than 250 ps in 1.0, stay ungated. The 272 free registers of tap select, result, control and sorter took 0.29 mW together in 1.0, so little saving is lost.
-     - ``setup/func/SS``, ``port_skew/func/SS/clk_core`` with its TT and FF items, and ``output_hold/func/FF``. To be run.
+     - Port registers, and registers whose enable path had less than 250 ps in 1.0, stay ungated. The 272 free registers of tap select, result, control and sorter took 0.29 mW together in 1.0, so little saving is lost. Done so for the result and register port registers (``REGISTER_CLOCK_GATE_EXCEPT``). No other register was left out by its 1.0 slack.
+     - Record run: ``setup/func/SS`` +115.8 ps, ``port_skew/func/SS/clk_core`` 13.5 ps, ``output_hold/func/FF`` +52.2 ps.
    * - G9
      - medium
      - *Units and their interfaces* section 3 has each wrapper hold exactly one cell or macro, so that the flow finds it by module, and lists the wrappers' ports. A gate inside ``bft_ram_256x64``, ``bft_ram_128x64`` or ``bft_regfile_64x64`` breaks that rule and adds ``scan_en`` to their ports. Moving the FIFO gates renames ``g_fifo[n].u_fifo.u_rd_gate`` and ``u_wr_gate`` wherever they are named, for no saving at the FIFOs.
-     - The FIFO gates stay in ``bft_fifo``. Each store bank gets its own ``bft_clock_gate`` beside its wrapper in ``bft_hstore`` and ``bft_vstore`` (ten in all), enabled by that bank's ``ce``.
-     - A build through placement, whose scripts find the macros by module, the sign-off's crossings check (FIFO words qualified through the read gate) and the lockstep comparison with the 1.0 RTL. To be run.
+     - The FIFO gates stay in ``bft_fifo``. Each store bank gets its own ``bft_clock_gate`` beside its wrapper in ``bft_hstore`` and ``bft_vstore`` (ten in all), enabled by that bank's ``ce``. Not followed: release 1.1 puts the gates in the SRAM wrappers, and *Units and their interfaces* section 3 now lets a wrapper hold its macro's clock gates. The flow finds macros by their LEF class, not by module.
+     - A build through placement and the clock tree, which find the macros by their LEF class, in every 1.1 layout; ``crossings`` 7 of 7 in the record run; the lockstep comparison.
    * - G10
      - low
      - Each reset alone during a matrix store write, a vector store read and a FIFO write and read. A bank's enable is its ``ce``, made from registers with synchronous reset, so it changes only after an edge and the latch holds it through the high phase. An access in the cycle in which a reset reaches its domain completes as in 1.0, and later cycles have ``ce`` at 0, so no edge is lost or added. ``rst_reg_n`` alone drops a pending ``HDATA`` read either before its bank is enabled or after the read, never in between.
      - No failing case, provided that no enable uses a raw reset port or a synchronizer's ``arst_n``. Such an enable can change within the latch's setup window and cut the gated pulse short.
-     - ``reset_core``, ``reset_sample``, ``reset_reg``, ``sweep_register`` and ``sweep_fifo``, and the lockstep comparison with the 1.0 RTL over every run. To be run.
+     - Lockstep comparison over ``reset_core``, ``reset_sample``, ``reset_reg``, ``reset_all``, ``sweep_register`` and ``sweep_fifo``, four seeds each, all passed.
    * - G11
      - low
      - In ``shift`` every gate passes, so the ten store macros are clocked at each shift edge with ``ce`` and ``we`` from shifting registers, as in 1.0, and their contents after a scan test are undefined. In capture each gate follows its enable from the scanned-in state. The sign-off holds ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, so the path from ``scan_en`` to the gates' test enables, and its fall before a capture edge, is timed in neither mode.
      - The capture timing of ``scan_en`` stays unchecked and is recorded so. The timer passes no edge through a gate whose test enable is held at 1, so the flow's own ``shift`` timing leaves the gated macros untimed unless ``scan_en`` is left free there. The sign-off times them (1,306 macro hold endpoints in ``shift`` at FF in 1.0).
-     - ``hold/shift/FF``, ``hold/shift/SS`` and the scan shift simulation. To be run.
+     - Record run: ``hold/shift/SS`` and ``hold/shift/FF`` passed; the own ``scan_shift`` check. The capture timing of ``scan_en`` is not checked.
    * - G12
      - low
      - At power-up every gate's latch is unknown. After reset the bank enables and the stage bits are 0, so each latch takes 0 in the first low phase and the gated clocks stop. Macro outputs stay unknown until their first read, as in 1.0.
      - No control output depends on a gated value, unless a control copy sits behind the SVD gate (G1).
-     - Four-state check (``tests/xprop``). To be run.
+     - The own ``xprop`` check in the record run (RTL, synthesized and final netlists).
    * - G13
      - low
      - An ``HDATA`` read needs one bank, since macro m holds entries 2m and 2m + 1. If ``ce`` rises on all eight banks, as for an SVD read, each host read clocks eight macros, about 19 pJ more than one bank at 1.345 pJ an edge, or about 0.4 mW while a host reads ``HDATA`` every 50 ns.
-     - A host read enables bank ``host_entry[3:1]`` alone, and ``HDATA`` selects that bank by a registered copy of the entry. Writes and SVD reads still enable all eight banks.
-     - ``registers`` (``HDATA`` of every pair during and after a field) and the lockstep comparison with the 1.0 RTL. To be run.
+     - A host read enables bank ``host_entry[3:1]`` alone, and ``HDATA`` selects that bank by a registered copy of the entry. Writes and SVD reads still enable all eight banks. The RTL of release 1.0 already enables the one bank (``host_entry[3:1]``) for a host read.
+     - ``registers`` runs of the lockstep comparison, four seeds, all passed.
    * - G14
      - low
      - The saving of the SVD gate assumes an operation in flight in about 30% of cycles. Rotations issue 8 cycles apart into a pipeline 39 cycles long, so the enable stays high for most of the sequencer's busy share of 35.7%. The saving in registers is then about 3.3 mW times 0.64, or 2.1 mW.
      - Measures 1 to 3 then give about 40.7 mW instead of 40.5 mW, still within the goal of 45 mW.
-     - The sign-off's power check on the workload, with the gate's enable duty read from its activity. To be run.
+     - The sign-off's power check: 39.13 mW in the record run, with the SVD's gated registers seeing 19.9% of the core clock's edges (*Power*, section 3).
    * - G15
      - low
      - A store write whose ``ce``, address and data come from registers on the free clock is taken at the gated edge, which in simulation comes a delta cycle after the free edge. The macro takes the old values only if the gated clock rises before those registers update, as it does with the kit's gate model for the 1.0 FIFOs. A gate model that drives its output by a nonblocking assignment would move every store access by one cycle, in simulation alone.
      - Every new gate uses ``bft_clock_gate`` and the kit cell's model.
-     - Lockstep comparison of the 1.1 RTL against the 1.0 RTL (``tests/lockstep/run.sh --frozen 1cd0273``) over every run. To be run.
+     - Lockstep comparison with the kit's clock gate model (a run-time copy), 44 of 44 runs.

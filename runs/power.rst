@@ -331,14 +331,20 @@ are quoted below. The table lists the runs.
        60 ps
      - 39.06
      -
+   * - Release 1.1 (record run of ``56d7aa6``, whose layout is that of
+       the release commit ``76d51a3``)
+     - 1, 2 and 3, with the layer RC refitted on the candidate
+     - 39.13
+     - +115.8, +7.8
 
-All four checks passed on each 1.1 layout. The goal of 45 mW is met
-with 6.0 mW to spare.
+The checks passed on each 1.1 layout, and the record run passed the whole
+sign-off. The goal of 45 mW is met with 5.9 mW to spare. The figures below
+are those of the record run unless a row names another.
 
 3.2 Groups and units
 --------------------
 
-The sign-off's groups of the candidate against release 1.0 (mW):
+The sign-off's groups of release 1.1 against release 1.0 (mW):
 
 .. list-table::
    :header-rows: 1
@@ -361,18 +367,19 @@ The sign-off's groups of the candidate against release 1.0 (mW):
      - -4.23
    * - Clock tree and clock gates
      - 4.71
-     - 2.93
-     - -1.78
+     - 3.05
+     - -1.66
    * - Combinational logic
      - 3.25
-     - 3.17
-     - -0.08
+     - 3.15
+     - -0.10
    * - Total
      - 67.91
-     - 39.03
-     - -28.88
+     - 39.13
+     - -28.78
 
-By measure, as read from the per-instance table:
+By measure, as read from the per-instance tables of the runs of section
+3.1:
 
 * Measure 1 took the ten store macros from 24.17 to 1.41 mW, of which
   1.29 mW is their leakage. Each matrix bank now sees 0.4% of the core
@@ -413,12 +420,18 @@ TT, over all clocks):
      - 31.4
      - 4.61
      - 0.10
-   * - 1.1 candidate
+   * - 1.1 candidate (``8d6debc``)
      - 336.1
      - 22.6
      - 31.6
      - 2.70
      - 0.23
+   * - Release 1.1
+     - 342.7
+     - 28.3
+     - 29.4
+     - 2.83
+     - 0.22
 
 The tree's power is mostly the switching of the leaf nets, whose
 capacitance is that of the register clock pins and their wires (1.65 of the
