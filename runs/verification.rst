@@ -403,3 +403,100 @@ Command                             Wall time   Result
 ``ctrl_pairs`` takes under 1 s. None of the proofs is part of CI, and the
 default run takes about 20 minutes because of ``m93``. The PDR step of
 ``m93`` was not run on a bad input, because it never reached a verdict.
+
+5 Matrix store unit test and mutant 24
+======================================
+
+Mutant 24 of the release 1.1 record run holds the term
+``host_req & ~host_wait & ~host_ack & ~wr_en`` of ``u_hstore.host_go`` at 1
+(``bft_hstore.sv`` line 35). The store then starts a register read in every
+cycle without an SVD read, so ``host_ack`` rises without a request and the
+selected bank is clocked in idle cycles. The top-level testbench accepts any
+acknowledge latency and the mutant runs leave out the assertion
+``host_ack |-> host_req`` of ``bft_regs``, so the mutant survives there.
+
+5.1 Bench
+---------
+
+``tests/unit/hstore/run.sh [SEED]`` runs ``bft_hstore`` with its eight
+``bft_ram_256x64`` wrappers, the bench macro model ``fakeram_256x64`` and the
+behavioral clock gate cell of the SVD unit bench. The simulator line is the
+one in ``CHECK_SIM_RUN`` (four states, cell timing off), with two threads.
+``RTL_DIR`` points the run at another copy of the RTL, and ``CYCLES`` sets
+the length (20,000 by default). A run passes only on exit 0 with a
+``PASS tb_hstore`` line.
+
+The bench first writes every pair once, then drives random traffic in
+segments that are quiet, light, heavy or saturated with writes and SVD reads,
+never both in one cycle. A requester holds ``host_req``, ``host_pair`` and
+``host_entry`` through the cycle of ``host_ack`` and drops the request in
+the next cycle, as ``bft_regs`` does. Inputs change on the falling edge, and
+every cycle the outputs are compared with a model of the store. The model
+grants a register read in a cycle with a request, no read in flight and
+neither a write nor an SVD read, and expects ``host_ack`` exactly two cycles
+later. The table lists the checks.
+
+=====================================  ======================================================
+Check                                  Expected
+=====================================  ======================================================
+``host_ack``                           high exactly in the cycle the model gives, never
+                                       without ``host_req``
+``host_data`` with ``host_ack``        entry ``host_entry`` of the last word written to
+                                       ``host_pair``
+``rd_data``, each bank                 the bank's word of the last read pair, from the
+                                       cycle after the read until the bank's next access
+Gated macro clock, each bank           one rising edge in each cycle after the bank's
+                                       ``ce`` is high (write, SVD read, or a register read of
+                                       entry 2m or 2m + 1), none in any other cycle
+Traffic                                at least one register read per 100 cycles, one held
+                                       read per 1,000, a hold of 20 cycles or more, and a
+                                       sixteenth of the register reads on every bank
+=====================================  ======================================================
+
+The two-cycle acknowledge latency is the design's. *Units and their
+interfaces* section 4.3 gives the priorities, the held request and the
+one-cycle macro read but no latency, so the bench fixes the present one. The
+word that a macro returns during a write is not part of its interface and is
+not checked.
+
+5.2 Runs
+--------
+
+The bench passed on ``rtl/`` with seeds 1 to 8, and with 200,000 cycles at
+seed 11. The run of seed 1 printed::
+
+    tb_hstore: seed 1, 20000 cycles, 4569 writes, 4477 SVD reads
+    tb_hstore: 1527 register reads, 492 of them held, longest hold 257 cycles
+    tb_hstore: 1527 host_data checks, 91936 bank word checks
+    PASS tb_hstore: 20000 cycles, 1527 register reads
+
+Its edge counts per bank (9,207 to 9,252) equal the model's. Each faulty
+copy below was made under ``build/hstore/`` from ``rtl/`` and run with, for
+example::
+
+    RTL_DIR=$PWD/build/hstore/mutant24 tests/unit/hstore/run.sh
+
+The table lists the faults and their results at seed 1.
+
+================  ==================================================  ======  ====================================================
+Copy              Change                                              Exit    First line
+================  ==================================================  ======  ====================================================
+``mutant24``      line 35: ``assign host_go = 1'b1 & ~rd_en;``        1       ``ERROR cycle 2: host_ack 1, expected 0``
+``gate3``         ``bft_ram_256x64`` gets a parameter ``STUCK`` ORed  1       ``ERROR cycle 258: bank 3 macro clock: 1 edges,
+                  into its gate enable, set for bank 3 alone                  expected 0``
+``priority``      ``~rd_en`` taken out of ``host_go``                 1       ``ERROR cycle 270: host_ack 1, expected 0``
+``entry``         ``host_data`` taken from entry ``host_entry ^ 1``   1       ``ERROR cycle 259: host_data 0x642ea0a3, expected
+                                                                              0xdf17d76a (pair 35 entry 10)``
+================  ==================================================  ======  ====================================================
+
+Every faulty run stopped after 10 errors with
+``FAIL tb_hstore: stopped after 10 errors``. Mutant 24's errors go on
+with ``host_ack without host_req`` from cycle 4. The ``gate3`` fault is of
+the kind of the set-aside mutant 20, a gate enable held at 1, and only
+bank 3 failed. Each run took under 0.2 s.
+
+The sign-off's mutants check counts only the top-level testbench, so mutant
+24 stays a survivor there. This bench is not part of that check or of CI.
+It holds ``scan_en`` at 0, never resets the store during a read and never
+changes ``host_pair`` or ``host_entry`` while a request is held. No fault
+in the one-cycle read latency of ``rd_data`` was planted.

@@ -43,6 +43,7 @@ step place_guards make place-guards
 step floorplan_targets make check-floorplan
 step equivalence make equiv-place
 step early signoff run signoff/$block.toml --early $build/place/$block.def
+step unit_hstore tests/unit/hstore/run.sh 1
 
 if wait $function_pid; then
     passed=$((passed + 1))
