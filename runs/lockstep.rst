@@ -111,7 +111,9 @@ lines follow::
     lockstep sweep_fifo     seed 10  PASS  284 checks, 0 failed   edges core 52411 reg 12327 sample 27128     2.3 s
 
 The whole set took 65.3 s of wall time at four threads, and no run took more
-than 2.9 s. An earlier run of the same set on the RTL with a single datapath
+than 2.9 s. The set was run again on the committed RTL at commit ``d1b6839``
+(``tests/lockstep/run.sh --threads 2``) and ended ``lockstep: PASS 44 of 44
+runs in 65 s``. An earlier run of the same set on the RTL with a single datapath
 gate (``u_datapath_gate``) also passed 44 of 44 with the same checks and
 compared edges.
 

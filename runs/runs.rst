@@ -156,3 +156,47 @@ last column names one.
      - 0
      - 12,571
      - ``release_1_0.rst``
+   * - 14
+     - 1.1 working tree, 12-25 10:26 (the 1.1 RTL before the review's
+       findings, with one SVD gate)
+     - finish; sign-off power, clocks, slack and electrical (one SVD gate,
+       no inferred gates; 41.15 mW)
+     - +113.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - not reported
+     - ``power.rst``, section 3
+   * - 15
+     - ``8d6debc`` (its layout), 12-25 10:50
+     - whole sign-off, SIGNOFF FAIL on the pending power row and the record
+       only; 39.03 mW; ``rc_correlation`` failed at 10.1% (M7)
+     - +157.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 12,322
+     - ``power.rst``, section 3; ``correlation.rst``, section 7
+   * - 16
+     - ``56d7aa6``, 12-25 11:38, clean checkout
+     - whole sign-off with ``--record``, SIGNOFF PASS, every own check
+       passed; 39.13 mW
+     - +115.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 12,337
+     - ``release_1_1.rst``
+   * - 17
+     - ``76d51a3``, 12-25 12:02, clean checkout
+     - release 1.1: whole sign-off, then ``--release``; 39.13 mW
+     - +115.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 12,337
+     - ``release_1_1.rst``
