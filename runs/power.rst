@@ -316,9 +316,10 @@ are quoted below. The table lists the runs.
      - 67.91
      - +110.8, +8.5
    * - 1.1 working layout, 12-25 10:31
-     - 1 and 3, with one gate for the three SVD units and no
-       inferred gates (the RTL of ``036882d`` before the review's
-       findings G1 and G3 were taken in)
+     - 1 and 3, with one gate for the three SVD units, enabled without
+       the reset, and no inferred gates (the RTL before the review's
+       findings G1 and G3 were taken in, committed as ``036882d``
+       with them)
      - 41.15
      - +113.9, +8.3
    * - 1.1 candidate (``8d6debc``, the layout of ``b6aee32``)
@@ -337,8 +338,10 @@ are quoted below. The table lists the runs.
      - 39.13
      - +115.8, +7.8
 
-The checks passed on each 1.1 layout, and the record run passed the whole
-sign-off. The goal of 45 mW is met with 5.9 mW to spare. The figures below
+Every check that these runs made passed, and the record run passed the whole
+sign-off. The whole sign-off of the first candidate (``8d6debc``) failed
+only on its pending power row and its record, and its own ``rc_correlation``
+check failed (record *Correlation with the routed block*, section 7). The goal of 45 mW is met with 5.9 mW to spare. The figures below
 are those of the record run unless a row names another.
 
 3.2 Groups and units
