@@ -441,7 +441,11 @@ capacitance is that of the register clock pins and their wires (1.65 of the
 2.70 mW in the candidate), and the gates remove it wherever they are shut.
 The trunk takes 0.06 mW. A tree of buffers no larger than ``BUFx12f``, with
 a slew aim of 60 ps at SS, was built from the same netlist: it used 933
-buffers against 662 and took 2.66 mW, 0.04 mW less, so it was not kept.
+buffers against 662, and its buffers took 2.66 mW, 0.04 mW less, but the
+sign-off's clock group (buffers and gates) came to
+2.97 mW against 2.93 mW and the block to 39.06 mW against 39.03 mW. Its
+insertion delay was 334.0 ps, its skew 31.8 ps and its worst clock-pin
+slew 40.5 ps. It was not kept.
 The trunk and the tree settings of release 1.0 stay.
 
 3.4 Threshold mix
