@@ -11,6 +11,7 @@
 # Targets
 # ---------------------------------------------------------------------------
 
+# The outline was derived at 53% and frozen; a later netlist may fill it less
 set target_utilization   53.0
 set utilization_margin   0.5
 set notch_width_share    [expr {1.0 / 3.0}]
@@ -113,9 +114,9 @@ set utilization [expr {100.0 * $used / $core_area}]
 if {$placed} {
   puts [format "%-4s %-20s %.2f %% after placement, judged on the floorplan database" INFO utilization $utilization]
 } else {
-  result [expr {abs($utilization - $target_utilization) <= $utilization_margin}] utilization \
-    [format "%.2f %% of the L core at the floorplan, target %.1f +/- %.1f" \
-       $utilization $target_utilization $utilization_margin]
+  result [expr {$utilization <= $target_utilization + $utilization_margin}] utilization \
+    [format "%.2f %% of the L core at the floorplan, at most %.1f (the outline was derived at %.1f)" \
+       $utilization [expr {$target_utilization + $utilization_margin}] $target_utilization]
 }
 
 # ---------------------------------------------------------------------------
