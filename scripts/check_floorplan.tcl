@@ -609,7 +609,9 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
         set problem "ends on a reset synchronizer's first stage"
       }
     }
-    if {$source ne "" && [[$source getMaster] isSequential] && [clock_of $source] ne $planned_clock} {
+    # A macro output is no synchronizer stage
+    if {$source ne "" && [[$source getMaster] isSequential] && ![[$source getMaster] isBlock]
+        && [clock_of $source] ne $planned_clock} {
       set problem "ends on a synchronizer's first stage"
     }
   }
