@@ -45,8 +45,10 @@ the kit's rules at a top.
 
 Every signal pin is listed with its direction, clock, clock edge, layer,
 side and position in *Signal pins of bft*, which ``scripts/pin_table.py``
-generates from the final DEF. The table below groups the pins of the
-closure run of commit ``13a811c`` by interface. Positions are pin centres in
+generates from the final DEF. The table below groups the pins of release
+1.1 by interface, as the record run of commit ``56d7aa6`` placed them (its
+layout is that of the release commit ``76d51a3``). The pins section of its
+final DEF is the same as that of release 1.0. Positions are pin centres in
 um from the die's southwest corner, and the inset is the gap in um between a
 pin's outer end and the die edge. Every pin has an inset of 0, the notch pins
 included.
@@ -103,9 +105,12 @@ written by the flow with the netlist.
 
 The latency is the delay from the block's clock pin to the clock pins of its
 registers, in the routed block with its extraction. It was measured by
-``make clock-latency`` (``scripts/clock_latency.tcl``), one session a corner
-with that corner's cells and SPEF, in function mode, on the closure run of
-commit ``13a811c``. Every register clocks on the rising edge.
+``make clock-latency`` (``scripts/clock_latency.tcl``) on the final database
+of the record run of commit ``56d7aa6`` (release 1.1), one session a corner
+with that corner's cells, in function mode. Each session read the
+sign-off's own SPEF of its corner as ``LATENCY_SPEF``, in place of the
+finishing stage's, so that the tables agree with the sign-off's ``clocks``
+check (section 2.2). Every register clocks on the rising edge.
 
 The table gives the latency without derates, for a top that applies its own
 on-chip variation. Min is the earliest arrival and max the latest over every
@@ -116,27 +121,42 @@ the register whose latency lies nearest that mean.
 ==============  ======  =========  ========  ========  ========
 Clock           Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
 ==============  ======  =========  ========  ========  ========
-``clk_core``    SS      14,389     314.0     366.9     336.0
-``clk_core``    TT      14,389     239.5     277.4     255.6
-``clk_core``    FF      14,389     196.5     227.7     210.1
-``clk_sample``  SS      505        149.1     163.4     156.0
-``clk_sample``  TT      505        112.7     123.9     118.2
-``clk_sample``  FF      505        92.2      101.6     96.8
-``clk_reg``     SS      88         154.5     163.3     159.0
-``clk_reg``     TT      88         117.9     124.8     121.5
-``clk_reg``     FF      88         97.1      103.0     100.3
+``clk_core``    SS      14,389     321.8     369.0     342.2
+``clk_core``    TT      14,389     243.3     277.3     257.6
+``clk_core``    FF      14,389     197.6     226.3     209.8
+``clk_sample``  SS      505        138.5     157.1     146.4
+``clk_sample``  TT      505        105.2     118.0     110.6
+``clk_sample``  FF      505        86.1      95.9      90.4
+``clk_reg``     SS      88         102.7     111.7     107.6
+``clk_reg``     TT      88         76.9      83.7      80.6
+``clk_reg``     FF      88         62.2      67.8      65.1
 ==============  ======  =========  ========  ========  ========
 
 With the block's own derates (0.95 early and 1.05 late on cells and nets),
-as the block's sign-off timing sees it, the range at SS widens to 298.3 to
-385.2 ps for ``clk_core``, 141.7 to 171.6 ps for ``clk_sample`` and 146.8 to
-171.5 ps for ``clk_reg``. Every figure of both kinds is in
-``build/<block>/final/clock_latency_<corner>.txt``.
+as the block's sign-off timing sees it, the range at SS widens to 305.8 to
+387.5 ps for ``clk_core``, 131.6 to 164.9 ps for ``clk_sample`` and 97.6 to
+117.3 ps for ``clk_reg``. The flow's own target writes both kinds to
+``build/<block>/final/clock_latency_<corner>.txt`` from the finishing
+stage's SPEF, whose arrivals lie a few ps later (section 2.2).
 
-The 14 macro clock pins hang on the ``clk_core`` register tree. Without
-derates they see 317.9 to 360.3 ps at SS, 242.9 to 272.7 ps at TT and
-200.6 to 223.9 ps at FF, figures that rest on the macros' typical-only pin
-loads (section 9).
+Each macro clock pin is driven by a ``BUFx24`` behind the clock gate in its
+SRAM wrapper, and the gates hang on the register tree (*Beamforming training
+solver (bft): block specification*, section 8). The final netlist of the
+record run holds such a gate and buffer at each of the 18 macro clock pins.
+The table gives their arrival without derates. The ``clk_core`` pins are
+the ten store macros' clocks and the FIFOs' read clocks, from the sessions
+above. The ``clk_sample`` pins are the FIFOs' write clocks, which the
+latency script does not count, so they were read by a separate session with
+the same database, cells and SPEF, which also gave the ``clk_core`` range
+again. All of these figures rest on the macros' typical-only pin loads
+(section 9).
+
+==============  ====  ===============  ===============  ===============
+Clock           Pins  SS (ps)          TT (ps)          FF (ps)
+==============  ====  ===============  ===============  ===============
+``clk_core``    14    336.0 to 366.3   253.2 to 274.0   206.0 to 222.1
+``clk_sample``  4     144.9 to 155.8   109.3 to 117.8   89.3 to 96.0
+==============  ====  ===============  ===============  ===============
 
 2.2 Skew at the port registers
 ------------------------------
@@ -147,76 +167,70 @@ registers). Clocks, resets and ``scan_en`` are left out, and in function mode
 the scan outputs are held at 0, so they have no output registers. The table
 gives the spread of their latency without derates (max less min) and the
 offsets of min and max from the clock's mean register latency, from the same
-run as section 2.1.
+sessions as section 2.1.
 
 ==============  ======  =====================  =====  ===========  ===============
 Clock           Corner  Port registers         Count  Spread (ps)  From mean (ps)
 ==============  ======  =====================  =====  ===========  ===============
-``clk_core``    SS      input                  108    39.9         -15.0 to +24.9
-``clk_core``    SS      output                 66     33.1         -13.8 to +19.3
-``clk_core``    TT      input                  108    29.1         -11.0 to +18.1
-``clk_core``    TT      output                 66     25.2         -10.6 to +14.5
-``clk_core``    FF      input                  108    23.9         -9.3 to +14.6
-``clk_core``    FF      output                 66     21.5         -9.3 to +12.2
-``clk_sample``  SS      input                  261    13.9         -6.5 to +7.4
-``clk_sample``  TT      input                  261    11.2         -5.5 to +5.7
-``clk_sample``  FF      input                  261    9.4          -4.6 to +4.8
-``clk_reg``     SS      input                  48     8.4          -4.0 to +4.3
-``clk_reg``     SS      output                 33     8.9          -4.5 to +4.3
-``clk_reg``     TT      input                  48     6.1          -2.8 to +3.3
-``clk_reg``     TT      output                 33     6.8          -3.6 to +3.2
-``clk_reg``     FF      input                  48     5.1          -2.4 to +2.7
-``clk_reg``     FF      output                 33     5.8          -3.2 to +2.6
+``clk_core``    SS      input                  108    40.0         -17.6 to +22.4
+``clk_core``    SS      output                 66     24.6         -14.5 to +10.1
+``clk_core``    TT      input                  108    24.1         -11.7 to +12.4
+``clk_core``    TT      output                 66     17.5         -10.1 to +7.4
+``clk_core``    FF      input                  108    18.1         -9.8 to +8.2
+``clk_core``    FF      output                 66     13.9         -7.7 to +6.2
+``clk_sample``  SS      input                  261    14.8         -7.9 to +6.9
+``clk_sample``  TT      input                  261    9.6          -5.4 to +4.2
+``clk_sample``  FF      input                  261    7.7          -4.0 to +3.7
+``clk_reg``     SS      input                  48     9.0          -4.9 to +4.1
+``clk_reg``     SS      output                 33     8.1          -3.9 to +4.1
+``clk_reg``     TT      input                  48     6.7          -3.7 to +3.0
+``clk_reg``     TT      output                 33     5.5          -2.5 to +3.1
+``clk_reg``     FF      input                  48     5.6          -2.9 to +2.7
+``clk_reg``     FF      output                 33     4.4          -2.0 to +2.4
 ==============  ======  =====================  =====  ===========  ===============
 
-With the block's derates the spread at SS is 74.0 ps (input) and 67.0 ps
-(output) on ``clk_core``, 29.6 ps on ``clk_sample`` and 24.3 ps (input) and
-24.8 ps (output) on ``clk_reg``.
+With the block's derates the spread at SS is 74.4 ps (input) and 58.6 ps
+(output) on ``clk_core``, 29.4 ps on ``clk_sample`` and 19.7 ps (input) and
+18.8 ps (output) on ``clk_reg``.
 
-The sign-off command's ``clocks`` check passed on the closure run of commit
-``13a811c`` (22 of 22 items). The table gives its port skew in function
-mode, the largest offset of a port register's arrival from the clock's mean
-arrival, with the arrival of the register that sets it (Worst).
+The sign-off command's ``clocks`` check passed in the record run (22 of 22
+items). The table gives its port skew in function mode, the largest offset
+of a port register's arrival from the clock's mean arrival, with the arrival
+of the register that sets it (Worst).
 
 ==============  ======  =========  =========  ===========  =========  ==========
 Clock           Corner  Registers  Mean (ps)  Worst (ps)   Skew (ps)  Limit (ps)
 ==============  ======  =========  =========  ===========  =========  ==========
-``clk_core``    SS      108        331.7      346.9        15.2       58.8
-``clk_core``    TT      108        251.1      261.9        10.8       58.8
-``clk_core``    FF      108        205.4      214.1        8.6        58.8
-``clk_sample``  SS      261        153.6      156.8        3.2        113.6
-``clk_sample``  TT      261        115.8      118.5        2.6        113.6
-``clk_sample``  FF      261        94.5       96.9         2.3        113.6
-``clk_reg``     SS      79         156.9      155.7        1.2        250.0
-``clk_reg``     TT      79         119.4      118.1        1.3        250.0
-``clk_reg``     FF      79         98.1       96.8         1.3        250.0
+``clk_core``    SS      108        342.7      356.2        13.5       58.8
+``clk_core``    TT      108        257.9      264.5        6.7        58.8
+``clk_core``    FF      108        210.0      204.1        5.9        58.8
+``clk_sample``  SS      261        146.6      143.7        2.9        113.6
+``clk_sample``  TT      261        110.8      108.8        2.0        113.6
+``clk_sample``  FF      261        90.5       88.9         1.7        113.6
+``clk_reg``     SS      80         107.8      106.5        1.3        250.0
+``clk_reg``     TT      80         80.7       79.5         1.2        250.0
+``clk_reg``     FF      80         65.2       64.2         1.1        250.0
 ==============  ======  =========  =========  ===========  =========  ==========
 
-The worst register is ``u_svd.u_apply.u_s_i_q_q.low[13]`` on ``clk_core``,
-``rx_data_q[171]`` on ``clk_sample`` and ``u_regs.reg_rdata[29]`` on
-``clk_reg``, at every corner. In scan shift mode the check counts 114, 262
-and 79 port registers, reads the same skews and allows 500 ps.
+The worst register on ``clk_core`` is ``u_svd.u_preload.rows[2][2]`` at SS,
+``u_svd.u_preload.rows[3][29]`` at TT and ``report_delay[0]`` at FF. On
+``clk_sample`` it is ``rx_data_q[208]`` at SS and TT and ``rx_data_q[131]``
+at FF, and on ``clk_reg`` ``u_regs.hold_wdata[15]`` at SS and TT and
+``u_regs.hold_wdata[31]`` at FF. In scan shift mode the check counts 114,
+261 and 80 port registers, allows 500 ps, and reads the same skews except
+for ``clk_core`` at SS (13.6 ps, at ``u_svd.u_preload.rows[1][2]``).
 
-The check's means lie 2.1 to 4.7 ps below those of section 2.1, although
-both average the same registers (14,389, 505 and 88) at the midpoint of
-each one's early and late rising arrival. The two read different
-extractions of the same layout. The check extracts the layout itself and
-gives each via the kit's resistance (17.2 ohm on V1 to V3, 11.8 ohm on V4
-and V5, 8.2 ohm on V6 and V7). The latency script reads the finishing
-stage's extraction, which the timing views also read. The technology LEF
-gives vias no resistance, so the router's extractor applies its own, about
-28 ohm on V1 to V3 and 21 ohm on V4 and V5 (*Correlation with the routed
-block*, section 3.2). That extraction holds 30% more resistance and 10%
-more capacitance over all nets, and puts every register's arrival at SS 1
-to 7 ps later. The check also keeps the block's derates in place, which
-moves the midpoints up by at most 0.5 ps.
-
-On the release 1.0 layout (commit ``1cd0273``, the layout of ``13a811c``)
-the latency script, given the check's SPEF of each corner, read all nine of
-the check's means to within 0.1 ps with derates. Given the finishing
-stage's extraction redone with the kit's via resistance, it read 330.6 ps
-for ``clk_core`` at SS, 1.1 ps under the check, which is what the two
-extractors differ by.
+The check averages the same registers as section 2.1 (14,389, 505 and 88),
+each at the midpoint of its early and late rising arrival, but keeps the
+block's derates in place. With derates the latency script read all nine of
+the check's means to within 0.1 ps, and without them its means lie 0.1 to
+0.5 ps lower, as the table of section 2.1 shows. The flow's own
+``make clock-latency`` reads the finishing stage's SPEF, which the timing
+views also read. That extraction gives each via the router extractor's own
+resistance (about 28 ohm on V1 to V3, against the kit's 17.2 ohm in the
+sign-off's extraction, *Correlation with the routed block*, section 3.2),
+and with it the script's means with derates lie 1.9 to 4.8 ps above the
+check's, 4.6 ps for ``clk_core`` at SS.
 
 3 Resets
 ========
@@ -255,10 +269,15 @@ whose chains drift apart by more than the stated skew limit is aborted.
 5 Power
 =======
 
-The power figures of the block come from the sign-off run on the routed and
-extracted layout with the testbench's workload as activity. The macros are
-added at 1.5 mW for each 256x64 macro and 0.8 mW for each other macro, since
-their views carry no power.
+The power figures of the block come from the sign-off command's ``power``
+and ``ir`` checks in the record run of commit ``56d7aa6`` (release 1.1), on
+the routed and extracted layout with the testbench's workload as activity.
+The block draws 39.1 mW at TT on that workload, against 67.9 mW in release
+1.0, because the macro clocks, the SVD datapath and the register groups that
+share a load enable are now gated (*Beamforming training solver (bft):
+block specification*, section 8). The macros' views give only an energy for
+each edge at a pin and a leakage, so each macro is also given a fixed power
+of 1.5 mW (``fakeram_256x64``) or 0.8 mW (the other two kinds).
 
 5.1 Supply pins
 ---------------
@@ -266,9 +285,9 @@ their views carry no power.
 ``VDD`` and ``VSS`` are the block's only supply nets. Their pins are the
 straps of the M8 and M9 mesh, each 1.6 um wide. The M9 straps run north and
 south with the two nets alternating every 5.4 um, so each net has one strap
-every 10.8 um (20 for ``VDD``, 21 for ``VSS`` on the closure run of commit
-``13a811c``). The M8 straps run east and west at the same pitch per net.
-Straps beside the notch end about 1 um short of it. The mesh is built by
+every 10.8 um (20 for ``VDD``, 21 for ``VSS`` in release 1.1). The M8
+straps run east and west at the same pitch per net. Straps beside the notch
+end about 1 um short of it. The mesh is built by
 ``block/bft/pdn.tcl``: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7
 landing pads only under the M8 straps, then M8 and M9. V6 and V8 cuts are
 drawn at a pitch of 0.078 um and 0.114 um to meet the kit's via spacing.
@@ -280,16 +299,19 @@ layer above, and must feed every M9 strap of both nets.
 -----------
 
 The specification allows a static drop of 2% per rail at the typical corner.
-The sign-off command's ``ir`` check on the closure run of commit ``13a811c``
-read the drops below at the workload's power of 67.9 mW, with every M9 pin
-of the block held at the supply over its whole length.
+The sign-off command's ``ir`` check in the record run read the drops below
+at the workload's power of 39.1 mW, with every M9 pin of the block held at
+the supply over its whole length. The worst point of each rail is the
+supply pin of a FIFO macro (``g_fifo[1]`` on ``VDD``, ``g_fifo[2]`` on
+``VSS``), as the check's voltage map of each rail shows. Release 1.0 is
+given for comparison.
 
-=======  ========  =========  ================
-Rail     Drop (%)  Drop (mV)  Worst at (um)
-=======  ========  =========  ================
-``VDD``  0.741     5.19       18.954, 187.650
-``VSS``  0.609     4.26       18.954, 85.320
-=======  ========  =========  ================
+=======  ========  =========  ================  ====================
+Rail     Drop (%)  Drop (mV)  Worst at (um)     Release 1.0 drop (%)
+=======  ========  =========  ================  ====================
+``VDD``  0.641     4.49       220.676, 98.208   0.741
+``VSS``  0.488     3.42       145.346, 126.240  0.609
+=======  ========  =========  ================  ====================
 
 That is the share of the drop that the block used. The drop of the chip's
 grid up to the block's M9 straps comes on top of it, and the sign-off
@@ -339,6 +361,23 @@ carry a setup uncertainty of 35 ps and a hold uncertainty of 8 ps. Every
 input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF. In
 function mode ``scan_en`` is held at 0.
 
+The budgets are those of release 1.0, since the constraints did not change.
+In the record run of commit ``56d7aa6`` the sign-off's timing met them at
+every corner, as part of its worst setup slack of +115.8 ps and hold slack
+of +7.8 ps over all paths. The table gives the worst slack that it reported
+at the signal outputs in function mode, with the port that sets it. The
+inputs are not tabulated, because the sign-off's tables keep only the worst
+start of each endpoint, so an input path that is not the worst at its
+endpoint is not listed there.
+
+======  ====================  ===================  =====================  ===================
+Corner  ``res_*`` setup (ps)  ``res_*`` hold (ps)  ``reg_*`` setup (ps)   ``reg_*`` hold (ps)
+======  ====================  ===================  =====================  ===================
+SS      413.8 (res_valid)     103.4 (res_data 50)  2244.0 (reg_rdata 21)  128.3 (reg_ack)
+TT      481.2 (res_valid)     71.1 (res_data 50)   2318.3 (reg_rdata 21)  86.8 (reg_ack)
+FF      520.2 (res_valid)     52.2 (res_data 50)   2358.7 (reg_rdata 21)  62.2 (reg_ack)
+======  ====================  ===================  =====================  ===================
+
 6.2 Scan shift mode
 -------------------
 
@@ -354,12 +393,12 @@ against all three clocks. Clock crossings keep the function mode's bound of
 =============
 
 The block has eight chains, stitched by location after placement, each
-inside one clock domain. The table gives each chain of the closure run of
-commit ``13a811c`` as the placement stage recorded it (``scan_chains.txt``
-beside the placed database). A scan flop has only an inverted output, so the
-value shifted in reaches position N inverted N times, and ``scan_out`` is
-the complement of ``scan_in`` delayed by the chain length when that length
-is odd.
+inside one clock domain. The table gives each chain of the record run of
+commit ``56d7aa6`` (release 1.1) as the placement stage recorded it
+(``scan_chains.txt`` beside the placed database). The lengths are those of
+release 1.0. A scan flop has only an inverted output, so the value shifted
+in reaches position N inverted N times, and ``scan_out`` is the complement
+of ``scan_in`` delayed by the chain length when that length is odd.
 
 =====  ==============  ======  =================
 Chain  Clock           Flops   ``scan_out``
@@ -385,31 +424,33 @@ longest chains.
 The abstract carries no antenna data. The kit's technology LEF has no
 antenna rules and its cell LEFs give no gate or diffusion areas, so neither
 the block's own antenna checks, which found no violation at global and
-detailed route of the closure run of commit ``13a811c``, nor any abstract
+detailed route of the record run of commit ``56d7aa6``, nor any abstract
 written from it can say anything about antennas. In the final netlist of
 that run every signal input drives the input of exactly one cell, a buffer,
-a delay cell or an inverter, but ``scan_en``, which drives four, and
-``reg_addr[1:0]``, which are unread. A top that checks antennas must take each input pin's
+a delay cell or an inverter, except ``scan_en``, which drives two (a
+``BUFx12f`` and the scan enable of one scan flop), and ``reg_addr[1:0]``,
+which are unread. A top that checks antennas must take each input pin's
 gate area from the cell that the final netlist connects to it.
 
 9 Estimates
 ===========
 
 The SRAM macros have typical views only, which every corner reuses with a
-derate of 0.90 early and 1.10 late. They also carry no power. The figures
+derate of 0.90 early and 1.10 late. Their power is only the pin energies
+and leakage of those views and the fixed power of section 5. The figures
 below rest on those views and are estimates:
 
-* the power of 67.9 mW and the IR drop of 0.741% (``VDD``) and 0.609%
-  (``VSS``) (section 5), which take the macros' power as stated in section 5,
+* the power of 39.1 mW and the IR drop of 0.641% (``VDD``) and 0.488%
+  (``VSS``) (section 5), in which the macros take 28.0 mW,
 * setup and hold of every path that starts or ends at a macro, at SS and FF,
 * the latency at the macros' clock pins (section 2.1), which rests on their
   typical pin loads.
 
 No signal port reaches a macro pin without a register between them. In the
-final netlist of the closure run of commit ``13a811c``, a trace through the
+final netlist of the record run of commit ``56d7aa6``, a trace through the
 combinational cells found no macro pin in the fanout of any data input nor
-in the fanin of any output. ``scan_en`` reaches the write clocks of the four
-FIFO macros through the test enable of their clock gates, and is held at 0
-in function mode. The register latencies, the port register skew, the port
+in the fanin of any output. ``scan_en`` reaches the clock pins of all 14
+macros through the test enables of their clock gates, and is held at 0 in
+function mode. The register latencies, the port register skew, the port
 budgets and the timing views' port arcs therefore do not rest on the macros'
 views.

@@ -411,3 +411,73 @@ platform/lists/tie.txt                 setup
 platform/lists/vt_lvt.txt              setup
 platform/lists/vt_slvt.txt             setup
 =====================================  ======
+
+6 Release 1.1
+=============
+
+The record run of commit 56d7aa6, whose layout is that of the release
+commit 76d51a3, wrote its views folder from its own final database. Its
+``MANIFEST.csv`` lists the same 25 files as that of the closure run, each
+with the stage below and commit 56d7aa6, and it does not list itself, the
+session logs or ``inputs.sha``. The three SPEF files are again identical.
+The table gives each file's size and the first 16 digits of its SHA-256.
+Every file of the folder was read back against its size and checksum in
+the manifest, and all 25 matched.
+
+=====================================  ======  ===========  ==================
+File                                   Stage   Bytes        SHA-256 (first 16)
+=====================================  ======  ===========  ==================
+bft.lef                                views   104,059      4a3b3e85518f9bee
+bft.v                                  views   12,696,614   a9822b912dbd9119
+bft_physical.v                         views   24,022,161   efa8deb52de98b82
+bft_func.sdc                           views   218,952      7181116a35fe34ac
+bft_shift.sdc                          views   219,324      f9ec4fb3835007d6
+NOTES.txt                              views   1,277        c78bedcca9e8d772
+bft_SS.lib                             views   1,143,081    00b46e5b1d39b560
+bft_TT.lib                             views   1,153,924    6d9c176a1ad02878
+bft_FF.lib                             views   1,157,145    7de3c92e5c97c3bb
+bft.gds                                finish  101,930,908  6a799eb597c0e958
+bft_SS.spef                            finish  92,356,328   ed5a3ff838defa34
+bft_TT.spef                            finish  92,356,328   ed5a3ff838defa34
+bft_FF.spef                            finish  92,356,328   ed5a3ff838defa34
+platform/layer_rc.tcl                  setup   1,367        0c9128bf26dd7527
+platform/lists/clock_buffers.txt       setup   133          c15974a1b1a4178e
+platform/lists/clock_gates.txt         setup   90           cc39047c569f5b9f
+platform/lists/clock_inverters.txt     setup   110          69c1db6eb0a3b769
+platform/lists/dont_use.txt            setup   3,673        2361dc683b3516c7
+platform/lists/dont_use_synthesis.txt  setup   3,913        c955a8c32155e093
+platform/lists/fill.txt                setup   142          94d5e762ef41f7e7
+platform/lists/hold.txt                setup   98           0952b816fe90a97a
+platform/lists/tap.txt                 setup   20           a1d2f1e8a65b9338
+platform/lists/tie.txt                 setup   40           8b69fb162d650a27
+platform/lists/vt_lvt.txt              setup   4,093        5e92e4fbce8ed43e
+platform/lists/vt_slvt.txt             setup   4,295        a24fb3f52d4149b8
+=====================================  ======  ===========  ==================
+
+The models of this folder were compared with the record run's final
+database by ``make compare-views`` on a copy of its final and views folders
+in a build folder of its own, with the comparison scripts of commit 555b554,
+which have not changed since. The copy's
+final database, abstract and timing models were marked old (``make -o``),
+so that make wrote only the comparison and rebuilt no view. The scripts set
+the port delays and the clock uncertainty to zero, as section 3 describes. Of the 48 figures
+with a path, 39 differ by 0.0 ps, 5 by 0.1 ps, 3 by 0.2 ps and 1 by 0.3 ps,
+and ``compare_views.py`` reported no difference over its limit of 3 ps. The
+other 18 are the scan outputs, which have no path in the functional mode on
+either side.
+
+The table gives the rows whose difference is 0.2 ps or more.
+
+======  ============  ========  ======================  ==========  ==========  ==================
+Corner  Port group    Clock     Figure                  Model (ps)  Block (ps)  Model - block (ps)
+======  ============  ========  ======================  ==========  ==========  ==================
+SS      core_outputs  clk_core  clock to output, early  424.3       424.6       -0.3
+SS      register_out  clk_reg   clock to output, late   321.5       321.3       +0.2
+TT      core_outputs  clk_core  clock to output, early  316.3       316.5       -0.2
+FF      register_out  clk_reg   clock to output, late   170.5       170.3       +0.2
+======  ============  ========  ======================  ==========  ==========  ==================
+
+The largest difference, 0.3 ps, is again on a clock-to-output figure, for
+the reason given in section 3, and no figure differs by more than in the
+closure run's comparison of section 5. As there, the comparison holds at
+the one operating point of section 3 only.
