@@ -98,7 +98,13 @@ The own checks (``make own-checks`` and the single checks in
 missing stage result fails the check rather than starting the flow.
 ``make clock-latency`` writes the clock latency at the register pins of the
 final database for integration, one file a corner
-(``final/clock_latency_<corner>.txt``).
+(``final/clock_latency_<corner>.txt``). ``LATENCY_SPEF_PATTERN`` points it at
+another extraction, such as the sign-off's
+(``build/signoff/<name>/parasitics/CORNER.spef``, with ``CORNER`` standing
+for the corner), whose via resistance is lower than the finishing stage's. ``make hold-paths`` writes the worst hold paths
+of each mode at FF, scan inputs apart from the other endpoint pins
+(``final/hold_paths_<mode>.txt``); ``HOLD_SPEF`` and ``HOLD_LIBS`` point it
+at the sign-off's extraction and Liberty.
 
 3 A new block
 =============

@@ -162,15 +162,17 @@ check-pin-edges:
 # ---------------------------------------------------------------------------
 
 # Latency at the register clock pins of the final database, one session a
-# corner with that corner's cells and extraction
+# corner with that corner's cells and extraction. CORNER in the SPEF pattern
+# stands for the corner's name.
 LATENCY_DIR   ?= $(BLOCK_BUILD)/final
+LATENCY_SPEF_PATTERN ?= $(BLOCK_BUILD)/final/$(DESIGN_NAME)_CORNER.spef
 LATENCY_FILES  = $(foreach corner,$(VIEW_CORNERS),$(LATENCY_DIR)/clock_latency_$(corner).txt)
 
 $(LATENCY_DIR)/clock_latency_%.txt: FORCE
 	@mkdir -p $(LATENCY_DIR)
 	@rm -f $@
 	env STAGE_INPUT=$(BLOCK_BUILD)/final/$(DESIGN_NAME).odb LATENCY_CORNER=$* \
-	    LATENCY_SPEF=$(BLOCK_BUILD)/final/$(DESIGN_NAME)_$*.spef LATENCY_OUT=$@ THREADS=$(CHECK_THREADS) \
+	    LATENCY_SPEF=$(subst CORNER,$*,$(LATENCY_SPEF_PATTERN)) LATENCY_OUT=$@ THREADS=$(CHECK_THREADS) \
 	    LIB_FILES="$(filter-out $(MACRO_LIB_FILES),$($*_LIB_FILES)) $(MACRO_LIB_FILES)" \
 	    $(CHECK_LAYOUT_RUN) scripts/clock_latency.tcl > $(@:.txt=.log) 2>&1 \
 	    || { tail -20 $(@:.txt=.log) >&2; exit 1; }
