@@ -143,13 +143,11 @@ Each macro clock pin is driven by a ``BUFx24`` behind the clock gate in its
 SRAM wrapper, and the gates hang on the register tree (*Beamforming training
 solver (bft): block specification*, section 8). The final netlist of the
 record run holds such a gate and buffer at each of the 18 macro clock pins.
-The table gives their arrival without derates. The ``clk_core`` pins are
-the ten store macros' clocks and the FIFOs' read clocks, from the sessions
-above. The ``clk_sample`` pins are the FIFOs' write clocks, which the
-latency script does not count, so they were read by a separate session with
-the same database, cells and SPEF, which also gave the ``clk_core`` range
-again. All of these figures rest on the macros' typical-only pin loads
-(section 9).
+The table gives their arrival without derates, from the sessions above,
+which count each macro clock pin under the clock that reaches it. The
+``clk_core`` pins are the ten store macros' clocks and the FIFOs' read
+clocks, and the ``clk_sample`` pins the FIFOs' write clocks. All of these
+figures rest on the macros' typical-only pin loads (section 9).
 
 ==============  ====  ===============  ===============  ===============
 Clock           Pins  SS (ps)          TT (ps)          FF (ps)

@@ -84,19 +84,39 @@ proc summary {label pins} {
             $minimum $maximum $mean [expr {$maximum - $minimum}]]
 }
 
+# Macro clock pins by clock. A register file's write clock is no register
+# clock pin of its clock for the timer, so every macro clock pin is taken
+# from the macros themselves.
+set macro_pins_of {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {![$master isBlock]} {
+      continue
+    }
+    set cells [get_cells -quiet -hierarchical -filter "ref_name == [$master getName]"]
+    foreach pin [get_pins -quiet -of_objects $cells -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        continue
+      }
+      foreach clock [get_property $pin clocks] {
+        dict lappend macro_pins_of [get_full_name $clock] $pin
+      }
+    }
+  }
+}
+
 proc report_latency {handle title} {
-  global input_registers output_registers
+  global input_registers output_registers macro_pins_of
   puts $handle ""
   puts $handle $title
   puts $handle [format "  %-18s %7s %9s %9s %9s %9s" pins count min max mean spread]
   foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
     set registers {}
-    set macros    {}
+    set macros    [expr {[dict exists $macro_pins_of $clock] ? [dict get $macro_pins_of $clock] : {}}]
     set inputs    {}
     set outputs   {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
       if {[is_macro $pin]} {
-        lappend macros $pin
         continue
       }
       lappend registers $pin
