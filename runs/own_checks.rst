@@ -121,27 +121,32 @@ the floorplan only estimates. The check reports the netlist's utilization.
 3 Results on the block
 ======================
 
-The table gives each check's line in the closure run (``make signoff`` from a
-clean checkout of commit ``41f7f14``, record *Closure*, section 6).
+The table gives each check's line in the release 1.1 record run (``make
+signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+``56d7aa6``, record *Release 1.1*, section 1). The release run printed the
+same lines.
 
 =======================  ======  ===========================================================
 Key                      Result  Figure
 =======================  ======  ===========================================================
 ``xprop``                PASS    0 of 18 phases with unknown outputs or missing traffic
                                  (RTL, synthesized and final netlists)
-``scan_shift``           PASS    8 of 8 chains, 14,982 flops
-``slvt_share``           PASS    0.23 % SLVT (189 of 83,022 cells)
-``utilization``          PASS    52.82 % of the L core
-``rc_correlation``       PASS    largest difference 6.2 % over M2 to M7 and V1 to V6
+``scan_shift``           PASS    8 of 8 chains, 14,982 flops; 339 of 339 clock gates take
+                                 ``scan_en`` and pulse with their port in shift
+``slvt_share``           PASS    0.04 % SLVT (33 of 80,388 cells)
+``utilization``          PASS    52.19 % of the L core in the frozen outline (at most 53.5)
+``rc_correlation``       PASS    largest difference 2.6 % over M2 to M7 and V1 to V6
 ``slack_correlation``    PASS    200 of 200 within the 30 ps global-route margin, worst
-                                 -10.7 ps; placement and clock-tree estimates within
-                                 their margins (+57.5 against 70 ps, +13.9 against 30 ps)
+                                 -29.5 ps; placement and clock-tree estimates within
+                                 their margins (+55.4 against 70 ps, +15.5 against 30 ps)
 ``check-pin-edges``      PASS    455 signal pins on their edges in DEF, GDS and abstract
 ``check-flow-generic``   PASS    19 files under ``flow/`` name nothing of the block
 =======================  ======  ===========================================================
 
-The margins and the measurements behind them are in the record *Closure*,
-section 4, and in the record of the correlation runs.
+At release 1.0 (closure run of ``41f7f14``) the figures were 0.23 % SLVT,
+52.82 % utilization, 6.2 % layer RC and a worst global-route difference of
+-10.7 ps. The margins and the measurements behind them are in the record
+*Closure*, section 4, and in the record of the correlation runs, section 7.
 
 4 Failure runs
 ==============
