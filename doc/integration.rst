@@ -47,7 +47,7 @@ Every signal pin is listed with its direction, clock, clock edge, layer,
 side and position in *Signal pins of bft*, which ``scripts/pin_table.py``
 generates from the final DEF. The table below groups the pins of release
 1.1 by interface, as the record run of commit ``56d7aa6`` placed them (its
-layout is that of the release commit ``76d51a3``). The pins section of its
+layout is that of the release commit ``20e62d0``). The pins section of its
 final DEF is the same as that of release 1.0. Positions are pin centres in
 um from the die's southwest corner, and the inset is the gap in um between a
 pin's outer end and the die edge. Every pin has an inset of 0, the notch pins

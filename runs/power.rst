@@ -333,7 +333,7 @@ are quoted below. The table lists the runs.
      - 39.06
      -
    * - Release 1.1 (record run of ``56d7aa6``, whose layout is that of
-       the release commit ``76d51a3``)
+       the release commit ``20e62d0``)
      - 1, 2 and 3, with the layer RC refitted on the candidate
      - 39.13
      - +115.8, +7.8

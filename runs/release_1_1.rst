@@ -19,15 +19,22 @@ The record run was ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 checkout of commit ``56d7aa6`` with an empty build folder, on 12-25 from
 11:38 to 11:58. It ended ``SIGNOFF PASS bft: 28 passed``, every own check
 passed, and ``--record`` wrote the changed figures into
-``runs/signoff.csv``. That file was committed alone as ``76d51a3``, which is
-release 1.1.
+``runs/signoff.csv``, which was committed alone as ``76d51a3``.
 
-From a clean checkout of ``76d51a3`` with an empty build folder and nothing
-else heavy on the machine, ``make signoff`` ran from 12:02 to 12:24 (21
-minutes 24 seconds) and then ``signoff run signoff/bft.toml --release --out
-build/signoff/release`` on the same build, from 12:24 to
-12:39 (14 minutes 46 seconds). Both ended in ``SIGNOFF PASS``, and ``tb/pending``
-lists no item.
+Release 1.1 is commit ``20e62d0``. From a clean checkout of it with an empty
+build folder and nothing else heavy on the machine, ``make signoff`` ran on
+12-25 from 12:54 to 13:13 (18 minutes 30 seconds) and then ``signoff run
+signoff/bft.toml --release --out build/signoff/release`` on the same build,
+from 13:13 to 13:26 (12 minutes 41 seconds). Both ended in
+``SIGNOFF PASS``, and ``tb/pending`` lists no item.
+
+A first release run at ``76d51a3`` also ended ``SIGNOFF PASS`` in both
+commands (12:02 to 12:39), but ``make check`` failed there: two guards of
+the floorplan target did not fit the 1.1 layout. One still required 53 +/-
+0.5% utilization, and the rule that no scan chain ends on a synchronizer's
+first stage stopped with an error on a chain that ends behind a macro
+output. Both were mended (``5a3ee1b``, ``ec4468c``), which changed no input
+of the layout, and the release was run again at ``20e62d0``.
 
 2 Sign-off command
 ==================
@@ -37,32 +44,32 @@ The release run printed:
 .. code-block:: text
 
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  placement    4 of 4 items passed, 35 s
-   PASS  size         2 of 2 items passed, 37 s
-   PASS  structure    7 of 7 items passed, 44 s
-   PASS  grid         7 of 7 items passed, 58 s
-   PASS  bench        17 of 17 items passed, 86 s
-   PASS  design       14 of 14 items passed, 125 s
-   PASS  equiv        6 of 6 items passed, 139 s
-   PASS  macros       15 of 15 items passed, 144 s
-   PASS  crossings    7 of 7 items passed, 151 s
-   PASS  coverage     3 of 3 items passed, 171 s
-   PASS  parasitics   3 of 3 items passed, 203 s
-   PASS  electrical   13 of 13 items passed, 203 s
-   PASS  corners      11 of 11 items passed, 206 s
-   PASS  slack        36 of 36 items passed, 208 s
-   PASS  mutants      2 of 2 items passed, 284 s
-   PASS  lvs          7 of 7 items passed, 320 s
-   PASS  power        5 of 5 items passed, 488 s
-   PASS  routing      6 of 6 items passed, 600 s
-   PASS  clocks       22 of 22 items passed, 660 s
-   PASS  constrained  19 of 19 items passed, 660 s
-   PASS  exceptions   3 of 3 items passed, 660 s
-   PASS  sdc          22 of 22 items passed, 661 s
-   PASS  gatesim      24 of 24 items passed, 688 s
-   PASS  ir           2 of 2 items passed, 705 s
-   PASS  drc          3 of 3 items passed, 705 s
-   PASS  rtl          7 of 7 items passed, 876 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  grid         7 of 7 items passed, 65 s
+   PASS  bench        17 of 17 items passed, 92 s
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  crossings    7 of 7 items passed, 127 s
+   PASS  equiv        6 of 6 items passed, 130 s
+   PASS  coverage     3 of 3 items passed, 130 s
+   PASS  macros       15 of 15 items passed, 150 s
+   PASS  parasitics   3 of 3 items passed, 190 s
+   PASS  electrical   13 of 13 items passed, 190 s
+   PASS  slack        36 of 36 items passed, 194 s
+   PASS  corners      11 of 11 items passed, 194 s
+   PASS  lvs          7 of 7 items passed, 299 s
+   PASS  routing      6 of 6 items passed, 454 s
+   PASS  power        5 of 5 items passed, 599 s
+   PASS  gatesim      24 of 24 items passed, 654 s
+   PASS  constrained  19 of 19 items passed, 658 s
+   PASS  clocks       22 of 22 items passed, 658 s
+   PASS  exceptions   3 of 3 items passed, 658 s
+   PASS  sdc          22 of 22 items passed, 659 s
+   PASS  drc          3 of 3 items passed, 688 s
+   PASS  rtl          7 of 7 items passed, 696 s
+   PASS  mutants      2 of 2 items passed, 729 s
+   PASS  ir           2 of 2 items passed, 750 s
    PASS  goals        4 of 4 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    N/A   frozen, rebuilt, antenna, levels, faults (nothing of the kind in the block)
@@ -89,7 +96,7 @@ checks:
    PASS check-pin-edges
    PASS check-flow-generic
 
-The own checks' figures were: ``xprop`` 0 of 18 phases with unknown outputs
+The own checks' figures, the same in the record run, were: ``xprop`` 0 of 18 phases with unknown outputs
 or missing traffic; ``scan_shift`` 8 of 8 chains and 14,982 flops, with 339
 of 339 clock gates taking ``scan_en`` and pulsing in shift; ``slvt_share``
 0.04% (33 of 80,388 cells); ``utilization`` 52.19% of the L core in the
@@ -106,7 +113,7 @@ figures are the sign-off's ``clk_core`` insertion delay at SS and its skew.
 
 =================================  ===========  ===========
 Figure                             1.0          1.1
-                                   (1cd0273)    (76d51a3)
+                                   (1cd0273)    (20e62d0)
 =================================  ===========  ===========
 Power, total (mW)                  67.91        39.13
 Macros, stated power (mW)          16.80        16.80
@@ -132,14 +139,15 @@ Clock gates                        85           339
 
 The DEF and netlist of every stage of the release build, from synthesis to
 finishing, were compared with those of the record run's build, with comment
-and date lines left out. Every one was the same.
+and date lines left out, for both release runs. Every one was the same, and
+so were the own checks' closing lines.
 
 5 Hand-off
 ==========
 
 ``make signoff`` built the hand-off folder ``build/bft/views/`` from the
 final database, as for release 1.0, with ``MANIFEST.csv`` naming commit
-``76d51a3``. None of it is committed. The timing models against the block
+``20e62d0``. None of it is committed. The timing models against the block
 and the integration figures of release 1.1 are in the record *Hand-off
 views of the bft*, section 6, and in *Integration notes*.
 

@@ -192,7 +192,20 @@ last column names one.
      - ``release_1_1.rst``
    * - 17
      - ``76d51a3``, 12-25 12:02, clean checkout
-     - release 1.1: whole sign-off, then ``--release``; 39.13 mW
+     - first release run of 1.1: whole sign-off, then ``--release``, both
+       SIGNOFF PASS; ``make check`` failed at this commit on two floorplan
+       guards
+     - +115.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 12,337
+     - ``release_1_1.rst``
+   * - 18
+     - ``20e62d0``, 12-25 12:54, clean checkout
+     - release 1.1: whole sign-off, then ``--release``, both SIGNOFF PASS;
+       39.13 mW
      - +115.8
      - 0
      - +7.8

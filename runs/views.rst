@@ -416,7 +416,7 @@ platform/lists/vt_slvt.txt             setup
 =============
 
 The record run of commit 56d7aa6, whose layout is that of the release
-commit 76d51a3, wrote its views folder from its own final database. Its
+commit 20e62d0, wrote its views folder from its own final database. Its
 ``MANIFEST.csv`` lists the same 25 files as that of the closure run, each
 with the stage below and commit 56d7aa6, and it does not list itself, the
 session logs or ``inputs.sha``. The three SPEF files are again identical.

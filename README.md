@@ -20,7 +20,7 @@ DEF of the release 1.1 layout (`make floorplan-picture`); a routed view is in
 
 | Release | Commit | RTL freeze | What it is |
 |---|---|---|---|
-| 1.1 | `76d51a3` | `036882d` | Power recovery: every SRAM macro clock gated in its wrapper, the SVD datapath gated by rotation, 241 register clock gates inferred by synthesis; 39.1 mW at the workload against 67.9 mW ([runs/release_1_1.rst](runs/release_1_1.rst), [runs/power.rst](runs/power.rst)) |
+| 1.1 | `20e62d0` | `036882d` | Power recovery: every SRAM macro clock gated in its wrapper, the SVD datapath gated by rotation, 241 register clock gates inferred by synthesis; 39.1 mW at the workload against 67.9 mW ([runs/release_1_1.rst](runs/release_1_1.rst), [runs/power.rst](runs/power.rst)) |
 | 1.0 | `1cd0273` | `c4f90cc` | First signed-off release ([runs/release_1_0.rst](runs/release_1_0.rst)) |
 
 Each release builds from a clean checkout of its commit with `make signoff`.
@@ -29,7 +29,7 @@ Each release builds from a clean checkout of its commit with `make signoff`.
 
 Every measured figure comes from the release run of release 1.1: `make signoff`
 and `signoff run signoff/bft.toml --release` from a clean checkout of commit
-`76d51a3` with an empty build folder (record
+`20e62d0` with an empty build folder (record
 [runs/release_1_1.rst](runs/release_1_1.rst)). SS is 0.63 V and 100 C; OCV is
 5% on cells and nets and 10% on the macros, whose views are typical only, so
 paths through them are estimates.
@@ -59,7 +59,7 @@ paths through them are estimates.
 ## Status
 
 **Release 1.1 is signed off.** The record run (commit `56d7aa6`) and the
-release run (commit `76d51a3`) each ended `SIGNOFF PASS bft`, and every own
+release run (commit `20e62d0`) each ended `SIGNOFF PASS bft`, and every own
 check passed: `xprop`, `scan_shift`, `slvt_share`, `utilization`,
 `rc_correlation`, `slack_correlation`, `check-pin-edges` and
 `check-flow-generic`. [tb/pending](tb/pending) lists no item. The RTL is
