@@ -13,10 +13,11 @@ top_supply_layer = "M9"
 [power]
 macro_mw = { fakeram_256x64 = 1.5, fakeram7_128x64 = 0.8, fakeregfile_64x64 = 0.8 }
 
+# 1 GHz speed grade from release 1.2 (850 MHz, 1.176 ns, through release 1.1)
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func"]
-period_ns = 1.176
+period_ns = 1.0
 
 [[timing.clock]]
 name = ["clk_sample"]
@@ -89,9 +90,8 @@ max = 0
 figure = "die_area_um2"
 max = 42702
 
-# Power at the workload (TT), a third below release 1.0's 67.9 mW: the
-# matrix and vector stores are clocked in every cycle but enabled in about
-# 1% of them.
+# Power at the workload (TT), a third below release 1.0's 67.9 mW, and
+# held at the 1 GHz speed grade.
 [[goal]]
 figure = "power_mw"
 max = 45.0
