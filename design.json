@@ -35,8 +35,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "clk_sample",

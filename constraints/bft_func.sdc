@@ -10,9 +10,16 @@ if {![info exists ::clock_tree_built]} {
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name clk_core   -period 1176 [get_ports clk_core]
-create_clock -name clk_sample -period 2272 [get_ports clk_sample]
-create_clock -name clk_reg    -period 5000 [get_ports clk_reg]
+# Periods in ps. Every bound and budget below is derived from these: the
+# crossing bound is one core period, and each scan port's budget is 30% of
+# its chain's period.
+set core_period   1000
+set sample_period 2272
+set reg_period    5000
+
+create_clock -name clk_core   -period $core_period   [get_ports clk_core]
+create_clock -name clk_sample -period $sample_period [get_ports clk_sample]
+create_clock -name clk_reg    -period $reg_period    [get_ports clk_reg]
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
@@ -89,27 +96,30 @@ set_output_delay {*}$reg_clock -max 2500 $reg_outputs
 set_output_delay {*}$reg_clock -min 0    $reg_outputs
 
 # Scan ports at 30% of their chain's period
+set core_scan_budget   [expr {round(0.3 * $core_period)}]
+set sample_scan_budget [expr {round(0.3 * $sample_period)}]
+set reg_scan_budget    [expr {round(0.3 * $reg_period)}]
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay  {*}$core_clock   -max 353  $core_scan
+set_input_delay  {*}$core_clock   -max $core_scan_budget   $core_scan
 set_input_delay  {*}$core_clock   -min 0    $core_scan
-set_output_delay {*}$core_clock   -max 353  $core_scan_out
+set_output_delay {*}$core_clock   -max $core_scan_budget   $core_scan_out
 set_output_delay {*}$core_clock   -min 0    $core_scan_out
-set_input_delay  {*}$sample_clock -max 682  [get_ports {scan_in[6]}]
+set_input_delay  {*}$sample_clock -max $sample_scan_budget [get_ports {scan_in[6]}]
 set_input_delay  {*}$sample_clock -min 0    [get_ports {scan_in[6]}]
-set_output_delay {*}$sample_clock -max 682  [get_ports {scan_out[6]}]
+set_output_delay {*}$sample_clock -max $sample_scan_budget [get_ports {scan_out[6]}]
 set_output_delay {*}$sample_clock -min 0    [get_ports {scan_out[6]}]
-set_input_delay  {*}$reg_clock    -max 1500 [get_ports {scan_in[7]}]
+set_input_delay  {*}$reg_clock    -max $reg_scan_budget    [get_ports {scan_in[7]}]
 set_input_delay  {*}$reg_clock    -min 0    [get_ports {scan_in[7]}]
-set_output_delay {*}$reg_clock    -max 1500 [get_ports {scan_out[7]}]
+set_output_delay {*}$reg_clock    -max $reg_scan_budget    [get_ports {scan_out[7]}]
 set_output_delay {*}$reg_clock    -min 0    [get_ports {scan_out[7]}]
 
 # Scan enable reaches every domain
-set_input_delay {*}$core_clock   -max 353  [get_ports scan_en]
+set_input_delay {*}$core_clock   -max $core_scan_budget   [get_ports scan_en]
 set_input_delay {*}$core_clock   -min 0    [get_ports scan_en]
-set_input_delay {*}$sample_clock -max 682  [get_ports scan_en] -add_delay
+set_input_delay {*}$sample_clock -max $sample_scan_budget [get_ports scan_en] -add_delay
 set_input_delay {*}$sample_clock -min 0    [get_ports scan_en] -add_delay
-set_input_delay {*}$reg_clock    -max 1500 [get_ports scan_en] -add_delay
+set_input_delay {*}$reg_clock    -max $reg_scan_budget    [get_ports scan_en] -add_delay
 set_input_delay {*}$reg_clock    -min 0    [get_ports scan_en] -add_delay
 
 # Resets, bounded below
@@ -124,7 +134,7 @@ set_input_delay -clock clk_reg    0 [get_ports rst_reg_n]
 # The three clocks are asynchronous. Every crossing passes a two-flop
 # synchronizer or is held stable by one, so it is bounded to one core period
 # without clock latency, and its hold check is removed.
-set crossing_bound 1176
+set crossing_bound $core_period
 
 # FIFO write pointers (Gray) into the read-side synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_core]

@@ -10,10 +10,14 @@ if {![info exists ::clock_tree_built]} {
 # Clocks
 # ---------------------------------------------------------------------------
 
-# Every clock port is driven at 100 MHz while shifting.
-create_clock -name clk_core   -period 10000 [get_ports clk_core]
-create_clock -name clk_sample -period 10000 [get_ports clk_sample]
-create_clock -name clk_reg    -period 10000 [get_ports clk_reg]
+# Every clock port is driven at 100 MHz while shifting. The functional core
+# period sets the crossing bound below. Periods in ps.
+set shift_period 10000
+set core_period  1000
+
+create_clock -name clk_core   -period $shift_period [get_ports clk_core]
+create_clock -name clk_sample -period $shift_period [get_ports clk_sample]
+create_clock -name clk_reg    -period $shift_period [get_ports clk_reg]
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
@@ -65,8 +69,8 @@ set_timing_derate -late  1.10 -cell_check $macro_cells
 
 source /opt/signoff/sdc.tcl
 
-# Every port at 30% of the 10 ns shift period
-set shift_budget 3000
+# Every port at 30% of the shift period
+set shift_budget [expr {round(0.3 * $shift_period)}]
 
 set sample_clock [at_mean_arrival clk_sample]
 set sample_inputs [get_ports {rx*_valid rx*_data[*] scan_in[6]}]
@@ -111,7 +115,7 @@ set_input_delay -clock clk_reg    0 [get_ports rst_reg_n]
 
 # The three clocks stay asynchronous while shifting. Crossings keep the
 # functional bound of one core period, which is tighter than needed here.
-set crossing_bound 1176
+set crossing_bound $core_period
 
 # FIFO write pointers (Gray) into the read-side synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_core]

@@ -353,7 +353,7 @@ whose skew never exceeds L samples is never aborted for skew, where
 
 which is 388 samples (97 words) for ``TAPS`` = 4. The bound is exact for the
 worst case, in which the leading chain's FIFO delivers a word in every core
-cycle. With the leading chain at the sample rate, which is one word per 1.93
+cycle. With the leading chain at the sample rate, which is one word per 2.27
 core cycles, larger skews pass. A skew of 516 samples or more in the cycle in
 which the leading chain delivers the last word of a subfield on tap 0 always
 aborts the field.

@@ -100,9 +100,9 @@ Each chain has a valid-only stream. A word is transferred on each rising edge
 of ``clk_sample`` at which ``rxN_valid`` is 1. A word holds four complex
 samples, sample j (0 the earliest) in bits 16j+15 to 16j, with I in the low
 byte and Q in the high byte, both two's complement. The stream has no back
-pressure. Each chain's words enter a 64-word FIFO that the core domain empties
-at up to 1.93 times the peak word rate, so a FIFO overflows only while the
-core domain is in reset or its clock is stopped. A word that finds the FIFO
+pressure. Each chain's words enter a 64-word FIFO that the core domain
+empties at up to 2.27 times the peak word rate at 1 GHz, so a FIFO overflows
+only while the core domain is in reset or its clock is stopped. A word that finds the FIFO
 full is dropped and counted in ``OVERFLOWS``. The count is exact for up to
 65,535 words dropped while the core clock is stopped.
 

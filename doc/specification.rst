@@ -56,9 +56,9 @@ Unit                Function                                    Storage         
 
 A training field holds 1 to 256 subfields, one per sector pair in order. A
 subfield is four cover slots of one 128-chip Golay sequence, 512 samples or
-128 sample clocks, which is about 247 core cycles. Each chain's lanes read
-their own FIFO whenever it holds a word, one word per core cycle, which is
-1.93 times the sample word rate. The chains are joined per subfield at the
+128 sample clocks, which is about 291 core cycles at 1 GHz. Each chain's
+lanes read their own FIFO whenever it holds a word, one word per core cycle,
+which is 2.27 times the sample word rate at 1 GHz (section 3.1). The chains are joined per subfield at the
 holding banks, and a chain that drifts too far behind aborts the field.
 
 The correlator tap window ``TAPS`` is a top-level parameter, planned 4 and
@@ -73,7 +73,7 @@ its port.
 ==============  =========  =============  ================================================
 Clock           Frequency  Period in SDC  Domain
 ==============  =========  =============  ================================================
-``clk_core``    850 MHz    1176 ps        datapath, control, registers, FIFO read sides
+``clk_core``    1 GHz      1000 ps        datapath, control, registers, FIFO read sides
 ``clk_sample``  440 MHz    2272 ps        FIFO write sides
 ``clk_reg``     200 MHz    5000 ps        register port handshake
 ==============  =========  =============  ================================================
@@ -84,6 +84,39 @@ uncertainty is 35 ps and hold uncertainty 8 ps on every clock in both modes.
 Timing is signed off at the SS corner (0.63 V, 100 C) for setup and at SS and
 FF for hold, with 5% on-chip variation on cells and nets, and 10% on the
 macros, whose timing views are typical only.
+
+3.1 Speed grade
+---------------
+
+From release 1.2 the block runs ``clk_core`` at 1 GHz (1000 ps). Releases 1.0
+and 1.1 ran it at 850 MHz (1176 ps). The sample and register clocks, the shift
+clock and every port budget given in nanoseconds are the same in both grades.
+What follows from the core period:
+
+==========================================  ==============  ==============
+Figure                                      850 MHz         1 GHz
+==========================================  ==============  ==============
+Core cycle limit of refinement              6,500 cycles    6,500 cycles
+Refinement time at that limit               7.64 us         6.50 us
+Bound of every clock crossing (one period)  1176 ps         1000 ps
+Core scan ports and ``scan_en`` in func     353 ps          300 ps
+  (30% of the core period)
+Sample scan port (30% of 2272 ps)           682 ps          682 ps
+Register scan port (30% of 5000 ps)         1500 ps         1500 ps
+Core cycles a subfield (128 sample clocks)  about 247       about 291
+Core read rate over the sample word rate    1.93            2.27
+==========================================  ==============  ==============
+
+The crossing bound applies without clock latency to the FIFO write pointers
+into the core domain, the FIFO read pointers into the sample domain, the
+register request into the core domain and its acknowledge back, and the raw
+resets into their synchronizers' first stages. It is one core period in both
+modes, so a Gray-coded pointer is captured with at most one bit in motion.
+Both SDCs derive the bound and the scan budgets from the periods that they
+set, so the two grades differ in one value of each SDC. The other port
+budgets stay in ps: 470 ps on the synchronizer report and ``res_ready``,
+520 ps on the result stream, 900 ps on the sample streams and 2500 ps on the
+register port, each against its clock's mean register arrival.
 
 Each reset is asynchronous at the port, and both of its edges pass a
 two-stage synchronizer in every domain that it clears. Assertion is

@@ -6,7 +6,7 @@
 
 module tb_xprop;
 
-  localparam real CORE_PERIOD     = 1.176;
+  localparam real CORE_PERIOD     = 1.0;
   localparam real SAMPLE_PERIOD   = 2.272;
   localparam real REG_PERIOD      = 5.0;
   localparam real CORE_RESET_NS   = 20.0;
