@@ -423,12 +423,32 @@ The abstract carries no antenna data. The kit's technology LEF has no
 antenna rules and its cell LEFs give no gate or diffusion areas, so neither
 the block's own antenna checks, which found no violation at global and
 detailed route of the record run of commit ``56d7aa6``, nor any abstract
-written from it can say anything about antennas. In the final netlist of
-that run every signal input drives the input of exactly one cell, a buffer,
-a delay cell or an inverter, except ``scan_en``, which drives two (a
-``BUFx12f`` and the scan enable of one scan flop), and ``reg_addr[1:0]``,
-which are unread. A top that checks antennas must take each input pin's
-gate area from the cell that the final netlist connects to it.
+written from it can say anything about antennas. A top that checks antennas
+must take each input pin's gate area from the cell that the final netlist
+connects to it.
+
+Those cells are listed by ``make netlist-trace`` (``scripts/netlist_trace.py``),
+which reads the final netlist with the slow corner's Liberty views and writes
+``build/<block>/final/netlist_trace.txt``. In the final netlist of the
+release build of 1.1 (commit ``20e62d0``), which is the same file as that of
+the record run, every signal input drives the input of exactly one cell, a
+buffer, a delay cell or an inverter, except ``scan_en``, which drives two,
+and ``reg_addr[1:0]``, which are unread. The table gives the cell behind each
+input.
+
+=========================================  ======  ===========================================
+Inputs                                     Count   Cell input pins on each
+=========================================  ======  ===========================================
+Other signal inputs                        331     one ``HB1xp67`` (delay cell)
+``sync_delay[13,7,6,3,2]``                 5       one ``INVx1``
+``sync_delay[12,5]``                       2       one ``HB3xp67`` (delay cell)
+``res_ready``, ``rst_core_n``              2       one ``BUFx2``
+``scan_in[7]``                             1       one ``BUFx8``
+``scan_in[6]``                             1       one ``BUFx6f``
+``scan_en``                                1       one ``BUFx12f`` and ``SE`` of one ``SDFHx1``
+``reg_addr[1:0]``                          2       none
+``clk_core``, ``clk_sample``, ``clk_reg``  3       one ``BUFx24``
+=========================================  ======  ===========================================
 
 9 Estimates
 ===========
@@ -444,11 +464,29 @@ below rest on those views and are estimates:
 * the latency at the macros' clock pins (section 2.1), which rests on their
   typical pin loads.
 
-No signal port reaches a macro pin without a register between them. In the
-final netlist of the record run of commit ``56d7aa6``, a trace through the
-combinational cells found no macro pin in the fanout of any data input nor
-in the fanin of any output. ``scan_en`` reaches the clock pins of all 14
-macros through the test enables of their clock gates, and is held at 0 in
-function mode. The register latencies, the port register skew, the port
-budgets and the timing views' port arcs therefore do not rest on the macros'
-views.
+No signal port reaches a macro pin without a register between them. The
+netlist trace of section 8, on the final netlist of the release build of 1.1
+(commit ``20e62d0``), found no macro pin in the combinational fanout of any
+of the 344 data inputs (every input but the three clocks and ``scan_en``) nor
+in the combinational fanin of any of the 107 outputs. The trace stops at
+flops, clock gates and macros, and takes every input of a combinational cell
+to reach its outputs. It fails when it finds a macro pin on either side, so
+``make netlist-trace`` guards this paragraph for a new netlist. The register
+latencies, the port register skew, the port budgets and the timing views'
+port arcs therefore do not rest on the macros' views.
+
+``scan_en`` reaches the clock pins of all 14 macros (18 clock pins, the FIFO
+macros having two each) through the test enables of their clock gates, and
+is held at 0 in function mode. The table gives its whole fanout through
+combinational cells in the same run.
+
+=======================================  ======
+Reached by ``scan_en``                   Count
+=======================================  ======
+Scan enable pins of scan flops           14,982
+Test enable pins of clock gates          339
+AND gates that clear ``scan_out``        8
+Buffers between the port and those pins  301
+=======================================  ======
+
+Every scan flop and every clock gate of the netlist is in that count.

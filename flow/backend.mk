@@ -20,6 +20,8 @@
 #                            flow
 #   ECO_FORCE_RESIZE         pairs of instance and master that the ECO stage
 #                            resizes, whatever their slack; empty in the flow
+#   SCAN_FLOP_ENABLE_PIN     scan enable pin of the kit's scan flops, which
+#                            the netlist trace counts
 #
 #   Each stage reads the database that the one before it saved. Results are
 #   in build/$(BLOCK)/<stage>/, with the log, reports and time.txt (wall
@@ -306,6 +308,25 @@ $(COMPARE_DIR)/block_%.tsv: $(FINAL_DB) $(SDC_FUNC) scripts/compare_views.tcl
 .PHONY: compare-views
 compare-views: $(COMPARE_TABLES) scripts/compare_views.py
 	$(PYTHON) scripts/compare_views.py --dir $(COMPARE_DIR) --corners $(VIEW_CORNERS) --out $(COMPARE_DIR)/tables.rst
+
+# ---------------------------------------------------------------------------
+# Netlist trace
+# ---------------------------------------------------------------------------
+
+# Direct loads of every input port, the macro pins that ports reach through
+# combinational cells and the scan enable's fanout, in the final netlist.
+# The target reads what finish wrote and builds none of it.
+NETLIST_TRACE        := $(FINAL_DIR)/netlist_trace.txt
+SCAN_FLOP_ENABLE_PIN ?= SE
+
+.PHONY: netlist-trace
+netlist-trace:
+	@test -s $(FINAL_DIR)/$(DESIGN_NAME).v || { echo "netlist-trace: $(FINAL_DIR)/$(DESIGN_NAME).v is missing" >&2; exit 1; }
+	@rm -f $(NETLIST_TRACE)
+	$(PYTHON) scripts/netlist_trace.py --netlist $(FINAL_DIR)/$(DESIGN_NAME).v \
+	    --liberty $(filter-out $(MACRO_LIB_FILES),$(SS_LIB_FILES)) --macro-liberty $(MACRO_LIB_FILES) \
+	    --clock-ports $(CLOCKS) --scan-enable $(SCAN_ENABLE_PORT) --flop-scan-enable-pin $(SCAN_FLOP_ENABLE_PIN) \
+	    --out $(NETLIST_TRACE)
 
 .PHONY: clean-backend
 clean-backend:

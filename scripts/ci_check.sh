@@ -44,6 +44,7 @@ step floorplan_targets make check-floorplan
 step equivalence make equiv-place
 step early signoff run signoff/$block.toml --early $build/place/$block.def
 step unit_hstore tests/unit/hstore/run.sh 1
+step netlist_trace_cases tests/netlist_trace/run.sh
 
 if wait $function_pid; then
     passed=$((passed + 1))
