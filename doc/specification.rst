@@ -308,6 +308,26 @@ location after a first global placement. No chain ends on a synchronizer's
 first stage. The kit's scan flops have only an inverted output, so a chain
 may invert, and the shift simulation allows for each chain's parity.
 
+The block is tested with shift and capture cycles both at the shift rate,
+with every clock port driven at 100 MHz (10 ns) as in the ``shift`` mode.
+``scan_en`` changes at its port at most 30% of the shift period (3000 ps)
+after a clock edge, counted like every port budget of that mode from the
+clock's mean register arrival. A change from shift to capture must settle at
+the scan enable pin (SE) of every scan flop and at the test enable pin (SE)
+of every clock gate before that pin's next clock edge, less the setup
+uncertainty of 35 ps and the setup time of the pin. The change back to shift
+may come at the clock edge itself (0 ps) and must not reach any of these
+pins within its hold time plus the hold uncertainty of 8 ps. The scan outputs,
+which ``scan_en`` also reaches, keep their own port budgets. The own check
+``scan_enable`` times these paths on the final layout at SS, TT and FF with
+the case analysis on ``scan_en`` lifted.
+
+At-speed capture at the functional core rate is not supported. The shift
+budget alone is three core periods, and on the release 1.1 layout the scan
+enable tree takes up to 1.0 ns from the port to its last pin at SS (*Own
+sign-off checks of bft*, section 6), so the enable could not settle within a
+1000 ps core cycle even if it switched at the clock edge.
+
 10 Flow
 =======
 

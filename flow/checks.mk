@@ -7,7 +7,7 @@
 
 include tools/checks.mk
 
-OWN_CHECKS = xprop scan_shift slvt_share utilization rc_correlation slack_correlation
+OWN_CHECKS = xprop scan_shift slvt_share utilization rc_correlation slack_correlation scan_enable
 CHECKS_DIR := $(BUILD_DIR)/checks
 
 include $(BLOCK_DIR)/checks.mk
@@ -119,6 +119,28 @@ slack_correlation:
 	    --groute-db $(BLOCK_BUILD)/groute/$(DESIGN_NAME).odb --cts-db $(BLOCK_BUILD)/cts/$(DESIGN_NAME).odb \
 	    --place-db $(BLOCK_BUILD)/place/$(DESIGN_NAME).odb --margins $(wildcard $(BLOCK_DIR)/margins*.tcl) \
 	    --count 200 --work $(CHECKS_DIR)/slack_correlation --tool '$(CHECK_LAYOUT_RUN)')
+
+# ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+
+# The sign-off's extraction when it exists for every corner and is not
+# older than the final database, else the finishing stage's. CORNER in a
+# pattern stands for the corner's name.
+SCAN_ENABLE_SDC           ?= $(SDC_SHIFT)
+SCAN_ENABLE_SPEF_PATTERNS ?= $(BUILD_DIR)/signoff/$(DESIGN_NAME)/parasitics/CORNER.spef \
+                             $(BLOCK_BUILD)/final/$(DESIGN_NAME)_CORNER.spef
+SCAN_ENABLE_FLOP_CELLS    ?= SDF*
+SCAN_ENABLE_GATE_CELLS    ?= ICG*
+
+.PHONY: scan_enable
+scan_enable:
+	$(call run_check,scan_enable,env THREADS=$(CHECK_THREADS) $(PYTHON) scripts/check_scan_enable.py \
+	    --db $(BLOCK_BUILD)/final/$(DESIGN_NAME).odb --netlist $(BLOCK_BUILD)/final/$(DESIGN_NAME).v \
+	    --sdc $(SCAN_ENABLE_SDC) --spef-patterns $(SCAN_ENABLE_SPEF_PATTERNS) --port $(SCAN_ENABLE_PORT) \
+	    --libs $(foreach corner,$(VIEW_CORNERS),$(corner)='$(filter-out $(MACRO_LIB_FILES),$($(corner)_LIB_FILES)) $(MACRO_LIB_FILES)') \
+	    --flop-cells '$(SCAN_ENABLE_FLOP_CELLS)' --gate-cells '$(SCAN_ENABLE_GATE_CELLS)' \
+	    --work $(CHECKS_DIR)/scan_enable --tool '$(CHECK_LAYOUT_RUN)')
 
 # ---------------------------------------------------------------------------
 # Hold paths

@@ -9,10 +9,10 @@ Own sign-off checks of bft
 1 Checks
 ========
 
-Six targets of the specification are not measured by the signoff command and
-are held by the project's own scripts, and two more checks hold the hand-off.
-Each one runs as ``make <key>`` (``make own-checks`` runs the first six, and
-``make signoff`` all eight), prints one line per item and ends with
+Seven targets of the specification are not measured by the signoff command
+and are held by the project's own scripts, and two more checks hold the
+hand-off. Each one runs as ``make <key>`` (``make own-checks`` runs the first
+seven, and ``make signoff`` all nine), prints one line per item and ends with
 ``<key>: PASS`` or ``<key>: FAIL`` and its figure. A missing input, an
 unparsed line, a crash or a time-out fails the check. The simulator and
 layout tool command lines are in ``tools/checks.mk``, the targets in
@@ -42,6 +42,10 @@ Key                       Reads                             Rule
 ``slack_correlation``     final database and SPEF, global-  each of the 200 worst routed setup
                           route database, margins           endpoints (func, SS) within the global-
                                                             route margin of its estimate
+``scan_enable``           final database and netlist, the   ``scan_en`` from its port meets setup and
+                          sign-off's SPEF (else the         hold at every scan flop's and clock
+                          finishing stage's), shift SDC     gate's SE pin at SS, TT and FF, with its
+                                                            case analysis lifted (section 6)
 ``check-pin-edges``       final DEF and GDS, abstract       every signal pin touches its die edge,
                                                             and no obstruction lies over it or its
                                                             way out
@@ -139,6 +143,8 @@ Key                      Result  Figure
 ``slack_correlation``    PASS    200 of 200 within the 30 ps global-route margin, worst
                                  -29.5 ps; placement and clock-tree estimates within
                                  their margins (+55.4 against 70 ps, +15.5 against 30 ps)
+``scan_enable``          --      not yet a check at release 1.1; on that layout it fails
+                                 by one hold miss of -64.1 ps (section 6)
 ``check-pin-edges``      PASS    455 signal pins on their edges in DEF, GDS and abstract
 ``check-flow-generic``   PASS    19 files under ``flow/`` name nothing of the block
 =======================  ======  ===========================================================
@@ -196,3 +202,112 @@ Key                       Bad input                                             
 * ``rc_correlation`` compares the layer RC in use with a fit to extraction
   of the same layout, so it shows how well the estimates track extraction,
   not how well the kit's extraction rules track silicon.
+
+6 Scan enable timing
+====================
+
+6.1 Method
+----------
+
+``scan_en`` is held by case analysis in both modes, so sign-off never times
+its net. The check ``scan_enable`` (``scripts/check_scan_enable.py`` and
+``scripts/check_scan_enable.tcl``) times it against the budget of the
+specification, section 9. It reads the final database in the layout tool,
+once per corner in a session of its own with that corner's cells, then the
+shift SDC, and lifts the case analysis on the port with
+``unset_case_analysis``. The port's input delays, the clock periods, the
+uncertainties and the derates are therefore the SDC's own, and the timer
+applies each pin's setup and hold time from Liberty.
+
+The SDC gives the port a delay against each of the three clocks. A path is
+taken only when it is launched and captured by the same clock, because a
+path launched against one clock and captured by another ends on the SDC's
+crossing bound for synchronized data, which does not describe a quasi-static
+enable. Each pin keeps its worst setup and hold path, and the port-to-pin
+delay is read from the same path.
+
+The pin list is the SE pin of every ``SDF*`` and ``ICG*`` instance in the
+database, together with every endpoint that ``scan_en`` reaches. The counts
+must equal the instances of those cells in the final Verilog netlist, and
+every pin needs a setup and a hold path. A pin without one fails the check,
+and so does a missing input, an unread report line, a crash or a corner that
+did not run. The scan outputs are judged against their own port budgets.
+
+The extraction is the sign-off's (``build/signoff/<block>/parasitics``) when
+it exists for every corner and is not older than the final database, and
+the finishing stage's SPEF otherwise. ``SCAN_ENABLE_SPEF_PATTERNS`` and
+``SCAN_ENABLE_SDC`` in ``flow/checks.mk`` override both choices.
+
+6.2 Results on release 1.1
+--------------------------
+
+The check ran on the release build of commit ``20e62d0`` with ``make
+scan_enable BUILD_DIR=<copy>``, where the copy held that build's final
+database, final netlist, the finishing stage's and the sign-off's
+extractions, and the platform views. The sign-off's extraction was used.
+All 14,982 flop SE pins and 339 clock-gate SE pins were found and timed at
+every corner, matching the netlist. The table gives the figures, with the
+SDC's derates.
+
+======  ==========  ==========  ==========  ==========  ==============  ==============
+Corner  Flop setup  Flop hold   Gate setup  Gate hold   Flop port to    Gate port to
+        (ps)        (ps)        (ps)        (ps)        pin (ps)        pin (ps)
+======  ==========  ==========  ==========  ==========  ==============  ==============
+SS      +5864.3     -64.1       +5987.7     +88.9       0.6 to 999.9    76.8 to 771.6
+TT      +6104.1     -50.2       +6243.3     +59.8       0.6 to 782.3    57.9 to 591.3
+FF      +6232.2     -36.5       +6360.9     +46.6       0.7 to 674.1    47.4 to 499.9
+======  ==========  ==========  ==========  ==========  ==============  ==============
+
+The worst setup pin is ``u_svd.u_angle.u_product2.high[11]$_DFF_P_/SE`` at
+every corner. The scan outputs met with at least +3491.6 ps setup and
++112.8 ps hold. The check failed with this line::
+
+    scan_enable: FAIL worst setup +5864.3 ps (SS, u_svd.u_angle.u_product2.high[11]$_DFF_P_/SE),
+    worst hold -64.1 ps (SS, u_tapsel.entry_energy[0][18]$_DFF_P_/SE), 15321 test-enable pins
+    at 3 corners, 3 failed
+
+Exactly one pin misses hold, the same one at all three corners. Its SE pin
+sits on the port's own net beside the root buffer of the tree
+(``rebuffer442``), 0.6 ps from the port, while its clock arrives behind the
+gate ``u_tapsel.u_sum_gate.u_icg``. At SS the change reaches the pin at
+327.6 ps, and the hold requirement is 391.7 ps (clock at 374.3 ps, 8 ps
+uncertainty and 9.4 ps hold time). The other 15,320 pins meet hold, the
+nearest by +16.5, +10.3 and +10.6 ps at SS, TT and FF
+(``u_sort.entry_norm[12][12]$_DFFE_PP_/SE``). With the finishing stage's extraction the same pin
+missed by 65.4, 49.4 and 37.5 ps, and the largest port-to-pin delay was
+1036.1 ps at SS.
+
+A scratch copy of the shift SDC with the minimum delay of ``scan_en``
+raised from 0 to 70 ps passed at +5.9 ps (``scan_enable: PASS``). This was a
+probe of the margin needed and is no change of the budget. The miss is
+closed in the layout, by moving that pin behind the tree or adding delay
+in front of it, and it is listed under the open points below.
+
+6.3 Failure runs
+----------------
+
+The table gives each bad input and the line it printed.
+
+============  ==============================================  ==================================================
+Case          Bad input                                       Printed
+============  ==============================================  ==================================================
+budget        scratch shift SDC with ``shift_budget`` at      ``FAIL SS flop SE setup -1635.7 ps ... 14982 pins
+              105 % of the shift period                       below zero``, ``scan_enable: FAIL worst setup
+                                                              -1635.7 ps (SS, ...), 9 failed``
+open pin      final database with the SE pin of               ``FAIL SS clock-gate SE timed 338 of 339 timed
+              ``u_sort.clockgate$_2`` disconnected            (339 in the netlist), first untimed
+                                                              u_sort.clockgate$_2/SE``, at each corner
+no database   no final database                               ``scan_enable: FAIL inputs missing``
+no timer      the layout tool replaced by ``false``           ``FAIL SS exit 1``, ``scan_enable: FAIL no corner
+                                                              timed``
+============  ==============================================  ==================================================
+
+6.4 Open points
+---------------
+
+* The release 1.1 layout fails the check by the one hold miss above.
+* ``make own-checks`` and ``make signoff`` run ``scan_enable``.
+* Paths of ``scan_en`` launched against one clock and captured by another
+  are not judged. The budget follows the SDC, which gives the port one delay
+  per clock, while a tester drives a single edge for all three domains.
+* The check was not run on a release 1.2 layout.

@@ -21,7 +21,7 @@ case "$verdict" in
     *) status=1 ;;
 esac
 
-for key in xprop scan_shift slvt_share utilization rc_correlation slack_correlation \
+for key in xprop scan_shift slvt_share utilization rc_correlation slack_correlation scan_enable \
            check-pin-edges check-flow-generic; do
     if make --no-print-directory "$key" > "$logs/$key.log" 2>&1; then
         echo "PASS $key"
