@@ -332,6 +332,25 @@ close $handle
 
 repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $cts_hold_margin
+
+# Scan enable hold
+#
+# Every mode holds the scan enable constant, so the repair above never sees
+# its change back from capture to shift, which may come at the clock edge.
+# A scan flop left on the port's own net saw it 51 ps inside its hold time.
+# That change is repaired with the case analysis lifted, and the constraints
+# are then read again.
+foreach {mode sdc} $::env(MODE_SDCS) {
+  set_mode $mode
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+}
+set_mode $main_mode
+repair_timing -hold -hold_margin $cts_hold_margin
+foreach {mode sdc} $::env(MODE_SDCS) {
+  read_sdc -mode $mode $sdc
+}
+set_mode $main_mode
+
 detailed_placement
 check_placement
 
