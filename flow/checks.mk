@@ -168,6 +168,29 @@ hold-paths: $(HOLD_FILES)
 	@cat $(HOLD_FILES)
 
 # ---------------------------------------------------------------------------
+# Setup paths
+# ---------------------------------------------------------------------------
+
+# Worst setup paths of one stage at SS in function mode, summarized by unit
+# and by cause. Placement is timed with ideal clocks and the stages up to
+# global route on the layout tool's estimate. The final layout reads the
+# finishing stage's extraction unless PATHS_SPEF names another.
+PATHS_STAGE ?= final
+PATHS_COUNT ?= 200
+PATHS_SPEF  ?= $(if $(filter final,$(PATHS_STAGE)),$(BLOCK_BUILD)/final/$(DESIGN_NAME)_SS.spef)
+PATHS_FILE   = $(BLOCK_BUILD)/$(PATHS_STAGE)/setup_paths.txt
+
+.PHONY: setup-paths
+setup-paths:
+	@rm -f $(PATHS_FILE)
+	env STAGE_INPUT=$(BLOCK_BUILD)/$(PATHS_STAGE)/$(DESIGN_NAME).odb PATHS_STAGE=$(PATHS_STAGE) \
+	    PATHS_SDC=$(SDC_FUNC) PATHS_SPEF=$(PATHS_SPEF) PATHS_OUT=$(PATHS_FILE) PATHS_COUNT=$(PATHS_COUNT) \
+	    THREADS=$(CHECK_THREADS) LIB_FILES="$(SS_LIB_FILES)" \
+	    $(CHECK_LAYOUT_RUN) scripts/setup_paths.tcl > $(PATHS_FILE:.txt=.log) 2>&1 \
+	    || { tail -20 $(PATHS_FILE:.txt=.log) >&2; exit 1; }
+	$(PYTHON) scripts/setup_paths.py $(PATHS_FILE) --below 100
+
+# ---------------------------------------------------------------------------
 # Pins on the die edge
 # ---------------------------------------------------------------------------
 
