@@ -432,3 +432,207 @@ at FF in the flow's own timing fell from 10.0 ps after the clock tree to
 7.9, 7.2 and 8.4 ps on the finished layouts of round 5, within the tree's
 hold margin of 10 ps, and by at most 1.0 ps from global route, within its
 margin of 5 ps.
+
+8 Release 1.2: the result register's global-route estimate
+=============================================================
+
+On the release build of 1.1 the largest global-route difference of
+``slack_correlation`` was -29.5 ps at ``u_result.res_data[61]$_DFFE_PP_/D``
+(estimate 108.1 ps, routed 137.6 ps), 0.5 ps inside the 30 ps margin. The
+estimate was pessimistic. This section traces that difference. It arises
+where the detailed router laid the wires of three nets on other layers than
+their guides, not in the estimate, so the flow was left unchanged.
+
+8.1 Method
+----------
+
+The path into the endpoint was reported on the global-route database with
+the global-route estimate and on the finished database with the finishing
+stage's SS SPEF, in function mode at SS with the release's own SDC
+(``clk_core`` at 1176 ps). ``scripts/groute_layer_probe.tcl`` times both
+as the check does and writes the estimate's SPEF. It gave the check's slack
+on all 200 endpoints on both databases, to 0.001 ps.
+``scripts/spef_net_path.py`` gives a net's capacitance and resistance and
+the resistance from its driver to one load, and ``scripts/guide_layers.py`` the wire per layer in the guides
+and in the routed DEF. ``scripts/slack_differences.py`` sums the 200
+endpoints. The global-route run was::
+
+    PROBE_DB=<build>/bft/groute/bft.odb PROBE_SDC=<build>/bft/final/bft_func.sdc \
+    PROBE_ENDPOINTS=<build>/checks/slack_correlation/final.txt PROBE_OUT=est.txt \
+    PROBE_SPEF=est.spef PROBE_PATH='u_result.res_data[61]$_DFFE_PP_/D' \
+    make --eval 'probe: ; $(CHECK_LAYOUT_ENV) $(CHECK_LAYOUT_RUN) scripts/groute_layer_probe.tcl' \
+        probe BUILD_DIR=<build>
+
+For the routed side ``PROBE_DB`` names the finished database and
+``PROBE_ROUTED_SPEF`` its SS SPEF.
+
+8.2 The path
+------------
+
+The path starts at the input ``res_ready``, whose delay refers to a
+register's clock, and runs through the input buffer, a hold buffer and six
+gates of the result control to ``rebuffer1585``. Its net ``net1585`` has 54
+loads in the result multiplexer (pin B1 or C2 of OA332x1 and OA22x2 cells),
+and two OA332x1 stages of bit 61 follow. Every cell of the data and clock
+paths is the same cell and size in both databases. The table gives each part's delay and its share of the
+difference, positive where the estimate is slower.
+
+=========================================  ===========  ========  ==========
+Part of the path                           Global       Routed    Share
+                                           route (ps)   (ps)      (ps)
+=========================================  ===========  ========  ==========
+Launch clock less capture clock            -1128.0      -1129.6   +1.6
+``res_ready`` to ``rebuffer1585/A``        225.0        222.6     +2.4
+``rebuffer1585`` (BUFx6f)                  36.8         46.3      -9.5
+``net1585`` to ``u_result._0946_/B1``      34.2         15.9      +18.3
+``u_result._0946_`` (OA332x1)              80.3         71.3      +9.0
+Net ``u_result._0546_``                    3.5          1.9       +1.5
+``u_result._0947_`` (OA332x1) and net      75.7         69.7      +6.0
+Last two gates and setup                   59.5         59.4      +0.1
+Total                                                             +29.5
+=========================================  ===========  ========  ==========
+
+``net1585`` and the two multiplexer stages after it hold 25.3 ps. The
+estimate's slew at ``u_result._0946_/B1`` is 131.3 ps against 101.7 ps
+routed, and the two OA332x1 outputs carry 5.86 and 4.30 fF against 4.70
+and 3.75 fF. The buffer's own delay is shorter in the estimate, because the
+resistance in front of the loads hides part of their capacitance from it.
+
+8.3 The nets
+------------
+
+The table gives the three nets in the estimate and in the finishing
+stage's extraction. The path resistance is that from the driver to the
+load on the path.
+
+===================  ==========  ==========  ==========  ==========  ==========  ==========
+Net                  C estimate  C routed    R estimate  R routed    Path R      Path R
+                     (fF)        (fF)        (ohm)       (ohm)       estimate    routed
+===================  ==========  ==========  ==========  ==========  ==========  ==========
+``net1585``          12.08       12.16       5,975       6,098       1,523       693
+``u_result._0546_``  5.33        4.17        1,018       725         1,018       725
+``u_result._0547_``  3.70        3.15        558         625         558         625
+===================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The estimate prices ``net1585`` within 2 % of extraction in total, since
+the layer and via RC are fitted, but it places the resistance in front of
+the loads. The table gives each net's wire per layer in um, in the guides
+and as routed.
+
+===================  ========  =====  =====  =====  =====  =====  =====  =====
+Net                  Source    M2     M3     M4     M5     M6     M7     Total
+===================  ========  =====  =====  =====  =====  =====  =====  =====
+``net1585``          guides    18.2   24.5   20.5   1.1    0.0    0.0    64.4
+``net1585``          routed    12.5   14.3   1.2    5.1    35.3   8.8    77.2
+``u_result._0546_``  guides    23.4   0.6    3.4    0.0    0.0    0.0    27.4
+``u_result._0546_``  routed    0.1    0.7    27.0   0.3    0.0    0.0    28.1
+``u_result._0547_``  guides    0.0    0.0    0.0    3.4    19.9   0.0    23.4
+``u_result._0547_``  routed    0.0    3.1    20.0   0.0    0.0    0.0    23.1
+===================  ========  =====  =====  =====  =====  =====  =====  =====
+
+The guides hold ``net1585`` on M2 to M5. The detailed router, which weighs
+nets by slack, laid 44 of its 77 um on M6 and M7 as a trunk along the loads
+(x 34 to 62 um, driver at 37 um), with the branches to the pins on M2 and
+M3, and the resistance to the far loads fell to less than half.
+``u_result._0546_`` was routed on M4 where its guide ran on M2, which has
+0.197 fF/um against 0.147 fF/um on M4. The wires changed between global
+and detailed route, so the cause lies outside the estimate. A layer RC fitted
+over the whole block cannot foresee such a move for one net.
+
+8.4 Test with the routed layers
+-------------------------------
+
+The global-route database was loaded again with ``net1585`` held to M6-M7
+and the two multiplexer nets to M4 through the layout hooks'
+``hold_nets_to_layers``, those nets alone routed again on the grid, and the
+estimate taken anew (``PROBE_LAYERS='{net1585} M6-M7 {u_result._0546_
+u_result._0547_} M4-M4'``). The table gives the estimate less the routed
+slack in ps.
+
+================================  ========  =====  ====  ======  =====
+Estimate (release 1.1 layout)     Endpoint  Mean   SD    Min     Max
+================================  ========  =====  ====  ======  =====
+Global route as the stage left    -29.5     -5.6   6.9   -29.5   +3.8
+Three nets held to upper layers   -14.4     -4.6   5.2   -19.4   +3.8
+================================  ========  =====  ====  ======  =====
+
+The path resistance of ``net1585`` fell from 1,523 to 991 ohm, its wire
+delay to 21.1 ps and its slew at the load to 110.9 ps. Half of the
+difference at the endpoint is left. Held to M6-M7 on the grid, the net has
+8,037 ohm in all against 6,098 ohm routed, because every pin is then
+reached by a stack of vias from M6, where the detailed router left the
+branches to the pins on M2 and M3.
+
+8.5 The other endpoints
+-----------------------
+
+The 27 largest differences of the 200 endpoints are all result-register
+endpoints, and each of their paths passes ``net1585``. The table gives the
+two groups (release 1.1 layout, ps).
+
+====================================  =========  ======  ====  ======  =====
+Endpoints                             Count      Mean    SD    Min     Max
+====================================  =========  ======  ====  ======  =====
+``u_result.res_data``                 41         -15.6   7.2   -29.5   -0.6
+All others                            159        -3.1    3.9   -12.5   +3.8
+====================================  =========  ======  ====  ======  =====
+
+With the three nets held as in section 8.4 the result group moves to -10.4
+ps on average (worst -19.4 ps) and the others stay as they were. Each bit's
+multiplexer drives its own nets, and only the two of bit 61 were moved.
+
+8.6 At 1.000 ns
+---------------
+
+The release 1.1 layout was taken again with the committed SDC of the 1 GHz
+speed grade. The platform, netlist, floorplan, grid, placement and clock
+tree of the release build (made at 1176 ps) were copied, and global route,
+detailed route, ECO and finishing were run again, unchanged, with ``make
+route finish THREADS=4``. Every copied stage was named to make with ``-o``,
+because the new SDC changes their input stamps. The four stages took 40,
+20, 35 and 11 s. The place and clock-tree rows of the check then compare
+stages repaired at different periods, and only the global-route row is
+read here.
+
+``slack_correlation`` passed with its largest difference at -18.6 ps::
+
+    info miscorrelation groute stage                  200      -3.5     3.9    -18.6      3.8       8.1     18.6       30.0
+    slack_correlation: PASS largest difference -18.6 ps at u_result.res_data[50]$_DFFE_PP_/D (global-route margin 30 ps, 200 endpoints), 0 failed
+
+``u_result.res_data[61]`` was not among the 200 worst routed endpoints
+(41.9 to 87.2 ps). The 40 result-register endpoints averaged -7.7 ps
+against -2.5 ps for the others (worst -9.9 ps). The worst path into
+``res_data[50]`` again passes ``net1585``, whose wire delay to
+``u_result._1011_/B1`` was 27.4 ps in the estimate (falling) against
+15.0 ps routed (rising). Its guides held 16.0 um on M2, 23.9
+on M3, 22.8 on M4 and none above M5, and the detailed router laid 35.6 um
+on M6 and 9.0 um on M7. Held to M6-M7 on this layout, the grid route kept
+15.4 um of the net on M2, and the difference at ``res_data[50]`` went to
+-19.8 ps, so the test of section 8.4 did not carry over to this layout.
+
+8.7 Result
+----------
+
+Nothing was changed in the flow. The per-layer and via RC of the estimate
+agree with extraction, and the difference comes from the detailed router
+moving ``net1585`` and the multiplexer nets to other layers. The
+result-register endpoints stay the tail of the global-route estimate, 5 to
+12 ps more pessimistic on average than the rest of the block, and inside
+the 30 ps margin on both layouts. Holding the result control's nets to the upper layers in both
+routers would make guides and wires agree, but it changes the layout of
+every later run and was not made.
+
+Not examined or not settled:
+
+* About 14 ps of the difference at ``res_data[61]`` is left after the
+  layer test, and it was not assigned further (clock 1.6 ps, the input
+  path 2.4 ps, ``u_result._0547_``'s capacitance and the grid tree of
+  ``net1585``).
+* At 1.000 ns the layer cause rests on the wires alone, since the grid
+  route took the asked layers only in part.
+* The worst endpoint outside the result register on the 1.1 layout,
+  ``group_sum_i[10]`` of correlator chain 2, lane 1 (-12.5 ps, where the
+  inverter ``rebuffer943`` is 9.9 ps slower in the estimate), was not
+  examined.
+* Function mode at SS alone was timed, on two layouts of one netlist, and
+  the 1.000 ns layout rests on a placement and clock tree made at 1176 ps.
