@@ -14,4 +14,10 @@
 # round 1 (555b554, margin 65): +25.3 +/- 9.5 ps, worst +49.9, mean + 3 SD 53.9
 # round 2 (5af3b42, margin 55): +29.2 +/- 12.5 ps, worst +65.0, mean + 3 SD 66.6
 # round 3 (13a811c, margin 70): +23.7 +/- 10.9 ps, worst +57.5, mean + 3 SD 56.3
-set place_setup_margin 70
+#
+# Release 1.1 (8d6debc, e9ff270) kept 70 (runs/correlation.rst section 7).
+# Release 1.2 at 1000 ps, in rounds of their own:
+# round 1 (c55bddf, margin 70): +31.0 +/- 13.4 ps, worst +130.7, mean + 3 SD 71.2
+# The worst two are clock-gate enables, whose gates the tree clocks up to
+# 190 ps ahead of their registers while placement sees ideal clocks.
+set place_setup_margin 135

@@ -20,7 +20,10 @@
 # round 1: +3.5 +/- 5.2 ps, worst optimistic +18.6, mean + 3 SD 19.1
 # round 2: +2.1 +/- 6.6 ps, worst optimistic +15.4, mean + 3 SD 21.9
 # round 3: -0.2 +/- 9.2 ps, worst optimistic +13.9, mean + 3 SD 27.3
-set cts_setup_margin     30
+# release 1.1 kept 30 (runs/correlation.rst section 7). Release 1.2:
+# round 1 (c55bddf, margin 30): +0.3 +/- 5.7 ps, worst
+# optimistic +13.1, mean + 3 SD 17.5
+set cts_setup_margin     20
 
 # Worst hold at FF fell by up to 3.5 ps from the tree to the extracted
 # layout (10.0 to 7.5, 6.5, 8.8, 8.7, 8.3 and 8.8 ps). Hold is repaired again after global
@@ -37,7 +40,9 @@ set cts_hold_margin      10
 # The worst differences are pessimistic. On seed 2 the estimate read each stage of the
 # tap select's adder chain 1 to 2 ps slower, and its clock 5 ps later, than
 # extraction did.
-set groute_setup_margin  30
+# release 1.1 kept 30 (runs/correlation.rst section 7). Release 1.2:
+# round 1 (c55bddf, margin 30): -3.7 +/- 3.6 ps, worst -17.3, mean + 3 SD 7.0
+set groute_setup_margin  20
 
 # Worst hold at FF fell by up to 1.1 ps from global routes to the extracted
 # layout (8.6 to 7.5, 7.1 to 6.5, 8.9 to 8.7; the others held or rose).
