@@ -85,7 +85,8 @@ pdn: $(PDN_DB)
 # ---------------------------------------------------------------------------
 
 PLACE_INPUTS = $(PDN_DB) $(PLATFORM_STAMP) $(SDC_FUNC) flow/stages/place.tcl \
-               flow/stages/load.tcl flow/stages/scan_stitch.tcl $(BLOCK_DIR)/margins.tcl
+               flow/stages/load.tcl flow/stages/scan_stitch.tcl flow/stages/gate_latency.tcl \
+               $(BLOCK_DIR)/margins.tcl $(BLOCK_DIR)/cts.tcl
 
 $(PLACE_DIR)/inputs.sha: FORCE | $(PDN_DB)
 	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))

@@ -13,6 +13,9 @@ if {$stage ne "place"} {
 read_sdc -mode func $::env(SDC_FUNC)
 define_scene ss_func -mode func -liberty $::env(SS_LIB_FILES)
 set_mode func
+if {$stage eq "place"} {
+  source [file join [file dirname [info script]] .. flow stages gate_latency.tcl]
+}
 source $::env(SET_RC_TCL)
 
 switch $stage {

@@ -30,6 +30,9 @@ if {$spef ne ""} {
   read_spef $spef
 } else {
   read_sdc $::env(PATHS_SDC)
+  if {$stage eq "place"} {
+    source [file join [file dirname [info script]] .. flow stages gate_latency.tcl]
+  }
   if {$stage in {place cts}} {
     estimate_parasitics -placement
   } else {

@@ -37,3 +37,18 @@ set clock_max_slew          45
 set clock_root_buffer       BUFx24_ASAP7_75t_L
 set clock_buffers           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                              BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# ---------------------------------------------------------------------------
+# Clock gates before the tree
+# ---------------------------------------------------------------------------
+
+# Placement clocks each gate this much ahead of its registers, in ps: the
+# gate's own delay, and a level of tree for each factor of the fanout above
+# the clock pins that a gate drives alone. Fitted as upper bounds to the 339
+# gates of the first 1 GHz layout (c55bddf, seed 1), whose leads were 28 to
+# 46 ps with no level behind the gate and about 30 ps more a level, with up
+# to 34 pins at no level, 177 at one and 393 at two.
+set clock_gate_delay        45
+set clock_level_delay       32
+set clock_gate_direct_sinks 32
+set clock_level_fanout      3

@@ -18,6 +18,9 @@
 # Release 1.1 (8d6debc, e9ff270) kept 70 (runs/correlation.rst section 7).
 # Release 1.2 at 1000 ps, in rounds of their own:
 # round 1 (c55bddf, margin 70): +31.0 +/- 13.4 ps, worst +130.7, mean + 3 SD 71.2
-# The worst two are clock-gate enables, whose gates the tree clocks up to
-# 190 ps ahead of their registers while placement sees ideal clocks.
-set place_setup_margin 135
+# round 2 (e9dfdea, margin 135): +38.1 +/- 19.6 ps, worst +162.3
+# The worst were clock-gate enables, whose gates the tree clocks up to 190
+# ps ahead of their registers while placement saw ideal clocks. Placement
+# now sets each gate's clock that much early (flow/stages/gate_latency.tcl),
+# and round 2 timed so gave +35.4 +/- 13.6 ps, worst +63.4, mean + 3 SD 76.3.
+set place_setup_margin 80

@@ -23,7 +23,9 @@
 # release 1.1 kept 30 (runs/correlation.rst section 7). Release 1.2:
 # round 1 (c55bddf, margin 30): +0.3 +/- 5.7 ps, worst
 # optimistic +13.1, mean + 3 SD 17.5
-set cts_setup_margin     20
+# round 2 (e9dfdea, margin 20): +2.6 +/- 6.7 ps, worst optimistic +30.0,
+# mean + 3 SD 22.8
+set cts_setup_margin     30
 
 # Worst hold at FF fell by up to 3.5 ps from the tree to the extracted
 # layout (10.0 to 7.5, 6.5, 8.8, 8.7, 8.3 and 8.8 ps). Hold is repaired again after global
@@ -42,7 +44,8 @@ set cts_hold_margin      10
 # extraction did.
 # release 1.1 kept 30 (runs/correlation.rst section 7). Release 1.2:
 # round 1 (c55bddf, margin 30): -3.7 +/- 3.6 ps, worst -17.3, mean + 3 SD 7.0
-set groute_setup_margin  20
+# round 2 (e9dfdea, margin 20): -2.5 +/- 5.3 ps, worst -32.3, mean + 3 SD 13.5
+set groute_setup_margin  35
 
 # Worst hold at FF fell by up to 1.1 ps from global routes to the extracted
 # layout (8.6 to 7.5, 7.1 to 6.5, 8.9 to 8.7; the others held or rose).

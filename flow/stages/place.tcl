@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(SDC_FUNC)
+source [file join [file dirname [info script]] gate_latency.tcl]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
