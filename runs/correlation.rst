@@ -636,3 +636,76 @@ Not examined or not settled:
   examined.
 * Function mode at SS alone was timed, on two layouts of one netlist, and
   the 1.000 ns layout rests on a placement and clock tree made at 1176 ps.
+
+9 Release 1.2: layer RC and stage margins at 1000 ps
+====================================================
+
+9.1 Layer RC
+------------
+
+``rc_correlation`` on the release 1.2 candidate layout (commit
+``34439c9``, seed 1) passed with its largest difference at 1.4% (M3 and M4
+capacitance), so the layer RC of ``e9ff270`` stays. The table gives the
+layers.
+
+=====  ===========  ===========  =======  ===========  ===========  =======  =========
+Layer  R in use     R fitted     Diff     C in use     C fitted     Diff     Length
+       (kohm/um)    (kohm/um)             (fF/um)      (fF/um)               (um)
+=====  ===========  ===========  =======  ===========  ===========  =======  =========
+M2     2.91287e-2   2.91437e-2   -0.1 %   0.196919     0.198598     -0.8 %   86,387
+M3     3.10072e-2   3.10074e-2   -0.0 %   0.139722     0.141657     -1.4 %   142,864
+M4     1.79631e-2   1.79679e-2   -0.0 %   0.146620     0.148641     -1.4 %   91,831
+M5     1.89515e-2   1.89571e-2   -0.0 %   0.144286     0.144982     -0.5 %   80,738
+M6     1.18679e-2   1.18680e-2   -0.0 %   0.150123     0.149874     +0.2 %   58,098
+M7     1.24980e-2   1.24977e-2   +0.0 %   0.144441     0.143567     +0.6 %   31,938
+=====  ===========  ===========  =======  ===========  ===========  =======  =========
+
+The vias V1 to V6 were within 0.2% of the resistance in use.
+
+9.2 Stage margins
+-----------------
+
+The margins were measured by their written rule on three layouts a round,
+drawn with placement seeds 1, 2 and 3, each followed by ``make
+slack_correlation``, and pooled by ``scripts/margin_rule.py`` (600
+differences a stage, in ps). Every round started from the 1 GHz netlist of
+run S3 (*Speed grade*, section 2.2).
+
+==============================  ===========================  ===========================  ===========================  ======
+Estimate against routed         Round 1 (``c55bddf``,        Round 2 (``e9dfdea``,        Round 3 (``34439c9``,        In use
+                                margins 70/30/30)            margins 135/20/20)           margins 80/30/35)
+==============================  ===========================  ===========================  ===========================  ======
+placement, routed netlist       +31.0 +/- 13.4, max +130.7,  +38.1 +/- 19.6, max +162.3;  +32.6 +/- 14.6, max +66.0,   80
+                                rule 135                     with the gates' lead         rule 80
+                                                             +35.4 +/- 13.6, max +63.4,
+                                                             rule 80
+clock tree, routed netlist      +0.3 +/- 5.7, max +13.1,     +2.6 +/- 6.7, max +30.0,     +1.4 +/- 4.1, max +16.7,     30
+                                rule 20                      rule 30                      rule 20
+global route                    -3.7 +/- 3.6, worst -17.3,   -2.5 +/- 5.3, worst -32.3,   -3.6 +/- 3.1, worst -12.0,   35
+                                rule 20                      rule 35                      rule 15
+==============================  ===========================  ===========================  ===========================  ======
+
+In round 1 seed 2 failed ``slack_correlation`` on the placement margin. Its
+two worst placement differences, +130.7 and +125.8 ps, were the enables of
+two column-store clock gates of the SVD. The tree clocks a gate ahead of
+its registers by the gate's own delay and the tree behind it, 28 to 186 ps
+on the first 1 GHz layout, while placement timed every clock pin at the
+ideal edge. Raising the placement margin to the rule's 135 ps in round 2
+only moved the worst difference to +162.3 ps, again at gate enables, so
+the cause was fixed in the estimate: placement, and the placement rows of
+``slack_correlation`` and ``make setup-paths``, now set each gate's clock
+pin early by a lead estimated from the clock pins that it feeds
+(``flow/stages/gate_latency.tcl``, with the figures in
+``block/bft/cts.tcl``). A first version missed 59 gates that repair had
+sized to cells outside the platform's gate list, and left one of them
++113.3 ps optimistic; gates are now found by the Liberty's clock-gate
+attribute. Round 2's layouts timed with the lead gave the rule 80 ps.
+
+Round 3 used 80, 30 and 35 ps, and each rule came out at or under them,
+so they stand: each margin is the largest result of the rounds that used
+the present estimate. All three layouts of round 3 passed
+``slack_correlation``, with their worst global-route differences at -9.7,
+-12.0 and -10.6 ps. The worst hold at FF in the flow's own timing fell from
+10.0 ps after the tree to 8.0, 8.5 and 7.5 ps on the finished layouts, and
+by at most 1.2 ps from global route, within the hold margins of 10 and
+5 ps.

@@ -23,4 +23,5 @@
 # ps ahead of their registers while placement saw ideal clocks. Placement
 # now sets each gate's clock that much early (flow/stages/gate_latency.tcl),
 # and round 2 timed so gave +35.4 +/- 13.6 ps, worst +63.4, mean + 3 SD 76.3.
+# round 3 (34439c9, margin 80): +32.6 +/- 14.6 ps, worst +66.0, mean + 3 SD 76.5
 set place_setup_margin 80

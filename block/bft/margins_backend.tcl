@@ -25,11 +25,13 @@
 # optimistic +13.1, mean + 3 SD 17.5
 # round 2 (e9dfdea, margin 20): +2.6 +/- 6.7 ps, worst optimistic +30.0,
 # mean + 3 SD 22.8
+# round 3 (34439c9, margin 30): +1.4 +/- 4.1 ps, worst optimistic +16.7,
+# mean + 3 SD 13.7
 set cts_setup_margin     30
 
 # Worst hold at FF fell by up to 3.5 ps from the tree to the extracted
 # layout (10.0 to 7.5, 6.5, 8.8, 8.7, 8.3 and 8.8 ps). Hold is repaired again after global
-# route.
+# route. Release 1.2, round 3: 10.0 to 8.0, 8.5 and 7.5 ps.
 set cts_hold_margin      10
 
 # ---------------------------------------------------------------------------
@@ -45,10 +47,12 @@ set cts_hold_margin      10
 # release 1.1 kept 30 (runs/correlation.rst section 7). Release 1.2:
 # round 1 (c55bddf, margin 30): -3.7 +/- 3.6 ps, worst -17.3, mean + 3 SD 7.0
 # round 2 (e9dfdea, margin 20): -2.5 +/- 5.3 ps, worst -32.3, mean + 3 SD 13.5
+# round 3 (34439c9, margin 35): -3.6 +/- 3.1 ps, worst -12.0, mean + 3 SD 5.8
 set groute_setup_margin  35
 
 # Worst hold at FF fell by up to 1.1 ps from global routes to the extracted
 # layout (8.6 to 7.5, 7.1 to 6.5, 8.9 to 8.7; the others held or rose).
+# Release 1.2, round 3: 9.0 to 8.0, 8.9 to 8.5 and 8.7 to 7.5 ps.
 set groute_hold_margin    5
 
 # ---------------------------------------------------------------------------
