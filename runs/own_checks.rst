@@ -280,8 +280,7 @@ missed by 65.4, 49.4 and 37.5 ps, and the largest port-to-pin delay was
 A scratch copy of the shift SDC with the minimum delay of ``scan_en``
 raised from 0 to 70 ps passed at +5.9 ps (``scan_enable: PASS``). This was a
 probe of the margin needed and is no change of the budget. The miss is
-closed in the layout, by moving that pin behind the tree or adding delay
-in front of it, and it is listed under the open points below.
+closed in the layout by hold repair of the scan enable's tree (section 6.4).
 
 6.3 Failure runs
 ----------------
@@ -305,7 +304,11 @@ no timer      the layout tool replaced by ``false``           ``FAIL SS exit 1``
 6.4 Open points
 ---------------
 
-* The release 1.1 layout fails the check by the one hold miss above.
+* The release 1.1 layout fails the check by the one hold miss above. From
+  commit ``c55bddf`` the tree stage repairs the scan enable's hold with its
+  case analysis lifted, and the first 1 GHz layout then passed with +9.3 ps
+  at FF (*Speed grade*, section 2.2). The release 1.2 figures are in
+  section 3.
 * ``make own-checks`` and ``make signoff`` run ``scan_enable``.
 * Paths of ``scan_en`` launched against one clock and captured by another
   are not judged. The budget follows the SDC, which gives the port one delay
