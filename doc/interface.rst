@@ -22,7 +22,7 @@ The table lists every port. Widths are in bits, and every bus is little-endian
 ==================  ====  =====  ============  ==================================
 Port                Dir   Width  Clock         Function
 ==================  ====  =====  ============  ==================================
-``clk_core``        in    1                    core clock, 850 MHz
+``clk_core``        in    1                    core clock, 1 GHz (850 MHz to 1.1)
 ``clk_sample``      in    1                    sample clock, 440 MHz
 ``clk_reg``         in    1                    register clock, 200 MHz
 ``rst_core_n``      in    1      async         core reset, active low
