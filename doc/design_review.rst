@@ -196,3 +196,44 @@ comparison with release 1.0*) and the power record (*Power*, section 3).
      - A store write whose ``ce``, address and data come from registers on the free clock is taken at the gated edge, which in simulation comes a delta cycle after the free edge. The macro takes the old values only if the gated clock rises before those registers update, as it does with the kit's gate model for the 1.0 FIFOs. A gate model that drives its output by a nonblocking assignment would move every store access by one cycle, in simulation alone.
      - Every new gate uses ``bft_clock_gate`` and the kit cell's model.
      - Lockstep comparison with the kit's clock gate model (a run-time copy), 44 of 44 runs.
+
+4 Review of the speed grade
+===========================
+
+The plan for the 1 GHz speed grade of release 1.2 was reviewed against the
+specification before any change. The table lists the four failing cases
+found and where each now stands. No register stage was added in the end,
+so the pipeline review that P1 asks for had no change to work through
+(*Speed grade*, section 2.3). The runs that cover each finding are those of
+the speed record (*Speed grade*) and of the record run of release 1.2
+(record *Release 1.2*, section 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Finding or fix
+     - Covered by
+   * - P1
+     - high
+     - A stage added to the SVD's root products moves rotation A's second mantissa load from offset 19 to 20, which is offset 12 of rotation B when B issues 8 cycles after A, so A takes B's c and s, and A's read of a held value at offset 26 comes after B has overwritten it. A stage in every multiplier puts the read-to-write-back latency at 42, the limit itself. The plan named the 7 spare cycles of that latency as the room for stages.
+     - The 8-cycle issue window binds, not the spare cycles of the latency. A stage must move the holding registers and decoded controls with it, or go where the schedule allows (the apply sums), and any such change is reviewed with two rotations issued 8 cycles apart among its cases. Done so: the grade met without a stage, and the RTL stays at its 1.1 freeze, ``036882d``, with the latency at 35 cycles.
+     - *Speed grade*, sections 1.3 and 2: every stage of runs S1 to S3 ended with no failing endpoint. The record run: the sequencer's assertions ``read_after_write_back`` and ``issue_spacing`` in every bench run, and ``refine_cycles`` in the workload run against 6,500.
+   * - P2
+     - high
+     - The design description keeps ``clk_core`` at 1.176 ns, and the sign-off runs every bench, gate-level and workload run at that period. Its power check then finds the workload at 1.176 ns against the SDC's 1.000 ns and fails, first in ``make signoff``, since the bench in CI agrees with the description.
+     - The period and target in the design description change in the same commit as the constraints. Done in ``a49e29d``.
+     - The record run: the ``power`` check and the bench, gatesim and workload runs at 1.000 ns.
+   * - P3
+     - medium
+     - With ``--release`` a pending row no longer keeps an item open, so if the grade were still missed after three attempts the release command would fail, while the plan expected it to pass.
+     - If the grade is missed, no release 1.2 is made. The work lands with its pending rows, ``make signoff`` ends open on exactly those items, and the README keeps 1.1 as the signed-off release. Not needed: the grade met at the first attempt.
+     - *Speed grade*, the runs of section 1.2; the record run and the release run with ``tb/pending`` holding no row.
+   * - P4
+     - medium
+     - Both SDCs typed the crossing bound as 1176 ps and the function SDC the core scan budget as 353 ps. Changing only the clock passes every check, while the FIFO read pointer then steps every 1.000 ns under a 1.176 ns bound, so its Gray code is no longer held to one bit a capture.
+     - Each SDC derives its crossing bound and scan budgets from the periods that it sets. Done in ``a49e29d`` (*Block specification*, section 3.1).
+     - The record run: the ``sdc``, ``constrained`` and ``crossings`` checks at 1.000 ns, with the max delay of 1.000 ns in each mode's effective constraints.

@@ -323,10 +323,10 @@ which ``scan_en`` also reaches, keep their own port budgets. The own check
 the case analysis on ``scan_en`` lifted.
 
 At-speed capture at the functional core rate is not supported. The shift
-budget alone is three core periods, and on the release 1.1 layout the scan
-enable tree takes up to 1.0 ns from the port to its last pin at SS (*Own
-sign-off checks of bft*, section 6), so the enable could not settle within a
-1000 ps core cycle even if it switched at the clock edge.
+budget alone is three core periods, and on the release 1.2 layout the scan
+enable tree takes up to 871 ps from the port to its last pin at SS (*Own
+sign-off checks of bft*, section 6.5), so the enable could not settle within
+a 1000 ps core cycle with its setup even if it switched at the clock edge.
 
 10 Flow
 =======

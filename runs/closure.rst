@@ -507,3 +507,87 @@ clock tree 30 ps and global route 25 ps, each at or under the margin in use
 (70, 30 and 30 ps). All three layouts pass ``slack_correlation``, the worst
 global-route differences being -10.7, -22.5 and -21.6 ps, and their setup
 slack at SS in the finishing stage is +105.2, +139.6 and +120.1 ps.
+
+10 Release 1.2 at 1000 ps
+=========================
+
+``scripts/worst_paths.py --split-hold`` read the sign-off command's timing
+reports of the release 1.2 record run (``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of ``f6e1bfa``). The five worst setup paths at SS in
+function mode are these:
+
+.. code-block:: text
+
+   func SS setup
+        84.5 ps  clk_core     u_svd.u_apply.u_s_i_q_i.high[0]  -> u_svd.u_apply.u_s_i_q_i.product[32]
+        84.6 ps  clk_core     res_ready                        -> u_result.res_last
+        90.0 ps  clk_core     res_ready                        -> u_result.res_data[7]
+        91.2 ps  clk_core     u_svd.u_angle.u_product2.high[5] -> u_svd.u_angle.u_product2.product[33]
+        91.7 ps  clk_core     u_svd.u_apply.u_u_p_i.low[8]     -> u_svd.u_apply.u_u_p_i.product[32]
+   shift SS setup
+       841.4 ps  path delay   u_regs.hold_index[2]             -> u_regs.cmd_index[2]
+       854.1 ps  path delay   u_regs.hold_we                   -> u_regs.cmd_we
+       854.5 ps  path delay   u_regs.hold_index[1]             -> u_regs.cmd_index[1]
+       861.4 ps  path delay   u_regs.hold_index[0]             -> u_regs.cmd_index[0]
+       863.5 ps  path delay   u_regs.core_rdata[17]            -> u_regs.reg_rdata[17]
+
+As at release 1.0 the SVD's pipelined products limit function mode, from
+the partial products to the product register in the apply and angle units.
+The result stream's control and data registers follow, from ``res_ready``
+with its 470 ps input budget. In shift mode the register port's crossings
+bind under their bound of one core period, now 1000 ps.
+
+The sign-off's hold reports give five paths for each clock at FF. Twelve of
+the fifteen end on a scan input, each a hop of a scan chain from one flop's
+``QN`` to the next flop's ``SI`` (section 7.1), and three on functional
+pins, all sample inputs of the receive chains:
+
+.. code-block:: text
+
+   func FF hold, scan pins (12 of 15 reported paths)
+         8.5 ps  clk_core     u_corr.g_chain[0].u_chain.g_lane[0].u_lane.accumulator_i[3][13]
+                                                      -> u_corr.g_chain[0].u_chain.g_lane[0].u_lane.bank[2][31]
+         8.7 ps  clk_core     u_corr.g_chain[1].u_chain.g_lane[0].u_lane.slot_valid
+                                                      -> u_corr.g_chain[1].u_chain.g_lane[1].u_lane.slot_sum_q[3]
+         8.8 ps  clk_core     u_svd.u_preload.rows[0][71] -> u_svd.u_preload.rows[1][79]
+         9.0 ps  clk_sample   g_fifo[1].u_fifo.drop_gray[8] -> g_fifo[1].u_fifo.drop_bin[10]
+         9.2 ps  clk_core     u_svd.g_slot[0].u_store.g_column[3].a_rows[1][28]
+                                                      -> u_svd.g_slot[0].u_store.g_column[1].a_rows[0][31]
+   func FF hold, functional pins (3 of 15 reported paths)
+         8.0 ps  clk_sample   rx1_data[10] -> rx_data_q[74]
+         8.5 ps  clk_sample   rx1_data[58] -> rx_data_q[122]
+         9.0 ps  clk_sample   rx1_data[2]  -> rx_data_q[66]
+   shift FF hold
+         the same paths and figures as in func
+
+The sign-off reports only five paths a clock, so ``make hold-paths`` ranked
+every hold endpoint of the record run's final layout on the sign-off's own
+FF extraction (``HOLD_SPEF`` set to ``parasitics/FF.spef`` of that run).
+OpenROAD read the worst functional path 0.2 ps lower than the sign-off.
+
+.. code-block:: text
+
+   class        endpoints worst (ps)
+   scan             14982        8.4
+   functional       16151        7.8
+
+   functional, worst 5
+          7.8  rx1_data[10] -> rx_data_q[74]/D
+          8.3  rx1_data[58] -> rx_data_q[122]/D
+          8.4  sync_delay[0] -> report_delay[0]/D
+          8.8  rx1_data[2]  -> rx_data_q[66]/D
+          9.3  rx1_data[9]  -> rx_data_q[73]/D
+   scan, worst 5
+          8.4  scan_in[0] -> u_svd.u_apply.u_u_q_q.high[17]/SI
+          8.5  u_corr.g_chain[0].u_chain.g_lane[0].u_lane.accumulator_i[3][13]/QN
+                 -> u_corr.g_chain[0].u_chain.g_lane[0].u_lane.bank[2][31]/SI
+          8.7  u_corr.g_chain[1].u_chain.g_lane[0].u_lane.slot_valid/QN
+                 -> u_corr.g_chain[1].u_chain.g_lane[1].u_lane.slot_sum_q[3]/SI
+          8.8  u_svd.u_preload.rows[0][71]/QN -> u_svd.u_preload.rows[1][79]/SI
+          9.0  g_fifo[1].u_fifo.drop_gray[8]/QN -> g_fifo[1].u_fifo.drop_bin[10]/SI
+
+The worst functional hold paths are port inputs: the receive chains' sample
+words into their input registers and the synchronizer report's delay into
+its register, each held by the delay cell that hold repair put behind the
+port's buffer against the port's minimum input delay of 0 ps. The scan hops
+of the SVD stores and the correlator lanes follow within 1.4 ps.

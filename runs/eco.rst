@@ -330,3 +330,31 @@ count (``rebuffer1306`` alone), on an instance that does not exist
   cleared.
 - The stage's check of ``ECO_FORCE_HOLD_PIN`` was seen to stop it on a pin
   that does not exist (``report_delay[99]``, ``build/eco/exp/badpin``).
+
+8 Release 1.2
+=============
+
+At 1000 ps the stage ran on every layout of the speed grade (*Speed grade*,
+runs S1 to S3, the three rounds of margin seeds and the record run of
+``f6e1bfa``) and repaired nothing on any of them. Its report on the record
+run's routed block reads as follows (setup and hold are the stage's own, on
+its own extraction, with each corner's SPEF in its scenes).
+
+.. code-block:: text
+
+   routed   ss_func   setup    69.7 ps, tns       0.0 ps, hold    21.8 ps
+   routed   ff_func   setup   261.6 ps, tns       0.0 ps, hold     7.9 ps
+   routed   ss_shift  setup   841.1 ps, tns       0.0 ps, hold    21.8 ps
+   routed   ff_shift  setup   921.7 ps, tns       0.0 ps, hold     7.9 ps
+   routed   slew 0, capacitance 0, fanout 0 violations
+   eco      nothing misses, routed block passed on unchanged
+
+Every figure is above the stage's margins of 5 ps for setup and 2 ps for
+hold, and no electrical limit is broken, so the stage passed the routed
+block on as its copy, and its repairs did not run. The sign-off of the same
+layout agreed (record *Release 1.2*, section 1). The one miss found after
+routing at 1000 ps, the scan enable's hold at a scan flop on the port's own
+net, is not timed by the stage, since every mode holds that port constant.
+It was repaired at the tree stage (*Speed grade*, section 2.2), so that its
+hold buffers (276 in the record run) are placed and routed with the rest of
+the block rather than added to the routed block by incremental routing.

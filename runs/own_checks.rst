@@ -125,10 +125,9 @@ the floorplan only estimates. The check reports the netlist's utilization.
 3 Results on the block
 ======================
 
-The table gives each check's line in the release 1.1 record run (``make
+The table gives each check's line in the release 1.2 record run (``make
 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
-``56d7aa6``, record *Release 1.1*, section 1). The release run printed the
-same lines.
+``f6e1bfa``, record *Release 1.2*, section 1), at the 1000 ps core clock.
 
 =======================  ======  ===========================================================
 Key                      Result  Figure
@@ -137,17 +136,23 @@ Key                      Result  Figure
                                  (RTL, synthesized and final netlists)
 ``scan_shift``           PASS    8 of 8 chains, 14,982 flops; 339 of 339 clock gates take
                                  ``scan_en`` and pulse with their port in shift
-``slvt_share``           PASS    0.04 % SLVT (33 of 80,388 cells)
-``utilization``          PASS    52.19 % of the L core in the frozen outline (at most 53.5)
-``rc_correlation``       PASS    largest difference 2.6 % over M2 to M7 and V1 to V6
-``slack_correlation``    PASS    200 of 200 within the 30 ps global-route margin, worst
-                                 -29.5 ps; placement and clock-tree estimates within
-                                 their margins (+55.4 against 70 ps, +15.5 against 30 ps)
-``scan_enable``          --      not yet a check at release 1.1; on that layout it fails
-                                 by one hold miss of -64.1 ps (section 6)
+``slvt_share``           PASS    3.33 % SLVT (2,726 of 81,829 cells)
+``utilization``          PASS    52.45 % of the L core in the frozen outline (at most 53.5)
+``rc_correlation``       PASS    largest difference 1.4 % over M2 to M7 and V1 to V6
+``slack_correlation``    PASS    200 of 200 within the 35 ps global-route margin, worst
+                                 -9.7 ps; placement and clock-tree estimates within
+                                 their margins (+56.1 against 80 ps, +12.7 against 30 ps)
+``scan_enable``          PASS    15,321 pins at SS, TT and FF; worst setup +5,929.5 ps,
+                                 worst hold +1.8 ps (FF, section 6.5)
 ``check-pin-edges``      PASS    455 signal pins on their edges in DEF, GDS and abstract
-``check-flow-generic``   PASS    19 files under ``flow/`` name nothing of the block
+``check-flow-generic``   PASS    20 files under ``flow/`` name nothing of the block
 =======================  ======  ===========================================================
+
+At release 1.1 (record run of ``56d7aa6``) the figures were 0.04 % SLVT,
+52.19 % utilization, 2.6 % layer RC, a worst global-route difference of
+-29.5 ps against a 30 ps margin, and 19 files under ``flow/``, and
+``scan_enable`` was not yet a check; on that layout it fails by one hold
+miss of -64.1 ps (section 6).
 
 At release 1.0 (closure run of ``41f7f14``) the figures were 0.23 % SLVT,
 52.82 % utilization, 6.2 % layer RC and a worst global-route difference of
@@ -314,3 +319,27 @@ no timer      the layout tool replaced by ``false``           ``FAIL SS exit 1``
   are not judged. The budget follows the SDC, which gives the port one delay
   per clock, while a tester drives a single edge for all three domains.
 * The check was not run on a release 1.2 layout.
+
+6.5 Results on release 1.2
+--------------------------
+
+From commit ``c55bddf`` the tree stage repairs the scan enable's hold with
+its case analysis lifted. In the release 1.2 record run (``f6e1bfa``) the
+check read the sign-off's extraction and passed. The table gives its
+figures.
+
+======  ==========  ==========  ==========  ==========  ==============  ==============
+Corner  Flop setup  Flop hold   Gate setup  Gate hold   Flop port to    Gate port to
+        (ps)        (ps)        (ps)        (ps)        pin (ps)        pin (ps)
+======  ==========  ==========  ==========  ==========  ==============  ==============
+SS      +5983.6     +18.0       +5929.5     +188.0      76.5 to 870.9   153.6 to 871.4
+TT      +6222.2     +5.0        +6196.7     +145.7      52.8 to 652.5   119.5 to 653.0
+FF      +6341.9     +1.8        +6320.5     +117.6      39.8 to 549.9   99.6 to 550.5
+======  ==========  ==========  ==========  ==========  ==============  ==============
+
+The worst hold pin is again ``u_tapsel.entry_energy[0][21]$_DFF_P_/SE``,
+now 39.8 ps behind the port at FF. Its margin of 1.8 ps at FF is thin:
+the tree stage repaired it to 10 ps on its own estimate, and the extraction
+took most of that back. The scan outputs met with at least +3,223.1 ps
+setup and +68.0 ps hold.
+

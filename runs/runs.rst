@@ -213,3 +213,92 @@ last column names one.
      - 0
      - 12,337
      - ``release_1_1.rst``
+   * - 19
+     - ``20e62d0``, 12-25 14:09, release 1.1 build
+     - release 1.1's routed layout timed at 1000 ps on the sign-off's
+       extraction, no layout step (run R11 of ``speed.rst``)
+     - -61.4
+     - -5,256
+     - --
+     - --
+     - --
+     - 12,337
+     - ``speed.rst``, section 1.1
+   * - 20
+     - ``a49e29d``, 12-25 13:57
+     - release 1.1's netlist laid out at 1000 ps (run S1); sign-off
+       ``slack`` +74.2 ps
+     - +66.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 12,404
+     - ``speed.rst``, section 1.2
+   * - 21
+     - ``a49e29d``, 12-25 13:58
+     - synthesis at 1000 ps (run S2); sign-off ``slack`` +76.5 ps;
+       ``scan_enable`` failed by one hold miss
+     - +63.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,456
+     - ``speed.rst``, section 2.1
+   * - 22
+     - ``c55bddf``, 12-25 14:13
+     - scan enable hold repair after the tree (run S3); sign-off
+       ``slack``, ``electrical`` and ``clocks`` passed, setup +77.8 ps
+     - +64.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 12,469
+     - ``speed.rst``, section 2.2
+   * - 23
+     - ``c55bddf``, 12-25 14:18, seeds 2 and 3
+     - margin round 1; seed 2 failed ``slack_correlation`` on the
+       placement margin at two clock-gate enables
+     - --
+     - 0
+     - --
+     - 0
+     - 0
+     - --
+     - ``correlation.rst``, section 9
+   * - 24
+     - ``e9dfdea``, 12-25 14:26, seeds 1 to 3
+     - margin round 2 (135, 20, 20 ps); seeds 2 and 3 failed
+       ``slack_correlation``
+     - +86.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 12,424 to 12,537
+     - ``correlation.rst``, section 9
+   * - 25
+     - ``34439c9``, 12-25 14:35, seeds 1 to 3
+     - margin round 3 (80, 30, 35 ps) with the clock gates' lead at
+       placement; all three passed ``slack_correlation``; seed 1 drew
+       40.41 mW
+     - +69.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 12,424 to 12,463
+     - ``correlation.rst``, section 9
+   * - 26
+     - ``34439c9`` with a 15 ps skew bound, 12-25 14:44
+     - tree experiment (run T15): 40.84 mW, clock power +0.41 mW; not
+       kept
+     - +83.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 12,485
+     - ``speed.rst``, section 2.4

@@ -244,9 +244,9 @@ In every run of this record the ECO stage found no setup miss below its
 passed the routed block on unchanged (``eco.rpt``: "nothing misses"). Its
 own repairs therefore did not run on the 1 GHz layout either. The one miss
 found after routing, the scan enable's hold, was repaired at the tree stage
-instead (section 2.2), so that its 259 buffers are placed and routed with
-the rest of the block rather than added to the routed block by incremental
-routing.
+instead (section 2.2), so that its hold buffers (259 in run S3, 276 in the
+record run) are placed and routed with the rest of the block rather than
+added to the routed block by incremental routing.
 
 2.7 Pipeline
 ------------
