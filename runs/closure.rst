@@ -562,32 +562,35 @@ pins, all sample inputs of the receive chains:
 
 The sign-off reports only five paths a clock, so ``make hold-paths`` ranked
 every hold endpoint of the record run's final layout on the sign-off's own
-FF extraction (``HOLD_SPEF`` set to ``parasitics/FF.spef`` of that run).
-OpenROAD read the worst functional path 0.2 ps lower than the sign-off.
+FF extraction, in OpenROAD as the tools' notes advise (``HOLD_LAYOUT`` set
+to the final DEF, ``HOLD_SPEF`` to ``parasitics/FF.spef`` of that run and
+``CHECK_LAYOUT_RUN='openroad -no_splash -exit'``). Its worst figures equal
+the sign-off's.
 
 .. code-block:: text
 
    class        endpoints worst (ps)
-   scan             14982        8.4
-   functional       16151        7.8
+   scan             14982        8.5
+   functional       16151        8.0
 
    functional, worst 5
-          7.8  rx1_data[10] -> rx_data_q[74]/D
-          8.3  rx1_data[58] -> rx_data_q[122]/D
-          8.4  sync_delay[0] -> report_delay[0]/D
-          8.8  rx1_data[2]  -> rx_data_q[66]/D
-          9.3  rx1_data[9]  -> rx_data_q[73]/D
+          8.0  rx1_data[10]  -> rx_data_q[74]/D
+          8.5  rx1_data[58]  -> rx_data_q[122]/D
+          9.0  rx1_data[2]   -> rx_data_q[66]/D
+          9.5  rx1_data[9]   -> rx_data_q[73]/D
+          9.7  sync_delay[0] -> report_delay[0]/D
    scan, worst 5
-          8.4  scan_in[0] -> u_svd.u_apply.u_u_q_q.high[17]/SI
           8.5  u_corr.g_chain[0].u_chain.g_lane[0].u_lane.accumulator_i[3][13]/QN
                  -> u_corr.g_chain[0].u_chain.g_lane[0].u_lane.bank[2][31]/SI
           8.7  u_corr.g_chain[1].u_chain.g_lane[0].u_lane.slot_valid/QN
                  -> u_corr.g_chain[1].u_chain.g_lane[1].u_lane.slot_sum_q[3]/SI
           8.8  u_svd.u_preload.rows[0][71]/QN -> u_svd.u_preload.rows[1][79]/SI
           9.0  g_fifo[1].u_fifo.drop_gray[8]/QN -> g_fifo[1].u_fifo.drop_bin[10]/SI
+          9.2  u_svd.g_slot[0].u_store.g_column[3].a_rows[1][28]/QN
+                 -> u_svd.g_slot[0].u_store.g_column[1].a_rows[0][31]/SI
 
 The worst functional hold paths are port inputs: the receive chains' sample
 words into their input registers and the synchronizer report's delay into
-its register, each held by the delay cell that hold repair put behind the
-port's buffer against the port's minimum input delay of 0 ps. The scan hops
-of the SVD stores and the correlator lanes follow within 1.4 ps.
+its register, each behind the delay cell (``HB1xp67``) that drives the
+port's net, against the port's minimum input delay of 0 ps. The scan hops
+of the correlator lanes and the SVD stores follow within 1.2 ps.
