@@ -98,6 +98,8 @@ Figure                                      850 MHz         1 GHz
 ==========================================  ==============  ==============
 Core cycle limit of refinement              6,500 cycles    6,500 cycles
 Refinement time at that limit               7.64 us         6.50 us
+Testbench workload's refinement             4,742 cycles,   4,743 cycles,
+                                            5.58 us         4.74 us
 Bound of every clock crossing (one period)  1176 ps         1000 ps
 Core scan ports and ``scan_en`` in func     353 ps          300 ps
   (30% of the core period)
@@ -106,6 +108,9 @@ Register scan port (30% of 5000 ps)         1500 ps         1500 ps
 Core cycles a subfield (128 sample clocks)  about 247       about 291
 Core read rate over the sample word rate    1.93            2.27
 ==========================================  ==============  ==============
+
+The workload figures come from the release 1.1 and 1.2 record runs. The
+cause of the one cycle between them was not traced.
 
 The crossing bound applies without clock latency to the FIFO write pointers
 into the core domain, the FIFO read pointers into the sample domain, the
