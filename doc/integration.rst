@@ -46,12 +46,12 @@ the kit's rules at a top.
 Every signal pin is listed with its direction, clock, clock edge, layer,
 side and position in *Signal pins of bft*, which ``scripts/pin_table.py``
 generates from the final DEF. The table below groups the pins of release
-1.1 by interface, as the record run of commit ``56d7aa6`` placed them (its
-layout is that of the release commit ``20e62d0``). The pins section of its
-final DEF is the same as that of release 1.0. Positions are pin centres in
-um from the die's southwest corner, and the inset is the gap in um between a
-pin's outer end and the die edge. Every pin has an inset of 0, the notch pins
-included.
+1.2 by interface, as the record run of commit ``f6e1bfa`` (release 1.2)
+placed them. The pins section and the die area of its final DEF are the
+same as those of release 1.1 (commit ``20e62d0``). Positions are pin
+centres in um from the die's southwest corner, and the inset is the gap in
+um between a pin's outer end and the die edge. Every pin has an inset of 0,
+the notch pins included.
 
 =================  =====  ======  ===========  =========================  =====
 Pins               Count  Layer   Side         Span (um)                  Inset
@@ -89,7 +89,7 @@ assume (zero insertion delay outside the block).
 ================  ========  =====================================================
 Clock             Period    Ports timed against it
 ================  ========  =====================================================
-``clk_core``      1176 ps   ``sync_*``, ``res_*``
+``clk_core``      1000 ps   ``sync_*``, ``res_*``
 ``clk_sample``    2272 ps   ``rx0_*`` to ``rx3_*``
 ``clk_reg``       5000 ps   ``reg_*``
 ================  ========  =====================================================
@@ -106,7 +106,7 @@ written by the flow with the netlist.
 The latency is the delay from the block's clock pin to the clock pins of its
 registers, in the routed block with its extraction. It was measured by
 ``make clock-latency`` (``scripts/clock_latency.tcl``) on the final database
-of the record run of commit ``56d7aa6`` (release 1.1), one session a corner
+of the record run of commit ``f6e1bfa`` (release 1.2), one session a corner
 with that corner's cells, in function mode. Each session read the
 sign-off's own SPEF of its corner as ``LATENCY_SPEF``, in place of the
 finishing stage's, so that the tables agree with the sign-off's ``clocks``
@@ -121,30 +121,32 @@ the register whose latency lies nearest that mean.
 ==============  ======  =========  ========  ========  ========
 Clock           Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
 ==============  ======  =========  ========  ========  ========
-``clk_core``    SS      14,389     321.8     369.0     342.2
-``clk_core``    TT      14,389     243.3     277.3     257.6
-``clk_core``    FF      14,389     197.6     226.3     209.8
-``clk_sample``  SS      505        138.5     157.1     146.4
-``clk_sample``  TT      505        105.2     118.0     110.6
-``clk_sample``  FF      505        86.1      95.9      90.4
-``clk_reg``     SS      88         102.7     111.7     107.6
-``clk_reg``     TT      88         76.9      83.7      80.6
-``clk_reg``     FF      88         62.2      67.8      65.1
+``clk_core``    SS      14,389     316.7     357.9     336.8
+``clk_core``    TT      14,389     240.2     268.9     254.5
+``clk_core``    FF      14,389     195.9     221.9     208.1
+``clk_sample``  SS      505        135.5     155.0     144.6
+``clk_sample``  TT      505        102.5     116.5     109.3
+``clk_sample``  FF      505        84.0      95.5      89.4
+``clk_reg``     SS      88         104.7     115.6     109.5
+``clk_reg``     TT      88         79.2      87.1      82.6
+``clk_reg``     FF      88         64.1      70.8      67.2
 ==============  ======  =========  ========  ========  ========
 
 With the block's own derates (0.95 early and 1.05 late on cells and nets),
-as the block's sign-off timing sees it, the range at SS widens to 305.8 to
-387.5 ps for ``clk_core``, 131.6 to 164.9 ps for ``clk_sample`` and 97.6 to
-117.3 ps for ``clk_reg``. The flow's own target writes both kinds to
+as the block's sign-off timing sees it, the range at SS widens to 300.9 to
+375.8 ps for ``clk_core``, 128.7 to 162.8 ps for ``clk_sample`` and 99.5 to
+121.4 ps for ``clk_reg``. The flow's own target writes both kinds to
 ``build/<block>/final/clock_latency_<corner>.txt`` from the finishing
 stage's SPEF, whose arrivals lie a few ps later (section 2.2).
 
 Each macro clock pin is driven by a ``BUFx24`` behind the clock gate in its
 SRAM wrapper, and the gates hang on the register tree (*Beamforming training
 solver (bft): block specification*, section 8). The final netlist of the
-record run holds such a gate and buffer at each of the 18 macro clock pins.
-The table gives their arrival without derates, from the sessions above,
-which count each macro clock pin under the clock that reaches it. The
+record run holds such a gate and buffer at each of the 18 macro clock
+pins, as a trace of each pin's driver and its input's driver in that
+netlist shows. The table gives their arrival without derates, from the
+sessions above, which count each macro clock pin under the clock that
+reaches it. The
 ``clk_core`` pins are the ten store macros' clocks and the FIFOs' read
 clocks, and the ``clk_sample`` pins the FIFOs' write clocks. All of these
 figures rest on the macros' typical-only pin loads (section 9).
@@ -152,8 +154,8 @@ figures rest on the macros' typical-only pin loads (section 9).
 ==============  ====  ===============  ===============  ===============
 Clock           Pins  SS (ps)          TT (ps)          FF (ps)
 ==============  ====  ===============  ===============  ===============
-``clk_core``    14    336.0 to 366.3   253.2 to 274.0   206.0 to 222.1
-``clk_sample``  4     144.9 to 155.8   109.3 to 117.8   89.3 to 96.0
+``clk_core``    14    323.5 to 348.9   245.9 to 263.1   200.7 to 216.5
+``clk_sample``  4     143.6 to 157.0   108.3 to 118.3   88.3 to 96.5
 ==============  ====  ===============  ===============  ===============
 
 2.2 Skew at the port registers
@@ -170,53 +172,57 @@ sessions as section 2.1.
 ==============  ======  =====================  =====  ===========  ===============
 Clock           Corner  Port registers         Count  Spread (ps)  From mean (ps)
 ==============  ======  =====================  =====  ===========  ===============
-``clk_core``    SS      input                  108    40.0         -17.6 to +22.4
-``clk_core``    SS      output                 66     24.6         -14.5 to +10.1
-``clk_core``    TT      input                  108    24.1         -11.7 to +12.4
-``clk_core``    TT      output                 66     17.5         -10.1 to +7.4
-``clk_core``    FF      input                  108    18.1         -9.8 to +8.2
-``clk_core``    FF      output                 66     13.9         -7.7 to +6.2
-``clk_sample``  SS      input                  261    14.8         -7.9 to +6.9
-``clk_sample``  TT      input                  261    9.6          -5.4 to +4.2
-``clk_sample``  FF      input                  261    7.7          -4.0 to +3.7
-``clk_reg``     SS      input                  48     9.0          -4.9 to +4.1
-``clk_reg``     SS      output                 33     8.1          -3.9 to +4.1
-``clk_reg``     TT      input                  48     6.7          -3.7 to +3.0
-``clk_reg``     TT      output                 33     5.5          -2.5 to +3.1
-``clk_reg``     FF      input                  48     5.6          -2.9 to +2.7
-``clk_reg``     FF      output                 33     4.4          -2.0 to +2.4
+``clk_core``    SS      input                  108    30.6         -14.9 to +15.6
+``clk_core``    SS      output                 66     25.8         -14.3 to +11.5
+``clk_core``    TT      input                  108    24.8         -11.6 to +13.3
+``clk_core``    TT      output                 66     19.0         -9.6 to +9.4
+``clk_core``    FF      input                  108    23.3         -10.6 to +12.7
+``clk_core``    FF      output                 66     14.7         -6.9 to +7.9
+``clk_sample``  SS      input                  260    14.1         -9.1 to +5.0
+``clk_sample``  TT      input                  260    10.7         -6.8 to +3.9
+``clk_sample``  FF      input                  260    8.9          -5.4 to +3.5
+``clk_reg``     SS      input                  47     9.0          -4.1 to +4.9
+``clk_reg``     SS      output                 33     8.6          -4.8 to +3.8
+``clk_reg``     TT      input                  47     6.5          -3.4 to +3.1
+``clk_reg``     TT      output                 33     5.6          -2.5 to +3.0
+``clk_reg``     FF      input                  47     5.4          -3.1 to +2.3
+``clk_reg``     FF      output                 33     5.1          -2.1 to +3.0
 ==============  ======  =====================  =====  ===========  ===============
 
-With the block's derates the spread at SS is 74.4 ps (input) and 58.6 ps
-(output) on ``clk_core``, 29.4 ps on ``clk_sample`` and 19.7 ps (input) and
-18.8 ps (output) on ``clk_reg``.
+The spread is the script's own, and the offsets are taken from its
+rounded minimum, maximum and mean, so the two can differ by 0.1 ps. With the
+block's derates the spread at SS is 64.3 ps (input) and 59.3 ps (output) on
+``clk_core``, 28.4 ps on ``clk_sample`` and 20.0 ps (input) and 19.5 ps
+(output) on ``clk_reg``.
 
 The sign-off command's ``clocks`` check passed in the record run (22 of 22
 items). The table gives its port skew in function mode, the largest offset
 of a port register's arrival from the clock's mean arrival, with the arrival
-of the register that sets it (Worst).
+of the register that sets it (Worst). The limit is 5% of the clock's period,
+so it fell from 58.8 ps to 50.0 ps on ``clk_core`` with the 1 GHz grade.
 
 ==============  ======  =========  =========  ===========  =========  ==========
 Clock           Corner  Registers  Mean (ps)  Worst (ps)   Skew (ps)  Limit (ps)
 ==============  ======  =========  =========  ===========  =========  ==========
-``clk_core``    SS      108        342.7      356.2        13.5       58.8
-``clk_core``    TT      108        257.9      264.5        6.7        58.8
-``clk_core``    FF      108        210.0      204.1        5.9        58.8
-``clk_sample``  SS      261        146.6      143.7        2.9        113.6
-``clk_sample``  TT      261        110.8      108.8        2.0        113.6
-``clk_sample``  FF      261        90.5       88.9         1.7        113.6
-``clk_reg``     SS      80         107.8      106.5        1.3        250.0
-``clk_reg``     TT      80         80.7       79.5         1.2        250.0
-``clk_reg``     FF      80         65.2       64.2         1.1        250.0
+``clk_core``    SS      108        337.3      343.7        6.4        50.0
+``clk_core``    TT      108        254.8      262.3        7.5        50.0
+``clk_core``    FF      108        208.4      216.6        8.3        50.0
+``clk_sample``  SS      260        144.9      140.3        4.5        113.6
+``clk_sample``  TT      260        109.5      105.8        3.7        113.6
+``clk_sample``  FF      260        89.6       86.4         3.2        113.6
+``clk_reg``     SS      79         109.7      108.3        1.4        250.0
+``clk_reg``     TT      79         82.7       81.7         1.1        250.0
+``clk_reg``     FF      79         67.3       66.0         1.3        250.0
 ==============  ======  =========  =========  ===========  =========  ==========
 
-The worst register on ``clk_core`` is ``u_svd.u_preload.rows[2][2]`` at SS,
-``u_svd.u_preload.rows[3][29]`` at TT and ``report_delay[0]`` at FF. On
-``clk_sample`` it is ``rx_data_q[208]`` at SS and TT and ``rx_data_q[131]``
-at FF, and on ``clk_reg`` ``u_regs.hold_wdata[15]`` at SS and TT and
-``u_regs.hold_wdata[31]`` at FF. In scan shift mode the check counts 114,
-261 and 80 port registers, allows 500 ps, and reads the same skews except
-for ``clk_core`` at SS (13.6 ps, at ``u_svd.u_preload.rows[1][2]``).
+The worst register on ``clk_core`` is ``u_svd.u_preload.rows[0][101]`` at
+SS and ``u_svd.u_apply.u_u_q_q.high[17]`` at TT and FF. On ``clk_sample`` it
+is ``rx_data_q[213]`` at SS and ``rx_data_q[200]`` at TT and FF, and on
+``clk_reg`` ``u_regs.reg_rdata[15]`` at SS and ``u_regs.hold_wdata[15]`` at
+TT and FF. In scan shift mode the check counts 114, 260 and 79 port
+registers, allows 500 ps, and reads the same skews except for ``clk_core``
+at SS (8.5 ps, at
+``u_corr.g_chain[2].u_chain.g_lane[0].u_lane.accumulator_i[1][11]``).
 
 The check averages the same registers as section 2.1 (14,389, 505 and 88),
 each at the midpoint of its early and late rising arrival, but keeps the
@@ -227,8 +233,10 @@ the check's means to within 0.1 ps, and without them its means lie 0.1 to
 views also read. That extraction gives each via the router extractor's own
 resistance (about 28 ohm on V1 to V3, against the kit's 17.2 ohm in the
 sign-off's extraction, *Correlation with the routed block*, section 3.2),
-and with it the script's means with derates lie 1.9 to 4.8 ps above the
-check's, 4.6 ps for ``clk_core`` at SS.
+and with it the script's means with derates lie 2.2 to 4.7 ps above the
+check's, 4.3 ps for ``clk_core`` at SS. These figures come from a second
+``make clock-latency`` on the same database with the finishing stage's SPEF
+of each corner.
 
 3 Resets
 ========
@@ -268,14 +276,18 @@ whose chains drift apart by more than the stated skew limit is aborted.
 =======
 
 The power figures of the block come from the sign-off command's ``power``
-and ``ir`` checks in the record run of commit ``56d7aa6`` (release 1.1), on
-the routed and extracted layout with the testbench's workload as activity.
-The block draws 39.1 mW at TT on that workload, against 67.9 mW in release
-1.0, because the macro clocks, the SVD datapath and the register groups that
-share a load enable are now gated (*Beamforming training solver (bft):
-block specification*, section 8). The macros' views give only an energy for
-each edge at a pin and a leakage, so each macro is also given a fixed power
-of 1.5 mW (``fakeram_256x64``) or 0.8 mW (the other two kinds).
+and ``ir`` checks in the record run of commit ``f6e1bfa`` (release 1.2), on
+the routed and extracted layout with the testbench's workload as activity
+and ``clk_core`` at 1000 ps. The block draws 40.4 mW at TT on that
+workload. Release 1.1 drew 39.1 mW with ``clk_core`` at 1176 ps (record run
+of commit ``56d7aa6``), and release 1.0 67.9 mW, before the macro clocks,
+the SVD datapath and the register groups that share a load enable were
+gated (*Beamforming training solver (bft): block specification*, section
+8). At 1 GHz the workload ends sooner, in 14.55 us against 15.40 us in the
+release build of 1.1 (commit ``20e62d0``). Its energy fell from 603 nJ to
+588 nJ, and its power rose by 1.3 mW. The macros' views give only an energy
+for each edge at a pin and a leakage, so each macro is also given a fixed
+power of 1.5 mW (``fakeram_256x64``) or 0.8 mW (the other two kinds).
 
 5.1 Supply pins
 ---------------
@@ -283,7 +295,7 @@ of 1.5 mW (``fakeram_256x64``) or 0.8 mW (the other two kinds).
 ``VDD`` and ``VSS`` are the block's only supply nets. Their pins are the
 straps of the M8 and M9 mesh, each 1.6 um wide. The M9 straps run north and
 south with the two nets alternating every 5.4 um, so each net has one strap
-every 10.8 um (20 for ``VDD``, 21 for ``VSS`` in release 1.1). The M8
+every 10.8 um (20 for ``VDD``, 21 for ``VSS`` in release 1.2). The M8
 straps run east and west at the same pitch per net. Straps beside the notch
 end about 1 um short of it. The mesh is built by
 ``block/bft/pdn.tcl``: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7
@@ -298,17 +310,17 @@ layer above, and must feed every M9 strap of both nets.
 
 The specification allows a static drop of 2% per rail at the typical corner.
 The sign-off command's ``ir`` check in the record run read the drops below
-at the workload's power of 39.1 mW, with every M9 pin of the block held at
+at the workload's power of 40.4 mW, with every M9 pin of the block held at
 the supply over its whole length. The worst point of each rail is the
 supply pin of a FIFO macro (``g_fifo[1]`` on ``VDD``, ``g_fifo[2]`` on
-``VSS``), as the check's voltage map of each rail shows. Release 1.0 is
-given for comparison.
+``VSS``), at the same places as in release 1.1. Release 1.1 (record run of
+commit ``56d7aa6``) is given for comparison.
 
 =======  ========  =========  ================  ====================
-Rail     Drop (%)  Drop (mV)  Worst at (um)     Release 1.0 drop (%)
+Rail     Drop (%)  Drop (mV)  Worst at (um)     Release 1.1 drop (%)
 =======  ========  =========  ================  ====================
-``VDD``  0.641     4.49       220.676, 98.208   0.741
-``VSS``  0.488     3.42       145.346, 126.240  0.609
+``VDD``  0.644     4.51       220.676, 98.208   0.641
+``VSS``  0.489     3.42       145.346, 126.240  0.488
 =======  ========  =========  ================  ====================
 
 That is the share of the drop that the block used. The drop of the chip's
@@ -341,17 +353,17 @@ Ports                             Clock           Input max       Output max
 ``reg_req``, ``reg_we``,          ``clk_reg``     2500 ps
 ``reg_addr``, ``reg_wdata``
 ``reg_ack``, ``reg_rdata``        ``clk_reg``                     2500 ps
-``scan_in[0:5]``,                 ``clk_core``    353 ps          353 ps
+``scan_in[0:5]``,                 ``clk_core``    300 ps          300 ps
 ``scan_out[0:5]``
 ``scan_in[6]``, ``scan_out[6]``   ``clk_sample``  682 ps          682 ps
 ``scan_in[7]``, ``scan_out[7]``   ``clk_reg``     1500 ps         1500 ps
-``scan_en``                       each clock      353, 682 and
+``scan_en``                       each clock      300, 682 and
                                                   1500 ps
 ``rst_*_n``                       own clock       0 ps (note)
 ================================  ==============  ==============  ============
 
 Note: a raw reset is timed only to the first stage of its synchronizers,
-within one core period (1176 ps) without clock latency, and has no hold
+within one core period (1000 ps) without clock latency, and has no hold
 check.
 
 Scan ports and ``scan_en`` take 30% of their chain's period. The clocks
@@ -359,21 +371,30 @@ carry a setup uncertainty of 35 ps and a hold uncertainty of 8 ps. Every
 input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF. In
 function mode ``scan_en`` is held at 0.
 
-The budgets are those of release 1.0, since the constraints did not change.
-In the record run of commit ``56d7aa6`` the sign-off's timing met them at
-every corner, as part of its worst setup slack of +115.8 ps and hold slack
-of +7.8 ps over all paths. The table gives the worst slack that it reported
-at the signal outputs in function mode, with the port that sets it. The
-inputs are not tabulated, because the sign-off's tables keep only the worst
+The budgets given in ps are those of release 1.1. The 1 GHz grade changes
+only what the constraints derive from the core period: the core scan ports
+and the ``clk_core`` budget of ``scan_en`` fell from 353 ps to 300 ps, and
+the bound of every clock crossing and raw reset from 1176 ps to 1000 ps
+(*Beamforming training solver (bft): block specification*, section 3.1).
+The block's timing views are written from these function-mode
+constraints, with ``clk_core`` at 1000 ps (*Hand-off views of the bft*,
+section 7).
+
+In the record run of commit ``f6e1bfa`` (release 1.2) the sign-off's
+timing met the budgets at every corner, as part of its worst setup slack of
++84.5 ps and hold slack of +8.0 ps over all paths (release 1.1, +115.8 ps
+and +7.8 ps). The table gives the worst slack that it reported at the
+signal outputs in function mode, with the port that sets it. The inputs are
+not tabulated, because the sign-off's tables keep only the worst
 start of each endpoint, so an input path that is not the worst at its
 endpoint is not listed there.
 
 ======  ====================  ===================  =====================  ===================
 Corner  ``res_*`` setup (ps)  ``res_*`` hold (ps)  ``reg_*`` setup (ps)   ``reg_*`` hold (ps)
 ======  ====================  ===================  =====================  ===================
-SS      413.8 (res_valid)     103.4 (res_data 50)  2244.0 (reg_rdata 21)  128.3 (reg_ack)
-TT      481.2 (res_valid)     71.1 (res_data 50)   2318.3 (reg_rdata 21)  86.8 (reg_ack)
-FF      520.2 (res_valid)     52.2 (res_data 50)   2358.7 (reg_rdata 21)  62.2 (reg_ack)
+SS      251.6 (res_data 31)   105.2 (res_data 38)  2219.5 (reg_rdata 19)  125.3 (reg_ack)
+TT      314.1 (res_data 31)   71.6 (res_data 38)   2298.9 (reg_rdata 19)  85.2 (reg_ack)
+FF      348.9 (res_data 31)   51.5 (res_data 38)   2343.9 (reg_rdata 19)  61.1 (reg_ack)
 ======  ====================  ===================  =====================  ===================
 
 6.2 Scan shift mode
@@ -385,18 +406,28 @@ period) against the clock of its domain: ``clk_sample`` for ``rx*`` and
 ``scan_in[6]``/``scan_out[6]``, ``clk_core`` for ``sync_*``, ``res_*`` and
 chains 0 to 5, ``clk_reg`` for ``reg_*`` and chain 7. ``scan_en`` is timed
 against all three clocks. Clock crossings keep the function mode's bound of
-1176 ps.
+1000 ps.
+
+Capture also runs at the shift rate, with ``scan_en`` kept to the 3000 ps
+budget of this mode. At-speed capture at 1 GHz is not supported
+(*Beamforming training solver (bft): block specification*, section 9),
+because the scan enable tree alone takes almost a whole core period. In the
+record run the own check ``scan_enable`` timed that tree at up to 871.4 ps
+from the port to the last scan-enable pin at SS, and found all 15,321
+test-enable pins (14,982 scan flops and 339 clock gates) meeting setup and
+hold in this mode at SS, TT and FF.
 
 7 Scan chains
 =============
 
 The block has eight chains, stitched by location after placement, each
 inside one clock domain. The table gives each chain of the record run of
-commit ``56d7aa6`` (release 1.1) as the placement stage recorded it
-(``scan_chains.txt`` beside the placed database). The lengths are those of
-release 1.0. A scan flop has only an inverted output, so the value shifted
-in reaches position N inverted N times, and ``scan_out`` is the complement
-of ``scan_in`` delayed by the chain length when that length is odd.
+commit ``f6e1bfa`` (release 1.2) as the placement stage recorded it
+(``scan_chains.txt`` beside the placed database). The lengths are those
+of releases 1.0 and 1.1. A scan flop has only an inverted output, so the
+value shifted in reaches position N inverted N times, and ``scan_out`` is
+the complement of ``scan_in`` delayed by the chain length when that length
+is odd.
 
 =====  ==============  ======  =================
 Chain  Clock           Flops   ``scan_out``
@@ -422,7 +453,7 @@ longest chains.
 The abstract carries no antenna data. The kit's technology LEF has no
 antenna rules and its cell LEFs give no gate or diffusion areas, so neither
 the block's own antenna checks, which found no violation at global and
-detailed route of the record run of commit ``56d7aa6``, nor any abstract
+detailed route of the record run of commit ``f6e1bfa``, nor any abstract
 written from it can say anything about antennas. A top that checks antennas
 must take each input pin's gate area from the cell that the final netlist
 connects to it.
@@ -430,25 +461,34 @@ connects to it.
 Those cells are listed by ``make netlist-trace`` (``scripts/netlist_trace.py``),
 which reads the final netlist with the slow corner's Liberty views and writes
 ``build/<block>/final/netlist_trace.txt``. In the final netlist of the
-release build of 1.1 (commit ``20e62d0``), which is the same file as that of
-the record run, every signal input drives the input of exactly one cell, a
-buffer, a delay cell or an inverter, except ``scan_en``, which drives two,
-and ``reg_addr[1:0]``, which are unread. The table gives the cell behind each
-input.
+record run of commit ``f6e1bfa`` (release 1.2), every signal input drives
+the input of exactly one cell, a buffer, a delay cell or an inverter, except
+``scan_en``, which drives two, and ``reg_addr[1:0]``, which are unread. The
+table gives the cell behind each input. Cells marked SLVT are the
+super-low threshold kind, and every other cell is of the low threshold kind.
 
-=========================================  ======  ===========================================
+=========================================  ======  ==================================================
 Inputs                                     Count   Cell input pins on each
-=========================================  ======  ===========================================
-Other signal inputs                        331     one ``HB1xp67`` (delay cell)
-``sync_delay[13,7,6,3,2]``                 5       one ``INVx1``
-``sync_delay[12,5]``                       2       one ``HB3xp67`` (delay cell)
-``res_ready``, ``rst_core_n``              2       one ``BUFx2``
-``scan_in[7]``                             1       one ``BUFx8``
-``scan_in[6]``                             1       one ``BUFx6f``
-``scan_en``                                1       one ``BUFx12f`` and ``SE`` of one ``SDFHx1``
+=========================================  ======  ==================================================
+Other signal inputs                        328     one ``HB1xp67`` (delay cell)
+``rst_sample_n``, ``rst_reg_n``            2       one ``HB1xp67`` (delay cell, SLVT)
+``sync_delay[10,5,4]``                     3       one ``INVx1``
+``sync_delay[8,7,2]``                      3       one ``INVx1`` (SLVT)
+``sync_delay[9]``                          1       one ``INVx2``
+``sync_delay[0]``                          1       one ``HB2xp67`` (delay cell)
+``res_ready``, ``rst_core_n``              2       one ``BUFx6f`` (SLVT)
+``scan_in[7]``                             1       one ``BUFx4``
+``scan_in[6]``                             1       one ``BUFx2``
+``scan_en``                                1       one ``BUFx12f`` and one ``HB2xp67`` (delay cell)
 ``reg_addr[1:0]``                          2       none
 ``clk_core``, ``clk_sample``, ``clk_reg``  3       one ``BUFx24``
-=========================================  ======  ===========================================
+=========================================  ======  ==================================================
+
+In release 1.1 the second load of ``scan_en`` was the ``SE`` pin of a scan
+flop (``u_tapsel.entry_energy[0][18]``). In release 1.2 the clock-tree
+stage repairs hold with the case analysis on ``scan_en`` lifted, and the
+``HB2xp67`` on the port is the first of two hold delay cells in front of
+the ``SE`` pin of ``u_tapsel.entry_energy[0][21]``.
 
 9 Estimates
 ===========
@@ -458,22 +498,22 @@ derate of 0.90 early and 1.10 late. Their power is only the pin energies
 and leakage of those views and the fixed power of section 5. The figures
 below rest on those views and are estimates:
 
-* the power of 39.1 mW and the IR drop of 0.641% (``VDD``) and 0.488%
+* the power of 40.4 mW and the IR drop of 0.644% (``VDD``) and 0.489%
   (``VSS``) (section 5), in which the macros take 28.0 mW,
 * setup and hold of every path that starts or ends at a macro, at SS and FF,
 * the latency at the macros' clock pins (section 2.1), which rests on their
   typical pin loads.
 
 No signal port reaches a macro pin without a register between them. The
-netlist trace of section 8, on the final netlist of the release build of 1.1
-(commit ``20e62d0``), found no macro pin in the combinational fanout of any
-of the 344 data inputs (every input but the three clocks and ``scan_en``) nor
-in the combinational fanin of any of the 107 outputs. The trace stops at
-flops, clock gates and macros, and takes every input of a combinational cell
-to reach its outputs. It fails when it finds a macro pin on either side, so
-``make netlist-trace`` guards this paragraph for a new netlist. The register
-latencies, the port register skew, the port budgets and the timing views'
-port arcs therefore do not rest on the macros' views.
+netlist trace of section 8, on the final netlist of the record run of
+commit ``f6e1bfa`` (release 1.2), found no macro pin in the combinational
+fanout of any of the 344 data inputs (every input but the three clocks and
+``scan_en``) nor in the combinational fanin of any of the 107 outputs. The
+trace stops at flops, clock gates and macros, and takes every input of a
+combinational cell to reach its outputs. It fails when it finds a macro pin
+on either side, so ``make netlist-trace`` guards this paragraph for a new
+netlist. The register latencies, the port register skew, the port budgets
+and the timing views' port arcs therefore do not rest on the macros' views.
 
 ``scan_en`` reaches the clock pins of all 14 macros (18 clock pins, the FIFO
 macros having two each) through the test enables of their clock gates, and
@@ -486,7 +526,7 @@ Reached by ``scan_en``                   Count
 Scan enable pins of scan flops           14,982
 Test enable pins of clock gates          339
 AND gates that clear ``scan_out``        8
-Buffers between the port and those pins  301
+Buffers between the port and those pins  314
 =======================================  ======
 
 Every scan flop and every clock gate of the netlist is in that count.

@@ -481,3 +481,106 @@ The largest difference, 0.3 ps, is again on a clock-to-output figure, for
 the reason given in section 3, and no figure differs by more than in the
 closure run's comparison of section 5. As there, the comparison holds at
 the one operating point of section 3 only.
+
+7 Release 1.2
+=============
+
+The record run of commit f6e1bfa (release 1.2), the 1 GHz speed grade,
+wrote its views folder from its own final database. Its ``MANIFEST.csv``
+lists the same 25 files as that of release 1.1, each with the stage below
+and commit f6e1bfa, and it does not list itself, the session logs or
+``inputs.sha``. The three SPEF files are again identical. The abstract,
+``NOTES.txt`` and the platform files carry the same checksums as in release
+1.1 (section 6), because the outline, the pins and the set-up did not
+change. The table gives each file's size and the first 16 digits of its
+SHA-256. Every file of the folder was read back against its size and
+checksum in the manifest, and all 25 matched. The same read-back, given a
+manifest with one checksum altered, reported that file.
+
+=====================================  ======  ===========  ==================
+File                                   Stage   Bytes        SHA-256 (first 16)
+=====================================  ======  ===========  ==================
+bft.lef                                views   104,059      4a3b3e85518f9bee
+bft.v                                  views   12,930,067   8a0204d0d05b95ec
+bft_physical.v                         views   24,361,046   dc04af2414330462
+bft_func.sdc                           views   221,886      731246ac7cb7eb82
+bft_shift.sdc                          views   222,258      317f7ba9521b77e7
+NOTES.txt                              views   1,277        c78bedcca9e8d772
+bft_SS.lib                             views   1,142,059    28e8e2c2b9161875
+bft_TT.lib                             views   1,161,899    45fb8e86dec35b90
+bft_FF.lib                             views   1,165,780    35559cf553cb2c24
+bft.gds                                finish  103,812,200  db249b2eeeffda55
+bft_SS.spef                            finish  93,669,894   50f2f167edb261eb
+bft_TT.spef                            finish  93,669,894   50f2f167edb261eb
+bft_FF.spef                            finish  93,669,894   50f2f167edb261eb
+platform/layer_rc.tcl                  setup   1,367        0c9128bf26dd7527
+platform/lists/clock_buffers.txt       setup   133          c15974a1b1a4178e
+platform/lists/clock_gates.txt         setup   90           cc39047c569f5b9f
+platform/lists/clock_inverters.txt     setup   110          69c1db6eb0a3b769
+platform/lists/dont_use.txt            setup   3,673        2361dc683b3516c7
+platform/lists/dont_use_synthesis.txt  setup   3,913        c955a8c32155e093
+platform/lists/fill.txt                setup   142          94d5e762ef41f7e7
+platform/lists/hold.txt                setup   98           0952b816fe90a97a
+platform/lists/tap.txt                 setup   20           a1d2f1e8a65b9338
+platform/lists/tie.txt                 setup   40           8b69fb162d650a27
+platform/lists/vt_lvt.txt              setup   4,093        5e92e4fbce8ed43e
+platform/lists/vt_slvt.txt             setup   4,295        a24fb3f52d4149b8
+=====================================  ======  ===========  ==================
+
+The timing models were written at the 1 GHz constraints. Each corner's model
+came from a session of its own, as the folder's logs show: ``views_SS.log``,
+``views_TT.log`` and ``views_FF.log`` each hold one session of the
+place-and-route tool, which read only its own corner's cell library besides
+the memories' views, the functional constraints of the checkout
+(``constraints/bft_func.sdc``, ``clk_core`` at 1000 ps) and its own
+corner's SPEF. The abstract, the netlists and the constraints came from a
+fourth session (``views.log``), and the folder's ``bft_func.sdc`` sets
+``clk_core`` to 1000 ps. The table gives the minimum period that each model
+states for ``clk_core``, against the models of the release build of 1.1
+(commit 20e62d0).
+
+======  ======================  ======================
+Corner  Release 1.2 model (ps)  Release 1.1 model (ps)
+======  ======================  ======================
+SS      930.3                   1069.8
+TT      663.2                   768.4
+FF      528.3                   602.3
+======  ======================  ======================
+
+The slow model's figure lies under the 1000 ps period. Each model session
+warned that the model leaves out path exceptions that are given with a
+``-through`` or ``-to`` option, so that the model may be too tight there.
+In the functional constraints those are the four crossing bounds between
+the clocks and the hold checks removed between them. They concern only
+paths across clocks, which the comparison below leaves out, so how a model
+times such a path was not checked. The release 1.1 model sessions gave the
+same warning.
+
+The models were compared with the record run's final database by ``make
+compare-views`` on a copy of its final and views folders in a build folder
+of its own, with the comparison scripts of commit 555b554, which have not
+changed since. As for release 1.1, the copy's final database, abstract and
+timing models were marked old (``make -o``), so that make wrote only the
+comparison and rebuilt no view. Both sides read the functional
+constraints of the checkout, with ``clk_core`` at 1000 ps, as their logs
+show. The scripts set the port delays
+and the clock uncertainty to zero, as section 3 describes. Of the 48
+figures with a path, 38 differ by 0.0 ps, 7 by 0.1 ps, 2 by 0.2 ps and 1 by
+0.3 ps, and ``compare_views.py`` reported no difference over its limit of
+3 ps. The other 18 are the scan outputs, which have no path in the
+functional mode on either side.
+
+The table gives the rows whose difference is 0.2 ps or more.
+
+======  ============  ========  ======================  ==========  ==========  ==================
+Corner  Port group    Clock     Figure                  Model (ps)  Block (ps)  Model - block (ps)
+======  ============  ========  ======================  ==========  ==========  ==================
+SS      core_outputs  clk_core  clock to output, early  419.5       419.8       -0.3
+SS      register_out  clk_reg   clock to output, late   350.9       350.7       +0.2
+TT      core_outputs  clk_core  clock to output, early  313.4       313.6       -0.2
+======  ============  ========  ======================  ==========  ==========  ==================
+
+The largest difference, 0.3 ps, is again on a clock-to-output figure, for
+the reason given in section 3, and equals the largest of sections 5 and 6.
+As there, the comparison holds at the one operating point of section 3
+only.
