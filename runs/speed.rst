@@ -221,10 +221,26 @@ Power at the workload (mW)                 40.41           40.84
 
 The tighter bound took 13 ps of skew cost off the worst paths, for 0.41 mW
 (11%) more clock power and 1 ps less hold. The grade meets with about 70 ps
-without it, so the bound stays at 30 ps. Release 1.1's tree drew 3.048 mW at
-850 MHz, which is 3.58 mW at 1 GHz, so the 1.2 tree at the same bound costs
-no more for each edge. A shorter trunk was not tried, for the reason in
-section 1.3.
+without it, so the bound stays at 30 ps. A shorter trunk was not tried, for
+the reason in section 1.3.
+
+The sign-off's own figures for the ``clk_core`` tree before and after the
+speed grade are these (insertion delay as the mean register arrival at SS,
+skew and worst clock-pin slew at TT as the ``clocks`` check gives them, and
+clock power from the ``power`` check):
+
+=============================  ================  ================
+Figure                         Release 1.1       1 GHz record run
+                               (``20e62d0``)     (``f6e1bfa``)
+=============================  ================  ================
+Insertion delay at SS (ps)     342.7             337.3
+Skew (ps)                      28.3              24.0
+Worst clock-pin slew (ps)      29.4              31.3
+Clock power (mW)               3.05 at 850 MHz   3.56 at 1 GHz
+=============================  ================  ================
+
+At 1 GHz release 1.1's 3.05 mW would be 3.58 mW, so the 1.2 tree costs no
+more for each edge.
 
 2.5 Threshold voltage
 ---------------------
