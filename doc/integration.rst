@@ -139,12 +139,13 @@ as the block's sign-off timing sees it, the range at SS widens to 300.9 to
 ``build/<block>/final/clock_latency_<corner>.txt`` from the finishing
 stage's SPEF, whose arrivals lie a few ps later (section 2.2).
 
-Each macro clock pin sits behind the clock gate in its SRAM wrapper, and
-the gates hang on the register tree (*Beamforming training solver (bft):
-block specification*, section 8). In the final netlist of the record run the netlist trace of section 9 finds all 18 macro clock pins
-behind their gates. The table gives their arrival without derates, from the
-sessions above, which count each macro clock pin under the clock that
-reaches it. The ``clk_core`` pins are the ten store macros' clocks and the FIFOs' read
+Each macro clock pin sits behind the clock gate in its SRAM wrapper, and the
+gates hang on the register tree (*Beamforming training solver (bft): block
+specification*, section 8). In the final netlist of the record run the
+netlist trace of section 9 finds all 18 macro clock pins behind their gates.
+The table gives their arrival without derates, from the sessions above,
+which count each macro clock pin under the clock that reaches it. The
+``clk_core`` pins are the ten store macros' clocks and the FIFOs' read
 clocks, and the ``clk_sample`` pins the FIFOs' write clocks. All of these
 figures rest on the macros' typical-only pin loads (section 9).
 

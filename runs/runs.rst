@@ -302,3 +302,25 @@ last column names one.
      - 0
      - 12,485
      - ``speed.rst``, section 2.4
+   * - 27
+     - ``f6e1bfa``, 12-25 14:51, clean checkout
+     - whole sign-off with ``--record`` at 1000 ps, SIGNOFF PASS, every own
+       check passed; 40.41 mW
+     - +84.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 12,435
+     - ``release_1_2.rst``
+   * - 28
+     - ``542b043``, 12-25 15:26, clean checkout
+     - release 1.2: whole sign-off, then ``--release``, both SIGNOFF PASS;
+       every stage equal to run 27
+     - +84.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 12,435
+     - ``release_1_2.rst``
