@@ -43,8 +43,23 @@ T15   round 3's seed 1 with the tree's skew bound at 15 ps        ``34439c9``
 Timed at 1000 ps on its own extraction (run R11), release 1.1's routed
 layout fails on 235 ``clk_core`` endpoints, with a worst slack of -61.4 ps
 and a total negative slack of -5,256 ps. At 1176 ps the same layout and
-extraction give +114.6 ps, and the sign-off gave +115.8 ps. The table gives
-the 200 worst endpoints at 1000 ps by unit. Depth counts the cells of the
+extraction give +114.6 ps, and the sign-off gave +115.8 ps. Release 1.1's
+own stage databases, timed at 1000 ps by ``scripts/setup_paths.tcl`` as each
+stage times itself (ideal clocks at placement, with the clock gates' lead of
+section 2.3), give the table below. Failing endpoints and negative slack
+are counted at zero slack.
+
+==================================  ========  =======  ==========
+Release 1.1 stage at 1000 ps        WNS (ps)  Failing  TNS (ps)
+==================================  ========  =======  ==========
+Placement                           -35.4     71       -962
+Clock tree                          -64.9     265      -6,928
+Global route                        -80.4     298      -8,732
+Routed, sign-off's extraction       -61.4     235      -5,256
+==================================  ========  =======  ==========
+
+The table below gives the 200 worst endpoints of the routed layout at
+1000 ps by unit. Depth counts the cells of the
 data path, cells and wires are their delays, and the clock cost is the
 launch latency less the capture latency, as derated, less the
 reconvergence credit.

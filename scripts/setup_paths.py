@@ -136,6 +136,7 @@ def parse(block, skew_limit, wire_share, fanout_limit, late, early):
     last_time = None
     uncertainty = crpr = setup = 0.0
     crossing = False
+    after_uncertainty = False
     for line in capture:
         tagged = TAGGED.match(line)
         if tagged:
@@ -149,6 +150,7 @@ def parse(block, skew_limit, wire_share, fanout_limit, late, early):
                 crossing = True
             elif label == "clock uncertainty":
                 uncertainty = float(tagged.group("delay"))
+                after_uncertainty = True
             elif label == "clock reconvergence pessimism":
                 crpr = float(tagged.group("delay"))
             elif label.startswith("library setup"):
@@ -162,7 +164,9 @@ def parse(block, skew_limit, wire_share, fanout_limit, late, early):
         if point and period is not None:
             last_time = point.time
             if capture_latency is None and point.pin.startswith(end + "/"):
-                capture_latency = last_time
+                # With ideal clocks the clock pin is printed after the
+                # uncertainty, which is not part of its latency.
+                capture_latency = last_time - (uncertainty if after_uncertainty else 0.0)
     if period is None:
         fail(f"no capture edge in the path to {end}")
     if capture_latency is None:
