@@ -104,7 +104,19 @@ another extraction, such as the sign-off's
 for the corner), whose via resistance is lower than the finishing stage's. ``make hold-paths`` writes the worst hold paths
 of each mode at FF, scan inputs apart from the other endpoint pins
 (``final/hold_paths_<mode>.txt``); ``HOLD_SPEF`` and ``HOLD_LIBS`` point it
-at the sign-off's extraction and Liberty.
+at the sign-off's extraction and Liberty. ``make setup-paths`` writes the
+worst setup paths of one stage (``PATHS_STAGE``) at SS and sorts them by
+unit and by cause (``<stage>/setup_paths.txt``), and ``make netlist-trace``
+lists the loads of every input port, the macro pins that ports reach
+through logic and the scan enable's fanout (``final/netlist_trace.txt``).
+
+Two steps of the stages concern clock gates and the scan enable. Placement
+times the clocks as ideal, so it sets each clock gate's clock pin early by
+the lead that the tree will give it, estimated from the pins that the gate
+feeds (``flow/stages/gate_latency.tcl``). Every mode holds the scan enable
+constant, so the clock tree stage repairs its hold once more with that case
+analysis lifted, and ``make scan_enable`` times it from its port on the
+final layout.
 
 3 A new block
 =============
@@ -186,10 +198,13 @@ File                        Stage        Must do or set
 ``pdn.tcl``                 power grid   the whole grid (``pdngen``), with supply nets
                                          ``VDD`` and ``VSS`` and the block's supply pins
 ``margins.tcl``             placement    ``place_setup_margin`` in ps
-``cts.tcl``                 clock tree   ``clock_trunk(<clock>)`` (buffer points as shares of
-                                         the die), ``clock_trunk_buffer``, ``clock_root_buffer``,
+``cts.tcl``                 clock tree,  ``clock_trunk(<clock>)`` (buffer points as shares of
+                            placement    the die), ``clock_trunk_buffer``, ``clock_root_buffer``,
                                          ``clock_buffers``, ``clock_max_skew``,
-                                         ``clock_max_slew``
+                                         ``clock_max_slew``, and the clock gates' lead
+                                         before the tree: ``clock_gate_delay``,
+                                         ``clock_level_delay``, ``clock_gate_direct_sinks``,
+                                         ``clock_level_fanout``
 ``margins_backend.tcl``     clock tree,  ``cts_setup_margin``, ``cts_hold_margin``,
                             global       ``groute_setup_margin``, ``groute_hold_margin``,
                             route, ECO   ``groute_layer_adjustments``, and optionally
