@@ -31,10 +31,14 @@ SYNTH_TOOL_SETTINGS = $(shell $(SYNTH_TOOL) --version 2>/dev/null) effort=$(SYNT
 # interpreter may only read from a folder it is given.
 export SYNTH_SDC_READ_DIR ?= /opt/signoff
 
+# Cells that synthesis may not use; a metal revision's patch synthesis
+# gives its own list
+SYNTH_DONT_USE_FILE ?= $(PLATFORM_DIR)/lists/dont_use_synthesis.txt
+
 define SYNTH_RUN
 	@mkdir -p $(SYNTH_DIR)
 	env SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	    SYNTH_LIB_FILES="$(SS_LIB_FILES)" SYNTH_DONT_USE=$(PLATFORM_DIR)/lists/dont_use_synthesis.txt \
+	    SYNTH_LIB_FILES="$(SS_LIB_FILES)" SYNTH_DONT_USE=$(SYNTH_DONT_USE_FILE) \
 	    SYNTH_TIE_LIST=$(PLATFORM_DIR)/lists/tie.txt RESET_PORTS="$(RESET_PORTS)" \
 	    SYNTH_SDC=$(SDC_FUNC) SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" LAYER_RC_TCL=$(SET_RC_TCL) \
 	    REGISTER_CLOCK_GATE="$(REGISTER_CLOCK_GATE)" REGISTER_CLOCK_GATE_MIN_BITS=$(REGISTER_CLOCK_GATE_MIN_BITS) \
