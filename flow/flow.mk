@@ -159,7 +159,7 @@ SYNTH_DIR      := $(BLOCK_BUILD)/synth
 SYNTH_STAMP    := $(SYNTH_DIR)/inputs.sha
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 SYNTH_INPUTS    = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) $(BLOCK_DIR)/block.mk \
-                  $(SYNTH_TOOL_FILES) $(PLATFORM_STAMP)
+                  $(SYNTH_TOOL_FILES) $(PLATFORM_STAMP) $(SYNTH_EXTRA_INPUTS)
 SYNTH_SETTINGS  = $(DESIGN_NAME) TAPS=$(TAPS) $(RESET_PORTS) $(SYNTH_KEEP_MODULES) $(SYNTH_TOOL_SETTINGS) \
                   gate=$(REGISTER_CLOCK_GATE) gate_bits=$(REGISTER_CLOCK_GATE_MIN_BITS) \
                   gate_except=$(REGISTER_CLOCK_GATE_EXCEPT)
@@ -227,6 +227,7 @@ LAYOUT_STAGES_ALL = floorplan pdn place cts grt route finish
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/ci.mk
+-include flow/revision.mk
 
 .PHONY: $(LAYOUT_STAGES_ALL)
 $(filter-out $(LAYOUT_STAGES),$(LAYOUT_STAGES_ALL)):
