@@ -36,7 +36,7 @@ FLOORPLAN_SETTINGS = $(LAYOUT_VERSION) TAP_DISTANCE=$(TAP_DISTANCE) $(TAP_CELL_N
 PDN_SETTINGS       = $(LAYOUT_VERSION)
 PLACE_SETTINGS     = $(LAYOUT_VERSION) PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SEED=$(PLACE_SEED) \
                      $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) $(CLOCKS) $(RESET_PORTS) \
-                     $(SCAN_IN_PORTS) $(SCAN_OUT_PORTS) $(DONT_USE_CELLS)
+                     $(SCAN_IN_PORTS) $(SCAN_OUT_PORTS) $(DONT_USE_CELLS) SPARE_SETTINGS=$(SPARE_SETTINGS)
 
 # $(call run_stage,SCRIPT,INPUT,FOLDER)
 define run_stage
@@ -84,9 +84,13 @@ pdn: $(PDN_DB)
 # Placement
 # ---------------------------------------------------------------------------
 
+# A block with spare cells gives their settings in its spares.tcl.
+export SPARE_SETTINGS ?= $(wildcard $(BLOCK_DIR)/spares.tcl)
+
 PLACE_INPUTS = $(PDN_DB) $(PLATFORM_STAMP) $(SDC_FUNC) flow/stages/place.tcl \
-               flow/stages/load.tcl flow/stages/scan_stitch.tcl flow/stages/gate_latency.tcl \
-               $(BLOCK_DIR)/margins.tcl $(BLOCK_DIR)/cts.tcl
+               flow/stages/load.tcl flow/stages/spares.tcl flow/stages/scan_stitch.tcl \
+               flow/stages/gate_latency.tcl $(BLOCK_DIR)/margins.tcl $(BLOCK_DIR)/cts.tcl \
+               $(SPARE_SETTINGS)
 
 $(PLACE_DIR)/inputs.sha: FORCE | $(PDN_DB)
 	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))

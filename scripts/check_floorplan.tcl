@@ -5,7 +5,8 @@
 # Reads CHECK_DB, a floorplan or a placed database, and for a placed one
 # CHECK_CHAINS, the chain record of the placement stage. Prints one line for
 # every check and exits with 1 if any fails. Utilization is judged on the
-# floorplan, scan chains and supply pins on the placed database.
+# floorplan, scan chains and supply pins on the placed database. With spare
+# cells the utilization guard judges the layout after the spare stage.
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -112,7 +113,15 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 if {$placed} {
-  puts [format "%-4s %-20s %.2f %% after placement, judged on the floorplan database" INFO utilization $utilization]
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set master [$inst getMaster]
+      set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  puts [format "%-4s %-20s %.2f %% after placement and its repair, %.1f um2 of it spare cells" \
+          INFO utilization $utilization $spare_area]
 } else {
   result [expr {$utilization <= $target_utilization + $utilization_margin}] utilization \
     [format "%.2f %% of the L core at the floorplan, at most %.1f (the outline was derived at %.1f)" \

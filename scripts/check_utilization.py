@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# check_utilization.py : frozen outline and its utilization at floorplan
+# check_utilization.py : frozen outline and its starting utilization
 # ===========================================================================
 
 import argparse
@@ -75,11 +75,13 @@ def polygon_area(points):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="the floorplan's die is the frozen outline, and the netlist's cell, tap and macro "
+        description="the layout's die is the frozen outline, and the netlist's cell, spare, tap and macro "
                     "area fills at most the utilization that the outline was derived at")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tap", nargs="+", default=[], help="tap and endcap masters")
+    parser.add_argument("--fill", nargs="+", default=[], help="fill masters, left out")
+    parser.add_argument("--spare-prefix", default="spare_", help="instance names of spare cells")
     parser.add_argument("--row-height", type=float, default=0.27)
     parser.add_argument("--outline", nargs="+", required=True,
                         help="the frozen die polygon as x,y pairs in um, from the origin")
@@ -96,12 +98,12 @@ def main():
         if not pathlib.Path(path).is_file():
             item(False, "inputs", f"{path} is missing")
             finish(False, "inputs missing")
-    print(f"info {'floorplan':<18} {args.def_file}")
+    print(f"info {'layout':<18} {args.def_file}")
     try:
         points, rows, components = read_def(args.def_file)
     except ValueError as error:
         item(False, "def", f"{args.def_file}: {error}")
-        finish(False, "floorplan unreadable")
+        finish(False, "layout unreadable")
     sizes, classes = read_lef_sizes(args.lef)
     ok = True
 
@@ -143,15 +145,28 @@ def main():
                f"{len(components)} components, {len(unknown)} masters without a LEF size"
                + (f" ({', '.join(unknown[:5])})" if unknown else ""))
     taps = set(args.tap)
-    totals = {"cells": [0, 0.0], "taps": [0, 0.0], "macros": [0, 0.0]}
-    for _, master in components:
+    fill = set(args.fill)
+    totals = {"cells": [0, 0.0], "spares": [0, 0.0], "taps": [0, 0.0], "macros": [0, 0.0]}
+    left_out = 0
+    for name, master in components:
         if master not in sizes:
             continue
-        kind = "macros" if classes.get(master) == "BLOCK" else "taps" if master in taps else "cells"
+        if master in fill:
+            left_out += 1
+            continue
+        if classes.get(master) == "BLOCK":
+            kind = "macros"
+        elif master in taps:
+            kind = "taps"
+        elif name.startswith(args.spare_prefix):
+            kind = "spares"
+        else:
+            kind = "cells"
         totals[kind][0] += 1
         totals[kind][1] += sizes[master]
     for kind, (count, area) in totals.items():
         print(f"info {kind:<18} {count:6d} instances, {area:10.1f} um2")
+    print(f"info {'fill':<18} {left_out:6d} instances left out")
     used = sum(area for _, area in totals.values())
 
     utilization = 100.0 * used / core_area

@@ -15,8 +15,11 @@ source [file join $::env(BLOCK_DIR) margins.tcl]
 # Tie cells
 insert_tiecells
 
-# First placement, for stitching
+# First placement, for spare cells and stitching
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+if {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Every port and endpoint constrained, the scan ports included
