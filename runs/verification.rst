@@ -500,3 +500,154 @@ The sign-off's mutants check counts only the top-level testbench, so mutant
 It holds ``scan_en`` at 0, never resets the store during a read and never
 changes ``host_pair`` or ``host_entry`` while a request is held. No fault
 in the one-cycle read latency of ``rd_data`` was planted.
+
+6 Refinement count at 1 GHz
+===========================
+
+The workload's ``bench_refine_cycles`` read 4,742 in releases 1.0 and 1.1
+and reads 4,743 in release 1.2. The RTL and the workload case are the same
+in releases 1.1 and 1.2, and ``tb/bft_tb.sv`` is the same file (blob
+``a541d5a``) from release 1.0 on. The only input of the figure that changed
+is the core period that the sign-off passes to the bench as
+``+period_ns``, which ``design.json`` set to 1.0 in ``a49e29d``.
+
+6.1 Cause
+---------
+
+The bench counts from the first core edge after the last field word enters
+the sample input register to the core edge that accepts the last result
+beat. That word is written into the four FIFOs one sample period (2272 ps)
+after its capture, and from the first core edge after this write the count
+is 4,740 cycles in every probe run below. The sample period between capture
+and write spans 1.93 core periods at 850 MHz and 2.27 at 1 GHz, so it holds
+one or two core edges at 850 MHz and two or three at 1 GHz, as the phase of
+the two clocks at the capture decides. In the Verilator run at seed 1, as
+the sign-off runs the bench, it holds two edges at 1176 ps and three at 1000
+ps, which gives 4,742 and 4,743. Every later event, from the FIFO read of
+the last word to the accepted last beat, comes exactly one core edge later
+at 1 GHz, so the core's own work is unchanged. The phase follows from the
+whole run before the field, including the random hold of each register
+request, and the team simulator, which draws other holds, gives 4,742 at
+both periods.
+
+6.2 Runs
+--------
+
+The sign-off's bench check was run on this tree, and its compiled bench was
+then run once more with the release 1.1 period::
+
+    signoff run signoff/bft.toml --only bench -j 4 --out $OUT/so
+    $OUT/so/bench/obj/bench +verilator+seed+1 +test=workload +period_ns=1.176
+
+The own builds take the RTL files of ``design.json`` (``$RTL``), the bench
+macro models and the behavioral clock gate cell of the front-end unit
+benches, and run from the repository's root, where the bench reads its
+cases::
+
+    verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+        --top-module refine_probe --Mdir $OUT/obj_probe -o refine_probe \
+        tb/macros/*.sv tests/unit/front/ICGx2_ASAP7_75t_L.sv $RTL \
+        tb/bft_tb.sv tests/cases/refine_probe.sv
+    $OUT/obj_probe/refine_probe +verilator+seed+1 +test=workload +period_ns=1.0
+
+The plain build is the same line with ``--top-module bft_tb`` and without
+the probe. The team simulator ran the same files with the line of
+``CHECK_SIM_RUN`` (``tools/checks.mk``), two threads and the same
+plusargs. The table lists the runs at seed 1, all of the one testbench
+file, so the release 1.1 bench at 1000 ps and the release 1.2 bench at
+1176 ps are among them.
+
+==============================  =========  ===========  =============  ======
+Run                             Simulator  Core period  Sample period  Count
+==============================  =========  ===========  =============  ======
+Sign-off bench check            Verilator  1000 ps      2272 ps        4,743
+Sign-off bench, rerun           Verilator  1176 ps      2272 ps        4,742
+Plain build                     Verilator  1176 ps      2272 ps        4,742
+Plain build                     Verilator  1000 ps      2272 ps        4,743
+Probe build                     Verilator  1176 ps      2272 ps        4,742
+Probe build                     Verilator  1000 ps      2272 ps        4,743
+Plain and probe builds          Team       1176 ps      2272 ps        4,742
+Plain and probe builds          Team       1000 ps      2272 ps        4,742
+==============================  =========  ===========  =============  ======
+
+The bench check passed with 17 of 17 items in 22 s, and every run above
+ended with ``BENCH PASS``. Verilator was version 5.046.
+
+6.3 Timeline of the last field word
+-----------------------------------
+
+The probe ``tests/cases/refine_probe.sv`` instantiates the unchanged bench
+and prints the core edge of each event, counting the bench's start edge as
+edge 0. The table gives its Verilator runs at seed 1.
+
+=====================================  ============  ============
+Event                                  1176 ps       1000 ps
+=====================================  ============  ============
+Last field word captured               9580.795 ns   9580.795 ns
+Start edge, after the capture          1.078 ns      0.118 ns
+FIFO write, after the start edge       1.194 ns      2.154 ns
+Core edges from capture to write       2             3
+Last field word read from the FIFOs    edge 4        edge 5
+Every chain complete                   edge 12       edge 13
+Refinement starts                      edge 34       edge 35
+SVD done                               edge 4,706    edge 4,707
+Last result beat accepted              edge 4,742    edge 4,743
+=====================================  ============  ============
+
+Counted from the start edge, the two timelines first differ at the FIFO
+write. At 1176 ps it comes 18 ps after core edge 1, and at 1000 ps 154 ps
+after core edge 2, so the write pointer's two synchronizer stages and the
+read take edges 2 to 4 in the first run and edges 3 to 5 in the second.
+From the read to the accepted beat both runs take 4,738 edges.
+
+In the team simulator the register requests are held for other random
+lengths (the fourth request rises at 205.231 ns there and at 210.231 ns in
+Verilator), and the last field word is captured at 9585.339 ns. At 1000 ps
+the start edge then comes 0.574 ns after the capture, the window holds two
+core edges and the count is 4,742.
+
+6.4 Spread over seeds
+---------------------
+
+The bench's seed sets the register request holds and so the phase at the
+capture. The probe build was run with ``+seed=1`` to ``+seed=24`` at both
+periods, and the table counts the runs by the core edges between capture
+and write.
+
+============  =================================  ======  ======
+Core period   Core edges from capture to write   Runs    Count
+============  =================================  ======  ======
+1176 ps       1                                  1       4,741
+1176 ps       2                                  23      4,742
+1000 ps       2                                  11      4,742
+1000 ps       3                                  13      4,743
+============  =================================  ======  ======
+
+In all 48 runs the count is 4,740 plus that number of edges, the read of
+the last word comes two edges after the first core edge past the write, and
+the bench passed. The figure can therefore move by one cycle with any change
+of the bench's timing before the field, at either speed grade.
+
+6.5 Not checked
+---------------
+
+The clock start offsets of the bench (413 ps and 907 ps) were not varied, so
+the phase spread was seen only through the seeds and the team simulator. The
+simulation has no metastability. On silicon the phase is free and a
+synchronizer may resolve a cycle late, so the block's count can differ by a
+cycle between fields, which was not measured. The release 1.0 RTL was not
+rerun, and its 4,742 is taken from its record run.
+
+The bench builds its core clock from half periods rounded to 1 ps by its
+timescale but divides by the nominal period. At a period whose half is not a
+whole picosecond the figure is then too high, as at 975 ps, where the
+accepted beat is edge 4,742 and the bench prints 4,747. The half periods of
+both speed grades (588 ps and 500 ps) are exact, so the release figures are
+not affected.
+
+The probe is not part of CI or of the sign-off's bench, because it reaches
+inside the block. It prints ``PROBE FAIL`` at the end of a run that misses
+one of its events, as the ``sweep_register`` run (seed 9) showed. The team
+simulator then exits with 1, but the Verilator build prints the error and
+exits with 0, so its log must be read. Every probe run in the tables above
+printed the whole timeline.
