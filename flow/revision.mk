@@ -135,20 +135,27 @@ revision-patch: $(REVISION_PATCH_TCL)
 # Revision stage and its finish
 # ---------------------------------------------------------------------------
 
+# Hold of the patch's data pins is repaired, from spare delay cells alone,
+# to the ECO stage's margin.
+export REVISION_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
+
 REVISION_STAGE_DIR := $(REVISION_BUILD)/$(BLOCK)/revision
 REVISION_DB        := $(REVISION_STAGE_DIR)/$(DESIGN_NAME).odb
 REVISION_FINAL_DIR := $(REVISION_BUILD)/$(BLOCK)/final
 REVISION_FINAL_DB  := $(REVISION_FINAL_DIR)/$(DESIGN_NAME).odb
 REVISION_FINAL_GDS := $(REVISION_FINAL_DIR)/$(DESIGN_NAME).gds
 REVISION_INPUTS     = $(FINAL_DB) $(REVISION_PATCH_TCL) $(PLATFORM_STAMP) flow/stages/revision.tcl \
-                      flow/stages/load.tcl $(BLOCK_DIR)/margins_backend.tcl
+                      flow/stages/load.tcl $(BLOCK_DIR)/margins_backend.tcl scripts/revision_nets.py
 
 $(REVISION_STAGE_DIR)/inputs.sha: FORCE | $(REVISION_PATCH_TCL)
-	$(call content_stamp,$(REVISION_INPUTS),$(BACKEND_SETTINGS) DROUTE_THREADS=$(DROUTE_THREADS) $(SPARE_PREFIX))
+	$(call content_stamp,$(REVISION_INPUTS),$(BACKEND_SETTINGS) DROUTE_THREADS=$(DROUTE_THREADS) $(SPARE_PREFIX) \
+	    REVISION_HOLD_MARGIN=$(REVISION_HOLD_MARGIN) $(VIEW_CORNERS))
 
 $(REVISION_DB): $(REVISION_STAGE_DIR)/inputs.sha
 	$(call backend_stage,flow/stages/revision.tcl,$(FINAL_DB),$(REVISION_STAGE_DIR))
-	@grep -E "^revision" $(REVISION_STAGE_DIR)/revision.rpt
+	@grep -E "^(revision|timing|hold)" $(REVISION_STAGE_DIR)/revision.rpt
+	$(PYTHON) scripts/revision_nets.py --base $(FINAL_DIR)/$(DESIGN_NAME).def --revision $(REVISION_STAGE_DIR)/$(DESIGN_NAME).def \
+	    --report $(REVISION_STAGE_DIR)/revision.rpt --out $(REVISION_STAGE_DIR)/nets.rpt || { rm -f $@; exit 1; }
 
 REVISION_FINAL_INPUTS = $(REVISION_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/finish.tcl flow/stages/load.tcl
 

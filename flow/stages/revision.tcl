@@ -353,22 +353,148 @@ say [format "revision %d gates, %d new registers, %d changed registers, %d nets 
 # ---------------------------------------------------------------------------
 
 set_thread_count $::env(DROUTE_THREADS)
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc [file join $::env(RESULTS_DIR) drc.rpt] -verbose 1
+proc route_and_check {round} {
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc [file join $::env(RESULTS_DIR) drc_$round.rpt] -verbose 1
+  set drc_report [file join $::env(RESULTS_DIR) drc_check_$round.rpt]
+  detailed_route -check_only -output_drc $drc_report
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  set antennas [check_antennas -report_file [file join $::env(RESULTS_DIR) antenna_$round.rpt]]
+  say [format "revision round %d: %d routing violations, %d antenna violations" $round $violations $antennas]
 
-set drc_report [file join $::env(RESULTS_DIR) drc_check.rpt]
-detailed_route -check_only -output_drc $drc_report
-set handle [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-set antennas [check_antennas -report_file [file join $::env(RESULTS_DIR) antenna.rpt]]
-say [format "revision %d routing violations, %d antenna violations" $violations $antennas]
-close $report
-
-# A revision that the router did not close is not written, so that make
-# stops here.
-if {$violations > 0 || $antennas > 0} {
-  error "revision: $violations routing and $antennas antenna violations left"
+  # A revision that the router did not close is not written, so that make
+  # stops here.
+  if {$violations > 0 || $antennas > 0} {
+    close $::report
+    error "revision: $violations routing and $antennas antenna violations left"
+  }
 }
+route_and_check 0
+
+# ---------------------------------------------------------------------------
+# Timing of the patch, extracted
+# ---------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+foreach {mode sdc} $::env(MODE_SDCS) {
+  read_sdc -mode $mode $sdc
+}
+foreach {mode sdc} $::env(MODE_SDCS) {
+  define_scene ss_$mode -mode $mode -liberty $::env(SS_LIB_FILES)
+  define_scene ff_$mode -mode $mode -liberty $::env(FF_LIB_FILES)
+}
+set main_mode [lindex $::env(MODE_SDCS) 0]
+set_mode $main_mode
+define_process_corner -ext_model_index 0 X
+
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach scene [sta::scenes] {
+    set name   [$scene name]
+    set corner [string toupper [lindex [split $name _] 0]]
+    set spef   [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME)_$corner.spef]
+    if {![file exists $spef]} {
+      write_spef $spef
+    }
+  }
+  foreach scene [sta::scenes] {
+    set name   [$scene name]
+    set corner [string toupper [lindex [split $name _] 0]]
+    read_spef -corner $name [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME)_$corner.spef]
+  }
+  foreach {mode sdc} $::env(MODE_SDCS) {
+    read_sdc -mode $mode $sdc
+  }
+  set_mode $::main_mode
+}
+
+# Data pins of the registers that the patch feeds
+proc patch_endpoints {} {
+  global revision_registers chosen block
+  set pins {}
+  foreach entry $revision_registers {
+    lassign $entry name kind master source
+    if {$kind eq "new"} {
+      set inst [dict get $chosen register:$name]
+    } else {
+      set inst [$block findInst $name]
+    }
+    lappend pins [get_pins [$inst getName]/D]
+  }
+  return $pins
+}
+
+proc report_patch_timing {round} {
+  set worst_hold {}
+  foreach pin [patch_endpoints] {
+    set setup [get_property $pin slack_max]
+    set hold  [get_property $pin slack_min]
+    say [format "timing   round %d %-44s setup %7.1f ps, hold %7.1f ps" $round [get_full_name $pin] $setup $hold]
+    if {$setup < 0} {
+      close $::report
+      error "revision: setup misses at [get_full_name $pin], and spare cells cannot resize the path"
+    }
+    lappend worst_hold [list $pin $hold]
+  }
+  return $worst_hold
+}
+
+# Hold is repaired by a spare delay cell ahead of the data pin, the nearest
+# free one, in a new incremental session. Only the pin's net and the cell's
+# two nets are routed again.
+set hold_margin $::env(REVISION_HOLD_MARGIN)
+set delay_master [lindex [lsearch -all -inline -glob [dict keys $free] HB*] 0]
+for {set round 1} {$round <= 3} {incr round} {
+  extract
+  set missed {}
+  foreach entry [report_patch_timing $round] {
+    lassign $entry pin hold
+    if {$hold < $hold_margin} {
+      lappend missed $pin
+    }
+  }
+  if {![llength $missed]} {
+    break
+  }
+  if {$delay_master eq ""} {
+    close $report
+    error "revision: hold misses at [llength $missed] patch pins and the base has no spare delay cell"
+  }
+  global_route -start_incremental
+  foreach pin $missed {
+    set sink [$block findITerm [get_full_name $pin]]
+    set net  [$sink getNet]
+    lassign [take_nearest $delay_master [center [$sink getInst]]] inst distance
+    set delayed [odb::dbNet_create $block ${tag}_hold_[$inst getName]]
+    say [format "hold     round %d %-44s delayed by %s, %.1f um away" $round [get_full_name $pin] [$inst getName] $distance]
+    reconnect $sink $delayed
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        reconnect $iterm $net
+      } elseif {[$iterm isOutputSignal]} {
+        reconnect $iterm $delayed
+      }
+    }
+  }
+  foreach name [lsort [dict keys $touched]] {
+    set net [dict get $touched $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set touched {}
+  global_route -end_incremental
+  route_and_check $round
+  foreach corner $::env(SPEF_CORNERS) {
+    file delete [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME)_$corner.spef]
+  }
+}
+if {[llength $missed]} {
+  close $report
+  error "revision: hold still misses at [llength $missed] patch pins after three rounds"
+}
+close $report
 
 write_stage
