@@ -85,7 +85,8 @@ A reset of one domain alone has these effects on the others:
   ``ABORTS``. A refinement, a pending result packet and the registers are not
   affected.
 * ``rst_reg_n`` alone drops a register request in flight. Register values,
-  fields, refinements and packets are not affected.
+  fields, refinements and packets are not affected. A dropped write that
+  clears can lose an event when it is taken again (section 6.1).
 * ``rst_core_n`` clears everything except the synchronizers of the other
   domains. Sample words arriving while it is active are dropped.
 
@@ -201,9 +202,12 @@ A request is taken when ``reg_req`` is 1, ``reg_ack`` is 0 and both the
 register and the core domains are out of reset. A request in flight when
 either domain enters reset is dropped without an acknowledge, and may or may
 not have been executed. A request that is still held when the resets end is
-taken again. Every access is idempotent (no register changes on a read, and a
-repeated write leaves the same state), so an access that is executed twice has
-the effect of one.
+taken again. A read changes no register, and a repeated write to an RW
+register leaves the same state, so these accesses have the effect of one when
+they are executed twice. A write that clears does not. A sticky bit of
+``STATUS`` that is set between the two executions is cleared again where the
+write data holds a 1, and a counter loses the counts made between them.
+Section 7 gives these cases.
 
 Bits 1:0 of ``reg_addr`` are ignored. A read of an address not in the map
 returns 0, and a write to it or to a read-only register is acknowledged and
@@ -219,7 +223,8 @@ clears them.
 =======  ===========  ======  ============  ===================================
 Address  Name         Access  Reset         Contents
 =======  ===========  ======  ============  ===================================
-0x000    ID           RO      0xBF70000T    bits 3:0 the tap count ``TAPS``
+0x000    ID           RO      0xBF7000RT    bits 3:0 the tap count ``TAPS``,
+                                            bits 7:4 ``REVISION``
 0x004    SWEEPS       RW      4             bits 2:0 sweep count, 1 to 4
 0x008    SCALE        RW      3             bits 1:0 correlator right shift
 0x00C    SNR          RW      see below     bits 3:0 capacity scale
@@ -239,6 +244,10 @@ reset value and range of ``SNR`` are given in *SVD engine and capacity unit*.
 ``SCALE`` is copied when a field starts, and ``SWEEPS`` and ``SNR`` when a
 refinement starts, so a write applies to the next field or refinement.
 
+``REVISION`` (R in the map) numbers the metal revisions of the layout. It is 0
+up to release 1.2 and in the base layout of release 1.3, and 1 in metal
+revision 1, so ``ID`` reads 0xBF70000T and 0xBF70001T respectively.
+
 The table gives the bits of ``STATUS``. Writing 1 to a sticky bit clears it.
 
 =====  ===============  ======  ==============================================
@@ -251,30 +260,83 @@ Bit    Name             Access  Meaning
 9      REFUSED          W1C     a report was refused
 10     CFG_ERROR        W1C     a register write was refused
 11     OVERFLOW         W1C     a sample word was dropped
+12     DONE             W1C     a result packet was accepted to its last beat
 =====  ===============  ======  ==============================================
+
+``DONE`` is set at the ``clk_core`` edge at which the last beat of a packet is
+transferred (``res_valid``, ``res_ready`` and ``res_last`` all 1). A host that
+polls ``STATUS`` can tell from it that a refinement has finished and its
+packet has been taken, which ``REFINE_BUSY`` and ``PACKET_PENDING`` cannot
+show because they also read 0 before the refinement starts. Like the other
+sticky bits, ``DONE`` is cleared by ``rst_core_n`` and kept through
+``rst_reg_n`` and ``rst_sample_n``. It exists from metal revision 1. In the
+base layout and up to release 1.2, bit 12 reads 0 and a write to it is
+ignored.
 
 ``HDATA`` returns entry ``HADDR[11:8]`` of the channel matrix of pair
 ``HADDR[7:0]`` as the matrix store holds it, in the entry format of section
 5.1. Matrices of pairs that the current field has not reached yet read as
 their previous contents.
 
+An ``HDATA`` read takes a matrix store cycle that neither the correlator nor
+the SVD engine uses, because both have priority over it. The correlator writes
+one matrix per subfield in a single cycle, and its writes are more than
+``4*TAPS`` cycles apart. The SVD engine reads in at most one cycle of four,
+because a fetch waits until the previous read has been captured and the
+preload buffer that it filled has been emptied. At most two consecutive
+cycles are therefore taken, a write and a read in either order, and the next
+one is free. The table gives the time from the ``clk_core`` cycle in which the
+core half of the handshake executes a request to the first cycle in which it
+raises its acknowledge level.
+
+=================================  ===========================
+Access                             ``clk_core`` cycles
+=================================  ===========================
+``HDATA`` read, store free         4
+``HDATA`` read, worst case         6
+any other access                   1
+=================================  ===========================
+
+In the worst case the first two cycles after execution are taken, the read
+starts in the third, its data is captured in the fourth and acknowledged in
+the fifth, and the level rises in the sixth. An ``HDATA`` read therefore adds
+at most 5 ``clk_core`` cycles to an access, and its ``reg_ack`` comes at most
+5 ``clk_core`` periods plus one ``clk_reg`` period later than that of a read
+of another register made at the same time. The bound holds in every release
+and revision, because metal revision 1 changes none of the logic concerned.
+
 7 Requests that meet
 ====================
 
 The table gives the outcome wherever two requests can meet on one address or
-resource.
+resource. The rows on ``DONE`` apply from metal revision 1.
 
 =============================================  ===============================
 Case                                           Outcome
 =============================================  ===============================
 ``HDATA`` read while the correlator writes or  The read waits for a free store
-the SVD reads the matrix store                 cycle (at most a few cycles).
+the SVD reads the matrix store                 cycle, at most two cycles
+                                               (section 6.2).
                                                Against a write of the same
                                                pair the order is free: the
                                                old or the new entry is read.
 Counter read in the cycle it increments        The order is free.
 Counter clear in the cycle it increments       The clear wins.
 Sticky bit cleared in the cycle it is set      The set wins.
+Last beat of a packet in the cycle of a write  The set wins and ``DONE``
+of 1 to ``STATUS`` bit 12                      reads 1.
+Last beat of a packet at the ``clk_core``      The reset wins and ``DONE``
+edge at which the core domain's reset first    reads 0. No beat is
+acts                                           transferred later in the reset.
+Last beat of a packet during a reset of the    ``DONE`` is set and the reset
+register or sample domain alone                leaves it set.
+Write to ``STATUS`` dropped by a reset of the  A sticky bit set between the
+register domain alone and taken again          two executions, ``DONE``
+                                               included, is cleared again
+                                               where the write data holds a 1.
+                                               Its event is not seen.
+Counter clear dropped by a reset of the        The counts made between the
+register domain alone and taken again          two executions are lost.
 Register written during a field or refinement  Applies to the next one.
 Report during a field in collection            The field is aborted and the
                                                new one starts.

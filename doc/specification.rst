@@ -110,7 +110,10 @@ Core read rate over the sample word rate    1.93            2.27
 ==========================================  ==============  ==============
 
 The workload figures come from the release 1.1 and 1.2 record runs. The
-cause of the one cycle between them was not traced.
+testbench is the same in both. The one cycle between them lies in the step
+from the last word's capture to its FIFO write, one sample period, which
+holds two core edges at 850 MHz and three at 1 GHz in the sign-off's run
+(*Last mutants and drop-count proof*, section 6).
 
 The crossing bound applies without clock latency to the FIFO write pointers
 into the core domain, the FIFO read pointers into the sample domain, the
@@ -267,6 +270,79 @@ register port, synchronizer, result stream, ``clk_core``, ``clk_reg`` and
 their resets sit on the upper 60% of the west edge, with ``clk_core`` at
 mid-height. Scan ports sit on the south edge under the correlator.
 
+6.4 Spare cells
+---------------
+
+The base layout of release 1.3 carries groups of spare cells, so that a
+later change can be made on the metal layers alone. The flow creates them
+after the first global placement. Every group holds one scan flop and a set
+of gates, all LVT at the smallest drive that the flow uses. The gates' inputs
+and the flop's data input are tied low through the group's own tie cell, and
+the gates' outputs are left open. The gates and the tie cell are dont-touch.
+The flop is not, because the tree builder must reach it: it is clocked from
+the ungated ``clk_core`` tree and stitched into a ``clk_core`` scan chain,
+so that a register made from it keeps full scan and needs no clock-tree
+change. Every spare instance name begins with ``spare_``.
+
+A group is sized for one new register bit of the kind that a metal fix of
+this block adds, a sticky status bit with its set, clear and read logic
+being the typical case. Its cells are listed in the following table.
+
+=================  =====  ==========  ==================================================
+Master             Count  Area (um2)  Use
+=================  =====  ==========  ==================================================
+``SDFHx1``         1      0.3645      the new register bit, scanned and on the free tree
+``NAND2x1``        2      0.1750      set and clear terms, address decode
+``NOR2x1``         2      0.1750      the same terms in the other polarity
+``INVx1``          2      0.0875      inversions, since the kit's flops have an inverted
+                                      output only; with its input tied low, a logic 1
+``AOI21x1``        1      0.1166      the register's next state, set or held and not cleared
+``OAI21x1``        1      0.1166      a new bit merged into a read multiplexer
+``XOR2x1``         1      0.1750      compares
+``BUFx2``          1      0.0729      a new load on a long or heavily loaded net
+``HB1xp67``        1      0.0583      hold delay on a short new path
+``TIELOx1``        1      0.0437      the group's tied inputs
+Group              13     1.3851
+=================  =====  ==========  ==================================================
+
+The groups take about 1% of the standard-cell area. Release 1.2 has
+12,434.9 um2 of cells, which gives 124.3 um2, or 124.3 / 1.3851 = 89.8
+groups, rounded to 90.
+
+The core is cut into bins of 20 um. Each bin is weighted by the cell area
+that the first global placement put into it, with the cells of the control,
+register, result and sorter units counted twice, because decode and status
+logic is where a metal fix is most likely. The 90 groups are shared out over
+the bins in proportion to weight by the largest remainder. A bin with several
+groups is cut along x into slices of equal cell area, and each group is
+placed at the area-weighted centroid of its slice, on the nearest free row
+stretch outside macros, halos, blockages and tap cells. The groups are then
+fixed in place, so that later placement, repair and the clock tree leave them
+where they are.
+
+Every register must have a group within 30 um, measured between cell
+centres along x plus along y. A connection of that length on M3 adds about
+4.2 fF and 2 ps of wire delay with the flow's layer RC. Where a register is
+farther from every group after the weighted share, a group is added at the
+centroid of the uncovered registers near it.
+
+The base's figures, from the layout in *Spare cells of the release 1.3
+base*, are given in the following table. The starting utilization counts
+the netlist's cells, the spares, the taps and the macros before placement
+repair, and the utilization guard reads it from the layout after the spare
+stage, since the floorplan holds no spares.
+
+===================================  ===========================================
+Item                                 Value
+===================================  ===========================================
+Groups by weight                     90
+Groups added for reach               2
+Spare cells                          1,196 in 92 groups, 127.4 um2
+Largest register distance            23.98 um on the placed layout
+Starting utilization                 (11,531.0 + 127.4 + 136.7 + 7,276.5) um2 /
+                                     36,115.4 um2 = 52.81%, guard 53.5%
+===================================  ===========================================
+
 7 Power grid
 ============
 
@@ -350,3 +426,27 @@ Each pre-route stage repairs setup to a written margin, derived from the
 measured miscorrelation between that stage's estimate and the routed,
 extracted result. The margins and the correlation record behind them are
 kept with the block's files.
+
+11 Metal revision 1
+===================
+
+Metal revision 1 is release 1.3. It starts from the base layout of that
+release, which is the release 1.2 design laid out with spare cells, and is
+changed on the metal layers alone. Its new logic is made by reconnecting
+spare cells of the base, and every cell keeps its place and its master. The
+revision adds these functions:
+
+* ``STATUS`` bit 12, ``DONE``, write 1 to clear, set when the last beat of a
+  result packet is transferred, so that a host that polls ``STATUS`` can see
+  a refinement finish,
+* ``ID`` bits 7:4, ``REVISION``, which read 1, so ``ID`` reads 0xBF70001T,
+* a stated bound on the acknowledge of an ``HDATA`` read, which changes no
+  logic and holds for the base as well,
+* a corrected statement on a write that clears and is taken again after a
+  reset of the register domain alone.
+
+The base reads ``REVISION`` as 0 and ``STATUS`` bit 12 as 0. The registers
+and the cases in which requests meet are specified in *Beamforming training
+solver interface*, sections 6.1, 6.2 and 7. The changes to the RTL, the model
+and the testbench are kept as patches that the build applies to a copy of the
+sources, so the base's own sources stay as they are.
