@@ -82,14 +82,19 @@ slvt_share:
 	    --macros $(MACROS) --limit $(SLVT_LIMIT))
 
 # ---------------------------------------------------------------------------
-# Frozen outline and its utilization at the floorplan
+# Frozen outline and its starting utilization
 # ---------------------------------------------------------------------------
+
+# The netlist's cells before placement repair, with the spares where the
+# block has them. The placement stage writes the layout as it stands after
+# the spare stage, since the floorplan holds no spares.
+UTILIZATION_DEF ?= $(if $(SPARE_SETTINGS),$(BLOCK_BUILD)/place/$(DESIGN_NAME)_spares.def,$(BLOCK_BUILD)/floorplan/$(DESIGN_NAME).def)
 
 .PHONY: utilization
 utilization:
 	$(call run_check,utilization,$(PYTHON) scripts/check_utilization.py \
-	    --def $(BLOCK_BUILD)/floorplan/$(DESIGN_NAME).def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-	    --tap $(TAP_CELL_NAME) --outline $(FROZEN_OUTLINE) --derived-at $(OUTLINE_UTILIZATION) --tolerance 0.5)
+	    --def $(UTILIZATION_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --tap $(TAP_CELL_NAME) --fill $(FILL_CELLS) \
+	    --outline $(FROZEN_OUTLINE) --derived-at $(OUTLINE_UTILIZATION) --tolerance 0.5)
 
 # ---------------------------------------------------------------------------
 # Correlation
@@ -141,6 +146,28 @@ scan_enable:
 	    --libs $(foreach corner,$(VIEW_CORNERS),$(corner)='$(filter-out $(MACRO_LIB_FILES),$($(corner)_LIB_FILES)) $(MACRO_LIB_FILES)') \
 	    --flop-cells '$(SCAN_ENABLE_FLOP_CELLS)' --gate-cells '$(SCAN_ENABLE_GATE_CELLS)' \
 	    --work $(CHECKS_DIR)/scan_enable --tool '$(CHECK_LAYOUT_RUN)')
+
+# Scan enable hold of the tree stage's estimate against extraction, per pin,
+# over the layouts named in SCAN_ENABLE_LAYOUTS (NAME=BUILD_DIR each). The
+# tree stage's scan enable hold target is the floor plus the worst
+# difference among pins estimated under SCAN_ENABLE_BELOW. A layout's
+# sign-off extraction is taken unless it is older than its final database,
+# and SCAN_ENABLE_LAYOUT_SPEFS (NAME=PATTERN each) names one instead.
+SCAN_ENABLE_LAYOUTS      ?= $(notdir $(BUILD_DIR))=$(BUILD_DIR)
+SCAN_ENABLE_LAYOUT_SPEFS ?=
+SCAN_ENABLE_CORNERS      ?= $(VIEW_CORNERS)
+SCAN_ENABLE_BELOW        ?= 30
+SCAN_ENABLE_FLOOR        ?= 2
+
+.PHONY: scan-enable-difference
+scan-enable-difference:
+	$(call run_check,scan_enable_difference,env THREADS=1 $(PYTHON) scripts/scan_enable_difference.py \
+	    --layouts $(SCAN_ENABLE_LAYOUTS) --spef $(SCAN_ENABLE_LAYOUT_SPEFS) --design $(DESIGN_NAME) \
+	    --sdc $(SCAN_ENABLE_SDC) --port $(SCAN_ENABLE_PORT) \
+	    --libs $(foreach corner,$(SCAN_ENABLE_CORNERS),$(corner)='$(filter-out $(MACRO_LIB_FILES),$($(corner)_LIB_FILES)) $(MACRO_LIB_FILES)') \
+	    --flop-cells '$(SCAN_ENABLE_FLOP_CELLS)' --gate-cells '$(SCAN_ENABLE_GATE_CELLS)' \
+	    --below $(SCAN_ENABLE_BELOW) --floor $(SCAN_ENABLE_FLOOR) --jobs $(CHECK_THREADS) \
+	    --work $(CHECKS_DIR)/scan_enable_difference --tool '$(CHECK_LAYOUT_RUN)')
 
 # ---------------------------------------------------------------------------
 # Hold paths

@@ -709,3 +709,190 @@ the present estimate. All three layouts of round 3 passed
 10.0 ps after the tree to 8.0, 8.5 and 7.5 ps on the finished layouts, and
 by at most 1.2 ps from global route, within the hold margins of 10 and
 5 ps.
+
+10 Release 1.3: the scan enable's hold target of the clock tree
+===============================================================
+
+The clock tree stage repairs the hold of ``scan_en`` to every SE pin with
+the case analysis lifted, because no mode times the enable's change. It
+used the tree's hold margin of 10 ps as its target, and on the release 1.2
+record the ``scan_enable`` check found +1.8 ps at FF at
+``u_tapsel.entry_energy[0][21]``. The target is derived here as the setup
+margins are: a floor above the sign-off's 0 ps, plus the worst fall of the
+enable's hold from the tree's estimate to the extracted layout, rounded up
+to 1 ps.
+
+10.1 Method
+-----------
+
+``make scan-enable-difference`` runs ``scripts/scan_enable_difference.py``
+on the layouts named in ``SCAN_ENABLE_LAYOUTS``. For each corner it times
+the enable twice, on the tree stage's database with placement-estimated
+wires and on the final database with extraction, in shift mode with the
+case analysis lifted and against each pin's own clock, as the
+``scan_enable`` check does. The difference is the estimate less the
+extracted slack, so a positive value is an optimistic estimate. Only pins
+whose estimate is under 30 ps (``SCAN_ENABLE_BELOW``) count, and the
+target is ``SCAN_ENABLE_FLOOR`` (2 ps) plus the worst counted difference
+over every layout and corner.
+
+The placement estimate leaves out the wires of nets held constant. Made
+under the case analysis and then timed with it lifted, it put
+``u_svd.g_slot[1].u_store.g_column[1].v_rows[3][22]`` at -17.7 ps on the
+release 1.2 tree database, where the stage's repair had seen +25.9 ps, so
+the script estimates again after lifting the case analysis. It then
+agrees with the repair at the worst pin (+1.2 ps, against +1.4 ps in the
+repair's log, which precedes the stage's last legalization). On the extracted
+side it gave the same slack as the ``scan_enable`` check at all 15,321
+pins of the release 1.2 record at FF.
+
+The six layouts below have both a tree database and a finished, extracted
+layout. The release 1.2 record is byte-identical to seed 1 of round 3 in
+both, so that seed is not counted twice.
+
+==============  ====================================  =================================
+Layout          Source                                Extraction
+==============  ====================================  =================================
+rec12           release 1.2 record (round 3, seed 1)  sign-off, SS, TT and FF
+r2s1 to r2s3    round 2 (``e9dfdea``), seeds 1 to 3   finishing stage
+r3s2, r3s3      round 3 (``34439c9``), seeds 2 and 3  finishing stage
+==============  ====================================  =================================
+
+The sign-off SPEF of rec12 is older than the copy of its final database,
+so it was named with ``SCAN_ENABLE_LAYOUT_SPEFS``. The finishing stage's
+FF extraction of rec12 gave +2.9 ps at ``u_tapsel.entry_energy[0][21]``,
+1.1 ps above sign-off.
+
+10.2 Result
+-----------
+
+The run took about 50 s in 4 sessions of one thread each. The table
+gives, for each layout and corner, the counted pin with the largest
+difference.
+
+======  ======  ========  =========  ==========  ==============================================================
+Layout  Corner  Estimate  Extracted  Difference  Pin
+                (ps)      (ps)       (ps)
+======  ======  ========  =========  ==========  ==============================================================
+rec12   FF      +28.8     +23.2      +5.5        ``u_svd.u_preload.rows[0][56]``
+rec12   SS      +28.6     +26.7      +1.9        ``u_svd.g_slot[1].u_store.g_column[1].a_rows[2][19]``
+rec12   TT      +29.0     +23.8      +5.2        ``u_svd.g_slot[0].u_store.g_column[1].v_rows[3][19]``
+r2s1    FF      +22.2     +22.2      -0.0        ``u_corr.g_chain[2].u_chain.g_lane[1].u_lane.slot_sum_q[10]``
+r2s1    SS      +25.5     +28.9      -3.4        ``u_tapsel.entry_energy[0][21]``
+r2s1    TT      +26.8     +26.7      +0.1        ``u_corr.g_chain[2].u_chain.g_lane[1].u_lane.bank[3][27]``
+r2s2    FF      +27.8     +27.1      +0.7        ``u_svd.g_slot[1].u_store.g_column[1].v_rows[3][3]``
+r2s2    SS      +21.1     +21.1      +0.0        ``u_tapsel.square_in[4][10]``
+r2s2    TT      +18.9     +19.5      -0.6        ``u_corr.g_chain[2].u_chain.g_lane[0].u_lane.accumulator_q[2][16]``
+r2s3    FF      +14.6     +2.6       +12.0       ``u_sort.entry_pair[4][3]``
+r2s3    SS      +25.0     +7.3       +17.7       ``u_sort.entry_pair[4][3]``
+r2s3    TT      +17.6     +3.6       +14.1       ``u_sort.entry_pair[4][3]``
+r3s2    FF      +28.5     +20.7      +7.8        ``u_sort.entry_pair[2][0]``
+r3s2    SS      +24.1     +19.7      +4.4        ``u_sort.entry_norm[13][21]``
+r3s2    TT      +7.9      +6.2       +1.7        ``u_sort.entry_norm[13][21]``
+r3s3    FF      +17.9     +11.8      +6.1        ``u_svd.u_seq.pairs[35]``
+r3s3    SS      +20.2     +13.7      +6.6        ``u_svd.u_seq.pairs[44]``
+r3s3    TT      +27.1     +18.8      +8.4        ``u_svd.u_seq.pairs[35]``
+======  ======  ========  =========  ==========  ==============================================================
+
+Every pin is a scan flop's SE. The largest fall, at
+``u_sort.entry_pair[4][3]`` of r2s3, is not an extraction error. The
+global-route stage's electrical repair split the net of ``rebuffer796``
+from 66 loads to 34, and the enable's delay from the port to the pin at
+FF fell from 55.4 to 41.1 ps, 13.5 ps of it on that net.
+No later stage repairs the enable's hold, so the target has to cover that
+too. The worst difference depends on the bound as follows: 12.0 ps under
+15 ps, 14.1 ps under 20 ps, 17.2 ps under 25 ps and 17.7 ps under 30 and
+40 ps. Taken over all pins it is 56.7 ps, at a pin estimated at +252.7 ps.
+
+The worst pin of each layout at FF tells more than the differences, as
+the next table shows.
+
+======  ===========  =================================  ==========  ===========
+Layout  Pins under   Worst pin at FF                    Estimate    Extracted
+        30 ps                                           (ps)        (ps)
+======  ===========  =================================  ==========  ===========
+rec12   53           ``u_tapsel.entry_energy[0][21]``   +1.2        +1.8
+r2s1    117          ``u_tapsel.entry_energy[0][21]``   +2.8        +6.4
+r2s2    48           ``u_sort.entry_norm[13][21]``      +3.2        +5.7
+r2s3    58           ``u_svd.u_sums.row_i[3]``          +4.3        -1.3
+r3s2    64           ``u_sort.entry_norm[13][21]``      +3.5        +2.9
+r3s3    64           ``u_svd.u_seq.pairs[44]``          +4.7        +1.4
+======  ===========  =================================  ==========  ===========
+
+On every layout the tree's repair stopped short of its 10 ps at the worst
+pin, and the stage log says that not every hold check could be repaired
+within the margin. Extraction did not take the margin back. The repair
+never reached it. With the case analysis lifted, every path from
+``scan_en`` also has a setup check that fails, because function mode gives
+the enable 300 ps of the 1 ns period and shift mode bounds the paths
+launched against the other clocks. At ``u_tapsel.entry_energy[0][21]`` on
+rec12's tree database these read -774 ps (SS, function mode) and
+-2,312 ps (SS, shift mode), so the repair adds no delay there. On r2s3 the
+worst pin fell from +4.3 to -1.3 ps, so that layout would have failed the
+``scan_enable`` check, which was not run on it.
+
+10.3 Target
+-----------
+
+The target is 2 ps plus 17.7 ps, rounded up to 20 ps, and is set as
+``cts_scan_enable_hold_margin`` in ``block/bft/margins_backend.tcl``. The
+FF rows alone would give 14 ps.
+
+10.4 The tree stage at the new target
+-------------------------------------
+
+The tree stage was run four times on the placement of the release 1.2
+record, on 4 threads. ``flow/stages/cts.tcl`` gives ``cts_hold_margin`` to
+the enable's repair as well, so the runs used a copy of it in the build
+folder whose enable repair took ``cts_scan_enable_hold_margin``, with the
+changes named in the table. The worst hold of the enable at FF was read
+from each tree database with the script's estimate.
+
+=========================================================  ============  ===========  ===========
+Enable repair                                              Hold buffers  Worst at FF  Utilization
+                                                           added         (ps)
+=========================================================  ============  ===========  ===========
+10 ps, every endpoint (the stage as committed)             276           +1.2         54.6 %
+20 ps, every endpoint                                      11,523        +1.2         56.4 %
+20 ps, enable paths only                                   4             +1.2         54.6 %
+20 ps, enable paths only, setup checks may fail            2             +25.9        54.6 %
+=========================================================  ============  ===========  ===========
+
+The first row gave a DEF identical to the record's tree stage. Given to
+the repair of every endpoint, 20 ps padded the whole block, because the
+first hold repair leaves many endpoints just above 10 ps. The
+enable's paths alone were chosen by hold false paths from every register
+and every other input port for the one call. The last row adds
+``-allow_setup_violations``, and its two buffers delay the whole enable,
+giving +25.9 ps at FF and +61.1 ps at SS at the worst pin. The setup
+checks that it breaks exist only with the case analysis lifted. In shift
+mode against each pin's own clock the record's enable meets setup by
+5,929 ps or more in the ``scan_enable`` check, which was not run on the
+trial layouts.
+
+10.5 The stage changed
+----------------------
+
+The tree stage now repairs the enable's paths alone to
+``cts_scan_enable_hold_margin``, with ``-allow_setup_violations``, and
+removes the temporary hold false paths with ``unset_path_exceptions``
+before the constraints are read again. On the first base with spare cells,
+laid out from placement to finish with this stage, the repair added 3
+buffers (estimated worst +22.9 ps), the tree's closing report again shows
+the hold of every endpoint (+10.0 ps at FF), and ``make scan_enable`` on
+the finishing stage's extraction gave::
+
+    scan_enable: PASS worst setup +5866.5 ps (SS, u_svd.clockgate$_10/SE),
+    worst hold +24.5 ps (FF, u_svd.u_angle.x2_8[11]$_DFF_P_/SE),
+    15413 test-enable pins at 3 corners, 0 failed
+
+The sign-off figure of the base is given in *Spare cells of the release
+1.3 base*.
+
+10.6 Open points
+----------------
+
+* Five of the six layouts were read on the finishing stage's extraction,
+  which on rec12 read 1.1 ps above sign-off at the worst pin.
+* Only shift mode was timed. The stage repairs the enable in both modes.
+* The layouts behind the target had no spare cells.

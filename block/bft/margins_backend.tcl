@@ -34,6 +34,15 @@ set cts_setup_margin     30
 # route. Release 1.2, round 3: 10.0 to 8.0, 8.5 and 7.5 ps.
 set cts_hold_margin      10
 
+# The scan enable's hold at the SE pins, estimated by the tree with the
+# case analysis lifted, fell to the extracted layout by up to 17.7 ps
+# (12.0 ps at FF) among pins estimated under 30 ps, on six layouts
+# (Correlation with the routed block, section 10). The target is a 2 ps
+# floor plus that fall, rounded up. It is meant for a repair of the
+# enable's own paths: given to the hold repair of every endpoint, it added
+# 11,523 buffers and left the worst enable pin where it was.
+set cts_scan_enable_hold_margin 20
+
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------

@@ -338,15 +338,33 @@ repair_timing -hold -hold_margin $cts_hold_margin
 # Every mode holds the scan enable constant, so the repair above never sees
 # its change back from capture to shift, which may come at the clock edge.
 # A scan flop left on the port's own net saw it 51 ps inside its hold time.
-# That change is repaired with the case analysis lifted, and the constraints
-# are then read again.
+# That change is repaired with the case analysis lifted, on the enable's own
+# paths alone, to the block's scan enable target. Lifted, the enable's paths
+# also carry setup checks that no mode has (it is constant in function mode),
+# which stopped the repair short of its target on every layout, so setup is
+# let fail here. The scan_enable check times the enable's real budget. The
+# temporary exceptions are reset and the constraints read again.
+if {![info exists cts_scan_enable_hold_margin]} {
+  set cts_scan_enable_hold_margin $cts_hold_margin
+}
+set other_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne $::env(SCAN_ENABLE_PORT)} {
+    lappend other_inputs $port
+  }
+}
 foreach {mode sdc} $::env(MODE_SDCS) {
   set_mode $mode
   unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+  set_false_path -hold -from [all_registers]
+  set_false_path -hold -from $other_inputs
 }
 set_mode $main_mode
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_scan_enable_hold_margin -allow_setup_violations
 foreach {mode sdc} $::env(MODE_SDCS) {
+  set_mode $mode
+  unset_path_exceptions -hold -from [all_registers]
+  unset_path_exceptions -hold -from $other_inputs
   read_sdc -mode $mode $sdc
 }
 set_mode $main_mode
