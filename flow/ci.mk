@@ -42,7 +42,15 @@ $(PLACED_NETLIST): $(PLACE_DB)
 # The last layout stage, whose database and GDS signoff/$(BLOCK).toml names
 SIGNOFF_LAYOUT ?= finish
 
+# The base first, then each metal revision made on it. A revision is
+# built only on the base whose digest is recorded.
+SIGNOFF_REVISIONS ?= $(if $(wildcard eco/$(REVISION)/*.patch),$(REVISION))
+
 .PHONY: signoff
 signoff:
 	$(MAKE) $(SIGNOFF_LAYOUT) views
-	scripts/signoff_all.sh
+	status=0; scripts/signoff_all.sh $(DESIGN_NAME) || status=1; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	    $(MAKE) revision revision-views REVISION=$$revision && \
+	    CHECK_PREFIX=revision-check- scripts/signoff_all.sh $(DESIGN_NAME)_$$revision || status=1; \
+	done; exit $$status

@@ -1,20 +1,23 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff_all.sh : whole sign-off of the block and the own checks
+# signoff_all.sh : whole sign-off of one configuration and the own checks
 # ============================================================================
-# The layout is rebuilt by make first. SIGNOFF_FLAGS passes --record or
-# --release to the sign-off command. A failing own check counts as open
-# when tb/pending lists its key, as the sign-off command treats its own
-# items; anything else fails the run.
+# The layout is rebuilt by make first. The argument names the configuration
+# (signoff/NAME.toml, bft by default), and CHECK_PREFIX the make prefix of
+# its own checks (revision-check- for a metal revision). SIGNOFF_FLAGS
+# passes --record or --release to the sign-off command. A failing own check
+# counts as open when tb/pending lists its key, as the sign-off command
+# treats its own items; anything else fails the run.
 set -u
 cd "$(dirname "$0")/.."
 
-block=${BLOCK:-bft}
-logs=build/signoff-all
+config=${1:-${BLOCK:-bft}}
+prefix=${CHECK_PREFIX:-}
+logs=build/signoff-all/$config
 mkdir -p "$logs"
 status=0
 
-signoff run signoff/$block.toml ${SIGNOFF_FLAGS:-} 2>&1 | tee "$logs/signoff.log"
+signoff run signoff/$config.toml ${SIGNOFF_FLAGS:-} 2>&1 | tee "$logs/signoff.log"
 verdict=$(tail -1 "$logs/signoff.log")
 case "$verdict" in
     "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
@@ -23,12 +26,12 @@ esac
 
 for key in xprop scan_shift slvt_share utilization rc_correlation slack_correlation scan_enable \
            check-pin-edges check-flow-generic; do
-    if make --no-print-directory "$key" > "$logs/$key.log" 2>&1; then
-        echo "PASS $key"
+    if make --no-print-directory "$prefix$key" > "$logs/$key.log" 2>&1; then
+        echo "PASS $config $key"
     elif grep -q "^$key[[:space:]]" tb/pending 2>/dev/null; then
-        echo "OPEN $key (listed in tb/pending): $(grep -E "^$key: " "$logs/$key.log" | tail -1)"
+        echo "OPEN $config $key (listed in tb/pending): $(grep -E "^$key: " "$logs/$key.log" | tail -1)"
     else
-        echo "FAIL $key: $(grep -E "^$key: " "$logs/$key.log" | tail -1)"
+        echo "FAIL $config $key: $(grep -E "^$key: " "$logs/$key.log" | tail -1)"
         status=1
     fi
 done
