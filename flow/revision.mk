@@ -126,7 +126,8 @@ $(REVISION_PATCH_TCL): $(REVISION_PATCH_SYNTH) $(BASE_DIGEST) scripts/revision_p
 	@rm -f $@
 	$(PYTHON) scripts/revision_patch.py --base $(FINAL_DIR)/$(DESIGN_NAME).v --patched $(REVISION_PATCH_SYNTH) \
 	    --liberty $(filter-out $(MACRO_LIB_FILES),$(SS_LIB_FILES)) --macro-liberty $(MACRO_LIB_FILES) \
-	    --spare-prefix $(SPARE_PREFIX) --clock-ports $(CLOCKS) --out $@ --report $(REVISION_BUILD)/patch.rpt
+	    --spare-prefix $(SPARE_PREFIX) --clock-ports $(CLOCKS) --scan-outputs $(SCAN_OUT_PORTS) \
+	    --out $@ --report $(REVISION_BUILD)/patch.rpt
 
 .PHONY: revision-patch
 revision-patch: $(REVISION_PATCH_TCL)
