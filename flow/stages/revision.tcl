@@ -495,6 +495,61 @@ if {[llength $missed]} {
   close $report
   error "revision: hold still misses at [llength $missed] patch pins after three rounds"
 }
+
+# ---------------------------------------------------------------------------
+# Spares left free, by unit
+# ---------------------------------------------------------------------------
+
+# A group belongs to the unit of its nearest placed cell that is no spare,
+# taken by the instance name up to its first separator.
+set grid {}
+set bin [expr {10 * $dbu}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match ${prefix}* $name] || [[$inst getMaster] getType] ne "CORE" || ![regexp {^([^./]+)[./]} $name -> unit]} {
+    continue
+  }
+  lassign [center $inst] x y
+  dict lappend grid "[expr {int($x / $bin)}],[expr {int($y / $bin)}]" [list $x $y $unit]
+}
+proc unit_near {point} {
+  global grid bin
+  lassign $point x y
+  set column [expr {int($x / $bin)}]
+  set row    [expr {int($y / $bin)}]
+  for {set reach 0} {$reach < 20} {incr reach} {
+    set best ""
+    set best_distance 0
+    for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
+      for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
+        if {![dict exists $grid $i,$j]} {
+          continue
+        }
+        foreach entry [dict get $grid $i,$j] {
+          lassign $entry cx cy unit
+          set distance [expr {hypot($cx - $x, $cy - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $unit
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  return "none"
+}
+set left {}
+foreach master [lsort [dict keys $free]] {
+  foreach inst [dict get $free $master] {
+    dict incr left "[unit_near [center $inst]] $master"
+  }
+}
+foreach key [lsort [dict keys $left]] {
+  say [format "free     %-16s %-24s %4d" {*}$key [dict get $left $key]]
+}
 close $report
 
 write_stage
