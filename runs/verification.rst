@@ -651,3 +651,195 @@ one of its events, as the ``sweep_register`` run (seed 9) showed. The team
 simulator then exits with 1, but the Verilator build prints the error and
 exits with 0, so its log must be read. Every probe run in the tables above
 printed the whole timeline.
+
+7 Metal revision 1 testbench
+============================
+
+The testbench of metal revision 1 is the patch ``eco/rev1/30_tb.patch``,
+which ``make revision-src`` applies to the copy of ``tb/`` after the RTL and
+model patches. The released ``tb/`` is unchanged. The new cases test
+``STATUS.DONE``, ``ID.REVISION`` and the bound on an ``HDATA`` read's
+acknowledge as *Beamforming training solver interface* sections 6.1, 6.2
+and 7 state them, at the ports only. The sign-off allows a bench twelve runs
+at most, and the released bench has twelve, so the cases run inside the
+released runs and the run list of ``design.json`` stays as it is. The table
+of cases is in ``tb/README.rst`` section 3.1.
+
+7.1 Released checks
+-------------------
+
+Four released expectations change with the revision. The ``ID`` check at
+the start of every run and in the registers run expects 0xBF70001T, and the
+three reads that compare the whole of ``STATUS`` after a packet (the
+workload run's, the registers run's after field A and the reset_reg run's
+last) expect ``DONE`` as well. The released bench failed on the patched RTL
+at exactly these points, 19 failed checks in all, and at no other check.
+
+7.2 Results
+-----------
+
+The runs were made on the patched copy, built with Verilator 5.046 as the
+sign-off builds it, at ``+period_ns=1.0``. The table gives each run's checks
+and simulated time before and after the patch.
+
+==================================  ======  ======  ========  ========
+Run                                 Checks  Checks  Time      Time
+                                    1.2     rev1    1.2 (us)  rev1 (us)
+==================================  ======  ======  ========  ========
+workload                            12      210     15        15
+registers, seed 3                   296     455     73        74
+reset_core, seed 4                  65      82      21        25
+reset_sample, seed 5                74      127     11        14
+reset_reg, seed 6                   32      210     6         28
+reset_all, seeds 7 and 8            51      51      14        14
+sweep_register, seed 9              373     373     47        47
+sweep_fifo, seed 10                 284     284     59        59
+skew, seed 11                       58      76      26        26
+fields, seed 12                     70      272     50        76
+corner, seed 13                     70      102     15        15
+==================================  ======  ======  ========  ========
+
+Every run ended with ``BENCH PASS``, and the twelve took 7.1 s together.
+The fields, reset_reg, reset_core, reset_sample, workload and registers
+runs also passed at core periods of 1.176 and 0.909 ns, and the eleven
+distinct runs passed in the team simulator (four states, two threads). The
+sign-off command was run on a copy of ``signoff/bft.toml`` whose ``design``
+names the patched copy's ``design.json``::
+
+    signoff run $OUT/bft_scratch.toml --only design,bench --out $OUT/so
+
+It printed::
+
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        17 of 17 items passed, 22 s
+    figures: bench_refine_cycles=4743 bench_sample_overflows=0
+
+In the fields run the held last beat was released at each of 12 core edges
+around a ``STATUS`` access, once for a read and once for a write of 1 to
+``DONE``. A position counts the core edges after the ``clk_reg`` edge that
+takes the request, up to the transfer. The run printed::
+
+    DONE against a STATUS access, position:DONE, r-1:1 r0:1 r1:1 r2:1 r3:1 r4:0 r5:0 ...
+        w-1:0 w0:0 w1:0 w2:0 w3:0 w4:1 w5:1 ...
+    ok   DONE against a STATUS access: read sees DONE up to position 3, write of 1 leaves it from 4
+
+The read sees ``DONE`` from a transfer before its execution, and the order
+in its own cycle is free. The set wins over a write of 1 in the same cycle,
+so the first position at which the write leaves ``DONE`` set must be the
+last one at which the read sees it, or the next. A clear that won moves the
+write's boundary one position later.
+
+In the reset_reg run ``rst_reg_n`` fell in 21 steps of 0.5 ns from the
+raising of ``reg_req`` during a write of 1 to ``DONE``, with the held last
+beat transferred 5 ns into the reset. The twelve falls up to 5.5 ns after
+``reg_req`` (1.5 ns after the edge that took it) dropped the write, which
+was taken again after the reset and left ``DONE`` at 0. The nine later falls
+let the write be acknowledged first, and ``DONE`` stayed 1. A slow host that
+held its acknowledged write of 1 across the reset also lost the beat's
+``DONE``. These are the outcomes that section 7 of the interface states.
+
+Every ``HDATA`` read that no reset met was timed from the ``clk_reg`` edge
+that took it to the edge that raised ``reg_ack``, 357 reads over the twelve
+runs. The longest took 20.0 ns, and the longest other read 15.0 ns. The
+interface allows 5 ``clk_core`` periods plus one ``clk_reg`` period more
+than another read, 25 ns at 1 GHz. The bench holds the reads to the tighter 20 ns, the
+register periods that 5 core cycles can cross, because a synchronizer never
+resolves late in simulation.
+
+The workload run reads ``HDATA`` once in each subfield. The first sixteen
+reads found that a read taken 26.5 to 27.2 ns after a subfield's last word
+entered its input register meets that subfield's matrix write. The other
+sixteen read pair 0 within five core cycles from just before that time.
+Whether a read waited cannot be seen at the ports. A scratch build that
+counted the store's waiting cycles from inside the block found 6 of the
+workload's 107 ``HDATA`` reads delayed by one cycle, four of them aimed
+ones, and none by two. Before the reads were aimed, no read of any run had
+waited.
+
+7.3 Checks on bad inputs
+------------------------
+
+Each new check was run on a faulty copy of the patched RTL under ``$OUT``,
+built without the RTL's own assertions as the mutants check builds it. The
+table gives each copy, the runs that failed and the first new check that
+failed.
+
+=================  =============================================  ====================  ===================================================
+Copy               Change                                         Runs failed           First failing new check
+=================  =============================================  ====================  ===================================================
+``never``          ``DONE`` never set                             6                     ``DONE right after the last beat of packet 1``
+``first_beat``     set by every transferred beat                  3                     ``DONE after 9 beats of packet 1``
+``presented``      set by the last beat without ``res_ready``     3                     ``DONE with the last beat of packet 1 held``
+``clear_wins``     a write of 1 wins over the set                 1 (fields)            ``read sees DONE up to position 3, write of 1
+                                                                                        leaves it from 5``
+``rev0``           ``REVISION`` 0                                 12                    ``ID reads 0xbf700002, expected 0xBF70001T``
+``write0``         any ``STATUS`` write clears ``DONE``           1 (registers)         ``DONE after clearing ABORTED alone``
+``abort_sets``     an aborted field sets ``DONE``                 3                     ``DONE set by an aborted field``
+``refused_sets``   a refused report sets ``DONE``                 1 (registers)         ``DONE set by refused reports``
+``core_keep``      ``rst_core_n`` leaves ``DONE``                 4                     ``STATUS read in the first cycle after it``
+                                                                                        (rst_core_n in mid-packet)
+``reg_reset``      ``rst_reg_n`` clears ``DONE``                  1 (reset_reg)         ``STATUS read in the first cycle after it``
+                                                                                        (rst_reg_n in mid-packet)
+``sample_reset``   ``rst_sample_n`` clears ``DONE``               1 (reset_sample)      the same, after rst_sample_n
+``retake_once``    a write taken again after the reset is not     1 (reset_reg)         ``rst_reg_n 4.0 ns after reg_req, taken again
+                   executed again                                                       after the reset: DONE 0 expected``
+``hdata_late3``    ``HDATA`` store request 3 core cycles late     1 (workload)          ``HDATA read acknowledged 25.0 ns after it was
+                                                                                        taken, bound 20.0 ns``
+``m24``            mutant 24 (below)                              1 (workload)          ``HDATA pair 0 entry 2, taken 29.0 ns after
+                                                                                        subfield 18 ended``
+=================  =============================================  ====================  ===================================================
+
+``retake_once`` failed at the falls of 4.0 to 5.5 ns only, so in those four
+steps the write had executed before the reset dropped it, the order of the
+review's case S4. It passed the slow host's case. ``hdata_late2``, with the
+store request 2 cycles late, passed every run, and so did the free reads
+of ``hdata_late3``, which failed only on the five reads that waited for a
+write. A bound one core cycle short is therefore not seen. The checks that
+guard the bench itself failed on a scratch bench: the set-meets-clear sweep
+with 3 steps (``the steps do not reach both outcomes``), the ``rst_reg_n``
+sweep with 5 steps (``5 taken again, 0 acknowledged before the reset``) and
+a last beat released one edge late (``testbench: read of STATUS against the
+last beat at position -1 transferred at position 0``).
+
+7.4 Mutants and mutant 24
+-------------------------
+
+The mutants check was run on the same configuration::
+
+    signoff run $OUT/bft_scratch.toml --only mutants -j 3 --out $OUT/mut
+
+It printed::
+
+    PASS  mutants      2 of 2 items passed, 248 s
+    all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+    control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Mutant 24 (section 5) is now caught, by the workload run. The bound alone
+cannot catch it, since the mutant answers an ``HDATA`` read sooner, never
+later. It starts a store read in every cycle without an SVD read, a
+correlator write cycle included, in which the macro's address is the
+written pair. A read that executes one cycle after a matrix write therefore
+returns the written pair's old word, and an aimed read did::
+
+    FAIL workload: HDATA pair 0 entry 2, taken 29.0 ns after subfield 18 ended: read 0xffffffff, expected 0x0117ff62
+
+The same bench without aimed reads left it a survivor (29 of 30). Mutants
+93 and 94 remain the control survivors of sections 2 and 4.
+
+7.5 Not covered
+---------------
+
+The port check of the ``HDATA`` bound resolves a register period, so at
+these clock phases a read whose acknowledge level rises one cycle after the
+interface's worst case passes. The worst case itself, a correlator write
+next to an SVD read, cannot arise under the field rules and was not
+produced, and no read was aimed at the SVD engine's reads. The
+set-meets-clear relation catches a clear that wins only because this design
+returns the old value to a read in the cycle of the set. Whether a dropped
+write had also executed before the reset is not visible at the ports, and
+the slow host's case is the only one in which the bench knows of both
+executions. Each reset case ran at one seed and one point of the packet.
+The gate-level runs and the coverage check were not run on the patched
+bench. Its fields and reset_reg runs grew by 26 and 22 us of simulated time,
+which lengthens the gate-level runs, and the workload's register reads add
+activity to the run from which power is taken.

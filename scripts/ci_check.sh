@@ -37,6 +37,16 @@ signoff run signoff/$block.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function > "$logs/function.log" 2>&1 &
 function_pid=$!
 
+# Function of each metal revision, on its patched copy of the sources
+revision_pids=""
+for config in signoff/${block}_rev*.toml; do
+    [ -e "$config" ] || continue
+    name=$(basename "$config" .toml)
+    (make revision-src REVISION=${name#${block}_} && \
+     signoff run "$config" --only lock,design,bench --out build/signoff/ci-$name) > "$logs/$name.log" 2>&1 &
+    revision_pids="$revision_pids $name:$!"
+done
+
 # Layout through placement, with its guards and the floorplan targets
 step place make place
 step place_guards make place-guards
@@ -56,6 +66,20 @@ else
     tail -25 "$logs/function.log" | sed 's/^/    /'
 fi
 grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" "$logs/function.log" | sed 's/^/    /'
+
+for entry in $revision_pids; do
+    name=${entry%%:*}
+    if wait "${entry##*:}"; then
+        passed=$((passed + 1))
+        echo "PASS function_$name"
+    else
+        failed=$((failed + 1))
+        failures="$failures function_$name"
+        echo "FAIL function_$name, last lines of $logs/$name.log:"
+        tail -25 "$logs/$name.log" | sed 's/^/    /'
+    fi
+    grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" "$logs/$name.log" | sed 's/^/    /'
+done
 
 echo "check: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
