@@ -54,7 +54,9 @@ Equivalence      ``equiv-synth``,     ``equiv``      ``pass`` when the proof hol
                  ``equiv-place``
 Floorplan        ``floorplan``        ``floorplan``  outline, macros, pins, taps, scan flops
 Power grid       ``pdn``              ``pdn``        grid checked on ``VDD`` and ``VSS``
-Placement        ``place``            ``place``      ``scan_chains.txt``, ``timing.rpt``
+Placement        ``place``            ``place``      ``scan_chains.txt``, ``timing.rpt``,
+                                                     with spares ``spares.rpt`` and
+                                                     ``<name>_spares.def`` (section 10)
 Clock tree       ``cts``              ``cts``        ``cts.rpt``, ``clock_tree.rpt``,
                                                      ``timing.rpt``, ``endpoints_ss.rpt``
 Global route     ``groute``           ``groute``     ``<name>.guide``, congestion reports,
@@ -198,6 +200,11 @@ File                        Stage        Must do or set
 ``pdn.tcl``                 power grid   the whole grid (``pdngen``), with supply nets
                                          ``VDD`` and ``VSS`` and the block's supply pins
 ``margins.tcl``             placement    ``place_setup_margin`` in ps
+``spares.tcl``              placement    optional, the spare groups of section 10:
+                                         ``spare_cells``, ``spare_tie_cell``,
+                                         ``spare_clock``, ``spare_groups``, ``spare_bin``,
+                                         ``spare_unit_patterns``, ``spare_unit_weight``,
+                                         ``spare_separator``, ``spare_distance``
 ``cts.tcl``                 clock tree,  ``clock_trunk(<clock>)`` (buffer points as shares of
                             placement    the die), ``clock_trunk_buffer``, ``clock_root_buffer``,
                                          ``clock_buffers``, ``clock_max_skew``,
@@ -544,3 +551,268 @@ File in ``build/<name>/views/``      Copied from
 ===================================  ==================================================
 
 Both are listed in ``MANIFEST.csv`` with the stage ``setup``.
+
+10 Spare cells
+==============
+
+10.1 Spare stage
+----------------
+
+A block that may later need a change on the metal layers alone is laid out
+with groups of spare cells. The spare stage (``flow/stages/spares.tcl``)
+runs inside placement, after the first global placement and before scan
+stitching, whenever the block has a settings file ``block/<name>/spares.tcl``.
+The layout makefile passes that file as ``SPARE_SETTINGS`` and counts it in
+the placement stamp. A block without it is placed as before.
+
+The stage weights every placed cell by its area, with the cells of the
+listed units counted more, and sums the weights over square bins of the
+core. The groups are shared out over the bins in proportion to weight by the
+largest remainder. A bin with several groups is cut along x into slices of
+equal cell area, and each group goes to the centroid of its slice, on the
+nearest free row stretch outside macros, halos, blockages and fixed cells. A
+register that is then farther from every group than the set distance gets a
+group of its own near it, and the stage stops if no row has room for it
+within that distance.
+
+The table lists the variables that the block's ``spares.tcl`` sets.
+
+=========================  ===================================================
+Variable                   Meaning
+=========================  ===================================================
+``spare_cells``            masters of one group with the count of each,
+                           exactly one of them sequential (the group's flop)
+``spare_tie_cell``         tie cell that holds the group's inputs low, which
+                           must be on the set-up's tie list
+``spare_clock``            clock port whose tree clocks the spare flops
+``spare_groups``           groups shared out by weight
+``spare_bin``              bin edge in um
+``spare_unit_patterns``    instance name patterns of the units that count more
+``spare_unit_weight``      factor on the area of those units' cells
+``spare_separator``        hierarchy separator, by which the inventory names
+                           a cell's unit
+``spare_distance``         largest distance in um from a register's centre to
+                           the nearest group's centre, along x plus along y
+=========================  ===================================================
+
+The first block's group, count and distance are derived in *Beamforming
+training solver (bft): block specification*, section 6.4.
+
+The stage writes ``place/spares.rpt``, which lists the groups by weight and
+those added for reach, the area, the largest register distance, the count
+of each master and the place of every group. It also writes
+``place/<name>_spares.def``, the layout as it stands right after the stage.
+
+10.2 What the stage leaves
+--------------------------
+
+Every spare instance name begins with ``spare_``, followed by the group
+(``spare_<n>``, or ``spare_add<n>`` for a group added for reach) and the
+cell. Each group is left as follows:
+
+* the gates, the tie cell and its net are dont-touch, so no repair of a later
+  stage uses, resizes or removes them,
+* every gate input and the flop's data input hang on the group's tie net, and
+  the gate outputs are open,
+* the flop is not dont-touch, because the tree builder must reach it. Its
+  clock pin is on the net of the ``spare_clock`` port, so it ends on the
+  ungated leaf tree, and its scan enable is on the scan enable port, so
+  stitching puts it into a chain of that clock,
+* every cell is placed FIRM, so that timing-driven placement, repair, the
+  tree and the router leave it where it is.
+
+10.3 Guards
+-----------
+
+``make place-guards`` checks the spares on the placed database against the
+block's settings. The table gives its spare items, each of which fails on
+its own fault.
+
+==================  ==========================================================
+Item                Fails when
+==================  ==========================================================
+``spare_groups``    the groups by weight differ from ``spare_groups``, or a
+                    spare cell lies outside a group
+``spare_masters``   a group lacks a master or holds another count of one
+``spare_area``      the spare area is not the group area times the groups
+``spare_hold``      a spare cell is movable, a gate or tie cell is not
+                    dont-touch, or a flop is
+``spare_clock``     a spare flop's clock pin is not on the ``spare_clock``
+                    port net
+``spare_distance``  a register lies farther than ``spare_distance`` from
+                    every group
+==================  ==========================================================
+
+The utilization guard (``make utilization``) reads ``place/<name>_spares.def``
+when the block has spare settings, since the floorplan holds no spares. There
+the netlist's cells stand before placement repair, with the spares, taps and
+macros, and the guard keeps its limit.
+
+11 Metal revisions
+==================
+
+11.1 Procedure
+--------------
+
+A metal revision changes a signed-off base on the metal layers alone, by
+reconnecting its spare cells. Every cell keeps its place and master, and
+only wires and vias change. ``make revision REVISION=<rev>`` (``rev1`` by
+default) runs the steps below in this order, each redone only when its inputs
+change. Results go to ``build/<name>_<rev>/``.
+
+1. The changes to ``rtl/``, ``tb/`` and ``model/`` are unified diffs in
+   ``eco/<rev>/``, with both sides relative to the repository root under
+   ``a/`` and ``b/``. ``make revision-src`` copies the three folders to
+   ``src/tree``, applies every ``*.patch`` in name order with one path level
+   stripped and no fuzz, and writes ``src/design.json``, which names the
+   patched files. A patch whose context no longer matches stops the build.
+   The base's own sources are never patched.
+2. The base's final DEF is compared with its recorded digest
+   (``make base-digest``, section 12). The patch synthesis and the patch
+   cones depend on it, and through them every stage that reads the base.
+3. The whole patched design is synthesized as the base was, in
+   ``<name>/synth/``. This netlist is the reference of the revision's
+   equivalence check.
+4. ``scripts/revision_dont_use.py`` reads the masters of the base's spares
+   from its final DEF and bars every other cell of the libraries, except a
+   plain flop (``REVISION_FLOP``, ``DFFHQNx1``) that stands for the spare
+   scan flop, the clock gates and the tie cells. The patched design is
+   synthesized again with that list in ``patch/``, so that every gate of a
+   patch cone has a spare of its own kind. Synthesized as usual, the change
+   came out as a plain flop and ``OA332`` and ``OA22`` cells, which no group
+   holds.
+5. ``scripts/revision_patch.py`` (``make revision-patch``) compares the
+   base's final netlist with the patch netlist. Every net gets a signature,
+   its value on random words of the register states, input ports and macro
+   outputs, which both netlists share by name. A register whose next state
+   has another signature is changed, and one that the base lacks is new. The
+   cone of each is walked back from its data pin and cut wherever a net has
+   the signature of a base net, so that the patch reuses the base's logic.
+   The script stops if a base register is missing or an output port changes
+   (scan outputs apart, which stitching drives). It writes ``patch.tcl`` and
+   ``patch.rpt``. Signatures are no proof. The sign-off's ``equiv`` check
+   proves the result.
+6. The revision stage (``flow/stages/revision.tcl``) reads the base's final
+   database. A spare gate counts as free while its output is open, and a
+   spare flop while its data input is tied. Each new register takes the free
+   spare flop nearest to its loads, and each gate the free spare of its
+   master nearest to the mean of its inputs and loads. The stage then opens
+   the incremental global route, makes every connection inside it with the
+   spares' dont-touch marks lifted for the edit alone, destroys the wires of
+   the nets whose pins changed and of no other, and closes the session. It
+   routes in detail and stops on the router's check (``detailed_route
+   -check_only``) or an antenna violation, writing no database.
+7. On its own extraction the stage times the data pins that the patch feeds.
+   A setup miss stops it, because spare cells cannot resize a path. A pin
+   below the hold margin (``REVISION_HOLD_MARGIN``, the ECO stage's 2 ps) is
+   given the nearest free spare delay cell ahead of it, in a new incremental
+   session that routes only that pin's net and the cell's two nets, for at
+   most three rounds. No cell is added, removed, resized or moved.
+8. ``scripts/revision_nets.py`` compares the nets of the base's and the
+   revision's DEF and writes ``nets.rpt``, marking each changed net as the
+   patch's own or as a neighbour that the router moved. It fails if a
+   supply net changed.
+9. The finishing stage runs on the revision's database (``<name>/final/``,
+   with the SPEF of each corner), and the GDS is merged from its DEF.
+
+``make revision-views`` writes the hand-off views of the revision to
+``<name>/views/`` under the revision's build folder and fails unless its
+abstract, comment lines left out, equals the base's.
+
+The own checks of the revision run as ``make revision-check-<key>`` (for
+example ``make revision-check-scan_shift``), which runs check ``<key>`` on the
+revision's build folder and patched design. The revision keeps the base's
+placement, tree and global route, so ``place``, ``cts`` and ``groute`` of the
+base are linked into the revision's build folder, where the checks that
+compare routed timing with a stage's estimate read them.
+
+The table lists the revision's result files.
+
+==================================  ===================================================
+File in ``build/<name>_<rev>/``     Contents
+==================================  ===================================================
+``src/tree``, ``src/design.json``   patched copy of the sources and its design description
+``<name>/synth/<name>.v``           whole patched design, the equivalence reference
+``patch/dont_use.txt``              cells barred from the patch synthesis
+``patch.rpt``, ``patch.tcl``        changed and new registers, gates and cut points
+``<name>/revision/revision.rpt``    free spares before the change, each register's and
+                                    gate's spare and distance, every net routed again, the
+                                    router's check, patch timing and hold repairs, spares
+                                    left free by unit
+``<name>/revision/nets.rpt``        nets changed against the base
+``<name>/final/``                   finished revision: database, DEF, netlist, SPEF, GDS
+``<name>/views/``                   hand-off views of the revision
+==================================  ===================================================
+
+11.2 Sign-off of a revision
+---------------------------
+
+Each revision has its own sign-off configuration,
+``signoff/<name>_<rev>.toml`` (name ``<name>_<rev>``), which includes its
+own locked limits. It names the patched design description, the whole
+patched synthesis as the netlist of ``equiv`` and the revision's final DEF
+and GDS. Its ``[frozen]`` table takes the base's final DEF as the start and
+keeps ``base_layers``, ``pins``, ``pin_order``, ``outline``, ``ports`` and
+``clock_tree``. Its goals allow no cell added, removed, resized or moved,
+and bound the nets routed again at the patch's own nets plus one tenth,
+rounded up, for neighbours that the router moves.
+
+``make signoff`` builds and signs off the base, then runs ``make revision
+revision-views`` for each revision of ``SIGNOFF_REVISIONS`` (by default
+``REVISION`` when ``eco/<rev>/`` holds patches) and signs it off with its
+own checks (``scripts/signoff_all.sh <name>_<rev>`` with
+``CHECK_PREFIX=revision-check-``).
+
+11.3 Metal revision 1 of the first block
+----------------------------------------
+
+The table gives the revision stage's figures for metal revision 1 of the
+first block, built on the base of commit ``d2150f2``.
+
+====================================  ==============================================
+Figure                                Value
+====================================  ==============================================
+Registers                             2 changed, 1 new
+Gates                                 21 (9 ``OAI21``, 4 ``AOI21``, 4 ``INV``,
+                                      2 ``NAND2``, 2 ``NOR2``), 26 cut points
+Spare from its inputs and loads       2.4 to 27.2 um
+Nets routed again                     59 of the patch, 2 neighbours moved
+Router's check                        0 routing and 0 antenna violations
+Patch data pins, stage extraction     3 pins, setup 235.4 ps or more, hold
+                                      34.1 ps or more, no hold repair
+Finishing, SS function                setup +95.2 ps, hold +18.0 ps
+Finishing, FF function                hold +7.6 ps
+====================================  ==============================================
+
+12 Frozen base
+==============
+
+The ``[frozen]`` table compares a revision only with the base that make has
+just built. If any input of the base changed after its sign-off, make would
+build another base, and the revision would pass against it while no longer
+being a metal change of the signed-off masks. The base is therefore frozen
+once it is signed off.
+
+``make base-digest-record`` writes the digest of the base's final DEF,
+comment lines left out, to ``block/<name>/base_def.sha256``, with the
+checkout that it was written from in its header. It is run once, when the
+base is signed off. ``make base-digest`` compares the rebuilt base's final
+DEF with that record and fails when they differ, and every revision step
+that reads the base depends on it.
+
+Every input of the base must then stay as it is: the RTL, the constraints,
+the flow's stages and makefiles, the block's settings, the tool versions,
+and every make setting that enters a stage's settings, such as ``THREADS``,
+``DROUTE_THREADS``, ``PLACE_SEED`` and ``PLACE_DENSITY``. Work for a next
+block goes into copies of the stages. A make call with another ``THREADS``
+value built the base's layout stages again, from the floorplan on, because
+the thread count is part of their settings. The digest check is what shows
+that such a base is no longer the signed-off one, so the base must be built
+with the settings that it was signed off with.
+
+The ECO stage passes a block that meets its limits on unchanged, as copies
+of its input files that keep their old dates. Make therefore runs the ECO
+stage again on every call, although its output is the same and the
+finishing stage, whose stamp holds that content, is not redone. This was
+left as it is, because a change to the stage would change the base's
+inputs.

@@ -528,3 +528,78 @@ Buffers between the port and those pins  314
 =======================================  ======
 
 Every scan flop and every clock gate of the netlist is in that count.
+
+10 Metal revision 1
+===================
+
+Release 1.3 is metal revision 1. It is the base layout of release 1.3, the
+release 1.2 design laid out with spare cells, changed on the metal layers
+alone by reconnecting some of those spares. Nothing changes at the pins. The
+die, the abstract, the pins, their layers and places, the supply straps and
+the port budgets are those of the base, and the flow stops when it writes
+the revision's views if their abstract differs from the base's. The table gives the registers that change,
+which are specified in *Beamforming training solver interface*, sections 6.2
+and 7.
+
+==========  =========  ==========================  ===============================
+Register    Bits       Base                        Metal revision 1
+==========  =========  ==========================  ===============================
+``ID``      7:4        ``REVISION`` reads 0        ``REVISION`` reads 1
+``STATUS``  12         reads 0, writes ignored     ``DONE``, set when the last
+                                                   beat of a result packet is
+                                                   transferred, write 1 to clear
+==========  =========  ==========================  ===============================
+
+10.1 Telling the revision from the base
+---------------------------------------
+
+The two layouts have the same pins and abstract, so only a register read
+tells them apart. ``ID`` bits 7:4 read 0 in the base and in every release up
+to 1.2, and 1 in metal revision 1, so ``ID`` reads 0xBF70000T and 0xBF70001T
+respectively. Software that uses ``DONE`` must check ``REVISION`` first,
+because bit 12 of ``STATUS`` reads 0 in the base.
+
+10.2 Views
+----------
+
+A chip built with metal revision 1 must take the revision's views, which the
+flow writes from the revision's final layout. Its netlists, timing models,
+SPEF and GDS differ from the base's, while its abstract is the same file
+apart from comment lines.
+
+10.3 Spares left free
+---------------------
+
+The base holds 92 spare groups (*Beamforming training solver (bft): block
+specification*, section 6.4). Each group has one scan flop and eleven gates
+besides its tie cell, 1,104 spare flops and gates in all. Metal revision 1
+uses one flop and 21 gates. The table gives the spares left free after the
+change, by the unit of the nearest placed cell that is not a spare, for a
+further change on the metal layers.
+
+=========================  ======  =====  ====  ===  =====  =====  ====  ===  =======  =====
+Unit                       SDFHx1  NAND2  NOR2  INV  AOI21  OAI21  XOR2  BUF  HB1xp67  Total
+=========================  ======  =====  ====  ===  =====  =====  ====  ===  =======  =====
+``u_svd``                  49      101    103   103  49     45     52    50   49       601
+``u_corr``                 15      30     31    30   16     17     18    19   18       194
+``u_tapsel``               8       12     11    11   6      7      5     6    7        73
+``u_sort``                 5       14     8     10   5      5      6     6    7        66
+``u_cap``                  6       9      7     5    3      2      2     2    3        39
+``u_result``               2       4      5     6    3      4      4     4    3        35
+``u_regs``                 3       6      6     5    2      0      1     2    2        27
+``g_fifo[0]``              2       3      4     6    3      1      1     1    1        22
+``g_fifo[3]``              1       2      2     2    0      0      0     0    0        7
+``g_fifo[1]``              0       1      1     0    0      1      1     1    1        6
+``u_ctrl``                 0       0      2     2    1      1      0     0    0        6
+``u_hstore``               0       0      2     0    0      0      1     0    0        3
+``u_rst_sample_core``      0       0      0     0    0      0      1     1    1        3
+Total                      91      182    182   180  88     83     92    92   92       1,082
+=========================  ======  =====  ====  ===  =====  =====  ====  ===  =======  =====
+
+The counts come from the revision built on the base of commit ``d2150f2``.
+Its revision report predates the stage's own list of free spares, so they
+were counted from the revision's DEF by the stage's rule, the spares named
+in the report as taken left out. One ``AOI21`` (``spare_76_aoi21_0``) lies
+equally near a cell of ``u_svd`` and one of ``u_corr`` and is counted here
+with ``u_svd``. Every ``XOR2``, buffer and delay cell is still free, and the
+register unit, where the change was made, keeps 3 flops and 24 gates.

@@ -195,13 +195,67 @@ files). A copy of the flow with a line naming the control, register, result
 and sorter units planted in its spare stage failed with ``flow_generic: FAIL
 1 lines under ... name bft or its units, ports or macros``.
 
-7 Open items
+7 Base sign-off and its digest
+==============================
+
+The base was built from a clean checkout of ``d2150f2`` with an empty build
+folder (``make finish views``), and ``scripts/signoff_all.sh bft`` then ran
+the whole sign-off and the own checks. The tree stage there already repairs
+the scan enable to its derived target (*Correlation with the routed block*,
+section 10). The sign-off printed::
+
+    SIGNOFF PASS bft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+
+and every own check passed (``xprop``, ``scan_shift`` through the 92 spare
+flops, ``slvt_share``, ``utilization``, ``rc_correlation``,
+``slack_correlation``, ``scan_enable``, ``check-pin-edges``,
+``check-flow-generic``). The main figures against release 1.2 are given in
+the following table.
+
+=================================  ===============  ===============
+Figure                             Release 1.2      Base
+=================================  ===============  ===============
+Setup slack (func, SS)             +84.5 ps         +103.5 ps
+Hold slack (FF)                    +8.0 ps          +6.6 ps
+Scan enable hold (FF)              +1.8 ps          +23.9 ps
+Power at the workload              40.41 mW         40.66 mW
+Cell area                          12,434.9 um2     12,644.9 um2
+Starting utilization               52.45 %          52.81 %
+clk_core insertion, skew           337.3, 24.0 ps   329.3, 27.0 ps
+IR drop                            0.644 %          0.645 %
+Refinement (workload)              4,743 cycles     4,743 cycles
+=================================  ===============  ===============
+
+The spare inventory is ``place/spares.rpt`` of the build: 92 groups, 90 by
+weight and 2 added for reach, 1,196 cells of 127.4 um2, the largest
+register distance 27.23 um at the stage. The routed base is drawn in
+``base_1_3.png`` beside this record.
+
+The digest of the final DEF, comment lines left out, was written by ``make
+base-digest-record`` and committed as ``block/bft/base_def.sha256``
+(``68b48172...``). ``make base-digest`` was then run twice on a second
+build folder that started from the same synthesis and floorplan. Built
+with the placement seed changed to 2 and nothing else, the base failed::
+
+    revision: the base's final DEF (953f97b6...) is not the recorded base (68b48172...)
+    make: *** [flow/revision.mk:67: .../bft_rev1/base_def.sha256] Error 1
+
+Built again with the committed settings, from placement on, it passed::
+
+    revision: base DEF digest 68b48172... equals the record
+
+A make call that changed ``THREADS`` in the build of the sign-off reran the
+base's layout stages, because the thread count is part of every stage's
+settings. The sign-off was stopped, the base rebuilt with the committed
+settings (same digest) and the sign-off started again. The ECO stage
+passes an unchanged block on as copies that keep their old dates, so make
+runs it again on every call; its output does not change, and the stage is
+left as it is, because it is an input of the frozen base.
+
+8 Open items
 ============
 
-* Sign-off and the own checks were not run on the base, the scan shift
-  simulation with the longer chains included.
-* Hold at FF reads +5.7 ps at finishing on the base against +8.0 ps on the
-  release 1.2 record build. It was not looked into.
 * The spare flops are kept at their master only because repair did not
   choose to resize them. A later change of repair could, and the guard
   checks the masters on the placed database only.
