@@ -358,3 +358,32 @@ net, is not timed by the stage, since every mode holds that port constant.
 It was repaired at the tree stage (*Speed grade*, section 2.2), so that its
 hold buffers (276 in the record run) are placed and routed with the rest of
 the block rather than added to the routed block by incremental routing.
+
+9 Hold repair of a metal revision, from spare delay cells
+=========================================================
+
+The revision stage repairs hold at the patch's data pins with spare delay
+cells alone (*Block flow on ASAP7*, section 11). On the metal revision 1 layouts
+the patch's pins met the 2 ps margin by 34 ps or more, so the repair had
+nothing to do. It was exercised on a development layout of the base (the
+spare placement of release 1.3 before the scan enable change in the tree
+stage), with the same patch and ``REVISION_HOLD_MARGIN`` raised to 60 ps
+in a scratch build. The stage's report gave::
+
+    timing   round 1 u_regs.core_rdata[12]$_DFFE_PP_/D   setup   389.5 ps, hold    43.0 ps
+    timing   round 1 u_regs.core_rdata[4]$_DFFE_PP_/D    setup   375.4 ps, hold    59.6 ps
+    timing   round 1 spare_33_flop/D                     setup   209.4 ps, hold    46.6 ps
+    hold     round 1 u_regs.core_rdata[12]$_DFFE_PP_/D   delayed by spare_24_hb1_0, 8.1 um away
+    hold     round 1 u_regs.core_rdata[4]$_DFFE_PP_/D    delayed by spare_33_hb1_0, 12.9 um away
+    hold     round 1 spare_33_flop/D                     delayed by spare_34_hb1_0, 14.2 um away
+    revision round 1: 0 routing violations, 0 antenna violations
+    timing   round 2 u_regs.core_rdata[12]$_DFFE_PP_/D   setup   329.0 ps, hold    66.5 ps
+    timing   round 2 u_regs.core_rdata[4]$_DFFE_PP_/D    setup   337.8 ps, hold    72.9 ps
+    timing   round 2 spare_33_flop/D                     setup   149.1 ps, hold    72.0 ps
+
+Each spare delay cell added 13 to 25 ps of hold in one round, and the
+second incremental session routed clean. The sign-off was not run on this
+scratch layout, so its equivalence, routing and LVS rest on the stage's own
+router check only. Setup misses at a patch pin stop the stage with an
+error, because spare cells cannot resize a path; that branch was not
+exercised.
