@@ -41,6 +41,7 @@ function_pid=$!
 revision_pids=""
 for config in signoff/${block}_rev*.toml; do
     [ -e "$config" ] || continue
+    case $config in *.limits.toml) continue ;; esac
     name=$(basename "$config" .toml)
     (make revision-src REVISION=${name#${block}_} && \
      signoff run "$config" --only lock,design,bench --out build/signoff/ci-$name) > "$logs/$name.log" 2>&1 &
