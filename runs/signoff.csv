@@ -1,16 +1,31 @@
 name,figure,value
 bft,bench_refine_cycles,4743
 bft,bench_sample_overflows,0
-bft,cell_area_um2,12434.9
+bft,cell_area_um2,12644.9
 bft,core_area_um2,41810.3
 bft,die_area_um2,42701.9
 bft,excepted_endpoints,836
 bft,exceptions,22
-bft,hold_slack_ns,0.008023
+bft,hold_slack_ns,0.006579
 bft,max_delays_ns,1
 bft,period_ns,1
-bft,power_mw,40.4095
-bft,setup_slack_ns,0.084451
+bft,power_mw,40.661
+bft,setup_slack_ns,0.10353
 bft,synth_cells,71740
-bft,timed_endpoints,62818
-bft,wire_length_um,492515
+bft,timed_endpoints,63002
+bft,wire_length_um,493383
+bft_rev1,bench_refine_cycles,4743
+bft_rev1,bench_sample_overflows,0
+bft_rev1,cell_area_um2,12644.9
+bft_rev1,core_area_um2,41810.3
+bft_rev1,die_area_um2,42701.9
+bft_rev1,excepted_endpoints,836
+bft_rev1,exceptions,22
+bft_rev1,hold_slack_ns,0.006581
+bft_rev1,max_delays_ns,1
+bft_rev1,period_ns,1
+bft_rev1,power_mw,40.5739
+bft_rev1,setup_slack_ns,0.104953
+bft_rev1,synth_cells,71862
+bft_rev1,timed_endpoints,63004
+bft_rev1,wire_length_um,494298
