@@ -246,10 +246,10 @@ The plan for the spare cells of the release 1.3 base and for metal revision
 the change. The table lists the five failing cases found and where each now
 stands. The spare stage and the utilization guard are described in *Spare
 cells of the release 1.3 base*, and the revision flow and the frozen base in
-*Block flow on ASAP7*, sections 11 and 12. Figures of the revision come from
-the revision built on the base of commit ``d2150f2``. The release run of 1.3
-has not been made, so no finding is yet covered by a sign-off of
-``bft_rev1``.
+*Block flow on ASAP7*, sections 11 and 12. The record run of release 1.3, ``make
+signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``70d93e3``, gave
+SIGNOFF PASS for ``bft`` and ``bft_rev1`` with every own check of both
+layouts passing (*Release 1.3*, section 1); the figures below come from it.
 
 .. list-table::
    :header-rows: 1
@@ -264,12 +264,12 @@ has not been made, so no finding is yet covered by a sign-off of
      - high
      - A later commit changes an input of the shared flow, which the generic spare stage invites. Any such change gives another global placement, so ``make signoff`` builds another base, the patch maps onto its spares, and ``[frozen]`` starts from that base. ``base_layers`` then passes, although the revision is no longer a metal change of the signed-off base.
      - Once the base is signed off its inputs stay as they are. ``make base-digest-record`` records the digest of its final DEF, comment lines left out, in ``block/bft/base_def.sha256``, and ``make base-digest``, on which the patch synthesis and the patch cones depend, fails when a rebuilt base differs. Work for the next block goes into copies of the stages. A make call with another ``THREADS`` value was seen to build the base's layout stages again.
-     - ``make base-digest``, to be seen failing on a base built with one changed setting (that run is not yet recorded), and the release run's base digest equal to the record. The base of ``d2150f2``, from which the record was written, read it back.
+     - ``make base-digest``, seen failing on a base built with the placement seed changed to 2 and passing on a second build with the committed settings (*Spare cells of the release 1.3 base*, section 7); in the record run a clean checkout rebuilt the base to the recorded digest before the revision was made.
    * - S2
      - high
      - The patch synthesized as usual has no spare of its kind. The flop comes out as a plain ``DFF``, since scan flops are kept out of synthesis, and the one-hot read multiplexers as ``OA332`` and ``OA22`` cells, which no group holds, so mapping by kind stops at the first gate.
      - The patched RTL is synthesized a second time with every cell barred but the spares' masters, with a plain flop standing for the spare scan flop. The patch cones are cut from that netlist at nets whose signatures match base nets, and each gate is placed on the nearest free spare of its master. Signatures are no proof, so the sign-off's ``equiv`` check of ``bft_rev1`` compares the revision with the whole patched synthesis.
-     - The revision's patch log (``patch.rpt`` and ``revision.rpt``, the master, spare and distance of each gate): 2 registers changed and 1 new, 21 gates and 1 flop on spares at 2.4 to 27.2 um on the base of ``d2150f2``. The ``equiv`` and ``rtl`` checks of ``bft_rev1`` in the release run.
+     - The revision's patch log (``patch.rpt`` and ``revision.rpt``, the master, spare and distance of each gate): 2 registers changed and 1 new, 21 gates and 1 flop on spares at 2.4 to 27.2 um in the record run. The ``equiv`` (6 of 6) and ``rtl`` (7 of 7) checks of ``bft_rev1`` in the record run.
    * - S3
      - medium
      - The utilization guard reads the floorplan DEF, and the spares come after global placement, so the guard reads 52.45% whatever the spare area is. With 1% of the cell area added the true figure is near 52.8%.
@@ -279,9 +279,9 @@ has not been made, so no finding is yet covered by a sign-off of
      - medium
      - The host writes 1 to ``STATUS`` to clear packet A's ``DONE``, and the write executes. ``rst_reg_n`` alone falls before ``reg_ack`` and drops the request. Packet B's last beat sets ``DONE``, and the request, still held, is taken again after the reset and clears it, so the host never sees B finish. Every access was stated to be idempotent, which fails for any sticky bit set between the two executions.
      - The interface no longer claims that a repeated write has the effect of one, and states the outcome in its table of requests that meet (*Beamforming training solver interface*, section 7).
-     - The ``reset_reg`` run of the patched testbench (``eco/rev1/30_tb.patch``): a write of 1 to ``DONE`` with ``rst_reg_n`` falling at 21 points of the access and a last beat transferred during the reset, checking the stated outcome. Its result comes with the release run.
+     - The ``reset_reg`` run of the patched testbench (``eco/rev1/30_tb.patch``): a write of 1 to ``DONE`` with ``rst_reg_n`` falling at 21 points of the access and a last beat transferred during the reset, checking the stated outcome. The bench of ``bft_rev1`` passed 17 of 17 in the record run.
    * - S5
      - medium
      - The plan connected the nets and then routed again. On this block, edits made outside the incremental session had left two opens at far loads, and so had destroying split nets' wires first (*ECO stage, cells added and resized after routing*, section 2). The patch adds loads to buffered nets with many loads and cuts the data nets of two read data registers.
      - The revision stage follows the ECO stage's procedure. It opens the incremental global route, makes every connection inside it, destroys wires only on nets whose pins changed, stops on the router's check, and leaves the layout to the sign-off's ``lvs``.
-     - The router's check in the revision log, 0 routing and 0 antenna violations on the base of ``d2150f2``, with 61 nets changed (59 of the patch, 2 neighbours) and the supply nets unchanged. The ``routing`` and ``lvs`` checks of ``bft_rev1`` in the release run.
+     - The router's check in the revision log, 0 routing and 0 antenna violations in the record run, with 61 nets changed (59 of the patch, 2 neighbours) and the supply nets unchanged. The ``routing`` (6 of 6) and ``lvs`` (7 of 7) checks and ``frozen`` (6 of 6, ``nets_rerouted`` 61 against 65) of ``bft_rev1`` in the record run.

@@ -767,7 +767,8 @@ own checks (``scripts/signoff_all.sh <name>_<rev>`` with
 ----------------------------------------
 
 The table gives the revision stage's figures for metal revision 1 of the
-first block, built on the base of commit ``d2150f2``.
+first block, from the record run of release 1.3 (a clean checkout of
+``70d93e3``), whose base is the one of the recorded digest.
 
 ====================================  ==============================================
 Figure                                Value

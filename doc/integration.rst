@@ -577,29 +577,26 @@ uses one flop and 21 gates. The table gives the spares left free after the
 change, by the unit of the nearest placed cell that is not a spare, for a
 further change on the metal layers.
 
-=========================  ======  =====  ====  ===  =====  =====  ====  ===  =======  =====
-Unit                       SDFHx1  NAND2  NOR2  INV  AOI21  OAI21  XOR2  BUF  HB1xp67  Total
-=========================  ======  =====  ====  ===  =====  =====  ====  ===  =======  =====
-``u_svd``                  49      101    103   103  49     45     52    50   49       601
-``u_corr``                 15      30     31    30   16     17     18    19   18       194
-``u_tapsel``               8       12     11    11   6      7      5     6    7        73
-``u_sort``                 5       14     8     10   5      5      6     6    7        66
-``u_cap``                  6       9      7     5    3      2      2     2    3        39
-``u_result``               2       4      5     6    3      4      4     4    3        35
-``u_regs``                 3       6      6     5    2      0      1     2    2        27
-``g_fifo[0]``              2       3      4     6    3      1      1     1    1        22
-``g_fifo[3]``              1       2      2     2    0      0      0     0    0        7
-``g_fifo[1]``              0       1      1     0    0      1      1     1    1        6
-``u_ctrl``                 0       0      2     2    1      1      0     0    0        6
-``u_hstore``               0       0      2     0    0      0      1     0    0        3
-``u_rst_sample_core``      0       0      0     0    0      0      1     1    1        3
-Total                      91      182    182   180  88     83     92    92   92       1,082
-=========================  ======  =====  ====  ===  =====  =====  ====  ===  =======  =====
+=========================  ======  ======  ======  ======  ======  ======  ======  ======  =======  =====
+Unit                       SDFHx1  NAND2   NOR2    INV     AOI21   OAI21   XOR2    BUF     HB1xp67  Total
+=========================  ======  ======  ======  ======  ======  ======  ======  ======  =======  =====
+``u_svd``                  49      101     103     103     48      45      52      50      49       600
+``u_corr``                 15      30      31      30      17      17      18      19      18       195
+``u_tapsel``               8       12      11      11      6       7       5       6       7        73
+``u_sort``                 5       14      8       10      5       5       6       6       7        66
+``u_cap``                  6       9       7       5       3       2       2       2       3        39
+``u_result``               2       4       5       6       3       4       4       4       3        35
+``u_regs``                 3       6       6       5       2       0       1       2       2        27
+``g_fifo[0]``              2       3       4       6       3       1       1       1       1        22
+``g_fifo[3]``              1       2       2       2       0       0       0       0       0        7
+``g_fifo[1]``              0       1       1       0       0       1       1       1       1        6
+``u_ctrl``                 0       0       2       2       1       1       0       0       0        6
+``u_hstore``               0       0       2       0       0       0       1       0       0        3
+``u_rst_sample_core``      0       0       0       0       0       0       1       1       1        3
+Total                      91      182     182     180     88      83      92      92      92       1,082
+=========================  ======  ======  ======  ======  ======  ======  ======  ======  =======  =====
 
-The counts come from the revision built on the base of commit ``d2150f2``.
-Its revision report predates the stage's own list of free spares, so they
-were counted from the revision's DEF by the stage's rule, the spares named
-in the report as taken left out. One ``AOI21`` (``spare_76_aoi21_0``) lies
-equally near a cell of ``u_svd`` and one of ``u_corr`` and is counted here
-with ``u_svd``. Every ``XOR2``, buffer and delay cell is still free, and the
-register unit, where the change was made, keeps 3 flops and 24 gates.
+The counts are the revision stage's own list of free spares from the record
+run of release 1.3, each spare counted with the unit of the nearest placed
+cell that is not a spare. Every ``XOR2``, buffer and delay cell is still
+free, and the register unit, where the change was made, keeps 3 flops and 24 gates.

@@ -324,3 +324,43 @@ last column names one.
      - 0
      - 12,435
      - ``release_1_2.rst``
+   * - 29
+     - scratch from the release 1.2 placement, 12-25 17:25
+     - first base with spare cells, to finish
+     - +94.2
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 
+     - ``spares.rst``
+   * - 30
+     - ``d2150f2``, 12-25 17:58, clean checkout
+     - release 1.3 base: whole sign-off of ``bft`` (SIGNOFF PASS), own checks; digest recorded
+     - +103.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,645
+     - ``spares.rst``
+   * - 31
+     - scratch from run 30, 12-25 18:25
+     - base with placement seed 2: ``make base-digest`` fails as it should
+     - +66.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 
+     - ``spares.rst``
+   * - 32
+     - ``70d93e3``, 12-25 18:44, clean checkout
+     - release 1.3 record: ``bft`` and ``bft_rev1`` SIGNOFF PASS with ``--record``, every own check of both
+     - +105.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,645
+     - ``release_1_3.rst``

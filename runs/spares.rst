@@ -230,7 +230,7 @@ Refinement (workload)              4,743 cycles     4,743 cycles
 The spare inventory is ``place/spares.rpt`` of the build: 92 groups, 90 by
 weight and 2 added for reach, 1,196 cells of 127.4 um2, the largest
 register distance 27.23 um at the stage. The routed base is drawn in
-``base_1_3.png`` beside this record.
+``layout.png`` beside this record.
 
 The digest of the final DEF, comment lines left out, was written by ``make
 base-digest-record`` and committed as ``block/bft/base_def.sha256``

@@ -584,3 +584,22 @@ The largest difference, 0.3 ps, is again on a clock-to-output figure, for
 the reason given in section 3, and equals the largest of sections 5 and 6.
 As there, the comparison holds at the one operating point of section 3
 only.
+
+8 Release 1.3
+=============
+
+The record run of release 1.3 (*Release 1.3*, section 1) wrote the views
+of the base into ``build/bft/views/`` and, with ``make revision-views``,
+those of metal revision 1 into ``build/bft_rev1/bft/views/``: GDS, LEF,
+Liberty at SS, TT and FF (one corner a session), both netlists, SPEF per
+corner, SDC per mode and the manifest. The revision's abstract, comment
+lines left out, equals the base's, and the target printed::
+
+    revision: the abstract equals the base's
+
+A chip built with metal revision 1 takes the revision's views. The timing
+models of the revision were not compared with its own extraction
+(``make compare-views`` was not run on either layout of 1.3); the pins,
+their budgets and the clock tree are the base's, and the base's and the
+revision's port timing in the sign-off differ by at most 1.4 ps
+(output setup at SS, 251.4 against 250.0 ps).

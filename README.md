@@ -9,88 +9,102 @@ scores the singular values for capacity, and returns the winning pair with its
 singular values and vectors. It is one flat block on ASAP7 with 14 SRAM macros
 and a 1 GHz core clock (850 MHz up to release 1.1), laid out in a rectangle
 with its northeast corner notched out for the front end's rate converter.
+Since release 1.3 the layout carries 92 groups of spare cells, and the
+released layout is metal revision 1, which adds a `DONE` status bit and an
+`ID` revision field by reconnecting spares on the metal layers alone.
 
 ![Floorplan](doc/floorplan.png)
 
 The floorplan above is drawn by `scripts/floorplan_picture.py` from the final
-DEF of the release 1.2 layout (`make floorplan-picture`); a routed view is in
+DEF of the release 1.3 base (`make floorplan-picture`), whose cells and
+places metal revision 1 keeps; a routed view is in
 [runs/layout.png](runs/layout.png).
 
 ## Releases
 
 | Release | Commit | RTL freeze | What it is |
 |---|---|---|---|
+| 1.3 | record run `70d93e3` | `036882d`, with the patch series `eco/rev1/` | Spare cells and metal revision 1: the base (release 1.2's design with 92 spare groups, frozen by the digest of its final DEF) signed off as `bft`, and metal revision 1 (`STATUS` bit 12 `DONE`, `ID` bits 7:4 `REVISION` = 1) made from 21 spare gates and one spare flop with no cell added, removed, resized or moved, signed off as `bft_rev1` ([runs/release_1_3.rst](runs/release_1_3.rst), [runs/spares.rst](runs/spares.rst)) |
 | 1.2 | `542b043` | `036882d` | 1 GHz speed grade: `clk_core` at 1.000 ns with every 1.1 target kept; no RTL change; 40.41 mW at the workload ([runs/release_1_2.rst](runs/release_1_2.rst), [runs/speed.rst](runs/speed.rst)) |
 | 1.1 | `20e62d0` | `036882d` | Power recovery: every SRAM macro clock gated in its wrapper, the SVD datapath gated by rotation, 241 register clock gates inferred by synthesis; 39.1 mW at the workload against 67.9 mW ([runs/release_1_1.rst](runs/release_1_1.rst), [runs/power.rst](runs/power.rst)) |
 | 1.0 | `1cd0273` | `c4f90cc` | First signed-off release ([runs/release_1_0.rst](runs/release_1_0.rst)) |
 
 Each release builds from a clean checkout of its commit with `make signoff`.
+From release 1.3 on, that builds and signs off the base and then metal
+revision 1; releases 1.0 to 1.2 build as before from their own commits.
 
 ## Targets and results
 
-Every measured figure comes from the release run of release 1.2: `make signoff`
-and `signoff run signoff/bft.toml --release` from a clean checkout of commit
-`542b043` with an empty build folder (record
-[runs/release_1_2.rst](runs/release_1_2.rst)). SS is 0.63 V and 100 C; OCV is
-5% on cells and nets and 10% on the macros, whose views are typical only, so
-paths through them are estimates.
+Every measured figure is metal revision 1's (`bft_rev1`), from the record run
+of release 1.3: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit `70d93e3` with an empty build folder, which signed off the base and
+then the revision (record [runs/release_1_3.rst](runs/release_1_3.rst); the
+base's own figures are there too). SS is 0.63 V and 100 C; OCV is 5% on
+cells and nets and 10% on the macros, whose views are typical only, so paths
+through them are estimates.
 
 | Target | Measured | Met |
 |---|---|---|
-| Core clock 1 GHz at SS with OCV, setup uncertainty 35 ps | worst setup slack +84.5 ps over both modes and all corners (SVD apply product) | yes |
-| Hold at SS and FF, uncertainty 8 ps | worst hold slack +8.0 ps | yes |
+| Core clock 1 GHz at SS with OCV, setup uncertainty 35 ps | worst setup slack +105.0 ps over both modes and all corners (`res_ready` port to the result unit) | yes |
+| Hold at SS and FF, uncertainty 8 ps | worst hold slack +6.6 ps (scan shift path in the SVD store, FF) | yes |
 | Sample 440 MHz, register 200 MHz, scan shift 100 MHz, all asynchronous | sdc 22 of 22, crossings 7 of 7 (every crossing bounded by one core period, 1.000 ns), clocks 22 of 22 | yes |
-| Clock gates timed in both modes at every corner | 339 gates, worst enable setup +165.2 ps (SS), worst enable hold +47.4 ps (FF); clock-pin slew at most 31.3 ps against 60 ps at TT | yes |
-| Scan enable from its port to every scan-enable and clock-gate test-enable pin, within the specification's budget (section 9) | 15,321 pins at SS, TT and FF; worst setup +5,929.5 ps, worst hold +1.8 ps at FF (`scan_enable`) | yes |
-| Port budgets (sample 0.9 ns, synchronizer 470 ps, result 520 ps, register 2.5 ns, scan at 30% of each period) | constrained 19 of 19; port-register skew at most 8.3 ps against 50 ps (clk_core, FF) | yes |
-| Power at the workload at most 45 mW (TT), at 1 GHz | 40.41 mW (estimate: macro power as stated) | yes |
-| SLVT at most 35% of cells | 3.33% (2,726 of 81,829 cells), chosen by the flow's own setup repair | yes |
-| Outline fixed at 225.936 x 189.000 um (die area at most 42,702 um2), derived at 53% starting utilization | the frozen outline; 42,702 um2 bounding box, die polygon 37,007.0 um2; the 1.2 netlist fills 52.45% of the L core | yes |
-| Signals on M1 to M7, M8 and M9 power only | routing 6 of 6, 0 of 83,073 nets open, 0 router violations | yes |
+| Clock gates timed in both modes at every corner | slack 36 of 36 with the gating checks, 15,088 clock pins; clock-pin slew at most 32.6 ps against 60 ps at TT | yes |
+| Scan enable from its port to every scan-enable and clock-gate test-enable pin, within the specification's budget (section 9) | 15,413 pins at SS, TT and FF; worst setup +5,898.2 ps, worst hold +23.5 ps at FF (`scan_enable`) | yes |
+| Port budgets (sample 0.9 ns, synchronizer 470 ps, result 520 ps, register 2.5 ns, scan at 30% of each period) | constrained 19 of 19; port-register skew at most 8.2 ps against 50 ps (clk_core, FF) | yes |
+| Power at the workload at most 45 mW (TT), at 1 GHz | 40.57 mW (estimate: macro power as stated) | yes |
+| SLVT at most 35% of cells | 4.10% (3,418 of 83,368 cells), chosen by the flow's own setup repair | yes |
+| Outline fixed at 225.936 x 189.000 um (die area at most 42,702 um2), derived at 53% starting utilization | the frozen outline; 42,702 um2 bounding box; netlist and spares fill 52.81% of the L core after the spare stage, against the 53.5% guard | yes |
+| Spare cells, about 1% of the cell area, every register within 30 um of a group | 92 groups, 1,196 cells, 127.4 um2; largest register distance 27.2 um; 1,082 of 1,104 spare gates and flops free after metal revision 1 | yes |
+| Metal revision 1 on the metal layers alone | frozen 6 of 6 against the base (`base_layers`, pins, pin order, outline, ports, clock tree: 0 changes); 0 cells added, removed, resized or moved; 61 nets routed again against a bound of 65 | yes |
+| Base frozen | the rebuilt base's final DEF equals the recorded digest (`make base-digest`) | yes |
+| Signals on M1 to M7, M8 and M9 power only | routing 6 of 6, 0 of 83,621 nets open, 0 router violations | yes |
 | DRC (no class beyond a stock block's) and LVS | drc 3 of 3 (deck on 88 of 437 windows), lvs 7 of 7 | yes |
-| Static IR drop within 2% per rail | 0.644% VDD (4.51 mV), 0.489% VSS, macro power as stated (estimate) | yes |
-| Layer R and C within 10% of extraction, M2 to M7 | worst 1.4% (capacitance of M3 and M4); the 1.1 fit stands | yes |
-| 200 worst endpoints within the global-route margin | all 200 within 35 ps, worst -9.7 ps | yes |
-| Written pre-route margins from measured miscorrelation | placement 80, clock tree 30, global route 35 ps, from three rounds of three seeds of the 1 GHz layout ([runs/correlation.rst](runs/correlation.rst), section 9) | yes |
+| Static IR drop within 2% per rail | 0.644% VDD (4.51 mV), 0.488% VSS, macro power as stated (estimate) | yes |
+| Layer R and C within 10% of extraction, M2 to M7 | worst 2.0%; the 1.1 fit stands | yes |
+| 200 worst endpoints within the global-route margin | all 200 within 35 ps, worst -20.3 ps (against the base's stage estimates) | yes |
+| Written pre-route margins from measured miscorrelation | placement 80, clock tree 30, global route 35 ps, and the tree's scan enable hold target of 20 ps ([runs/correlation.rst](runs/correlation.rst), sections 9 and 10) | yes |
 | Refinement within 6,500 core cycles | 4,743 cycles, 4.74 us at 1 GHz (testbench workload) | yes |
 | No sample overflow in the workload | 0 | yes |
-| Function: bench, coverage, mutants, gate-level simulation, equivalence | bench 17 of 17, lines 99.8%, branches 99.4%, mutants 29 of 30 and 18 of 20, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | yes |
-| Every pin reachable from its die edge | 455 of 455 pins on the edge in DEF, GDS and abstract (`check-pin-edges`) | yes |
-| About 50,000 cells (estimate) | 71,740 cells after synthesis at `TAPS` = 2 | over |
+| Function: bench, coverage, mutants, gate-level simulation, equivalence | on the patched sources: bench 17 of 17, lines 99.8%, branches 99.4%, mutants 30 of 30 and 18 of 20, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | yes |
+| Every pin reachable from its die edge | every pin on its edge in DEF, GDS and abstract (`check-pin-edges`); the revision's abstract equals the base's | yes |
+| About 50,000 cells (estimate) | 71,740 cells after synthesis at `TAPS` = 2 (71,862 for the patched RTL) | over |
 
 ## Status
 
-**Release 1.2 is signed off.** The record run (commit `f6e1bfa`) and the
-release run (commit `542b043`) each ended `SIGNOFF PASS bft`, and every own
-check passed: `xprop`, `scan_shift`, `slvt_share`, `utilization`,
+**Release 1.3 is signed off.** The record run (commit `70d93e3`) ended
+`SIGNOFF PASS bft` and `SIGNOFF PASS bft_rev1`, and every own check passed on
+both layouts: `xprop`, `scan_shift`, `slvt_share`, `utilization`,
 `rc_correlation`, `slack_correlation`, `scan_enable`, `check-pin-edges` and
-`check-flow-generic`. [tb/pending](tb/pending) lists no item. The RTL is
-still frozen at `036882d`: the speed grade needed no register stage
-([runs/speed.rst](runs/speed.rst)).
+`check-flow-generic`. [tb/pending](tb/pending) lists no item. The RTL of the
+base is still frozen at `036882d`; metal revision 1's RTL, model and
+testbench changes are the patch series in [eco/rev1/](eco/rev1/README.rst),
+which make applies to a copy.
 
 These points stand open or are estimates, and none fails a check:
 
-* Mutants 24 and 93 survive the top-level testbench. Mutant 24 (the matrix
-  store's host-read condition) shows only in the acknowledge latency, which
-  the locked testbench does not bound; a unit testbench of the matrix store
-  kills it ([runs/verification.rst](runs/verification.rst), section 5).
-  Mutant 93's model-checking proof timed out. Mutant 94 was proved
-  equivalent at the correlator's outputs by model checking
-  ([runs/verification.rst](runs/verification.rst), section 4). The sign-off
-  counts 94 as a survivor of the control draw.
-* The sign-off's rtl check proves 13,756 of 15,000 registers' next states
-  and covers the rest by random cycles, mostly SVD and tap-select
-  arithmetic. The equivalence checker proves the synthesized netlist equal
-  to the RTL, inferred clock gates included.
-* The scan enable's hold margin at one scan flop is 1.8 ps at FF
-  ([runs/own_checks.rst](runs/own_checks.rst), section 6.5). At-speed capture
-  is not supported.
+* Mutants 93 and 94 survive the control draw of the top-level testbench
+  (18 of 20). Mutant 93's model-checking proof timed out; mutant 94 was
+  proved equivalent at the correlator's outputs by model checking
+  ([runs/verification.rst](runs/verification.rst), section 4). Mutant 24,
+  which survived up to release 1.2, is killed by the patched testbench of
+  metal revision 1, whose reads of `HDATA` are aimed next to the store's
+  writes; the released testbench of the base still lets it survive.
+* The sign-off's rtl check proves 13,840 of 15,091 registers' next states of
+  the revision and covers the rest by random cycles, mostly SVD and
+  tap-select arithmetic. The equivalence check proves the revision's layout
+  equal to the patched RTL's netlist register by register.
+* The revision flow cuts its patch cones where a net's random signature
+  matches a base net; that is no proof, and the sign-off's equivalence check
+  is what proves the result.
+* The `HDATA` acknowledge bound is derived from the RTL and checked by the
+  testbench at the register clock's resolution (5 core cycles), so a bound
+  one cycle short is not seen there.
+* The ECO stage passes an unchanged block on as copies with old dates, so
+  make runs it again on every call; its output does not change, and the
+  stage is left as it is because it is an input of the frozen base.
 * The DRC deck samples 88 of the die's 437 windows.
-* The ECO stage's own repairs were not exercised, because the routed block
-  misses nothing ([runs/eco.rst](runs/eco.rst), section 8).
 * Power, IR drop and paths through the SRAMs rest on their typical-only
-  views and stated power, so they are estimates. The stated macro power
-  (16.8 mW) and the FIFOs' clock pins (9.8 mW) are most of what remains.
+  views and stated power, so they are estimates.
 * The block holds 72,000 cells against the planned 50,000, mostly in the SVD
   engine, whose products are pipelined for the slow corner.
 
@@ -104,8 +118,9 @@ and the machine's sign-off command `signoff`, which judges the block.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command of every landing: function checks (design, testbench, coverage, mutants) beside synthesis, placement, the placed-design guards, the floorplan and scan targets, equivalence of the placed netlist and the early sign-off. About four minutes. |
-| `make signoff` | Rebuilds every stage from the checkout to GDS, the ECO and the hand-off views, then runs the sign-off command and the project's own checks. About 20 minutes on 15 cores. `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command. |
+| `make check` | The test command of every landing: function checks (design, testbench, coverage, mutants) beside synthesis, placement, the placed-design guards, the floorplan and scan targets, equivalence of the placed netlist and the early sign-off, and the design and testbench of metal revision 1 on its patched sources. About six minutes. |
+| `make signoff` | Rebuilds every stage of the base from the checkout to GDS, the ECO and the hand-off views, signs it off with the project's own checks, then makes metal revision 1 on it (`make revision revision-views`) and signs that off with its own checks. About 45 minutes on 15 cores. `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command. |
+| `make revision-src`, `make revision`, `make base-digest` | The patched copy of the sources, metal revision 1's layout (`build/bft_rev1/bft/final/`), and the check of the rebuilt base against its recorded digest. |
 | `make place`, `make finish`, `make views` | One part of the flow; each stage reruns only when its inputs' content changes. `make views` writes the hand-off folder `build/bft/views/` with its manifest. |
 | `make own-checks`, `make check-pin-edges`, `make check-flow-generic` | The project's own checks (`make scan_enable` among them). |
 | `make compare-views`, `make clock-latency`, `make hold-paths`, `make setup-paths`, `make netlist-trace`, `make floorplan-picture` | Timing models against the block, clock latency per corner, the worst hold paths by pin class, a stage's worst setup paths by unit and cause, the input ports' loads and the macro trace, the floorplan picture. |
@@ -127,7 +142,8 @@ integration in [doc/integration.rst](doc/integration.rst).
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | The generic flow: technology set-up, make rules and stage scripts; it names nothing of this block |
 | `block/bft/` | The block's own settings, floorplan, pins, power grid, clock, margins, fitted layer RC and own-check settings |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configurations of the base (`bft`) and of metal revision 1 (`bft_rev1`), and the locked limits |
+| `eco/` | Patch series of each metal revision (RTL, model, testbench) |
 | `scripts/` | Own checks, guards, pictures and run helpers |
 | `tools/` | Everything that names the team's tools |
 | `runs/` | Table of runs and the records of the runs that decided something |
