@@ -39,6 +39,26 @@ Every own check passed on both layouts: ``xprop``, ``scan_shift``,
 changed figures of ``bft`` and the first figures of ``bft_rev1`` were
 committed as ``runs/signoff.csv``.
 
+Release 1.3 is commit ``5f22a2d``. From a clean checkout of it with an empty
+build folder, ``make signoff`` ran on 12-25 from 19:30 to 20:15 (45
+minutes, with a CI run on four other cores for its first minutes), then
+``signoff run signoff/bft.toml --release --out build/signoff/release``
+from 20:15 to 20:29 and ``signoff run signoff/bft_rev1.toml --release --out
+build/signoff/release_rev1`` from 20:29 to 20:42 on the same build::
+
+    SIGNOFF PASS bft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    revision: base DEF digest 68b48172c4534e1929fecf2d4a0e9d467fb5efbf58813f125c65adcd2cd98154 equals the record
+    revision: the abstract equals the base's
+    SIGNOFF PASS bft_rev1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (--release)
+    SIGNOFF PASS bft_rev1: 30 passed; not applicable: antenna, rebuilt, levels, faults  (--release)
+
+Every own check passed on both layouts, the record check passed on both
+(17 items each), and ``tb/pending`` lists no row. The synthesized netlist
+and the DEF of every stage of the base, and the revision's final DEF,
+equal the record run's byte for byte, and every sign-off figure of both
+configurations equals the record run's.
+
 2 Frozen check and goals of metal revision 1
 ============================================
 
@@ -87,7 +107,7 @@ integration notes (*Integration notes*, section 10.3): 1,082 of 1,104.
 ========================================
 
 The table gives the sign-off figures of the release 1.2 release run and of
-the 1.3 record run. The worst setup path of both 1.3 layouts runs from the
+the 1.3 release run (equal to its record run). The worst setup path of both 1.3 layouts runs from the
 ``res_ready`` port to the result unit's data register, and the worst hold
 path is a scan shift path in the SVD's matrix store at FF.
 

@@ -364,3 +364,13 @@ last column names one.
      - 0
      - 12,645
      - ``release_1_3.rst``
+   * - 33
+     - ``5f22a2d``, 12-25 19:30, clean checkout
+     - release 1.3: whole sign-off of ``bft`` and ``bft_rev1``, then ``--release`` on both, all SIGNOFF PASS; every stage equal to run 32
+     - +105.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,645
+     - ``release_1_3.rst``

@@ -24,7 +24,7 @@ places metal revision 1 keeps; a routed view is in
 
 | Release | Commit | RTL freeze | What it is |
 |---|---|---|---|
-| 1.3 | record run `70d93e3` | `036882d`, with the patch series `eco/rev1/` | Spare cells and metal revision 1: the base (release 1.2's design with 92 spare groups, frozen by the digest of its final DEF) signed off as `bft`, and metal revision 1 (`STATUS` bit 12 `DONE`, `ID` bits 7:4 `REVISION` = 1) made from 21 spare gates and one spare flop with no cell added, removed, resized or moved, signed off as `bft_rev1` ([runs/release_1_3.rst](runs/release_1_3.rst), [runs/spares.rst](runs/spares.rst)) |
+| 1.3 | `5f22a2d` | `036882d`, with the patch series `eco/rev1/` | Spare cells and metal revision 1: the base (release 1.2's design with 92 spare groups, frozen by the digest of its final DEF) signed off as `bft`, and metal revision 1 (`STATUS` bit 12 `DONE`, `ID` bits 7:4 `REVISION` = 1) made from 21 spare gates and one spare flop with no cell added, removed, resized or moved, signed off as `bft_rev1` ([runs/release_1_3.rst](runs/release_1_3.rst), [runs/spares.rst](runs/spares.rst)) |
 | 1.2 | `542b043` | `036882d` | 1 GHz speed grade: `clk_core` at 1.000 ns with every 1.1 target kept; no RTL change; 40.41 mW at the workload ([runs/release_1_2.rst](runs/release_1_2.rst), [runs/speed.rst](runs/speed.rst)) |
 | 1.1 | `20e62d0` | `036882d` | Power recovery: every SRAM macro clock gated in its wrapper, the SVD datapath gated by rotation, 241 register clock gates inferred by synthesis; 39.1 mW at the workload against 67.9 mW ([runs/release_1_1.rst](runs/release_1_1.rst), [runs/power.rst](runs/power.rst)) |
 | 1.0 | `1cd0273` | `c4f90cc` | First signed-off release ([runs/release_1_0.rst](runs/release_1_0.rst)) |
@@ -35,11 +35,12 @@ revision 1; releases 1.0 to 1.2 build as before from their own commits.
 
 ## Targets and results
 
-Every measured figure is metal revision 1's (`bft_rev1`), from the record run
-of release 1.3: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-commit `70d93e3` with an empty build folder, which signed off the base and
-then the revision (record [runs/release_1_3.rst](runs/release_1_3.rst); the
-base's own figures are there too). SS is 0.63 V and 100 C; OCV is 5% on
+Every measured figure is metal revision 1's (`bft_rev1`), from the release
+run of release 1.3: `make signoff`, then `signoff run --release` on
+`signoff/bft.toml` and `signoff/bft_rev1.toml`, from a clean checkout of
+commit `5f22a2d` with an empty build folder (record
+[runs/release_1_3.rst](runs/release_1_3.rst), where the base's own figures
+are too). Its figures equal those of the record run of `70d93e3`. SS is 0.63 V and 100 C; OCV is 5% on
 cells and nets and 10% on the macros, whose views are typical only, so paths
 through them are estimates.
 
@@ -71,9 +72,10 @@ through them are estimates.
 
 ## Status
 
-**Release 1.3 is signed off.** The record run (commit `70d93e3`) ended
-`SIGNOFF PASS bft` and `SIGNOFF PASS bft_rev1`, and every own check passed on
-both layouts: `xprop`, `scan_shift`, `slvt_share`, `utilization`,
+**Release 1.3 is signed off.** The record run (commit `70d93e3`) and the
+release run (commit `5f22a2d`) each ended `SIGNOFF PASS bft` and
+`SIGNOFF PASS bft_rev1`, `--release` passed on both configurations, and
+every own check passed on both layouts: `xprop`, `scan_shift`, `slvt_share`, `utilization`,
 `rc_correlation`, `slack_correlation`, `scan_enable`, `check-pin-edges` and
 `check-flow-generic`. [tb/pending](tb/pending) lists no item. The RTL of the
 base is still frozen at `036882d`; metal revision 1's RTL, model and
