@@ -50,8 +50,11 @@ build/signoff/release_rev1`` from 20:29 to 20:42 on the same build::
     revision: base DEF digest 68b48172c4534e1929fecf2d4a0e9d467fb5efbf58813f125c65adcd2cd98154 equals the record
     revision: the abstract equals the base's
     SIGNOFF PASS bft_rev1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS bft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (--release)
-    SIGNOFF PASS bft_rev1: 30 passed; not applicable: antenna, rebuilt, levels, faults  (--release)
+
+The two release runs ended::
+
+    SIGNOFF PASS bft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bft_rev1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Every own check passed on both layouts, the record check passed on both
 (17 items each), and ``tb/pending`` lists no row. The synthesized netlist
