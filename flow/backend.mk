@@ -155,8 +155,12 @@ $(ECO_DIR)/inputs.sha: FORCE | $(DROUTE_DB)
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_FORCE_HOLD_PIN=$(ECO_FORCE_HOLD_PIN) ECO_FORCE_RESIZE=$(ECO_FORCE_RESIZE))
 
+# A block passed on unchanged is copied with its old dates, so the copies
+# are dated now: the stage is then redone only when its inputs' content
+# changes, not on every make call.
 $(ECO_DB): $(ECO_DIR)/inputs.sha
 	$(call backend_stage,flow/stages/eco.tcl,$(DROUTE_DB),$(ECO_DIR))
+	@touch $(ECO_DB) $(ECO_DIR)/$(DESIGN_NAME).def $(wildcard $(ECO_DIR)/$(DESIGN_NAME).v)
 
 .PHONY: eco
 eco: $(ECO_DB)

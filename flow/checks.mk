@@ -8,7 +8,7 @@
 include tools/checks.mk
 
 OWN_CHECKS = xprop scan_shift slvt_share utilization rc_correlation slack_correlation scan_enable
-CHECKS_DIR := $(BUILD_DIR)/checks
+CHECKS_DIR := $(BLOCK_BUILD)/checks
 
 include $(BLOCK_DIR)/checks.mk
 

@@ -36,6 +36,21 @@ $(PLACED_NETLIST): $(PLACE_DB)
 	@test -s $@
 
 # ---------------------------------------------------------------------------
+# Released results
+# ---------------------------------------------------------------------------
+
+# A block with released layouts records digests of their final DEF, GDS
+# and abstract (scripts/release_digest.py; paths count from the build
+# folder). A rebuild that differs from the record fails, so a change made
+# for another level is seen to leave the released layouts as they were.
+RELEASED_DIGESTS ?= $(wildcard $(BLOCK_DIR)/released.sha256)
+
+.PHONY: released-digests
+released-digests:
+	@test -n "$(RELEASED_DIGESTS)" || { echo "released_digests: FAIL $(BLOCK_DIR) records no released digest" >&2; exit 1; }
+	$(PYTHON) scripts/release_digest.py check --record $(RELEASED_DIGESTS) --root $(BUILD_DIR)
+
+# ---------------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
@@ -53,4 +68,6 @@ signoff:
 	for revision in $(SIGNOFF_REVISIONS); do \
 	    $(MAKE) revision revision-views REVISION=$$revision && \
 	    CHECK_PREFIX=revision-check- scripts/signoff_all.sh $(DESIGN_NAME)_$$revision || status=1; \
-	done; exit $$status
+	done; \
+	if [ -n "$(RELEASED_DIGESTS)" ]; then $(MAKE) --no-print-directory released-digests || status=1; fi; \
+	exit $$status

@@ -8,7 +8,11 @@
 #   BUILD_DIR           build root (build)
 #   BLOCK_BUILD         this block's results, build/$(BLOCK)/<stage>/
 #   KIT_DIR             installed ASAP7 platform ($(FLOW_HOME)/platforms/asap7)
-#   PLATFORM_DIR        run-time technology views (build/platform)
+#   PLATFORM_DIR        run-time technology views of this level
+#                       ($(BLOCK_BUILD)/platform): each level has its own,
+#                       since the set-up is stamped with the level's fitted
+#                       layer RC, so building one level redoes no stage of
+#                       another and two levels can be built at once
 #   LAYER_RC_FITTED     layer RC fitted to extraction, used in place of the
 #                       values that the set-up takes from the kit's rules
 #   DESIGN_JSON         design description with the RTL file list
@@ -40,16 +44,37 @@
 ifeq ($(strip $(BLOCK)),)
 $(error flow: set BLOCK to the name of a folder under block/)
 endif
+
+# A make of another level, started from this one's recipes, inherits this
+# level's exported settings through the environment. Those that a level may
+# set for itself are dropped there, so that each level reads its own.
+LEVEL_SETTINGS = PLATFORM_DIR PLATFORM_STAMP DESIGN_JSON TAPS SPARE_SETTINGS TAP_DISTANCE \
+                 PLACE_DENSITY PLACE_SEED MIN_CLOCK_ROUTING_LAYER ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
+                 ECO_FORCE_HOLD_PIN ECO_FORCE_RESIZE REVISION_HOLD_MARGIN
+ifneq ($(origin FLOW_LEVEL),undefined)
+ifneq ($(FLOW_LEVEL),$(BLOCK))
+$(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(setting))),$(eval undefine $(setting))))
+endif
+endif
+export FLOW_LEVEL := $(BLOCK)
+
 BLOCK_DIR    := block/$(BLOCK)
 BUILD_DIR    ?= build
 BLOCK_BUILD  := $(BUILD_DIR)/$(BLOCK)
 KIT_DIR      ?= $(FLOW_HOME)/platforms/asap7
-PLATFORM_DIR ?= $(BUILD_DIR)/platform
+PLATFORM_DIR ?= $(BLOCK_BUILD)/platform
 DESIGN_JSON  ?= design.json
 PYTHON       ?= python3
 
 include $(BLOCK_DIR)/block.mk
 include tools/tools.mk
+
+# A level whose source is a metal revision of another level sets
+# SOURCE_LEVEL and SOURCE_REVISION in its block.mk, with DESIGN_JSON the
+# revision's patched copy; that level's make writes the copy. RTL_FILES is
+# read when a recipe needs it, after the copy is written.
+SOURCE_LEVEL    ?=
+SOURCE_REVISION ?=
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
@@ -164,7 +189,15 @@ SYNTH_SETTINGS  = $(DESIGN_NAME) TAPS=$(TAPS) $(RESET_PORTS) $(SYNTH_KEEP_MODULE
                   gate=$(REGISTER_CLOCK_GATE) gate_bits=$(REGISTER_CLOCK_GATE_MIN_BITS) \
                   gate_except=$(REGISTER_CLOCK_GATE_EXCEPT)
 
-$(SYNTH_STAMP): FORCE | $(PLATFORM_DONE)
+ifneq ($(strip $(SOURCE_LEVEL)),)
+$(DESIGN_JSON): FORCE
+	$(MAKE) --no-print-directory BLOCK=$(SOURCE_LEVEL) REVISION=$(SOURCE_REVISION) revision-src
+
+.PHONY: design-source
+design-source: $(DESIGN_JSON)
+endif
+
+$(SYNTH_STAMP): FORCE | $(PLATFORM_DONE) $(DESIGN_JSON)
 	@test -n "$(strip $(RTL_FILES))" || { echo "flow: $(DESIGN_JSON) lists no RTL files" >&2; exit 1; }
 	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
@@ -227,7 +260,9 @@ LAYOUT_STAGES_ALL = floorplan pdn place cts grt route finish
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/ci.mk
+ifeq ($(strip $(SOURCE_LEVEL)),)
 -include flow/revision.mk
+endif
 
 .PHONY: $(LAYOUT_STAGES_ALL)
 $(filter-out $(LAYOUT_STAGES),$(LAYOUT_STAGES_ALL)):

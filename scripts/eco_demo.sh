@@ -22,12 +22,12 @@ LOG=$DEMO/eco_demo.log
 # ---------------------------------------------------------------------------
 
 for file in $SOURCE/bft/droute/bft.odb $SOURCE/bft/droute/bft.def $SOURCE/bft/droute/bft.v \
-            $SOURCE/bft/synth/bft.v $SOURCE/platform/inputs.sha; do
+            $SOURCE/bft/synth/bft.v $SOURCE/bft/platform/inputs.sha; do
   test -s "$file" || { echo "eco_demo: $file is missing" >&2; exit 1; }
 done
-rm -rf $DEMO/bft $DEMO/platform $DEMO/signoff
+rm -rf $DEMO/bft $DEMO/signoff
 mkdir -p $DEMO/bft
-cp -a $SOURCE/platform $DEMO/platform
+cp -a $SOURCE/bft/platform $DEMO/bft/platform
 cp -a $SOURCE/bft/synth $SOURCE/bft/droute $DEMO/bft/
 : > $LOG
 

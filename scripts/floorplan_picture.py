@@ -4,7 +4,6 @@
 # ===========================================================================
 
 import argparse
-import glob
 import os
 import re
 import sys
@@ -514,7 +513,7 @@ def draw(design, sizes, args):
 def main():
     parser = argparse.ArgumentParser(description="Floorplan picture of a DEF, coloured by unit")
     parser.add_argument("--def", dest="def_file", default="build/bft/final/bft.def")
-    parser.add_argument("--lef", nargs="+", default=sorted(glob.glob("build/platform/lef/*.lef")))
+    parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", default="build/picture/floorplan.png")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--title", default="bft floorplan")
