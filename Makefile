@@ -4,6 +4,9 @@
 
 BLOCK ?= bft
 
+# Levels that make signoff signs off after the block and its revisions
+SIGNOFF_LEVELS ?= bft_c
+
 .DEFAULT_GOAL := synth
 
 include flow/flow.mk

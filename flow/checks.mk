@@ -133,7 +133,7 @@ slack_correlation:
 # older than the final database, else the finishing stage's. CORNER in a
 # pattern stands for the corner's name.
 SCAN_ENABLE_SDC           ?= $(SDC_SHIFT)
-SCAN_ENABLE_SPEF_PATTERNS ?= $(BUILD_DIR)/signoff/$(DESIGN_NAME)/parasitics/CORNER.spef \
+SCAN_ENABLE_SPEF_PATTERNS ?= $(BUILD_DIR)/signoff/$(BLOCK)/parasitics/CORNER.spef \
                              $(BLOCK_BUILD)/final/$(DESIGN_NAME)_CORNER.spef
 SCAN_ENABLE_FLOP_CELLS    ?= SDF*
 SCAN_ENABLE_GATE_CELLS    ?= ICG*

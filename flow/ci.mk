@@ -58,16 +58,24 @@ released-digests:
 SIGNOFF_LAYOUT ?= finish
 
 # The base first, then each metal revision made on it. A revision is
-# built only on the base whose digest is recorded.
+# built only on the base whose digest is recorded. Then each further level
+# named in SIGNOFF_LEVELS, each in its own build folder and set-up.
 SIGNOFF_REVISIONS ?= $(if $(wildcard eco/$(REVISION)/*.patch),$(REVISION))
+SIGNOFF_LEVELS    ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-level
+signoff-level:
+	$(MAKE) $(SIGNOFF_LAYOUT) views
+	scripts/signoff_all.sh $(BLOCK)
+
 signoff:
 	$(MAKE) $(SIGNOFF_LAYOUT) views
-	status=0; scripts/signoff_all.sh $(DESIGN_NAME) || status=1; \
+	status=0; scripts/signoff_all.sh $(BLOCK) || status=1; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	    $(MAKE) revision revision-views REVISION=$$revision && \
 	    CHECK_PREFIX=revision-check- scripts/signoff_all.sh $(DESIGN_NAME)_$$revision || status=1; \
 	done; \
 	if [ -n "$(RELEASED_DIGESTS)" ]; then $(MAKE) --no-print-directory released-digests || status=1; fi; \
-	exit $$status
+	for level in $(filter-out $(BLOCK),$(SIGNOFF_LEVELS)); do \
+	    BLOCK=$$level $(MAKE) --no-print-directory BLOCK=$$level signoff-level || status=1; \
+	done; exit $$status

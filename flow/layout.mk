@@ -116,9 +116,11 @@ $(PLACE_PICTURE): $(PLACE_DB) scripts/picture.tcl
 picture: $(PLACE_PICTURE)
 
 .PHONY: check-floorplan
+CHECK_TARGETS ?= $(wildcard $(BLOCK_DIR)/floorplan_checks.tcl)
+
 check-floorplan: $(FLOORPLAN_DB) $(PLACE_DB)
-	env CHECK_DB=$(FLOORPLAN_DB) $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl
-	env CHECK_DB=$(PLACE_DB) CHECK_CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	env CHECK_DB=$(FLOORPLAN_DB) CHECK_TARGETS=$(CHECK_TARGETS) $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl
+	env CHECK_DB=$(PLACE_DB) CHECK_CHAINS=$(PLACE_DIR)/scan_chains.txt CHECK_TARGETS=$(CHECK_TARGETS) \
 	    $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl
 
 .PHONY: clean-layout

@@ -28,6 +28,15 @@ set max_pad_length       2.0
 set scan_enable_fanout   100
 set supply_layers        {M8 M9}
 
+# A level with another outline sets its own targets in a file of its
+# settings, read over these
+set notch_size           {}
+set die_area_limit       {}
+set clock_core_share     0.5
+if {[info exists ::env(CHECK_TARGETS)] && $::env(CHECK_TARGETS) ne ""} {
+  source $::env(CHECK_TARGETS)
+}
+
 set failures 0
 
 proc result {ok name text} {
@@ -91,10 +100,20 @@ set outline_ok [expr {[llength $points] == 6 && $notch_x ne ""}]
 if {$outline_ok} {
   set notch_width  [expr {$W - $notch_x}]
   set notch_height [expr {$H - $notch_y}]
-  set outline_ok [expr {abs($notch_width - $notch_width_share * $W) <= 0.054
-                        && abs($notch_height - $notch_height_share * $H) <= 0.27}]
-  result $outline_ok outline [format "die %.3f x %.3f um, northeast notch %.3f x %.3f um" \
-                                $W $H $notch_width $notch_height]
+  if {[llength $notch_size] == 2} {
+    set outline_ok [expr {abs($notch_width - [lindex $notch_size 0]) < 1e-6
+                          && abs($notch_height - [lindex $notch_size 1]) < 1e-6}]
+  } else {
+    set outline_ok [expr {abs($notch_width - $notch_width_share * $W) <= 0.054
+                          && abs($notch_height - $notch_height_share * $H) <= 0.27}]
+  }
+  set box_text ""
+  if {$die_area_limit ne ""} {
+    set outline_ok [expr {$outline_ok && $W * $H <= $die_area_limit}]
+    set box_text [format ", bounding box %.0f um2 (at most %.0f)" [expr {$W * $H}] $die_area_limit]
+  }
+  result $outline_ok outline [format "die %.3f x %.3f um, northeast notch %.3f x %.3f um%s" \
+                                $W $H $notch_width $notch_height $box_text]
 } else {
   result 0 outline "die is not an L with one inner corner ([llength $points] vertices)"
   exit 1
@@ -340,8 +359,8 @@ set order_ok [expr {[lindex [span_of rx0_*] 1] < [lindex [span_of rx1_*] 0]
                     && [lindex [span_of rx2_*] 1] < [lindex [span_of rx3_*] 0]
                     && $position(clk_sample) < [lindex [span_of rx0_*] 0]
                     && $position(rst_sample_n) < [lindex [span_of rx2_*] 0]
-                    && abs($position(clk_core) - 0.5 * $H) < 0.02 * $H}]
-result $order_ok pin_order "rx0 then rx1 and rx2 then rx3 from the inner corner, sample clock and reset at it, clk_core at mid-height"
+                    && abs($position(clk_core) - $clock_core_share * $H) < 0.02 * $H}]
+result $order_ok pin_order [format "rx0 then rx1 and rx2 then rx3 from the inner corner, sample clock and reset at it, clk_core at %.3f H" $clock_core_share]
 
 # ---------------------------------------------------------------------------
 # Layers

@@ -110,6 +110,44 @@ set die    [$block getDieArea]
 set width  [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 
+# A trunk point inside a macro or its halo would be legalized onto the
+# macro's edge, so such a point is an error of the block's settings.
+proc macro_at {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box  [$inst getBBox]
+    set halo [$inst getHalo]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    if {$halo ne "NULL"} {
+      set x1 [expr {$x1 - [$halo xMin]}]
+      set y1 [expr {$y1 - [$halo yMin]}]
+      set x2 [expr {$x2 + [$halo xMax]}]
+      set y2 [expr {$y2 + [$halo yMax]}]
+    }
+    if {$x * $dbu >= $x1 && $x * $dbu <= $x2 && $y * $dbu >= $y1 && $y * $dbu <= $y2} {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+foreach clock [lsort [array names clock_trunk]] {
+  foreach point $clock_trunk($clock) {
+    lassign $point share_x share_y
+    set macro [macro_at [expr {$share_x * $width}] [expr {$share_y * $height}]]
+    if {$macro ne ""} {
+      error [format "cts: %s trunk point {%s} at %.2f %.2f um lies in macro %s or its halo" \
+               $clock $point [expr {$share_x * $width}] [expr {$share_y * $height}] $macro]
+    }
+  }
+}
+
 # insert_buffer puts each new buffer between the last one and the loads,
 # so the loads stay on the first new net, which ends up as the tap.
 set trunk_buffers {}
