@@ -224,19 +224,23 @@ floorplan-picture: $(FLOORPLAN_PICTURE)
 # session writes the abstract, both netlists and each mode's constraints,
 # and one a corner writes that corner's timing model. The GDS and the
 # extraction are the finish stage's, copied in.
-VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
-VIEW_LEF      = $(VIEWS_DIR)/$(DESIGN_NAME).lef
-VIEW_WRITTEN  = $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_physical.v \
-                $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(VIEWS_DIR)/NOTES.txt
-VIEW_COPIES   = $(VIEWS_DIR)/$(DESIGN_NAME).gds \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+# The views' top cell is the netlist's top module unless a level that
+# shares the netlist names its own, so that a design can hold both.
+export VIEW_CELL ?= $(DESIGN_NAME)
+
+VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_CELL)_$(corner).lib)
+VIEW_LEF      = $(VIEWS_DIR)/$(VIEW_CELL).lef
+VIEW_WRITTEN  = $(VIEWS_DIR)/$(VIEW_CELL).v $(VIEWS_DIR)/$(VIEW_CELL)_physical.v \
+                $(foreach mode,$(MODES),$(VIEWS_DIR)/$(VIEW_CELL)_$(mode).sdc) $(VIEWS_DIR)/NOTES.txt
+VIEW_COPIES   = $(VIEWS_DIR)/$(VIEW_CELL).gds \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_CELL)_$(corner).spef)
 VIEW_FILES    = $(VIEW_LEF) $(VIEW_WRITTEN) $(VIEW_LIBS) $(VIEW_COPIES)
 VIEW_SETUP    = $(BLOCK_BUILD)/views_setup.done
 VIEW_MANIFEST = $(VIEWS_DIR)/MANIFEST.csv
 VIEW_INPUTS   = $(FINAL_DB) $(PLATFORM_STAMP) $(SDC_FILES) flow/stages/views.tcl flow/stages/load.tcl
 
 $(VIEWS_DIR)/inputs.sha: FORCE | $(FINAL_DB)
-	$(call content_stamp,$(VIEW_INPUTS),$(BACKEND_SETTINGS) $(VIEW_CORNERS))
+	$(call content_stamp,$(VIEW_INPUTS),$(BACKEND_SETTINGS) $(VIEW_CORNERS) VIEW_CELL=$(VIEW_CELL))
 
 # $(call view_session,CORNER,LIBRARIES,SPEF,LOG)
 define view_session
@@ -245,7 +249,7 @@ define view_session
 	    || { tail -20 $(4) >&2; exit 1; }
 endef
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/inputs.sha
+$(VIEWS_DIR)/$(VIEW_CELL)_%.lib: $(VIEWS_DIR)/inputs.sha
 	@rm -f $@
 	$(call view_session,$*,$(filter-out $(MACRO_LIB_FILES),$($*_LIB_FILES)) $(MACRO_LIB_FILES),$(FINAL_DIR)/$(DESIGN_NAME)_$*.spef,$(VIEWS_DIR)/views_$*.log)
 	@test -s $@
@@ -258,11 +262,19 @@ $(VIEW_LEF): $(VIEWS_DIR)/inputs.sha
 $(VIEW_WRITTEN): $(VIEW_LEF)
 	@test -s $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
+ifeq ($(VIEW_CELL),$(DESIGN_NAME))
+$(VIEWS_DIR)/$(VIEW_CELL).gds: $(FINAL_GDS)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_DB)
+$(VIEWS_DIR)/$(VIEW_CELL)_%.spef: $(FINAL_DB)
 	cp $(FINAL_DIR)/$(DESIGN_NAME)_$*.spef $@
+else
+$(VIEWS_DIR)/$(VIEW_CELL).gds: $(FINAL_GDS) scripts/view_rename.py
+	$(KLAYOUT_PYTHON) scripts/view_rename.py gds $< $@ --from $(DESIGN_NAME) --to $(VIEW_CELL)
+
+$(VIEWS_DIR)/$(VIEW_CELL)_%.spef: $(FINAL_DB) scripts/view_rename.py
+	$(PYTHON) scripts/view_rename.py spef $(FINAL_DIR)/$(DESIGN_NAME)_$*.spef $@ --from $(DESIGN_NAME) --to $(VIEW_CELL)
+endif
 
 # The set-up's cell lists and layer RC, so that a top uses the same cells
 # and wire estimates
@@ -303,7 +315,7 @@ define compare_session
 	@test -s $@
 endef
 
-$(COMPARE_DIR)/model_%.tsv: $(VIEW_LEF) $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib scripts/compare_views.tcl
+$(COMPARE_DIR)/model_%.tsv: $(VIEW_LEF) $(VIEWS_DIR)/$(VIEW_CELL)_%.lib scripts/compare_views.tcl
 	$(call compare_session,model,$*,$(MACRO_LIB_FILES))
 
 $(COMPARE_DIR)/block_%.tsv: $(FINAL_DB) $(SDC_FUNC) scripts/compare_views.tcl

@@ -7,7 +7,7 @@
 
 include tools/checks.mk
 
-OWN_CHECKS = xprop scan_shift slvt_share utilization rc_correlation slack_correlation scan_enable
+OWN_CHECKS = xprop scan_shift slvt_share utilization rc_correlation slack_correlation scan_enable spare_cells
 CHECKS_DIR := $(BLOCK_BUILD)/checks
 
 include $(BLOCK_DIR)/checks.mk
@@ -94,7 +94,8 @@ UTILIZATION_DEF ?= $(if $(SPARE_SETTINGS),$(BLOCK_BUILD)/place/$(DESIGN_NAME)_sp
 utilization:
 	$(call run_check,utilization,$(PYTHON) scripts/check_utilization.py \
 	    --def $(UTILIZATION_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --tap $(TAP_CELL_NAME) --fill $(FILL_CELLS) \
-	    --outline $(FROZEN_OUTLINE) --derived-at $(OUTLINE_UTILIZATION) --tolerance 0.5)
+	    --outline $(FROZEN_OUTLINE) --derived-at $(OUTLINE_UTILIZATION) --tolerance 0.5 \
+	    $(if $(UTILIZATION_BASIS),--basis '$(UTILIZATION_BASIS)'))
 
 # ---------------------------------------------------------------------------
 # Correlation
@@ -227,7 +228,7 @@ setup-paths:
 check-pin-edges:
 	$(call run_check,pin_edges,$(KLAYOUT_PYTHON) scripts/check_pin_edges.py --design $(DESIGN_NAME) \
 	    --def $(BLOCK_BUILD)/final/$(DESIGN_NAME).def --gds $(BLOCK_BUILD)/final/$(DESIGN_NAME).gds \
-	    --lef $(BLOCK_BUILD)/views/$(DESIGN_NAME).lef --lyt $(KLAYOUT_TECH_FILE))
+	    --lef $(BLOCK_BUILD)/views/$(VIEW_CELL).lef --macro $(VIEW_CELL) --lyt $(KLAYOUT_TECH_FILE))
 
 # ---------------------------------------------------------------------------
 # Clock latency
@@ -283,3 +284,18 @@ own-checks:
 	@$(MAKE) --no-print-directory -k -f $(CHECKS_TOP_MAKEFILE) $(OWN_CHECKS); status=$$?; \
 	for key in $(OWN_CHECKS); do tail -1 $(CHECKS_DIR)/$$key/check.log 2>/dev/null || echo "$$key: FAIL no log"; done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Every spare of the layout written after the spare stage keeps its master,
+# place, orientation and fixed status in the final DEF. A revision's place
+# stage is a link to its base's, so a revision is held to the base's record.
+SPARE_RECORD ?= $(BLOCK_BUILD)/place/$(DESIGN_NAME)_spares.def
+SPARE_PREFIX ?= spare_
+
+.PHONY: spare_cells
+spare_cells:
+	$(call run_check,spare_cells,$(PYTHON) scripts/check_spare_cells.py --record $(SPARE_RECORD) \
+	    --final $(BLOCK_BUILD)/final/$(DESIGN_NAME).def --prefix $(SPARE_PREFIX))

@@ -50,7 +50,7 @@ endif
 # set for itself are dropped there, so that each level reads its own.
 LEVEL_SETTINGS = PLATFORM_DIR PLATFORM_STAMP DESIGN_JSON TAPS SPARE_SETTINGS TAP_DISTANCE \
                  PLACE_DENSITY PLACE_SEED MIN_CLOCK_ROUTING_LAYER ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
-                 ECO_FORCE_HOLD_PIN ECO_FORCE_RESIZE REVISION_HOLD_MARGIN
+                 ECO_FORCE_HOLD_PIN ECO_FORCE_RESIZE REVISION_HOLD_MARGIN VIEW_CELL
 ifneq ($(origin FLOW_LEVEL),undefined)
 ifneq ($(FLOW_LEVEL),$(BLOCK))
 $(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(setting))),$(eval undefine $(setting))))

@@ -205,8 +205,8 @@ REVISION_VIEWS_DIR := $(REVISION_BUILD)/$(BLOCK)/views
 revision-views: $(REVISION_FINAL_DB) $(REVISION_FINAL_GDS) views
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(REVISION_VARS) \
 	    -o $(REVISION_FINAL_DB) -o $(REVISION_FINAL_GDS) views
-	@grep -v '^#' $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(REVISION_VIEWS_DIR)/base_abstract.lef
-	@grep -v '^#' $(REVISION_VIEWS_DIR)/$(DESIGN_NAME).lef > $(REVISION_VIEWS_DIR)/revision_abstract.lef
+	@grep -v '^#' $(VIEWS_DIR)/$(VIEW_CELL).lef > $(REVISION_VIEWS_DIR)/base_abstract.lef
+	@grep -v '^#' $(REVISION_VIEWS_DIR)/$(VIEW_CELL).lef > $(REVISION_VIEWS_DIR)/revision_abstract.lef
 	@if cmp -s $(REVISION_VIEWS_DIR)/base_abstract.lef $(REVISION_VIEWS_DIR)/revision_abstract.lef; \
 	then echo "revision: the abstract equals the base's"; \
 	else echo "revision: the abstract differs from the base's" >&2; exit 1; fi

@@ -255,7 +255,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check that every signal pin touches its die edge.")
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="final DEF")
     parser.add_argument("--lef", type=Path, required=True, help="LEF abstract of the block")
-    parser.add_argument("--design", required=True, help="block name, the LEF macro")
+    parser.add_argument("--design", required=True, help="block name, the GDS top cell")
+    parser.add_argument("--macro", help="the LEF macro, if its views name it apart from the block")
     parser.add_argument("--gds", type=Path, help="merged GDS, checked for the DEF's pin shapes")
     parser.add_argument("--lyt", type=Path, help="KLayout technology file with the GDS layer map")
     parser.add_argument("--show", type=int, default=20, help="failures listed per check")
@@ -268,7 +269,7 @@ def main():
 
     try:
         units, die, def_pins = read_def(arguments.def_file)
-        lef_pins, blocked = read_lef(arguments.lef, units, arguments.design)
+        lef_pins, blocked = read_lef(arguments.lef, units, arguments.macro or arguments.design)
         gds_pins = None
         if arguments.gds:
             if not arguments.lyt:

@@ -88,6 +88,8 @@ def main():
     parser.add_argument("--derived-at", type=float, required=True,
                         help="the starting utilization in percent that the outline was derived at")
     parser.add_argument("--tolerance", type=float, default=0.5, help="percentage points above it")
+    parser.add_argument("--basis", default="the outline was derived at",
+                        help="what the starting utilization is, as the result line states it")
     args = parser.parse_args()
     try:
         frozen = [tuple(float(value) for value in pair.split(",")) for pair in args.outline]
@@ -173,7 +175,7 @@ def main():
     limit = args.derived_at + args.tolerance
     ok &= item(utilization <= limit, "utilization",
                f"{used:.1f} um2 over {core_area:.1f} um2 = {utilization:.2f} %, at most {limit:.1f} "
-               f"(the outline was derived at {args.derived_at:.1f})")
+               f"({args.basis} {args.derived_at:.1f})")
     finish(ok, f"{utilization:.2f} % of the L core in the frozen outline (at most {limit:.1f})")
 
 

@@ -56,6 +56,7 @@ step equivalence make equiv-place
 step early signoff run signoff/$block.toml --early $build/place/$block.def
 step unit_hstore tests/unit/hstore/run.sh 1
 step netlist_trace_cases tests/netlist_trace/run.sh
+step spare_cells_cases tests/spare_cells/run.sh
 
 if wait $function_pid; then
     passed=$((passed + 1))

@@ -93,7 +93,10 @@ def main():
     if misses:
         print(f"compare_views: FAIL, {len(misses)} figures exist on one side only")
         return 1
-    print(f"compare_views: {len(over)} differences over {arguments.limit:g} ps")
+    if over:
+        print(f"compare_views: FAIL, {len(over)} differences over {arguments.limit:g} ps")
+        return 1
+    print(f"compare_views: 0 differences over {arguments.limit:g} ps")
     return 0
 
 

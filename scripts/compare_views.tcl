@@ -4,7 +4,11 @@
 
 set side   $::env(COMPARE_SIDE)
 set corner $::env(COMPARE_CORNER)
+# The views' top cell, which a level may name apart from the netlist's
 set design $::env(DESIGN_NAME)
+if {[info exists ::env(VIEW_CELL)] && $::env(VIEW_CELL) ne ""} {
+  set design $::env(VIEW_CELL)
+}
 
 set_thread_count $::env(THREADS)
 read_lef $::env(TECH_LEF)

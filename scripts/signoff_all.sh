@@ -25,7 +25,7 @@ case "$verdict" in
 esac
 
 for key in xprop scan_shift slvt_share utilization rc_correlation slack_correlation scan_enable \
-           check-pin-edges check-flow-generic; do
+           spare_cells check-pin-edges check-flow-generic; do
     if make --no-print-directory "$prefix$key" > "$logs/$key.log" 2>&1; then
         echo "PASS $config $key"
     elif grep -q "^$key[[:space:]]" tb/pending 2>/dev/null; then

@@ -16,6 +16,9 @@ DESIGN_JSON     = $(BUILD_DIR)/bft_rev1/src/design.json
 
 TAPS          = 2
 
+# The views' top cell, which tells the derivative's layout from the block's
+VIEW_CELL     = bft_c
+
 MACROS        = fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
 
 # Layer and via RC of the block's fit, compared with the derivative's own

@@ -28,9 +28,10 @@ SCAN_BENCH         = tests/scan/tb_scan.sv
 SCAN_CHAIN_COUNT   = 8
 SLVT_LIMIT         = 35
 
-# The outline was derived at 53% starting utilization and frozen with the
-# RTL of release 1.0. Later netlists are held to it and may fill it less.
+# The outline is set by its area limit, and the netlist fills it to the
+# derivative's starting utilization, which the specification states.
 OUTLINE_UTILIZATION = 69
+UTILIZATION_BASIS   = stated starting utilization of the derivative
 FROZEN_OUTLINE      = 0,0 201.636,0 201.636,93.69 126.306,93.69 126.306,169.29 0,169.29
 
 # ---------------------------------------------------------------------------

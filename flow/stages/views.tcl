@@ -7,10 +7,31 @@
 source [file join [file dirname [info script]] load.tcl]
 read_db $::env(STAGE_INPUT)
 
-set design  $::env(DESIGN_NAME)
+set design  $::env(VIEW_CELL)
 set results $::env(RESULTS_DIR)
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
+
+# A level whose views name their top cell apart from the netlist's top
+# module renames it in each written file.
+proc rename_top {path patterns} {
+  if {$::env(VIEW_CELL) eq $::env(DESIGN_NAME)} {
+    return
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set count 0
+  foreach pattern $patterns {
+    incr count [regsub -all -line $pattern $text "\\1$::env(VIEW_CELL)\\2" text]
+  }
+  if {$count == 0} {
+    error "views: top cell $::env(DESIGN_NAME) not found in $path"
+  }
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
 
 proc microns {value} {
   global dbu
@@ -52,6 +73,7 @@ if {$::env(VIEW_CORNER) ne ""} {
   foreach {mode sdc} $::env(MODE_SDCS) {
     read_spef -corner ss_$mode $::env(VIEW_SPEF)
     write_sdc -mode $mode [file join $results ${design}_$mode.sdc]
+    rename_top [file join $results ${design}_$mode.sdc] [list "^(current_design )$::env(DESIGN_NAME)()\$"]
   }
 
   # -------------------------------------------------------------------------
@@ -80,6 +102,9 @@ if {$::env(VIEW_CORNER) ne ""} {
   puts "views: physical-only cells $physical_only"
   write_verilog -remove_cells $physical_only [file join $results $design.v]
   write_verilog -include_pwr_gnd [file join $results ${design}_physical.v]
+  foreach netlist [list $design.v ${design}_physical.v] {
+    rename_top [file join $results $netlist] [list "^(module )$::env(DESIGN_NAME)( \\()"]
+  }
 
   # -------------------------------------------------------------------------
   # Notes
@@ -121,6 +146,8 @@ back around it by that layer's wide-metal spacing."
 
   set lef [file join $results $design.lef]
   write_abstract_lef -bloat_occupied_layers $lef
+  rename_top $lef [list "^(MACRO )$::env(DESIGN_NAME)()\$" "^(  FOREIGN )$::env(DESIGN_NAME)( )" \
+                        "^(END )$::env(DESIGN_NAME)()\$"]
 
   # Die outline, without the closing point
   set outline [[$block getDieAreaPolygon] getPoints]
