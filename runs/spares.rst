@@ -262,3 +262,104 @@ left as it is, because it is an input of the frozen base.
 * The register distance is measured on cell centres, and the stage meets it
   on the first global placement. Registers move afterwards, and the guard is
   what holds the placed layout to it.
+
+9 Spare cells on the final layouts
+==================================
+
+The placement guard reads the spares on the placed database only, and a
+later repair could still resize or move one, the flops above all, since
+they may not be dont-touch. ``scripts/check_spare_cells.py`` compares every
+spare in the layout that the placement stage writes after the spare stage
+(``place/bft_spares.def``) with the final DEF. Every instance named
+``spare_*`` must be there with the same master, location, orientation and
+placement status, and the final DEF may hold no spare that the record
+lacks. One line is printed for every failing instance, up to 20 and then a
+count. A missing DEF, a COMPONENTS section that never ends or whose count
+differs from the one declared, a place that cannot be parsed and a record
+without spares all fail the check.
+
+The place is compared exactly. The spare stage fixes every spare (FIRM)
+before its own legalization and writes the record after it, and the
+legalizer and every later placement step leave fixed cells where they are.
+The DEF gives them as FIXED. No stage after the spare stage may move a
+spare, so no tolerance is allowed.
+
+``make spare_cells`` checks the block. A metal revision reconnects spares
+but never changes a master or a place, and its place stage is a link to
+the base's, so ``make revision-check-spare_cells`` holds metal revision 1
+to the base's record. ``make BLOCK=bft_c spare_cells`` checks the
+compact derivative against its own record. The check is one of the own
+checks that ``make signoff`` runs on each layout.
+
+9.1 Release 1.3
+---------------
+
+The script was run directly on the release build of 1.3 (made by
+``5f22a2d``), with the base's record against each final DEF. The following
+table gives the results.
+
+==========================================  =======  ======
+Final DEF                                   Spares   Result
+==========================================  =======  ======
+Base, ``bft/final/bft.def``                 1,196    PASS
+Metal revision 1, ``bft_rev1/bft/final``    1,196    PASS
+==========================================  =======  ======
+
+Both runs printed::
+
+    info masters AOI21x1_ASAP7_75t_L 92, BUFx2_ASAP7_75t_L 92, HB1xp67_ASAP7_75t_L 92, INVx1_ASAP7_75t_L 184, ...
+    spare_cells: PASS 1196 spares, masters and places as placed
+
+The record run of the same layouts passed in the same way. The DEFs of the
+release build's placement, tree, global route, detailed route, ECO and
+revision stages passed as well, so no stage changed a spare on the way. The
+three make targets were run on a scratch build folder holding links to the
+release build's record and final DEFs. The block and the revision printed
+the lines above, and the derivative failed on its missing record.
+
+9.2 Failing runs
+----------------
+
+Scratch copies of the released base's final DEF were made with one fault
+each, and one of the final DEF of metal revision 1. Every run failed with
+exit status 1, as the following table shows.
+
+==============================================  =====================================================
+Fault planted                                   Line printed
+==============================================  =====================================================
+``spare_0_flop`` resized to SDFHx2              ``master spare_0_flop SDFHx1_ASAP7_75t_L -> SDFHx2_ASAP7_75t_L``
+``spare_0_nand2_0`` moved east by one site      ``place spare_0_nand2_0 FIXED (11.988 93.420) N -> FIXED (12.042 93.420) N``
+``spare_2_inv_0`` turned from FS to N           ``place spare_2_inv_0 FIXED (11.232 130.950) FS -> FIXED (11.232 130.950) N``
+``spare_3_tie`` made PLACED                     ``place spare_3_tie FIXED (8.802 150.390) FS -> PLACED (8.802 150.390) FS``
+``spare_1_xor2_0`` deleted, count corrected     ``missing spare_1_xor2_0 (XOR2x1_ASAP7_75t_L, FIXED (12.906 109.890) FS)``
+``spare_add2_flop`` added                       ``added spare_add2_flop (SDFHx1_ASAP7_75t_L, FIXED (40.014 43.470) FS)``
+All 92 spare flops resized                      20 lines, then ``... 72 more faults``
+One spare deleted, count left                   ``final unreadable: ... COMPONENTS declares 219283, 219282 read``
+DEF cut inside COMPONENTS                       ``final unreadable: ... ends inside COMPONENTS``
+Final DEF missing                               ``final ... is missing``
+Floorplan DEF given as the record               ``no instance named spare_* in the record ...``
+Metal revision 1, ``spare_0_flop`` resized      ``master spare_0_flop SDFHx1_ASAP7_75t_L -> SDFHx2_ASAP7_75t_L``
+==============================================  =====================================================
+
+The resized flop printed::
+
+    FAIL master   spare_0_flop SDFHx1_ASAP7_75t_L -> SDFHx2_ASAP7_75t_L
+    spare_cells: FAIL 1196 spares: 1 master, 0 place, 0 missing, 0 added
+
+``make spare_cells`` on a scratch build folder whose final DEF was the
+resized copy printed the same lines and failed. The same faults are kept as
+a test on small hand-made layouts (``tests/spare_cells/run.sh``, inputs in
+``tests/cases/spare_cells/``), with eleven bad inputs and one good one, and
+all twelve end as expected. The landing checks run it. Run
+with a checker that always passes, eleven of the twelve cases failed.
+
+9.3 Open items
+--------------
+
+* The check reads the DEFs alone. The GDS is written from the final DEF and
+  is not read, and neither is the final netlist.
+* It holds the final layout to the record, not the record to the block's
+  settings. The placement guard checks the group's masters and counts on
+  the placed database.
+* Nothing in the flow keeps a spare flop at its master. A resize is now
+  caught on the finished layout, not prevented.

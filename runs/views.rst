@@ -603,3 +603,105 @@ models of the revision were not compared with its own extraction
 their budgets and the clock tree are the base's, and the base's and the
 revision's port timing in the sign-off differ by at most 1.4 ps
 (output setup at SS, 251.4 against 250.0 ps).
+
+9 Metal revision 1: views against the layout
+============================================
+
+The timing models of metal revision 1 in the release build of 1.3
+(``build/bft_rev1/bft/views/``) were compared with the revision's own final
+database and extraction (``build/bft_rev1/bft/final/``). The comparison ran
+in a worktree of 5f22a2d whose build folder is that release build, with the
+comparison scripts of commit 555b554, which have not changed since. The
+revision's final DEF and abstract, comment lines left out, carry the digests
+that ``block/bft/released.sha256`` records for metal revision 1, and the
+abstract, the three models and the three SPEF files match the folder's
+``MANIFEST.csv`` in size and checksum.
+
+The command was the sub-make that ``make revision-check-compare-views``
+starts, with the revision's final database, abstract and models marked old::
+
+    make BUILD_DIR=build/bft_rev1 PLATFORM_DIR=build/platform \
+        DESIGN_JSON=build/bft_rev1/src/design.json THREADS=4 COMPARE_THREADS=3 \
+        BACKEND_CPUS=11-13 -o build/bft_rev1/bft/final/bft.odb \
+        -o build/bft_rev1/bft/views/bft.lef -o build/bft_rev1/bft/views/bft_SS.lib \
+        -o build/bft_rev1/bft/views/bft_TT.lib -o build/bft_rev1/bft/views/bft_FF.lib \
+        compare-views
+
+``make revision-check-compare-views`` itself was not run. At 5f22a2d the
+revision's folder has no detailed-route or ECO stage, and the finish stage's
+stamp needs the ECO database, so its sub-make would route the base's global
+route again and write a new final database over the revision's. A dry run
+(``make -n``) listed the detailed-route, ECO, finish and views sessions ahead
+of the comparison. With the marks above, make ran only the six comparison
+sessions and ``compare_views.py``. A listing of the release build's files
+with sizes and dates, taken before and after, differed only in the new
+``views_compare`` folder.
+
+The base of 1.3 had not been compared either (section 8). Its models were
+compared in the same way, from the base's build folder, into a folder of
+their own (``COMPARE_DIR=build/bft_rev1/bft/views_compare/base``), so that
+the revision has a reference from the same build.
+
+Of the revision's 48 figures with a path, 37 differ by 0.0 ps, 8 by 0.1 ps,
+2 by 0.2 ps and 1 by 0.3 ps, and ``compare_views.py`` printed::
+
+    compare_views: 0 differences over 3 ps
+
+The other 18 are the scan outputs, which have no path in the functional mode
+on either side, and each model session warned that the eight scan outputs
+have no timing arc. The base of 1.3 gave the same counts.
+
+The table gives the largest difference, model less block, of each corner and
+kind of figure.
+
+======  ======================  ==========================  ======================
+Corner  Figure                  Metal revision 1 (ps)       Base of 1.3 (ps)
+======  ======================  ==========================  ======================
+SS      setup                   +0.0                        +0.0
+SS      hold                    +0.0                        +0.0
+SS      clock to output, late   +0.1                        +0.1
+SS      clock to output, early  -0.3                        -0.3
+TT      setup                   +0.1                        +0.1
+TT      hold                    +0.0                        +0.0
+TT      clock to output, late   +0.1                        +0.1
+TT      clock to output, early  -0.2                        -0.2
+FF      setup                   +0.0                        +0.0
+FF      hold                    +0.0                        +0.0
+FF      clock to output, late   +0.1                        +0.1
+FF      clock to output, early  -0.2                        -0.2
+======  ======================  ==========================  ======================
+
+The next table gives the revision's rows whose difference is 0.2 ps or more,
+with the difference of the same row in the base of 1.3 and in release 1.2
+(section 7, which lists only rows of 0.2 ps or more).
+
+======  ============  ========  ======================  ==========  ==========  ==================  ========  ===========
+Corner  Port group    Clock     Figure                  Model (ps)  Block (ps)  Model - block (ps)  Base 1.3  Release 1.2
+======  ============  ========  ======================  ==========  ==========  ==================  ========  ===========
+SS      core_outputs  clk_core  clock to output, early  424.6       424.9       -0.3                -0.3      -0.3
+TT      core_outputs  clk_core  clock to output, early  317.0       317.2       -0.2                -0.2      -0.2
+FF      core_outputs  clk_core  clock to output, early  255.3       255.5       -0.2                -0.2      under 0.2
+======  ============  ========  ======================  ==========  ==========  ==================  ========  ===========
+
+The largest difference, 0.3 ps, is again on a clock-to-output figure, for
+the reason given in section 3. It is within the 3 ps limit of
+``compare_views.py`` and equals the largest of sections 5 to 7. Release 1.2
+also had SS ``register_out`` clock to output, late, at +0.2 ps, which is
++0.1 ps in the revision. The revision's figures differ from the base's by at
+most 0.1 ps, on four rows of the model side or the block side. The block side
+of the revision reaches 103 register endpoints from ``core_inputs`` against
+102 in the base, and which endpoint was added was not traced.
+
+These were left out or stay weak.
+
+* As in the earlier sections, the comparison holds at the one operating
+  point of section 3. The models' tables at other slews and loads, the reset
+  inputs, paths across clocks and the shift mode were not compared.
+* ``compare_views.py`` prints a difference over its limit but still exits
+  with 0. Given a copy of the revision's tables with one model figure raised
+  by 5 ps, it printed ``1 differences over 3 ps`` and exited 0, so the limit
+  is read from its output and does not stop make. A figure present on one
+  side only does fail it (exit 1).
+* The revision's model timing was compared only with the revision's own
+  extraction of the flow. The sign-off extraction and the derivative's views
+  were not part of this run.
