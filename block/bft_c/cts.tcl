@@ -23,6 +23,9 @@ set clock_trunk(clk_reg)    {{0.04 0.843}}
 
 set clock_trunk_buffer      BUFx24_ASAP7_75t_L
 
+# Every trunk point must also keep out of the macros' halos.
+set clock_trunk_clear_of_halos 1
+
 # ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------

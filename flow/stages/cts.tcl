@@ -110,16 +110,22 @@ set die    [$block getDieArea]
 set width  [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 
-# A trunk point inside a macro or its halo would be legalized onto the
-# macro's edge, so such a point is an error of the block's settings.
-proc macro_at {x y} {
+# A trunk point inside a macro would be legalized onto the macro's edge, so
+# such a point is an error of the block's settings. One inside a halo is an
+# error where the block's settings ask for it (clock_trunk_clear_of_halos),
+# and otherwise printed.
+if {![info exists clock_trunk_clear_of_halos]} {
+  set clock_trunk_clear_of_halos 0
+}
+
+proc macro_at {x y with_halo} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set box  [$inst getBBox]
-    set halo [$inst getHalo]
+    set halo [expr {$with_halo ? [$inst getHalo] : "NULL"}]
     set x1 [$box xMin]
     set y1 [$box yMin]
     set x2 [$box xMax]
@@ -140,10 +146,19 @@ proc macro_at {x y} {
 foreach clock [lsort [array names clock_trunk]] {
   foreach point $clock_trunk($clock) {
     lassign $point share_x share_y
-    set macro [macro_at [expr {$share_x * $width}] [expr {$share_y * $height}]]
+    set x [expr {$share_x * $width}]
+    set y [expr {$share_y * $height}]
+    set macro [macro_at $x $y 0]
     if {$macro ne ""} {
-      error [format "cts: %s trunk point {%s} at %.2f %.2f um lies in macro %s or its halo" \
-               $clock $point [expr {$share_x * $width}] [expr {$share_y * $height}] $macro]
+      error [format "cts: %s trunk point {%s} at %.2f %.2f um lies in macro %s" $clock $point $x $y $macro]
+    }
+    set macro [macro_at $x $y 1]
+    if {$macro ne "" && $clock_trunk_clear_of_halos} {
+      error [format "cts: %s trunk point {%s} at %.2f %.2f um lies in the halo of macro %s" \
+               $clock $point $x $y $macro]
+    } elseif {$macro ne ""} {
+      puts [format "cts: %s trunk point {%s} at %.2f %.2f um lies in the halo of macro %s" \
+              $clock $point $x $y $macro]
     }
   }
 }
