@@ -209,7 +209,7 @@ FLOORPLAN_PICTURE := $(FINAL_DIR)/floorplan.png
 $(FLOORPLAN_PICTURE): $(FINAL_DB) scripts/floorplan_picture.py
 	env QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/floorplan_picture.py \
 	    --def $(FINAL_DIR)/$(DESIGN_NAME).def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-	    --out $@ --width 1000 --title "$(DESIGN_NAME) floorplan, final layout" \
+	    --out $@ --width 1000 --title "$(VIEW_CELL) floorplan, final layout" \
 	    > $(FINAL_DIR)/floorplan.log 2>&1 || { tail -20 $(FINAL_DIR)/floorplan.log >&2; exit 1; }
 	@head -1 $(FINAL_DIR)/floorplan.log
 
