@@ -1,6 +1,20 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -33,17 +33,21 @@
+@@ -24,6 +24,13 @@
+ flops are clocked a delta cycle later, and the register port then executes a
+ request with the previous address.
+ 
++During an ``HDATA`` read, and during an ``ID`` read that serves as its
++reference, ``clk_reg`` leaves its 5.0 ns grid at the falling edge after the
++take. It then rises in the middle of every ``clk_core`` cycle until
++``reg_ack`` rises, and returns to the grid at the next grid edge that leaves a
++full low phase. The acknowledge level is then sampled once per core cycle, so
++``reg_ack`` rises exactly two core cycles after it (section 3.1).
++
+ The testbench contains these parts:
+ 
+ * a register host that runs the four-phase handshake and holds the request
+@@ -33,17 +40,22 @@
  * a sample source for the four chains with start offsets, random gaps, a skew
    cap, a stop word per chain, a pause of all four chains and random words
    after a field,
@@ -15,8 +29,9 @@
    sixth edge of the domain's clock after the reset falls to the second after
    it rises,
  * a check that ``reg_ack`` never rises without a request held,
-+* a timer of every register read that no reset meets, which holds each
-+  ``HDATA`` read to the bound of the interface (section 3.1),
++* a timer of every register read that no reset meets, and a count of the
++  core cycles from each ``HDATA`` read's execution to its acknowledge level,
++  which hold the read to the bounds of the interface (section 3.1),
  * a watchdog of 250 us of simulated time.
  
  The block's tap count is read from ``ID`` at the start of each run, and the
@@ -26,7 +41,7 @@
  
  2 Cases
  =======
-@@ -134,6 +138,41 @@
+@@ -134,6 +146,41 @@
       - full-scale rank-one channel at scale 0 with ``SCALE`` rewritten during the field; its stored entries at the clip value; the zero matrix; rank one again with back-pressure; a winner at the last rank of the sorter
       - R1
  
@@ -47,7 +62,7 @@
 +     - Checks
 +     - Covers
 +   * - every run
-+     - ``ID`` reads 0xBF70001T; every ``HDATA`` read that no reset meets is acknowledged at most one ``clk_reg`` period later than the slowest read of another register, which is what 5 ``clk_core`` cycles allow at 1 GHz
++     - ``ID`` reads 0xBF70001T; every ``HDATA`` read that no reset meets raises its acknowledge level 4 to 6 ``clk_core`` cycles after the cycle in which it executes (4 with the store free, 6 in the worst case), counted from ``reg_ack`` under the register clock burst; the execution cycle is placed one core cycle before the level of an ``ID`` read (any other access), and every ``ID`` read must place it alike; a run that reads ``HDATA`` must show the free-store count of 4, and prints its counts of 4, 5 and 6; each ``HDATA`` read is also acknowledged at most 5 ``clk_core`` periods after the slowest ``ID`` read timed the same way. The worst case needs a matrix write and an SVD read in successive cycles, which no run produces
 +     - sections 6.2, 7
 +   * - workload
 +     - one ``HDATA`` read in each subfield: the first sixteen read the pair being written and find, from its old and new entries, the time after the subfield's last word at which a read meets the matrix write, and the other sixteen read pair 0 within five core cycles from just before that time, so that some wait for the write and some execute just after it; then reads without a pause during the refinement; every entry of a written pair compared with the model; ``DONE`` set after the packet
@@ -91,7 +106,47 @@
    // case storage
    localparam int SLOTS       = 4;
    localparam int MAX_WORDS   = 4608;
-@@ -450,7 +454,7 @@
+@@ -185,10 +189,36 @@
+     forever #(SAMPLE_PERIOD / 2.0) clk_sample = ~clk_sample;
+   end
+ 
++  // The register clock keeps a 5 ns grid. For a timed read it leaves the grid
++  // at the falling edge after the take and rises at every falling core edge
++  // until reg_ack rises (see the acknowledge timer below), then waits for the
++  // next grid edge that leaves a full low phase.
++  realtime reg_next;
++  realtime reg_rise_time;
++  realtime last_reg_edge;
++  bit      burst_armed;
++  bit      burst_on;
++
+   initial begin
+-    clk_reg = 1'b0;
+-    #1.731;
+-    forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
++    clk_reg  = 1'b0;
++    reg_next = 1.731 + REG_PERIOD / 2.0;
++    forever begin
++      #(reg_next - $realtime);
++      clk_reg       = 1'b1;
++      reg_rise_time = $realtime;
++      last_reg_edge = $realtime;
++      reg_next      = reg_next + REG_PERIOD;
++      #(REG_PERIOD / 2.0);
++      clk_reg = 1'b0;
++      if (burst_armed) begin
++        burst_armed = 1'b0;
++        burst_on    = 1'b1;
++        ack_burst();
++        burst_on = 1'b0;
++        while (reg_next < $realtime + REG_PERIOD / 2.0)
++          reg_next = reg_next + REG_PERIOD;
++      end
++    end
+   end
+ 
+   task automatic core_cycles(input int count);
+@@ -450,7 +480,7 @@
      tap_centre = (taps - 1) / 2;
      tap_last   = taps - 1 - tap_centre;
      check(id[31:4] == ID_BASE[31:4] && taps >= 2 && taps <= 8,
@@ -100,7 +155,7 @@
      $display("[%0t] ID 0x%08h: TAPS %0d, tap offsets %0d to %0d", $time, id, taps, -tap_centre, tap_last);
    endtask
  
-@@ -593,6 +597,71 @@
+@@ -593,6 +623,195 @@
    endtask
  
    // =========================================================================
@@ -116,7 +171,9 @@
 +  bit      take_hdata;
 +  bit      take_reset;
 +  bit      take_timed;
++  bit      take_burst;
 +  realtime plain_latency;
++  realtime burst_plain_latency;
 +  realtime hdata_latency;
 +  int      hdata_timed;
 +  int      hdata_untimed;
@@ -127,12 +184,19 @@
 +  // slowest other read plus the register periods that those core cycles can
 +  // cross, which is one register period at 1 GHz. The port statement adds a
 +  // register period for a synchronizer that resolves late, which no
-+  // simulation shows.
-+  task automatic hdata_check(input realtime latency);
++  // simulation shows. A read whose acknowledge was timed by a register clock
++  // burst is held to the burst-timed reference reads plus the core cycles
++  // alone, since the clock then samples the level in every core cycle.
++  task automatic hdata_check(input realtime latency, input bit burst);
 +    realtime allowed;
-+    allowed = plain_latency + $ceil(HDATA_CYCLES * core_period / REG_PERIOD - 0.0001) * REG_PERIOD;
++    realtime reference;
++    reference = burst ? burst_plain_latency : plain_latency;
++    if (burst)
++      allowed = reference + HDATA_CYCLES * core_period;
++    else
++      allowed = reference + $ceil(HDATA_CYCLES * core_period / REG_PERIOD - 0.0001) * REG_PERIOD;
 +    checks++;
-+    if (plain_latency == 0)
++    if (reference == 0)
 +      fail("HDATA read timed before any other read");
 +    else if (latency > allowed + 0.001)
 +      fail($sformatf("HDATA read acknowledged %0.1f ns after it was taken, bound %0.1f ns (%0d core cycles)",
@@ -153,15 +217,19 @@
 +      take_reset = reg_zone || !rst_reg_n || !rst_core_n;
 +    end else if (reg_req === 1'b1 && take_seen && !take_timed && reg_ack === 1'b1) begin
 +      take_timed = 1'b1;
++      take_burst = burst_take_time > take_time - 0.01 && burst_take_time < take_time + 0.01;
 +      if (take_reset) begin
 +        if (take_hdata)
 +          hdata_untimed++;
 +      end else if (take_hdata) begin
 +        hdata_timed++;
-+        hdata_check($realtime - REG_PERIOD / 2.0 - take_time);
++        hdata_check(reg_rise_time - take_time, take_burst);
++      end else if (take_read && take_burst) begin
++        if (reg_rise_time - take_time > burst_plain_latency)
++          burst_plain_latency = reg_rise_time - take_time;
 +      end else if (take_read) begin
-+        if ($realtime - REG_PERIOD / 2.0 - take_time > plain_latency)
-+          plain_latency = $realtime - REG_PERIOD / 2.0 - take_time;
++        if (reg_rise_time - take_time > plain_latency)
++          plain_latency = reg_rise_time - take_time;
 +      end
 +    end else if (reg_req === 1'b0) begin
 +      take_seen = 1'b0;
@@ -169,10 +237,121 @@
 +  end
 +
 +  // =========================================================================
++  // HDATA acknowledge in core cycles
++  // =========================================================================
++
++  // The acknowledge level crosses to the register clock on two of its edges,
++  // so a 5 ns grid cannot show the core cycle in which it rises. An HDATA
++  // read, and an ID read as the reference, are therefore timed with a burst
++  // of the register clock that rises in the middle of every core cycle from
++  // the execution on, and reg_ack then rises exactly two core cycles after
++  // the level. The execution cycle is placed one core cycle before the level
++  // of the ID read, the interface's figure for any other access.
++  localparam int HDATA_FREE_CYCLES = 4;
++  localparam int HDATA_EXEC_CYCLES = 6;
++  localparam int BURST_EDGES       = 40;
++
++  int      core_edges;
++  bit      burst_seen;
++  bit      burst_hdata;
++  int      burst_take;
++  realtime burst_take_time;
++  int      exec_edges;
++  bit      exec_known;
++  int      hdata_counted;
++  int      hdata_uncounted;
++  int      hdata_cycles_worst;
++  int      hdata_cycles_best;
++  int      hdata_cycles_count [HDATA_FREE_CYCLES:HDATA_EXEC_CYCLES];
++
++  always @(posedge clk_core)
++    core_edges++;
++
++  // take: the first edge with reg_req high and reg_ack low
++  always @(posedge clk_reg) begin
++    if (reg_req !== 1'b1) begin
++      burst_seen = 1'b0;
++    end else if (!burst_seen && !burst_on && reg_ack === 1'b0) begin
++      burst_seen = 1'b1;
++      if (reg_we === 1'b0 && (reg_addr[11:2] == ADDR_HDATA[11:2] || reg_addr[11:2] == ADDR_ID[11:2])) begin
++        if (rst_reg_n && rst_core_n && !reg_zone) begin
++          burst_armed     = 1'b1;
++          burst_hdata     = reg_addr[11:2] == ADDR_HDATA[11:2];
++          burst_take      = core_edges;
++          burst_take_time = $realtime;
++        end else if (reg_addr[11:2] == ADDR_HDATA[11:2]) begin
++          hdata_uncounted++;
++        end
++      end
++    end
++  end
++
++  task automatic ack_burst();
++    int  edges;
++    int  level;
++    int  cycles;
++    bit  acked;
++    bit  reset_met;
++    acked     = 1'b0;
++    reset_met = 1'b0;
++    edges     = 0;
++    repeat (BURST_EDGES) begin
++      @(negedge clk_core);
++      if (!rst_reg_n || !rst_core_n) begin
++        reset_met = 1'b1;
++        break;
++      end
++      clk_reg       = 1'b1;
++      reg_rise_time = $realtime;
++      edges         = core_edges - burst_take;
++      #(core_period / 4.0);
++      clk_reg = 1'b0;
++      if (reg_ack === 1'b1) begin
++        acked = 1'b1;
++        break;
++      end
++    end
++
++    // core edges from the take to the one that raised the level
++    level = edges - 2;
++    if (reset_met) begin
++      if (burst_hdata)
++        hdata_uncounted++;
++    end else if (!acked) begin
++      fail($sformatf("%s read: no reg_ack within %0d core cycles of its take",
++                     burst_hdata ? "HDATA" : "ID", edges));
++    end else if (!burst_hdata) begin
++      if (!exec_known)
++        exec_edges = level - 1;
++      exec_known = 1'b1;
++      check(level - 1 == exec_edges,
++            $sformatf("ID read: acknowledge level %0d core edges after the take, %0d before", level, exec_edges + 1));
++    end else begin
++      hdata_counted++;
++      cycles = level - exec_edges;
++      checks++;
++      if (!exec_known)
++        fail("HDATA read timed in core cycles before any ID read");
++      else if (cycles > HDATA_EXEC_CYCLES)
++        fail($sformatf("HDATA read: acknowledge level %0d core cycles after execution, bound %0d",
++                       cycles, HDATA_EXEC_CYCLES));
++      else if (cycles < HDATA_FREE_CYCLES)
++        fail($sformatf("HDATA read: acknowledge level %0d core cycles after execution, %0d with the store free",
++                       cycles, HDATA_FREE_CYCLES));
++      else
++        hdata_cycles_count[cycles]++;
++      if (cycles > hdata_cycles_worst)
++        hdata_cycles_worst = cycles;
++      if (hdata_cycles_best == 0 || cycles < hdata_cycles_best)
++        hdata_cycles_best = cycles;
++    end
++  endtask
++
++  // =========================================================================
    // Synchronizer report
    // =========================================================================
  
-@@ -777,9 +846,14 @@
+@@ -777,9 +996,13 @@
    localparam int READY_ON     = 0;
    localparam int READY_OFF    = 1;
    localparam int READY_RANDOM = 2;
@@ -183,19 +362,15 @@
 +  int     ready_limit;
 +  realtime last_beat_time;
 +  realtime last_core_edge;
-+  realtime last_reg_edge;
    logic [64*BEATS-1:0] packet_q [$];
    realtime packet_time_q [$];
    logic [63:0] beat_buffer [BEATS];
-@@ -791,11 +865,18 @@
+@@ -791,11 +1014,15 @@
    logic   held_last;
    logic [63:0] held_data;
  
 +  always @(posedge clk_core)
 +    last_core_edge = $realtime;
-+
-+  always @(posedge clk_reg)
-+    last_reg_edge = $realtime;
 +
    always @(posedge clk_core) begin
      #(CORE_INPUT);
@@ -206,7 +381,7 @@
        default:   res_ready = ($urandom_range(999) < ready_permille);
      endcase
    end
-@@ -823,6 +904,7 @@
+@@ -823,6 +1050,7 @@
            packet[64 * b +: 64] = beat_buffer[b];
          packet_q.push_back(packet);
          packet_time_q.push_back($realtime + core_period / 2.0);
@@ -214,7 +389,7 @@
          beat_count = 0;
        end else if (beat_count >= BEATS) begin
          beat_count = 0;
-@@ -946,6 +1028,456 @@
+@@ -946,6 +1174,456 @@
    endtask
  
    // =========================================================================
@@ -671,7 +846,7 @@
    // Run: workload
    // =========================================================================
  
-@@ -965,8 +1497,17 @@
+@@ -965,8 +1643,17 @@
      stream_plain();
      stream_tail_forever = 1'b1;
      field_end_capture   = 0;
@@ -689,7 +864,7 @@
  
      // first core edge after the last field word entered its input register
      wait (field_end_capture > 0);
-@@ -975,6 +1516,8 @@
+@@ -975,6 +1662,8 @@
      start_edge = $realtime;
  
      take_packet(packet, got, accept_edge, PACKET_WAIT);
@@ -698,7 +873,7 @@
      stream_tail_end = 1'b1;
      wait (!stream_busy);
      checks++;
-@@ -993,7 +1536,7 @@
+@@ -993,7 +1682,7 @@
      $display("FIGURE sample_overflows %0d", total);
      check(total == 0, $sformatf("workload: %0d sample words dropped (OVERFLOWS 0x%08h)", total, overflows));
      counters_expect(1, 0, 0, "workload");
@@ -707,7 +882,7 @@
    endtask
  
    // =========================================================================
-@@ -1113,6 +1656,7 @@
+@@ -1113,6 +1802,7 @@
      status_read(status);
      check(status[REFUSED] === 1'b1 && status[FIELD_ACTIVE] === 1'b0,
            $sformatf("STATUS 0x%08h after refused reports", status));
@@ -715,7 +890,7 @@
  
      // a field aborted by the next report
      report(20, 4);
-@@ -1125,6 +1669,7 @@
+@@ -1125,6 +1815,7 @@
      status_read(status);
      check(status[ABORTED] === 1'b1 && status[FIELD_ACTIVE] === 1'b1,
            $sformatf("STATUS 0x%08h after a report during a field", status));
@@ -723,7 +898,7 @@
  
      // counters clear on any write, sticky bits on writing 1
      reg_write(ADDR_FIELDS, 32'h1234_5678);
-@@ -1149,9 +1694,19 @@
+@@ -1149,9 +1840,19 @@
      field(0);
      expect_packet(0, "field A, random res_ready");
      counters_expect(1, 0, 1, "field A");
@@ -744,7 +919,7 @@
      // stored matrices
      pairs = case_pairs[0];
      for (int p = 0; p < pairs; p++)
-@@ -1244,6 +1799,7 @@
+@@ -1244,6 +1945,7 @@
      check(status[OVERFLOW] === 1'b1 && status[ABORTED] === 1'b1 && status[FIELD_ACTIVE] === 1'b0,
            $sformatf("STATUS 0x%08h after an overflow during a field", status));
      expect_no_packet(3000, "field aborted by an overflow");
@@ -752,7 +927,7 @@
      reg_expect(ADDR_ABORTS, 2, "ABORTS after an overflow during a field");
      note("OVERFLOWS count, saturation and abort");
  
-@@ -1255,10 +1811,12 @@
+@@ -1255,10 +1957,12 @@
      field_and_packet(2, "small field after the overflow");
      reg_expect(ADDR_OVERFLOWS, 0, "OVERFLOWS after the last field");
      counters_expect(4, 0, 2, "end of run");
@@ -765,7 +940,7 @@
      dropped = 0;
      foreach (batches[b]) begin
        drop_batch(batches[b]);
-@@ -1448,6 +2006,8 @@
+@@ -1448,6 +2152,8 @@
      field_and_packet(2, "field after a packet cut by rst_core_n");
      counters_expect(1, 0, 0, "end of run");
      reg_expect(ADDR_OVERFLOWS, 0, "OVERFLOWS at the end");
@@ -774,7 +949,7 @@
    endtask
  
    task automatic run_reset_sample();
-@@ -1529,6 +2089,8 @@
+@@ -1529,6 +2235,8 @@
      field_and_packet(2, "field after rst_sample_n");
      counters_expect(5, 0, 2, "end of run");
      reg_expect(ADDR_OVERFLOWS, 0, "OVERFLOWS at the end");
@@ -783,7 +958,7 @@
    endtask
  
    task automatic run_reset_reg();
-@@ -1613,7 +2175,11 @@
+@@ -1613,7 +2321,11 @@
      reg_expect(ADDR_SNR, case_snr[1], "SNR at the end");
      reg_expect(ADDR_HADDR, 12'h5A3, "HADDR at the end");
      reg_expect(ADDR_OVERFLOWS, 0, "OVERFLOWS at the end");
@@ -796,7 +971,7 @@
    endtask
  
    // =========================================================================
-@@ -2044,6 +2610,11 @@
+@@ -2044,6 +2756,11 @@
      counters_expect(8, (tap_centre > 0) ? 4 : 3, 2, "malformed reports during a field");
      reg_expect(ADDR_OVERFLOWS, 0, "OVERFLOWS at the end");
      note("malformed reports during a field are refused and the field goes on");
@@ -808,7 +983,7 @@
    endtask
  
    // =========================================================================
-@@ -2263,6 +2834,18 @@
+@@ -2263,6 +2980,35 @@
      run_done = 1'b0;
      ready_mode = READY_ON;
      ready_permille = 500;
@@ -820,6 +995,23 @@
 +    hdata_reader_done = 1'b1;
 +    take_seen = 1'b0;
 +    take_timed = 1'b0;
++    take_burst = 1'b0;
++    burst_armed = 1'b0;
++    burst_on = 1'b0;
++    burst_seen = 1'b0;
++    burst_hdata = 1'b0;
++    burst_take = 0;
++    burst_take_time = -1.0;
++    core_edges = 0;
++    exec_edges = 0;
++    exec_known = 1'b0;
++    hdata_counted = 0;
++    hdata_uncounted = 0;
++    hdata_cycles_worst = 0;
++    hdata_cycles_best = 0;
++    foreach (hdata_cycles_count[i])
++      hdata_cycles_count[i] = 0;
++    burst_plain_latency = 0;
 +    plain_latency = 0;
 +    hdata_latency = 0;
 +    hdata_timed = 0;
@@ -827,12 +1019,25 @@
      beat_count = 0;
      beats_accepted = 0;
      truncated_count = 0;
-@@ -2288,6 +2871,8 @@
+@@ -2288,6 +3034,21 @@
      wait (run_done);
  
      core_cycles(20);
 +    $display("[%0t] run %s: %0d HDATA reads timed, longest %0.1f ns, %0d across a reset; longest other read %0.1f ns",
 +             $time, test_name, hdata_timed, hdata_latency, hdata_untimed, plain_latency);
++    $display("[%0t] run %s: %0d HDATA reads counted in core cycles, acknowledge level %0d to %0d cycles after execution (bound %0d), %0d across a reset; execution %0d core edges after the take",
++             $time, test_name, hdata_counted, hdata_cycles_best, hdata_cycles_worst, HDATA_EXEC_CYCLES,
++             hdata_uncounted, exec_edges);
++    $display("[%0t] run %s: HDATA reads with the level after 4, 5 and 6 core cycles: %0d, %0d, %0d",
++             $time, test_name, hdata_cycles_count[4], hdata_cycles_count[5], hdata_cycles_count[6]);
++
++    // Most reads find the store free, so a run that reads HDATA must show the
++    // free-store figure. The worst case needs a matrix write and an SVD read
++    // in two successive cycles, which the runs do not produce.
++    if (hdata_counted > 0)
++      check(hdata_cycles_best == HDATA_FREE_CYCLES,
++            $sformatf("run %s: shortest HDATA acknowledge level %0d core cycles after execution, %0d with the store free",
++                      test_name, hdata_cycles_best, HDATA_FREE_CYCLES));
      $display("[%0t] run %s: %0d checks, %0d failed", $time, test_name, checks, errors);
      if (errors == 0)
        $display("BENCH PASS");
