@@ -33,6 +33,8 @@ set supply_layers        {M8 M9}
 set notch_size           {}
 set die_area_limit       {}
 set clock_core_share     0.5
+set utilization_basis    "the outline was derived at"
+set placed_regions       {}
 if {[info exists ::env(CHECK_TARGETS)] && $::env(CHECK_TARGETS) ne ""} {
   source $::env(CHECK_TARGETS)
 }
@@ -143,8 +145,8 @@ if {$placed} {
           INFO utilization $utilization $spare_area]
 } else {
   result [expr {$utilization <= $target_utilization + $utilization_margin}] utilization \
-    [format "%.2f %% of the L core at the floorplan, at most %.1f (the outline was derived at %.1f)" \
-       $utilization [expr {$target_utilization + $utilization_margin}] $target_utilization]
+    [format "%.2f %% of the L core at the floorplan, at most %.1f (%s %.1f)" \
+       $utilization [expr {$target_utilization + $utilization_margin}] $utilization_basis $target_utilization]
 }
 
 # ---------------------------------------------------------------------------
@@ -717,33 +719,40 @@ foreach inst $macros {
     set stack_top [expr {max($stack_top, [um [[$inst getBBox] yMax]])}]
   }
 }
+# Regions as lists of boxes; a level with its own plan gives them in um
 set regions [list \
-  matrix_store     [list 0 0 [expr {0.5 * $W}] $stack_top] \
-  svd              [list 0 $stack_top [expr {0.45 * $W}] [expr {0.8 * $H}]] \
-  west_band        [list 0 [expr {0.8 * $H}] [expr {0.45 * $W}] $H] \
-  correlator_south [list [expr {0.5 * $W}] 0 $W $notch_y] \
-  correlator_north [list [expr {0.45 * $W}] $notch_y $notch_x $H]]
+  matrix_store     [list [list 0 0 [expr {0.5 * $W}] $stack_top]] \
+  svd              [list [list 0 $stack_top [expr {0.45 * $W}] [expr {0.8 * $H}]]] \
+  west_band        [list [list 0 [expr {0.8 * $H}] [expr {0.45 * $W}] $H]] \
+  correlator_south [list [list [expr {0.5 * $W}] 0 $W $notch_y]] \
+  correlator_north [list [list [expr {0.45 * $W}] $notch_y $notch_x $H]]]
+if {[llength $placed_regions] > 0} {
+  set regions $placed_regions
+}
 set densities {}
 set dense 0
-foreach {name box} $regions {
-  lassign $box x1 y1 x2 y2
+foreach {name boxes} $regions {
   set cells 0.0
-  set blocked 0.0
-  foreach inst [$block getInsts] {
-    set inst_box [$inst getBBox]
-    set cx [um [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]]
-    set cy [um [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]]
-    if {$cx < $x1 || $cx >= $x2 || $cy < $y1 || $cy >= $y2} {
-      continue
-    }
-    set area [expr {[um [$inst_box dx]] * [um [$inst_box dy]]}]
-    if {[[$inst getMaster] isBlock]} {
-      set blocked [expr {$blocked + $area}]
-    } else {
-      set cells [expr {$cells + $area}]
+  set free 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set free [expr {$free + ($x2 - $x1) * ($y2 - $y1)}]
+    foreach inst [$block getInsts] {
+      set inst_box [$inst getBBox]
+      set cx [um [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]]
+      set cy [um [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]]
+      if {$cx < $x1 || $cx >= $x2 || $cy < $y1 || $cy >= $y2} {
+        continue
+      }
+      set area [expr {[um [$inst_box dx]] * [um [$inst_box dy]]}]
+      if {[[$inst getMaster] isBlock]} {
+        set free [expr {$free - $area}]
+      } else {
+        set cells [expr {$cells + $area}]
+      }
     }
   }
-  set density [expr {$cells / (($x2 - $x1) * ($y2 - $y1) - $blocked)}]
+  set density [expr {$cells / $free}]
   if {$density > $region_density_limit} {
     incr dense
   }
