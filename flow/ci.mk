@@ -63,6 +63,10 @@ SIGNOFF_LAYOUT ?= finish
 SIGNOFF_REVISIONS ?= $(if $(wildcard eco/$(REVISION)/*.patch),$(REVISION))
 SIGNOFF_LEVELS    ?=
 
+.PHONY: print-signoff-levels
+print-signoff-levels:
+	@echo $(filter-out $(BLOCK),$(SIGNOFF_LEVELS))
+
 .PHONY: signoff signoff-level
 signoff-level:
 	$(MAKE) $(SIGNOFF_LAYOUT) views

@@ -55,6 +55,13 @@ step floorplan_targets make check-floorplan
 step equivalence make equiv-place
 step early signoff run signoff/$block.toml --early $build/place/$block.def
 step unit_hstore tests/unit/hstore/run.sh 1
+
+# Each further level through placement, with its own guards and targets
+for level in $(make --no-print-directory -s print-signoff-levels); do
+    step place_$level make BLOCK=$level place
+    step place_guards_$level make BLOCK=$level place-guards
+    step floorplan_targets_$level make BLOCK=$level check-floorplan
+done
 step netlist_trace_cases tests/netlist_trace/run.sh
 step spare_cells_cases tests/spare_cells/run.sh
 
