@@ -285,3 +285,59 @@ layouts passing (*Release 1.3*, section 1); the figures below come from it.
      - The plan connected the nets and then routed again. On this block, edits made outside the incremental session had left two opens at far loads, and so had destroying split nets' wires first (*ECO stage, cells added and resized after routing*, section 2). The patch adds loads to buffered nets with many loads and cuts the data nets of two read data registers.
      - The revision stage follows the ECO stage's procedure. It opens the incremental global route, makes every connection inside it, destroys wires only on nets whose pins changed, stops on the router's check, and leaves the layout to the sign-off's ``lvs``.
      - The router's check in the revision log, 0 routing and 0 antenna violations in the record run, with 61 nets changed (59 of the patch, 2 neighbours) and the supply nets unchanged. The ``routing`` (6 of 6) and ``lvs`` (7 of 7) checks and ``frozen`` (6 of 6, ``nets_rerouted`` 61 against 65) of ``bft_rev1`` in the record run.
+
+6 Review of the compact derivative
+==================================
+
+The plan for the compact derivative of release 1.4 was reviewed against the
+requirements and the release 1.3 records before the change. The table lists
+the five failing cases found and where each now stands. The derivative is
+specified in *Beamforming training solver (bft): block specification*,
+section 12, and the released digests, the per-level set-up and the steps of
+a new level in *Block flow on ASAP7*, sections 5.1, 12 and 13. Figures of
+the derivative come from its layout, attempt 2 in *Layout runs of the
+compact derivative*, section 3, unless a row names another run. What rests
+on ``make signoff`` over all three layouts is marked open, since that run
+had not ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - The plan kept every target of the block, but the block's formula gives (11,531 + 127 + 115 + 7,277) / 27,643 um2 = 68.9% starting utilization in the derivative's outline. The block's 53% needs about 35,950 um2 of core, the block's own.
+     - The derivative's starting utilization is about 69% by design, because the smaller outline is the purpose of the release. The block keeps 53%. The specification states the derivative's figure, and the utilization guard holds it at 69.5% or less (``OUTLINE_UTILIZATION`` 69 in ``block/bft_c/checks.mk``).
+     - The ``utilization`` check on the layout after the spare stage: 19,055.2 um2 over 27,643.5 um2 = 68.93%, at most 69.5. The floorplan check on its floorplan: 68.48%. The outline table of the specification, section 12.2.
+   * - D2
+     - high
+     - Above the store and west of the notch the rows fall from about 13,650 to 8,700 um2, while about 8,500 um2 of cells were planned there (SVD, the rx2 and rx3 lanes, capacity, result, registers and vector store), 97% before repair against 31% under the notch. The SVD would spill round the inner corner into the rx2 and rx3 clusters.
+     - Regions are sized from each unit's measured cell area at one density before layout. The store's pin channels count as SVD rows. Every FIFO and the whole correlator, with the tap select, sorter, control and capacity unit, go under the notch. The floorplan stage stops when a region's density exceeds 0.66. No placement constraint holds a unit in its region, and the placer put the sorter and the capacity unit above the store and part of the SVD under the notch, with each region still within its density.
+     - The floorplan guard: SVD 6,933 um2 in 11,517 um2 of rows (0.60) and correlator 4,604 in 7,628 (0.60). Seen to fail with the block's unit plan: ``FAIL region svd units 8258 um2 in 11517 um2 of rows, density 0.72, at most 0.66``. Placed density 0.61 and 0.60 (``scripts/region_density.py``). Route guide demand mean 43.7%, highest 136.6% in the store's east pin channel (block 34.9% and 105.4%), highest 98.7% at the notch's inner corner. Global route without overflow and 0 routing violations.
+   * - D3
+     - medium
+     - 0.5 H = 84.6 um falls inside the store's upper macros (43.4 to 85.4 um). ``clk_core`` and the synchronizer pins go onto M6 over a macro column, and the four trunk points at 0.5 H fall inside the macro columns, so legalization pushes the trunk buffers onto the store's top edge, the block's congested band.
+     - ``clk_core`` enters at 0.558 H, 8 um above the store's top at 86.45 um, and its trunk runs at that height. The tree stage stops on a trunk point inside a macro, and inside a macro's halo where the level sets ``clock_trunk_clear_of_halos``, as the derivative does. The block prints the halo case only, because its released ``clk_sample`` root lies 0.8 um inside a FIFO's halo and its layout is frozen.
+     - The tree stage's check, seen to fail with the block's trunk at 0.5 H (``cts: clk_core trunk point {0.03 0.50} at 6.05 84.64 um lies in macro u_hstore.g_bank\[1\].u_ram.u_macro``) and with the ``clk_sample`` root moved into the halo of the rx2 FIFO. The floorplan check's ``pin_order``, ``clk_core`` at 0.558 H. The tree stage of the layout: ``clk_core`` latency 349.2 to 373.9 ps and skew 24.7 ps by the tree builder's report, setup +78.0 ps at SS.
+   * - D4
+     - medium
+     - The digest covered only the base's final DEF. The GDS, abstract, view and revision stages run after it and are shared, so a change made for the derivative's top cell could change the block's released GDS, LEF or metal revision 1 while the digest still matched. Metal revision 1 had no digest.
+     - ``block/bft/released.sha256`` records the digests of the final DEF, the GDS with its dates set to zero and the abstract of the base and of metal revision 1, taken from the release run's build of 1.3 before any shared change. ``make released-digests`` fails on a differing or missing file, and ``make signoff`` runs it after the base and its revisions.
+     - ``make released-digests``: 6 of 6 equal on the release build of 1.3, and 5 of 6 on a copy in which one spare cell of the base's final DEF was moved by one site (``FAIL def bft/final/bft.def``). The block rebuilt from a clean checkout of ``4f7dfe1``: 6 of 6 equal. Open: the digest step of ``make signoff`` after the later shared changes (the tree stage's check, the views' top cell).
+   * - D5
+     - medium
+     - The technology set-up folder was one per build and is stamped with the level's fitted layer RC file, so building the derivative rebuilt the block's set-up and every stage after it, and two builds at once wrote one folder.
+     - Each level has its own set-up folder, ``build/<level>/platform``, and its own checks folder, ``build/<level>/checks``. A make of another level started from this level's recipes drops the level settings inherited through the environment (``LEVEL_SETTINGS`` in ``flow/flow.mk``).
+     - The block rebuilt from a clean checkout of ``4f7dfe1`` with its own set-up folder: 6 of 6 digests equal. Open: ``make signoff`` over the three layouts, with no stage of one level redone by another level's build in its log.
+
+The review also recomputed and found sound the derivative's outline, the
+row fill of about 61% at the start, the macro fit under the notch, the
+hold-buffer keep-out at the pin channels, the matrix read's 42 to 45 um
+from the inner corner against 30 um, the pin pitches on every edge, an IR
+drop of about 0.93% scaled from the block's, and the clock-gate lead model
+on a smaller tree.

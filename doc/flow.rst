@@ -71,8 +71,8 @@ Finishing        ``finish``           ``final``      GDS, SPEF of each corner, e
 Hand-off views   ``views``            ``views``      section 9
 ===============  ===================  =============  =========================================
 
-Note 1: the set-up writes to ``build/platform/`` (``PLATFORM_DIR``), which
-every block in one build folder shares (section 5.1).
+Note 1: the set-up writes to ``build/<name>/platform/`` (``PLATFORM_DIR``),
+one folder for each level (section 5.1).
 
 Every layout stage writes ``<name>.odb``, ``<name>.def`` and ``<name>.v`` and
 its log ``stage.log``. The stages from the clock tree on also write
@@ -232,6 +232,11 @@ swaps every flop for its scan twin and joins the test enable of every clock
 gate to the scan enable port. Synthesis ties the test enables of the gates
 that it infers low, and the registers behind them would not shift. Every clock-tree cell named in
 ``cts.tcl`` must be on the set-up's clock buffer list, or the stage stops.
+The tree stage also stops when a trunk point lies inside a macro, and
+inside a macro's halo where ``cts.tcl`` sets ``clock_trunk_clear_of_halos``
+to 1. Without that setting a point in a halo is only printed, because the
+first block's released ``clk_sample`` root lies 0.8 um inside a FIFO's halo
+and its layout is frozen.
 
 4 Technology set-up
 ===================
@@ -241,9 +246,9 @@ that it infers low, and the registers behind them would not shift. Every clock-t
 
 ``make setup`` runs ``flow/setup/platform.py`` on the installed kit
 (``KIT_DIR``, by default the ASAP7 platform under ``$FLOW_HOME``) and writes
-``build/platform/``. Every stage depends on its stamp, so a new kit file, a
-change to the script, to ``MACROS`` or to the fitted layer RC redoes the
-set-up and every stage after it. The set-up only takes cells away or
+``build/<name>/platform/``. Every stage depends on its stamp, so a new kit
+file, a change to the script, to ``MACROS`` or to the fitted layer RC redoes
+the set-up and every stage after it. The set-up only takes cells away or
 tightens rules. It never adds a cell or loosens a rule of the kit.
 
 The table lists what the set-up writes.
@@ -274,8 +279,9 @@ timing but no layout.
 --------------
 
 The set-up writes one list per purpose, one cell a line, to
-``build/platform/lists/``. The table gives each list, how many cells the set-up
-of commit ``30f0ba1`` wrote to it, what it removes or restricts, and why.
+``build/<name>/platform/lists/``. The table gives each list, how many cells
+the set-up of commit ``30f0ba1`` wrote to it, what it removes or restricts,
+and why.
 
 ==========================  =====  ============================================================
 List                        Cells  Purpose
@@ -325,7 +331,7 @@ within the dont-use list.
 Every estimate before extraction (synthesis, placement, clock tree, global
 route) times wires with the resistance and capacitance per um of each
 signal layer and the resistance of each via, from
-``build/platform/layer_rc.tcl``. The set-up writes that file from
+``build/<name>/platform/layer_rc.tcl``. The set-up writes that file from
 the block's ``LAYER_RC_FITTED`` file (``block/bft/layer_rc_fitted.tcl``). With
 ``LAYER_RC_FITTED`` empty it works the values out from the kit's extraction
 rules instead, which price each layer for one fixed neighbourhood and give no
@@ -340,10 +346,15 @@ density of wiring must measure its own (section 5.2), and keeps its file in
 its own folder with ``LAYER_RC_FITTED = block/<name>/layer_rc_fitted.tcl`` in
 its ``block.mk``.
 
-Note that ``build/platform/`` is shared by every block built in one build
-folder. Two blocks with different ``MACROS`` or layer RC must each have their
-own set-up folder (``PLATFORM_DIR=build/platform_<name>``) or build folder,
-or each will redo the other's set-up and every stage after it.
+Each level has its own set-up folder, ``build/<name>/platform/``, because
+the set-up is stamped with the level's fitted layer RC file. With one folder
+shared by two levels, a build of one level would redo the other's set-up
+and every stage after it, and two builds at once would write the same
+folder. A make of another level started from a recipe of this one (``make
+signoff`` does so) inherits this level's exported settings through the
+environment. ``flow/flow.mk`` drops those that a level may set for itself
+(``LEVEL_SETTINGS``, among them ``PLATFORM_DIR``, ``DESIGN_JSON``, ``TAPS``
+and ``VIEW_CELL``), so that each level reads its own.
 
 5.2 Refitting on a routed block
 -------------------------------
@@ -363,12 +374,12 @@ procedure is:
    layer's routed length, the shares give each layer's R and C per um. What
    is left of a net's resistance belongs to its vias, and a least-squares
    fit on each net's via count per cut layer gives one via's resistance.
-3. Read the check's log (``build/checks/rc_correlation/check.log``). The
-   check fails unless the shares add up to the whole extraction within 1%,
+3. Read the check's log (``build/<name>/checks/rc_correlation/check.log``).
+   The check fails unless the shares add up to the whole extraction within 1%,
    the via fit reaches r2 0.99, and every layer of M2 to M7 and every via
    layer lies within 10% of the values in use.
-4. Copy ``build/checks/rc_correlation/layer_rc_fitted.tcl``, whose header
-   names the routed database and the run label, to the block's
+4. Copy ``build/<name>/checks/rc_correlation/layer_rc_fitted.tcl``, whose
+   header names the routed database and the run label, to the block's
    ``LAYER_RC_FITTED`` file.
 5. Rebuild. The set-up's stamp holds the file, so the set-up, synthesis and
    every layout stage are redone. Run ``rc_correlation`` again on the new
@@ -447,7 +458,7 @@ new value is written there with the runs that gave it.
    the stamps count as another setting.
 2. Run ``make slack_correlation BLOCK=<name> BUILD_DIR=build/<run>_a``, and
    the same for ``_b``. Each run writes per-endpoint slacks to
-   ``build/<run>_a/checks/slack_correlation/`` (``final.txt``,
+   ``build/<run>_a/<name>/checks/slack_correlation/`` (``final.txt``,
    ``place_routed.txt``, ``cts_routed.txt``, ``groute.txt``) and a table of
    mean, standard deviation, minimum, maximum and mean plus three standard
    deviations per estimate to ``miscorrelation.txt``.
@@ -537,18 +548,21 @@ name the check can see, and a new block must know them:
 ``build/<name>/views/``: the abstract (``<name>.lef``), the logical and
 physical netlists, each mode's SDC, one timing model per corner, the GDS,
 the SPEF of each corner, ``NOTES.txt`` and ``MANIFEST.csv`` (size, checksum,
-stage and checkout of every file).
+stage and checkout of every file). The files and their top cell are named
+after ``VIEW_CELL``, which is ``DESIGN_NAME`` unless the level's
+``block.mk`` names another top cell (section 13). The stages' own results
+keep ``DESIGN_NAME``.
 
 The set-up's cell lists and layer RC go beside the views, so that a top built
 from the folder uses the same cells and wire estimates. The table gives their
 place.
 
-===================================  ==================================================
+===================================  ============================================================
 File in ``build/<name>/views/``      Copied from
-===================================  ==================================================
-``platform/lists/*.txt``             ``build/platform/lists/``, every list of section 4.2
-``platform/layer_rc.tcl``            ``build/platform/layer_rc.tcl``
-===================================  ==================================================
+===================================  ============================================================
+``platform/lists/*.txt``             ``build/<name>/platform/lists/``, every list of section 4.2
+``platform/layer_rc.tcl``            ``build/<name>/platform/layer_rc.tcl``
+===================================  ============================================================
 
 Both are listed in ``MANIFEST.csv`` with the stage ``setup``.
 
@@ -761,7 +775,11 @@ rounded up, for neighbours that the router moves.
 revision-views`` for each revision of ``SIGNOFF_REVISIONS`` (by default
 ``REVISION`` when ``eco/<rev>/`` holds patches) and signs it off with its
 own checks (``scripts/signoff_all.sh <name>_<rev>`` with
-``CHECK_PREFIX=revision-check-``).
+``CHECK_PREFIX=revision-check-``). It then compares the block's released
+results with their digests (section 12), and builds and signs off each
+level named in ``SIGNOFF_LEVELS`` of the top ``Makefile`` with its own
+checks, in its own folder and set-up (section 13). It fails when any of
+these fails, after running them all.
 
 11.3 Metal revision 1 of the first block
 ----------------------------------------
@@ -802,18 +820,155 @@ DEF with that record and fails when they differ, and every revision step
 that reads the base depends on it.
 
 Every input of the base must then stay as it is: the RTL, the constraints,
-the flow's stages and makefiles, the block's settings, the tool versions,
-and every make setting that enters a stage's settings, such as ``THREADS``,
-``DROUTE_THREADS``, ``PLACE_SEED`` and ``PLACE_DENSITY``. Work for a next
-block goes into copies of the stages. A make call with another ``THREADS``
-value built the base's layout stages again, from the floorplan on, because
-the thread count is part of their settings. The digest check is what shows
-that such a base is no longer the signed-off one, so the base must be built
-with the settings that it was signed off with.
+the block's settings, the tool versions, and every make setting that enters
+a stage's settings, such as ``THREADS``, ``DROUTE_THREADS``, ``PLACE_SEED``
+and ``PLACE_DENSITY``. A make call with another ``THREADS`` value built the
+base's layout stages again, from the floorplan on, because the thread count
+is part of their settings. The digest check is what shows that such a base
+is no longer the signed-off one, so the base must be built with the
+settings that it was signed off with. A shared stage, makefile or script
+may change for another level only where the change is generic, read from
+a level's own settings, and leaves the block's released results as they
+are, which the released digests below show.
+
+The base's DEF digest does not cover the GDS, the abstract or metal
+revision 1, whose stages run after the base's final DEF and are shared. So
+``block/bft/released.sha256`` records the digests of the released results
+of release 1.3 (commit ``5f22a2d``), taken from its release run's build.
+``scripts/release_digest.py`` reads a DEF or LEF without its comment lines
+and a GDS with the dates of its library and structure headers set to zero,
+so that a rebuild on another day gives the same digest. ``make
+released-digests`` compares the files of the build folder with the record
+and fails on a difference or a missing file, and ``make signoff`` runs it
+after the base and its revisions. The following table lists the recorded
+files, whose paths count from the build folder.
+
+==============================  ==============================================
+File                            Result
+==============================  ==============================================
+``bft/final/bft.def``           final DEF of the base
+``bft/final/bft.gds``           GDS of the base
+``bft/views/bft.lef``           abstract of the base
+``bft_rev1/bft/final/bft.def``  final DEF of metal revision 1
+``bft_rev1/bft/final/bft.gds``  GDS of metal revision 1
+``bft_rev1/bft/views/bft.lef``  abstract of metal revision 1, with the same
+                                digest as the base's
+==============================  ==============================================
+
+The check passed 6 of 6 on the release build of 1.3. It failed on a copy of
+that build in which one spare cell of the base's final DEF was moved by one
+site, with the line ``FAIL def bft/final/bft.def: 5fd78589b72ac54a differs
+from the record 68b48172c4534e19`` and 5 of 6 equal. The block rebuilt from
+a clean checkout of ``4f7dfe1``, with its own set-up folder, gave all six
+digests equal. The shared changes made after that commit, the tree stage's
+trunk check and the views' top cell, are checked against the record by the
+digest step of ``make signoff``.
 
 The ECO stage passes a block that meets its limits on unchanged, as copies
-of its input files that keep their old dates. Make therefore runs the ECO
-stage again on every call, although its output is the same and the
-finishing stage, whose stamp holds that content, is not redone. This was
-left as it is, because a change to the stage would change the base's
-inputs.
+of its input files. The copies are dated when they are written, so the
+stage is redone only when the content of its inputs changes, like the
+other stages. Up to release 1.3 the copies kept their inputs' dates, and make
+ran the ECO stage again on every call.
+
+13 A new level from the flow
+============================
+
+13.1 Procedure
+--------------
+
+A level is a folder of settings under ``block/`` with a sign-off
+configuration of its own. A second layout of an existing design, such as
+the compact derivative ``bft_c``, is started from the block's folder as
+follows. Nothing under the block's folder is edited for it, and a change
+under ``flow/`` or ``scripts/`` must be generic and leave the block's
+released results as they are (section 12).
+
+1. Copy ``block/<source>/`` to ``block/<name>/``.
+2. In ``block.mk`` keep ``DESIGN_NAME``, the netlist's top module. Where the
+   source is a metal revision, set ``SOURCE_LEVEL`` and ``SOURCE_REVISION``
+   and point ``DESIGN_JSON`` at that revision's patched design description,
+   which the new level's make writes by calling ``make BLOCK=<source>
+   REVISION=<rev> revision-src``. Such a level has no metal revisions of
+   its own, because ``flow/flow.mk`` leaves out the revision rules for it.
+   Set ``VIEW_CELL`` to the level's name.
+3. Set the outline in ``floorplan.tcl``, and size the regions from each
+   unit's measured cell area at one target density, with the density guard
+   that stops the floorplan. Run ``make floorplan BLOCK=<name>`` and read
+   its ``floorplan:`` lines.
+4. Place the pins (``pins.tcl``) and the clock trunks and roots
+   (``cts.tcl``) for the new outline, with ``clock_trunk_clear_of_halos``
+   set to 1.
+5. Write ``floorplan_checks.tcl`` with the level's targets. ``make
+   check-floorplan BLOCK=<name>`` reads it once the level is placed.
+6. In ``checks.mk`` set ``FROZEN_OUTLINE``, ``OUTLINE_UTILIZATION`` (the
+   level's starting utilization, stated in its specification) and
+   ``UTILIZATION_BASIS``.
+7. Write ``signoff/<name>.toml`` with its own locked limits file, and add
+   the level to ``SIGNOFF_LEVELS`` in the top ``Makefile``. CI then builds
+   the level through placement and runs its place guards and
+   ``check-floorplan``.
+8. Build with ``make finish views BLOCK=<name>``. The level's set-up and own
+   checks go to ``build/<name>/platform/`` and ``build/<name>/checks/``, so
+   no stage of another level is redone.
+9. Check the copied margins and layer RC on the new layout with
+   ``slack_correlation`` and ``rc_correlation``, and derive them again by
+   sections 5.2 and 6.3 where they fail.
+10. After any shared change, rebuild the block and its revisions and run
+    ``make released-digests`` with the block's ``BLOCK``. It must pass.
+
+13.2 Level files
+----------------
+
+The following table lists the files of a new level and what each holds for
+it.
+
+==================================  ============================================================
+File                                Sets
+==================================  ============================================================
+``block.mk``                        ``SOURCE_LEVEL``, ``SOURCE_REVISION``, ``DESIGN_JSON`` and
+                                    ``VIEW_CELL``
+``floorplan.tcl``                   the fixed outline, regions from unit area, the region
+                                    density and read clearance guards, the macro placement
+``pins.tcl``                        the pin plan on the new outline
+``cts.tcl``                         trunk and root points clear of the macros and their halos,
+                                    ``clock_trunk_clear_of_halos``
+``floorplan_checks.tcl``            targets of ``check-floorplan``: ``notch_size``,
+                                    ``die_area_limit``, ``clock_core_share``,
+                                    ``target_utilization``, ``utilization_basis``
+                                    and ``placed_regions`` (boxes in um)
+``checks.mk``                       ``FROZEN_OUTLINE``, ``OUTLINE_UTILIZATION``,
+                                    ``UTILIZATION_BASIS``
+``margins.tcl``,                    stage margins, checked on the new layout by the rule of
+``margins_backend.tcl``             section 6.2
+``layer_rc_fitted.tcl``             layer RC, compared with the level's own extraction
+``pdn.tcl``, ``spares.tcl``         power grid and spare groups
+``signoff/<name>.toml``             sign-off configuration, including the locked
+                                    ``signoff/<name>.limits.toml``
+``Makefile`` (top)                  ``SIGNOFF_LEVELS``, the levels that ``make signoff`` signs
+                                    off after the block
+==================================  ============================================================
+
+13.3 The compact derivative
+---------------------------
+
+The compact derivative was started from ``block/bft/`` by this procedure,
+with metal revision 1 (``rev1``) as its source and ``bft_c`` as its views'
+top cell. Its outline, regions, pins and clocks are derived in
+*Beamforming training solver (bft): block specification*, section 12, and
+its layout runs are recorded in *Layout runs of the compact derivative*.
+Both new guards were seen to fail on the derivative. With the block's unit
+plan, which kept the capacity unit and the rx2 and rx3 lanes and FIFOs above
+the store, the floorplan stage stopped on the SVD region at a density of
+0.72 against 0.66. With the block's ``clk_core`` trunk at 0.5 H, the tree
+stage stopped on a trunk point inside a store macro.
+
+Step 9 changed the layer RC. With the block's fit, ``rc_correlation`` read
+the derivative's extracted capacitance 6.2% to 9.8% low on M2 to M7, within
+the 10% limit but with little room, so the layer RC was refitted on the
+derivative's own extraction, and the layout made again agrees within 2.7%
+(*Layout runs of the compact derivative*, sections 2.4 and 3). The power
+grid, spare groups and margin files are still the block's. On that layout
+``slack_correlation`` passed, with the 200 worst endpoints within 15.6 ps of
+their global-route estimate against the margin of 35 ps. The margins have
+not been derived again from the derivative's own layouts by the rule of
+section 6.2.

@@ -600,3 +600,126 @@ The counts are the revision stage's own list of free spares from the record
 run of release 1.3, each spare counted with the unit of the nearest placed
 cell that is not a spare. Every ``XOR2``, buffer and delay cell is still
 free, and the register unit, where the change was made, keeps 3 flops and 24 gates.
+11 Compact derivative
+=====================
+
+The compact derivative is a second hard macro with the function of metal
+revision 1 in a smaller notched die. Its ports, their clocks, the port
+budgets, the resets, the front-end rules and the registers are those of
+metal revision 1 (sections 2 to 6 and 10), and it is timed with the same
+constraints. Its outline, its pin positions and the top cell of its views
+differ. The figures below come from the derivative's layout, attempt 2 in
+*Layout runs of the compact derivative*, section 3, unless a paragraph
+names another run.
+
+11.1 Outline and keep-out
+-------------------------
+
+The die is the bounding box of 201.636 x 169.290 um less the notch of 75.330
+x 75.600 um at the northeast corner, which is the block's notch, so the same
+rate converter fits it. The bounding box is 34,135.0 um2 and the die 28,440.0
+um2. The abstract, the pin cut-backs, the 1.08 um inset of the cells and
+the free notch follow the rules of section 1.1.
+
+11.2 Pins
+---------
+
+The derivative has the block's 455 signal pins on the same edges and layers
+by the same rules. The following table groups them as the final DEF of the
+layout placed them. The first attempt placed them at the same positions. Positions are pin centres in um from the die's
+southwest corner, and the inset is the gap in um between a pin's outer end
+and the die edge.
+
+=================  =====  ======  ===========  =========================  =====
+Pins               Count  Layer   Side         Span (um)                  Inset
+=================  =====  ======  ===========  =========================  =====
+``rx0_*``          65     M5      notch south  x 128.124 to 163.980       0
+``rx1_*``          65     M5      notch south  x 164.508 to 200.364       0
+``rx2_*``          65     M6      notch west   y 95.504 to 131.472        0
+``rx3_*``          65     M6      notch west   y 132.048 to 168.016       0
+``clk_sample``     1      M5      notch south  x 127.596                  0
+``rst_sample_n``   1      M6      notch west   y 94.992                   0
+``sync_*``         26     M4      west         y 87.084 to 93.804         0
+``clk_core``       1      M4      west         y 94.428                   0
+``rst_core_n``     1      M4      west         y 95.436                   0
+``res_*``          67     M4      west         y 105.180 to 135.228       0
+``reg_*``          79     M4, M6  west         y 135.612 to 167.248       0
+``clk_reg``        1      M6      west         y 167.696                  0
+``rst_reg_n``      1      M6      west         y 168.080                  0
+``scan_*``         17     M5      south        x 113.292 to 189.180       0
+=================  =====  ======  ===========  =========================  =====
+
+The west pins start above the matrix store, whose top with its halo lies at
+86.45 um, so the synchronizer pins are all on M4, while the block has some
+of them on M6 beside a store macro. The ``reg_*`` pins beside the vector
+store are on M6.
+
+11.3 Telling the derivative from the block
+------------------------------------------
+
+The derivative has the function of metal revision 1, so its registers read
+as that revision's do. ``ID`` reads 0xBF70001T and ``STATUS`` bit 12 is
+``DONE``. A register read therefore cannot tell it from metal revision 1.
+Its layout is told apart by the top cell of its hand-off views, ``bft_c``,
+which the flow writes in place of the netlist's top module name ``bft``.
+The following table gives where the name appears.
+
+=======================================  ====================================
+View                                     Top cell
+=======================================  ====================================
+GDS (``bft_c.gds``)                      top cell ``bft_c``
+Abstract (``bft_c.lef``)                 ``MACRO bft_c``, ``FOREIGN bft_c``
+Timing models (``bft_c_<corner>.lib``)   ``cell ("bft_c")``
+Netlists (``bft_c.v``,                   ``module bft_c``
+``bft_c_physical.v``)
+SPEF (``bft_c_<corner>.spef``)           ``*DESIGN "bft_c"``
+SDC (``bft_c_<mode>.sdc``)               ``current_design bft_c``
+=======================================  ====================================
+
+The layout that the sign-off checks, the final DEF and GDS of the
+derivative's build, keeps the netlist's top module name ``bft``. A chip
+that holds both the block and the derivative takes the derivative's views,
+so that the two top cells differ.
+
+11.4 Clocks and port timing
+---------------------------
+
+The clocks, their periods, the port budgets and the modes are those of
+sections 2 and 6. ``clk_core`` enters at 0.558 H, 8 um above the matrix
+store, and not at mid-height. The latency and skew tables of sections 2.1
+and 2.2 were measured on the block and do not hold for the derivative.
+Its latencies have not been measured yet with ``make clock-latency``, and a
+top must not take the block's.
+
+11.5 Power and supply pins
+--------------------------
+
+The supply pins are the straps of the block's M8 and M9 mesh, at the same
+widths and pitches. On the smaller die there are 18 ``VDD`` and 19 ``VSS``
+straps on M9, and 15 ``VDD`` and 16 ``VSS`` straps on M8. A sign-off run of
+the first attempt, with the block's layer RC, read 40.39 mW at the
+workload and a static drop of 0.80%, against the 2% limit (*Layout runs of
+the compact derivative*, section 2.3). The layout of attempt 2 had not been
+signed off when these notes were written.
+
+11.6 Scan chains
+----------------
+
+The derivative has the block's eight chains, with 15,073 scan flops, the
+netlist's 14,983 registers and 90 spare flops. The following table gives
+each chain as the placement stage of the layout recorded it.
+
+=====  ==============  ======  =================
+Chain  Clock           Flops   ``scan_out``
+=====  ==============  ======  =================
+0      ``clk_core``    2,413   inverted
+1      ``clk_core``    2,413   inverted
+2      ``clk_core``    2,414   not inverted
+3      ``clk_core``    2,413   inverted
+4      ``clk_core``    2,413   inverted
+5      ``clk_core``    2,414   not inverted
+6      ``clk_sample``  505     inverted
+7      ``clk_reg``     88      not inverted
+=====  ==============  ======  =================
+
+A full load takes 2,414 shift cycles.

@@ -209,7 +209,8 @@ starting utilization of 53%:
 with A_cells the synthesized cell area including scan, and A_macros = 7,277
 um2 for the 14 macros. The aspect ratio H/W is kept at the plan's 0.84. The
 floorplan script derives W and H from the netlist, and the outline is fixed
-at RTL freeze.
+at RTL freeze. The compact derivative has an outline of its own
+(section 12.2).
 
 The RTL was frozen at commit ``c4f90cc`` with ``TAPS`` = 2. The outline
 derived from its netlist at 53% of the L-shaped core is fixed as below. Later
@@ -450,3 +451,168 @@ and the cases in which requests meet are specified in *Beamforming training
 solver interface*, sections 6.1, 6.2 and 7. The changes to the RTL, the model
 and the testbench are kept as patches that the build applies to a copy of the
 sources, so the base's own sources stay as they are.
+
+12 Compact derivative
+=====================
+
+12.1 Function and targets
+-------------------------
+
+The compact derivative, sign-off level ``bft_c``, is a second layout of
+metal revision 1's function in a smaller die. Its netlist is synthesized
+and scan-inserted from the same patched copy of the sources that the
+sign-off of metal revision 1 checks, so ``ID`` reads 0xBF70001T and
+``STATUS`` has ``DONE``. ``TAPS`` stays 2, and no RTL changes. The
+derivative's netlist has 71,671 cells, of which 14,983 are registers.
+Figures of the layout in this section come from attempt 2 in *Layout runs
+of the compact derivative*, section 3, which is the derivative's layout.
+
+The derivative keeps every target of the block at release 1.3: the clocks,
+modes and constraints of sections 3 and 3.1, the port budgets, the SLVT
+share, the signal layers, the IR drop, the correlation limits, the
+refinement limit and the power at the workload. One target is added. The
+bounding box of the die must be at most 34,160 um2, which is 80% of the
+block's 42,701.9 um2. The block's outline, targets and layouts stay as
+released.
+
+The derivative's layout is told apart from the block's by the top cell of
+its hand-off views, not by a register (*Integration notes*, section 11).
+
+12.2 Outline
+------------
+
+The outline has the block's shape. The notch at the northeast corner keeps
+its size, 75.330 x 75.600 um, because it holds the same rate converter, so
+it is no longer a fixed share of W and H. H/W stays 0.84. W is the largest
+multiple of the site width (0.054 um) at or below sqrt(34,160 / 0.84) =
+201.660 um, and H the largest multiple of the row height (0.27 um) at or
+below 0.84 W. The outline is fixed in the derivative's floorplan settings
+and is given in the following table.
+
+======================  =========================================================
+Item                    Value
+======================  =========================================================
+Die polygon (um)        (0, 0), (201.636, 0), (201.636, 93.690),
+                        (126.306, 93.690), (126.306, 169.290), (0, 169.290)
+Bounding box            201.636 x 169.290 um, 34,135.0 um2 (79.9% of the block's)
+Die area                28,440.0 um2
+Notch                   75.330 x 75.600 um, 37.4% of W and 44.7% of H
+Core                    the die less 1.08 um on every edge, 27,643.5 um2
+======================  =========================================================
+
+The smaller outline is the purpose of the release, so the derivative's
+starting utilization is not the block's 53%. By the formula of section 6.4,
+with the layout's cells, spares and taps, it is
+
+    (11,536.6 + 124.7 + 117.4 + 7,276.5) um2 / 27,643.5 um2 = 68.93%
+
+against 52.81% on the block. This is the derivative's stated starting
+utilization of 69%, and the utilization guard holds it at 69.5% or less.
+The floorplan stage, which counts the scan flops' extra area before the
+swap and the taps by estimate, prints 68.7% by the same formula.
+
+12.3 Regions and macros
+-----------------------
+
+The rows do not shrink evenly. The store and the notch keep their size, so
+the rows above the store and west of the notch fall by about a third, from
+about 13,650 to 8,700 um2, while the bounding box falls by a fifth. The
+regions are therefore sized from each unit's cell area in the netlist,
+scan flops counted, at one density. The store's two pin channels count as
+SVD rows, and the units that do not fit above the store go under the notch
+with the rest of the correlator. The floorplan stage stops when a
+region's units exceed a density of 0.66 of its free rows, or when the
+matrix read leaves the east channel less than 0.15 W from the notch's
+inner corner.
+
+The following table gives the two regions and the floorplan's figures for
+the layout.
+
+===========  ===============================  ===============================  ===================
+Region       Boxes (um)                       Units                            Cells in free rows
+===========  ===============================  ===============================  ===================
+SVD          0 to 126.31 by 86.45 to 169.29,  ``u_svd``, ``u_vstore``,         6,933 um2 in
+             and the store's pin channels     ``u_result``, ``u_regs``,        11,517 um2 (0.60)
+             (17.80 to 34.22 and 67.66 to     ``u_hstore``
+             84.07 by 0 to 86.45)
+Correlator   100.79 to 201.64 by 0 to 93.69   the four FIFOs, ``u_corr``,      4,604 um2 in
+                                              ``u_tapsel``, ``u_sort``,        7,628 um2 (0.60)
+                                              ``u_ctrl``, ``u_cap``
+===========  ===============================  ===============================  ===================
+
+The matrix read leaves the east channel 42.2 um from the notch's inner
+corner, against 0.15 W = 30.2 um. The regions set the macro placement and
+the density guard. No placement constraint holds a unit in its region, and
+the placed density of each region is recorded in *Layout runs of the
+compact derivative*, section 5.
+
+The macros are placed as in the following table. The matrix store is the
+block's, four columns of two with 16.416 um pin channels, and its top with
+the halo lies at 86.45 um. Every FIFO sits under the notch's south edge, so
+that each chain's lanes cluster round their own FIFO.
+
+========================  ==============================  ===========  ==========================
+Macros                    Lower left corner (um)          Orientation  Place
+========================  ==============================  ===========  ==========================
+Matrix store, 8           x 1.080, 34.216, 50.936,        MY, R0,      four columns of two,
+                          84.072, y 1.104 and 43.392      MY, R0       southwest
+Vector store, 2           (1.080, 146.592),               MY, R0       northwest corner
+                          (34.216, 146.592)
+FIFOs, chains 3, 2, 0, 1  x 105.624, 134.460, 163.350,    R0           under the notch's south
+                          192.186, y 64.608                            edge, west to east
+========================  ==============================  ===========  ==========================
+
+12.4 Pins
+---------
+
+The pins keep their edges. The sample streams sit on the notch's inner
+edges in chain order from the inner corner, as on the block, since those
+edges keep their length. On the west edge, half the height falls inside the
+store's upper macros, so the west pins start above the store. The
+synchronizer occupies 0.5 to 7.5 um above the store's top, ``clk_core`` 7.5
+to 8.5 um above it (0.558 H) and ``rst_core_n`` the next micron. The result
+stream takes 0.62 H to 0.80 H and the register port 0.80 H to the top.
+The scan ports sit on the south edge from 0.55 W to 0.95 W. Pin positions
+are given in *Integration notes*, section 11.2.
+
+12.5 Clocks and power grid
+--------------------------
+
+The clock trees keep the block's structure. The ``clk_core`` trunk runs at
+the height of its pin, above the store, because at 0.5 H its points would
+lie inside the store's upper macros. The tree stage stops when a trunk
+point lies inside a macro, and for the derivative also when it lies inside
+a macro's halo. The trunk and root points are given in the following
+table, as shares of W and H.
+
+==============  ==============================  =======================================
+Clock           Points (x, y)                   Place
+==============  ==============================  =======================================
+``clk_core``    x 0.03, 0.19, 0.35 and 0.53,    from the west edge over the store's
+                y 0.558                         top, short of the notch's inner corner
+``clk_sample``  (0.619, 0.542)                  inside the inner corner, between the
+                                                FIFOs of chains 3 and 2
+``clk_reg``     (0.04, 0.843)                   west edge, under the first vector macro
+==============  ==============================  =======================================
+
+The power grid is the block's, with the same layers, widths and pitches.
+The macros' power density is unchanged, and the standard cells' rises by
+about 44%, which scales the block's drop of 0.645% to an estimate of about
+0.93%, within the 2% limit. The sign-off's ``ir`` check measures it
+(*Integration notes*, section 11.5).
+
+12.6 Spare cells
+----------------
+
+The derivative carries the block's spare groups, shared out by the same
+weights and distance. The figures of the layout's spare stage are given in
+the following table.
+
+===================================  ===========================================
+Item                                 Value
+===================================  ===========================================
+Groups by weight                     90
+Groups added for reach               0
+Spare cells                          1,170 in 90 groups, 124.7 um2
+Largest register distance            27.87 um on the placed layout
+===================================  ===========================================
