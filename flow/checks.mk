@@ -163,7 +163,7 @@ SCAN_ENABLE_FLOOR        ?= 2
 .PHONY: scan-enable-difference
 scan-enable-difference:
 	$(call run_check,scan_enable_difference,env THREADS=1 $(PYTHON) scripts/scan_enable_difference.py \
-	    --layouts $(SCAN_ENABLE_LAYOUTS) --spef $(SCAN_ENABLE_LAYOUT_SPEFS) --design $(DESIGN_NAME) \
+	    --layouts $(SCAN_ENABLE_LAYOUTS) --spef $(SCAN_ENABLE_LAYOUT_SPEFS) --design $(DESIGN_NAME) --level $(BLOCK) \
 	    --sdc $(SCAN_ENABLE_SDC) --port $(SCAN_ENABLE_PORT) \
 	    --libs $(foreach corner,$(SCAN_ENABLE_CORNERS),$(corner)='$(filter-out $(MACRO_LIB_FILES),$($(corner)_LIB_FILES)) $(MACRO_LIB_FILES)') \
 	    --flop-cells '$(SCAN_ENABLE_FLOP_CELLS)' --gate-cells '$(SCAN_ENABLE_GATE_CELLS)' \

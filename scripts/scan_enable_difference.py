@@ -13,15 +13,15 @@ import subprocess
 import sys
 
 
-def pick_spef(layout, design, corner, pattern):
+def pick_spef(layout, level, design, corner, pattern):
     """The named extraction, else the sign-off's if it is not older than the final database, else the
     finishing stage's."""
     if pattern:
         path = pathlib.Path(pattern.replace("CORNER", corner))
         return path if path.is_file() else None
-    built = (layout / design / "final" / f"{design}.odb").stat().st_mtime
-    for path in (layout / "signoff" / design / "parasitics" / f"{corner}.spef",
-                 layout / design / "final" / f"{design}_{corner}.spef"):
+    built = (layout / level / "final" / f"{design}.odb").stat().st_mtime
+    for path in (layout / "signoff" / level / "parasitics" / f"{corner}.spef",
+                 layout / level / "final" / f"{design}_{corner}.spef"):
         if path.is_file() and path.stat().st_mtime >= built:
             return path
     return None
@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--spef", nargs="*", default=[], metavar="NAME=PATTERN",
                         help="extraction of a layout's final database, CORNER standing for the corner's name")
     parser.add_argument("--design", default="bft")
+    parser.add_argument("--level", help="the level's build folder and sign-off name, if not the design's")
     parser.add_argument("--sdc", required=True, help="shift mode constraints")
     parser.add_argument("--libs", nargs="+", required=True, metavar="CORNER=FILES",
                         help="each corner's Liberty files, space separated")
@@ -95,13 +96,14 @@ def main():
     for entry in args.layouts:
         name, _, folder = entry.partition("=")
         layout = pathlib.Path(folder)
-        tree = layout / args.design / "cts" / f"{args.design}.odb"
-        final = layout / args.design / "final" / f"{args.design}.odb"
+        level = args.level or args.design
+        tree = layout / level / "cts" / f"{args.design}.odb"
+        final = layout / level / "final" / f"{args.design}.odb"
         if not tree.is_file() or not final.is_file():
             failed.append(f"{name}: no tree or final database in {layout}")
             continue
         for corner in corners:
-            spef = pick_spef(layout, args.design, corner, named_spef.get(name))
+            spef = pick_spef(layout, level, args.design, corner, named_spef.get(name))
             if spef is None:
                 failed.append(f"{name} {corner}: " + (f"no {named_spef[name]} for the corner" if name in named_spef
                               else "no extraction as new as the final database"))
