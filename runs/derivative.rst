@@ -82,7 +82,9 @@ The block's fit read the extracted capacitance low on every layer, by 7.5%
 on M2, 8.5% on M3, 9.8% on M4, 8.4% on M5, 9.8% on M6 and 6.2% on M7,
 against the limit of 10%. Resistances and vias agreed within 0.3%. The
 denser die puts more neighbours beside each wire, so coupling rises, and
-the block's fit no longer describes it.
+the block's fit no longer describes it. On a layout of placement seed 2 the
+check failed, at 10.9% on M6 (*Correlation with the routed block*, section
+12.2).
 
 3 Attempt 2
 ===========
