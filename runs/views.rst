@@ -697,11 +697,43 @@ These were left out or stay weak.
 * As in the earlier sections, the comparison holds at the one operating
   point of section 3. The models' tables at other slews and loads, the reset
   inputs, paths across clocks and the shift mode were not compared.
-* ``compare_views.py`` prints a difference over its limit but still exits
-  with 0. Given a copy of the revision's tables with one model figure raised
-  by 5 ps, it printed ``1 differences over 3 ps`` and exited 0, so the limit
-  is read from its output and does not stop make. A figure present on one
-  side only does fail it (exit 1).
+* ``compare_views.py`` printed a difference over its limit but still exited
+  with 0 at this run. It has since been changed to fail: given the same copy
+  with one model figure raised by 5 ps, it now prints ``compare_views: FAIL,
+  1 differences over 3 ps`` and exits with 1.
 * The revision's model timing was compared only with the revision's own
   extraction of the flow. The sign-off extraction and the derivative's views
   were not part of this run.
+
+10 Compact derivative: views against the layout
+===============================================
+
+The derivative's views name their top cell ``bft_c`` (the GDS top cell,
+the abstract's macro, the timing models' cell and the netlists' module), so
+that a chip can hold the block and the derivative side by side. They were
+compared with the derivative's own final database and extraction, on the
+layout of attempt 2 (*Layout runs of the compact derivative*, section 3)::
+
+    make BLOCK=bft_c THREADS=4 COMPARE_THREADS=2 BUILD_DIR=<attempt 2> compare-views
+
+The model side reads ``bft_c.lef`` and ``bft_c_<corner>.lib`` and
+instantiates the cell ``bft_c`` in its top. ``compare_views.py`` printed::
+
+    compare_views: 0 differences over 3 ps
+
+The following table gives the largest difference of each corner, which is
+again a clock-to-output figure of ``core_outputs``.
+
+======  ============  ========  ======================  ==========  ==========  ==================
+Corner  Port group    Clock     Figure                  Model (ps)  Block (ps)  Model - block (ps)
+======  ============  ========  ======================  ==========  ==========  ==================
+SS      core_outputs  clk_core  clock to output, early  420.9       421.2       -0.3
+TT      core_outputs  clk_core  clock to output, late   399.5       399.2       +0.3
+FF      core_outputs  clk_core  clock to output, late   317.5       317.1       +0.4
+======  ============  ========  ======================  ==========  ==========  ==================
+
+The largest, +0.4 ps at FF, lies within the 3 ps limit and 0.1 ps above
+the block's largest (section 9). The scan outputs have no path in the
+functional mode on either side, as on the block. The same points as in
+section 9 were left out: other operating points, the reset inputs, paths
+across clocks, the shift mode and the sign-off's extraction.
