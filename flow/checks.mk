@@ -299,3 +299,32 @@ SPARE_PREFIX ?= spare_
 spare_cells:
 	$(call run_check,spare_cells,$(PYTHON) scripts/check_spare_cells.py --record $(SPARE_RECORD) \
 	    --final $(BLOCK_BUILD)/final/$(DESIGN_NAME).def --prefix $(SPARE_PREFIX))
+
+# ---------------------------------------------------------------------------
+# Clock gates' lead
+# ---------------------------------------------------------------------------
+
+# The lead that placement assumes for each clock gate, on the placement and
+# the final database, against the built tree's at SS on the finishing
+# stage's extraction. A measurement, not a check against a limit. Each
+# session takes one thread, so -j3 runs the three side by side.
+GATE_LEAD_DIR   = $(CHECKS_DIR)/gate_lead
+GATE_LEAD_SPEF ?= $(BLOCK_BUILD)/final/$(DESIGN_NAME)_SS.spef
+GATE_LEAD_FILES = $(addprefix $(GATE_LEAD_DIR)/,model.txt routed.txt built.txt)
+
+$(GATE_LEAD_DIR)/model.txt:  LEAD_SETTINGS = LEAD_SIDE=model LEAD_DB=$(BLOCK_BUILD)/place/$(DESIGN_NAME).odb
+$(GATE_LEAD_DIR)/routed.txt: LEAD_SETTINGS = LEAD_SIDE=model LEAD_DB=$(BLOCK_BUILD)/final/$(DESIGN_NAME).odb
+$(GATE_LEAD_DIR)/built.txt:  LEAD_SETTINGS = LEAD_SIDE=built LEAD_DB=$(BLOCK_BUILD)/final/$(DESIGN_NAME).odb \
+                                             LEAD_SPEF=$(GATE_LEAD_SPEF)
+$(GATE_LEAD_FILES): CHECK_THREADS = 1
+
+$(GATE_LEAD_FILES): FORCE
+	@mkdir -p $(GATE_LEAD_DIR)
+	@rm -f $@ $(GATE_LEAD_DIR)/check.log
+	@$(CHECK_LAYOUT_ENV) $(LEAD_SETTINGS) LEAD_OUT=$@ $(CHECK_LAYOUT_RUN) scripts/gate_lead.tcl \
+	    > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); echo "gate_lead: FAIL $(basename $(@F)) session, see $(@:.txt=.log)"; exit 1; }
+
+.PHONY: gate-lead
+gate-lead: $(GATE_LEAD_FILES)
+	$(call run_check,gate_lead,$(PYTHON) scripts/gate_lead.py --model $(GATE_LEAD_DIR)/model.txt \
+	    --routed $(GATE_LEAD_DIR)/routed.txt --built $(GATE_LEAD_DIR)/built.txt)
