@@ -14,7 +14,22 @@ bft,setup_slack_ns,0.10353
 bft,synth_cells,71740
 bft,timed_endpoints,63002
 bft,wire_length_um,493383
-bft_rev1,bench_refine_cycles,4743
+bft_c,bench_refine_cycles,4742
+bft_c,bench_sample_overflows,0
+bft_c,cell_area_um2,12623.6
+bft_c,core_area_um2,33338.4
+bft_c,die_area_um2,34135
+bft_c,excepted_endpoints,836
+bft_c,exceptions,22
+bft_c,hold_slack_ns,0.006695
+bft_c,max_delays_ns,1
+bft_c,period_ns,1
+bft_c,power_mw,40.687
+bft_c,setup_slack_ns,0.087412
+bft_c,synth_cells,71671
+bft_c,timed_endpoints,63002
+bft_c,wire_length_um,455681
+bft_rev1,bench_refine_cycles,4742
 bft_rev1,bench_sample_overflows,0
 bft_rev1,cell_area_um2,12644.9
 bft_rev1,core_area_um2,41810.3
@@ -24,7 +39,7 @@ bft_rev1,exceptions,22
 bft_rev1,hold_slack_ns,0.006581
 bft_rev1,max_delays_ns,1
 bft_rev1,period_ns,1
-bft_rev1,power_mw,40.5739
+bft_rev1,power_mw,40.6455
 bft_rev1,setup_slack_ns,0.104953
 bft_rev1,synth_cells,71862
 bft_rev1,timed_endpoints,63004
