@@ -296,9 +296,9 @@ specified in *Beamforming training solver (bft): block specification*,
 section 12, and the released digests, the per-level set-up and the steps of
 a new level in *Block flow on ASAP7*, sections 5.1, 12 and 13. Figures of
 the derivative come from its layout, attempt 2 in *Layout runs of the
-compact derivative*, section 3, unless a row names another run. What rests
-on ``make signoff`` over all three layouts is marked open, since that run
-had not ended.
+compact derivative*, section 3, unless a row names another run. The record
+run of release 1.4 (*Release 1.4*, section 1) rebuilt that layout byte for
+byte and signed off all three layouts.
 
 .. list-table::
    :header-rows: 1
@@ -328,16 +328,19 @@ had not ended.
      - medium
      - The digest covered only the base's final DEF. The GDS, abstract, view and revision stages run after it and are shared, so a change made for the derivative's top cell could change the block's released GDS, LEF or metal revision 1 while the digest still matched. Metal revision 1 had no digest.
      - ``block/bft/released.sha256`` records the digests of the final DEF, the GDS with its dates set to zero and the abstract of the base and of metal revision 1, taken from the release run's build of 1.3 before any shared change. ``make released-digests`` fails on a differing or missing file, and ``make signoff`` runs it after the base and its revisions.
-     - ``make released-digests``: 6 of 6 equal on the release build of 1.3, and 5 of 6 on a copy in which one spare cell of the base's final DEF was moved by one site (``FAIL def bft/final/bft.def``). The block rebuilt from a clean checkout of ``4f7dfe1``: 6 of 6 equal. Open: the digest step of ``make signoff`` after the later shared changes (the tree stage's check, the views' top cell).
+     - ``make released-digests``: 6 of 6 equal on the release build of 1.3, and 5 of 6 on a copy in which one spare cell of the base's final DEF was moved by one site (``FAIL def bft/final/bft.def``). The block and metal revision 1 rebuilt from a clean checkout of ``4f7dfe1`` (the per-level set-up) with an empty build folder, and the same build brought to ``ab7c897`` (the tree stage's check and the views' top cell, which redid the tree and the views): 6 of 6 equal each time. Seen to fail on a changed input: the base rebuilt at placement seed 2 gave ``released_digests: FAIL 4 of 6 equal`` (its final DEF and GDS differ, its abstract does not), and rebuilt again with the committed settings, 6 of 6. The record and release runs of release 1.4 (*Release 1.4*, section 1).
    * - D5
      - medium
      - The technology set-up folder was one per build and is stamped with the level's fitted layer RC file, so building the derivative rebuilt the block's set-up and every stage after it, and two builds at once wrote one folder.
      - Each level has its own set-up folder, ``build/<level>/platform``, and its own checks folder, ``build/<level>/checks``. A make of another level started from this level's recipes drops the level settings inherited through the environment (``LEVEL_SETTINGS`` in ``flow/flow.mk``).
-     - The block rebuilt from a clean checkout of ``4f7dfe1`` with its own set-up folder: 6 of 6 digests equal. Open: ``make signoff`` over the three layouts, with no stage of one level redone by another level's build in its log.
+     - The block rebuilt from a clean checkout of ``4f7dfe1`` with its own set-up folder: 6 of 6 digests equal. The record run's ``make signoff`` (``7c7c99a``) built and signed off the block and metal revision 1, passed the digests 6 of 6, and then built the derivative in ``build/bft_c/`` with its own set-up. After the derivative's build started, its log names no stage of ``build/bft/`` or ``build/bft_rev1/``; the derivative's source copy was only confirmed unchanged.
 
 The review also recomputed and found sound the derivative's outline, the
 row fill of about 61% at the start, the macro fit under the notch, the
 hold-buffer keep-out at the pin channels, the matrix read's 42 to 45 um
 from the inner corner against 30 um, the pin pitches on every edge, an IR
 drop of about 0.93% scaled from the block's, and the clock-gate lead model
-on a smaller tree.
+on a smaller tree. The drop measured 0.761%. Measured gate by gate, the lead
+model is early on average on the derivative, but 44 of 339 gates are late
+by up to 51.3 ps (40 by up to 58.6 ps on the block's release 1.3 layout),
+each with over 240 ps of enable slack (*Correlation with the routed block*, section 12).

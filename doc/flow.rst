@@ -969,6 +969,8 @@ derivative's own extraction, and the layout made again agrees within 2.7%
 (*Layout runs of the compact derivative*, sections 2.4 and 3). The power
 grid, spare groups and margin files are still the block's. On that layout
 ``slack_correlation`` passed, with the 200 worst endpoints within 15.6 ps of
-their global-route estimate against the margin of 35 ps. The margins have
-not been derived again from the derivative's own layouts by the rule of
-section 6.2.
+their global-route estimate against the margin of 35 ps. The rule of
+section 6.2, applied to three placement seeds of the derivative, gave
+placement 75, clock tree 20 and global route 20 ps, and a scan enable hold
+target of 7 ps, all within the block's margins, which the derivative keeps
+(*Correlation with the routed block*, section 12).

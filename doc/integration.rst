@@ -687,22 +687,57 @@ so that the two top cells differ.
 The clocks, their periods, the port budgets and the modes are those of
 sections 2 and 6. ``clk_core`` enters at 0.558 H, 8 um above the matrix
 store, and not at mid-height. The latency and skew tables of sections 2.1
-and 2.2 were measured on the block and do not hold for the derivative.
-Its latencies have not been measured yet with ``make clock-latency``, and a
-top must not take the block's.
+and 2.2 were measured on the block and do not hold for the derivative, so
+a top must not take the block's. The derivative's were measured by ``make
+clock-latency`` as in section 2.1, on the final database of its layout with
+the sign-off's SPEF of the record run of release 1.4 (commit ``7c7c99a``).
+The following table gives them without derates, over the registers of each
+clock.
+
+==============  ======  =========  ========  ========  ========
+Clock           Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
+==============  ======  =========  ========  ========  ========
+``clk_core``    SS      14,480     308.3     355.0     330.1
+``clk_core``    TT      14,480     233.8     269.1     249.8
+``clk_core``    FF      14,480     191.2     220.9     204.6
+``clk_sample``  SS      505        143.5     161.8     152.8
+``clk_sample``  TT      505        108.5     122.2     115.2
+``clk_sample``  FF      505        88.0      99.6      94.0
+``clk_reg``     SS      88         137.2     151.5     144.6
+``clk_reg``     TT      88         102.6     115.8     108.8
+``clk_reg``     FF      88         82.3      94.9      88.0
+==============  ======  =========  ========  ========  ========
+
+``clk_core`` arrives 6.7 ps earlier on average at SS than in the table of
+section 2.1, and ``clk_reg`` 35 ps later. The cause of the later
+``clk_reg`` arrival was not traced. The sign-off
+read a ``clk_core`` skew of 30.2 ps and a port-register skew of 15.6 ps,
+against 27.0 and 8.2 ps on metal revision 1.
 
 11.5 Power and supply pins
 --------------------------
 
 The supply pins are the straps of the block's M8 and M9 mesh, at the same
 widths and pitches. On the smaller die there are 18 ``VDD`` and 19 ``VSS``
-straps on M9, and 15 ``VDD`` and 16 ``VSS`` straps on M8. A sign-off run of
-the first attempt, with the block's layer RC, read 40.39 mW at the
-workload and a static drop of 0.80%, against the 2% limit (*Layout runs of
-the compact derivative*, section 2.3). The layout of attempt 2 had not been
-signed off when these notes were written.
+straps on M9, and 15 ``VDD`` and 16 ``VSS`` straps on M8. The record run
+of release 1.4 read 40.69 mW at the workload (40.65 mW on metal revision
+1 with the same testbench), of which 27.99 mW is in the macros, and a
+static drop of 0.761% on ``VDD`` (5.33 mV, at a clock buffer of the rx0
+FIFO) and 0.550% on ``VSS``, against the 2% limit. The block reads 0.645%
+and 0.488%. Power and drop rest on the macros' stated power, as on the
+block (section 5).
 
-11.6 Scan chains
+11.6 Spares left free
+---------------------
+
+The derivative has no metal revision, so every spare is free: 90 groups
+of one scan flop, two NAND2, two NOR2, two inverters, one AOI21, one OAI21,
+one XOR2, one BUFx2 and one HB1 delay cell, each with its tie cell, 1,170
+spare cells in all (124.7 um2). Every register lies within 27.9 um of a
+group on the placed layout. The ``spare_cells`` check holds each one's
+master and place on the final layout to the spare stage's record.
+
+11.7 Scan chains
 ----------------
 
 The derivative has the block's eight chains, with 15,073 scan flops, the

@@ -598,8 +598,9 @@ Clock           Points (x, y)                   Place
 The power grid is the block's, with the same layers, widths and pitches.
 The macros' power density is unchanged, and the standard cells' rises by
 about 44%, which scales the block's drop of 0.645% to an estimate of about
-0.93%, within the 2% limit. The sign-off's ``ir`` check measures it
-(*Integration notes*, section 11.5).
+0.93%, within the 2% limit. The sign-off's ``ir`` check measured 0.761% on
+``VDD`` in the record run of release 1.4, so the block's strap pitches were
+kept (*Integration notes*, section 11.5).
 
 12.6 Spare cells
 ----------------

@@ -374,3 +374,53 @@ last column names one.
      - 0
      - 12,645
      - ``release_1_3.rst``
+   * - 34
+     - ``4f7dfe1``, 12-25 21:15, clean checkout
+     - base and metal revision 1 rebuilt with a set-up folder of their own: released digests 6 of 6 equal
+     - +95.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 12,645
+     - ``derivative.rst``
+   * - 35
+     - scratch from run 34, 12-25 21:37
+     - base with placement seed 2: ``make released-digests`` fails (4 of 6) as it should
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - ``design_review.rst``
+   * - 36
+     - ``6e103a4``, 12-25 21:19, working tree
+     - derivative, attempt 1 (the block's layer RC): finish, own checks, sign-off all but ``record``
+     - +90.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 12,618
+     - ``derivative.rst``
+   * - 37
+     - ``cb83314``, 12-25 21:46, working tree
+     - derivative, attempt 2 (own layer RC): finish, correlation checks; seeds 2 and 3 for the margins
+     - +80.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 
+     - ``derivative.rst``, ``correlation.rst``
+   * - 38
+     - ``7c7c99a``, 12-25 22:04, clean checkout
+     - release 1.4 record: ``bft``, ``bft_rev1`` and ``bft_c`` SIGNOFF PASS with ``--record``, every own check of the three, digests 6 of 6
+     - +87.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 12,624
+     - ``release_1_4.rst``

@@ -12,18 +12,24 @@ with its northeast corner notched out for the front end's rate converter.
 Since release 1.3 the layout carries 92 groups of spare cells, and the
 released layout is metal revision 1, which adds a `DONE` status bit and an
 `ID` revision field by reconnecting spares on the metal layers alone.
+Release 1.4 adds the compact derivative `bft_c`: metal revision 1's
+function in a die of 20% less area, laid out from settings of its own.
+
+![Compact derivative](doc/floorplan_c.png)
 
 ![Floorplan](doc/floorplan.png)
 
-The floorplan above is drawn by `scripts/floorplan_picture.py` from the final
-DEF of the release 1.3 base (`make floorplan-picture`), whose cells and
-places metal revision 1 keeps; a routed view is in
-[runs/layout.png](runs/layout.png).
+The floorplans above are drawn by `scripts/floorplan_picture.py` from the
+final DEF of the release 1.3 base (`make floorplan-picture`), whose cells and
+places metal revision 1 keeps, and of the derivative (`make BLOCK=bft_c
+floorplan-picture`); placed views are in [runs/layout.png](runs/layout.png)
+and [runs/layout_c.png](runs/layout_c.png).
 
 ## Releases
 
 | Release | Commit | RTL freeze | What it is |
 |---|---|---|---|
+| 1.4 | record run `7c7c99a` | `036882d`, with the patch series `eco/rev1/` | The compact derivative `bft_c`: metal revision 1's function in a notched die of 201.636 x 169.290 um (34,135 um2 against 42,702), starting utilization 68.93%, signed off as `bft_c` beside the block's two unchanged layouts, whose released results are held by their digests ([runs/release_1_4.rst](runs/release_1_4.rst), [runs/derivative.rst](runs/derivative.rst)) |
 | 1.3 | `5f22a2d` | `036882d`, with the patch series `eco/rev1/` | Spare cells and metal revision 1: the base (release 1.2's design with 92 spare groups, frozen by the digest of its final DEF) signed off as `bft`, and metal revision 1 (`STATUS` bit 12 `DONE`, `ID` bits 7:4 `REVISION` = 1) made from 21 spare gates and one spare flop with no cell added, removed, resized or moved, signed off as `bft_rev1` ([runs/release_1_3.rst](runs/release_1_3.rst), [runs/spares.rst](runs/spares.rst)) |
 | 1.2 | `542b043` | `036882d` | 1 GHz speed grade: `clk_core` at 1.000 ns with every 1.1 target kept; no RTL change; 40.41 mW at the workload ([runs/release_1_2.rst](runs/release_1_2.rst), [runs/speed.rst](runs/speed.rst)) |
 | 1.1 | `20e62d0` | `036882d` | Power recovery: every SRAM macro clock gated in its wrapper, the SVD datapath gated by rotation, 241 register clock gates inferred by synthesis; 39.1 mW at the workload against 67.9 mW ([runs/release_1_1.rst](runs/release_1_1.rst), [runs/power.rst](runs/power.rst)) |
@@ -31,7 +37,8 @@ places metal revision 1 keeps; a routed view is in
 
 Each release builds from a clean checkout of its commit with `make signoff`.
 From release 1.3 on, that builds and signs off the base and then metal
-revision 1; releases 1.0 to 1.2 build as before from their own commits.
+revision 1, and from release 1.4 on the compact derivative after them;
+releases 1.0 to 1.3 build as before from their own commits.
 
 ## Targets and results
 
@@ -40,7 +47,10 @@ run of release 1.3: `make signoff`, then `signoff run --release` on
 `signoff/bft.toml` and `signoff/bft_rev1.toml`, from a clean checkout of
 commit `5f22a2d` with an empty build folder (record
 [runs/release_1_3.rst](runs/release_1_3.rst), where the base's own figures
-are too). Its figures equal those of the record run of `70d93e3`. SS is 0.63 V and 100 C; OCV is 5% on
+are too). Its figures equal those of the record run of `70d93e3`. Its
+layout is unchanged in release 1.4, whose patched testbench counts the
+`HDATA` acknowledge in core cycles; under it, metal revision 1 reads
+40.65 mW and 4,742 cycles ([runs/release_1_4.rst](runs/release_1_4.rst)). SS is 0.63 V and 100 C; OCV is 5% on
 cells and nets and 10% on the macros, whose views are typical only, so paths
 through them are estimates.
 
@@ -70,41 +80,73 @@ through them are estimates.
 | Every pin reachable from its die edge | every pin on its edge in DEF, GDS and abstract (`check-pin-edges`); the revision's abstract equals the base's | yes |
 | About 50,000 cells (estimate) | 71,740 cells after synthesis at `TAPS` = 2 (71,862 for the patched RTL) | over |
 
+### Compact derivative
+
+Every figure of the derivative (`bft_c`) is from the record run of release
+1.4: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+`7c7c99a` with an empty build folder (record
+[runs/release_1_4.rst](runs/release_1_4.rst), which also compares it with
+metal revision 1). Every target of the block holds at the derivative, whose
+limits are the block's with its own bounding box.
+
+| Target | Measured | Met |
+|---|---|---|
+| Bounding box at most 34,160 um2, the block's notch (75.330 x 75.600 um), H/W 0.84 | 201.636 x 169.290 um, 34,135 um2; starting utilization 68.93% against the specification's 69% (guard 69.5%) | yes |
+| Core clock 1 GHz at SS with OCV, setup uncertainty 35 ps | worst setup slack +87.4 ps (`res_ready` port to the result unit) | yes |
+| Hold at SS and FF, uncertainty 8 ps | worst hold slack +6.7 ps (scan shift hop, FF) | yes |
+| Scan enable to every test-enable pin within its budget | 15,412 pins at SS, TT and FF; worst hold +26.9 ps at FF | yes |
+| Port budgets, clocks, crossings, constraints | sdc, clocks, crossings, constrained and exceptions all pass; port-register skew 15.6 ps against 50 ps | yes |
+| Power at the workload at most 45 mW (TT) | 40.69 mW (estimate: macro power as stated) | yes |
+| SLVT at most 35% of cells | 4.29% (3,593 of 83,833 cells) | yes |
+| Spare cells, about 1% of the cell area, every register within 30 um of a group | 90 groups, 1,170 cells, 124.7 um2; largest register distance 27.9 um on the placed layout; every spare's master and place kept to the final layout | yes |
+| Signals on M1 to M7, M8 and M9 power only; DRC and LVS | routing 6 of 6, 0 router violations; drc 3 of 3, lvs 7 of 7 | yes |
+| Static IR drop within 2% per rail | 0.761% VDD, 0.550% VSS (estimate: macro power as stated) | yes |
+| Layer R and C within 10% of extraction, M2 to M7 | worst 2.7%, with the derivative's own fit (the block's read 9.8% low, and 10.9% on another seed) | yes |
+| 200 worst endpoints within the global-route margin | all 200 within 35 ps, worst -15.6 ps | yes |
+| Written pre-route margins from measured miscorrelation | the block's placement 80, tree 30, global route 35 ps and scan enable target 20 ps hold on three seeds of the derivative (rule: 75, 20, 20 and 7 ps; [runs/correlation.rst](runs/correlation.rst), section 12) | yes |
+| Refinement within 6,500 core cycles; no sample overflow | 4,742 cycles; 0 | yes |
+| Function on metal revision 1's patched sources | bench 17 of 17, lines 99.8%, branches 99.4%, mutants 30 of 30 and 18 of 20, gatesim, equiv 6 of 6, rtl 7 of 7 | yes |
+| The block's released layouts unchanged | the base's and metal revision 1's final DEF, GDS and abstract equal their recorded digests (6 of 6) | yes |
+
 ## Status
 
-**Release 1.3 is signed off.** The record run (commit `70d93e3`) and the
-release run (commit `5f22a2d`) each ended `SIGNOFF PASS bft` and
-`SIGNOFF PASS bft_rev1`, `--release` passed on both configurations, and
-every own check passed on both layouts: `xprop`, `scan_shift`, `slvt_share`, `utilization`,
-`rc_correlation`, `slack_correlation`, `scan_enable`, `check-pin-edges` and
-`check-flow-generic`. [tb/pending](tb/pending) lists no item. The RTL of the
-base is still frozen at `036882d`; metal revision 1's RTL, model and
-testbench changes are the patch series in [eco/rev1/](eco/rev1/README.rst),
-which make applies to a copy.
+**Release 1.4 adds the compact derivative, signed off in its record run.**
+The record run (commit `7c7c99a`) ended `SIGNOFF PASS bft`,
+`SIGNOFF PASS bft_rev1` and `SIGNOFF PASS bft_c`, the block's six released
+results equalled their digests, and every own check passed on all three
+layouts: `xprop`, `scan_shift`, `slvt_share`, `utilization`,
+`rc_correlation`, `slack_correlation`, `scan_enable`, `spare_cells`,
+`check-pin-edges` and `check-flow-generic`. The release run is recorded in
+[runs/release_1_4.rst](runs/release_1_4.rst). [tb/pending](tb/pending)
+lists no item. The RTL of the base is still frozen at `036882d`; metal
+revision 1's RTL, model and testbench changes are the patch series in
+[eco/rev1/](eco/rev1/README.rst), which make applies to a copy, and the
+derivative is laid out from that copy.
 
 These points stand open or are estimates, and none fails a check:
 
 * Mutants 93 and 94 survive the control draw of the top-level testbench
   (18 of 20). Mutant 93's model-checking proof timed out; mutant 94 was
   proved equivalent at the correlator's outputs by model checking
-  ([runs/verification.rst](runs/verification.rst), section 4). Mutant 24,
-  which survived up to release 1.2, is killed by the patched testbench of
-  metal revision 1, whose reads of `HDATA` are aimed next to the store's
-  writes; the released testbench of the base still lets it survive.
-* The sign-off's rtl check proves 13,840 of 15,091 registers' next states of
-  the revision and covers the rest by random cycles, mostly SVD and
-  tap-select arithmetic. The equivalence check proves the revision's layout
-  equal to the patched RTL's netlist register by register.
+  ([runs/verification.rst](runs/verification.rst), section 4). Mutant 24 is
+  killed by the patched testbench of metal revision 1 and the derivative;
+  the released testbench of the base still lets it survive.
+* The patched testbench counts each `HDATA` acknowledge in core cycles by
+  running the register clock in a burst after the request; the 6-cycle
+  worst case itself is never reached, and a design one cycle slower is
+  caught by the free-store count of 4 (section 7.6 of the same record).
+* The clock gates' lead model of placement is early on average, but 44 of
+  the derivative's 339 gates (40 on the block) run late by up to 51 ps
+  (59 ps), each with over 240 ps of enable slack
+  ([runs/correlation.rst](runs/correlation.rst), section 12).
+* The placer trades units between the derivative's planned regions: each
+  region stays at its planned density (0.61 and 0.60), but the sorter and
+  the capacity unit stand above the store and 1,290 um2 of the SVD under
+  the notch ([runs/derivative.rst](runs/derivative.rst), section 5).
 * The revision flow cuts its patch cones where a net's random signature
   matches a base net; that is no proof, and the sign-off's equivalence check
   is what proves the result.
-* The `HDATA` acknowledge bound is derived from the RTL and checked by the
-  testbench at the register clock's resolution (5 core cycles), so a bound
-  one cycle short is not seen there.
-* The ECO stage passes an unchanged block on as copies with old dates, so
-  make runs it again on every call; its output does not change, and the
-  stage is left as it is because it is an input of the frozen base.
-* The DRC deck samples 88 of the die's 437 windows.
+* The DRC deck samples 88 of the block's 437 windows.
 * Power, IR drop and paths through the SRAMs rest on their typical-only
   views and stated power, so they are estimates.
 * The block holds 72,000 cells against the planned 50,000, mostly in the SVD
@@ -120,12 +162,13 @@ and the machine's sign-off command `signoff`, which judges the block.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command of every landing: function checks (design, testbench, coverage, mutants) beside synthesis, placement, the placed-design guards, the floorplan and scan targets, equivalence of the placed netlist and the early sign-off, and the design and testbench of metal revision 1 on its patched sources. About six minutes. |
-| `make signoff` | Rebuilds every stage of the base from the checkout to GDS, the ECO and the hand-off views, signs it off with the project's own checks, then makes metal revision 1 on it (`make revision revision-views`) and signs that off with its own checks. About 45 minutes on 15 cores. `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command. |
+| `make check` | The test command of every landing: function checks (design, testbench, coverage, mutants) beside synthesis, placement, the placed-design guards, the floorplan and scan targets, equivalence of the placed netlist and the early sign-off, the design and testbench of metal revision 1 on its patched sources, and the compact derivative through placement with its guards and floorplan targets. About five minutes. |
+| `make signoff` | Rebuilds every stage of the base from the checkout to GDS, the ECO and the hand-off views, signs it off with the project's own checks, then makes metal revision 1 on it (`make revision revision-views`) and signs that off with its own checks, compares the block's released results with their digests (`make released-digests`), and then builds and signs off the compact derivative (`BLOCK=bft_c`) in its own build folder. About 55 minutes on 15 cores. `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command. |
+| `make BLOCK=bft_c <target>` | Any target on the compact derivative, whose results go to `build/bft_c/` and whose views are named `bft_c`. |
 | `make revision-src`, `make revision`, `make base-digest` | The patched copy of the sources, metal revision 1's layout (`build/bft_rev1/bft/final/`), and the check of the rebuilt base against its recorded digest. |
 | `make place`, `make finish`, `make views` | One part of the flow; each stage reruns only when its inputs' content changes. `make views` writes the hand-off folder `build/bft/views/` with its manifest. |
-| `make own-checks`, `make check-pin-edges`, `make check-flow-generic` | The project's own checks (`make scan_enable` among them). |
-| `make compare-views`, `make clock-latency`, `make hold-paths`, `make setup-paths`, `make netlist-trace`, `make floorplan-picture` | Timing models against the block, clock latency per corner, the worst hold paths by pin class, a stage's worst setup paths by unit and cause, the input ports' loads and the macro trace, the floorplan picture. |
+| `make own-checks`, `make check-pin-edges`, `make check-flow-generic` | The project's own checks (`make scan_enable` and `make spare_cells` among them). |
+| `make compare-views`, `make clock-latency`, `make hold-paths`, `make setup-paths`, `make netlist-trace`, `make floorplan-picture`, `make gate-lead`, `make scan-enable-difference` | Timing models against the block, clock latency per corner, the worst hold paths by pin class, a stage's worst setup paths by unit and cause, the input ports' loads and the macro trace, the floorplan picture, the clock gates' lead against placement's model, the scan enable's hold estimate against extraction. |
 | `make lockstep` | Runs every testbench run on the current RTL beside the release 1.0 RTL and stops at the first output difference (about one minute; needs the repository's history). |
 | `tests/formal/run.sh` | Model-checking proofs of mutants 93 and 94 (needs Yosys, SymbiYosys, ABC and Yices; about 20 minutes, most of it the undecided proof of 93). |
 
@@ -143,8 +186,9 @@ integration in [doc/integration.rst](doc/integration.rst).
 | `tb/`, `tests/` | Locked top-level testbench, its test plan and the open items (`tb/pending`), generated cases, unit benches, the own checks' benches, the lockstep harness and the model-checking proofs |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | The generic flow: technology set-up, make rules and stage scripts; it names nothing of this block |
-| `block/bft/` | The block's own settings, floorplan, pins, power grid, clock, margins, fitted layer RC and own-check settings |
-| `signoff/` | Sign-off configurations of the base (`bft`) and of metal revision 1 (`bft_rev1`), and the locked limits |
+| `block/bft/` | The block's own settings, floorplan, pins, power grid, clock, margins, fitted layer RC, own-check settings and the digests of its released results |
+| `block/bft_c/` | The compact derivative's settings, beside the block's |
+| `signoff/` | Sign-off configurations of the base (`bft`), of metal revision 1 (`bft_rev1`) and of the compact derivative (`bft_c`), and the locked limits |
 | `eco/` | Patch series of each metal revision (RTL, model, testbench) |
 | `scripts/` | Own checks, guards, pictures and run helpers |
 | `tools/` | Everything that names the team's tools |
