@@ -860,15 +860,19 @@ that build in which one spare cell of the base's final DEF was moved by one
 site, with the line ``FAIL def bft/final/bft.def: 5fd78589b72ac54a differs
 from the record 68b48172c4534e19`` and 5 of 6 equal. The block rebuilt from
 a clean checkout of ``4f7dfe1``, with its own set-up folder, gave all six
-digests equal. The shared changes made after that commit, the tree stage's
-trunk check and the views' top cell, are checked against the record by the
-digest step of ``make signoff``.
+digests equal, and so did the same build brought to ``ab7c897``, after the
+tree stage's trunk check and the views' top cell. The base rebuilt at
+placement seed 2 failed the check with 4 of 6 equal (its final DEF and GDS
+differ, its abstract does not). The record run of release 1.4 passed it
+with 6 of 6.
 
 The ECO stage passes a block that meets its limits on unchanged, as copies
 of its input files. The copies are dated when they are written, so the
 stage is redone only when the content of its inputs changes, like the
 other stages. Up to release 1.3 the copies kept their inputs' dates, and make
-ran the ECO stage again on every call.
+ran the ECO stage again on every call. On the block rebuilt at ``4f7dfe1``,
+a second ``make finish views`` ran no stage at all, and the six digests were
+equal.
 
 13 A new level from the flow
 ============================

@@ -44,11 +44,38 @@ After the derivative's build started, the log names no stage of the block
 or of metal revision 1, and the derivative's final DEF and GDS equal those
 of attempt 2 of *Layout runs of the compact derivative* byte for byte.
 
+Release 1.4 is commit ``a1bc450``. From a clean checkout of it with an
+empty build folder, ``make signoff`` ran on 12-25 from 23:10 to 12-26
+00:03 (53 minutes, with a CI run on other cores for its first minutes),
+then ``signoff run signoff/bft.toml --release --out
+build/signoff/release`` from 00:03 to 00:15, ``signoff run
+signoff/bft_rev1.toml --release --out build/signoff/release_rev1`` to 00:29
+and ``signoff run signoff/bft_c.toml --release --out
+build/signoff/release_c`` to 00:44, one after another on the same build::
+
+    SIGNOFF PASS bft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bft_rev1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    released_digests: PASS 6 of 6 equal
+    SIGNOFF PASS bft_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The three release runs ended::
+
+    SIGNOFF PASS bft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bft_rev1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bft_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed on all three layouts, the record check passed on
+each, and ``tb/pending`` lists no row. The synthesized netlist and the DEF
+of every stage of the base and of the derivative, their GDS, and metal
+revision 1's final DEF, GDS and abstract equal the record run's byte for
+byte (DEF and GDS by the digests of ``scripts/release_digest.py``), and
+every sign-off figure of the three configurations equals the record run's.
+
 2 Metal revision 1 and the derivative
 =====================================
 
-The table gives the sign-off figures of the record run for metal revision 1
-and the derivative. Both have the same function, netlist source, testbench
+The table gives the sign-off figures of metal revision 1 and the derivative
+from the release run, which equal the record run's. Both have the same function, netlist source, testbench
 and constraints. The worst setup path of both runs from the ``res_ready``
 port to the result unit's data register. The worst hold path of the
 derivative is a scan shift hop from the control unit to the register port

@@ -424,3 +424,13 @@ last column names one.
      - 0
      - 12,624
      - ``release_1_4.rst``
+   * - 39
+     - ``a1bc450``, 12-25 23:10, clean checkout
+     - release 1.4: whole sign-off of ``bft``, ``bft_rev1`` and ``bft_c``, then ``--release`` on the three, all SIGNOFF PASS; every stage equal to run 38
+     - +87.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 12,624
+     - ``release_1_4.rst``

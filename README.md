@@ -29,7 +29,7 @@ and [runs/layout_c.png](runs/layout_c.png).
 
 | Release | Commit | RTL freeze | What it is |
 |---|---|---|---|
-| 1.4 | record run `7c7c99a` | `036882d`, with the patch series `eco/rev1/` | The compact derivative `bft_c`: metal revision 1's function in a notched die of 201.636 x 169.290 um (34,135 um2 against 42,702), starting utilization 68.93%, signed off as `bft_c` beside the block's two unchanged layouts, whose released results are held by their digests ([runs/release_1_4.rst](runs/release_1_4.rst), [runs/derivative.rst](runs/derivative.rst)) |
+| 1.4 | `a1bc450` | `036882d`, with the patch series `eco/rev1/` | The compact derivative `bft_c`: metal revision 1's function in a notched die of 201.636 x 169.290 um (34,135 um2 against 42,702), starting utilization 68.93%, signed off as `bft_c` beside the block's two unchanged layouts, whose released results are held by their digests ([runs/release_1_4.rst](runs/release_1_4.rst), [runs/derivative.rst](runs/derivative.rst)) |
 | 1.3 | `5f22a2d` | `036882d`, with the patch series `eco/rev1/` | Spare cells and metal revision 1: the base (release 1.2's design with 92 spare groups, frozen by the digest of its final DEF) signed off as `bft`, and metal revision 1 (`STATUS` bit 12 `DONE`, `ID` bits 7:4 `REVISION` = 1) made from 21 spare gates and one spare flop with no cell added, removed, resized or moved, signed off as `bft_rev1` ([runs/release_1_3.rst](runs/release_1_3.rst), [runs/spares.rst](runs/spares.rst)) |
 | 1.2 | `542b043` | `036882d` | 1 GHz speed grade: `clk_core` at 1.000 ns with every 1.1 target kept; no RTL change; 40.41 mW at the workload ([runs/release_1_2.rst](runs/release_1_2.rst), [runs/speed.rst](runs/speed.rst)) |
 | 1.1 | `20e62d0` | `036882d` | Power recovery: every SRAM macro clock gated in its wrapper, the SVD datapath gated by rotation, 241 register clock gates inferred by synthesis; 39.1 mW at the workload against 67.9 mW ([runs/release_1_1.rst](runs/release_1_1.rst), [runs/power.rst](runs/power.rst)) |
@@ -82,11 +82,12 @@ through them are estimates.
 
 ### Compact derivative
 
-Every figure of the derivative (`bft_c`) is from the record run of release
-1.4: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-`7c7c99a` with an empty build folder (record
+Every figure of the derivative (`bft_c`) is from the release run of release
+1.4: `make signoff`, then `signoff run --release` on `signoff/bft.toml`,
+`signoff/bft_rev1.toml` and `signoff/bft_c.toml`, from a clean checkout of
+commit `a1bc450` with an empty build folder (record
 [runs/release_1_4.rst](runs/release_1_4.rst), which also compares it with
-metal revision 1). Every target of the block holds at the derivative, whose
+metal revision 1). Its figures equal those of the record run of `7c7c99a`. Every target of the block holds at the derivative, whose
 limits are the block's with its own bounding box.
 
 | Target | Measured | Met |
@@ -110,15 +111,15 @@ limits are the block's with its own bounding box.
 
 ## Status
 
-**Release 1.4 adds the compact derivative, signed off in its record run.**
-The record run (commit `7c7c99a`) ended `SIGNOFF PASS bft`,
-`SIGNOFF PASS bft_rev1` and `SIGNOFF PASS bft_c`, the block's six released
-results equalled their digests, and every own check passed on all three
-layouts: `xprop`, `scan_shift`, `slvt_share`, `utilization`,
-`rc_correlation`, `slack_correlation`, `scan_enable`, `spare_cells`,
-`check-pin-edges` and `check-flow-generic`. The release run is recorded in
-[runs/release_1_4.rst](runs/release_1_4.rst). [tb/pending](tb/pending)
-lists no item. The RTL of the base is still frozen at `036882d`; metal
+**Release 1.4 is signed off.** The record run (commit `7c7c99a`) and the
+release run (commit `a1bc450`) each ended `SIGNOFF PASS bft`,
+`SIGNOFF PASS bft_rev1` and `SIGNOFF PASS bft_c`, `--release` passed on all
+three configurations, the block's six released results equalled their
+digests, and every own check passed on all three layouts: `xprop`,
+`scan_shift`, `slvt_share`, `utilization`, `rc_correlation`,
+`slack_correlation`, `scan_enable`, `spare_cells`, `check-pin-edges` and
+`check-flow-generic` ([runs/release_1_4.rst](runs/release_1_4.rst)).
+[tb/pending](tb/pending) lists no item. The RTL of the base is still frozen at `036882d`; metal
 revision 1's RTL, model and testbench changes are the patch series in
 [eco/rev1/](eco/rev1/README.rst), which make applies to a copy, and the
 derivative is laid out from that copy.
