@@ -59,7 +59,8 @@ SIGNOFF_LAYOUT ?= finish
 
 # The base first, then each metal revision made on it. A revision is
 # built only on the base whose digest is recorded. Then each further level
-# named in SIGNOFF_LEVELS, each in its own build folder and set-up.
+# named in SIGNOFF_LEVELS, each in its own build folder and set-up, and last
+# the released digests, which name results of those levels too.
 SIGNOFF_REVISIONS ?= $(if $(wildcard eco/$(REVISION)/*.patch),$(REVISION))
 SIGNOFF_LEVELS    ?=
 
@@ -79,7 +80,8 @@ signoff:
 	    $(MAKE) revision revision-views REVISION=$$revision && \
 	    CHECK_PREFIX=revision-check- scripts/signoff_all.sh $(DESIGN_NAME)_$$revision || status=1; \
 	done; \
-	if [ -n "$(RELEASED_DIGESTS)" ]; then $(MAKE) --no-print-directory released-digests || status=1; fi; \
 	for level in $(filter-out $(BLOCK),$(SIGNOFF_LEVELS)); do \
 	    BLOCK=$$level $(MAKE) --no-print-directory BLOCK=$$level signoff-level || status=1; \
-	done; exit $$status
+	done; \
+	if [ -n "$(RELEASED_DIGESTS)" ]; then $(MAKE) --no-print-directory released-digests || status=1; fi; \
+	exit $$status
