@@ -71,10 +71,13 @@ include tools/tools.mk
 
 # A level whose source is a metal revision of another level sets
 # SOURCE_LEVEL and SOURCE_REVISION in its block.mk, with DESIGN_JSON the
-# revision's patched copy; that level's make writes the copy. RTL_FILES is
-# read when a recipe needs it, after the copy is written.
+# revision's patched copy; that level's make writes the copy. A level that
+# changes the design further sets SOURCE_SERIES instead, and makes its own
+# copy (flow/series.mk). RTL_FILES is read when a recipe needs it, after the
+# copy is written.
 SOURCE_LEVEL    ?=
 SOURCE_REVISION ?=
+SOURCE_SERIES   ?=
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
@@ -190,11 +193,15 @@ SYNTH_SETTINGS  = $(DESIGN_NAME) TAPS=$(TAPS) $(RESET_PORTS) $(SYNTH_KEEP_MODULE
                   gate_except=$(REGISTER_CLOCK_GATE_EXCEPT)
 
 ifneq ($(strip $(SOURCE_LEVEL)),)
+ifneq ($(strip $(SOURCE_SERIES)),)
+include flow/series.mk
+else
 $(DESIGN_JSON): FORCE
 	$(MAKE) --no-print-directory BLOCK=$(SOURCE_LEVEL) REVISION=$(SOURCE_REVISION) revision-src
 
 .PHONY: design-source
 design-source: $(DESIGN_JSON)
+endif
 endif
 
 $(SYNTH_STAMP): FORCE | $(PLATFORM_DONE) $(DESIGN_JSON)
