@@ -16,6 +16,7 @@ export THREADS       ?= 4
 export TAP_DISTANCE  ?= 25
 export PLACE_DENSITY ?= 0.45
 export PLACE_SEED    ?= 1
+FLOORPLAN_EXTRA_INPUTS ?=
 PICTURE_EXE          ?= openroad
 PICTURE_WIDTH        ?= 900
 
@@ -53,7 +54,7 @@ endef
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PLATFORM_STAMP) \
                    flow/stages/floorplan.tcl flow/stages/load.tcl flow/stages/scan_swap.tcl \
-                   $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl
+                   $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl $(FLOORPLAN_EXTRA_INPUTS)
 
 $(FLOORPLAN_DIR)/inputs.sha: FORCE | $(SYNTH_NETLIST)
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))

@@ -18,6 +18,8 @@ set utilization_margin   0.5
 set notch_width_share    [expr {1.0 / 3.0}]
 set notch_height_share   0.40
 set macro_counts         {fakeram_256x64 8 fakeram7_128x64 2 fakeregfile_64x64 4}
+set store_master         fakeram_256x64
+set read_channel_count   2
 set macro_orientations   {R0 MY}
 set min_keep_out         1.0
 set region_density_limit 0.70
@@ -239,26 +241,39 @@ result [expr {[llength $missing_halo] + [llength $rows_in_halo] == 0}] halos \
          ? "no halo: $missing_halo, rows inside the halo: $rows_in_halo"
          : "every macro has a halo free of rows"}]
 
-# The matrix read leaves the channels between facing macro columns, and
-# every channel must clear the notch's inner corner by the planned share.
-set channels {}
-foreach left $macros {
-  if {[[$left getMaster] getName] ne "fakeram_256x64" || [$left getOrient] ne "MY"} {
-    continue
+# The matrix read leaves the channels that the store macros' pin edges
+# face, and every channel must clear the notch's inner corner by the
+# planned share. A channel runs from a pin edge to the next macro or the
+# core's edge.
+set store_macros {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq $store_master} {
+    lappend store_macros $inst
   }
-  set gap_start [um [[$left getBBox] xMax]]
-  set gap_end   ""
-  foreach right $macros {
-    set start [um [[$right getBBox] xMin]]
-    if {[[$right getMaster] getName] eq "fakeram_256x64" && [$right getOrient] eq "R0"
-        && [[$left getBBox] yMin] == [[$right getBBox] yMin] && $start > $gap_start
-        && ($gap_end eq "" || $start < $gap_end)} {
-      set gap_end $start
+}
+set channels {}
+foreach inst $store_macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set gap_start [um [$box xMax]]
+    set gap_end   [um [[$block getCoreArea] xMax]]
+    foreach other $store_macros {
+      set start [um [[$other getBBox] xMin]]
+      if {[[$other getBBox] yMin] == [$box yMin] && $start > $gap_start - 1e-6 && $start < $gap_end} {
+        set gap_end $start
+      }
+    }
+  } else {
+    set gap_end   [um [$box xMin]]
+    set gap_start [um [[$block getCoreArea] xMin]]
+    foreach other $store_macros {
+      set end [um [[$other getBBox] xMax]]
+      if {[[$other getBBox] yMin] == [$box yMin] && $end < $gap_end + 1e-6 && $end > $gap_start} {
+        set gap_start $end
+      }
     }
   }
-  if {$gap_end ne ""} {
-    lappend channels [list $gap_start $gap_end]
-  }
+  lappend channels [list $gap_start $gap_end]
 }
 set channels [lsort -unique $channels]
 set far_east 0.0
@@ -266,7 +281,7 @@ foreach channel $channels {
   set far_east [expr {max($far_east, [lindex $channel 1])}]
 }
 set clearance [expr {$notch_x - $far_east}]
-result [expr {[llength $channels] == 2 && $clearance >= $read_clearance_share * $W}] read_channels \
+result [expr {[llength $channels] == $read_channel_count && $clearance >= $read_clearance_share * $W}] read_channels \
   [format "%d channels, %.1f um (%.2f W) from the notch's inner corner" \
      [llength $channels] $clearance [expr {$clearance / $W}]]
 
@@ -715,7 +730,7 @@ result [expr {$sinks == $scan_flops + $gates && $inverted == 0 && $widest <= $sc
 
 set stack_top 0.0
 foreach inst $macros {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+  if {[[$inst getMaster] getName] eq $store_master} {
     set stack_top [expr {max($stack_top, [um [[$inst getBBox] yMax]])}]
   }
 }

@@ -1,0 +1,519 @@
+# ===========================================================================
+# floorplan.tcl : bft_cw outline, regions and macro placement
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Plan figures
+# ---------------------------------------------------------------------------
+
+# Bounding box at most 80% of the block's 42,702 um2, the block's aspect,
+# and the block's notch for the same rate converter
+set die_area_limit      34160.0
+set aspect_ratio        0.84
+set notch_size          {75.330 75.600}
+set core_margin         1.08
+set site_width          0.054
+set row_height          0.27
+set row_halo_x          0.54
+set row_halo_y          1.08
+set min_row_width       14.0
+
+# Hold buffers in front of each macro input, sized for about 50 ps
+set hold_buffers_per_input  5
+set hold_buffer_master      BUFx2_ASAP7_75t_L
+set hold_buffer_density     0.5
+
+# Macro masters of the level
+set store_master_name   fakeram7_256x256
+set vector_master_name  fakeram7_128x64
+set fifo_master_name    fakeregfile_64x64
+
+# Matrix store on the south band: both macros facing one shared channel
+# (shared), or one channel each with both pins to the west (split)
+set store_arrangement   shared
+
+# The compact derivative's vector store channel, kept
+set vector_channel_width 16.416
+
+# Channel tracks: vertical layers that carry the store's nets to the
+# channel mouth, with the share that the power straps take and the
+# global router's adjustment on each
+set channel_layers {
+  M3  0.000  0.25
+  M5  0.071  0.15
+  M7  0.131  0.15
+}
+
+# Region plan: every region's units at most this density at the floorplan,
+# and the matrix read at least this share of W from the notch's inner corner
+set region_density_limit    0.66
+set read_clearance_share    0.15
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# ---------------------------------------------------------------------------
+# Area from the netlist
+# ---------------------------------------------------------------------------
+
+# Scan flops replace the plain ones after the floorplan, so their extra
+# area is counted here.
+set cell_area  0.0
+set scan_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavor]} {
+    set twin [$db findMaster SDFHx${drive}_$flavor]
+    set scan_area [expr {$scan_area + ([$twin getWidth] - [$master getWidth]) \
+                                      * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+
+# Taps stand at the tap pitch in every row. Endcaps close both ends of every
+# row and of every row piece that a macro cuts.
+set tap_master   [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_width    [expr {[$tap_master getWidth] / double($dbu)}]
+set tap_area     [expr {$tap_width * $row_height}]
+set macro_rows   0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_rows [expr {int(ceil([[$inst getMaster] getHeight] / double($dbu) / $row_height))}]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# The largest bounding box on the site and row grid at the block's aspect
+# within the area limit. The notch keeps its size.
+set die_width    [snap_down [expr {sqrt($die_area_limit / $aspect_ratio)}] $site_width]
+set die_height   [snap_down [expr {$aspect_ratio * $die_width}] $row_height]
+if {$die_width * $die_height > $die_area_limit} {
+  error "floorplan: bounding box [expr {$die_width * $die_height}] um2 over $die_area_limit"
+}
+lassign $notch_size notch_width notch_height
+set notch_x      [expr {$die_width - $notch_width}]
+set notch_y      [expr {$die_height - $notch_height}]
+set m            $core_margin
+
+set die_polygon [list 0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y \
+                      $notch_x $die_height  0 $die_height]
+set core_polygon [list $m $m  [expr {$die_width - $m}] $m \
+                       [expr {$die_width - $m}] [expr {$notch_y - $m}] \
+                       [expr {$notch_x - $m}] [expr {$notch_y - $m}] \
+                       [expr {$notch_x - $m}] [expr {$die_height - $m}] \
+                       $m [expr {$die_height - $m}]]
+set core_l_area [expr {($die_width - 2 * $m) * ($die_height - 2 * $m) - $notch_width * $notch_height}]
+
+# Starting utilization by the block's formula: cells, scan, taps and macros
+# over the L-shaped core
+set core_rows [expr {($die_height - 2 * $m) / $row_height}]
+set tap_count [expr {($core_l_area - $macro_area) / $row_height / (2.0 * $::env(TAP_DISTANCE)) \
+                     + 2 * ($core_rows + $macro_rows)}]
+puts [format "floorplan: starting utilization %.1f %% by the block's formula" \
+        [expr {100.0 * ($cell_area + $scan_area + $macro_area + $tap_count * $tap_area) / $core_l_area}]]
+
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $::env(PLACE_SITE)
+source $::env(TRACKS_TCL)
+
+puts [format "floorplan: cells %.0f um2, scan %.0f um2, macros %.0f um2" \
+        $cell_area $scan_area $macro_area]
+puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, L core %.0f um2" \
+        $die_width $die_height $notch_width $notch_height $core_l_area]
+
+# ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+
+# Boxes in microns from the die's origin, {x1 y1 x2 y2}. The matrix store is
+# set by its macro stack, and the rest follow the plan's shares of W and H.
+set W $die_width
+set H $die_height
+
+set ram_master      [$db findMaster $store_master_name]
+set ram_width       [expr {[$ram_master getWidth] / double($dbu)}]
+set ram_height      [expr {[$ram_master getHeight] / double($dbu)}]
+set vector_master   [$db findMaster $vector_master_name]
+set vector_width    [expr {[$vector_master getWidth] / double($dbu)}]
+set vector_height   [expr {[$vector_master getHeight] / double($dbu)}]
+set fifo_master     [$db findMaster $fifo_master_name]
+set fifo_width      [expr {[$fifo_master getWidth] / double($dbu)}]
+set fifo_height     [expr {[$fifo_master getHeight] / double($dbu)}]
+
+# Hold buffers for every macro input, about five each, at the buffer
+# density, over the whole pin edge, or for a store macro over the densest
+# band of inputs, a bus's pins over their own span, where that needs more.
+# The wide macro's 256 write inputs lie within about 37 um of its 84 um edge.
+proc keep_out_depth {master {banded 0}} {
+  global hold_buffers_per_input hold_buffer_master hold_buffer_density dbu site_width
+  set buffer [[ord::get_db] findMaster $hold_buffer_master]
+  set buffer_area [expr {[$buffer getWidth] * [$buffer getHeight] / double($dbu * $dbu)}]
+  set inputs 0
+  array set low {}
+  array set high {}
+  array set count {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"
+        || [string match *clk* [$mterm getName]]} {
+      continue
+    }
+    incr inputs
+    set bus [regsub {\[\d+\]$} [$mterm getName] ""]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {![info exists count($bus)]} {
+          set low($bus) $y
+          set high($bus) $y
+          set count($bus) 0
+        }
+        set low($bus)  [expr {min($low($bus), $y)}]
+        set high($bus) [expr {max($high($bus), $y)}]
+      }
+    }
+    incr count($bus)
+  }
+  set edge [expr {[$master getHeight] / double($dbu)}]
+  set density [expr {$inputs / $edge}]
+  foreach bus [expr {$banded ? [array names count] : {}}] {
+    set span [expr {$high($bus) - $low($bus)}]
+    if {$count($bus) >= 16 && $span > 0} {
+      set density [expr {max($density, $count($bus) / $span)}]
+    }
+  }
+  set depth [expr {$density * $hold_buffers_per_input * $buffer_area / $hold_buffer_density}]
+  return [snap_up [expr {max($depth, 1.0)}] $site_width]
+}
+
+# Store macros, found by master
+proc macros_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+set matrix_macros [macros_of $store_master_name]
+
+# Channel width from track demand. Every signal net on a store macro's pins
+# runs north through its channel to the mouth, so the channel needs that
+# many vertical tracks after straps and the router's adjustment, and the
+# hold-buffer keep-outs of the macros that face it on top.
+set channel_supply 0.0
+foreach {layer_name strap_share adjustment} $channel_layers {
+  set layer [[$db getTech] findLayer $layer_name]
+  if {[$layer getDirection] ne "VERTICAL"} {
+    error "floorplan: channel layer $layer_name is not vertical"
+  }
+  set tracks [expr {$dbu / double([$layer getPitch])}]
+  set channel_supply [expr {$channel_supply + $tracks * (1.0 - $strap_share) * (1.0 - $adjustment)}]
+}
+set store_nets {}
+foreach name $matrix_macros {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend store_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set store_nets [lsort -unique $store_nets]
+set macro_count [llength $matrix_macros]
+
+proc channel_for {nets keep_outs} {
+  global channel_supply site_width min_row_width row_halo_x
+  set width [expr {$nets / $channel_supply + $keep_outs}]
+  set least [expr {$min_row_width + 2 * $row_halo_x + $site_width}]
+  return [snap_up [expr {max($width, $least)}] $site_width]
+}
+
+set store_depth [keep_out_depth $ram_master 1]
+set pin_pitch   [expr {[[[$db getTech] findLayer M4] getPitch] / double($dbu)}]
+set store_y     [snap_up $m $pin_pitch]
+set store_top   [expr {$store_y + $ram_height + $row_halo_y}]
+
+# Column edges of the store from the west, and the channels as x ranges.
+# Shared: macro 0 (MY) and macro 1 (R0) face one channel between them.
+# Split: both R0, each with its own channel on its west side, the first
+# along the die's edge.
+if {$store_arrangement eq "shared"} {
+  set channel_width [channel_for [llength $store_nets] [expr {2 * $store_depth}]]
+  set column_x   [list $m [expr {$m + $ram_width + $channel_width}]]
+  set column_orientation {MY R0}
+  set channels   [list [list [expr {$m + $ram_width}] [lindex $column_x 1]]]
+} elseif {$store_arrangement eq "split"} {
+  set half_nets  [expr {[llength $store_nets] / double($macro_count)}]
+  set channel_width [channel_for $half_nets $store_depth]
+  set column_x   [list [expr {$m + $channel_width}] [expr {$m + 2 * $channel_width + $ram_width}]]
+  set column_orientation {R0 R0}
+  set channels   [list [list $m [lindex $column_x 0]] \
+                       [list [expr {[lindex $column_x 0] + $ram_width}] [lindex $column_x 1]]]
+} else {
+  error "floorplan: store_arrangement $store_arrangement is neither shared nor split"
+}
+set store_east [expr {[lindex $column_x end] + $ram_width}]
+puts [format "floorplan: store %s, %d nets over %.1f tracks per um, channel %.3f um,\
+              keep-out %.3f um, store %.3f x %.3f um" $store_arrangement [llength $store_nets] \
+              $channel_supply $channel_width $store_depth [expr {$store_east - $m}] [expr {$store_top - $m}]]
+
+# Regions as lists of boxes. The store's pin channels count as SVD rows, and
+# the whole correlator with the capacity unit sits under the notch.
+set region(svd) [list [list 0 $store_top $notch_x $H]]
+foreach channel $channels {
+  lappend region(svd) [list [lindex $channel 0] 0 [lindex $channel 1] $store_top]
+}
+set region(correlator) [list [list $store_east 0 $W $notch_y]]
+
+foreach name [lsort [array names region]] {
+  foreach box $region($name) {
+    puts [format "floorplan: region %-11s %7.2f %7.2f %7.2f %7.2f" $name {*}$box]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Macro queries
+# ---------------------------------------------------------------------------
+
+# A FIFO belongs to the receive chain whose port reaches its write data,
+# through at most a few cells.
+proc chain_of_fifo {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[string match wdata_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^rx(\d)_} [$bterm getName] -> chain]} {
+          return $chain
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  error "floorplan: no receive chain reaches $name"
+}
+
+set vector_macros [macros_of $vector_master_name]
+set fifo_macros   [macros_of $fifo_master_name]
+if {[llength $matrix_macros] != 2 || [llength $vector_macros] != 2 || [llength $fifo_macros] != 4} {
+  error "floorplan: expected 2, 2 and 4 macros, found\
+         [llength $matrix_macros], [llength $vector_macros] and [llength $fifo_macros]"
+}
+foreach name $fifo_macros {
+  set fifo_of_chain([chain_of_fifo $name]) $name
+}
+if {[lsort [array names fifo_of_chain]] ne {0 1 2 3}} {
+  error "floorplan: FIFOs map to chains [array names fifo_of_chain]"
+}
+
+# ---------------------------------------------------------------------------
+# Macro placement
+# ---------------------------------------------------------------------------
+
+# Every macro keeps its pins on the west edge (R0) or turns them east (MY).
+# Rows of macros go on multiples of the M4 pitch, which puts their M4 pins
+# on tracks; those flush with a top edge are snapped down into the core.
+# Pin-side keep-outs hold normal logic back so that hold buffers can go
+# there later. The placer avoids them, and detailed placement may fill them.
+set macro_plan {}
+
+proc put_macro {name x y orientation} {
+  global macro_plan m W H notch_x notch_y dbu
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set x2 [expr {[$box xMax] / double($dbu)}]
+  set y2 [expr {[$box yMax] / double($dbu)}]
+  set eps 1e-6
+  if {$x1 < $m - $eps || $y1 < $m - $eps || $x2 > $W - $m + $eps || $y2 > $H - $m + $eps
+      || ($x2 > $notch_x - $m + $eps && $y2 > $notch_y - $m + $eps)} {
+    error "floorplan: $name at $x1 $y1 $x2 $y2 leaves the core"
+  }
+  lappend macro_plan $name
+}
+
+# Matrix store on the south band, macro 0 (banks 0 to 3) to the west
+foreach name $matrix_macros x $column_x orientation $column_orientation {
+  put_macro $name $x $store_y $orientation
+}
+
+# Vector store in the northwest corner, sharing one channel
+set vector_y [snap_down [expr {$H - $m - $vector_height}] $pin_pitch]
+put_macro [lindex $vector_macros 0] $m $vector_y MY
+put_macro [lindex $vector_macros 1] [expr {$m + $vector_width + $vector_channel_width}] $vector_y R0
+
+# Every FIFO under the notch's south edge, evenly from the store's east side
+# to the die's east edge: chains 3 and 2, whose ports are on the notch's
+# west edge, nearer the store, chains 0 and 1 further east. Each chain's
+# lanes then cluster round their own FIFO.
+set fifo_top   [snap_down [expr {$notch_y - $m - $fifo_height}] $pin_pitch]
+set fifo_depth [keep_out_depth $fifo_master]
+set fifo_first [snap_up [expr {$store_east + 2 * $row_halo_x + $fifo_depth}] $site_width]
+set fifo_last  [expr {$W - $m - $fifo_width}]
+set fifo_step  [expr {($fifo_last - $fifo_first) / 3.0}]
+foreach chain {3 2 0 1} slot {0 1 2 3} {
+  put_macro $fifo_of_chain($chain) [snap [expr {$fifo_first + $slot * $fifo_step}] $site_width] $fifo_top R0
+}
+
+# ---------------------------------------------------------------------------
+# Keep-outs
+# ---------------------------------------------------------------------------
+
+foreach name $macro_plan {
+  set inst   [$block findInst $name]
+  set box    [$inst getBBox]
+  set banded [expr {[[$inst getMaster] getName] eq $store_master_name}]
+  set depth  [expr {round([keep_out_depth [$inst getMaster] $banded] * $dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [$box xMax]
+    set x2 [expr {[$box xMax] + $depth}]
+  } else {
+    set x1 [expr {[$box xMin] - $depth}]
+    set x2 [$box xMin]
+  }
+  set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+  $blockage setSoft
+  odb::dbBox_create $inst [expr {round($row_halo_x * $dbu)}] [expr {round($row_halo_y * $dbu)}] \
+                          [expr {round($row_halo_x * $dbu)}] [expr {round($row_halo_y * $dbu)}]
+  puts [format "floorplan: %-40s %-3s at %8.3f %8.3f, pin keep-out %.2f um" $name \
+          [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+          [expr {$depth / double($dbu)}]]
+}
+
+# Rows stop a halo short of every macro, and pieces narrower than a tap
+# pitch allows are removed, so every row left gets its taps.
+cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y -row_min_width $min_row_width
+
+# ---------------------------------------------------------------------------
+# Region densities
+# ---------------------------------------------------------------------------
+
+# Each unit's cell area, scan flops counted, against the rows that its
+# region keeps after the macros' halos and pin keep-outs. Units are found
+# by instance name, and the rest of the top level counts as correlator.
+set unit_regions {
+  {^u_(svd|vstore|result|regs|hstore)[./]}  svd
+}
+foreach name [array names region] {
+  set unit_area($name) 0.0
+  set row_area($name)  0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set home correlator
+  foreach {pattern name} $unit_regions {
+    if {[regexp $pattern [$inst getName]]} {
+      set home $name
+      break
+    }
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavor]} {
+    set twin [$db findMaster SDFHx${drive}_$flavor]
+    set area [expr {[$twin getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set unit_area($home) [expr {$unit_area($home) + $area}]
+}
+
+proc overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  set dx [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+  set dy [expr {min($ay2, $by2) - max($ay1, $by1)}]
+  return [expr {$dx > 0 && $dy > 0 ? $dx * $dy : 0.0}]
+}
+
+set keep_outs {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keep_outs [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_box [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  foreach name [array names region] {
+    foreach area $region($name) {
+      set free [overlap $row_box $area]
+      if {$free == 0} {
+        continue
+      }
+      lassign $area x1 y1 x2 y2
+      set inside [list [expr {max($x1, [lindex $row_box 0])}] [lindex $row_box 1] \
+                       [expr {min($x2, [lindex $row_box 2])}] [lindex $row_box 3]]
+      foreach keep_out $keep_outs {
+        set free [expr {$free - [overlap $inside $keep_out]}]
+      }
+      set row_area($name) [expr {$row_area($name) + $free}]
+    }
+  }
+}
+
+set region_failures 0
+foreach name [lsort [array names region]] {
+  set density [expr {$unit_area($name) / $row_area($name)}]
+  set verdict [expr {$density <= $region_density_limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr region_failures
+  }
+  puts [format "floorplan: %s region %-10s units %6.0f um2 in %6.0f um2 of rows, density %.2f, at most %.2f" \
+          $verdict $name $unit_area($name) $row_area($name) $density $region_density_limit]
+}
+
+# The matrix read leaves the easternmost channel northwards, clear of the
+# notch's inner corner
+set read_east      [lindex $channels end 1]
+set read_clearance [expr {$notch_x - $read_east}]
+set verdict [expr {$read_clearance >= $read_clearance_share * $W ? "PASS" : "FAIL"}]
+if {$verdict eq "FAIL"} {
+  incr region_failures
+}
+puts [format "floorplan: %s matrix read %.1f um from the notch's inner corner, at least %.1f (%.2f W)" \
+        $verdict $read_clearance [expr {$read_clearance_share * $W}] $read_clearance_share]
+if {$region_failures > 0} {
+  error "floorplan: $region_failures region guard(s) failed"
+}

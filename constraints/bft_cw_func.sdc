@@ -1,0 +1,177 @@
+# ===========================================================================
+# bft_cw_func.sdc : functional mode constraints
+# ===========================================================================
+
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+# Periods in ps. Every bound and budget below is derived from these: the
+# crossing bound is one core period, and each scan port's budget is 30% of
+# its chain's period.
+set core_period   1000
+set sample_period 2272
+set reg_period    5000
+
+create_clock -name clk_core   -period $core_period   [get_ports clk_core]
+create_clock -name clk_sample -period $sample_period [get_ports clk_sample]
+create_clock -name clk_reg    -period $reg_period    [get_ports clk_reg]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold   8 [all_clocks]
+
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+
+# Scan enable is low in functional mode, so the scan muxes and clock gates
+# pass functional data only.
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Port electrical environment
+# ---------------------------------------------------------------------------
+
+# Partition views are written without the drivers (::sdc_input_drivers 0).
+if {![info exists ::sdc_input_drivers] || $::sdc_input_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# ---------------------------------------------------------------------------
+# Derates
+# ---------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macros have a typical view only, which every corner reuses. Their
+# setup checks grow by the same 10%. The derated masters are found by query,
+# as those of the netlist's instances whose Liberty cell has a memory group,
+# so a level that changes its macros needs no edit here.
+set macro_instances [get_cells -hierarchical -filter "is_memory == 1" *]
+set macro_cells [get_lib_cells -of_objects $macro_instances]
+if {![llength $macro_cells]} {
+    error "bft_cw_func.sdc: the netlist holds no memory macro"
+}
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late  1.10 -cell_delay $macro_cells
+set_timing_derate -late  1.10 -cell_check $macro_cells
+
+# Macro derate guard
+# Every master with a Liberty view outside the kit's standard cells must be
+# on the derated list. Reading stops on one that the memory query missed,
+# because it would be timed underated. Synthesis reads this file before its
+# registers are mapped, and those have no Liberty cell yet.
+set other_cells [get_lib_cells -of_objects [get_cells -hierarchical *] -filter "name !~ *_ASAP7_75t_*"]
+set other_masters   [lsort -unique [lmap cell $other_cells {get_name $cell}]]
+set derated_masters [lsort -unique [lmap cell $macro_cells {get_name $cell}]]
+if {$other_masters ne $derated_masters} {
+    error "bft_cw_func.sdc: macro masters {$other_masters} but derated {$derated_masters}"
+}
+
+# ---------------------------------------------------------------------------
+# Port budgets against the mean register clock arrival
+# ---------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# Sample streams on clk_sample
+set sample_clock [at_mean_arrival clk_sample]
+set sample_inputs [get_ports {rx*_valid rx*_data[*]}]
+set_input_delay {*}$sample_clock -max 900 $sample_inputs
+set_input_delay {*}$sample_clock -min 0   $sample_inputs
+
+# Synchronizer report and result stream on clk_core
+set core_clock [at_mean_arrival clk_core]
+set core_inputs [get_ports {sync_valid sync_delay[*] sync_pairs[*] res_ready}]
+set core_outputs [get_ports {res_valid res_last res_data[*]}]
+set_input_delay  {*}$core_clock -max 470 $core_inputs
+set_input_delay  {*}$core_clock -min 0   $core_inputs
+set_output_delay {*}$core_clock -max 520 $core_outputs
+set_output_delay {*}$core_clock -min 0   $core_outputs
+
+# Register port on clk_reg
+set reg_clock [at_mean_arrival clk_reg]
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay  {*}$reg_clock -max 2500 $reg_inputs
+set_input_delay  {*}$reg_clock -min 0    $reg_inputs
+set_output_delay {*}$reg_clock -max 2500 $reg_outputs
+set_output_delay {*}$reg_clock -min 0    $reg_outputs
+
+# Scan ports at 30% of their chain's period
+set core_scan_budget   [expr {round(0.3 * $core_period)}]
+set sample_scan_budget [expr {round(0.3 * $sample_period)}]
+set reg_scan_budget    [expr {round(0.3 * $reg_period)}]
+set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay  {*}$core_clock   -max $core_scan_budget   $core_scan
+set_input_delay  {*}$core_clock   -min 0    $core_scan
+set_output_delay {*}$core_clock   -max $core_scan_budget   $core_scan_out
+set_output_delay {*}$core_clock   -min 0    $core_scan_out
+set_input_delay  {*}$sample_clock -max $sample_scan_budget [get_ports {scan_in[6]}]
+set_input_delay  {*}$sample_clock -min 0    [get_ports {scan_in[6]}]
+set_output_delay {*}$sample_clock -max $sample_scan_budget [get_ports {scan_out[6]}]
+set_output_delay {*}$sample_clock -min 0    [get_ports {scan_out[6]}]
+set_input_delay  {*}$reg_clock    -max $reg_scan_budget    [get_ports {scan_in[7]}]
+set_input_delay  {*}$reg_clock    -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$reg_clock    -max $reg_scan_budget    [get_ports {scan_out[7]}]
+set_output_delay {*}$reg_clock    -min 0    [get_ports {scan_out[7]}]
+
+# Scan enable reaches every domain
+set_input_delay {*}$core_clock   -max $core_scan_budget   [get_ports scan_en]
+set_input_delay {*}$core_clock   -min 0    [get_ports scan_en]
+set_input_delay {*}$sample_clock -max $sample_scan_budget [get_ports scan_en] -add_delay
+set_input_delay {*}$sample_clock -min 0    [get_ports scan_en] -add_delay
+set_input_delay {*}$reg_clock    -max $reg_scan_budget    [get_ports scan_en] -add_delay
+set_input_delay {*}$reg_clock    -min 0    [get_ports scan_en] -add_delay
+
+# Resets, bounded below
+set_input_delay -clock clk_core   0 [get_ports rst_core_n]
+set_input_delay -clock clk_sample 0 [get_ports rst_sample_n]
+set_input_delay -clock clk_reg    0 [get_ports rst_reg_n]
+
+# ---------------------------------------------------------------------------
+# Clock crossings and asynchronous inputs
+# ---------------------------------------------------------------------------
+
+# The three clocks are asynchronous. Every crossing passes a two-flop
+# synchronizer or is held stable by one, so it is bounded to one core period
+# without clock latency, and its hold check is removed.
+set crossing_bound $core_period
+
+# FIFO write pointers (Gray) into the read-side synchronizers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_core]
+# Synchronized crossing, so a hold check from clk_sample has no meaning
+set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_core]
+
+# FIFO read pointers (Gray) into the write-side synchronizers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sample]
+# Synchronized crossing, so a hold check from clk_core has no meaning
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sample]
+
+# Register request level, with address and data held while it is high
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# Synchronized crossing, so a hold check from clk_reg has no meaning
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
+# Register acknowledge level, with read data held while it is high
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# Synchronized crossing, so a hold check into clk_reg has no meaning
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# Raw resets reach only the first stage of a reset synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_sample_n rst_reg_n}]
+# Raw resets are asynchronous, so their hold check has no meaning
+set_false_path -hold -from [get_ports {rst_core_n rst_sample_n rst_reg_n}]

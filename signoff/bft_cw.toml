@@ -1,0 +1,82 @@
+# ============================================================================
+# bft_cw.toml : sign-off configuration of the wide-store derivative
+# ============================================================================
+include = "signoff/bft_cw.limits.toml"
+design  = "build/bft_cw/src/design.json"
+
+[files]
+synth = "build/bft_cw/synth/bft.v"
+def   = "build/bft_cw/final/bft.def"
+gds   = "build/bft_cw/final/bft.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/bft_cw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bft_cw_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["build/bft_cw/src/tree/tb/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port ignores the byte bits of its address"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_sample_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "outside resets, both edges synchronized in every domain that each clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*wr_gray*", "*rd_gray*", "*drop_gray*"]
+reason = "Gray-coded FIFO pointers and drop count, one bit changes a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*req_level*", "*ack_level*", "*core_ready*"]
+reason = "levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*hold_we*", "*hold_index*", "*hold_wdata*"]
+reason = "request fields held from the request level until the acknowledge, copied once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*core_rdata*"]
+reason = "read data held from the acknowledge level until the request falls, copied once the synchronized acknowledge is seen"
