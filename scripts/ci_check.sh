@@ -65,6 +65,7 @@ done
 step netlist_trace_cases tests/netlist_trace/run.sh
 step spare_cells_cases tests/spare_cells/run.sh
 step gate_lead_cases tests/gate_lead/run.sh
+step dropin_cases tests/dropin/run.sh
 
 if wait $function_pid; then
     passed=$((passed + 1))

@@ -27,6 +27,14 @@ UTILIZATION_BASIS   = stated starting utilization of the derivative
 FROZEN_OUTLINE      = 0,0 201.636,0 201.636,93.69 126.306,93.69 126.306,169.29 0,169.29
 
 # ---------------------------------------------------------------------------
+# Drop-in abstract
+# ---------------------------------------------------------------------------
+
+# The abstract takes the compact derivative's slot, so its outline and pins
+# must equal that level's (make check-dropin)
+DROP_IN_OF = bft_c
+
+# ---------------------------------------------------------------------------
 # Lockstep with release 1.0
 # ---------------------------------------------------------------------------
 
