@@ -267,6 +267,7 @@ LAYOUT_STAGES_ALL = floorplan pdn place cts grt route finish
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/dropin.mk
+-include flow/lockstep_store.mk
 -include flow/ci.mk
 ifeq ($(strip $(SOURCE_LEVEL)),)
 -include flow/revision.mk

@@ -66,6 +66,8 @@ step netlist_trace_cases tests/netlist_trace/run.sh
 step spare_cells_cases tests/spare_cells/run.sh
 step gate_lead_cases tests/gate_lead/run.sh
 step dropin_cases tests/dropin/run.sh
+step store_lockstep make BLOCK=bft_cw store-lockstep
+step store_lockstep_faults make BLOCK=bft_cw store-lockstep-faults
 
 if wait $function_pid; then
     passed=$((passed + 1))
