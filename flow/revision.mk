@@ -210,3 +210,19 @@ revision-views: $(REVISION_FINAL_DB) $(REVISION_FINAL_GDS) views
 	@if cmp -s $(REVISION_VIEWS_DIR)/base_abstract.lef $(REVISION_VIEWS_DIR)/revision_abstract.lef; \
 	then echo "revision: the abstract equals the base's"; \
 	else echo "revision: the abstract differs from the base's" >&2; exit 1; fi
+
+# Port timing of the revision's views against its own final layout. The
+# revision's folder has no detailed route or ECO stage, so a sub-make that
+# may remake the final database would route the base's global route again.
+# The final database and the views are therefore marked old, and only the
+# comparison sessions run. They must exist: make revision-views first.
+REVISION_COMPARED = $(REVISION_FINAL_DB) $(REVISION_VIEWS_DIR)/$(VIEW_CELL).lef \
+                    $(foreach corner,$(VIEW_CORNERS),$(REVISION_VIEWS_DIR)/$(VIEW_CELL)_$(corner).lib)
+
+.PHONY: revision-check-compare-views
+revision-check-compare-views:
+	@for file in $(REVISION_COMPARED); do \
+	    test -s $$file || { echo "revision: no $$file, make revision-views first" >&2; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(REVISION_VARS) \
+	    $(foreach file,$(REVISION_COMPARED),-o $(file)) compare-views
