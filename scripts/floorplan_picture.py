@@ -34,6 +34,7 @@ SKIP_CLASSES = ("SPACER", "WELLTAP")
 
 MACRO_LABELS = [
     (r"u_hstore\.g_bank\[(\d+)\]\.", lambda match: "matrix store bank " + match.group(1)),
+    (r"u_hstore\.g_macro\[(\d+)\]\.", lambda match: "matrix store macro " + match.group(1)),
     (r"u_vstore\.g_bank\[0\]\.",     lambda match: "vector store U"),
     (r"u_vstore\.g_bank\[1\]\.",     lambda match: "vector store V"),
     (r"g_fifo\[(\d+)\]\.",           lambda match: "sample FIFO " + match.group(1)),
@@ -339,20 +340,98 @@ def split_words(words, count):
     return best
 
 
-# Moves a label along its edge and outwards, nearest places first, until it
-# clears the die, the pin marks and the labels already placed
-def place_label(box, along, outward, step, die_region, placed, view):
-    pad = step // 2
-    moves = sorted(((abs(shift) + 1.5 * out_step, shift, out_step)
-                    for shift in range(-40, 41) for out_step in range(0, 16)))
-    for _, shift, out_step in moves:
-        moved = box.moved(along[0] * shift * step + outward[0] * out_step * step,
-                          along[1] * shift * step + outward[1] * out_step * step)
-        if view.contains(moved.p1) and view.contains(moved.p2) and \
-                db.Region(moved).interacting(die_region).is_empty() and \
-                not any(moved.enlarged(pad, pad).overlaps(other) for other in placed):
-            return moved
-    raise SystemExit("no room for the pin label at %s" % box)
+# Glyph extents of the stroke font around a text origin centred vertically,
+# in text sizes, with room for the widest lower-case letters
+GLYPH_ADVANCE = 0.9
+GLYPH_TOP     = 0.45
+GLYPH_BOTTOM  = 0.95
+
+
+# Box of a pin label whose origin sits on its near side, the padding space
+# and the origin's mask included
+def label_box(string, size, mask_size, x, y, halign):
+    width = 2 * mask_size + GLYPH_ADVANCE * size * (len(string) + 1)
+    left = x if halign == 0 else x - width
+    return db.Box(round(left), round(y - GLYPH_BOTTOM * size),
+                  round(left + width), round(y + GLYPH_TOP * size))
+
+
+def label_text(shapes, masks, string, box, size, halign, mask_size):
+    y = box.top - GLYPH_TOP * size
+    if halign == 0:
+        x = box.left + mask_size
+        text(shapes, " " + string, x, y, size, 0, 1)
+    else:
+        x = box.right - mask_size
+        text(shapes, string + " ", x, y, size, 2, 1)
+    masks.append(db.Box(round(x - mask_size), round(y - mask_size),
+                        round(x + mask_size), round(y + mask_size)))
+
+
+def nearest_on_box(box, point):
+    return db.Point(min(max(point.x, box.left), box.right), min(max(point.y, box.bottom), box.top))
+
+
+# Tries places along the run's edge and outwards from it, cheapest first.
+# A label must stay inside the view and off the die, keep a clear gap to
+# every pin mark, label and leader line, and a leader to a label away from
+# its pins may cross none of them. Near its own pin a leader may pass over
+# marks, since at a notch's inner corner the pins of both edges meet. Places
+# in front of another group of pins are tried last, to keep them for its
+# label.
+def place_label(box, along, outward, step, tips, obstacles, die_region, view, text_size,
+                start_radius, fronts):
+    for avoid in (fronts, db.Region()):
+        found = try_places(box, along, outward, step, tips, obstacles, die_region, view,
+                           text_size, start_radius, avoid)
+        if found[0] is not None:
+            return found
+    return None, None
+
+
+def try_places(box, along, outward, step, tips, obstacles, die_region, view, text_size,
+               start_radius, avoid):
+    gap = round(0.5 * text_size)
+    reach = 1.0 * text_size
+    reach_box = db.Box(
+        min(point.x for point in tips), min(point.y for point in tips),
+        max(point.x for point in tips), max(point.y for point in tips))
+    moves = []
+    for shift in range(-80, 81):
+        for out_step in range(0, 61):
+            moved = box.moved(along[0] * shift * step + outward[0] * out_step * step,
+                              along[1] * shift * step + outward[1] * out_step * step)
+            apart = max(0, moved.left - reach_box.right, reach_box.left - moved.right) + \
+                max(0, moved.bottom - reach_box.top, reach_box.bottom - moved.top)
+            moves.append((2.0 * apart / step + 0.25 * (abs(shift) + out_step), shift, out_step,
+                          moved))
+    moves.sort(key=lambda move: move[:3])
+    for _, shift, out_step, moved in moves:
+        if not (view.contains(moved.p1) and view.contains(moved.p2)):
+            continue
+        if not db.Region(moved.enlarged(gap, gap)).interacting(die_region).is_empty():
+            continue
+        if not db.Region(moved).overlapping(avoid).is_empty():
+            continue
+        clearance = db.Region(moved.enlarged(gap, gap))
+        if not clearance.interacting(obstacles["marks"]).is_empty() or \
+                not clearance.interacting(obstacles["labels"]).is_empty() or \
+                not clearance.interacting(obstacles["leaders"]).is_empty():
+            continue
+        if min(point.distance(nearest_on_box(moved, point)) for point in tips) <= reach:
+            return moved, None
+        tip = min(tips, key=lambda point: point.distance(moved.center()))
+        end = nearest_on_box(moved, tip)
+        leader = db.Path([tip, end], max(1, round(0.05 * text_size)))
+        trace = db.Region(leader)
+        own = db.Region(db.Box(tip, tip).enlarged(round(start_radius), round(start_radius)))
+        if not (trace - own).interacting(obstacles["marks"]).is_empty() or \
+                not trace.interacting(obstacles["labels"]).is_empty() or \
+                not trace.interacting(obstacles["leaders"]).is_empty() or \
+                not trace.interacting(die_region).is_empty():
+            continue
+        return moved, leader
+    return None, None
 
 
 def draw(design, sizes, args):
@@ -387,9 +466,11 @@ def draw(design, sizes, args):
     macro_layer = picture.layer(INK)
     macro_text = picture.layer(INK, 2)
     pin_layers = {}
+    leader_layers = {}
     for run in runs.values():
         if run["colour"] not in pin_layers:
             pin_layers[run["colour"]] = picture.layer(run["colour"], 2)
+            leader_layers[run["colour"]] = picture.layer(run["colour"], 1)
     legend_layer = picture.layer(INK, 2)
 
     # Cells by unit
@@ -423,7 +504,7 @@ def draw(design, sizes, args):
             else:
                 text(macro_text, line, centre.x, centre.y - shift, size, 1, 1)
 
-    # Pin marks and one label a run, the widest runs placed first
+    # Pin marks first, so that every label can keep clear of all of them
     left = die_box.left - margin_pixels / scale
     right = left + args.width / scale
     view = db.Box(round(left), die_box.bottom - round(8 * text_size), round(right),
@@ -432,49 +513,100 @@ def draw(design, sizes, args):
     mask_size = 2.0 / scale
     masks = []
     placed = []
-    for run in sorted(runs.values(), key=lambda run: -len(run["points"])):
+    obstacles = {"marks": db.Region(), "labels": db.Region(), "leaders": db.Region()}
+    for run in runs.values():
         nx, ny = run["normal"]
+        run["tips"] = []
         for x, y in run["points"]:
             if nx:
                 mark = db.Box(x, y - half, x + nx * round(pin_length), y + half)
             else:
                 mark = db.Box(x - half, y, x + half, y + ny * round(pin_length))
             pin_layers[run["colour"]].insert(mark)
-            placed.append(mark.enlarged(round(0.2 * text_size), round(0.2 * text_size)))
+            obstacles["marks"].insert(mark)
+            placed.append(mark)
+            run["tips"].append(db.Point(round(x + nx * pin_length), round(y + ny * pin_length)))
 
+    # The title's line is kept clear too
+    title_size = 1.2 * text_size
+    title_y = die_box.top + 1.7 * text_size
+    title_width = GLYPH_ADVANCE * title_size * len(args.title)
+    obstacles["labels"].insert(db.Box(round((left + right - title_width) / 2),
+                                      round(title_y - GLYPH_BOTTOM * title_size),
+                                      round((left + right + title_width) / 2),
+                                      round(title_y + GLYPH_TOP * title_size)))
+
+    # One label a run, led back to its pins if moved. The narrowest runs go
+    # first, because a lone pin has the fewest places beside it. A run that
+    # finds no room is moved to the front and every label placed again.
+    def natural_box(run):
+        nx, ny = run["normal"]
         position = 1 if nx else 0
         middle = (min(point[position] for point in run["points"]) +
                   max(point[position] for point in run["points"])) / 2.0
         edge = run["points"][0][1 - position]
-        width = text_width(run["label"], text_size)
-        height = 1.2 * text_size
-        gap = pin_length + 0.9 * text_size
+        gap = pin_length + 0.5 * text_size
         if nx:
-            x = edge + nx * gap
-            box = db.Box(round(x - width if nx < 0 else x), round(middle - height / 2),
-                         round(x if nx < 0 else x + width), round(middle + height / 2))
-        else:
-            y = edge + ny * gap
-            box = db.Box(round(middle - width / 2), round(y - height if ny < 0 else y),
-                         round(middle + width / 2), round(y if ny < 0 else y + height))
-        box = place_label(box, (abs(ny), abs(nx)), (nx, ny), round(0.5 * text_size), die_region,
-                          placed, view)
+            return label_box(run["label"], text_size, mask_size, edge + nx * gap, middle,
+                             2 if nx < 0 else 0)
+        box = label_box(run["label"], text_size, mask_size, 0, 0, 0)
+        y = edge + ny * gap + (-box.height() if ny < 0 else 0)
+        return box.moved(round(middle - box.width() / 2.0), round(y - box.bottom))
+
+    # Room in front of each group of pins, deep enough for its label
+    depth = round(pin_length + 2.5 * text_size)
+    for run in runs.values():
+        nx, ny = run["normal"]
+        run["front"] = db.Region()
+        if len(run["points"]) > 1:
+            xs = [x for x, _ in run["points"]] + [x + nx * depth for x, _ in run["points"]]
+            ys = [y for _, y in run["points"]] + [y + ny * depth for _, y in run["points"]]
+            run["front"].insert(db.Box(min(xs), min(ys), max(xs), max(ys)))
+
+    def fronts_except(own):
+        region = db.Region()
+        for run in runs.values():
+            if run is not own:
+                region += run["front"]
+        return region
+
+    order = sorted(runs.values(), key=lambda run: (len(run["points"]), run["label"]))
+    title_box = obstacles["labels"].dup()
+    for attempt in range(len(order) ** 2 + 1):
+        obstacles["labels"] = title_box.dup()
+        obstacles["leaders"] = db.Region()
+        labels = []
+        for run in order:
+            nx, ny = run["normal"]
+            box, leader = place_label(natural_box(run), (abs(ny), abs(nx)), (nx, ny),
+                                      round(0.25 * text_size), run["tips"], obstacles,
+                                      die_region, view, text_size, pin_length + 0.5 * text_size,
+                                      fronts_except(run))
+            if box is None:
+                break
+            obstacles["labels"].insert(box)
+            if leader is not None:
+                obstacles["leaders"].insert(leader)
+            labels.append((run, box, leader))
+        if len(labels) == len(order):
+            break
+        if run is order[0]:
+            raise SystemExit("no room for the pin label %s" % run["label"])
+        order.remove(run)
+        order.insert(0, run)
+    else:
+        raise SystemExit("no arrangement of the pin labels found")
+
+    for run, box, leader in labels:
         placed.append(box)
-        tip = db.Point(round(run["points"][0][0] + nx * pin_length), round(run["points"][0][1] + ny * pin_length))
-        end = db.Point(min(max(tip.x, box.left), box.right), min(max(tip.y, box.bottom), box.top))
-        if len(run["points"]) == 1 and tip.distance(end) > text_size:
-            pin_layers[run["colour"]].insert(db.Path([tip, end], round(1.0 / scale)))
-        if nx < 0:
-            side_text(pin_layers[run["colour"]], masks, run["label"], box.right, box.center().y,
-                      text_size, 2, mask_size)
-        else:
-            side_text(pin_layers[run["colour"]], masks, run["label"], box.left, box.center().y,
-                      text_size, 0, mask_size)
+        if leader is not None:
+            leader_layers[run["colour"]].insert(leader)
+        label_text(pin_layers[run["colour"]], masks, run["label"], box, text_size,
+                   2 if run["normal"][0] < 0 else 0, mask_size)
 
     # Title and legend
     top = die_box.top + 2.8 * text_size
-    text(legend_layer, args.title, (left + right) / 2.0, die_box.top + 1.7 * text_size,
-         1.2 * text_size, 1, 1)
+    text(legend_layer, args.title, (left + right) / 2.0, title_y, title_size, 1, 1)
 
     entries = [(name + " (" + prefix + ")", colour, counts[index])
                for index, (prefix, name, colour) in enumerate(UNITS)]
