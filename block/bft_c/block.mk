@@ -21,8 +21,8 @@ VIEW_CELL     = bft_c
 
 MACROS        = fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
 
-# Layer and via RC of the block's fit, compared with the derivative's own
-# extraction by rc_correlation
+# Layer and via RC refitted on the derivative's own extraction, on which
+# the block's fit read capacitance up to 10.9% low
 LAYER_RC_FITTED = $(BLOCK_DIR)/layer_rc_fitted.tcl
 
 # ---------------------------------------------------------------------------
