@@ -14,10 +14,10 @@
 # the store meet, short of the notch's inner corner.
 set clock_trunk(clk_core)   {{0.03 0.558} {0.19 0.558} {0.35 0.558} {0.53 0.558}}
 
-# clk_sample enters at the notch's inner corner, and its root buffer sits
+# clk_sample enters at the notch's inner corner, and its trunk buffer sits
 # just inside that corner, between the FIFOs of chains 3 and 2. clk_reg
-# enters at the top of the west edge, and its root buffer sits on the same
-# edge just under the first vector macro.
+# enters at the top of the west edge beside the first vector macro, and its
+# trunk buffer sits on the same edge just under that macro.
 set clock_trunk(clk_sample) {{0.619 0.542}}
 set clock_trunk(clk_reg)    {{0.04 0.843}}
 
@@ -51,7 +51,10 @@ set clock_buffers           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 # the clock pins that a gate drives alone. Fitted as upper bounds to the 339
 # gates of the first 1 GHz layout (c55bddf, seed 1), whose leads were 28 to
 # 46 ps with no level behind the gate and about 30 ps more a level, with up
-# to 34 pins at no level, 177 at one and 393 at two.
+# to 34 pins at no level, 177 at one and 393 at two. Taken over from the
+# block, where it is a bound only on that layout. On the derivative it is
+# early by 7.9 to 9.3 ps on average, and 44 to 48 gates of 339 run late by
+# up to 86.6 ps (Correlation with the routed block, section 12.5).
 set clock_gate_delay        45
 set clock_level_delay       32
 set clock_gate_direct_sinks 32

@@ -125,8 +125,9 @@ puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, L core %.0f u
 # Regions
 # ---------------------------------------------------------------------------
 
-# Boxes in microns from the die's origin, {x1 y1 x2 y2}. The matrix store is
-# set by its macro stack, and the rest follow the plan's shares of W and H.
+# Boxes in microns from the die's origin, {x1 y1 x2 y2}. The SVD region lies
+# above the store with the store's two pin channels, and the correlator
+# region under the notch east of the store.
 set W $die_width
 set H $die_height
 
@@ -141,7 +142,8 @@ set fifo_width      [expr {[$fifo_master getWidth] / double($dbu)}]
 set fifo_height     [expr {[$fifo_master getHeight] / double($dbu)}]
 
 # Two channels between four columns. A channel must keep rows of at least
-# the tap width after the row halo on both sides.
+# min_row_width, the shortest piece that cut_rows keeps, after the row halo
+# on both sides.
 set channel_min   [snap_up [expr {$min_row_width + 2 * $row_halo_x + $site_width}] $site_width]
 set channel_width [expr {max($channel_min, \
                     floor((0.5 * $W - $m - 4 * $ram_width) / 2.0 / $site_width) * $site_width)}]

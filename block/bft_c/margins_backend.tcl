@@ -1,8 +1,8 @@
 # ===========================================================================
-# margins_backend.tcl : bft margins of clock tree and global route
+# margins_backend.tcl : bft_c margins of clock tree and global route
 # ===========================================================================
 
-# Margins are in ps. A setup margin covers the stage's estimate less the
+# Taken over from the block. Margins are in ps. A setup margin covers the stage's estimate less the
 # routed and extracted slack of the 200 worst setup endpoints (func, SS),
 # pooled over the layouts of placement seeds 1, 2 and 3: mean + 3 SD or the
 # worst difference, whichever is larger, rounded up to 5 ps. The clock-tree
@@ -20,7 +20,8 @@
 # round 1: +3.5 +/- 5.2 ps, worst optimistic +18.6, mean + 3 SD 19.1
 # round 2: +2.1 +/- 6.6 ps, worst optimistic +15.4, mean + 3 SD 21.9
 # round 3: -0.2 +/- 9.2 ps, worst optimistic +13.9, mean + 3 SD 27.3
-# release 1.1 kept 30 (runs/correlation.rst section 7). Release 1.2:
+# release 1.1 kept 30 (Correlation with the routed block, section 7).
+# Release 1.2:
 # round 1 (c55bddf, margin 30): +0.3 +/- 5.7 ps, worst
 # optimistic +13.1, mean + 3 SD 17.5
 # round 2 (e9dfdea, margin 20): +2.6 +/- 6.7 ps, worst optimistic +30.0,
@@ -53,7 +54,8 @@ set cts_scan_enable_hold_margin 20
 # The worst differences are pessimistic. On seed 2 the estimate read each stage of the
 # tap select's adder chain 1 to 2 ps slower, and its clock 5 ps later, than
 # extraction did.
-# release 1.1 kept 30 (runs/correlation.rst section 7). Release 1.2:
+# release 1.1 kept 30 (Correlation with the routed block, section 7).
+# Release 1.2:
 # round 1 (c55bddf, margin 30): -3.7 +/- 3.6 ps, worst -17.3, mean + 3 SD 7.0
 # round 2 (e9dfdea, margin 20): -2.5 +/- 5.3 ps, worst -32.3, mean + 3 SD 13.5
 # round 3 (34439c9, margin 35): -3.6 +/- 3.1 ps, worst -12.0, mean + 3 SD 5.8
@@ -68,7 +70,7 @@ set groute_hold_margin    5
 # Global route capacity
 # ---------------------------------------------------------------------------
 
-# On the congestion map of the first run only the pin channels between the
+# On the congestion map of the block's first run only the pin channels between the
 # matrix macros and their mouths into the SVD region ran hot, on M2 and M3,
 # while M4 to M7 stayed under a quarter full. M2 is held back for pin access
 # in the rows, and the upper layers are opened for the long buses. Global

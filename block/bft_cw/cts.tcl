@@ -14,10 +14,10 @@
 # short of the notch's inner corner.
 set clock_trunk(clk_core)   {{0.03 0.558} {0.19 0.558} {0.35 0.558} {0.53 0.558}}
 
-# clk_sample enters at the notch's inner corner, and its root buffer sits
+# clk_sample enters at the notch's inner corner, and its trunk buffer sits
 # just inside that corner, between the FIFOs of chains 3 and 2. clk_reg
-# enters at the top of the west edge, and its root buffer sits on the same
-# edge just under the first vector macro.
+# enters at the top of the west edge beside the first vector macro, and its
+# trunk buffer sits on the same edge just under that macro.
 set clock_trunk(clk_sample) {{0.619 0.542}}
 set clock_trunk(clk_reg)    {{0.04 0.843}}
 

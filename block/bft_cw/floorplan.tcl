@@ -146,8 +146,9 @@ puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, L core %.0f u
 # Regions
 # ---------------------------------------------------------------------------
 
-# Boxes in microns from the die's origin, {x1 y1 x2 y2}. The matrix store is
-# set by its macro stack, and the rest follow the plan's shares of W and H.
+# Boxes in microns from the die's origin, {x1 y1 x2 y2}. The SVD region lies
+# above the store with the store's pin channels, and the correlator region
+# under the notch east of the store.
 set W $die_width
 set H $die_height
 

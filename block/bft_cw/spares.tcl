@@ -1,5 +1,5 @@
 # ===========================================================================
-# spares.tcl : bft spare cell groups
+# spares.tcl : bft_cw spare cell groups
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
@@ -27,7 +27,8 @@ set spare_clock    clk_core
 # Count and spread
 # ---------------------------------------------------------------------------
 
-# 90 groups of 1.385 um2 are 1% of the release 1.2 cell area. The control,
+# 90 groups of 1.385 um2 are 1% of the block's release 1.2 cell area, kept
+# on the derivative. The control,
 # register, result and sorter units count twice when the groups are shared
 # out over the bins.
 set spare_groups        90
