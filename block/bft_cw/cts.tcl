@@ -51,7 +51,13 @@ set clock_buffers           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 # the clock pins that a gate drives alone. Fitted as upper bounds to the 339
 # gates of the first 1 GHz layout (c55bddf, seed 1), whose leads were 28 to
 # 46 ps with no level behind the gate and about 30 ps more a level, with up
-# to 34 pins at no level, 177 at one and 393 at two.
+# to 34 pins at no level, 177 at one and 393 at two. Taken over from the
+# block. It is a mean fit, not a bound. On three seeds of this level it was
+# early by 9.2 to 9.8 ps on average, and 33 to 47 of 333 gates ran late by
+# up to 53.5 ps: every macro gate by 13 to 30 ps, since the tree puts a leaf
+# buffer before each macro's clock pin, and gates of 14 to 32 registers
+# that drive them through tree buffers (Correlation with the routed block,
+# section 13).
 set clock_gate_delay        45
 set clock_level_delay       32
 set clock_gate_direct_sinks 32

@@ -14,6 +14,6 @@ set read_channel_count   1
 # Placed density of the floorplan's regions: above the store and its pin
 # channel for the SVD, under the notch for the correlator
 set placed_regions {
-  svd        {{0 86.184 126.306 169.29} {34.33 0 67.16 86.184}}
-  correlator {{100.41 0 201.636 93.69}}
+  svd        {{0 86.184 126.306 169.29} {34.33 0 64.516 86.184}}
+  correlator {{97.766 0 201.636 93.69}}
 }
