@@ -40,3 +40,9 @@ set spare_separator     .
 # Largest distance from any register to its nearest group, in um, measured
 # between cell centres along x plus along y
 set spare_distance      30.0
+
+# The first placement leaves a few registers over the wide macros, up to
+# 17 um from their edges, where no group can stand within reach. Their
+# reach is measured from the macro's edge, next to which detailed
+# placement puts them.
+set spare_reach_from_macro_edge 1

@@ -66,8 +66,37 @@ proc center_of {inst} {
 # Cells and registers from the first placement
 # ---------------------------------------------------------------------------
 
+# The first placement may leave a few cells over a macro, where detailed
+# placement will not keep them. A level that sets spare_reach_from_macro_edge
+# measures such a register's reach from the nearest point of the macro's
+# edge instead.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[info exists spare_reach_from_macro_edge] && $spare_reach_from_macro_edge
+      && [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                              [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+
+proc off_macros {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set edges [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+                      [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+      return [list $x $y 1]
+    }
+  }
+  return [list $x $y 0]
+}
+
 set cells {}
 set registers {}
+set registers_over_macros 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
@@ -84,10 +113,15 @@ foreach inst [$block getInsts] {
   }
   lappend cells [list $x $y $area $weight [lindex [split [$inst getName] $spare_separator] 0]]
   if {[$master isSequential] && [$master getName] ni $::env(CLOCK_GATE_CELLS)} {
+    lassign [off_macros $x $y] x y moved
+    incr registers_over_macros $moved
     lappend registers [list $x $y]
   }
 }
 puts "spares: [llength $cells] cells, [llength $registers] registers"
+if {$registers_over_macros > 0} {
+  puts "spares: $registers_over_macros registers over macros measured from the macros' edges"
+}
 
 # ---------------------------------------------------------------------------
 # Free stretches of the rows
