@@ -978,3 +978,94 @@ section 6.2, applied to three placement seeds of the derivative, gave
 placement 75, clock tree 20 and global route 20 ps, and a scan enable hold
 target of 7 ps, all within the block's margins, which the derivative keeps
 (*Correlation with the routed block*, section 12).
+
+14 A level with another macro master
+====================================
+
+A level may hold a macro master that no other level holds, as the
+wide-store derivative ``bft_cw`` does with ``fakeram7_256x256``. Its
+masters are settings of the level, and no shared stage or script names
+one. The level is started by the procedure of section 13.1, and the
+following items change with the master.
+
+14.1 Sources
+------------
+
+The level's RTL is the block's frozen RTL with patch series applied to a
+copy. ``SOURCE_SERIES`` in ``block.mk`` lists the series' folders in order
+(``eco/rev1 eco/cw``), and ``flow/series.mk`` copies ``rtl/``, ``tb/``,
+``model/`` and ``design.json`` to ``build/<level>/src/tree`` and applies
+every patch with ``patch -p1 -F0``. A patch may edit ``design.json``, so
+that the file list names the new wrapper and ``macros`` the new master.
+``DESIGN_JSON`` names the copy's design description, which
+``scripts/revision_design.py`` writes.
+
+The new wrapper keeps the clock gate of the others, and the testbench
+patch adds the project's own simulation model of the macro, written from
+the abstract's pin list and the Liberty view's one-cycle read. The kit's
+model is not used. The level's ``[[macro]]`` entry in its sign-off
+configuration, and ``CHECK_MACRO_MODELS`` in its ``checks.mk``, name the
+model in the copy.
+
+14.2 Settings
+-------------
+
+The following table lists where a level names its macro masters.
+
+==================================  ============================================================
+File                                Item
+==================================  ============================================================
+``block.mk``                        ``MACROS``, the masters whose views the set-up copies
+``floorplan.tcl``                   ``store_master_name`` and the other masters, found in the
+                                    netlist by master
+``floorplan_checks.tcl``            ``macro_counts``, ``store_master`` and
+                                    ``read_channel_count``
+``pdn.tcl``                         a macro grid for a master that needs its own pitch
+                                    (``-cells``), the default macro grid for the rest
+``checks.mk``                       ``CHECK_MACRO_MODELS``
+``signoff/<level>.toml``            ``[[macro]]`` with the model, and the level's own SDCs
+==================================  ============================================================
+
+14.3 Derates in the SDC
+-----------------------
+
+The macros have a typical Liberty view only, and every corner derates them
+by 10%. The block's SDCs name the derated masters, and they are inputs of
+the released layouts, so a level with another master has SDCs of its own
+(``constraints/bft_cw_func.sdc`` and ``bft_cw_shift.sdc``). These find the
+derated masters by query, as the masters of the instances whose Liberty
+cell has a memory group. A guard then compares them with every master in
+the netlist that is not a standard cell and stops the reading tool on a
+difference, so a macro that the query misses is never timed underated.
+
+14.4 Pin channels and keep-outs
+-------------------------------
+
+A store channel is sized from track demand. Every signal net on the pins
+that face the channel runs through it to the channel's mouth, so the width
+is the net count over the vertical tracks per micron on M3, M5 and M7, after
+the share that the power straps take and the global router's adjustment,
+plus the hold-buffer keep-outs of the macros that face it. The keep-out is
+sized for about five buffers an input at a density of 0.5. For a store
+macro the densest band of inputs sets it, a bus's pins over their own span,
+where that needs more than the whole edge.
+
+14.5 Power straps
+-----------------
+
+The macro grid's M5 straps must cross every M4 power stripe of a macro.
+The level's ``pdn.tcl`` reads each macro's power pins on M4 from its
+abstract after the grid is built, and stops when a stripe takes no via
+from the straps. The block's macro pitch of 2.7 um gives every stripe of
+the wide macro, 0.768 um apart, at least 13 vias.
+
+14.6 Pins of a drop-in layout
+-----------------------------
+
+A level that takes another level's place in a top keeps its pins.
+``scripts/pin_copy.py`` writes the other layout's signal pins from its
+final DEF to ``pin_places.txt`` (layer, centre and size), which the
+level's ``pins.tcl`` places again, and ``FLOORPLAN_EXTRA_INPUTS`` makes the
+floorplan stage depend on the table. ``DROP_IN_OF`` names the other level,
+and ``make check-dropin``, run by the whole sign-off, holds the two
+abstracts' outlines, obstructions and pins equal.

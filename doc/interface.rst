@@ -349,3 +349,16 @@ Refinement ready while a packet is pending     It runs, and stalls before its
                                                packet's last beat.
 Report during a reset of the core domain       Ignored, not counted.
 =============================================  ===============================
+
+8 Layouts
+=========
+
+Metal revision 1 (``bft_rev1``), the compact derivative (``bft_c``) and the
+wide-store derivative (``bft_cw``) have the same ports and registers. The
+wide-store derivative holds the channel matrices in two 256x256 macros in
+place of eight 256x64 macros, which is not visible at the ports. Its ports
+and registers behave as the compact derivative's, cycle for cycle, and
+``ID`` reads 0xBF70001T in both. The ``HDATA`` access times of section 6.2
+and the outcomes of section 7 hold unchanged. The layouts are told apart by
+the top cell of their hand-off views (*Integration notes*, sections 11 and
+12).

@@ -617,3 +617,178 @@ Groups added for reach               0
 Spare cells                          1,170 in 90 groups, 124.7 um2
 Largest register distance            27.87 um on the placed layout
 ===================================  ===========================================
+
+13 Wide-store derivative
+========================
+
+13.1 Function and targets
+-------------------------
+
+The wide-store derivative, sign-off level ``bft_cw``, is the compact
+derivative with its channel-matrix store on two 256x256 macros in place of
+eight 256x64 macros. Function, register map and ``ID`` (0xBF70001T) are
+those of metal revision 1 and the compact derivative, cycle for cycle at
+the ports (*Beamforming training solver interface*, section 8). Its sources
+are metal revision 1's patched copy with a further series, ``eco/cw``, that
+changes the store and adds the wrapper ``bft_ram_256x256`` with its clock
+gate. The block's RTL stays at 036882d. The netlist has 71,726 cells, of
+which 14,983 are registers.
+
+The derivative keeps every target of the compact derivative (section 12.1)
+at the same outline and bounding box, 34,135.0 um2 against the limit of
+34,160. Each 256x256 macro is stated at 6.0 mW, the 1.5 mW of each of the
+four 256x64 macros whose bits it holds, so the store's stated 12.0 mW and
+its load on the grid do not change.
+
+13.2 Memories
+-------------
+
+Only the matrix store changes. The following table compares the two
+stores.
+
+==========================  ==========================  ==========================
+Item                        Compact derivative          Wide-store derivative
+==========================  ==========================  ==========================
+Macro                       ``fakeram_256x64``          ``fakeram7_256x256``
+Count                       8                           2
+Size (um)                   16.72 x 42.0                33.25 x 84.0
+Signal pins per macro       139, west edge, M4,         523, west edge, M4,
+                            0.288 um pitch              0.144 um pitch
+Area of the store's macros  5,618 um2                   5,586 um2
+Macros in the die           14                          8
+==========================  ==========================  ==========================
+
+The wide macro's pins lie in bands on its west edge: 256 read outputs from
+0.06 to 36.78 um, 256 write inputs from 39.76 to 76.48 um, the address at
+79.45 to 80.46 um, and the write enable, chip enable and clock at 83.44 to
+83.72 um. It has no write mask, and none is needed, because the store writes
+whole rows. Its Liberty view has the 256x64 macro's timing (218 ps clock to
+output, 10% derate), leakage (128.9 uW) and energy (1.345 pJ an edge). Its
+simulation model is the project's own (``tb/macros/fakeram7_256x256.sv`` in
+the series), with a one-cycle read. It returns the old word on a write and
+holds its output while ``ce_in`` is low, as the other models do.
+
+13.3 Store mapping
+------------------
+
+All eight banks share one address and are written and read together, so
+four banks go into each macro. A register read enables only the macro that
+holds its entry, selected by ``host_entry[3]``. The mapping is given in the
+following table.
+
+=========  =======  ==============  ============  ===========================
+Macro      Banks    Row bits        Entries       Register read enables it
+=========  =======  ==============  ============  ===========================
+Macro 0    0 to 3   0 to 255        0 to 7        ``host_entry[3]`` = 0
+Macro 1    4 to 7   256 to 511      8 to 15       ``host_entry[3]`` = 1
+=========  =======  ==============  ============  ===========================
+
+The store's ``host_ack`` and ``host_data`` are the compact derivative's in
+every cycle. Its 512-bit read port is the same in every cycle after a write
+or an SVD read, which is where the SVD's preload takes it. After a register
+read, the three other banks of the enabled macro show the read row, where
+the eight-bank store keeps its old word. No logic reads them then, so
+nothing differs at the block's ports. The store lockstep test compares both
+stores on random traffic by these rules (``tests/store_lockstep``).
+
+13.4 Floorplan
+--------------
+
+The outline, notch, vector store, FIFOs, regions' rules and spare groups
+are the compact derivative's. Both store macros stand on the store's south
+band with their pin edges facing one shared channel, macro 0 mirrored (MY)
+at the west edge of the core and macro 1 in R0. The channel carries every
+store net north to one mouth into the SVD's rows above the store.
+
+The channel width comes from track demand. Its nets need vertical tracks on
+M3, M5 and M7, after the share that the straps take and the global router's
+adjustment, and the hold-buffer keep-outs of both macros come on top. The
+following table gives the figures.
+
+=======================================  =================================================
+Item                                     Value
+=======================================  =================================================
+Signal nets on the store's pins          971 (1,046 pins; address, write enable and
+                                         repeated write bits share nets; clocks left out)
+Tracks per um, M3                        27.78 x (1 - 0) x (1 - 0.25) = 20.83
+Tracks per um, M5                        20.83 x (1 - 0.071) x (1 - 0.15) = 16.45
+Tracks per um, M7                        15.63 x (1 - 0.131) x (1 - 0.15) = 11.54
+Channel for the nets                     971 / 48.82 = 19.89 um
+Keep-out a side                          5.13 um
+Channel width                            19.89 + 2 x 5.13, on the site grid: 30.186 um
+Store                                    96.686 x 85.104 um with the halo
+Matrix read from the notch's corner      61.8 um, against 0.15 W = 30.2 um
+=======================================  =================================================
+
+The plan's first figure was 32.8 um, the two channels of the compact
+derivative added, for 1,046 pins. The keep-out is sized for five hold
+buffers (BUFx2, 0.0729 um2) an input at a density of 0.5 behind the densest
+band of inputs, the 256 write inputs over 36.72 um:
+256 / 36.72 x 5 x 0.0729 / 0.5 = 5.08 um, 5.13 on the site grid. Spread
+over the whole 84 um edge the same formula gives 2.31 um. The address and
+control inputs (20 against 80 on the compact derivative) fall outside the
+band.
+
+The regions are the compact derivative's, re-derived with the new store.
+The floorplan stage prints the following densities.
+
+===========  ==================================  ===============================  ===================
+Region       Boxes (um)                          Units                            Cells in free rows
+===========  ==================================  ===============================  ===================
+SVD          0 to 126.31 by 86.18 to 169.29,     ``u_svd``, ``u_vstore``,         6,926 um2 in
+             and the channel, 34.33 to 64.52     ``u_result``, ``u_regs``,        10,885 um2 (0.64)
+             by 0 to 86.18                       ``u_hstore``
+Correlator   97.77 to 201.64 by 0 to 93.69       the four FIFOs, ``u_corr``,      4,614 um2 in
+                                                 ``u_tapsel``, ``u_sort``,        7,905 um2 (0.58)
+                                                 ``u_ctrl``, ``u_cap``
+===========  ==================================  ===============================  ===================
+
+With one channel a macro, both macros in R0 and the western channel along
+the die's edge, the SVD region's density is 0.69 and the floorplan stage
+stops. That arrangement was also compared at global route and is the worse
+of the two (*Layout runs of the wide-store derivative*, section 3).
+
+The macros are placed as in the following table.
+
+========================  ==============================  ===========  ==========================
+Macros                    Lower left corner (um)          Orientation  Place
+========================  ==============================  ===========  ==========================
+Matrix store, 2           (1.080, 1.104), (64.516, 1.104)  MY, R0       south band, one channel
+Vector store, 2           (1.080, 146.592),               MY, R0       northwest corner
+                          (34.216, 146.592)
+FIFOs, chains 3, 2, 0, 1  x 102.600, 132.462, 162.324,    R0           under the notch's south
+                          192.186, y 64.608                            edge, west to east
+========================  ==============================  ===========  ==========================
+
+No placement constraint holds a unit in its region. Where the units land is
+recorded in *Layout runs of the wide-store derivative*, section 5.
+
+13.5 Pins and clocks
+--------------------
+
+Every signal pin keeps the compact derivative's layer, centre and size, so
+the derivative's abstract stands in the compact derivative's place.
+``block/bft_cw/pin_places.txt`` holds the 455 pins, written by
+``scripts/pin_copy.py`` from the compact derivative's released DEF, and the
+pin plan is not derived again. Derived from the new store, whose top lies
+0.288 um lower than the compact derivative's stacked macros, the core pins
+of the west edge would move. ``make check-dropin`` holds the two abstracts
+equal. The clock trunks and roots are the compact derivative's, with
+``clk_core`` entering and running at 0.558 H, 8.2 um above the store.
+
+13.6 Power grid
+---------------
+
+The grid is the compact derivative's. The macro grid's M5 straps, 2.7 um
+apart, cross the wide macro's M4 power stripes, which stand 0.768 um apart.
+The power grid stage reads every macro's M4 power stripes from its abstract
+and stops when one takes no via. Each wide macro's 219 stripes take at
+least 13 vias. The stated macro power density over the store is 2.15
+uW/um2 against 2.14 on the compact derivative.
+
+13.7 Spare cells
+----------------
+
+The spare groups follow the block's rules: 90 groups by weight, none added
+for reach, 124.66 um2, with the largest register distance 27.53 um at the
+spare stage.
