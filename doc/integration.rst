@@ -709,8 +709,10 @@ Clock           Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
 ==============  ======  =========  ========  ========  ========
 
 ``clk_core`` arrives 6.7 ps earlier on average at SS than in the table of
-section 2.1, and ``clk_reg`` 35 ps later. The cause of the later
-``clk_reg`` arrival was not traced. The sign-off
+section 2.1, and ``clk_reg`` 35 ps later, because placement put 22 of the
+32 ``reg_rdata`` registers in the store's west pin channel, which the tree
+reaches with a fourth level and 457 um of wire against 271 um on the block
+(*Correlation with the routed block*, section 12.7). The sign-off
 read a ``clk_core`` skew of 30.2 ps and a port-register skew of 15.6 ps,
 against 27.0 and 8.2 ps on metal revision 1.
 

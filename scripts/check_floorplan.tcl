@@ -166,12 +166,14 @@ foreach inst $macros {
   dict incr counts [[$inst getMaster] getName]
 }
 set count_ok 1
+set macro_total 0
 foreach {master count} $macro_counts {
+  incr macro_total $count
   if {![dict exists $counts $master] || [dict get $counts $master] != $count} {
     set count_ok 0
   }
 }
-result [expr {$count_ok && [llength $macros] == 14}] macros "found $counts"
+result [expr {$count_ok && [llength $macros] == $macro_total}] macros "found $counts"
 
 set bad_orientation {}
 set bad_status {}
