@@ -59,34 +59,38 @@ set_timing_derate -late  1.05 -net_delay
 # setup checks grow by the same 10%. The derated masters are found by query,
 # as those of the netlist's instances whose Liberty cell has a memory group,
 # so a level that changes its macros needs no edit here.
-set macro_instances [get_cells -hierarchical -filter "is_memory == 1" *]
-set macro_cells [get_lib_cells -of_objects $macro_instances]
-if {![llength $macro_cells]} {
-    error "bft_cw_func.sdc: the netlist holds no memory macro"
-}
-set_timing_derate -early 0.90 -cell_delay $macro_cells
-set_timing_derate -late  1.10 -cell_delay $macro_cells
-set_timing_derate -late  1.10 -cell_check $macro_cells
-
-# Macro derate guard
-# Every master with a Liberty view outside the kit's standard cells must be
-# on the derated list. Reading stops on one that the memory query missed,
-# because it would be timed underated. A master without any Liberty view is
-# not seen here. Synthesis reads this file before its registers are mapped,
-# and those have no Liberty cell yet. The timing engine lists the taps,
-# which have no Liberty view, as NULL, and a filter on them crashes it, so
-# the names are sorted out here.
-set other_masters {}
-foreach cell [lsort -unique [get_lib_cells -of_objects [get_cells -hierarchical *]]] {
-    if {$cell eq "NULL"} continue
-    if {![string match *_ASAP7_75t_* [get_name $cell]]} {
-        lappend other_masters [get_name $cell]
+# A top that reads the block through its timing model, as the views'
+# comparison does, holds no macro, and the model's arcs are derated already.
+if {![info exists ::sdc_block_model] || !$::sdc_block_model} {
+    set macro_instances [get_cells -hierarchical -filter "is_memory == 1" *]
+    set macro_cells [get_lib_cells -of_objects $macro_instances]
+    if {![llength $macro_cells]} {
+        error "bft_cw_func.sdc: the netlist holds no memory macro"
     }
-}
-set other_masters   [lsort -unique $other_masters]
-set derated_masters [lsort -unique [lmap cell $macro_cells {get_name $cell}]]
-if {$other_masters ne $derated_masters} {
-    error "bft_cw_func.sdc: macro masters {$other_masters} but derated {$derated_masters}"
+    set_timing_derate -early 0.90 -cell_delay $macro_cells
+    set_timing_derate -late  1.10 -cell_delay $macro_cells
+    set_timing_derate -late  1.10 -cell_check $macro_cells
+
+    # Macro derate guard
+    # Every master with a Liberty view outside the kit's standard cells must be
+    # on the derated list. Reading stops on one that the memory query missed,
+    # because it would be timed underated. A master without any Liberty view is
+    # not seen here. Synthesis reads this file before its registers are mapped,
+    # and those have no Liberty cell yet. The timing engine lists the taps,
+    # which have no Liberty view, as NULL, and a filter on them crashes it, so
+    # the names are sorted out here.
+    set other_masters {}
+    foreach cell [lsort -unique [get_lib_cells -of_objects [get_cells -hierarchical *]]] {
+        if {$cell eq "NULL"} continue
+        if {![string match *_ASAP7_75t_* [get_name $cell]]} {
+            lappend other_masters [get_name $cell]
+        }
+    }
+    set other_masters   [lsort -unique $other_masters]
+    set derated_masters [lsort -unique [lmap cell $macro_cells {get_name $cell}]]
+    if {$other_masters ne $derated_masters} {
+        error "bft_cw_func.sdc: macro masters {$other_masters} but derated {$derated_masters}"
+    }
 }
 
 # ---------------------------------------------------------------------------

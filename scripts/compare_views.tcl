@@ -85,6 +85,7 @@ if {$side eq "model"} {
 # register clock arrival, which a model cannot hold.
 set ::clock_tree_built  1
 set ::sdc_input_drivers 0
+set ::sdc_block_model   [expr {$side eq "model"}]
 read_sdc $::env(SDC_FUNC)
 if {$side eq "block"} {
   read_spef $::env(SPEF)

@@ -163,15 +163,16 @@ and the machine's sign-off command `signoff`, which judges the block.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command of every landing: function checks (design, testbench, coverage, mutants) beside synthesis, placement, the placed-design guards, the floorplan and scan targets, equivalence of the placed netlist and the early sign-off, the design and testbench of metal revision 1 on its patched sources, and the compact derivative through placement with its guards and floorplan targets. About five minutes. |
-| `make signoff` | Rebuilds every stage of the base from the checkout to GDS, the ECO and the hand-off views, signs it off with the project's own checks, then makes metal revision 1 on it (`make revision revision-views`) and signs that off with its own checks, compares the block's released results with their digests (`make released-digests`), and then builds and signs off the compact derivative (`BLOCK=bft_c`) in its own build folder. About 55 minutes on 15 cores. `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command. |
-| `make BLOCK=bft_c <target>` | Any target on the compact derivative, whose results go to `build/bft_c/` and whose views are named `bft_c`. |
+| `make check` | The test command of every landing: function checks (design, testbench, coverage, mutants) beside synthesis, placement, the placed-design guards, the floorplan and scan targets, equivalence of the placed netlist and the early sign-off, the design and testbench of metal revision 1 on its patched sources, both derivatives through placement with their guards and floorplan targets, the store lockstep test with its faulty copies, and the test cases of the spare, gate-lead and drop-in checks. About seven minutes. |
+| `make signoff` | Rebuilds every stage of the base from the checkout to GDS, the ECO and the hand-off views, signs it off with the project's own checks, then makes metal revision 1 on it (`make revision revision-views`) and signs that off with its own checks, then builds and signs off the compact derivative (`BLOCK=bft_c`) and the wide-store derivative (`BLOCK=bft_cw`, with its drop-in check against the compact derivative's abstract), each in its own build folder, and last compares the released results of the block and the compact derivative with their digests (`make released-digests`, 9 files). About 75 minutes on 15 cores. `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command. |
+| `make BLOCK=bft_c <target>`, `make BLOCK=bft_cw <target>` | Any target on a derivative, whose results go to `build/<level>/` and whose views are named after the level. |
+| `make BLOCK=bft_cw check-dropin`, `make BLOCK=bft_cw store-lockstep`, `make BLOCK=bft_cw store-lockstep-faults` | The wide-store derivative's abstract against the compact derivative's; its two-macro store against the eight-bank store on random traffic, and three faulty copies that must fail. |
 | `make revision-src`, `make revision`, `make base-digest` | The patched copy of the sources, metal revision 1's layout (`build/bft_rev1/bft/final/`), and the check of the rebuilt base against its recorded digest. |
 | `make place`, `make finish`, `make views` | One part of the flow; each stage reruns only when its inputs' content changes. `make views` writes the hand-off folder `build/bft/views/` with its manifest. |
 | `make own-checks`, `make check-pin-edges`, `make check-flow-generic` | The project's own checks (`make scan_enable` and `make spare_cells` among them). |
 | `make compare-views`, `make clock-latency`, `make hold-paths`, `make setup-paths`, `make netlist-trace`, `make floorplan-picture`, `make gate-lead`, `make scan-enable-difference` | Timing models against the block, clock latency per corner, the worst hold paths by pin class, a stage's worst setup paths by unit and cause, the input ports' loads and the macro trace, the floorplan picture, the clock gates' lead against placement's model, the scan enable's hold estimate against extraction. |
 | `make lockstep` | Runs every testbench run on the current RTL beside the release 1.0 RTL and stops at the first output difference (about one minute; needs the repository's history). |
-| `tests/formal/run.sh` | Model-checking proofs of mutants 93 and 94 (needs Yosys, SymbiYosys, ABC and Yices; about 20 minutes, most of it the undecided proof of 93). |
+| `tests/formal/run.sh`, `tests/formal/m93_proof.sh` | Model-checking proofs of mutants 93 and 94 (needs Yosys, SymbiYosys, ABC and Yices; `run.sh` takes about 20 minutes, most of it its undecided miter of 93; `m93_proof.sh` proves 93 in three parts in about 7 s). |
 
 Results go to `build/`, which can be a link to a cache folder. The flow for a
 new block is described in [doc/flow.rst](doc/flow.rst), and the block's
@@ -185,12 +186,12 @@ integration in [doc/integration.rst](doc/integration.rst).
 | `rtl/` | SystemVerilog, one module per file; `bft.sv` is the top |
 | `model/` | Bit-exact reference model and its checks against the specification and a double-precision SVD |
 | `tb/`, `tests/` | Locked top-level testbench, its test plan and the open items (`tb/pending`), generated cases, unit benches, the own checks' benches, the lockstep harness and the model-checking proofs |
-| `constraints/` | SDC of the modes `func` and `shift` |
+| `constraints/` | SDC of the modes `func` and `shift`, the block's and the wide-store derivative's (macro derates found by query) |
 | `flow/` | The generic flow: technology set-up, make rules and stage scripts; it names nothing of this block |
 | `block/bft/` | The block's own settings, floorplan, pins, power grid, clock, margins, fitted layer RC, own-check settings and the digests of its released results |
-| `block/bft_c/` | The compact derivative's settings, beside the block's |
-| `signoff/` | Sign-off configurations of the base (`bft`), of metal revision 1 (`bft_rev1`) and of the compact derivative (`bft_c`), and the locked limits |
-| `eco/` | Patch series of each metal revision (RTL, model, testbench) |
+| `block/bft_c/`, `block/bft_cw/` | The compact derivative's and the wide-store derivative's settings, beside the block's |
+| `signoff/` | Sign-off configurations of the base (`bft`), of metal revision 1 (`bft_rev1`), of the compact derivative (`bft_c`) and of the wide-store derivative (`bft_cw`), and the locked limits |
+| `eco/` | Patch series of metal revision 1 (`rev1`: RTL, model, testbench) and of the wide-store derivative (`cw`: the store, its wrapper, the wide macro's model, the store lockstep test and a testbench case), applied to copies |
 | `scripts/` | Own checks, guards, pictures and run helpers |
 | `tools/` | Everything that names the team's tools |
 | `runs/` | Table of runs and the records of the runs that decided something |
