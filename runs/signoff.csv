@@ -29,6 +29,20 @@ bft_c,setup_slack_ns,0.087412
 bft_c,synth_cells,71671
 bft_c,timed_endpoints,63002
 bft_c,wire_length_um,455681
+bft_cw,bench_refine_cycles,4742
+bft_cw,bench_sample_overflows,0
+bft_cw,cell_area_um2,12566.5
+bft_cw,core_area_um2,33338.4
+bft_cw,die_area_um2,34135
+bft_cw,excepted_endpoints,836
+bft_cw,exceptions,22
+bft_cw,hold_slack_ns,0.008101
+bft_cw,max_delays_ns,1
+bft_cw,period_ns,1
+bft_cw,setup_slack_ns,0.055342
+bft_cw,synth_cells,71783
+bft_cw,timed_endpoints,62870
+bft_cw,wire_length_um,424477
 bft_rev1,bench_refine_cycles,4742
 bft_rev1,bench_sample_overflows,0
 bft_rev1,cell_area_um2,12644.9
