@@ -434,3 +434,43 @@ last column names one.
      - 0
      - 12,624
      - ``release_1_4.rst``
+   * - 40
+     - ``13303ee`` with the SDCs of ``15215be``, 12-26 01:29
+     - wide-store derivative, attempt 1 (shared channel, the compact derivative's layer RC, 8 threads): sign-off of every check but power, ir and record
+     - +100.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 12,601
+     - ``wide_store.rst``
+   * - 41
+     - scratch copy of ``13303ee``, 12-26 01:26
+     - one channel a macro, to global route (density guard and spare reach raised in the copy): 1 track of overflow
+     - +67.1 (grt)
+     - 0
+     - +8.5 (grt)
+     - 1
+     - 
+     - 
+     - ``wide_store.rst``
+   * - 42
+     - ``f15262d``, 12-26 02:17
+     - wide-store derivative, attempt 2 (own layer RC, spare reach from the macro's edge): sign-off of every check, open on power, ir and the power goal
+     - +55.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 12,567
+     - ``wide_store.rst``, ``correlation.rst``
+   * - 43
+     - ``fe365f0``, 12-26 02:33, clean checkout
+     - release 1.5 candidate record: ``bft``, ``bft_rev1`` and ``bft_c`` SIGNOFF PASS, ``bft_cw`` SIGNOFF OPEN (power, ir, goals), every own check of the four, digests 9 of 9; ``bft_cw`` equal to run 42
+     - +55.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 12,567
+     - ``release_1_5.rst``

@@ -14,6 +14,11 @@ released layout is metal revision 1, which adds a `DONE` status bit and an
 `ID` revision field by reconnecting spares on the metal layers alone.
 Release 1.4 adds the compact derivative `bft_c`: metal revision 1's
 function in a die of 20% less area, laid out from settings of its own.
+The wide-store derivative `bft_cw`, the candidate of release 1.5, puts the
+compact derivative's matrix store on two 256x256 macros in the same outline
+and with the same pins.
+
+![Wide-store derivative](doc/floorplan_cw.png)
 
 ![Compact derivative](doc/floorplan_c.png)
 
@@ -21,9 +26,10 @@ function in a die of 20% less area, laid out from settings of its own.
 
 The floorplans above are drawn by `scripts/floorplan_picture.py` from the
 final DEF of the release 1.3 base (`make floorplan-picture`), whose cells and
-places metal revision 1 keeps, and of the derivative (`make BLOCK=bft_c
-floorplan-picture`); placed views are in [runs/layout.png](runs/layout.png)
-and [runs/layout_c.png](runs/layout_c.png).
+places metal revision 1 keeps, and of the derivatives (`make BLOCK=bft_c
+floorplan-picture`, `make BLOCK=bft_cw floorplan-picture`); placed views are
+in [runs/layout.png](runs/layout.png), [runs/layout_c.png](runs/layout_c.png)
+and [runs/layout_cw.png](runs/layout_cw.png).
 
 ## Releases
 
@@ -38,7 +44,8 @@ and [runs/layout_c.png](runs/layout_c.png).
 Each release builds from a clean checkout of its commit with `make signoff`.
 From release 1.3 on, that builds and signs off the base and then metal
 revision 1, and from release 1.4 on the compact derivative after them;
-releases 1.0 to 1.3 build as before from their own commits.
+releases 1.0 to 1.3 build as before from their own commits. There is no
+release 1.5 (see Status): its candidate adds the wide-store derivative.
 
 ## Targets and results
 
@@ -109,45 +116,94 @@ limits are the block's with its own bounding box.
 | Function on metal revision 1's patched sources | bench 17 of 17, lines 99.8%, branches 99.4%, mutants 30 of 30 and 18 of 20, gatesim, equiv 6 of 6, rtl 7 of 7 | yes |
 | The block's released layouts unchanged | the base's and metal revision 1's final DEF, GDS and abstract equal their recorded digests (6 of 6) | yes |
 
+### Wide-store derivative
+
+Every figure of the wide-store derivative (`bft_cw`) is from the record run
+of the release 1.5 candidate, `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit `fe365f0` with an empty build folder (record
+[runs/release_1_5.rst](runs/release_1_5.rst), which also compares it with
+the compact derivative), except power and IR drop. Its limits are the
+compact derivative's, with 6.0 mW stated for each 256x256 macro.
+
+| Target | Measured | Met |
+|---|---|---|
+| The compact derivative's outline and pins, so its abstract takes that place | 201.636 x 169.290 um; `check-dropin`: 457 pins with 523 shapes and 20 obstructions equal to `bft_c`'s; starting utilization 68.78% (guard 69.5%) | yes |
+| Core clock 1 GHz at SS with OCV, setup uncertainty 35 ps | worst setup slack +55.3 ps (`res_ready` port to the result unit) | yes |
+| Hold at SS and FF, uncertainty 8 ps | worst hold slack +8.1 ps (FF) | yes |
+| Scan enable to every test-enable pin within its budget | 15,406 pins at SS, TT and FF; worst hold +23.8 ps at FF | yes |
+| Port budgets, clocks, crossings, constraints, macro derates | sdc 22 of 22 with both store macros derated by query; clocks, crossings, constrained and exceptions pass; port-register skew 8.1 ps against 50 ps | yes |
+| Power at the workload at most 45 mW (TT) | not measured by the sign-off: the locked limits' `macro_mw` names `fakeram_256x64`, which the layout does not hold; 39.39 mW with that entry left out of a scratch copy (no sign-off) | open |
+| Static IR drop within 2% per rail | as above; 0.697% VDD, 0.470% VSS in the scratch run (no sign-off) | open |
+| SLVT at most 35% of cells | 2.19% (1,828 of 83,321 cells) | yes |
+| Spare cells by the block's rules | 90 groups, 1,170 cells, 124.7 um2; every spare's master and place kept to the final layout | yes |
+| Signals on M1 to M7, M8 and M9 power only; DRC and LVS | routing 6 of 6, 0 router violations; drc 3 of 3, lvs 7 of 7 | yes |
+| Layer R and C within 10% of extraction, M2 to M7 | worst 2.6%, with the derivative's own fit (the compact derivative's read M6 up to 7.3% high) | yes |
+| 200 worst endpoints within the global-route margin | all 200 within 35 ps, worst -14.6 ps | yes |
+| Written pre-route margins from measured miscorrelation | the block's 80, 30 and 35 ps and scan enable target 20 ps hold on three seeds (rule: 70, 15, 25 and 4 ps; [runs/correlation.rst](runs/correlation.rst), section 13) | yes |
+| Refinement within 6,500 core cycles; no sample overflow | 4,742 cycles; 0 | yes |
+| Function on its own patched sources | bench 17 of 17, lines 99.8%, branches 99.4%, mutants 30 of 30 and 18 of 20, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7; store lockstep against the eight-bank store, three faulty copies caught | yes |
+| Views of top cell `bft_cw` against the layout | compare-views: 48 figures, none over 3 ps, largest -0.4 ps | yes |
+| The released layouts unchanged | the base's, metal revision 1's and the compact derivative's final DEF, GDS and abstract equal their recorded digests (9 of 9) | yes |
+
 ## Status
 
-**Release 1.4 is signed off.** The record run (commit `7c7c99a`) and the
-release run (commit `a1bc450`) each ended `SIGNOFF PASS bft`,
-`SIGNOFF PASS bft_rev1` and `SIGNOFF PASS bft_c`, `--release` passed on all
-three configurations, the block's six released results equalled their
-digests, and every own check passed on all three layouts: `xprop`,
-`scan_shift`, `slvt_share`, `utilization`, `rc_correlation`,
-`slack_correlation`, `scan_enable`, `spare_cells`, `check-pin-edges` and
-`check-flow-generic` ([runs/release_1_4.rst](runs/release_1_4.rst)).
-[tb/pending](tb/pending) lists no item. The RTL of the base is still frozen at `036882d`; metal
-revision 1's RTL, model and testbench changes are the patch series in
-[eco/rev1/](eco/rev1/README.rst), which make applies to a copy, and the
-derivative is laid out from that copy.
+**Release 1.4 is the release. Release 1.5 is not signed off.** Its
+candidate's record run (commit `fe365f0`, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout) ended `SIGNOFF PASS bft`,
+`SIGNOFF PASS bft_rev1` and `SIGNOFF PASS bft_c` with every own check,
+the nine released results of the block and the compact derivative equal to
+their digests, and `SIGNOFF OPEN bft_cw`: every check and own check of the
+wide-store derivative passed, `check-dropin` included, except `power`, `ir`
+and the `power_mw` goal. Those stop before measuring, because the locked
+limits of `bft_cw` state `macro_mw` for `fakeram_256x64`, a master that the
+derivative does not hold, and the sign-off requires every listed master in
+the layout. A locked file can be neither edited nor overridden, so the
+three items stand in [tb/pending](tb/pending) and the limits need a
+correction (run with that entry left out of a scratch copy, the two checks
+passed at 39.39 mW and 0.697% VDD, which is no sign-off)
+([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.4's record and
+release runs (commits `7c7c99a` and `a1bc450`) each ended `SIGNOFF PASS`
+on `bft`, `bft_rev1` and `bft_c`
+([runs/release_1_4.rst](runs/release_1_4.rst)). The RTL of the base is
+still frozen at `036882d`; metal revision 1's and the wide-store
+derivative's changes are the patch series in
+[eco/rev1/](eco/rev1/README.rst) and [eco/cw/](eco/cw/README.rst), which
+make applies to copies.
 
 These points stand open or are estimates, and none fails a check:
 
 * Mutants 93 and 94 survive the control draw of the top-level testbench
-  (18 of 20). Mutant 93's model-checking proof timed out; mutant 94 was
-  proved equivalent at the correlator's outputs by model checking
-  ([runs/verification.rst](runs/verification.rst), section 4). Mutant 24 is
-  killed by the patched testbench of metal revision 1 and the derivative;
-  the released testbench of the base still lets it survive.
-* The patched testbench counts each `HDATA` acknowledge in core cycles by
-  running the register clock in a burst after the request; the 6-cycle
-  worst case itself is never reached, and a design one cycle slower is
-  caught by the free-store count of 4 (section 7.6 of the same record).
-* The clock gates' lead model of placement is early on average, but 44 of
-  the derivative's 339 gates (40 on the block) run late by up to 51 ps
-  (59 ps), each with over 240 ps of enable slack
-  ([runs/correlation.rst](runs/correlation.rst), section 12).
-* The placer trades units between the derivative's planned regions: each
-  region stays at its planned density (0.61 and 0.60), but the sorter and
-  the capacity unit stand above the store and 1,290 um2 of the SVD under
-  the notch ([runs/derivative.rst](runs/derivative.rst), section 5).
+  (18 of 20), because the sign-off's mutants check reads no proof. Mutant
+  93 is proved equivalent in three model-checking steps
+  (`tests/formal/m93_proof.sh`, 7 s) and mutant 94 at the correlator's
+  outputs ([runs/verification.rst](runs/verification.rst), sections 4 and
+  8.4). A probe of the wide-store derivative's draw with another seed left
+  eight survivors in the block's unchanged RTL (section 8.2 of the same
+  record), which were not answered.
+* The `HDATA` acknowledge's stated worst case of 6 core cycles is a bound
+  that the design does not reach: an `HDATA` read waits for one taken
+  store cycle at most. The wide-store derivative's testbench aims a read at
+  the SVD's store read and requires 5 cycles (section 8.3 of the same
+  record).
+* The clock gates' lead model of placement is a mean fit, not a bound: it
+  is early by about 8 to 10 ps on average, but on the compact derivative
+  44 of 339 gates run late by up to 51.3 ps on the released layout and 45
+  by up to 86.6 ps on another seed, and on the wide-store derivative 27 to
+  35 of 333 by up to 70.9 ps. Every macro gate is 13 to 30 ps late; every
+  late gate has over 190 ps of enable slack
+  ([runs/correlation.rst](runs/correlation.rst), sections 12.5 and 13.5).
+* The placer trades units between the derivatives' planned regions, each
+  region staying within its density: on the wide-store derivative the
+  capacity unit (406 um2) stands above the store and 854 um2 of the SVD
+  under the notch, with every path touching them at least 40 ps above the
+  worst path ([runs/wide_store.rst](runs/wide_store.rst), section 5).
+* The wide-store derivative's setup (+55.3 ps) is 32 ps below the compact
+  derivative's, at the same result-stream path; seeds 2 and 3 of its
+  settings finished at +77 ps.
 * The revision flow cuts its patch cones where a net's random signature
   matches a base net; that is no proof, and the sign-off's equivalence check
   is what proves the result.
-* The DRC deck samples 88 of the block's 437 windows.
+* The DRC deck samples 72 to 88 of a layout's windows.
 * Power, IR drop and paths through the SRAMs rest on their typical-only
   views and stated power, so they are estimates.
 * The block holds 72,000 cells against the planned 50,000, mostly in the SVD
