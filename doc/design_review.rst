@@ -368,7 +368,7 @@ ASAP7*, section 14.
      - high
      - The block's SDCs pick the derated macros by name. With ``fakeram7_256x256`` in the netlist, the ``fakeram_256x64`` pattern matches nothing while the SDC's own count guard still passes on the other two masters, so the wide macro gets no 10% derate and every store path is signed off about 27 ps optimistic. Adding the name to the block's SDC changes an input of the three released layouts.
      - ``constraints/bft_cw_func.sdc`` and ``bft_cw_shift.sdc`` are the derivative's own. They derate the masters of the instances whose Liberty cell has a memory group, and stop the reading tool when any master outside the kit's standard cells is not among them. The block's SDCs are unchanged.
-     - The guard, seen to fail in synthesis, the router and the timing engine on a scratch Liberty of the wide macro without its memory group (``macro masters {fakeram7_128x64 fakeram7_256x256 fakeregfile_64x64} but derated {fakeram7_128x64 fakeregfile_64x64}``). The sign-off's ``sdc`` check, 22 of 22 with no pattern that matches nothing. The same check with the block's SDCs on the derivative's netlist failed (``cell 'fakeram_256x64' not found``, store macros derated 5%). A timing run with the new SDCs gives the store macros' clock to ``rd_out`` 239.8 ps late and 196.2 ps early (218 ps typical). The released digests, 9 of 9 (*Release 1.5 candidate*).
+     - The guard, seen to fail in the router and in the timing engine on a scratch Liberty of the wide macro without its memory group (``macro masters {fakeram7_128x64 fakeram7_256x256 fakeregfile_64x64} but derated {fakeram7_128x64 fakeregfile_64x64}``). Synthesis still finds that macro a memory by itself, so there the guard passed. The sign-off's ``sdc`` check, 22 of 22 with no pattern that matches nothing. The same check with the block's SDCs on the derivative's netlist failed (``cell 'fakeram_256x64' not found``, store macros derated 5%). A timing run with the new SDCs gives the store macros' clock to ``rd_out`` 239.8 ps late and 196.2 ps early (218 ps typical). The released digests, 9 of 9 (*Release 1.5 candidate*, section 1).
    * - W2
      - medium
      - The compact derivative places its west-edge core pins from its store's top, 86.448 um with the gap between stacked macros. One 84 um macro has no gap, so a pin plan derived again would move 28 west-edge pins 0.288 um down, and the derivative's abstract would no longer stand in the compact derivative's place.
