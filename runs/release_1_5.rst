@@ -54,7 +54,7 @@ macro derate out where a top reads the block through its timing model, so
 that ``compare-views`` runs (``398f8ad``). The layout made with the new
 SDCs at 8 threads equals the record run's at 4 byte for byte: synthesis
 netlist, final DEF, GDS and abstract. ``make signoff`` on a clean checkout
-of ``ad5a44c`` is recorded in section 4.
+of ``ad5a44c`` gave the same verdicts and results (section 4).
 
 2 Wide-store derivative against the compact derivative
 ======================================================
@@ -111,3 +111,21 @@ notes' section 12, the flow document's section 14 and the review's section
 
 4 Run of the candidate
 ======================
+
+``make signoff`` from a clean checkout of ``ad5a44c`` (the record's
+settings with the SDC branch of ``398f8ad``, the fixed macro count of the
+floorplan check and the record's figures) with an empty build folder, on
+12-26 from 03:52 to 05:04 (72 minutes, ``make`` exit 0)::
+
+    SIGNOFF PASS bft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bft_rev1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bft_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN bft_cw (not signed off): 26 passed; open: power, ir, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    released_digests: PASS 9 of 9 equal
+
+Every own check passed on all four layouts, ``check-dropin`` included.
+``record`` passed on every level against ``runs/signoff.csv``. The final DEF
+and GDS of both derivatives and ``bft_cw``'s synthesis netlist equal the
+record run's, and every figure of ``bft_cw``'s report but the simulators'
+run time equals the record's. ``signoff run --release`` was not run, since
+there is no release.

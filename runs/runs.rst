@@ -474,3 +474,13 @@ last column names one.
      - 0
      - 12,567
      - ``release_1_5.rst``
+   * - 44
+     - ``ad5a44c``, 12-26 03:52, clean checkout
+     - release 1.5 candidate: whole sign-off of the four levels, ``bft``, ``bft_rev1`` and ``bft_c`` SIGNOFF PASS, ``bft_cw`` SIGNOFF OPEN (power, ir, goals), digests 9 of 9; both derivatives equal to run 43
+     - +55.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 12,567
+     - ``release_1_5.rst``

@@ -160,8 +160,9 @@ derivative does not hold, and the sign-off requires every listed master in
 the layout. A locked file can be neither edited nor overridden, so the
 three items stand in [tb/pending](tb/pending) and the limits need a
 correction (run with that entry left out of a scratch copy, the two checks
-passed at 39.39 mW and 0.697% VDD, which is no sign-off)
-([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.4's record and
+passed at 39.39 mW and 0.697% VDD, which is no sign-off). A second
+`make signoff` from a clean checkout of `ad5a44c` gave the same verdicts,
+digests and layouts ([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.4's record and
 release runs (commits `7c7c99a` and `a1bc450`) each ended `SIGNOFF PASS`
 on `bft`, `bft_rev1` and `bft_c`
 ([runs/release_1_4.rst](runs/release_1_4.rst)). The RTL of the base is
