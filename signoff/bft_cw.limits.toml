@@ -13,8 +13,9 @@ top_supply_layer = "M9"
 
 [power]
 # Each 256x256 macro holds the bits of four 256x64 macros and is stated at
-# their 1.5 mW each, so the store's stated power stays 12.0 mW.
-macro_mw = { fakeram7_256x256 = 6.0, fakeram_256x64 = 1.5, fakeram7_128x64 = 0.8, fakeregfile_64x64 = 0.8 }
+# their 1.5 mW each, so the store's stated power stays 12.0 mW. Only the
+# masters that this layout holds are listed.
+macro_mw = { fakeram7_256x256 = 6.0, fakeram7_128x64 = 0.8, fakeregfile_64x64 = 0.8 }
 
 # 1 GHz speed grade from release 1.2 (850 MHz, 1.176 ns, through release 1.1)
 [[timing.clock]]
