@@ -2,9 +2,9 @@
 .. wide_store.rst : layout runs of the wide-store derivative
 .. ===========================================================================
 
-=======================================
+========================================
 Layout runs of the wide-store derivative
-=======================================
+========================================
 
 1 The derivative
 ================
@@ -147,9 +147,10 @@ most of the loss, while its estimate stayed within 14.6 ps of the routed
 layout. The worst paths are still the result stream's, from ``res_ready``
 through 13 to 15 levels and fanouts of 17 to 21 into ``u_result.res_data``
 (51.0 ps on the finishing stage's extraction). Seeds 2 and 3 of the same
-settings finished at +77.4 and +77.2 ps, so the loss is this seed's
-placement of the result unit's select tree, not the fit. The target is met,
-and the path was not changed.
+settings finished at +77.4 and +77.2 ps, so the loss is this seed's and
+not the fit's. Section 8 traces it to the hold cells and repair buffers on
+this seed's ``res_ready`` cone. The target is met, and the path was not
+changed.
 
 The route-guide demand of this layout is given in the following table
 against the compact derivative's release 1.4 layout, at the same places
@@ -262,3 +263,160 @@ fail it.
 * The spare stage's reach, on attempt 2 before ``f15262d`` (section 4).
 * The SDCs' derate guard and the drop-in check are recorded in the review
   table (*Design review*, section 7).
+
+8 The result stream on three seeds
+==================================
+
+The worst setup paths of seed 1 run from ``res_ready`` into
+``u_result.res_data``. They were traced on four layouts with
+``scripts/result_trace.tcl``, which times a finished database at SS in
+function mode and writes the worst path cell by cell, the places of the
+result unit and of the ``res_ready`` cone into ``res_data``, and the
+slack of every ``res_data`` register. ``scripts/result_trace.py`` turns the
+traces into the tables below and checks the result pins against each
+layout's final DEF. The layouts are:
+
+* seed 1, the release 1.5 record run of ``fe365f0``,
+* seeds 2 and 3, built from ``8f594b7`` with the spare stage of
+  ``f15262d`` (their placement logs print that stage's line for registers
+  over macros), so the same settings as ``fe365f0`` but the seed,
+* the compact derivative's release 1.4 layout.
+
+The three ``bft_cw`` layouts share the synthesized netlist and the
+floorplan DEF byte for byte. Seed 1 and the compact derivative were timed
+with the sign-off's SS extraction, and every ``bft_cw`` seed with its
+finishing stage's SS extraction. The trace gives 87.4 ps on the compact
+derivative as the sign-off does, and 56.1 ps on seed 1 where the sign-off
+gives 55.3 ps. The sign-off times its own copy of the database and of the
+cell libraries, which the trace did not read, and the 0.8 ps were not
+traced further. A trace was run as follows, with one folder and
+extraction for each layout::
+
+    STAGE_INPUT=<build>/bft_cw/final/bft.odb TRACE_SPEF=<build>/bft_cw/final/bft_SS.spef \
+    TRACE_SDC=constraints/bft_cw_func.sdc TRACE_OUT=seed1.txt \
+    make --eval 'trace: ; env THREADS=4 LIB_FILES="$(SS_LIB_FILES)" $(CHECK_LAYOUT_RUN) scripts/result_trace.tcl' \
+        trace BLOCK=bft_cw BUILD_DIR=<build>
+    python3 scripts/result_trace.py seed1=seed1.txt seed2=seed2.txt seed3=seed3.txt c14=c14.txt \
+        --def seed1=<build>/bft_cw/final/bft.def ... --base seed1
+
+8.1 Worst paths
+---------------
+
+The following table gives the worst ``res_ready`` path of each layout.
+The clock term is the capture register's early clock arrival less the
+late arrival of the register that the port budget refers to. The wire sum
+adds the Manhattan distances between a driver's output and the next input,
+and the straight line runs from the ``res_ready`` pin to the register's
+data pin. Hold cells are those that the repair named ``hold``.
+
+=====================  =======  ==========  ==========  ======  =====  ========  ========
+Layout, extraction     Slack    Port to D   Hold cells  Stages  Clock  Wire sum  Straight
+                       (ps)     (ps)        (ps)                (ps)   (um)      (um)
+=====================  =======  ==========  ==========  ======  =====  ========  ========
+Seed 1, sign-off       56.1     363.0       89.5        13      -52.7  52.1      8.5
+Seed 1, finishing      51.0     368.0       90.0        13      -52.8  52.1      8.5
+Seed 2, finishing      77.7     330.2       71.8        10      -63.4  56.1      39.1
+Seed 3, finishing      84.3     336.1       67.5        9       -52.2  30.5      21.8
+Compact 1.4, sign-off  87.4     334.6       55.4        10      -49.7  41.0      29.8
+=====================  =======  ==========  ==========  ======  =====  ========  ========
+
+The clock term of seed 1 lies within the others' range, so the loss is in
+the data path. Seed 1's worst path is given cell by cell in the following
+table, on the sign-off's extraction. Delay includes the input wire, and
+the wire column gives the distance to the next cell.
+
+=================  =========  ===============  ==========  ======  ====  =========
+Instance           Cell       Place (um)       Delay (ps)  Fanout  Wire  Net (um)
+                                                                   (um)
+=================  =========  ===============  ==========  ======  ====  =========
+``input45``        BUFx6f     1.60, 106.52     15.5        1       10.0  9.9
+``hold8379``       HB3xp67    7.58, 110.83     51.1        1       0.6   0.5
+``hold3736``       BUFx6f     7.59, 110.56     20.7        3       1.0   4.3
+``_0813_``         NOR2x2     8.64, 110.57     11.3        3       1.6   1.8
+``hold3289``       BUFx6f     8.24, 111.38     17.3        2       0.9   0.8
+``_0814_``         OR3x1      9.03, 111.10     30.4        2       1.1   1.6
+``rebuffer8247``   BUFx3      8.67, 111.64     23.2        2       1.2   1.0
+``_0831_``         OR2x6      9.70, 111.11     35.7        21      0.2   56.9
+``rebuffer8239``   BUFx6f     10.24, 111.11    37.0        13      15.7  26.3
+``_0864_``         OA332x1    22.24, 107.59    39.2        1       3.4   3.4
+``_0865_``         OA222x2    19.32, 107.61    41.9        1       12.3  12.3
+``_0866_``         INVx1      7.31, 107.86     12.5        1       1.6   1.5
+``_0867_``         AO22x1     6.82, 108.67     27.2        1       0.7   0.8
+``res_data[4]``    SDFHx1     6.33, 108.42     0.0         .       .     .
+=================  =========  ===============  ==========  ======  ====  =========
+
+Against the other three layouts the path carries two more hold cells
+(``hold3736`` and ``hold3289``) and one more repair buffer
+(``rebuffer8247``), 61.2 ps together, and the 13 loads of
+``rebuffer8239`` stand at x 17.5 to 24.1 um, east of every ``res_data``
+register (x 1.9 to 14.9 um). The path therefore runs 43.6 um beyond the
+straight line, against 8.7 to 17.0 um on the others. The other cells are
+gates of the synthesized result unit.
+
+8.2 Placement of the result unit
+--------------------------------
+
+The following table gives where the ``res_data`` registers and the
+``res_ready`` cone into them land. The 67 result pins stand on the west
+edge at x 0.15 um and y 105.2 to 135.2 um (centroid y 120.2 um) on every
+layout, the same in each final DEF as in its database. The spread is the
+RMS distance from the centroid.
+
+=====================  ===============  ==============  ============  ===========  ======
+Layout                 Registers        Cone centroid   Cone box x    Cone spread  Cone
+                       centroid (um)    (um)            (um)          (um)         cells
+=====================  ===============  ==============  ============  ===========  ======
+Seed 1                 3.8, 122.3       7.6, 124.0      1.4 to 24.1   11.6         305
+Seed 2                 16.6, 132.0      17.4, 133.0     13.5 to 23.4  10.6         284
+Seed 3                 3.9, 122.2       6.7, 123.8      1.5 to 16.3   10.1         287
+Compact 1.4            10.3, 127.9      13.5, 129.8     1.4 to 23.9   8.5          283
+=====================  ===============  ==============  ============  ===========  ======
+
+Seed 3 places the result unit where seed 1 does, with the ``res_data``
+registers' centroid 5.8 um (Manhattan) from the pins' centroid on both.
+Seed 2 and the compact derivative place those registers 28.3 and 17.8 um
+from it. Seed 3, seed 2 and the compact derivative reach 84.3, 77.7 and
+87.4 ps on ``res_ready``, so the unit's distance from the pins does not set
+the slack.
+
+8.3 The whole cone
+------------------
+
+The following table gives the slack of the 64 ``res_data`` registers from
+``res_ready`` and how many of each layout's 20 worst setup endpoints start
+at ``res_ready``.
+
+=====================  =====  =====  ========  ===============  =========  ===========
+Layout, extraction     Worst  Mean   Below 80  Mean port to D   Mean       Top 20 from
+                       (ps)   (ps)   ps        (ps)             stages     ``res_ready``
+=====================  =====  =====  ========  ===============  =========  ===========
+Seed 1, sign-off       56.1   87.8   12        333.7            13.0       20
+Seed 1, finishing      51.0   83.1   24        338.1            13.0       20
+Seed 2, finishing      77.7   101.9  1         314.4            9.0        18
+Seed 3, finishing      84.3   101.1  0         321.0            9.1        6
+Compact 1.4, sign-off  87.4   103.6  0         316.6            9.8        20
+=====================  =====  =====  ========  ===============  =========  ===========
+
+On the finishing stage's extraction, seed 1 is 18.8 and 18.0 ps worse than
+seeds 2 and 3 on average over the 64 registers, and worse on 60 and 57 of
+them. The data path accounts for 23.8 and 17.1 ps of that, and the clock
+for less than 2.5 ps. Seed 1 thus loses on the whole cone, whose paths
+hold three to four stages more than on any other layout.
+
+8.4 Cause and decision
+----------------------
+
+The setup of seed 1 is set by the timing repair on this seed's placement.
+Its ``res_ready`` paths carry more hold cells and repair buffers than
+those of the other layouts, 13.0 stages on average against 9.0 to 9.8, and
+the select buffer of the low bits drives its loads at x 17.5 to 24.1 um,
+east of every ``res_data`` register. The result unit itself stands as it does on seed 3, which
+makes 84.3 ps on the same paths.
+
+No placement setting follows from the trace. A region or a pin-side
+placement for the result unit would hold it where seed 1 and seed 3 already
+have it. The layout stays, and the target is met. Of the five repair cells
+on seed 1's worst path, ``hold3736`` and ``hold3289`` first appear in the
+clock tree stage's DEF and ``hold8379``, ``rebuffer8247`` and
+``rebuffer8239`` in the global route's. Why those stages placed them on
+this seed, and not on the others, was not traced.
