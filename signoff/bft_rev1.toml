@@ -113,3 +113,21 @@ reason = "request fields held from the request level until the acknowledge, copi
 scheme = "qualified"
 from   = ["*core_rdata*"]
 reason = "read data held from the acknowledge level until the request falls, copied once the synchronized acknowledge is seen"
+
+# ----------------------------------------------------------------------------
+# Further testbenches
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "bft_corr_tb"
+files    = ["tests/extra_bench/bft_corr_tb.sv"]
+plusargs = ["+test=long_delay", "+test=all_pairs", "+test=core_stop"]
+
+[[extra_bench]]
+top      = "bft_svd_tb"
+files    = ["tests/extra_bench/bft_svd_tb.sv"]
+plusargs = ["+test=deep"]
+
+[[extra_bench]]
+top      = "bft_front_tb"
+files    = ["tests/extra_bench/bft_front_tb.sv"]
+plusargs = ["+test=registers", "+test=sample_reset", "+test=capacity", "+test=abort_window"]
