@@ -39,6 +39,7 @@ bft_cw,exceptions,22
 bft_cw,hold_slack_ns,0.008101
 bft_cw,max_delays_ns,1
 bft_cw,period_ns,1
+bft_cw,power_mw,39.3895
 bft_cw,setup_slack_ns,0.055342
 bft_cw,synth_cells,71783
 bft_cw,timed_endpoints,62870
