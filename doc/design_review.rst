@@ -350,7 +350,8 @@ each with over 240 ps of enable slack (*Correlation with the routed block*, sect
 
 The plan for the wide-store derivative of release 1.5 was reviewed against
 the requirements and the release 1.4 records before the change. The table
-lists the two failing cases found and where each now stands. The derivative
+lists the two failing cases found, a third that the first record run
+showed, and where each now stands. The derivative
 is specified in *Beamforming training solver (bft): block specification*,
 section 13, and a level with another macro master in *Block flow on
 ASAP7*, section 14.
@@ -368,12 +369,18 @@ ASAP7*, section 14.
      - high
      - The block's SDCs pick the derated macros by name. With ``fakeram7_256x256`` in the netlist, the ``fakeram_256x64`` pattern matches nothing while the SDC's own count guard still passes on the other two masters, so the wide macro gets no 10% derate and every store path is signed off about 27 ps optimistic. Adding the name to the block's SDC changes an input of the three released layouts.
      - ``constraints/bft_cw_func.sdc`` and ``bft_cw_shift.sdc`` are the derivative's own. They derate the masters of the instances whose Liberty cell has a memory group, and stop the reading tool when any master outside the kit's standard cells is not among them. The block's SDCs are unchanged.
-     - The guard, seen to fail in the router and in the timing engine on a scratch Liberty of the wide macro without its memory group (``macro masters {fakeram7_128x64 fakeram7_256x256 fakeregfile_64x64} but derated {fakeram7_128x64 fakeregfile_64x64}``). Synthesis still finds that macro a memory by itself, so there the guard passed. The sign-off's ``sdc`` check, 22 of 22 with no pattern that matches nothing. The same check with the block's SDCs on the derivative's netlist failed (``cell 'fakeram_256x64' not found``, store macros derated 5%). A timing run with the new SDCs gives the store macros' clock to ``rd_out`` 239.8 ps late and 196.2 ps early (218 ps typical). The released digests, 9 of 9 (*Release 1.5 candidate*, section 1).
+     - The guard, seen to fail in the router and in the timing engine on a scratch Liberty of the wide macro without its memory group (``macro masters {fakeram7_128x64 fakeram7_256x256 fakeregfile_64x64} but derated {fakeram7_128x64 fakeregfile_64x64}``). Synthesis still finds that macro a memory by itself, so there the guard passed. The sign-off's ``sdc`` check, 22 of 22 with no pattern that matches nothing. The same check with the block's SDCs on the derivative's netlist failed (``cell 'fakeram_256x64' not found``, store macros derated 5%). A timing run with the new SDCs gives the store macros' clock to ``rd_out`` 239.8 ps late and 196.2 ps early (218 ps typical). The released digests, 12 of 12 (*Release 1.5*, section 1).
    * - W2
      - medium
      - The compact derivative places its west-edge core pins from its store's top, 86.448 um with the gap between stacked macros. One 84 um macro has no gap, so a pin plan derived again would move 28 west-edge pins 0.288 um down, and the derivative's abstract would no longer stand in the compact derivative's place.
      - The derivative's ``pins.tcl`` places every signal pin at the compact derivative's recorded layer, centre and size, from ``block/bft_cw/pin_places.txt``, which ``scripts/pin_copy.py`` writes from the compact derivative's released DEF. ``clk_core``'s entry and trunk stay at 0.558 H. ``make check-dropin``, which the whole sign-off runs, holds the two abstracts' outline, obstructions and pins equal.
      - ``check-dropin``: 457 pins with 523 shapes and 20 obstructions equal to the compact derivative's. Seen to fail on the released abstract with ``clk_core`` moved one M4 track (``FAIL geometry pin clk_core M4 RECT 0 94.416 0.3 94.44 -> M4 RECT 0 94.464 0.3 94.488``) and on twelve bad abstracts in CI (a moved pin, a pin on another layer, a missing or extra pin, another size or notch, and unreadable files).
+
+   * - W3
+     - high
+     - The derivative's limits stated ``macro_mw`` for ``fakeram_256x64``, a master that the derivative does not hold. The sign-off's power check requires every listed master in the layout with a power above zero, so ``power``, ``ir`` and the power goal stopped before measuring (``power.macro_mw: fakeram_256x64 must be a macro of the layout``), and the record run of ``fe365f0`` ended open on those three.
+     - The limits list only the masters that the layout holds: ``fakeram7_256x256`` 6.0 mW, ``fakeram7_128x64`` 0.8 mW and ``fakeregfile_64x64`` 0.8 mW. The store's stated power stays 12.0 mW.
+     - The sign-off's power check itself, which stopped on the stale entry. With the corrected limits the same layout passed ``power`` (39.39 mW), ``ir`` (0.697% ``VDD``, 0.470% ``VSS``) and the power goal, and the record run of ``b1e8daf`` ended ``SIGNOFF PASS bft_cw`` (*Release 1.5*, section 1).
 
 The review also recomputed and found sound the wide macro's pins and size,
 its Liberty view equal to the 256x64 macro's apart from width and area, the

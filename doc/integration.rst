@@ -771,8 +771,139 @@ a top. Only the matrix store inside differs, two 256x256 macros in place of
 eight 256x64 macros. Its ports, port budgets, resets, registers and
 constraints are those of section 11, and it reads as metal revision 1 does
 (``ID`` 0xBF70001T). Figures come from the record run of commit
-``fe365f0`` (*Release 1.5 candidate*, section 1), whose layout is byte for
-byte the one of attempt 2 in *Layout runs of the wide-store derivative*.
+``b1e8daf`` (*Release 1.5*, section 1), whose layout is byte for byte the
+one of attempt 2 in *Layout runs of the wide-store derivative* and the one
+that release 1.5 signs off.
+
+12.1 Outline and pins
+---------------------
+
+The outline, the notch, the 455 signal pins (name, layer and rectangle)
+and the supply pins on M8 and M9 equal the compact derivative's, section
+11.1 and 11.2. ``make BLOCK=bft_cw check-dropin`` compares the two
+abstracts and passed in the record run: 457 pins with 523 shapes and 20
+obstructions equal. The pin table of section 11.2 holds for both.
+
+12.2 Telling the derivatives apart
+----------------------------------
+
+The top cell of the views is ``bft_cw``, in the places that section 11.3
+lists for ``bft_c``. A register read cannot tell the two derivatives apart.
+
+12.3 Macros
+-----------
+
+The following table lists the macros of the two derivatives.
+
+=========================  ======================  ==================================
+Macro                      Compact derivative      Wide-store derivative
+=========================  ======================  ==================================
+``fakeram_256x64``         8 (matrix store)        none
+``fakeram7_256x256``       none                    2 (matrix store), 6.0 mW each as
+                                                   stated
+``fakeram7_128x64``        2 (vector store)        2 (vector store)
+``fakeregfile_64x64``      4 (sample FIFOs)        4 (sample FIFOs)
+=========================  ======================  ==================================
+
+12.4 Clocks and port timing
+---------------------------
+
+The clock latencies were measured by ``make BLOCK=bft_cw clock-latency`` on
+the final database of the record run with its sign-off SPEF, as in section
+11.4. The following table gives them without derates, over the registers
+of each clock.
+
+==============  ======  =========  ========  ========  ========
+Clock           Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
+==============  ======  =========  ========  ========  ========
+``clk_core``    SS      14,480     296.4     339.2     316.9
+``clk_core``    TT      14,480     225.4     258.2     240.6
+``clk_core``    FF      14,480     184.5     212.9     197.6
+``clk_sample``  SS      505        141.6     158.2     149.9
+``clk_sample``  TT      505        106.6     119.1     113.2
+``clk_sample``  FF      505        86.6      96.8      92.3
+``clk_reg``     SS      88         126.8     137.5     132.1
+``clk_reg``     TT      88         96.4      103.3     99.9
+``clk_reg``     FF      88         78.3      84.2      81.5
+==============  ======  =========  ========  ========  ========
+
+``clk_core`` arrives 13.2 ps earlier on average at SS than on the compact
+derivative and ``clk_reg`` 12.5 ps earlier. The ``clk_core`` tree has 656
+buffers against 796, with two store clock pins instead of eight, and 28 of
+the 32 ``reg_rdata`` registers stand above the store, where the
+compact derivative had 22 in its west channel, so the ``clk_reg`` tree has
+313 um of wire against 457 um (*Correlation with
+the routed block*, sections 12.7 and 13). The sign-off read a ``clk_core``
+skew of 25.8 ps and a port-register skew of 8.1 ps, against 30.2 and 15.6
+ps on the compact derivative. A top that swaps the compact derivative for
+this one must take these latencies, not section 11.4's.
+
+12.5 Power, supply and spares
+-----------------------------
+
+The following table gives the sign-off's power at the workload (TT) by
+group, and its static IR drop, against the compact derivative. Macro power
+is the macros' Liberty power plus the power that the limits state for
+them, 6.0 mW for each 256x256 macro, so power and drop are estimates.
+
+=======================  ==================  ==================
+Item                     Wide-store          Compact derivative
+=======================  ==================  ==================
+Power at the workload    39.39 mW            40.69 mW
+Macros                   27.16 mW            27.99 mW
+Macro leakage            1.03 mW             1.81 mW
+Sequential               5.49 mW             5.50 mW
+Clock                    3.34 mW             3.71 mW
+Combinational            3.40 mW             3.49 mW
+Leakage, all             1.16 mW             1.94 mW
+Drop, ``VDD``            0.697% (4.88 mV)    0.761%
+Drop, ``VSS``            0.470%              0.550%
+=======================  ==================  ==================
+
+The supply pins, straps and grid are the compact derivative's.
+
+The derivative has no metal revision, so every spare is free: 90 groups
+of one scan flop, two NAND2, two NOR2, two inverters, one AOI21, one OAI21,
+one XOR2, one BUFx2 and one HB1 delay cell, each with its tie cell, 1,170
+spare cells in all (124.7 um2). Every register lies within 27.9 um of a
+group on the placed layout. The ``spare_cells`` check holds each one's
+master and place on the final layout to the spare stage's record.
+
+11.7 Scan chains
+----------------
+
+The derivative has the block's eight chains, with 15,073 scan flops, the
+netlist's 14,983 registers and 90 spare flops. The following table gives
+each chain as the placement stage of the layout recorded it.
+
+=====  ==============  ======  =================
+Chain  Clock           Flops   ``scan_out``
+=====  ==============  ======  =================
+0      ``clk_core``    2,413   inverted
+1      ``clk_core``    2,413   inverted
+2      ``clk_core``    2,414   not inverted
+3      ``clk_core``    2,413   inverted
+4      ``clk_core``    2,413   inverted
+5      ``clk_core``    2,414   not inverted
+6      ``clk_sample``  505     inverted
+7      ``clk_reg``     88      not inverted
+=====  ==============  ======  =================
+
+A full load takes 2,414 shift cycles.
+
+12 Wide-store derivative
+========================
+
+The wide-store derivative is a third hard macro with the function of metal
+revision 1, in the compact derivative's outline and with the compact
+derivative's pins, so its abstract takes the compact derivative's place in
+a top. Only the matrix store inside differs, two 256x256 macros in place of
+eight 256x64 macros. Its ports, port budgets, resets, registers and
+constraints are those of section 11, and it reads as metal revision 1 does
+(``ID`` 0xBF70001T). Figures come from the record run of commit
+``b1e8daf`` (*Release 1.5*, section 1), whose layout is byte for byte the
+one of attempt 2 in *Layout runs of the wide-store derivative* and the one
+that release 1.5 signs off.
 
 12.1 Outline and pins
 ---------------------

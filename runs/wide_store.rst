@@ -65,8 +65,8 @@ Sign-off           +100.7      +8.0       ``clk_core`` insertion 326.3 ps, skew 
 The tree stage's +17.5 ps is its own estimate on the stage's netlist, about
 22 ps pessimistic on average against the routed layout on this seed
 (*Correlation with the routed block*, section 13). The sign-off of this
-layout passed every check but ``power`` and ``ir``, which stop on the locked
-limits (section 6), and ``record``. Every own check passed.
+layout passed every check but ``power`` and ``ir``, which stopped on the
+first version of the limits (section 6), and ``record``. Every own check passed.
 
 3 The other arrangement: one channel a macro
 ============================================
@@ -216,36 +216,35 @@ between units were not timed again.
 6 Power and IR drop
 ===================
 
-The locked limits of ``bft_cw`` state the macros' power as
-``macro_mw = { fakeram7_256x256 = 6.0, fakeram_256x64 = 1.5, fakeram7_128x64
-= 0.8, fakeregfile_64x64 = 0.8 }``. The derivative holds no
-``fakeram_256x64``, and the sign-off's ``power`` and ``ir`` checks stop on
-a listed master that is not in the layout::
+The derivative's limits state the macros' power as ``macro_mw = {
+fakeram7_256x256 = 6.0, fakeram7_128x64 = 0.8, fakeregfile_64x64 = 0.8 }``,
+so the store's stated power stays 12.0 mW. Their first version also listed
+``fakeram_256x64``, which the derivative does not hold, and the sign-off's
+``power`` and ``ir`` checks stop on a listed master that is not in the
+layout before they measure::
 
    ERROR power  0 of 1 items passed
          error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
 
-A locked file can neither be edited nor overridden by an including file,
-so ``power``, ``ir`` and the power goal stand open in ``tb/pending``. To
-measure the layout, the two checks were run once on attempt 2 with a
-scratch configuration equal to ``signoff/bft_cw.toml`` whose included
-limits were a copy with the ``fakeram_256x64`` entry alone removed, written
-to a scratch folder::
-
-   sed 's/, fakeram_256x64 = 1.5//' signoff/bft_cw.limits.toml > $OUT/bft_cw_probe.limits.toml
-   sed 's#signoff/bft_cw.limits.toml#'$OUT'/bft_cw_probe.limits.toml#' signoff/bft_cw.toml > $OUT/bft_cw_probe.toml
-   signoff run $OUT/bft_cw_probe.toml --only power,ir --out $OUT/so
-
-It passed both, and is no sign-off. The following table gives its figures
-against the compact derivative's record run of release 1.4.
+With the corrected limits, a sign-off of the layout of ``fe365f0`` passed
+every item of ``power``, ``ir`` and the power goal, and failed those checks
+only on their three open-item rows, under which nothing failed any more.
+The rows were removed, and the record run of ``b1e8daf`` (*Release 1.5*,
+section 1) signed the same layout off with the same figures. The following table
+gives them against the compact derivative's record run of release 1.4, by
+the sign-off's groups. Macro leakage is the Liberty leakage of the eight
+macros, within their power.
 
 =======================  ======================  ==========================
-Item                     Wide-store (probe)      Compact derivative (1.4)
+Item                     Wide-store              Compact derivative (1.4)
 =======================  ======================  ==========================
 Power at the workload    39.39 mW                40.69 mW
 Macros                   27.16 mW                27.99 mW
-Leakage                  1.16 mW                 not split out
+Macro leakage            1.03 mW                 1.81 mW
+Sequential               5.49 mW                 5.50 mW
 Clock                    3.34 mW                 3.71 mW
+Combinational            3.40 mW                 3.49 mW
+Leakage, all             1.16 mW                 1.94 mW
 Drop, VDD                0.697% (4.88 mV)        0.761%
 Drop, VSS                0.470%                  0.550%
 =======================  ======================  ==========================
