@@ -851,7 +851,7 @@ Item                     Wide-store          Compact derivative
 =======================  ==================  ==================
 Power at the workload    39.39 mW            40.69 mW
 Macros                   27.16 mW            27.99 mW
-Macro leakage            1.03 mW             1.81 mW
+Macro leakage            1.03 mW             1.80 mW
 Sequential               5.49 mW             5.50 mW
 Clock                    3.34 mW             3.71 mW
 Combinational            3.40 mW             3.49 mW

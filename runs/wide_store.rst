@@ -232,15 +232,15 @@ only on their three open-item rows, under which nothing failed any more.
 The rows were removed, and the record run of ``b1e8daf`` (*Release 1.5*,
 section 1) signed the same layout off with the same figures. The following table
 gives them against the compact derivative's record run of release 1.4, by
-the sign-off's groups. Macro leakage is the Liberty leakage of the eight
-macros, within their power.
+the sign-off's groups. Macro leakage is the macros' Liberty leakage,
+which their power includes.
 
 =======================  ======================  ==========================
 Item                     Wide-store              Compact derivative (1.4)
 =======================  ======================  ==========================
 Power at the workload    39.39 mW                40.69 mW
 Macros                   27.16 mW                27.99 mW
-Macro leakage            1.03 mW                 1.81 mW
+Macro leakage            1.03 mW                 1.80 mW
 Sequential               5.49 mW                 5.50 mW
 Clock                    3.34 mW                 3.71 mW
 Combinational            3.40 mW                 3.49 mW
