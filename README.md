@@ -14,9 +14,9 @@ released layout is metal revision 1, which adds a `DONE` status bit and an
 `ID` revision field by reconnecting spares on the metal layers alone.
 Release 1.4 adds the compact derivative `bft_c`: metal revision 1's
 function in a die of 20% less area, laid out from settings of its own.
-The wide-store derivative `bft_cw`, the candidate of release 1.5, puts the
-compact derivative's matrix store on two 256x256 macros in the same outline
-and with the same pins.
+Release 1.5 adds the wide-store derivative `bft_cw`, which puts the compact
+derivative's matrix store on two 256x256 macros in the same outline and
+with the same pins.
 
 ![Wide-store derivative](doc/floorplan_cw.png)
 
@@ -35,6 +35,7 @@ and [runs/layout_cw.png](runs/layout_cw.png).
 
 | Release | Commit | RTL freeze | What it is |
 |---|---|---|---|
+| 1.5 | `4db8b82` | `036882d`, with the patch series `eco/rev1/` and `eco/cw/` | The wide-store derivative `bft_cw`: the compact derivative with its channel-matrix store on two 256x256 macros, in the compact derivative's outline and with its pins and abstract, signed off beside the three unchanged layouts, whose released results and `bft_cw`'s are held by twelve digests ([runs/release_1_5.rst](runs/release_1_5.rst), [runs/wide_store.rst](runs/wide_store.rst)) |
 | 1.4 | `a1bc450` | `036882d`, with the patch series `eco/rev1/` | The compact derivative `bft_c`: metal revision 1's function in a notched die of 201.636 x 169.290 um (34,135 um2 against 42,702), starting utilization 68.93%, signed off as `bft_c` beside the block's two unchanged layouts, whose released results are held by their digests ([runs/release_1_4.rst](runs/release_1_4.rst), [runs/derivative.rst](runs/derivative.rst)) |
 | 1.3 | `5f22a2d` | `036882d`, with the patch series `eco/rev1/` | Spare cells and metal revision 1: the base (release 1.2's design with 92 spare groups, frozen by the digest of its final DEF) signed off as `bft`, and metal revision 1 (`STATUS` bit 12 `DONE`, `ID` bits 7:4 `REVISION` = 1) made from 21 spare gates and one spare flop with no cell added, removed, resized or moved, signed off as `bft_rev1` ([runs/release_1_3.rst](runs/release_1_3.rst), [runs/spares.rst](runs/spares.rst)) |
 | 1.2 | `542b043` | `036882d` | 1 GHz speed grade: `clk_core` at 1.000 ns with every 1.1 target kept; no RTL change; 40.41 mW at the workload ([runs/release_1_2.rst](runs/release_1_2.rst), [runs/speed.rst](runs/speed.rst)) |
@@ -43,9 +44,9 @@ and [runs/layout_cw.png](runs/layout_cw.png).
 
 Each release builds from a clean checkout of its commit with `make signoff`.
 From release 1.3 on, that builds and signs off the base and then metal
-revision 1, and from release 1.4 on the compact derivative after them;
-releases 1.0 to 1.3 build as before from their own commits. There is no
-release 1.5 (see Status): its candidate adds the wide-store derivative.
+revision 1, from release 1.4 on the compact derivative after them, and from
+release 1.5 on the wide-store derivative last; releases 1.0 to 1.4 build
+as before from their own commits.
 
 ## Targets and results
 
@@ -118,12 +119,13 @@ limits are the block's with its own bounding box.
 
 ### Wide-store derivative
 
-Every figure of the wide-store derivative (`bft_cw`) is from the record run
-of the release 1.5 candidate, `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit `fe365f0` with an empty build folder (record
-[runs/release_1_5.rst](runs/release_1_5.rst), which also compares it with
-the compact derivative), except power and IR drop. Its limits are the
-compact derivative's, with 6.0 mW stated for each 256x256 macro.
+Every figure of the wide-store derivative (`bft_cw`) is from the release
+run of release 1.5: `make signoff`, then `signoff run --release` on the
+four levels' configurations, from a clean checkout of commit `4db8b82` with
+an empty build folder (record [runs/release_1_5.rst](runs/release_1_5.rst),
+which also compares it with the compact derivative). Its figures equal
+those of the record run of `b1e8daf`. Its limits are the compact
+derivative's, with 6.0 mW stated for each 256x256 macro.
 
 | Target | Measured | Met |
 |---|---|---|
@@ -132,8 +134,8 @@ compact derivative's, with 6.0 mW stated for each 256x256 macro.
 | Hold at SS and FF, uncertainty 8 ps | worst hold slack +8.1 ps (FF) | yes |
 | Scan enable to every test-enable pin within its budget | 15,406 pins at SS, TT and FF; worst hold +23.8 ps at FF | yes |
 | Port budgets, clocks, crossings, constraints, macro derates | sdc 22 of 22 with both store macros derated by query; clocks, crossings, constrained and exceptions pass; port-register skew 8.1 ps against 50 ps | yes |
-| Power at the workload at most 45 mW (TT) | not measured by the sign-off: the locked limits' `macro_mw` names `fakeram_256x64`, which the layout does not hold; 39.39 mW with that entry left out of a scratch copy (no sign-off) | open |
-| Static IR drop within 2% per rail | as above; 0.697% VDD, 0.470% VSS in the scratch run (no sign-off) | open |
+| Power at the workload at most 45 mW (TT) | 39.39 mW, of which the macros 27.16 mW (estimate: macro power as stated) | yes |
+| Static IR drop within 2% per rail | 0.697% VDD (4.88 mV), 0.470% VSS (estimate: macro power as stated) | yes |
 | SLVT at most 35% of cells | 2.19% (1,828 of 83,321 cells) | yes |
 | Spare cells by the block's rules | 90 groups, 1,170 cells, 124.7 um2; every spare's master and place kept to the final layout | yes |
 | Signals on M1 to M7, M8 and M9 power only; DRC and LVS | routing 6 of 6, 0 router violations; drc 3 of 3, lvs 7 of 7 | yes |
@@ -141,33 +143,26 @@ compact derivative's, with 6.0 mW stated for each 256x256 macro.
 | 200 worst endpoints within the global-route margin | all 200 within 35 ps, worst -14.6 ps | yes |
 | Written pre-route margins from measured miscorrelation | the block's 80, 30 and 35 ps and scan enable target 20 ps hold on three seeds (rule: 70, 15, 25 and 4 ps; [runs/correlation.rst](runs/correlation.rst), section 13) | yes |
 | Refinement within 6,500 core cycles; no sample overflow | 4,742 cycles; 0 | yes |
-| Function on its own patched sources | bench 17 of 17, lines 99.8%, branches 99.4%, mutants 30 of 30 and 18 of 20, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7; store lockstep against the eight-bank store, three faulty copies caught | yes |
+| Function on its own patched sources | bench 17 of 17, lines 99.8%, branches 99.4%, mutants 30 of 30 and 18 of 20, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7; store lockstep against the eight-bank store, three faulty copies caught; mutant draws of seeds 1 to 3 with the further testbenches 29 of 30 each, control 13, 18 and 20 of 20 ([runs/verification.rst](runs/verification.rst), section 9) | yes |
 | Views of top cell `bft_cw` against the layout | compare-views: 48 figures, none over 3 ps, largest -0.4 ps | yes |
-| The released layouts unchanged | the base's, metal revision 1's and the compact derivative's final DEF, GDS and abstract equal their recorded digests (9 of 9) | yes |
+| The released layouts unchanged | the final DEF, GDS and abstract of the base, metal revision 1, the compact derivative and the wide-store derivative equal their recorded digests (12 of 12) | yes |
 
 ## Status
 
-**Release 1.4 is the release. Release 1.5 is not signed off.** Its
-candidate's record run (commit `fe365f0`, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout) ended `SIGNOFF PASS bft`,
-`SIGNOFF PASS bft_rev1` and `SIGNOFF PASS bft_c` with every own check,
-the nine released results of the block and the compact derivative equal to
-their digests, and `SIGNOFF OPEN bft_cw`: every check and own check of the
-wide-store derivative passed, `check-dropin` included, except `power`, `ir`
-and the `power_mw` goal. Those stop before measuring, because the locked
-limits of `bft_cw` state `macro_mw` for `fakeram_256x64`, a master that the
-derivative does not hold, and the sign-off requires every listed master in
-the layout. A locked file can be neither edited nor overridden, so the
-three items stand in [tb/pending](tb/pending) and the limits need a
-correction (run with that entry left out of a scratch copy, the two checks
-passed at 39.39 mW and 0.697% VDD, which is no sign-off). A second
-`make signoff` from a clean checkout of `ad5a44c` gave the same verdicts,
-digests and layouts ([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.4's record and
-release runs (commits `7c7c99a` and `a1bc450`) each ended `SIGNOFF PASS`
-on `bft`, `bft_rev1` and `bft_c`
-([runs/release_1_4.rst](runs/release_1_4.rst)). The RTL of the base is
-still frozen at `036882d`; metal revision 1's and the wide-store
-derivative's changes are the patch series in
+**Release 1.5 is the release.** Its record run (commit `b1e8daf`, `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty build
+folder) and its release run (commit `4db8b82`, `make signoff`, then
+`signoff run --release` on `bft`, `bft_rev1`, `bft_c` and `bft_cw`) each
+ended `SIGNOFF PASS` on all four levels, with every own check, `bft_cw`'s
+`check-dropin` among them, and the twelve released results equal to their
+digests ([runs/release_1_5.rst](runs/release_1_5.rst)). The first record
+run of the derivative (`fe365f0`) had stopped on its limits, which stated
+power for a macro master that the derivative does not hold; with the
+limits corrected, the same layout passed `power`, `ir` and the power goal,
+and no item is open in [tb/pending](tb/pending). Releases 1.0 to 1.4 are
+named in the table above and each builds from its own commit. The RTL of
+the base is still frozen at `036882d`; metal revision 1's and the
+wide-store derivative's changes are the patch series in
 [eco/rev1/](eco/rev1/README.rst) and [eco/cw/](eco/cw/README.rst), which
 make applies to copies.
 
@@ -178,9 +173,17 @@ These points stand open or are estimates, and none fails a check:
   93 is proved equivalent in three model-checking steps
   (`tests/formal/m93_proof.sh`, 7 s) and mutant 94 at the correlator's
   outputs ([runs/verification.rst](runs/verification.rst), sections 4 and
-  8.4). A probe of the wide-store derivative's draw with another seed left
-  eight survivors in the block's unchanged RTL (section 8.2 of the same
-  record), which were not answered.
+  8.4).
+* Mutant draws with seeds 1 to 3 on the block and the wide-store
+  derivative left 22 survivors to the released testbench. Three further
+  testbenches (`tests/extra_bench/`, run by every level's sign-off but not
+  counted at a release) catch ten, ten are proved equivalent by model
+  checking, and two stay open with their reasons (section 9 of the same
+  record). Seed 1's control draw stays at 13 of 20 against a bar of 14,
+  because the sign-off reads no proof. Tap select's mutant 109 is not
+  equivalent, but differs only in a cycle that the specification leaves
+  open, and the apply unit's positive saturation is not reached by any
+  input, with no proof of that bound.
 * The `HDATA` acknowledge's stated worst case of 6 core cycles is a bound
   that the design does not reach: an `HDATA` read waits for one taken
   store cycle at most. The wide-store derivative's testbench aims a read at
@@ -200,7 +203,10 @@ These points stand open or are estimates, and none fails a check:
   worst path ([runs/wide_store.rst](runs/wide_store.rst), section 5).
 * The wide-store derivative's setup (+55.3 ps) is 32 ps below the compact
   derivative's, at the same result-stream path; seeds 2 and 3 of its
-  settings finished at +77 ps.
+  settings finished at +77 ps. The trace puts the loss on the timing
+  repair of this seed's placement (two more hold cells and a repair buffer
+  on the `res_ready` cone), not on where the result unit stands, so the
+  layout was kept ([runs/wide_store.rst](runs/wide_store.rst), section 8).
 * The revision flow cuts its patch cones where a net's random signature
   matches a base net; that is no proof, and the sign-off's equivalence check
   is what proves the result.
@@ -220,8 +226,8 @@ and the machine's sign-off command `signoff`, which judges the block.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command of every landing: function checks (design, testbench, coverage, mutants) beside synthesis, placement, the placed-design guards, the floorplan and scan targets, equivalence of the placed netlist and the early sign-off, the design and testbench of metal revision 1 on its patched sources, both derivatives through placement with their guards and floorplan targets, the store lockstep test with its faulty copies, and the test cases of the spare, gate-lead and drop-in checks. About seven minutes. |
-| `make signoff` | Rebuilds every stage of the base from the checkout to GDS, the ECO and the hand-off views, signs it off with the project's own checks, then makes metal revision 1 on it (`make revision revision-views`) and signs that off with its own checks, then builds and signs off the compact derivative (`BLOCK=bft_c`) and the wide-store derivative (`BLOCK=bft_cw`, with its drop-in check against the compact derivative's abstract), each in its own build folder, and last compares the released results of the block and the compact derivative with their digests (`make released-digests`, 9 files). About 75 minutes on 15 cores. `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command. |
+| `make check` | The test command of every landing: function checks (design, testbench, coverage, mutants, with the further testbenches of `tests/extra_bench/`) beside synthesis, placement, the placed-design guards, the floorplan and scan targets, equivalence of the placed netlist and the early sign-off, the design and testbench of metal revision 1 on its patched sources, both derivatives through placement with their guards and floorplan targets, the store lockstep test with its faulty copies, and the test cases of the spare, gate-lead and drop-in checks. About seven to ten minutes. |
+| `make signoff` | Rebuilds every stage of the base from the checkout to GDS, the ECO and the hand-off views, signs it off with the project's own checks, then makes metal revision 1 on it (`make revision revision-views`) and signs that off with its own checks, then builds and signs off the compact derivative (`BLOCK=bft_c`) and the wide-store derivative (`BLOCK=bft_cw`, with its drop-in check against the compact derivative's abstract), each in its own build folder, and last compares the released results of the block and both derivatives with their digests (`make released-digests`, 12 files). About 75 minutes on 15 cores. `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command. |
 | `make BLOCK=bft_c <target>`, `make BLOCK=bft_cw <target>` | Any target on a derivative, whose results go to `build/<level>/` and whose views are named after the level. |
 | `make BLOCK=bft_cw check-dropin`, `make BLOCK=bft_cw store-lockstep`, `make BLOCK=bft_cw store-lockstep-faults` | The wide-store derivative's abstract against the compact derivative's; its two-macro store against the eight-bank store on random traffic, and three faulty copies that must fail. |
 | `make revision-src`, `make revision`, `make base-digest` | The patched copy of the sources, metal revision 1's layout (`build/bft_rev1/bft/final/`), and the check of the rebuilt base against its recorded digest. |
@@ -229,7 +235,7 @@ and the machine's sign-off command `signoff`, which judges the block.
 | `make own-checks`, `make check-pin-edges`, `make check-flow-generic` | The project's own checks (`make scan_enable` and `make spare_cells` among them). |
 | `make compare-views`, `make clock-latency`, `make hold-paths`, `make setup-paths`, `make netlist-trace`, `make floorplan-picture`, `make gate-lead`, `make scan-enable-difference` | Timing models against the block, clock latency per corner, the worst hold paths by pin class, a stage's worst setup paths by unit and cause, the input ports' loads and the macro trace, the floorplan picture, the clock gates' lead against placement's model, the scan enable's hold estimate against extraction. |
 | `make lockstep` | Runs every testbench run on the current RTL beside the release 1.0 RTL and stops at the first output difference (about one minute; needs the repository's history). |
-| `tests/formal/run.sh`, `tests/formal/m93_proof.sh` | Model-checking proofs of mutants 93 and 94 (needs Yosys, SymbiYosys, ABC and Yices; `run.sh` takes about 20 minutes, most of it its undecided miter of 93; `m93_proof.sh` proves 93 in three parts in about 7 s). |
+| `tests/formal/run.sh`, `tests/formal/corr_pairs.sh` and `tests/formal/*_proof.sh` | Model-checking proofs of mutant survivors (needs Yosys, SymbiYosys, ABC and Yices; `run.sh` takes about 20 minutes, most of it its undecided miter of 93; each of the others under five minutes; see [tests/formal/README.rst](tests/formal/README.rst)). |
 
 Results go to `build/`, which can be a link to a cache folder. The flow for a
 new block is described in [doc/flow.rst](doc/flow.rst), and the block's
