@@ -750,15 +750,15 @@ of the two (*Layout runs of the wide-store derivative*, section 3).
 
 The macros are placed as in the following table.
 
-========================  ==============================  ===========  ==========================
-Macros                    Lower left corner (um)          Orientation  Place
-========================  ==============================  ===========  ==========================
-Matrix store, 2           (1.080, 1.104), (64.516, 1.104)  MY, R0       south band, one channel
-Vector store, 2           (1.080, 146.592),               MY, R0       northwest corner
+========================  ================================  ===========  ==========================
+Macros                    Lower left corner (um)            Orientation  Place
+========================  ================================  ===========  ==========================
+Matrix store, 2           (1.080, 1.104), (64.516, 1.104)   MY, R0       south band, one channel
+Vector store, 2           (1.080, 146.592),                 MY, R0       northwest corner
                           (34.216, 146.592)
-FIFOs, chains 3, 2, 0, 1  x 102.600, 132.462, 162.324,    R0           under the notch's south
-                          192.186, y 64.608                            edge, west to east
-========================  ==============================  ===========  ==========================
+FIFOs, chains 3, 2, 0, 1  x 102.600, 132.462, 162.324,      R0           under the notch's south
+                          192.186, y 64.608                              edge, west to east
+========================  ================================  ===========  ==========================
 
 No placement constraint holds a unit in its region. Where the units land is
 recorded in *Layout runs of the wide-store derivative*, section 5.

@@ -484,3 +484,23 @@ last column names one.
      - 0
      - 12,567
      - ``release_1_5.rst``
+   * - 45
+     - ``4b4387f``, 12-26 05:29, run 43's build
+     - sign-off of ``bft_cw``'s run 43 layout with the corrected limits: every item of power, ir and the power goal passing (39.39 mW, 0.697% and 0.470%), open rows still listed
+     - +55.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 12,567
+     - ``release_1_5.rst``
+   * - 46
+     - ``b1e8daf``, 12-26 05:59, clean checkout
+     - release 1.5 record: SIGNOFF PASS on ``bft``, ``bft_rev1``, ``bft_c`` and ``bft_cw``, every own check of the four, digests 9 of 9; ``bft_cw`` equal to run 43
+     - +55.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 12,567
+     - ``release_1_5.rst``
