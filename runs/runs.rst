@@ -504,3 +504,13 @@ last column names one.
      - 0
      - 12,567
      - ``release_1_5.rst``
+   * - 47
+     - ``4db8b82``, 12-26 07:45, clean checkout
+     - release 1.5: whole sign-off of the four levels and ``signoff run --release`` on each, SIGNOFF PASS on all eight, every own check, digests 12 of 12; layouts and figures equal to run 46
+     - +55.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 12,567
+     - ``release_1_5.rst``

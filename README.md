@@ -124,7 +124,8 @@ run of release 1.5: `make signoff`, then `signoff run --release` on the
 four levels' configurations, from a clean checkout of commit `4db8b82` with
 an empty build folder (record [runs/release_1_5.rst](runs/release_1_5.rst),
 which also compares it with the compact derivative). Its figures equal
-those of the record run of `b1e8daf`. Its limits are the compact
+those of the record run of `b1e8daf`, but coverage, which the further
+testbenches of `4db8b82` raise. Its limits are the compact
 derivative's, with 6.0 mW stated for each 256x256 macro.
 
 | Target | Measured | Met |
@@ -143,7 +144,7 @@ derivative's, with 6.0 mW stated for each 256x256 macro.
 | 200 worst endpoints within the global-route margin | all 200 within 35 ps, worst -14.6 ps | yes |
 | Written pre-route margins from measured miscorrelation | the block's 80, 30 and 35 ps and scan enable target 20 ps hold on three seeds (rule: 70, 15, 25 and 4 ps; [runs/correlation.rst](runs/correlation.rst), section 13) | yes |
 | Refinement within 6,500 core cycles; no sample overflow | 4,742 cycles; 0 | yes |
-| Function on its own patched sources | bench 17 of 17, lines 99.8%, branches 99.4%, mutants 30 of 30 and 18 of 20, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7; store lockstep against the eight-bank store, three faulty copies caught; mutant draws of seeds 1 to 3 with the further testbenches 29 of 30 each, control 13, 18 and 20 of 20 ([runs/verification.rst](runs/verification.rst), section 9) | yes |
+| Function on its own patched sources | bench 17 of 17, lines 99.9%, branches 99.5% (99.8% and 99.4% by the released testbench alone), mutants 30 of 30 and 18 of 20 (default draw, released testbench), gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7; store lockstep against the eight-bank store, three faulty copies caught; mutant draws of seeds 1 to 3 with the further testbenches 29 of 30 each, control 13, 18 and 20 of 20 ([runs/verification.rst](runs/verification.rst), section 9) | yes |
 | Views of top cell `bft_cw` against the layout | compare-views: 48 figures, none over 3 ps, largest -0.4 ps | yes |
 | The released layouts unchanged | the final DEF, GDS and abstract of the base, metal revision 1, the compact derivative and the wide-store derivative equal their recorded digests (12 of 12) | yes |
 
