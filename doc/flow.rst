@@ -1069,3 +1069,16 @@ level's ``pins.tcl`` places again, and ``FLOORPLAN_EXTRA_INPUTS`` makes the
 floorplan stage depend on the table. ``DROP_IN_OF`` names the other level,
 and ``make check-dropin``, run by the whole sign-off, holds the two
 abstracts' outlines, obstructions and pins equal.
+
+14.7 Stated macro power
+-----------------------
+
+The level's limits state the power of each macro master, and they must
+list exactly the masters that the level holds. The sign-off's ``power``
+check stops on a listed master that is not in the layout before it
+measures, and ``ir`` and the power goal stop with it. The wide-store
+derivative's first limits still listed ``fakeram_256x64`` and its first
+record run ended open on those three checks (*Design review results*,
+section 7, W3). Compare the masters of ``macro_mw`` with ``MACROS`` in
+``block.mk`` before the level's first whole sign-off.
+
