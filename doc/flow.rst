@@ -64,7 +64,9 @@ Global route     ``groute``           ``groute``     ``<name>.guide``, congestio
                                                      ``endpoints_ss.rpt``
 Detailed route   ``droute``           ``droute``     fill, ``drc.rpt``, ``drc_check.rpt``,
                                                      ``antenna.rpt``
-ECO              ``eco``              ``eco``        ``eco.rpt``, ``drc_check.rpt``
+ECO              ``eco``              ``eco``        ``eco.rpt``, ``electrical.rpt``, SPEF of
+                                                     each corner, after a repair ``drc.rpt``
+                                                     and ``drc_check.rpt``
 Finishing        ``finish``           ``final``      GDS, SPEF of each corner, each mode's
                                                      SDC, ``<name>_pg.v``, ``timing.rpt``,
                                                      ``endpoints_ss.rpt``
@@ -204,7 +206,8 @@ File                        Stage        Must do or set
                                          ``spare_cells``, ``spare_tie_cell``,
                                          ``spare_clock``, ``spare_groups``, ``spare_bin``,
                                          ``spare_unit_patterns``, ``spare_unit_weight``,
-                                         ``spare_separator``, ``spare_distance``
+                                         ``spare_separator``, ``spare_distance``, and
+                                         optionally ``spare_reach_from_macro_edge``
 ``cts.tcl``                 clock tree,  ``clock_trunk(<clock>)`` (buffer points as shares of
                             placement    the die), ``clock_trunk_buffer``, ``clock_root_buffer``,
                                          ``clock_buffers``, ``clock_max_skew``,
@@ -215,6 +218,8 @@ File                        Stage        Must do or set
 ``margins_backend.tcl``     clock tree,  ``cts_setup_margin``, ``cts_hold_margin``,
                             global       ``groute_setup_margin``, ``groute_hold_margin``,
                             route, ECO   ``groute_layer_adjustments``, and optionally
+                                         ``cts_scan_enable_hold_margin`` (by default the
+                                         clock tree hold margin),
                                          ``groute_long_net_length`` and
                                          ``groute_long_net_layers`` (nets spanning more
                                          than the length are held to the layer range)
@@ -222,7 +227,9 @@ File                        Stage        Must do or set
                                          ``XPROP_ARGS``, ``SCAN_BENCH``,
                                          ``SCAN_CHAIN_COUNT``, ``SLVT_LIMIT``,
                                          ``OUTLINE_UTILIZATION``,
-                                         ``FROZEN_OUTLINE`` (a make include)
+                                         ``FROZEN_OUTLINE`` (a make include), and for
+                                         a further level ``UTILIZATION_BASIS`` and
+                                         ``DROP_IN_OF`` (sections 13 and 14.6)
 ``layer_rc_fitted.tcl``     set-up       optional, named by ``LAYER_RC_FITTED``
 ==========================  ===========  ===================================================
 
@@ -253,24 +260,24 @@ tightens rules. It never adds a cell or loosens a rule of the kit.
 
 The table lists what the set-up writes.
 
-==========================  ==================================================
-File                        Contents
-==========================  ==================================================
-``lef/tech.lef``            the kit's technology LEF, copied
-``lef/cells_lvt.lef``,      the LVT and SLVT cell LEFs, copied
-``lef/cells_slvt.lef``
-``lef/<macro>.lef``         each macro of ``MACROS``
-``lib/cells_SS.lib``,       one Liberty per corner, with the LVT and SLVT cells
-``cells_TT.lib``,           merged into one library (the merge stops if two
-``cells_FF.lib``            files disagree on a unit, a template or a cell)
-``lib/<macro>.lib``         each macro's Liberty, copied (typical only)
-``gds/cells_*.gds``         the cell layouts of both flavours
-``lists/*.txt``             the cell lists of section 4.2
-``layer_rc.tcl``            layer and via RC for every estimate (section 5)
-``rcx_patterns.rules``      the kit's extraction rules, copied
-``klayout/asap7.ly*``       KLayout technology and layer files
-``make_tracks.tcl``         the kit's routing tracks
-==========================  ==================================================
+==========================================  ==================================================
+File                                        Contents
+==========================================  ==================================================
+``lef/tech.lef``                            the kit's technology LEF, copied
+``lef/cells_lvt.lef``, ``cells_slvt.lef``   the LVT and SLVT cell LEFs, copied
+``lef/<macro>.lef``                         each macro of ``MACROS``
+``lib/cells_<corner>.lib``                  one Liberty per corner (SS, TT and FF), with the
+                                            LVT and SLVT cells merged into one library (the
+                                            merge stops if two files disagree on a unit, a
+                                            template or a cell)
+``lib/<macro>.lib``                         each macro's Liberty, copied (typical only)
+``gds/cells_*.gds``                         the cell layouts of both flavours
+``lists/*.txt``                             the cell lists of section 4.2
+``layer_rc.tcl``                            layer and via RC for every estimate (section 5)
+``rcx_patterns.rules``                      the kit's extraction rules, copied
+``klayout/asap7.ly*``                       KLayout technology and layer files
+``make_tracks.tcl``                         the kit's routing tracks
+==========================================  ==================================================
 
 The set-up stops if any corner has other cells than SS, or if a cell has
 timing but no layout.
@@ -281,7 +288,8 @@ timing but no layout.
 The set-up writes one list per purpose, one cell a line, to
 ``build/<name>/platform/lists/``. The table gives each list, how many cells
 the set-up of commit ``30f0ba1`` wrote to it, what it removes or restricts,
-and why.
+and why. The set-up of every level in the release run of ``4db8b82`` wrote
+the same counts.
 
 ==========================  =====  ============================================================
 List                        Cells  Purpose
@@ -402,15 +410,17 @@ on two further layouts (record *Correlation with the routed block*, section
 Placement, clock tree and global route each repair setup to a margin above
 zero, and clock tree and global route repair hold to a margin. The ECO stage
 repairs the routed block on its own extraction to small margins. The table
-gives each margin of the first block and where it is set.
+gives each margin of the first block since release 1.2 and where it is set.
+Both derivatives keep the same values in their own margin files.
 
 ==============================  =======  ============================================
 Margin                          Value    Set in
 ==============================  =======  ============================================
-Placement setup                 70 ps    ``block/bft/margins.tcl``
+Placement setup                 80 ps    ``block/bft/margins.tcl``
 Clock tree setup                30 ps    ``block/bft/margins_backend.tcl``
 Clock tree hold                 10 ps    ``block/bft/margins_backend.tcl``
-Global route setup              30 ps    ``block/bft/margins_backend.tcl``
+Clock tree scan enable hold     20 ps    ``block/bft/margins_backend.tcl``
+Global route setup              35 ps    ``block/bft/margins_backend.tcl``
 Global route hold               5 ps     ``block/bft/margins_backend.tcl``
 ECO setup                       5 ps     ``ECO_SETUP_MARGIN``, ``flow/backend.mk``
 ECO hold                        2 ps     ``ECO_HOLD_MARGIN``, ``flow/backend.mk``
@@ -434,7 +444,9 @@ cells even on paths that meet the margin, so a new margin draws new layouts.
 The rule is therefore applied in rounds, each at a commit that carries the
 margins of the round before, until a round's results lie at or under the
 margins in use. Each margin is the largest result of the rounds. The first
-block took three rounds (record *Closure*, sections 4 and 9).
+block took three rounds (record *Closure*, sections 4 and 9), and three more
+at 1000 ps for release 1.2, which gave the values in use (record
+*Correlation with the routed block*, section 9.2).
 
 A hold margin covers the largest fall of the worst fast-corner hold slack
 from the stage to the extracted layout, seen in the stage logs of the same
@@ -532,7 +544,7 @@ fitted layer RC, and the scan port names in the messages of
 layer RC lives in the block's folder, the own checks take their benches and
 limits from ``block/<name>/checks.mk`` (``CHECK_MACRO_MODELS``,
 ``XPROP_BENCH``, ``XPROP_ARGS``, ``SCAN_BENCH``, ``SCAN_CHAIN_COUNT``,
-``SLVT_LIMIT``, ``UTILIZATION_TARGET``), and the scan stitching names its
+``SLVT_LIMIT``, ``OUTLINE_UTILIZATION``), and the scan stitching names its
 chain-end cells without the block's ports. The check then passed on
 ``flow/``. Some of the first block's choices remain in ``flow/`` without a
 name the check can see, and a new block must know them:
@@ -591,23 +603,27 @@ within that distance.
 
 The table lists the variables that the block's ``spares.tcl`` sets.
 
-=========================  ===================================================
-Variable                   Meaning
-=========================  ===================================================
-``spare_cells``            masters of one group with the count of each,
-                           exactly one of them sequential (the group's flop)
-``spare_tie_cell``         tie cell that holds the group's inputs low, which
-                           must be on the set-up's tie list
-``spare_clock``            clock port whose tree clocks the spare flops
-``spare_groups``           groups shared out by weight
-``spare_bin``              bin edge in um
-``spare_unit_patterns``    instance name patterns of the units that count more
-``spare_unit_weight``      factor on the area of those units' cells
-``spare_separator``        hierarchy separator, by which the inventory names
-                           a cell's unit
-``spare_distance``         largest distance in um from a register's centre to
-                           the nearest group's centre, along x plus along y
-=========================  ===================================================
+===============================  ===================================================
+Variable                         Meaning
+===============================  ===================================================
+``spare_cells``                  masters of one group with the count of each,
+                                 exactly one of them sequential (the group's flop)
+``spare_tie_cell``               tie cell that holds the group's inputs low, which
+                                 must be on the set-up's tie list
+``spare_clock``                  clock port whose tree clocks the spare flops
+``spare_groups``                 groups shared out by weight
+``spare_bin``                    bin edge in um
+``spare_unit_patterns``          instance name patterns of the units that count more
+``spare_unit_weight``            factor on the area of those units' cells
+``spare_separator``              hierarchy separator, by which the inventory names
+                                 a cell's unit
+``spare_distance``               largest distance in um from a register's centre to
+                                 the nearest group's centre, along x plus along y
+``spare_reach_from_macro_edge``  optional, 1 to measure the reach of a register that
+                                 the first placement left over a macro from the
+                                 macro's edge, next to which detailed placement
+                                 puts it
+===============================  ===================================================
 
 The first block's group, count and distance are derived in *Beamforming
 training solver (bft): block specification*, section 6.4.
@@ -775,18 +791,19 @@ rounded up, for neighbours that the router moves.
 revision-views`` for each revision of ``SIGNOFF_REVISIONS`` (by default
 ``REVISION`` when ``eco/<rev>/`` holds patches) and signs it off with its
 own checks (``scripts/signoff_all.sh <name>_<rev>`` with
-``CHECK_PREFIX=revision-check-``). It then compares the block's released
-results with their digests (section 12), and builds and signs off each
-level named in ``SIGNOFF_LEVELS`` of the top ``Makefile`` with its own
-checks, in its own folder and set-up (section 13). It fails when any of
-these fails, after running them all.
+``CHECK_PREFIX=revision-check-``). It then builds and signs off each level
+named in ``SIGNOFF_LEVELS`` of the top ``Makefile`` with its own checks, in
+its own folder and set-up (section 13), and last compares the released
+results of every level with their digests (section 12). It fails when any
+of these fails, after running them all.
 
 11.3 Metal revision 1 of the first block
 ----------------------------------------
 
 The table gives the revision stage's figures for metal revision 1 of the
 first block, from the record run of release 1.3 (a clean checkout of
-``70d93e3``), whose base is the one of the recorded digest.
+``70d93e3``), whose base is the one of the recorded digest. The release run
+of ``4db8b82`` gave the same finishing figures and 61 nets routed again.
 
 ====================================  ==============================================
 Figure                                Value
@@ -831,17 +848,20 @@ may change for another level only where the change is generic, read from
 a level's own settings, and leaves the block's released results as they
 are, which the released digests below show.
 
-The base's DEF digest does not cover the GDS, the abstract or metal
-revision 1, whose stages run after the base's final DEF and are shared. So
-``block/bft/released.sha256`` records the digests of the released results
-of release 1.3 (commit ``5f22a2d``), taken from its release run's build.
-``scripts/release_digest.py`` reads a DEF or LEF without its comment lines
-and a GDS with the dates of its library and structure headers set to zero,
-so that a rebuild on another day gives the same digest. ``make
-released-digests`` compares the files of the build folder with the record
-and fails on a difference or a missing file, and ``make signoff`` runs it
-after the base and its revisions. The following table lists the recorded
-files, whose paths count from the build folder.
+The base's DEF digest does not cover the GDS, the abstract, metal
+revision 1 or the other levels, whose stages run after the base's final DEF
+or share its scripts. So ``block/bft/released.sha256`` records the digests
+of every released layout: those of release 1.3 (commit ``5f22a2d``) and of
+the compact derivative of release 1.4 (``a1bc450``), each taken from its
+release run's build, and those of the wide-store derivative of release 1.5,
+taken from the record run of ``b1e8daf``. ``scripts/release_digest.py``
+reads a DEF or LEF without its comment lines and a GDS with the dates of
+its library and structure headers set to zero, so that a rebuild on
+another day gives the same digest. ``make released-digests`` compares the
+files of the build folder with the record and fails on a difference or a
+missing file, and ``make signoff`` runs it after every level is built and
+signed off. The following table lists the recorded files, whose paths
+count from the build folder.
 
 ==============================  ==============================================
 File                            Result
@@ -853,6 +873,12 @@ File                            Result
 ``bft_rev1/bft/final/bft.gds``  GDS of metal revision 1
 ``bft_rev1/bft/views/bft.lef``  abstract of metal revision 1, with the same
                                 digest as the base's
+``bft_c/final/bft.def``         final DEF of the compact derivative
+``bft_c/final/bft.gds``         GDS of the compact derivative
+``bft_c/views/bft_c.lef``       abstract of the compact derivative
+``bft_cw/final/bft.def``        final DEF of the wide-store derivative
+``bft_cw/final/bft.gds``        GDS of the wide-store derivative
+``bft_cw/views/bft_cw.lef``     abstract of the wide-store derivative
 ==============================  ==============================================
 
 The check passed 6 of 6 on the release build of 1.3. It failed on a copy of
@@ -864,7 +890,12 @@ digests equal, and so did the same build brought to ``ab7c897``, after the
 tree stage's trunk check and the views' top cell. The base rebuilt at
 placement seed 2 failed the check with 4 of 6 equal (its final DEF and GDS
 differ, its abstract does not). The record run of release 1.4 passed it
-with 6 of 6.
+with 6 of 6. With the compact derivative's three results added it passed
+9 of 9 on the release build of 1.4 and in the record run of ``b1e8daf``,
+and with the wide-store derivative's three it passed 12 of 12 on that
+record build and in the release run of ``4db8b82``. It failed with 10 of 12
+on the record build with the wide-store derivative's final layout of
+placement seed 2 in its place (*Release 1.5*, section 1.2).
 
 The ECO stage passes a block that meets its limits on unchanged, as copies
 of its input files. The copies are dated when they are written, so the
@@ -926,31 +957,31 @@ released results as they are (section 12).
 The following table lists the files of a new level and what each holds for
 it.
 
-==================================  ============================================================
-File                                Sets
-==================================  ============================================================
-``block.mk``                        ``SOURCE_LEVEL``, ``SOURCE_REVISION``, ``DESIGN_JSON`` and
-                                    ``VIEW_CELL``
-``floorplan.tcl``                   the fixed outline, regions from unit area, the region
-                                    density and read clearance guards, the macro placement
-``pins.tcl``                        the pin plan on the new outline
-``cts.tcl``                         trunk and root points clear of the macros and their halos,
-                                    ``clock_trunk_clear_of_halos``
-``floorplan_checks.tcl``            targets of ``check-floorplan``: ``notch_size``,
-                                    ``die_area_limit``, ``clock_core_share``,
-                                    ``target_utilization``, ``utilization_basis``
-                                    and ``placed_regions`` (boxes in um)
-``checks.mk``                       ``FROZEN_OUTLINE``, ``OUTLINE_UTILIZATION``,
-                                    ``UTILIZATION_BASIS``
-``margins.tcl``,                    stage margins, checked on the new layout by the rule of
-``margins_backend.tcl``             section 6.2
-``layer_rc_fitted.tcl``             layer RC, compared with the level's own extraction
-``pdn.tcl``, ``spares.tcl``         power grid and spare groups
-``signoff/<name>.toml``             sign-off configuration, including the locked
-                                    ``signoff/<name>.limits.toml``
-``Makefile`` (top)                  ``SIGNOFF_LEVELS``, the levels that ``make signoff`` signs
-                                    off after the block
-==================================  ============================================================
+========================================  ============================================================
+File                                      Sets
+========================================  ============================================================
+``block.mk``                              ``SOURCE_LEVEL``, ``SOURCE_REVISION``, ``DESIGN_JSON`` and
+                                          ``VIEW_CELL``
+``floorplan.tcl``                         the fixed outline, regions from unit area, the region
+                                          density and read clearance guards, the macro placement
+``pins.tcl``                              the pin plan on the new outline
+``cts.tcl``                               trunk and root points clear of the macros and their halos,
+                                          ``clock_trunk_clear_of_halos``
+``floorplan_checks.tcl``                  targets of ``check-floorplan``: ``notch_size``,
+                                          ``die_area_limit``, ``clock_core_share``,
+                                          ``target_utilization``, ``utilization_basis``
+                                          and ``placed_regions`` (boxes in um)
+``checks.mk``                             ``FROZEN_OUTLINE``, ``OUTLINE_UTILIZATION``,
+                                          ``UTILIZATION_BASIS``
+``margins.tcl``, ``margins_backend.tcl``  stage margins, checked on the new layout by the rule of
+                                          section 6.2
+``layer_rc_fitted.tcl``                   layer RC, compared with the level's own extraction
+``pdn.tcl``, ``spares.tcl``               power grid and spare groups
+``signoff/<name>.toml``                   sign-off configuration, including the locked
+                                          ``signoff/<name>.limits.toml``
+``Makefile`` (top)                        ``SIGNOFF_LEVELS``, the levels that ``make signoff`` signs
+                                          off after the block
+========================================  ============================================================
 
 13.3 The compact derivative
 ---------------------------
@@ -995,7 +1026,8 @@ The level's RTL is the block's frozen RTL with patch series applied to a
 copy. ``SOURCE_SERIES`` in ``block.mk`` lists the series' folders in order
 (``eco/rev1 eco/cw``), and ``flow/series.mk`` copies ``rtl/``, ``tb/``,
 ``model/`` and ``design.json`` to ``build/<level>/src/tree`` and applies
-every patch with ``patch -p1 -F0``. A patch may edit ``design.json``, so
+every patch with ``patch -p1 -F0`` (``make BLOCK=<level> design-source``
+writes the copy alone). A patch may edit ``design.json``, so
 that the file list names the new wrapper and ``macros`` the new master.
 ``DESIGN_JSON`` names the copy's design description, which
 ``scripts/revision_design.py`` writes.
@@ -1066,9 +1098,9 @@ A level that takes another level's place in a top keeps its pins.
 ``scripts/pin_copy.py`` writes the other layout's signal pins from its
 final DEF to ``pin_places.txt`` (layer, centre and size), which the
 level's ``pins.tcl`` places again, and ``FLOORPLAN_EXTRA_INPUTS`` makes the
-floorplan stage depend on the table. ``DROP_IN_OF`` names the other level,
-and ``make check-dropin``, run by the whole sign-off, holds the two
-abstracts' outlines, obstructions and pins equal.
+floorplan stage depend on the table. ``DROP_IN_OF`` in ``checks.mk`` names
+the other level, and ``make check-dropin``, run by the whole sign-off, holds
+the two abstracts' outlines, obstructions and pins equal.
 
 14.7 Stated macro power
 -----------------------

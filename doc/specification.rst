@@ -35,24 +35,22 @@ The units are listed in data-flow order. Cell counts are the plan's estimates
 for ``TAPS`` = 4, including scan. The measured counts of each synthesis are
 recorded in the run records.
 
-==================  ==========================================  ===========================  ======
-Unit                Function                                    Storage                      Cells
-==================  ==========================================  ===========================  ======
-``bft_fifo`` (x4)   two-clock FIFO, Gray pointers, overflow     one 64x64 two-clock macro    1,000
-``bft_corr``        Golay dot product per chain, tap and        accumulators, holding banks  20,000
-                    slot, cover-code despreading
-``bft_tapsel``      joins the chains, strongest tap, scaling,                                3,000
-                    Frobenius norm
-``bft_hstore``      matrix store by pair, 512 bits a pair       eight 256x64 macros          500
-``bft_sort``        16 largest norms, ties to the lower pair    16 entries                   2,500
-``bft_svd``         one-sided complex Jacobi, two candidates    column store of A and V      20,000
-                    in flight
-``bft_cap``         capacity through a log2 table, winner       log table                    2,500
-``bft_vstore``,     U and V of 16 candidates, result packet     two 128x64 macros            1,500
-``bft_result``
-``bft_regs``,       register handshake, registers, sequencing                                3,000
-``bft_ctrl``
-==================  ==========================================  ===========================  ======
+================================  ==========================================  ===========================  ======
+Unit                              Function                                    Storage                      Cells
+================================  ==========================================  ===========================  ======
+``bft_fifo`` (x4)                 two-clock FIFO, Gray pointers, overflow     one 64x64 two-clock macro    1,000
+``bft_corr``                      Golay dot product per chain, tap and        accumulators, holding banks  20,000
+                                  slot, cover-code despreading
+``bft_tapsel``                    joins the chains, strongest tap, scaling,                                3,000
+                                  Frobenius norm
+``bft_hstore``                    matrix store by pair, 512 bits a pair       eight 256x64 macros          500
+``bft_sort``                      16 largest norms, ties to the lower pair    16 entries                   2,500
+``bft_svd``                       one-sided complex Jacobi, two candidates    column store of A and V      20,000
+                                  in flight
+``bft_cap``                       capacity through a log2 table, winner       log table                    2,500
+``bft_vstore``, ``bft_result``    U and V of 16 candidates, result packet     two 128x64 macros            1,500
+``bft_regs``, ``bft_ctrl``        register handshake, registers, sequencing                                3,000
+================================  ==========================================  ===========================  ======
 
 A training field holds 1 to 256 subfields, one per sector pair in order. A
 subfield is four cover slots of one 128-chip Golay sequence, 512 samples or
@@ -63,6 +61,7 @@ holding banks, and a chain that drifts too far behind aborts the field.
 
 The correlator tap window ``TAPS`` is a top-level parameter, planned 4 and
 allowed 2 to 8. It sets most of the block's size, at about 5,000 cells a tap.
+Every released layout has ``TAPS`` = 2 (section 6.1).
 
 3 Clocks, resets and modes
 ==========================
@@ -101,8 +100,7 @@ Refinement time at that limit               7.64 us         6.50 us
 Testbench workload's refinement             4,742 cycles,   4,743 cycles,
                                             5.58 us         4.74 us
 Bound of every clock crossing (one period)  1176 ps         1000 ps
-Core scan ports and ``scan_en`` in func     353 ps          300 ps
-  (30% of the core period)
+Core scan ports and ``scan_en`` (30%)       353 ps          300 ps
 Sample scan port (30% of 2272 ps)           682 ps          682 ps
 Register scan port (30% of 5000 ps)         1500 ps         1500 ps
 Core cycles a subfield (128 sample clocks)  about 247       about 291
@@ -113,7 +111,11 @@ The workload figures come from the release 1.1 and 1.2 record runs. The
 testbench is the same in both. The one cycle between them lies in the step
 from the last word's capture to its FIFO write, one sample period, which
 holds two core edges at 850 MHz and three at 1 GHz in the sign-off's run
-(*Last mutants and drop-count proof*, section 6).
+(*Last mutants and drop-count proof*, section 6). In the release run of
+``4db8b82`` the base reads 4,743 cycles, and metal revision 1 and both
+derivatives read 4,742. Their testbench is metal revision 1's patched copy,
+whose change in release 1.4 moved the count (*Release 1.4*, section 1, and
+*Last mutants and drop-count proof*, section 7.6).
 
 The crossing bound applies without clock latency to the FIFO write pointers
 into the core domain, the FIFO read pointers into the sample domain, the
@@ -150,6 +152,9 @@ Sample FIFOs         ``fakeregfile_64x64``  4      write clk_sample, read clk_co
 Channel matrices     ``fakeram_256x64``     8      clk_core                            16.72 x 42.0
 Singular vectors     ``fakeram7_128x64``    2      clk_core                            16.72 x 21.6
 ===================  =====================  =====  ==================================  ============
+
+The wide-store derivative holds the channel matrices in two
+``fakeram7_256x256`` macros instead (section 13.2).
 
 The macros have typical timing views only, so timing derates them by 10%.
 Their clock-to-output of 218 ps becomes about 240 ps. All pins sit on one
@@ -214,7 +219,9 @@ at RTL freeze. The compact derivative has an outline of its own
 
 The RTL was frozen at commit ``c4f90cc`` with ``TAPS`` = 2. The outline
 derived from its netlist at 53% of the L-shaped core is fixed as below. Later
-RTL changes need a reason from a report, a review or a failing test.
+RTL changes need a reason from a report, a review or a failing test. The one
+later change, the clock gates of release 1.1 (``036882d``), gives the RTL of
+every released layout, and the outline stayed.
 
 ======================  =========================================================
 Item                    Value
@@ -227,11 +234,12 @@ Notch                   75.330 x 75.600 um at the northeast corner
 Core                    the die less 1.08 um on every edge, 36,115 um2
 ======================  =========================================================
 
-The block's cell count at freeze is 71,587 cells at ``TAPS`` = 2, against
-the planned 50,000. The SVD engine holds 42,000 of them against the planned
-20,000, because its multipliers are pipelined in two stages for the slow
-corner and every flop of the kit has an inverted output only, so each
-register carries an inverter.
+The synthesis of ``c4f90cc`` counted 71,587 cells at ``TAPS`` = 2, against
+the planned 50,000 (that run has no row in the run table). The base's
+synthesis in the release run of ``4db8b82`` counts 71,740, of which the SVD
+engine holds 41,549 against the planned 20,000, because its multipliers are
+pipelined in two stages for the slow corner and every flop of the kit has
+an inverted output only, so each register carries an inverter.
 
 6.2 Regions
 -----------
@@ -307,8 +315,8 @@ Group              13     1.3851
 =================  =====  ==========  ==================================================
 
 The groups take about 1% of the standard-cell area. Release 1.2 has
-12,434.9 um2 of cells, which gives 124.3 um2, or 124.3 / 1.3851 = 89.8
-groups, rounded to 90.
+12,434.9 um2 of cells (record run of ``f6e1bfa``, run table row 27), which
+gives 124.3 um2, or 124.3 / 1.3851 = 89.8 groups, rounded to 90.
 
 The core is cut into bins of 20 um. Each bin is weighted by the cell area
 that the first global placement put into it, with the cells of the control,
@@ -328,7 +336,9 @@ farther from every group after the weighted share, a group is added at the
 centroid of the uncovered registers near it.
 
 The base's figures, from the layout in *Spare cells of the release 1.3
-base*, are given in the following table. The starting utilization counts
+base* (run table row 30), are given in the following table. The released
+digests hold that layout, and the release run of ``4db8b82`` rebuilt it with
+the same spare stage and utilization figures. The starting utilization counts
 the netlist's cells, the spares, the taps and the macros before placement
 repair, and the utilization guard reads it from the layout after the spare
 stage, since the floorplan holds no spares.
@@ -351,7 +361,8 @@ The grid has M1 and M2 rails, M5 and M6 straps over the core and the macros,
 which reach the macros' M4 pins, and an M8 and M9 mesh that also forms the
 block's supply pins. M7 carries signals and short landing pads only. Nothing
 is drawn in the notch. Static drop stays within 2% per rail at the typical
-corner, with 1.5 mW per 256x64 macro and 0.8 mW per other macro.
+corner, with 1.5 mW per 256x64 macro, 6.0 mW per 256x256 macro (section
+13.1) and 0.8 mW per other macro.
 
 8 Clock structure
 =================
@@ -405,10 +416,12 @@ which ``scan_en`` also reaches, keep their own port budgets. The own check
 the case analysis on ``scan_en`` lifted.
 
 At-speed capture at the functional core rate is not supported. The shift
-budget alone is three core periods, and on the release 1.2 layout the scan
-enable tree takes up to 871 ps from the port to its last pin at SS (*Own
-sign-off checks of bft*, section 6.5), so the enable could not settle within
-a 1000 ps core cycle with its setup even if it switched at the clock edge.
+budget alone is three core periods, and the scan enable tree takes up to
+901 ps from the port to its last pin at SS on the base and metal revision 1,
+984 ps on the compact derivative and 772 ps on the wide-store derivative
+(own check ``scan_enable`` in the release run of ``4db8b82``), so the enable
+could not settle within a 1000 ps core cycle with its setup even if it
+switched at the clock edge.
 
 10 Flow
 =======
@@ -463,9 +476,11 @@ metal revision 1's function in a smaller die. Its netlist is synthesized
 and scan-inserted from the same patched copy of the sources that the
 sign-off of metal revision 1 checks, so ``ID`` reads 0xBF70001T and
 ``STATUS`` has ``DONE``. ``TAPS`` stays 2, and no RTL changes. The
-derivative's netlist has 71,671 cells, of which 14,983 are registers.
-Figures of the layout in this section come from attempt 2 in *Layout runs
-of the compact derivative*, section 3, which is the derivative's layout.
+derivative's netlist has 71,671 cells, of which 14,983 are registers
+(record run of ``7c7c99a`` and release run of ``4db8b82``). Figures of the
+layout in this section come from attempt 2 in *Layout runs of the compact
+derivative*, section 3, which is the derivative's layout. The released
+digests hold it, and the release runs of releases 1.4 and 1.5 rebuilt it.
 
 The derivative keeps every target of the block at release 1.3: the clocks,
 modes and constraints of sections 3 and 3.1, the port budgets, the SLVT
@@ -597,17 +612,18 @@ Clock           Points (x, y)                   Place
 
 The power grid is the block's, with the same layers, widths and pitches.
 The macros' power density is unchanged, and the standard cells' rises by
-about 44%, which scales the block's drop of 0.645% to an estimate of about
-0.93%, within the 2% limit. The sign-off's ``ir`` check measured 0.761% on
-``VDD`` in the record run of release 1.4, so the block's strap pitches were
-kept (*Integration notes*, section 11.5).
+about 44%, which scales the block's drop of 0.645% (release run of
+``4db8b82``) to an estimate of about 0.93%, within the 2% limit. The
+sign-off's ``ir`` check measured 0.761% on ``VDD`` in the record run of
+release 1.4 (``7c7c99a``) and again in the release run of ``4db8b82``, so
+the block's strap pitches were kept (*Integration notes*, section 11.5).
 
 12.6 Spare cells
 ----------------
 
 The derivative carries the block's spare groups, shared out by the same
-weights and distance. The figures of the layout's spare stage are given in
-the following table.
+weights and distance. The figures of the layout's spare stage, equal in the
+release run of ``4db8b82``, are given in the following table.
 
 ===================================  ===========================================
 Item                                 Value
@@ -615,7 +631,7 @@ Item                                 Value
 Groups by weight                     90
 Groups added for reach               0
 Spare cells                          1,170 in 90 groups, 124.7 um2
-Largest register distance            27.87 um on the placed layout
+Largest register distance            27.87 um at the spare stage
 ===================================  ===========================================
 
 13 Wide-store derivative
@@ -631,8 +647,9 @@ those of metal revision 1 and the compact derivative, cycle for cycle at
 the ports (*Beamforming training solver interface*, section 8). Its sources
 are metal revision 1's patched copy with a further series, ``eco/cw``, that
 changes the store and adds the wrapper ``bft_ram_256x256`` with its clock
-gate. The block's RTL stays at 036882d. The netlist has 71,726 cells, of
-which 14,983 are registers.
+gate. The block's RTL stays at 036882d. The netlist has 71,783 cells, of
+which 14,983 are registers (record run of ``b1e8daf`` and release run of
+``4db8b82``).
 
 The derivative keeps every target of the compact derivative (section 12.1)
 at the same outline and bounding box, 34,135.0 um2 against the limit of
@@ -730,15 +747,16 @@ control inputs (20 against 80 on the compact derivative) fall outside the
 band.
 
 The regions are the compact derivative's, re-derived with the new store.
-The floorplan stage prints the following densities.
+The floorplan stage printed the following densities in the release run of
+``4db8b82``.
 
 ===========  ==================================  ===============================  ===================
 Region       Boxes (um)                          Units                            Cells in free rows
 ===========  ==================================  ===============================  ===================
-SVD          0 to 126.31 by 86.18 to 169.29,     ``u_svd``, ``u_vstore``,         6,926 um2 in
+SVD          0 to 126.31 by 86.18 to 169.29,     ``u_svd``, ``u_vstore``,         6,937 um2 in
              and the channel, 34.33 to 64.52     ``u_result``, ``u_regs``,        10,885 um2 (0.64)
              by 0 to 86.18                       ``u_hstore``
-Correlator   97.77 to 201.64 by 0 to 93.69       the four FIFOs, ``u_corr``,      4,614 um2 in
+Correlator   97.77 to 201.64 by 0 to 93.69       the four FIFOs, ``u_corr``,      4,600 um2 in
                                                  ``u_tapsel``, ``u_sort``,        7,905 um2 (0.58)
                                                  ``u_ctrl``, ``u_cap``
 ===========  ==================================  ===============================  ===================
@@ -790,5 +808,7 @@ uW/um2 against 2.14 on the compact derivative.
 ----------------
 
 The spare groups follow the block's rules: 90 groups by weight, none added
-for reach, 124.66 um2, with the largest register distance 27.53 um at the
-spare stage.
+for reach, 124.66 um2, with the largest register distance 28.29 um at the
+spare stage (release run of ``4db8b82``). The reach of a register that the
+first placement leaves over a store macro is measured from the macro's edge
+(``spare_reach_from_macro_edge``).
