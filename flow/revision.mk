@@ -226,3 +226,31 @@ revision-check-compare-views:
 	done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(REVISION_VARS) \
 	    $(foreach file,$(REVISION_COMPARED),-o $(file)) compare-views
+
+# ---------------------------------------------------------------------------
+# Floorplan picture of the revision
+# ---------------------------------------------------------------------------
+
+# Drawn from the revision's final DEF as floorplan-picture draws the base.
+# The target reads an existing final layout and never remakes it, because
+# a remade revision would first remake the base (make revision first).
+# Below 1000 px the picture script can find no room for every pin label, so
+# the picture is drawn at 1000 px and scaled down for a page.
+REVISION_PICTURE       ?= $(REVISION_FINAL_DIR)/floorplan.png
+REVISION_PICTURE_WIDTH ?= 800
+MAGICK_EXE             ?= magick
+
+.PHONY: revision-floorplan-picture
+revision-floorplan-picture:
+	@test -s $(REVISION_FINAL_DIR)/$(DESIGN_NAME).def || \
+	    { echo "revision: no $(REVISION_FINAL_DIR)/$(DESIGN_NAME).def, make revision first" >&2; exit 1; }
+	env QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/floorplan_picture.py \
+	    --def $(REVISION_FINAL_DIR)/$(DESIGN_NAME).def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --out $(REVISION_FINAL_DIR)/floorplan_drawn.png --width 1000 \
+	    --title "$(VIEW_CELL) $(REVISION) floorplan, final layout" \
+	    > $(REVISION_FINAL_DIR)/floorplan.log 2>&1 || { tail -20 $(REVISION_FINAL_DIR)/floorplan.log >&2; exit 1; }
+	@head -1 $(REVISION_FINAL_DIR)/floorplan.log
+	@mkdir -p $(dir $(REVISION_PICTURE))
+	$(MAGICK_EXE) $(REVISION_FINAL_DIR)/floorplan_drawn.png -filter Lanczos -resize $(REVISION_PICTURE_WIDTH)x \
+	    -colors 128 -strip -define png:exclude-chunks=date,time PNG8:$(REVISION_PICTURE)
+	@test -s $(REVISION_PICTURE) && echo "revision: $(REVISION_PICTURE) at $(REVISION_PICTURE_WIDTH) px wide"
