@@ -600,6 +600,159 @@ The counts are the revision stage's own list of free spares from the record
 run of release 1.3, each spare counted with the unit of the nearest placed
 cell that is not a spare. Every ``XOR2``, buffer and delay cell is still
 free, and the register unit, where the change was made, keeps 3 flops and 24 gates.
+
+10.4 Targets and results
+------------------------
+
+The following table gives the specification's targets against metal
+revision 1's figures from the release run of release 1.5: ``make signoff``,
+then ``signoff run --release`` on the four levels, from a clean checkout of
+commit ``4db8b82`` with an empty build folder (*Release 1.5*, section 1.3).
+Sign-off figures are from the ``--release`` report. The own checks'
+figures, the coverage with the further testbenches and the digests are from
+the ``make signoff`` part of the same run, the spare distance from its
+spare stage and the free spares from its revision stage's list, summed over
+the units. These figures equal those of the record run of ``b1e8daf``,
+coverage aside. The layout is the one of release 1.3, and *Release 1.5*,
+section 7, gives why some figures differ from that release's. The base's
+own figures are given in *Release 1.3*, section 4, and the release run of
+1.5 read them again unchanged. SS is 0.63 V and 100 C. On-chip variation is
+5% on cells and nets and 10% on the macros, whose views are typical only,
+so paths through them are estimates (section 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 50 10
+
+   * - Target
+     - Measured
+     - Met
+   * - Core clock 1 GHz at SS with on-chip variation, setup uncertainty
+       35 ps
+     - worst setup slack +105.0 ps over both modes and all corners
+       (``res_ready`` port to the result unit)
+     - yes
+   * - Hold at SS and FF, uncertainty 8 ps
+     - worst hold slack +6.6 ps (scan shift path in the SVD store, FF)
+     - yes
+   * - Sample 440 MHz, register 200 MHz, scan shift 100 MHz, all
+       asynchronous
+     - ``sdc`` 22 of 22, ``crossings`` 7 of 7 (every crossing bounded by
+       one core period, 1.000 ns), ``clocks`` 22 of 22
+     - yes
+   * - Clock gates timed in both modes at every corner
+     - ``slack`` 36 of 36 with the gating checks, 15,088 clock pins;
+       clock-pin slew at most 32.6 ps against 60 ps at TT
+     - yes
+   * - Scan enable from its port to every scan-enable and clock-gate
+       test-enable pin, within the budget of *Beamforming training solver
+       (bft): block specification*, section 9
+     - own check ``scan_enable``: 15,413 pins at SS, TT and FF, worst setup
+       +5,898.2 ps, worst hold +23.5 ps at FF
+     - yes
+   * - Port budgets (sample 0.9 ns, synchronizer 470 ps, result 520 ps,
+       register 2.5 ns, scan at 30% of each period)
+     - ``constrained`` 19 of 19; port-register skew at most 7.9 ps in
+       function mode against 50 ps (``clk_core``, FF), and 8.2 ps in scan
+       shift mode against 500 ps
+     - yes
+   * - Power at the workload at most 45 mW (TT), at 1 GHz
+     - 40.65 mW (estimate: macro power as stated)
+     - yes
+   * - SLVT at most 35% of cells
+     - 4.10% (3,418 of 83,368 cells), chosen by the flow's own setup
+       repair
+     - yes
+   * - Outline fixed at 225.936 x 189.000 um (die area at most 42,702
+       um2), derived at 53% starting utilization
+     - the frozen outline, 42,702 um2 bounding box; netlist and spares
+       fill 52.81% of the L core after the spare stage, against the 53.5%
+       guard
+     - yes
+   * - Spare cells, about 1% of the cell area, every register within 30 um
+       of a group
+     - 92 groups, 1,196 cells, 127.4 um2; largest register distance 27.2
+       um; 1,082 of 1,104 spare gates and flops free after metal revision
+       1 (section 10.3)
+     - yes
+   * - Metal revision 1 on the metal layers alone
+     - ``frozen`` 6 of 6 against the base (``base_layers``, pins, pin
+       order, outline, ports, clock tree: 0 changes); 0 cells added,
+       removed, resized or moved; 61 nets routed again against a bound of
+       65
+     - yes
+   * - Base frozen
+     - the rebuilt base's final DEF equals the recorded digest (``make
+       base-digest``), and the twelve released results equal their
+       digests
+     - yes
+   * - Signals on M1 to M7, M8 and M9 power only
+     - ``routing`` 6 of 6, 0 of 83,621 nets open, 0 router violations
+     - yes
+   * - DRC (no class beyond a stock block's) and LVS
+     - ``drc`` 3 of 3 (deck on 88 of 437 windows), ``lvs`` 7 of 7
+     - yes
+   * - Static IR drop within 2% per rail
+     - 0.645% on ``VDD`` (4.51 mV), 0.488% on ``VSS``, macro power as
+       stated (estimate)
+     - yes
+   * - Layer R and C within 10% of extraction, M2 to M7
+     - own check ``rc_correlation``: worst 2.0%, so the fit of release 1.1
+       stands
+     - yes
+   * - 200 worst endpoints within the global-route margin
+     - own check ``slack_correlation``: all 200 within 35 ps, worst -20.3
+       ps (against the base's stage estimates)
+     - yes
+   * - Written pre-route margins from measured miscorrelation
+     - placement 80, clock tree 30, global route 35 ps, and the tree's
+       scan enable hold target of 20 ps (*Correlation with the routed
+       block*, sections 9 and 10)
+     - yes
+   * - Refinement within 6,500 core cycles
+     - 4,742 cycles, 4.74 us at 1 GHz (testbench workload)
+     - yes
+   * - No sample overflow in the workload
+     - 0
+     - yes
+   * - Function: bench, coverage, mutants, gate-level simulation,
+       equivalence
+     - on the patched sources: ``bench`` 17 of 17; lines 99.8% and
+       branches 99.4% by the released testbench (99.9% and 99.5% with the
+       further testbenches); mutants 30 of 30 and 18 of 20; ``gatesim`` 24
+       of 24, ``equiv`` 6 of 6, ``rtl`` 7 of 7
+     - yes
+   * - Every pin reachable from its die edge
+     - every pin on its edge in DEF, GDS and abstract (``check-pin-edges``);
+       the revision's abstract equals the base's
+     - yes
+   * - About 50,000 cells (estimate)
+     - 71,740 cells after synthesis at ``TAPS`` = 2 (71,862 for the
+       patched RTL)
+     - over
+
+The block holds about 72,000 cells against the planned 50,000, mostly in
+the SVD engine, whose products are pipelined for the slow corner
+(*First synthesis*). The DRC deck samples windows of the die, 88 of the
+block's 437 and 72 of the derivatives' 357.
+
+10.5 Pictures
+-------------
+
+The following picture is metal revision 1's floorplan, drawn from the
+final DEF of its release run by ``make revision-floorplan-picture
+REVISION_PICTURE=doc/layout_rev1.png``, which draws it with
+``scripts/floorplan_picture.py`` at 1000 px and scales it to 800 px. The
+file is generated, and is committed with that target.
+
+.. image:: layout_rev1.png
+   :alt: Metal revision 1 floorplan, final layout
+
+``doc/floorplan.png`` is the same picture of the release 1.3 base at 1000
+px, drawn by ``make floorplan-picture`` from the base's final DEF, whose
+cells and places metal revision 1 keeps. The base's placed view is
+``runs/layout.png``.
+
 11 Compact derivative
 =====================
 
@@ -761,6 +914,98 @@ Chain  Clock           Flops   ``scan_out``
 
 A full load takes 2,414 shift cycles.
 
+11.8 Targets and results
+------------------------
+
+The following table gives the derivative's targets against its figures
+from the release run of release 1.4: ``make signoff``, then ``signoff run
+--release`` on ``signoff/bft.toml``, ``signoff/bft_rev1.toml`` and
+``signoff/bft_c.toml``, from a clean checkout of commit ``a1bc450`` with an
+empty build folder (*Release 1.4*, which also compares it with metal
+revision 1). Its figures equal those of the record run of ``7c7c99a``, and
+the release run of release 1.5 read them again, with lines at 99.9% and
+branches at 99.5% when the further testbenches count. Every target of the
+block holds at the derivative, whose limits are the block's with its own
+bounding box.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 50 10
+
+   * - Target
+     - Measured
+     - Met
+   * - Bounding box at most 34,160 um2, the block's notch (75.330 x 75.600
+       um), H/W 0.84
+     - 201.636 x 169.290 um, 34,135 um2; starting utilization 68.93%
+       against the specification's 69% (guard 69.5%)
+     - yes
+   * - Core clock 1 GHz at SS with on-chip variation, setup uncertainty
+       35 ps
+     - worst setup slack +87.4 ps (``res_ready`` port to the result unit)
+     - yes
+   * - Hold at SS and FF, uncertainty 8 ps
+     - worst hold slack +6.7 ps (scan shift hop, FF)
+     - yes
+   * - Scan enable to every test-enable pin within its budget
+     - 15,412 pins at SS, TT and FF; worst hold +26.9 ps at FF
+     - yes
+   * - Port budgets, clocks, crossings, constraints
+     - ``sdc``, ``clocks``, ``crossings``, ``constrained`` and
+       ``exceptions`` all pass; port-register skew 15.6 ps against 50 ps
+     - yes
+   * - Power at the workload at most 45 mW (TT)
+     - 40.69 mW (estimate: macro power as stated)
+     - yes
+   * - SLVT at most 35% of cells
+     - 4.29% (3,593 of 83,833 cells)
+     - yes
+   * - Spare cells, about 1% of the cell area, every register within 30 um
+       of a group
+     - 90 groups, 1,170 cells, 124.7 um2; largest register distance 27.9
+       um on the placed layout; every spare's master and place kept to the
+       final layout
+     - yes
+   * - Signals on M1 to M7, M8 and M9 power only; DRC and LVS
+     - ``routing`` 6 of 6, 0 router violations; ``drc`` 3 of 3, ``lvs`` 7
+       of 7
+     - yes
+   * - Static IR drop within 2% per rail
+     - 0.761% on ``VDD``, 0.550% on ``VSS`` (estimate: macro power as
+       stated)
+     - yes
+   * - Layer R and C within 10% of extraction, M2 to M7
+     - worst 2.7%, with the derivative's own fit (the block's read 9.8%
+       low, and 10.9% on another seed)
+     - yes
+   * - 200 worst endpoints within the global-route margin
+     - all 200 within 35 ps, worst -15.6 ps
+     - yes
+   * - Written pre-route margins from measured miscorrelation
+     - the block's placement 80, tree 30, global route 35 ps and scan
+       enable target 20 ps hold on three seeds of the derivative (rule:
+       75, 20, 20 and 7 ps; *Correlation with the routed block*, section
+       12)
+     - yes
+   * - Refinement within 6,500 core cycles; no sample overflow
+     - 4,742 cycles; 0
+     - yes
+   * - Function on metal revision 1's patched sources
+     - ``bench`` 17 of 17, lines 99.8%, branches 99.4%, mutants 30 of 30
+       and 18 of 20, ``gatesim``, ``equiv`` 6 of 6, ``rtl`` 7 of 7
+     - yes
+   * - The block's released layouts unchanged
+     - the base's and metal revision 1's final DEF, GDS and abstract equal
+       their recorded digests (6 of 6)
+     - yes
+
+The following picture is the derivative's floorplan, drawn by ``make
+BLOCK=bft_c floorplan-picture`` from its final DEF. Its placed view is
+``runs/layout_c.png``.
+
+.. image:: floorplan_c.png
+   :alt: Compact derivative floorplan, final layout
+
 12 Wide-store derivative
 ========================
 
@@ -865,125 +1110,108 @@ The supply pins, straps and grid are the compact derivative's.
 The derivative has no metal revision, so every spare is free: 90 groups
 of one scan flop, two NAND2, two NOR2, two inverters, one AOI21, one OAI21,
 one XOR2, one BUFx2 and one HB1 delay cell, each with its tie cell, 1,170
-spare cells in all (124.7 um2). Every register lies within 27.9 um of a
-group on the placed layout. The ``spare_cells`` check holds each one's
-master and place on the final layout to the spare stage's record.
+spare cells in all (124.7 um2). Every register lies within 28.3 um of a
+group at the spare stage (27.9 um on the compact derivative). The
+``spare_cells`` check holds each one's master and place on the final
+layout to the spare stage's record. The scan chains are the compact
+derivative's eight, with the same 15,073 scan flops.
 
-11.7 Scan chains
-----------------
+12.6 Targets and results
+------------------------
 
-The derivative has the block's eight chains, with 15,073 scan flops, the
-netlist's 14,983 registers and 90 spare flops. The following table gives
-each chain as the placement stage of the layout recorded it.
+The following table gives the derivative's targets against its figures
+from the release run of release 1.5: ``make signoff``, then ``signoff run
+--release`` on the four levels' configurations, from a clean checkout of
+commit ``4db8b82`` with an empty build folder (*Release 1.5*, which also
+compares it with the compact derivative). Its figures equal those of the
+record run of ``b1e8daf``, but coverage, which the further testbenches of
+``4db8b82`` raise. Its limits are the compact derivative's, with 6.0 mW
+stated for each 256x256 macro.
 
-=====  ==============  ======  =================
-Chain  Clock           Flops   ``scan_out``
-=====  ==============  ======  =================
-0      ``clk_core``    2,413   inverted
-1      ``clk_core``    2,413   inverted
-2      ``clk_core``    2,414   not inverted
-3      ``clk_core``    2,413   inverted
-4      ``clk_core``    2,413   inverted
-5      ``clk_core``    2,414   not inverted
-6      ``clk_sample``  505     inverted
-7      ``clk_reg``     88      not inverted
-=====  ==============  ======  =================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 50 10
 
-A full load takes 2,414 shift cycles.
+   * - Target
+     - Measured
+     - Met
+   * - The compact derivative's outline and pins, so that its abstract
+       takes that place
+     - 201.636 x 169.290 um; ``check-dropin``: 457 pins with 523 shapes
+       and 20 obstructions equal to ``bft_c``'s; starting utilization
+       68.78% (guard 69.5%)
+     - yes
+   * - Core clock 1 GHz at SS with on-chip variation, setup uncertainty
+       35 ps
+     - worst setup slack +55.3 ps (``res_ready`` port to the result unit)
+     - yes
+   * - Hold at SS and FF, uncertainty 8 ps
+     - worst hold slack +8.1 ps (FF)
+     - yes
+   * - Scan enable to every test-enable pin within its budget
+     - 15,406 pins at SS, TT and FF; worst hold +23.8 ps at FF
+     - yes
+   * - Port budgets, clocks, crossings, constraints, macro derates
+     - ``sdc`` 22 of 22 with both store macros derated by query;
+       ``clocks``, ``crossings``, ``constrained`` and ``exceptions`` pass;
+       port-register skew 8.1 ps against 50 ps
+     - yes
+   * - Power at the workload at most 45 mW (TT)
+     - 39.39 mW, of which the macros 27.16 mW (estimate: macro power as
+       stated)
+     - yes
+   * - Static IR drop within 2% per rail
+     - 0.697% on ``VDD`` (4.88 mV), 0.470% on ``VSS`` (estimate: macro
+       power as stated)
+     - yes
+   * - SLVT at most 35% of cells
+     - 2.19% (1,828 of 83,321 cells)
+     - yes
+   * - Spare cells by the block's rules
+     - 90 groups, 1,170 cells, 124.7 um2; every spare's master and place
+       kept to the final layout
+     - yes
+   * - Signals on M1 to M7, M8 and M9 power only; DRC and LVS
+     - ``routing`` 6 of 6, 0 router violations; ``drc`` 3 of 3, ``lvs`` 7
+       of 7
+     - yes
+   * - Layer R and C within 10% of extraction, M2 to M7
+     - worst 2.6%, with the derivative's own fit (the compact derivative's
+       read M6 up to 7.3% high)
+     - yes
+   * - 200 worst endpoints within the global-route margin
+     - all 200 within 35 ps, worst -14.6 ps
+     - yes
+   * - Written pre-route margins from measured miscorrelation
+     - the block's 80, 30 and 35 ps and scan enable target 20 ps hold on
+       three seeds (rule: 70, 15, 25 and 4 ps; *Correlation with the
+       routed block*, section 13)
+     - yes
+   * - Refinement within 6,500 core cycles; no sample overflow
+     - 4,742 cycles; 0
+     - yes
+   * - Function on its own patched sources
+     - ``bench`` 17 of 17, lines 99.9%, branches 99.5% (99.8% and 99.4% by
+       the released testbench alone), mutants 30 of 30 and 18 of 20
+       (default draw, released testbench), ``gatesim`` 24 of 24,
+       ``equiv`` 6 of 6, ``rtl`` 7 of 7; store lockstep against the
+       eight-bank store, three faulty copies caught; mutant draws of
+       seeds 1 to 3 with the further testbenches 29 of 30 each, control
+       13, 18 and 20 of 20 (*Last mutants and drop-count proof*, section
+       9)
+     - yes
+   * - Views of top cell ``bft_cw`` against the layout
+     - ``compare-views``: 48 figures, none over 3 ps, largest -0.4 ps
+     - yes
+   * - The released layouts unchanged
+     - the final DEF, GDS and abstract of the base, metal revision 1, the
+       compact derivative and the wide-store derivative equal their
+       recorded digests (12 of 12)
+     - yes
 
-12 Wide-store derivative
-========================
+The following picture is the derivative's floorplan, drawn by ``make
+BLOCK=bft_cw floorplan-picture`` from its final DEF. Its placed view is
+``runs/layout_cw.png``.
 
-The wide-store derivative is a third hard macro with the function of metal
-revision 1, in the compact derivative's outline and with the compact
-derivative's pins, so its abstract takes the compact derivative's place in
-a top. Only the matrix store inside differs, two 256x256 macros in place of
-eight 256x64 macros. Its ports, port budgets, resets, registers and
-constraints are those of section 11, and it reads as metal revision 1 does
-(``ID`` 0xBF70001T). Figures come from the record run of commit
-``b1e8daf`` (*Release 1.5*, section 1), whose layout is byte for byte the
-one of attempt 2 in *Layout runs of the wide-store derivative* and the one
-that release 1.5 signs off.
-
-12.1 Outline and pins
----------------------
-
-The outline, the notch, the 455 signal pins (name, layer and rectangle)
-and the supply pins on M8 and M9 equal the compact derivative's, section
-11.1 and 11.2. ``make BLOCK=bft_cw check-dropin`` compares the two
-abstracts and passed in the record run: 457 pins with 523 shapes and 20
-obstructions equal. The pin table of section 11.2 holds for both.
-
-12.2 Telling the derivatives apart
-----------------------------------
-
-The top cell of the views is ``bft_cw``, in the places that section 11.3
-lists for ``bft_c``. A register read cannot tell the two derivatives apart.
-
-12.3 Macros
------------
-
-The following table lists the macros of the two derivatives.
-
-=========================  ======================  ==================================
-Macro                      Compact derivative      Wide-store derivative
-=========================  ======================  ==================================
-``fakeram_256x64``         8 (matrix store)        none
-``fakeram7_256x256``       none                    2 (matrix store), 6.0 mW each as
-                                                   stated
-``fakeram7_128x64``        2 (vector store)        2 (vector store)
-``fakeregfile_64x64``      4 (sample FIFOs)        4 (sample FIFOs)
-=========================  ======================  ==================================
-
-12.4 Clocks and port timing
----------------------------
-
-The clock latencies were measured by ``make BLOCK=bft_cw clock-latency`` on
-the final database of the record run with its sign-off SPEF, as in section
-11.4. The following table gives them without derates, over the registers
-of each clock.
-
-==============  ======  =========  ========  ========  ========
-Clock           Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
-==============  ======  =========  ========  ========  ========
-``clk_core``    SS      14,480     296.4     339.2     316.9
-``clk_core``    TT      14,480     225.4     258.2     240.6
-``clk_core``    FF      14,480     184.5     212.9     197.6
-``clk_sample``  SS      505        141.6     158.2     149.9
-``clk_sample``  TT      505        106.6     119.1     113.2
-``clk_sample``  FF      505        86.6      96.8      92.3
-``clk_reg``     SS      88         126.8     137.5     132.1
-``clk_reg``     TT      88         96.4      103.3     99.9
-``clk_reg``     FF      88         78.3      84.2      81.5
-==============  ======  =========  ========  ========  ========
-
-``clk_core`` arrives 13.2 ps earlier on average at SS than on the compact
-derivative and ``clk_reg`` 12.5 ps earlier. The ``clk_core`` tree has 656
-buffers against 796, with two store clock pins instead of eight, and 28 of
-the 32 ``reg_rdata`` registers stand above the store, where the
-compact derivative had 22 in its west channel, so the ``clk_reg`` tree has
-313 um of wire against 457 um (*Correlation with
-the routed block*, sections 12.7 and 13). The sign-off read a ``clk_core``
-skew of 25.8 ps and a port-register skew of 8.1 ps, against 30.2 and 15.6
-ps on the compact derivative. A top that swaps the compact derivative for
-this one must take these latencies, not section 11.4's.
-
-12.5 Power, supply and spares
------------------------------
-
-The sign-off's power and IR checks do not run on this layout: its locked
-limits state power for ``fakeram_256x64``, which it does not hold, and the
-sign-off stops on that entry (*Layout runs of the wide-store derivative*,
-section 6). The same checks run with that one entry left out of a scratch
-copy of the limits read 39.39 mW at the workload, of which 27.16 mW is in
-the macros, and a static drop of 0.697% on ``VDD`` and 0.470% on ``VSS``,
-against 40.69 mW, 0.761% and 0.550% on the compact derivative. These
-figures are no sign-off. The supply pins, straps and grid are the compact
-derivative's.
-
-The derivative has no metal revision, so every spare is free: 90 groups
-with 1,170 spare cells (124.7 um2) by the compact derivative's rules, every
-register within 28.3 um of a group at the spare stage. The ``spare_cells``
-check holds each one's master and place on the final layout. The scan
-chains are the compact derivative's eight, with the same 15,073 scan
-flops.
+.. image:: floorplan_cw.png
+   :alt: Wide-store derivative floorplan, final layout

@@ -223,3 +223,208 @@ integration notes' section 12, the flow document's section 14 and the
 review's section 7 (W1 to W3) describe the derivative. The verification
 record's sections 8 and 9 hold its testbench and mutant work, and the
 correlation record's sections 12.7 and 13 its correlation.
+
+The documents' revision of release 1.5 changes no design input and makes
+no new layout or sign-off run. The tables of targets and results of metal revision 1, the
+compact derivative and the wide-store derivative are in the integration
+notes, sections 10.4, 11.8 and 12.6, each with the run that made its
+figures. Metal revision 1's floorplan picture (``doc/layout_rev1.png``) is
+drawn from the final DEF of this release run by ``make
+revision-floorplan-picture``.
+
+7 Metal revision 1 against release 1.3
+======================================
+
+Metal revision 1's layout is the one of release 1.3, and its final DEF,
+GDS and abstract equal their digests in this release run. Its RTL and
+constraints are unchanged. The following table gives the figures of its
+release 1.3 release run (*Release 1.3*, section 4) that differ in the
+release run of 1.5, from the ``make signoff`` report (coverage with the
+further testbenches) and the ``--release`` report (every other figure).
+
+==================================  ==============  ========================
+Figure                              Release 1.3     Release 1.5
+==================================  ==============  ========================
+Power at the workload               40.57 mW        40.65 mW
+  sequential                        5.51 mW         5.54 mW
+  combinational                     3.47 mW         3.49 mW
+  clock                             3.58 mW         3.59 mW
+  macros                            28.01 mW        28.02 mW
+IR drop, ``VDD``                    0.644 %         0.645 % (0.64457 %)
+Refinement (workload)               4,743 cycles    4,742 cycles
+Lines, released testbench           99.8 %          99.79 %
+Branches, released testbench        99.4 %          99.36 %
+Lines, further testbenches too      none            99.86 %
+Branches, further testbenches too   none            99.49 %
+==================================  ==============  ========================
+
+Power and refinement moved with the testbench patch of release 1.4
+(*Release 1.4*, section 1), whose register clock burst times every
+``HDATA`` and ``ID`` read in core cycles. For each such read the bench
+takes ``clk_reg`` off its 5 ns grid and raises it once in every core cycle
+until ``reg_ack`` rises (*Last mutants and drop-count proof*, section 7.6).
+The burst moves the runs' timing. The workload made 87 traffic reads
+instead of 75, and its refinement took 4,742 cycles, while the same bench
+with the burst switched off gave 4,743 cycles again. Why the burst moves
+the refinement by one cycle was not traced. The workload is also the
+activity from which power is taken, and the power check of this run reads
+its ``clk_reg`` at 5.0343 ns on average against the constraint's 5 ns.
+The added 0.08 mW lies in the sequential, combinational and clock power,
+and which units draw it was not traced. The base, whose testbench has no
+burst, reads 40.66 mW and 4,743 cycles in both releases.
+
+The ``VDD`` drop rose by less than 0.001 percentage points, and its 4.51
+mV is unchanged at that rounding. The layout, grid and limits are the
+same, so the drop follows the workload's power. This was reasoned from
+the inputs and not traced further.
+
+Coverage at the release bars counts the released testbench alone, which
+covers 1,415 of 1,418 lines and 772 of 777 branches, 99.8% and 99.4% at
+release 1.3's rounding. The further testbenches of section 3 are listed in
+every level's configuration and count in a ``make signoff`` run, which
+therefore covers 1,416 lines and 773 branches. The point that they add is
+``bft_cap.sv`` line 164 and its case branch.
+
+Every other figure of *Release 1.3*, section 4, is unchanged: setup +105.0
+ps, hold +6.6 ps, scan enable hold +23.5 ps, SLVT 4.10% (3,418 of 83,368
+cells), 71,862 cells after synthesis and 83,368 placed, ``clk_core``
+insertion 329.3 ps and skew 27.0 ps. The mutants check reads 30 of 30 and
+18 of 20 in both releases.
+
+The README of release 1.3 gave the port-register skew as 8.2 ps against
+50 ps. That figure, unchanged in this run, is the largest over both modes
+and is set in scan shift mode (``clk_core``, FF), whose limit is 500 ps.
+In function mode this run reads at most 7.9 ps against 50 ps, and the
+documents now give each figure against its own limit.
+
+This run used version 1.6d of the sign-off command. The version of the
+release 1.3 run is not recorded, and no difference above is traced to
+it.
+
+8 Commands and repository
+=========================
+
+The README of this revision gives the commands and folders briefly. The
+following table describes each command of release 1.5 in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - What it does
+   * - ``make check``
+     - The test command of every landing: function checks (design,
+       testbench, coverage, mutants, with the further testbenches of
+       ``tests/extra_bench/``) beside synthesis, placement, the
+       placed-design guards, the floorplan and scan targets, equivalence of
+       the placed netlist and the early sign-off, the design and testbench
+       of metal revision 1 on its patched sources, both derivatives through
+       placement with their guards and floorplan targets, the store
+       lockstep test with its faulty copies, and the test cases of the
+       spare, gate-lead and drop-in checks. About seven to ten minutes.
+   * - ``make signoff``
+     - Rebuilds every stage of the base from the checkout to GDS, the ECO
+       and the hand-off views, signs it off with the project's own checks,
+       then makes metal revision 1 on it (``make revision
+       revision-views``) and signs that off with its own checks, then
+       builds and signs off the compact derivative (``BLOCK=bft_c``) and
+       the wide-store derivative (``BLOCK=bft_cw``, with its drop-in check
+       against the compact derivative's abstract), each in its own build
+       folder, and last compares the released results of the block and
+       both derivatives with their digests (``make released-digests``, 12
+       files). About 75 minutes on 15 cores. ``SIGNOFF_FLAGS=--record`` or
+       ``--release`` is passed to the sign-off command.
+   * - ``make BLOCK=bft_c <target>``, ``make BLOCK=bft_cw <target>``
+     - Any target on a derivative, whose results go to ``build/<level>/``
+       and whose views are named after the level.
+   * - ``make BLOCK=bft_cw check-dropin``, ``make BLOCK=bft_cw
+       store-lockstep``, ``make BLOCK=bft_cw store-lockstep-faults``
+     - The wide-store derivative's abstract against the compact
+       derivative's; its two-macro store against the eight-bank store on
+       random traffic, and three faulty copies that must fail.
+   * - ``make revision-src``, ``make revision``, ``make base-digest``
+     - The patched copy of the sources, metal revision 1's layout
+       (``build/bft_rev1/bft/final/``), and the check of the rebuilt base
+       against its recorded digest.
+   * - ``make revision-floorplan-picture``
+     - Metal revision 1's floorplan picture from an existing final layout
+       of the revision, drawn at 1000 px and scaled to 800 px, to
+       ``build/bft_rev1/bft/final/floorplan.png`` or to
+       ``REVISION_PICTURE``. It never remakes the layout.
+   * - ``make place``, ``make finish``, ``make views``
+     - One part of the flow. Each stage reruns only when its inputs'
+       content changes. ``make views`` writes the hand-off folder
+       ``build/bft/views/`` with its manifest.
+   * - ``make own-checks``, ``make check-pin-edges``, ``make
+       check-flow-generic``
+     - The project's own checks (``make scan_enable`` and ``make
+       spare_cells`` among them).
+   * - ``make compare-views``, ``make clock-latency``, ``make hold-paths``,
+       ``make setup-paths``, ``make netlist-trace``, ``make
+       floorplan-picture``, ``make gate-lead``, ``make
+       scan-enable-difference``
+     - Timing models against the block, clock latency per corner, the
+       worst hold paths by pin class, a stage's worst setup paths by unit
+       and cause, the input ports' loads and the macro trace, the
+       floorplan picture, the clock gates' lead against placement's model,
+       the scan enable's hold estimate against extraction.
+   * - ``make lockstep``
+     - Runs every testbench run on the current RTL beside the release 1.0
+       RTL and stops at the first output difference (about one minute;
+       needs the repository's history).
+   * - ``tests/formal/run.sh``, ``tests/formal/corr_pairs.sh`` and
+       ``tests/formal/*_proof.sh``
+     - Model-checking proofs of mutant survivors (needs Yosys,
+       SymbiYosys, ABC and Yices). ``run.sh`` takes about 20 minutes, most
+       of it its undecided miter of 93, and each of the others under five
+       minutes (*Model-checking proofs of mutants*).
+
+The following table gives the folders of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Folder
+     - Contents
+   * - ``doc/``
+     - Specification, interface, correlator, SVD, unit interfaces, review
+       table, integration notes and pin table, the flow's own document
+   * - ``rtl/``
+     - SystemVerilog, one module per file; ``bft.sv`` is the top
+   * - ``model/``
+     - Bit-exact reference model and its checks against the specification
+       and a double-precision SVD
+   * - ``tb/``, ``tests/``
+     - Locked top-level testbench, its test plan and the open items
+       (``tb/pending``), generated cases, unit benches, the own checks'
+       benches, the lockstep harness and the model-checking proofs
+   * - ``constraints/``
+     - SDC of the modes ``func`` and ``shift``, the block's and the
+       wide-store derivative's (macro derates found by query)
+   * - ``flow/``
+     - The generic flow: technology set-up, make rules and stage scripts.
+       It names nothing of this block.
+   * - ``block/bft/``
+     - The block's own settings, floorplan, pins, power grid, clock,
+       margins, fitted layer RC, own-check settings and the digests of its
+       released results
+   * - ``block/bft_c/``, ``block/bft_cw/``
+     - The compact derivative's and the wide-store derivative's settings,
+       beside the block's
+   * - ``signoff/``
+     - Sign-off configurations of the base (``bft``), of metal revision 1
+       (``bft_rev1``), of the compact derivative (``bft_c``) and of the
+       wide-store derivative (``bft_cw``), and the locked limits
+   * - ``eco/``
+     - Patch series of metal revision 1 (``rev1``: RTL, model, testbench)
+       and of the wide-store derivative (``cw``: the store, its wrapper,
+       the wide macro's model, the store lockstep test and a testbench
+       case), applied to copies
+   * - ``scripts/``
+     - Own checks, guards, pictures and run helpers
+   * - ``tools/``
+     - Everything that names the team's tools
+   * - ``runs/``
+     - Table of runs and the records of the runs that decided something
