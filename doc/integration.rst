@@ -45,10 +45,10 @@ the kit's rules at a top.
 
 Every signal pin is listed with its direction, clock, clock edge, layer,
 side and position in *Signal pins of bft*, which ``scripts/pin_table.py``
-generates from the final DEF. The table below groups the pins of release
-1.2 by interface, as the record run of commit ``f6e1bfa`` (release 1.2)
-placed them. The pins section and the die area of its final DEF are the
-same as those of release 1.1 (commit ``20e62d0``). Positions are pin
+generates from the final DEF. The table below groups the pins by interface
+as the final DEFs of the base and of metal revision 1 place them in the
+release run of ``4db8b82``, where the two are equal. The groups, layers
+and spans are the ones given for releases 1.1 and 1.2. Positions are pin
 centres in um from the die's southwest corner, and the inset is the gap in
 um between a pin's outer end and the die edge. Every pin has an inset of 0,
 the notch pins included.
@@ -105,55 +105,60 @@ written by the flow with the netlist.
 
 The latency is the delay from the block's clock pin to the clock pins of its
 registers, in the routed block with its extraction. It was measured by
-``make clock-latency`` (``scripts/clock_latency.tcl``) on the final database
-of the record run of commit ``f6e1bfa`` (release 1.2), one session a corner
-with that corner's cells, in function mode. Each session read the
-sign-off's own SPEF of its corner as ``LATENCY_SPEF``, in place of the
-finishing stage's, so that the tables agree with the sign-off's ``clocks``
-check (section 2.2). Every register clocks on the rising edge.
+``make clock-latency`` (``scripts/clock_latency.tcl``) on metal revision
+1's final database of the release run of ``4db8b82``, one session a corner
+with that corner's cells, in function mode. Each session read that run's
+sign-off SPEF of its corner (make variable ``LATENCY_SPEF_PATTERN``) in
+place of the finishing stage's, so that the tables agree with the
+sign-off's ``clocks`` check (section 2.2). The base, measured the same
+way on its own final database and SPEF, reads the same figures without
+derates and at most 0.1 ps apart with them. Every register clocks on the
+rising edge.
 
 The table gives the latency without derates, for a top that applies its own
 on-chip variation. Min is the earliest arrival and max the latest over every
 register of the clock (macros not counted), and mean is the mean over the
-registers of each one's early and late arrival. The port budgets count from
-the register whose latency lies nearest that mean.
+registers of each one's early and late arrival. The ``clk_core`` registers
+include the 92 spare flops. The port budgets count from the register whose
+latency lies nearest that mean.
 
 ==============  ======  =========  ========  ========  ========
 Clock           Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
 ==============  ======  =========  ========  ========  ========
-``clk_core``    SS      14,389     316.7     357.9     336.8
-``clk_core``    TT      14,389     240.2     268.9     254.5
-``clk_core``    FF      14,389     195.9     221.9     208.1
-``clk_sample``  SS      505        135.5     155.0     144.6
-``clk_sample``  TT      505        102.5     116.5     109.3
-``clk_sample``  FF      505        84.0      95.5      89.4
-``clk_reg``     SS      88         104.7     115.6     109.5
-``clk_reg``     TT      88         79.2      87.1      82.6
-``clk_reg``     FF      88         64.1      70.8      67.2
+``clk_core``    SS      14,481     309.3     352.4     328.9
+``clk_core``    TT      14,481     234.1     266.3     249.6
+``clk_core``    FF      14,481     191.4     218.9     204.9
+``clk_sample``  SS      505        139.9     158.4     147.6
+``clk_sample``  TT      505        105.4     119.1     111.4
+``clk_sample``  FF      505        85.4      97.0      91.2
+``clk_reg``     SS      88         105.6     116.8     110.8
+``clk_reg``     TT      88         80.0      90.5      84.3
+``clk_reg``     FF      88         65.0      75.1      69.1
 ==============  ======  =========  ========  ========  ========
 
 With the block's own derates (0.95 early and 1.05 late on cells and nets),
-as the block's sign-off timing sees it, the range at SS widens to 300.9 to
-375.8 ps for ``clk_core``, 128.7 to 162.8 ps for ``clk_sample`` and 99.5 to
-121.4 ps for ``clk_reg``. The flow's own target writes both kinds to
+as the block's sign-off timing sees it, the range at SS widens to 293.8 to
+370.1 ps for ``clk_core``, 132.9 to 166.3 ps for ``clk_sample`` and 100.3
+to 122.6 ps for ``clk_reg``. The flow's own target writes both kinds to
 ``build/<block>/final/clock_latency_<corner>.txt`` from the finishing
 stage's SPEF, whose arrivals lie a few ps later (section 2.2).
 
 Each macro clock pin sits behind the clock gate in its SRAM wrapper, and the
 gates hang on the register tree (*Beamforming training solver (bft): block
-specification*, section 8). In the final netlist of the record run the
-netlist trace of section 9 finds all 18 macro clock pins behind their gates.
-The table gives their arrival without derates, from the sessions above,
-which count each macro clock pin under the clock that reaches it. The
-``clk_core`` pins are the ten store macros' clocks and the FIFOs' read
-clocks, and the ``clk_sample`` pins the FIFOs' write clocks. All of these
-figures rest on the macros' typical-only pin loads (section 9).
+specification*, section 8). In the final netlists of the base and of metal
+revision 1 from the release run, the netlist trace of section 9 finds all 18
+macro clock pins behind their gates. The table gives their arrival without
+derates, from the sessions above, which count each macro clock pin under the
+clock that reaches it. The ``clk_core`` pins are the ten store macros'
+clocks and the FIFOs' read clocks, and the ``clk_sample`` pins the FIFOs'
+write clocks. All of these figures rest on the macros' typical-only pin
+loads (section 9).
 
 ==============  ====  ===============  ===============  ===============
 Clock           Pins  SS (ps)          TT (ps)          FF (ps)
 ==============  ====  ===============  ===============  ===============
-``clk_core``    14    323.5 to 348.9   245.9 to 263.1   200.7 to 216.5
-``clk_sample``  4     143.6 to 157.0   108.3 to 118.3   88.3 to 96.5
+``clk_core``    14    317.0 to 346.0   240.7 to 262.0   197.4 to 214.4
+``clk_sample``  4     145.4 to 157.1   110.1 to 119.5   90.3 to 98.2
 ==============  ====  ===============  ===============  ===============
 
 2.2 Skew at the port registers
@@ -170,80 +175,84 @@ sessions as section 2.1.
 ==============  ======  =====================  =====  ===========  ===============
 Clock           Corner  Port registers         Count  Spread (ps)  From mean (ps)
 ==============  ======  =====================  =====  ===========  ===============
-``clk_core``    SS      input                  108    30.6         -14.9 to +15.6
-``clk_core``    SS      output                 66     25.8         -14.3 to +11.5
-``clk_core``    TT      input                  108    24.8         -11.6 to +13.3
-``clk_core``    TT      output                 66     19.0         -9.6 to +9.4
-``clk_core``    FF      input                  108    23.3         -10.6 to +12.7
-``clk_core``    FF      output                 66     14.7         -6.9 to +7.9
-``clk_sample``  SS      input                  260    14.1         -9.1 to +5.0
-``clk_sample``  TT      input                  260    10.7         -6.8 to +3.9
-``clk_sample``  FF      input                  260    8.9          -5.4 to +3.5
-``clk_reg``     SS      input                  47     9.0          -4.1 to +4.9
-``clk_reg``     SS      output                 33     8.6          -4.8 to +3.8
-``clk_reg``     TT      input                  47     6.5          -3.4 to +3.1
-``clk_reg``     TT      output                 33     5.6          -2.5 to +3.0
-``clk_reg``     FF      input                  47     5.4          -3.1 to +2.3
-``clk_reg``     FF      output                 33     5.1          -2.1 to +3.0
+``clk_core``    SS      input                  109    31.2         -16.3 to +15.0
+``clk_core``    SS      output                 66     24.5         -11.6 to +12.9
+``clk_core``    TT      input                  109    25.8         -13.2 to +12.6
+``clk_core``    TT      output                 66     16.5         -8.2 to +8.3
+``clk_core``    FF      input                  109    24.6         -11.7 to +12.9
+``clk_core``    FF      output                 66     13.1         -6.2 to +6.9
+``clk_sample``  SS      input                  260    13.2         -6.5 to +6.7
+``clk_sample``  TT      input                  260    10.2         -5.1 to +5.1
+``clk_sample``  FF      input                  260    9.8          -4.5 to +5.3
+``clk_reg``     SS      input                  47     9.4          -4.4 to +5.0
+``clk_reg``     SS      output                 33     10.2         -5.2 to +5.0
+``clk_reg``     TT      input                  47     7.1          -4.3 to +2.8
+``clk_reg``     TT      output                 33     6.9          -2.4 to +4.6
+``clk_reg``     FF      input                  47     5.7          -4.1 to +1.6
+``clk_reg``     FF      output                 33     6.9          -2.1 to +4.8
 ==============  ======  =====================  =====  ===========  ===============
 
 The spread is the script's own, and the offsets are taken from its
 rounded minimum, maximum and mean, so the two can differ by 0.1 ps. With the
-block's derates the spread at SS is 64.3 ps (input) and 59.3 ps (output) on
-``clk_core``, 28.4 ps on ``clk_sample`` and 20.0 ps (input) and 19.5 ps
-(output) on ``clk_reg``.
+block's derates the spread at SS is 64.1 ps (input) and 57.4 ps (output) on
+``clk_core``, 28.0 ps on ``clk_sample`` and 20.5 ps (input) and 21.3 ps
+(output) on ``clk_reg``. The base has one ``clk_core`` input register
+fewer (108), and its spreads and offsets differ by at most 0.1 ps.
 
-The sign-off command's ``clocks`` check passed in the record run (22 of 22
-items). The table gives its port skew in function mode, the largest offset
-of a port register's arrival from the clock's mean arrival, with the arrival
-of the register that sets it (Worst). The limit is 5% of the clock's period,
-so it fell from 58.8 ps to 50.0 ps on ``clk_core`` with the 1 GHz grade.
+The sign-off command's ``clocks`` check passed on both layouts in the
+release run of ``4db8b82`` (22 of 22 items each). The table gives its port
+skew on metal revision 1 in function mode, the largest offset of a port
+register's arrival from the clock's mean arrival, with the arrival of the
+register that sets it (Worst). The limit is 5% of the clock's period, so it
+fell from 58.8 ps to 50.0 ps on ``clk_core`` with the 1 GHz grade.
 
 ==============  ======  =========  =========  ===========  =========  ==========
 Clock           Corner  Registers  Mean (ps)  Worst (ps)   Skew (ps)  Limit (ps)
 ==============  ======  =========  =========  ===========  =========  ==========
-``clk_core``    SS      108        337.3      343.7        6.4        50.0
-``clk_core``    TT      108        254.8      262.3        7.5        50.0
-``clk_core``    FF      108        208.4      216.6        8.3        50.0
-``clk_sample``  SS      260        144.9      140.3        4.5        113.6
-``clk_sample``  TT      260        109.5      105.8        3.7        113.6
-``clk_sample``  FF      260        89.6       86.4         3.2        113.6
-``clk_reg``     SS      79         109.7      108.3        1.4        250.0
-``clk_reg``     TT      79         82.7       81.7         1.1        250.0
-``clk_reg``     FF      79         67.3       66.0         1.3        250.0
+``clk_core``    SS      109        329.3      322.8        6.4        50.0
+``clk_core``    TT      109        249.8      243.2        6.6        50.0
+``clk_core``    FF      109        205.1      213.0        7.9        50.0
+``clk_sample``  SS      260        147.8      150.2        2.4        113.6
+``clk_sample``  TT      260        111.6      109.7        1.9        113.6
+``clk_sample``  FF      260        91.3       94.0         2.7        113.6
+``clk_reg``     SS      79         111.0      109.3        1.7        250.0
+``clk_reg``     TT      79         84.4       86.4         2.0        250.0
+``clk_reg``     FF      79         69.2       72.0         2.7        250.0
 ==============  ======  =========  =========  ===========  =========  ==========
 
-The worst register on ``clk_core`` is ``u_svd.u_preload.rows[0][101]`` at
-SS and ``u_svd.u_apply.u_u_q_q.high[17]`` at TT and FF. On ``clk_sample`` it
-is ``rx_data_q[213]`` at SS and ``rx_data_q[200]`` at TT and FF, and on
-``clk_reg`` ``u_regs.reg_rdata[15]`` at SS and ``u_regs.hold_wdata[15]`` at
-TT and FF. In scan shift mode the check counts 114, 260 and 79 port
-registers, allows 500 ps, and reads the same skews except for ``clk_core``
-at SS (8.5 ps, at
-``u_corr.g_chain[2].u_chain.g_lane[0].u_lane.accumulator_i[1][11]``).
+The worst register on ``clk_core`` is ``report_delay[7]`` at SS,
+``report_delay[15]`` at TT and ``u_svd.u_apply.u_u_q_q.high[17]`` at FF. On
+``clk_sample`` it is ``rx_data_q[159]`` at SS, ``rx_data_q[64]`` at TT and
+``rx_data_q[193]`` at FF, and on ``clk_reg`` ``u_regs.reg_rdata[2]`` at SS
+and ``u_regs.reg_rdata[5]`` at TT and FF. In scan shift mode the check
+counts 115, 260 and 79 port registers, allows 500 ps, and reads the same
+skews except for ``clk_core`` at FF (8.2 ps, at
+``u_svd.u_apply.u_u_q_q.high[12]``). The base reads the same registers
+and skews to within 0.02 ps, with 108 ``clk_core`` port registers in
+function mode and 114 in scan shift mode.
 
-The check averages the same registers as section 2.1 (14,389, 505 and 88),
+The check averages the same registers as section 2.1 (14,481, 505 and 88),
 each at the midpoint of its early and late rising arrival, but keeps the
 block's derates in place. With derates the latency script read all nine of
 the check's means to within 0.1 ps, and without them its means lie 0.1 to
-0.5 ps lower, as the table of section 2.1 shows. The flow's own
+0.4 ps lower, as the table of section 2.1 shows. The flow's own
 ``make clock-latency`` reads the finishing stage's SPEF, which the timing
 views also read. That extraction gives each via the router extractor's own
 resistance (about 28 ohm on V1 to V3, against the kit's 17.2 ohm in the
 sign-off's extraction, *Correlation with the routed block*, section 3.2),
-and with it the script's means with derates lie 2.2 to 4.7 ps above the
-check's, 4.3 ps for ``clk_core`` at SS. These figures come from a second
-``make clock-latency`` on the same database with the finishing stage's SPEF
-of each corner.
+and with it the script's means with derates lie 2.2 to 5.4 ps above the
+check's, 5.4 ps for ``clk_core`` at every corner. These figures come from
+a second ``make clock-latency`` on the same database with the finishing
+stage's SPEF of each corner.
 
 3 Resets
 ========
 
 The resets may be driven straight from the chip's reset controller, without
 synchronization, because the block synchronizes both edges in every domain.
-Each reset must stay asserted for at least its minimum length (interface
-specification, section 2). The block leaves reset three clock cycles after the
-reset input rises, and ignores transfers until then.
+Each reset must stay asserted for at least its minimum length (*Beamforming
+training solver interface*, section 2). The block leaves reset three clock
+cycles after the reset input rises, and ignores transfers until then.
 
 The table gives each reset's minimum length and what it clears.
 
@@ -274,18 +283,25 @@ whose chains drift apart by more than the stated skew limit is aborted.
 =======
 
 The power figures of the block come from the sign-off command's ``power``
-and ``ir`` checks in the record run of commit ``f6e1bfa`` (release 1.2), on
-the routed and extracted layout with the testbench's workload as activity
-and ``clk_core`` at 1000 ps. The block draws 40.4 mW at TT on that
-workload. Release 1.1 drew 39.1 mW with ``clk_core`` at 1176 ps (record run
-of commit ``56d7aa6``), and release 1.0 67.9 mW, before the macro clocks,
-the SVD datapath and the register groups that share a load enable were
-gated (*Beamforming training solver (bft): block specification*, section
-8). At 1 GHz the workload ends sooner, in 14.55 us against 15.40 us in the
-release build of 1.1 (commit ``20e62d0``). Its energy fell from 603 nJ to
-588 nJ, and its power rose by 1.3 mW. The macros' views give only an energy
-for each edge at a pin and a leakage, so each macro is also given a fixed
-power of 1.5 mW (``fakeram_256x64``) or 0.8 mW (the other two kinds).
+and ``ir`` checks in the release run of ``4db8b82``, on the routed and
+extracted layouts with the testbench's workload as activity and
+``clk_core`` at 1000 ps. Metal revision 1 draws 40.65 mW at TT on that
+workload, of which the macros take 28.02 mW, and the base 40.66 mW. The
+workload ends in 14.55 us on the base (591.7 nJ). Metal revision 1's
+testbench times its register reads in core cycles, which stretches its
+workload to 14.66 us and 595.7 nJ (*Release 1.5*, section 7).
+
+Release 1.2, the first at 1 GHz, drew 40.4 mW (record run of commit
+``f6e1bfa``). Release 1.1 drew 39.1 mW with ``clk_core`` at 1176 ps (record
+run of commit ``56d7aa6``), and release 1.0 67.9 mW, before the macro
+clocks, the SVD datapath and the register groups that share a load enable
+were gated (*Beamforming training solver (bft): block specification*,
+section 8). At 1 GHz the workload ended sooner, in 14.55 us against 15.40
+us in the release build of 1.1 (commit ``20e62d0``). Its energy fell from
+603 nJ to 588 nJ, and its power rose by 1.3 mW. The macros' views give
+only an energy for each edge at a pin and a leakage, so each macro is also
+given a fixed power of 1.5 mW (``fakeram_256x64``) or 0.8 mW (the other two
+kinds).
 
 5.1 Supply pins
 ---------------
@@ -293,9 +309,9 @@ power of 1.5 mW (``fakeram_256x64``) or 0.8 mW (the other two kinds).
 ``VDD`` and ``VSS`` are the block's only supply nets. Their pins are the
 straps of the M8 and M9 mesh, each 1.6 um wide. The M9 straps run north and
 south with the two nets alternating every 5.4 um, so each net has one strap
-every 10.8 um (20 for ``VDD``, 21 for ``VSS`` in release 1.2). The M8
-straps run east and west at the same pitch per net. Straps beside the notch
-end about 1 um short of it. The mesh is built by
+every 10.8 um (20 for ``VDD``, 21 for ``VSS``). The M8 straps run east and
+west at the same pitch per net. Straps beside the notch end about 1 um
+short of it. The mesh is built by
 ``block/bft/pdn.tcl``: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7
 landing pads only under the M8 straps, then M8 and M9. V6 and V8 cuts are
 drawn at a pitch of 0.078 um and 0.114 um to meet the kit's via spacing.
@@ -307,18 +323,20 @@ layer above, and must feed every M9 strap of both nets.
 -----------
 
 The specification allows a static drop of 2% per rail at the typical corner.
-The sign-off command's ``ir`` check in the record run read the drops below
-at the workload's power of 40.4 mW, with every M9 pin of the block held at
-the supply over its whole length. The worst point of each rail is the
-supply pin of a FIFO macro (``g_fifo[1]`` on ``VDD``, ``g_fifo[2]`` on
-``VSS``), at the same places as in release 1.1. Release 1.1 (record run of
-commit ``56d7aa6``) is given for comparison.
+The sign-off command's ``ir`` check in the release run of ``4db8b82`` read
+the drops below on metal revision 1 at the workload's power of 40.65 mW,
+with every M9 pin of the block held at the supply over its whole length.
+The base reads the same places and figures at this rounding. The worst
+point of each rail is the supply pin of a FIFO macro (``g_fifo[3]`` on
+``VDD``, ``g_fifo[2]`` on ``VSS``). Release 1.2 read 0.644% and 0.489%
+(record run of commit ``f6e1bfa``), and release 1.1 (record run of commit
+``56d7aa6``) is given for comparison.
 
 =======  ========  =========  ================  ====================
 Rail     Drop (%)  Drop (mV)  Worst at (um)     Release 1.1 drop (%)
 =======  ========  =========  ================  ====================
-``VDD``  0.644     4.51       220.676, 98.208   0.641
-``VSS``  0.489     3.42       145.346, 126.240  0.488
+``VDD``  0.645     4.51       145.346, 173.808  0.641
+``VSS``  0.488     3.42       145.346, 126.240  0.488
 =======  ========  =========  ================  ====================
 
 That is the share of the drop that the block used. The drop of the chip's
@@ -341,24 +359,21 @@ must accept an output that changes from that edge on.
 
 The table gives the function-mode budgets of every signal port.
 
-================================  ==============  ==============  ============
-Ports                             Clock           Input max       Output max
-================================  ==============  ==============  ============
-``rx*_valid``, ``rx*_data``       ``clk_sample``  900 ps
-``sync_*``, ``res_ready``         ``clk_core``    470 ps
-``res_valid``, ``res_last``,      ``clk_core``                    520 ps
-``res_data``
-``reg_req``, ``reg_we``,          ``clk_reg``     2500 ps
-``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``        ``clk_reg``                     2500 ps
-``scan_in[0:5]``,                 ``clk_core``    300 ps          300 ps
-``scan_out[0:5]``
-``scan_in[6]``, ``scan_out[6]``   ``clk_sample``  682 ps          682 ps
-``scan_in[7]``, ``scan_out[7]``   ``clk_reg``     1500 ps         1500 ps
-``scan_en``                       each clock      300, 682 and
-                                                  1500 ps
-``rst_*_n``                       own clock       0 ps (note)
-================================  ==============  ==============  ============
+====================================================  ==============  ==============  ============
+Ports                                                 Clock           Input max       Output max
+====================================================  ==============  ==============  ============
+``rx*_valid``, ``rx*_data``                           ``clk_sample``  900 ps
+``sync_*``, ``res_ready``                             ``clk_core``    470 ps
+``res_valid``, ``res_last``, ``res_data``             ``clk_core``                    520 ps
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``  ``clk_reg``     2500 ps
+``reg_ack``, ``reg_rdata``                            ``clk_reg``                     2500 ps
+``scan_in[0:5]``, ``scan_out[0:5]``                   ``clk_core``    300 ps          300 ps
+``scan_in[6]``, ``scan_out[6]``                       ``clk_sample``  682 ps          682 ps
+``scan_in[7]``, ``scan_out[7]``                       ``clk_reg``     1500 ps         1500 ps
+``scan_en``                                           each clock      300, 682 and
+                                                                      1500 ps
+``rst_*_n``                                           own clock       0 ps (note)
+====================================================  ==============  ==============  ============
 
 Note: a raw reset is timed only to the first stage of its synchronizers,
 within one core period (1000 ps) without clock latency, and has no hold
@@ -378,21 +393,25 @@ The block's timing views are written from these function-mode
 constraints, with ``clk_core`` at 1000 ps (*Hand-off views of the bft*,
 section 7).
 
-In the record run of commit ``f6e1bfa`` (release 1.2) the sign-off's
-timing met the budgets at every corner, as part of its worst setup slack of
-+84.5 ps and hold slack of +8.0 ps over all paths (release 1.1, +115.8 ps
-and +7.8 ps). The table gives the worst slack that it reported at the
-signal outputs in function mode, with the port that sets it. The inputs are
-not tabulated, because the sign-off's tables keep only the worst
-start of each endpoint, so an input path that is not the worst at its
-endpoint is not listed there.
+In the release run of ``4db8b82`` the sign-off's timing met the budgets at
+every corner on both layouts, as part of a worst setup slack of +105.0 ps
+and hold slack of +6.6 ps over all paths on metal revision 1 (the base
++103.5 ps and +6.6 ps). Release 1.2 read +84.5 ps and +8.0 ps (record run
+of commit ``f6e1bfa``) and release 1.1 +115.8 ps and +7.8 ps (record run of
+commit ``56d7aa6``). The table gives the worst slack that the release run
+reported at the signal outputs of metal revision 1 in function mode, with
+the port that sets it. The base reads the same ``reg_*`` slacks, and
+``res_*`` slacks up to 1.8 ps larger. The inputs are not tabulated,
+because the sign-off's tables keep only the worst start of each endpoint,
+so an input path that is not the worst at its endpoint is not listed
+there.
 
 ======  ====================  ===================  =====================  ===================
 Corner  ``res_*`` setup (ps)  ``res_*`` hold (ps)  ``reg_*`` setup (ps)   ``reg_*`` hold (ps)
 ======  ====================  ===================  =====================  ===================
-SS      251.6 (res_data 31)   105.2 (res_data 38)  2219.5 (reg_rdata 19)  125.3 (reg_ack)
-TT      314.1 (res_data 31)   71.6 (res_data 38)   2298.9 (reg_rdata 19)  85.2 (reg_ack)
-FF      348.9 (res_data 31)   51.5 (res_data 38)   2343.9 (reg_rdata 19)  61.1 (reg_ack)
+SS      250.0 (res_data 31)   115.9 (res_data 18)  2219.7 (reg_rdata 19)  124.1 (reg_ack)
+TT      314.6 (res_data 15)   79.3 (res_data 18)   2298.1 (reg_rdata 19)  84.5 (reg_ack)
+FF      349.8 (res_data 15)   57.4 (res_data 18)   2340.9 (reg_rdata 19)  60.7 (reg_ack)
 ======  ====================  ===================  =====================  ===================
 
 6.2 Scan shift mode
@@ -410,39 +429,43 @@ Capture also runs at the shift rate, with ``scan_en`` kept to the 3000 ps
 budget of this mode. At-speed capture at 1 GHz is not supported
 (*Beamforming training solver (bft): block specification*, section 9),
 because the scan enable tree alone takes almost a whole core period. In the
-record run the own check ``scan_enable`` timed that tree at up to 871.4 ps
-from the port to the last scan-enable pin at SS, and found all 15,321
-test-enable pins (14,982 scan flops and 339 clock gates) meeting setup and
-hold in this mode at SS, TT and FF.
+release run of ``4db8b82`` the own check ``scan_enable`` timed that tree on
+metal revision 1 at up to 901.2 ps from the port to the last test-enable
+pin at SS (901.1 ps on the base), and found all 15,413 test-enable pins
+(15,074 scan flops, the spare flops included, and 339 clock gates) meeting
+setup and hold in this mode at SS, TT and FF.
 
 7 Scan chains
 =============
 
 The block has eight chains, stitched by location after placement, each
-inside one clock domain. The table gives each chain of the record run of
-commit ``f6e1bfa`` (release 1.2) as the placement stage recorded it
-(``scan_chains.txt`` beside the placed database). The lengths are those
-of releases 1.0 and 1.1. A scan flop has only an inverted output, so the
-value shifted in reaches position N inverted N times, and ``scan_out`` is
-the complement of ``scan_in`` delayed by the chain length when that length
-is odd.
+inside one clock domain. The table gives each chain of the base as the
+placement stage of the release run of ``4db8b82`` recorded it
+(``scan_chains.txt`` beside the placed database). The chains hold 15,074
+scan flops, the netlist's 14,982 registers and the 92 spare flops, which
+release 1.2 did not have. Metal revision 1 keeps the chains, and in the
+same run the own check ``scan_shift`` shifted each chain of its final
+netlist with these lengths and parities. A scan flop has only an inverted
+output, so the value shifted in reaches position N inverted N times, and
+``scan_out`` is the complement of ``scan_in`` delayed by the chain length
+when that length is odd.
 
 =====  ==============  ======  =================
 Chain  Clock           Flops   ``scan_out``
 =====  ==============  ======  =================
-0      ``clk_core``    2,398   not inverted
-1      ``clk_core``    2,398   not inverted
-2      ``clk_core``    2,398   not inverted
-3      ``clk_core``    2,398   not inverted
-4      ``clk_core``    2,398   not inverted
-5      ``clk_core``    2,399   inverted
+0      ``clk_core``    2,413   inverted
+1      ``clk_core``    2,414   not inverted
+2      ``clk_core``    2,413   inverted
+3      ``clk_core``    2,414   not inverted
+4      ``clk_core``    2,413   inverted
+5      ``clk_core``    2,414   not inverted
 6      ``clk_sample``  505     inverted
 7      ``clk_reg``     88      not inverted
 =====  ==============  ======  =================
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Every flop shifts on the
 rising edge. Each ``scan_out`` passes an AND gate with ``scan_en``, so it
-reads 0 in function mode. A full load takes 2,399 shift cycles, set by the
+reads 0 in function mode. A full load takes 2,414 shift cycles, set by the
 longest chains.
 
 8 Abstract and antennas
@@ -451,42 +474,42 @@ longest chains.
 The abstract carries no antenna data. The kit's technology LEF has no
 antenna rules and its cell LEFs give no gate or diffusion areas, so neither
 the block's own antenna checks, which found no violation at global and
-detailed route of the record run of commit ``f6e1bfa``, nor any abstract
-written from it can say anything about antennas. A top that checks antennas
-must take each input pin's gate area from the cell that the final netlist
-connects to it.
+detailed route of the base and at the revision stage of metal revision 1 in
+the release run of ``4db8b82``, nor any abstract written from it can say
+anything about antennas. A top that checks antennas must take each input
+pin's gate area from the cell that the final netlist connects to it.
 
 Those cells are listed by ``make netlist-trace`` (``scripts/netlist_trace.py``),
 which reads the final netlist with the slow corner's Liberty views and writes
-``build/<block>/final/netlist_trace.txt``. In the final netlist of the
-record run of commit ``f6e1bfa`` (release 1.2), every signal input drives
-the input of exactly one cell, a buffer, a delay cell or an inverter, except
-``scan_en``, which drives two, and ``reg_addr[1:0]``, which are unread. The
-table gives the cell behind each input. Cells marked SLVT are the
-super-low threshold kind, and every other cell is of the low threshold kind.
+``build/<block>/final/netlist_trace.txt``. In the final netlists of the
+base and of metal revision 1 from the release run of ``4db8b82``, whose
+traces are equal, every signal input drives the input of exactly one cell,
+a buffer, a delay cell or an inverter, except ``scan_en``, which drives
+two, and ``reg_addr[1:0]``, which are unread. The table gives the cell
+behind each input. Cells marked SLVT are the super-low threshold kind, and
+every other cell is of the low threshold kind.
 
 =========================================  ======  ==================================================
 Inputs                                     Count   Cell input pins on each
 =========================================  ======  ==================================================
-Other signal inputs                        328     one ``HB1xp67`` (delay cell)
-``rst_sample_n``, ``rst_reg_n``            2       one ``HB1xp67`` (delay cell, SLVT)
-``sync_delay[10,5,4]``                     3       one ``INVx1``
-``sync_delay[8,7,2]``                      3       one ``INVx1`` (SLVT)
-``sync_delay[9]``                          1       one ``INVx2``
+Other signal inputs                        327     one ``HB1xp67`` (delay cell)
+``sync_delay[10,6,5,4,3]``                 5       one ``INVx1``
+``sync_delay[9,8,7,2]``, ``scan_in[1]``    5       one ``INVx2``
 ``sync_delay[0]``                          1       one ``HB2xp67`` (delay cell)
-``res_ready``, ``rst_core_n``              2       one ``BUFx6f`` (SLVT)
-``scan_in[7]``                             1       one ``BUFx4``
-``scan_in[6]``                             1       one ``BUFx2``
-``scan_en``                                1       one ``BUFx12f`` and one ``HB2xp67`` (delay cell)
+``res_ready``                              1       one ``BUFx6f`` (SLVT)
+``rst_core_n``, ``scan_in[6]``             2       one ``BUFx2``
+``scan_in[7]``                             1       one ``BUFx12f``
+``scan_en``                                1       one ``BUFx12f`` and one ``AND2x2``
 ``reg_addr[1:0]``                          2       none
 ``clk_core``, ``clk_sample``, ``clk_reg``  3       one ``BUFx24``
 =========================================  ======  ==================================================
 
-In release 1.1 the second load of ``scan_en`` was the ``SE`` pin of a scan
-flop (``u_tapsel.entry_energy[0][18]``). In release 1.2 the clock-tree
-stage repairs hold with the case analysis on ``scan_en`` lifted, and the
-``HB2xp67`` on the port is the first of two hold delay cells in front of
-the ``SE`` pin of ``u_tapsel.entry_energy[0][21]``.
+The ``BUFx12f`` on ``scan_en`` is the first buffer of the scan enable
+tree, and the ``AND2x2`` is the gate that clears ``scan_out[0]`` in
+function mode (section 7). In release 1.2 the second load was a hold delay
+cell (``HB2xp67``) in front of the ``SE`` pin of
+``u_tapsel.entry_energy[0][21]``, and in release 1.1 the ``SE`` pin of a
+scan flop.
 
 9 Estimates
 ===========
@@ -496,17 +519,19 @@ derate of 0.90 early and 1.10 late. Their power is only the pin energies
 and leakage of those views and the fixed power of section 5. The figures
 below rest on those views and are estimates:
 
-* the power of 40.4 mW and the IR drop of 0.644% (``VDD``) and 0.489%
-  (``VSS``) (section 5), in which the macros take 28.0 mW,
+* the power of 40.65 mW and the IR drop of 0.645% (``VDD``) and 0.488%
+  (``VSS``) of metal revision 1 (section 5), in which the macros take
+  28.02 mW,
 * setup and hold of every path that starts or ends at a macro, at SS and FF,
 * the latency at the macros' clock pins (section 2.1), which rests on their
   typical pin loads.
 
 No signal port reaches a macro pin without a register between them. The
-netlist trace of section 8, on the final netlist of the record run of
-commit ``f6e1bfa`` (release 1.2), found no macro pin in the combinational
-fanout of any of the 344 data inputs (every input but the three clocks and
-``scan_en``) nor in the combinational fanin of any of the 107 outputs. The
+netlist trace of section 8, on the final netlists of the base and of metal
+revision 1 from the release run of ``4db8b82``, found no macro pin in the
+combinational fanout of any of the 344 data inputs (every input but the
+three clocks and ``scan_en``) nor in the combinational fanin of any of the
+107 outputs. The
 trace stops at flops, clock gates and macros, and takes every input of a
 combinational cell to reach its outputs. It fails when it finds a macro pin
 on either side, so ``make netlist-trace`` guards this paragraph for a new
@@ -516,15 +541,15 @@ and the timing views' port arcs therefore do not rest on the macros' views.
 ``scan_en`` reaches the clock pins of all 14 macros (18 clock pins, the FIFO
 macros having two each) through the test enables of their clock gates, and
 is held at 0 in function mode. The table gives its whole fanout through
-combinational cells in the same run.
+combinational cells in the same traces.
 
 =======================================  ======
 Reached by ``scan_en``                   Count
 =======================================  ======
-Scan enable pins of scan flops           14,982
+Scan enable pins of scan flops           15,074
 Test enable pins of clock gates          339
 AND gates that clear ``scan_out``        8
-Buffers between the port and those pins  314
+Buffers between the port and those pins  310
 =======================================  ======
 
 Every scan flop and every clock gate of the netlist is in that count.
@@ -537,9 +562,9 @@ release 1.2 design laid out with spare cells, changed on the metal layers
 alone by reconnecting some of those spares. Nothing changes at the pins. The
 die, the abstract, the pins, their layers and places, the supply straps and
 the port budgets are those of the base, and the flow stops when it writes
-the revision's views if their abstract differs from the base's. The table gives the registers that change,
-which are specified in *Beamforming training solver interface*, sections 6.2
-and 7.
+the revision's views if their abstract differs from the base's. The table
+gives the registers that change, which are specified in *Beamforming
+training solver interface*, sections 6.2 and 7.
 
 ==========  =========  ==========================  ===============================
 Register    Bits       Base                        Metal revision 1
@@ -598,8 +623,10 @@ Total                      91      182     182     180     88      83      92   
 
 The counts are the revision stage's own list of free spares from the record
 run of release 1.3, each spare counted with the unit of the nearest placed
-cell that is not a spare. Every ``XOR2``, buffer and delay cell is still
-free, and the register unit, where the change was made, keeps 3 flops and 24 gates.
+cell that is not a spare. The revision stage of the release run of
+``4db8b82`` lists the same. Every ``XOR2``, buffer and delay cell is still
+free, and the register unit, where the change was made, keeps 3 flops and 24
+gates.
 
 10.4 Targets and results
 ------------------------
@@ -779,9 +806,9 @@ the free notch follow the rules of section 1.1.
 
 The derivative has the block's 455 signal pins on the same edges and layers
 by the same rules. The following table groups them as the final DEF of the
-layout placed them. The first attempt placed them at the same positions. Positions are pin centres in um from the die's
-southwest corner, and the inset is the gap in um between a pin's outer end
-and the die edge.
+layout placed them. The first attempt placed them at the same positions.
+Positions are pin centres in um from the die's southwest corner, and the
+inset is the gap in um between a pin's outer end and the die edge.
 
 =================  =====  ======  ===========  =========================  =====
 Pins               Count  Layer   Side         Span (um)                  Inset
@@ -817,17 +844,16 @@ Its layout is told apart by the top cell of its hand-off views, ``bft_c``,
 which the flow writes in place of the netlist's top module name ``bft``.
 The following table gives where the name appears.
 
-=======================================  ====================================
-View                                     Top cell
-=======================================  ====================================
-GDS (``bft_c.gds``)                      top cell ``bft_c``
-Abstract (``bft_c.lef``)                 ``MACRO bft_c``, ``FOREIGN bft_c``
-Timing models (``bft_c_<corner>.lib``)   ``cell ("bft_c")``
-Netlists (``bft_c.v``,                   ``module bft_c``
-``bft_c_physical.v``)
-SPEF (``bft_c_<corner>.spef``)           ``*DESIGN "bft_c"``
-SDC (``bft_c_<mode>.sdc``)               ``current_design bft_c``
-=======================================  ====================================
+=============================================  ====================================
+View                                           Top cell
+=============================================  ====================================
+GDS (``bft_c.gds``)                            top cell ``bft_c``
+Abstract (``bft_c.lef``)                       ``MACRO bft_c``, ``FOREIGN bft_c``
+Timing models (``bft_c_<corner>.lib``)         ``cell ("bft_c")``
+Netlists (``bft_c.v``, ``bft_c_physical.v``)   ``module bft_c``
+SPEF (``bft_c_<corner>.spef``)                 ``*DESIGN "bft_c"``
+SDC (``bft_c_<mode>.sdc``)                     ``current_design bft_c``
+=============================================  ====================================
 
 The layout that the sign-off checks, the final DEF and GDS of the
 derivative's build, keeps the netlist's top module name ``bft``. A chip
@@ -861,13 +887,15 @@ Clock           Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
 ``clk_reg``     FF      88         82.3      94.9      88.0
 ==============  ======  =========  ========  ========  ========
 
-``clk_core`` arrives 6.7 ps earlier on average at SS than in the table of
-section 2.1, and ``clk_reg`` 35 ps later, because placement put 22 of the
-32 ``reg_rdata`` registers in the store's west pin channel, which the tree
-reaches with a fourth level and 457 um of wire against 271 um on the block
-(*Correlation with the routed block*, section 12.7). The sign-off
-read a ``clk_core`` skew of 30.2 ps and a port-register skew of 15.6 ps,
-against 27.0 and 8.2 ps on metal revision 1.
+At SS the derivative's mean ``clk_core`` latency lies 1.2 ps above that of
+section 2.1. Its ``clk_reg`` latency lies 33.8 ps above it, because
+placement put 22 of the 32 ``reg_rdata`` registers in the store's west pin
+channel, which the tree reaches with a fourth level and 457 um of wire
+against 271 um on the block (*Correlation with the routed block*, section
+12.7). The sign-off of that run and that of the release run of
+``4db8b82`` read a ``clk_core`` skew of 30.2 ps and a port-register skew of
+15.6 ps in both modes. Metal revision 1 reads 27.0 ps and, in function
+mode, 7.9 ps in the release run.
 
 11.5 Power and supply pins
 --------------------------
@@ -878,8 +906,9 @@ straps on M9, and 15 ``VDD`` and 16 ``VSS`` straps on M8. The record run
 of release 1.4 read 40.69 mW at the workload (40.65 mW on metal revision
 1 with the same testbench), of which 27.99 mW is in the macros, and a
 static drop of 0.761% on ``VDD`` (5.33 mV, at a clock buffer of the rx0
-FIFO) and 0.550% on ``VSS``, against the 2% limit. The block reads 0.645%
-and 0.488%. Power and drop rest on the macros' stated power, as on the
+FIFO) and 0.550% on ``VSS``, against the 2% limit. The release run of
+``4db8b82`` read the same figures, and 0.645% and 0.488% on both layouts
+of the block. Power and drop rest on the macros' stated power, as on the
 block (section 5).
 
 11.6 Spares left free
@@ -889,7 +918,7 @@ The derivative has no metal revision, so every spare is free: 90 groups
 of one scan flop, two NAND2, two NOR2, two inverters, one AOI21, one OAI21,
 one XOR2, one BUFx2 and one HB1 delay cell, each with its tie cell, 1,170
 spare cells in all (124.7 um2). Every register lies within 27.9 um of a
-group on the placed layout. The ``spare_cells`` check holds each one's
+group at the spare stage. The ``spare_cells`` check holds each one's
 master and place on the final layout to the spare stage's record.
 
 11.7 Scan chains
@@ -963,7 +992,7 @@ bounding box.
    * - Spare cells, about 1% of the cell area, every register within 30 um
        of a group
      - 90 groups, 1,170 cells, 124.7 um2; largest register distance 27.9
-       um on the placed layout; every spare's master and place kept to the
+       um at the spare stage; every spare's master and place kept to the
        final layout
      - yes
    * - Signals on M1 to M7, M8 and M9 power only; DRC and LVS
@@ -1079,9 +1108,10 @@ the 32 ``reg_rdata`` registers stand above the store, where the
 compact derivative had 22 in its west channel, so the ``clk_reg`` tree has
 313 um of wire against 457 um (*Correlation with
 the routed block*, sections 12.7 and 13). The sign-off read a ``clk_core``
-skew of 25.8 ps and a port-register skew of 8.1 ps, against 30.2 and 15.6
-ps on the compact derivative. A top that swaps the compact derivative for
-this one must take these latencies, not section 11.4's.
+skew of 25.8 ps and a port-register skew of 7.7 ps in function mode and
+8.1 ps in scan shift mode (release run of ``4db8b82``), against 30.2 and
+15.6 ps on the compact derivative. A top that swaps the compact derivative
+for this one must take these latencies, not section 11.4's.
 
 12.5 Power, supply and spares
 -----------------------------
@@ -1154,7 +1184,8 @@ stated for each 256x256 macro.
    * - Port budgets, clocks, crossings, constraints, macro derates
      - ``sdc`` 22 of 22 with both store macros derated by query;
        ``clocks``, ``crossings``, ``constrained`` and ``exceptions`` pass;
-       port-register skew 8.1 ps against 50 ps
+       port-register skew 7.7 ps in function mode against 50 ps (8.1 ps
+       in scan shift mode against 500 ps)
      - yes
    * - Power at the workload at most 45 mW (TT)
      - 39.39 mW, of which the macros 27.16 mW (estimate: macro power as
