@@ -444,16 +444,15 @@ it, OpenROAD timed only 14,293 of the 31,030 hold endpoints of shift mode.
 The five worst functional hold paths are the same in both modes, with the
 same slack.
 
-=====  ====================================================  =================================================  ============
-Slack  Start                                                 End (``D`` pin)                                    Limit
-(ps)
-=====  ====================================================  =================================================  ============
-10.4   ``sync_delay[12]`` (input)                            ``report_delay[12]``                               input budget
-10.4   ``rx1_data[63]`` (input)                              ``rx_data_q[127]``                                 input budget
-10.5   ``reg_addr[9]`` (input)                               ``u_regs.hold_index[7]``                           input budget
-10.6   ``g_fifo[2].u_fifo.g_drop_sync[5].u_drop_sync.meta``  ``g_fifo[2].u_fifo.g_drop_sync[5].u_drop_sync.q``  flop to flop
-10.7   ``u_svd.u_angle.signs_8[1]``                          ``u_svd.u_angle.signs_9[1]``                       flop to flop
-=====  ====================================================  =================================================  ============
+==========  ====================================================  =================================================  ============
+Slack (ps)  Start                                                 End (``D`` pin)                                    Limit
+==========  ====================================================  =================================================  ============
+10.4        ``sync_delay[12]`` (input)                            ``report_delay[12]``                               input budget
+10.4        ``rx1_data[63]`` (input)                              ``rx_data_q[127]``                                 input budget
+10.5        ``reg_addr[9]`` (input)                               ``u_regs.hold_index[7]``                           input budget
+10.6        ``g_fifo[2].u_fifo.g_drop_sync[5].u_drop_sync.meta``  ``g_fifo[2].u_fifo.g_drop_sync[5].u_drop_sync.q``  flop to flop
+10.7        ``u_svd.u_angle.signs_8[1]``                          ``u_svd.u_angle.signs_9[1]``                       flop to flop
+==========  ====================================================  =================================================  ============
 
 An input path starts at the input budget's minimum delay of 0, taken at the
 early clock arrival of the budget's reference register. The capture

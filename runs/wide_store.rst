@@ -185,20 +185,15 @@ on the finishing stage's DEF of attempt 1 gives the SVD region 6,909 of
 of each unit outside its planned region, in um2, against the compact
 derivative's released layout.
 
-=====================  ==================  ==========  =====  =====
-Unit                   Compact derivative  Seed 1      2      3
-=====================  ==================  ==========  =====  =====
-SVD, under the notch   1,291               776         888    851
-Sorter, above the      449                 0           0      0
-store
-Capacity unit, above   409                 410 (all)   406    415
-the store
-Tap select, in the     410                 239         187    222
-store's channel
-Registers, control,    32, 21, 7           33, 15, 7   25,    25,
-FIFOs                                                  17,    14,
-                                                       73     25
-=====================  ==================  ==========  =====  =====
+==============================  ==================  ==========  ==========  ==========
+Unit                            Compact derivative  Seed 1      2           3
+==============================  ==================  ==========  ==========  ==========
+SVD, under the notch            1,291               776         888         851
+Sorter, above the store         449                 0           0           0
+Capacity unit, above the store  409                 410 (all)   406         415
+Tap select, store's channel     410                 239         187         222
+Registers, control, FIFOs       32, 21, 7           33, 15, 7   25, 17, 73  25, 14, 25
+==============================  ==================  ==========  ==========  ==========
 
 The capacity unit stands above the store at x 3 to 29 um and y 109 to 156
 um, beside the result unit it feeds, and part of the SVD stands under the
