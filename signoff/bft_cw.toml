@@ -98,3 +98,8 @@ plusargs = ["+test=deep"]
 top      = "bft_front_tb"
 files    = ["tests/extra_bench/bft_front_tb.sv"]
 plusargs = ["+test=registers", "+test=sample_reset", "+test=capacity", "+test=abort_window"]
+
+[[extra_bench]]
+top      = "bft_orders_tb"
+files    = ["tests/extra_bench/bft_orders_tb.sv"]
+plusargs = ["+test=end_report", "+test=end_reset", "+test=same_cycle"]
