@@ -22,7 +22,7 @@ The table lists every port. Widths are in bits, and every bus is little-endian
 ==================  ====  =====  ============  ==================================
 Port                Dir   Width  Clock         Function
 ==================  ====  =====  ============  ==================================
-``clk_core``        in    1                    core clock, 1 GHz (850 MHz to 1.1)
+``clk_core``        in    1                    core clock, 1 GHz (850 MHz in releases 1.0 and 1.1)
 ``clk_sample``      in    1                    sample clock, 440 MHz
 ``clk_reg``         in    1                    register clock, 200 MHz
 ``rst_core_n``      in    1      async         core reset, active low
@@ -82,7 +82,8 @@ order and overlap freely.
 A reset of one domain alone has these effects on the others:
 
 * ``rst_sample_n`` alone aborts a field in collection, which counts in
-  ``ABORTS``. A refinement, a pending result packet and the registers are not
+  ``ABORTS``. A report accepted during it starts a field that is aborted at
+  once. A refinement, a pending result packet and the registers are not
   affected.
 * ``rst_reg_n`` alone drops a register request in flight. Register values,
   fields, refinements and packets are not affected. A dropped write that
@@ -137,6 +138,50 @@ A field in collection is also aborted by ``rst_sample_n``, by a FIFO overflow,
 and when the receive chains drift too far apart (the skew limit is given in
 *Correlator and tap select*). An aborted field writes no more matrices and
 starts no refinement.
+
+4.1 Abort at the end of a field
+-------------------------------
+
+The last matrix of a field is written to the matrix store in one
+``clk_core`` cycle, called W below. Cycles are counted from the cycle in
+which the last of the four FIFOs delivers the field's last word, the word
+that holds sample b(TAPS-1, P-1) + 511 (*Correlator and tap select*,
+sections 3.3 and 9). W is cycle 18 + 4 ``TAPS``, which is 26 for ``TAPS`` = 2.
+The word is delivered about one ``clk_sample`` period and one to three
+``clk_core`` cycles after the ``clk_sample`` edge that takes it, depending on
+the phase of the two clocks.
+
+An abort by ``rst_sample_n`` or by a report is decided in one ``clk_core``
+cycle, called the abort cycle. For ``rst_sample_n`` it is the first cycle in
+which the core domain holds the sample reset, which begins at the third
+``clk_core`` edge after the input falls (section 2). For a report it is the
+second cycle after the one in which ``sync_valid`` is 1, in which the report
+is checked. The table gives the outcome against W.
+
+===============  ======================================  ======================================
+Abort cycle      ``rst_sample_n``                        Report
+===============  ======================================  ======================================
+before W         field aborted, last matrix not written  accepted, field aborted, last matrix
+                                                         not written
+W                field aborted, last matrix written      accepted, field aborted, last matrix
+                                                         written
+after W          not aborted, field completes            refused, field completes
+===============  ======================================  ======================================
+
+A report whose abort cycle comes after W is refused because the completed
+field waits for its refinement (section 4). In every case the field is
+either counted in ``ABORTS`` and gives no result packet, or completes,
+gives its packet and is not counted. Pair P-1 of the matrix store holds
+either its previous matrix or the field's own, as ``HDATA`` shows. A report
+that is accepted starts its own field, which collects as usual.
+
+The abort cycle and the delivery of the last word each pass a two-stage
+synchronizer, so in silicon either can come one cycle later than in the
+count above when its input changes close to a clock edge. The outcome then
+follows the table for the cycles that occur. A ``rst_sample_n`` that falls
+five or more ``clk_core`` cycles before W therefore always leaves the
+previous matrix, and one that falls in W or later always lets the field
+complete.
 
 5 Refinement and results
 ========================
@@ -246,7 +291,8 @@ refinement starts, so a write applies to the next field or refinement.
 
 ``REVISION`` (R in the map) numbers the metal revisions of the layout. It is 0
 up to release 1.2 and in the base layout of release 1.3, and 1 in metal
-revision 1, so ``ID`` reads 0xBF70000T and 0xBF70001T respectively.
+revision 1 and in both derivatives (section 8), so ``ID`` reads 0xBF70000T
+and 0xBF70001T respectively.
 
 The table gives the bits of ``STATUS``. Writing 1 to a sticky bit clears it.
 
@@ -309,46 +355,79 @@ and revision, because metal revision 1 changes none of the logic concerned.
 ====================
 
 The table gives the outcome wherever two requests can meet on one address or
-resource. The rows on ``DONE`` apply from metal revision 1.
+resource. An outcome stated for one ``clk_core`` cycle holds in the logic, but
+a host cannot place a register access on a chosen core cycle, because the
+access crosses two synchronizers (section 6.1). For such a host the order of
+the two requests is free, and only the outcome of each order is fixed. The
+rows on ``DONE`` apply from metal revision 1.
 
-=============================================  ===============================
-Case                                           Outcome
-=============================================  ===============================
-``HDATA`` read while the correlator writes or  The read waits for a free store
-the SVD reads the matrix store                 cycle, at most two cycles
-                                               (section 6.2).
-                                               Against a write of the same
-                                               pair the order is free: the
-                                               old or the new entry is read.
-Counter read in the cycle it increments        The order is free.
-Counter clear in the cycle it increments       The clear wins.
-Sticky bit cleared in the cycle it is set      The set wins.
-Last beat of a packet in the cycle of a write  The set wins and ``DONE``
-of 1 to ``STATUS`` bit 12                      reads 1.
-Last beat of a packet at the ``clk_core``      The reset wins and ``DONE``
-edge at which the core domain's reset first    reads 0. No beat is
-acts                                           transferred later in the reset.
-Last beat of a packet during a reset of the    ``DONE`` is set and the reset
-register or sample domain alone                leaves it set.
-Write to ``STATUS`` dropped by a reset of the  A sticky bit set between the
-register domain alone and taken again          two executions, ``DONE``
-                                               included, is cleared again
-                                               where the write data holds a 1.
-                                               Its event is not seen.
-Counter clear dropped by a reset of the        The counts made between the
-register domain alone and taken again          two executions are lost.
-Register written during a field or refinement  Applies to the next one.
-Report during a field in collection            The field is aborted and the
-                                               new one starts.
-Report while a completed field waits for its   Refused and counted.
-refinement to load its last candidate
-Malformed report during a field in collection  Refused and counted; the
-                                               field goes on.
-Refinement ready while a packet is pending     It runs, and stalls before its
-                                               first vector write until the
-                                               packet's last beat.
-Report during a reset of the core domain       Ignored, not counted.
-=============================================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - ``HDATA`` read while the correlator writes or the SVD reads the matrix
+       store
+     - The read waits for a free store cycle, at most two cycles (section
+       6.2). Against a write of the same pair the order is free: the old or
+       the new entry is read.
+   * - Counter read in the cycle it increments
+     - The read returns the count before the increment, and the increment is
+       kept.
+   * - Counter clear in the cycle it increments
+     - The clear wins and the increment is lost.
+   * - Sticky bit cleared in the cycle it is set
+     - The set wins.
+   * - Last beat of a packet in the cycle of a write of 1 to ``STATUS`` bit
+       12
+     - The set wins and ``DONE`` reads 1.
+   * - Last beat of a packet at the ``clk_core`` edge at which the core
+       domain's reset first acts
+     - The reset wins and ``DONE`` reads 0. No beat is transferred later in
+       the reset.
+   * - Last beat of a packet during a reset of the register or sample domain
+       alone
+     - ``DONE`` is set and the reset leaves it set.
+   * - Write to ``STATUS`` dropped by a reset of the register domain alone
+       and taken again
+     - A sticky bit set between the two executions, ``DONE`` included, is
+       cleared again where the write data holds a 1. Its event is not seen.
+   * - Counter clear dropped by a reset of the register domain alone and
+       taken again
+     - The counts made between the two executions are lost.
+   * - Counter read during a reset of the register domain alone
+     - The read is executed after the reset and returns the count at that
+       time. Events during the reset are counted.
+   * - Register written during a field or refinement
+     - Applies to the next one.
+   * - Write to ``SCALE`` executed in the cycle in which a report is accepted
+     - The field takes the previous value. ``SWEEPS`` and ``SNR`` written in
+       the cycle in which a refinement starts behave alike.
+   * - Report during a field in collection
+     - The field is aborted and the new one starts.
+   * - Report or ``rst_sample_n`` at the last matrix
+       write of the field in collection
+     - Before the write, the field is aborted and the matrix is not
+       written. In the write's cycle, the field is aborted and the matrix
+       is written. After it, the field completes and a report is refused
+       (section 4.1).
+   * - Report while a completed field waits for its refinement to load its
+       last candidate
+     - Refused and counted.
+   * - Malformed report during a field in collection
+     - Refused and counted; the field goes on.
+   * - Refinement ready while a packet is pending
+     - It runs, and stalls before its first vector write until the packet's
+       last beat.
+   * - Report during a reset of the core domain
+     - Ignored, not counted.
+   * - Report during a reset of the sample domain alone
+     - Accepted and counted in ``FIELDS``. The field is aborted at once
+       (``ABORTS``, ``STATUS.ABORTED``).
+   * - ``rst_sample_n`` while no field is in collection
+     - No effect. A refinement that loads or runs and its packet go on, and
+       nothing is counted.
 
 8 Layouts
 =========
@@ -359,6 +438,7 @@ wide-store derivative holds the channel matrices in two 256x256 macros in
 place of eight 256x64 macros, which is not visible at the ports. Its ports
 and registers behave as the compact derivative's, cycle for cycle, and
 ``ID`` reads 0xBF70001T in both. The ``HDATA`` access times of section 6.2
-and the outcomes of section 7 hold unchanged. The layouts are told apart by
-the top cell of their hand-off views (*Integration notes*, sections 11 and
-12).
+and the outcomes of sections 4.1 and 7 hold unchanged. The two derivatives
+are told apart from the block and from each other by the top cell of their
+hand-off views (*Integration notes*, sections 11 and 12), and metal revision
+1 from the base by ``ID`` (section 6.2).
