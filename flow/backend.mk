@@ -286,6 +286,7 @@ $(VIEW_SETUP): $(PLATFORM_DONE) $(PLATFORM_STAMP)
 
 # Size, checksum, the stage that wrote it and the checkout of every file
 $(VIEW_MANIFEST): $(VIEW_FILES) $(VIEW_SETUP) FORCE
+	@test -d $(VIEWS_DIR)/platform || { echo "views: $(VIEWS_DIR)/platform is missing" >&2; exit 1; }
 	@commit=$$(git describe --always --dirty) || exit 1; \
 	{ echo "file,bytes,sha256,stage,commit"; \
 	  for file in $(patsubst $(VIEWS_DIR)/%,%,$(VIEW_FILES)) $$(cd $(VIEWS_DIR) && find platform -type f | sort); do \
@@ -346,4 +347,4 @@ netlist-trace:
 
 .PHONY: clean-backend
 clean-backend:
-	rm -rf $(CTS_DIR) $(GROUTE_DIR) $(DROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR)
+	rm -rf $(CTS_DIR) $(GROUTE_DIR) $(DROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(VIEW_SETUP)
