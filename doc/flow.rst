@@ -474,9 +474,10 @@ new value is written there with the runs that gave it.
    ``place_routed.txt``, ``cts_routed.txt``, ``groute.txt``) and a table of
    mean, standard deviation, minimum, maximum and mean plus three standard
    deviations per estimate to ``miscorrelation.txt``.
-3. Pool the differences of both layouts for each stage, apply the rule of
-   section 6.2, and write the values into the block's margin files with
-   their figures.
+3. Pool the differences of both layouts for each stage and apply the rule
+   of section 6.2 (``scripts/margin_rule.py``, given both layouts'
+   ``slack_correlation`` work folders), and write the values into the
+   block's margin files with their figures.
 4. Rebuild and run ``slack_correlation`` again. It fails if any of the 200
    endpoints lies outside the global-route margin of its global-route
    estimate, or if the placement or clock-tree margin is below the largest
@@ -948,8 +949,13 @@ released results as they are (section 12).
 9. Check the copied margins and layer RC on the new layout with
    ``slack_correlation`` and ``rc_correlation``, and derive them again by
    sections 5.2 and 6.3 where they fail.
-10. After any shared change, rebuild the block and its revisions and run
-    ``make released-digests`` with the block's ``BLOCK``. It must pass.
+10. After any shared change, rebuild the block, its revisions and every
+    level whose results are recorded (``make finish views``, ``make
+    revision revision-views``, ``make BLOCK=bft_c finish views`` and
+    ``make BLOCK=bft_cw finish views``), and run ``make released-digests``
+    with the block's ``BLOCK``. It must pass. With only the block and its
+    revision built, it fails with 6 of 12 equal and the derivatives' files
+    missing.
 
 13.2 Level files
 ----------------

@@ -341,12 +341,21 @@ following table describes each command of release 1.5 in full.
    * - ``make BLOCK=bft_cw check-dropin``, ``make BLOCK=bft_cw
        store-lockstep``, ``make BLOCK=bft_cw store-lockstep-faults``
      - The wide-store derivative's abstract against the compact
-       derivative's; its two-macro store against the eight-bank store on
-       random traffic, and three faulty copies that must fail.
+       derivative's, read from both levels' views, so ``make BLOCK=bft_c
+       views`` and ``make BLOCK=bft_cw views`` must have run; its
+       two-macro store against the eight-bank store on random traffic, and
+       three faulty copies that must fail.
    * - ``make revision-src``, ``make revision``, ``make base-digest``
      - The patched copy of the sources, metal revision 1's layout
        (``build/bft_rev1/bft/final/``), and the check of the rebuilt base
        against its recorded digest.
+   * - ``make released-digests``
+     - Compares the twelve released results in the build folder with their
+       recorded digests and fails on a missing file, so all four layouts
+       and their views must be built first (``make finish views``, ``make
+       revision revision-views``, ``make BLOCK=bft_c finish views`` and
+       ``make BLOCK=bft_cw finish views``, about 20 minutes when run one
+       after another on four threads).
    * - ``make revision-floorplan-picture``
      - Metal revision 1's floorplan picture from an existing final layout
        of the revision, drawn at 1000 px and scaled to 800 px, to
@@ -376,8 +385,10 @@ following table describes each command of release 1.5 in full.
    * - ``tests/formal/run.sh``, ``tests/formal/corr_pairs.sh`` and
        ``tests/formal/*_proof.sh``
      - Model-checking proofs of mutant survivors (needs Yosys,
-       SymbiYosys, ABC and Yices). ``run.sh`` takes about 20 minutes, most
-       of it its undecided miter of 93, and each of the others under five
+       SymbiYosys, ABC and Yices). ``run.sh`` takes about 20 minutes and
+       ends ``run.sh: FAIL``, because its miter of 93 times out.
+       ``m93_proof.sh`` proves mutant 93, and ``run.sh ctrl_pairs m94``
+       passes in under a minute. Each of the others takes under five
        minutes (*Model-checking proofs of mutants*).
 
 The following table gives the folders of the repository.

@@ -514,3 +514,13 @@ last column names one.
      - 0
      - 12,567
      - ``release_1_5.rst``
+   * - 48
+     - ``ff57f40`` to ``9a00442``, 12-26 10:34, clean clone
+     - every command of the README and the flow document but ``make signoff``: the four levels to their views, metal revision 1's views, lockstep, proofs; digests 12 of 12; ``tests/formal/run.sh`` fails on its undecided miter of mutant 93 as documented
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``new_user.rst``
