@@ -282,11 +282,12 @@ README is cited by its section.
      - 26 s
      - 78,362 cells, run into a build folder of its own
      -
-   * - ``make eqcheck-synth``, ``make eqcheck-place``
+   * - the two equivalence targets as *Tools*, section 4, named them
      - *Tools*, section 4, at ``ff57f40``
      - 0 s
      - ``No rule to make target``
-     - stale names, already corrected at ``9a00442``
+     - stale names, corrected to ``equiv-synth`` and ``equiv-place`` at
+       ``9a00442``
 
 3 Failures and fixes
 ====================
