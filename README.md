@@ -92,9 +92,8 @@ and the twelve released results equal to their digests
 These points stay open or are estimates, and none fails a check:
 
 * Mutants 93 and 94 survive the control draw (18 of 20) because the sign-off reads no proof, and both are proved equivalent ([verification](runs/verification.rst), sections 4 and 8.4).
-* The seeded mutant draws left 22 survivors, of which the further testbenches catch ten and ten are proved, and seed 1's control draw stays at 13 of 20 against 14 ([verification](runs/verification.rst), section 9).
-* Tap select's mutant 109 is not equivalent, but differs only in a cycle that the specification leaves open ([verification](runs/verification.rst), section 9).
-* The apply unit's positive saturation is reached by no input, and that bound has no proof ([verification](runs/verification.rst), section 9).
+* The seeded mutant draws left 22 survivors to the released testbench. The further testbenches catch eleven, tap select's mutant 109 among them since the interface fixes the outcome of an abort against a field's last matrix write, and ten are proved equivalent ([verification](runs/verification.rst), sections 9.2 and 9.6).
+* The apply unit's positive saturation (mutant 20 of seed 2) is bounded out of reach on the arithmetic by a solver and exhaustive checks, under three stated input assumptions and without a whole-block miter ([verification](runs/verification.rst), section 9.7).
 * The `HDATA` acknowledge's worst case of 6 core cycles is not reached by the design ([verification](runs/verification.rst), section 8.3).
 * The clock gates' lead model is a mean fit, not a bound ([correlation](runs/correlation.rst), sections 12.5 and 13.5).
 * The placer trades units between the derivatives' planned regions ([wide store](runs/wide_store.rst), section 5).
@@ -123,7 +122,7 @@ the [release record](runs/release_1_5.rst) describes each command in full.
 | `make own-checks`, `make check-pin-edges`, `make check-flow-generic` | The project's own checks |
 | `make compare-views`, `make clock-latency`, `make hold-paths`, `make setup-paths`, `make netlist-trace`, `make floorplan-picture`, `make gate-lead`, `make scan-enable-difference` | Analyses of a built layout |
 | `make lockstep` | The testbench on the current RTL beside the release 1.0 RTL |
-| `tests/formal/run.sh`, `tests/formal/corr_pairs.sh`, `tests/formal/*_proof.sh` | Proofs of mutant survivors ([README](tests/formal/README.rst)) |
+| `tests/formal/run.sh`, `tests/formal/corr_pairs.sh`, `tests/formal/*_proof.sh` | Proofs of mutant survivors ([README](tests/formal/README.rst)); `run.sh` ends in FAIL, because its whole-correlator miter of mutant 93 is undecided at its time-out, and `m93_proof.sh` proves that mutant |
 
 ## Repository
 
