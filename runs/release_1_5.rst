@@ -439,3 +439,53 @@ The following table gives the folders of the repository.
      - Everything that names the team's tools
    * - ``runs/``
      - Table of runs and the records of the runs that decided something
+
+9 Documents' revision
+=====================
+
+The documents' revision of release 1.5 changes no RTL, constraint, layout
+script, level setting or released result, and makes no release run. It
+adds one testbench and one proof, and brings the documents up to the
+released layouts.
+
+* The README is cut to the block, metal revision 1's picture and targets,
+  one paragraph a derivative and the open points. What left it stands in
+  the integration notes (sections 10.4, 10.5, 11.8 and 12.6) and in
+  sections 7 and 8 above.
+* *Beamforming training solver interface*, section 4.1, fixes the outcome
+  of an abort against a field's last matrix write, and section 7 gives
+  every meeting of two requests its outcome. The orders testbench
+  (``tests/extra_bench/bft_orders_tb.sv``) checks the rows that no test
+  checked, and catches tap select's mutant 109 (*Last mutants and
+  drop-count proof*, section 9.6).
+* The apply unit's positive saturation is bounded out of reach by
+  ``tests/formal/apply_sat_proof.sh`` (the same record, section 9.7).
+* The specification, the interface, the integration notes, the flow
+  document and the tools' notes were read through for figures of earlier
+  releases given as current, figures without their run, names that no
+  longer exist and tables that split rows, and each was fixed.
+* Every command of the README and the flow document but ``make signoff``
+  was run from a clean clone (*Commands of the README and the flow*).
+
+The function checks of the four levels were run with the orders testbench
+by ``signoff run signoff/<level>.toml --only function``, each with its own
+output folder, from a checkout of ``ca564d1`` whose build folder was that
+of this release run, 12-26 11:32 to 12:31. The following table gives their
+results. The recorded figures (refinement cycles and sample overflows)
+equal ``runs/signoff.csv``, so nothing was recorded again.
+
+=========  ======  =====  ==========  ===========  ============  =========  ==========
+Level      Design  Bench  Lines (%)   Branches     Mutants,      Control    Gatesim
+                                      (%)          all           mutants
+=========  ======  =====  ==========  ===========  ============  =========  ==========
+bft        14/14   17/17  99.86       99.49        29 of 30      18 of 20   24 of 24
+bft_rev1   14/14   17/17  99.86       99.49        30 of 30      18 of 20   24 of 24
+bft_c      14/14   17/17  99.86       99.49        30 of 30      18 of 20   24 of 24
+bft_cw     14/14   17/17  99.86       99.49        30 of 30      18 of 20   24 of 24
+=========  ======  =====  ==========  ===========  ============  =========  ==========
+
+The base took 4,743 refinement cycles and the other three levels 4,742,
+with no sample overflow. The default mutant draws are the released
+ones and leave the known survivors (*Last mutants and drop-count proof*,
+sections 4 and 8). Coverage is that of all benches together, as before the
+orders testbench.

@@ -524,3 +524,13 @@ last column names one.
      -
      -
      - ``new_user.rst``
+   * - 49
+     - ``ca564d1`` on run 47's build, 12-26 11:32
+     - function checks of the four levels with the orders testbench (``--only function``): design, bench, coverage, gatesim and mutants pass on each; recorded figures unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_5.rst``
