@@ -44,7 +44,7 @@ The full table is in section 10.4 of the integration notes.
 | Power at the workload at most 45 mW (TT) | 40.65 mW | yes |
 | Static IR drop at most 2% per rail | 0.645% `VDD`, 0.488% `VSS` | yes |
 | SLVT at most 35% of cells | 4.10% | yes |
-| Notched outline, at most 42,702 um2 | 225.936 x 189.000 um, 52.81% starting utilization | yes |
+| Notched outline, at most 42,702 um2 | 225.936 x 189.000 um; netlist and spares fill 52.81% of the core after the spare stage | yes |
 | Spares, every register within 30 um of a group | 92 groups, 127.4 um2, 27.2 um; 1,082 of 1,104 free | yes |
 | Metal revision 1 on the metal layers alone | no cell added, removed, resized or moved; 61 nets routed again (bound 65) | yes |
 | Routing on M1 to M7, DRC, LVS | 0 of 83,621 nets open, 0 violations; drc 3 of 3, lvs 7 of 7 | yes |
