@@ -17,7 +17,7 @@ derivative, with metal revision 1's function in a die of 20% less area, and
 `bft_cw` is the wide-store derivative, `bft_c` with its matrix store on two
 256x256 macros in the same outline and with the same pins.
 
-Documents' revision of release 1.5: commit `REVISION_COMMIT`
+Documents' revision of release 1.5: commit `9dd2e52` (the release's layouts and results are those of `4db8b82`)
 
 ![Metal revision 1, final layout](doc/layout_rev1.png)
 
