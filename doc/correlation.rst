@@ -100,7 +100,9 @@ delivers in a cycle after ``field_start``. A word delivered in the cycle of
 
 The receive front end must hold all four rx valids at 0 from at least 20 ns
 before until at least 5 ns after the ``clk_core`` edge that samples the
-report. The FIFOs are then empty at the report. A word written after that
+report, and ``clk_core`` must have run without a stop for at least 150 cycles
+before that edge, because a FIFO can hold 64 words when the clock restarts.
+The FIFOs are then empty at the report. A word written after that
 edge leaves its FIFO no earlier than seven core cycles after it, so the
 control unit must assert ``field_start`` within four core cycles of the edge.
 
@@ -428,8 +430,10 @@ as follows:
 * Skewed valids with a difference of at most L - 4 samples between the rx
   valid streams, the 4 allowing for the FIFO crossing, must give the model's
   matrices and no abort.
-* A chain stopped at least one subfield before the others stop must give the
-  model's matrices up to the stop and one ``field_abort``.
+* A chain that stops while another finishes two more subfields than it
+  (subfield P counted) must give the model's matrices up to the stop and one
+  ``field_abort``. With one more subfield, the field stays in collection until
+  the next report.
 * Skews between L - 4 and 516 samples may or may not abort, depending on the
   clock phases, and should only be checked for the matrices delivered before
   any abort.

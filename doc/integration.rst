@@ -261,22 +261,30 @@ Reset             Minimum  Clears
 ================  =======  ============================================================
 ``rst_core_n``    20 ns    the whole core domain, the register values, the FIFO write
                            sides and both halves of the register handshake
-``rst_sample_n``  10 ns    the four FIFOs, both sides
+``rst_sample_n``  20 ns    the four FIFOs, both sides
 ``rst_reg_n``     20 ns    both halves of the register handshake
 ================  =======  ============================================================
 
 A domain enters reset on the third rising edge of its clock after the input
 falls and leaves it on the third after the input rises, one edge later when
 the input changes close to an edge. The resets may be asserted and released
-in any order and may overlap. Each minimum is four cycles of the slowest
-clock that the reset clears, so those clocks must run while it is asserted.
+in any order and may overlap. The clocks that a reset clears must run while
+it is asserted. The minimum of ``rst_reg_n`` is four ``clk_reg`` cycles. The
+minimum of ``rst_core_n`` and ``rst_sample_n`` lets the FIFO read sides see
+their write sides' cleared pointers and drop counts before they leave reset:
+the write side clears at most 11.4 ns after the input falls, and the cleared
+values take up to four ``clk_core`` cycles to reach the read side, which
+leaves reset two cycles after the input rises at the earliest. That needs
+13.7 ns at 850 MHz, and the minimum is 20 ns.
 
 4 Front-end rules
 =================
 
 The front end must keep all four rx valids low from 20 ns before until 5 ns
 after the core clock edge that samples a synchronizer report, and it must
-send the first training subfield of each chain after that window. A field
+send the first training subfield of each chain after that window. The core
+clock must have run without a stop for at least 150 cycles before that edge,
+because a FIFO can hold 64 words when the clock restarts. A field
 whose chains drift apart by more than the stated skew limit is aborted.
 
 5 Power

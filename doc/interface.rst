@@ -62,22 +62,36 @@ edges pass a two-stage synchronizer in every clock domain that it clears,
 followed by one register. A domain therefore enters reset on the third rising
 edge of its clock after the input falls, and leaves it on the third rising
 edge after the input rises (one edge later when the input changes close to an
-edge). The table gives what each reset clears and its minimum length.
+edge). The domain's registers are first cleared at the fourth edge after the
+input falls. A result beat that the host takes at that edge is still
+transferred, and a ``reg_ack`` that it sees there completes the access. A
+report or sample word at the third edge after the input rises is still
+ignored, and the first one taken is at the fourth.
+
+The table gives what each reset clears and its minimum length.
 
 ================  =====================================================  =========
 Reset             Clears                                                 Minimum
 ================  =====================================================  =========
 ``rst_core_n``    the whole core domain, the register values, the FIFO   20 ns
                   write sides, both halves of the register handshake
-``rst_sample_n``  the four FIFOs (both sides); aborts a field in         10 ns
+``rst_sample_n``  the four FIFOs (both sides); aborts a field in         20 ns
                   collection
 ``rst_reg_n``     both halves of the register handshake                  20 ns
 ================  =====================================================  =========
 
-The minimum is four cycles of the slowest clock that the reset clears, so
-every domain concerned is in reset at the same time and the FIFO pointers and
-the handshake halves are cleared together. The resets may be asserted in any
-order and overlap freely.
+The minimum of ``rst_reg_n`` is four ``clk_reg`` cycles, so both halves of
+the handshake are in reset at the same time. ``rst_core_n`` and
+``rst_sample_n`` clear the FIFO write sides, and each read side must see its
+write side cleared before it leaves reset. A write side clears its pointer and
+drop count at the fourth ``clk_sample`` edge after the input falls, at most
+11.4 ns later when its synchronizer resolves late. The cleared values then
+pass two synchronizer stages and one register of the core domain, which takes
+up to four ``clk_core`` cycles, and the read side leaves reset at the third
+``clk_core`` edge after the input rises, two cycles after it at the earliest.
+The input must therefore stay low for 11.4 ns plus two ``clk_core`` cycles,
+13.7 ns at 850 MHz and 13.4 ns at 1 GHz, and the minimum of 20 ns covers
+this. The resets may be asserted in any order and overlap freely.
 
 A reset of one domain alone has these effects on the others:
 
@@ -92,8 +106,9 @@ A reset of one domain alone has these effects on the others:
   domains. Sample words arriving while it is active are dropped.
 
 No port accepts a transfer while the logic behind it is in reset. Sample words
-are dropped, a report is ignored and not counted, ``res_valid`` and
-``reg_ack`` are held low, and a register request waits.
+are dropped without being counted in ``OVERFLOWS``, a report is ignored and
+not counted, ``res_valid`` and ``reg_ack`` are held low, and a register
+request waits.
 
 3 Sample streams
 ================
@@ -110,8 +125,12 @@ full is dropped and counted in ``OVERFLOWS``. The count is exact for up to
 
 Words arriving outside a field are read and discarded. The four rx valids must
 all be 0 from 20 ns before until 5 ns after the ``clk_core`` edge that samples
-a report, so that the FIFOs are empty when a field starts. Each chain counts
-its own samples from the first sample of its first word after the report.
+a report, and ``clk_core`` must have run without a stop for at least 150
+cycles before that edge, so that the FIFOs are empty when a field starts. A
+FIFO can hold 64 words when the core clock restarts, and 150 cycles empty a
+full FIFO that still receives words at the sample rate until the 20 ns
+window, at either speed grade. Each chain counts its own samples from the
+first sample of its first word after the report.
 
 4 Synchronizer report
 =====================
@@ -217,7 +236,7 @@ Beat   Bits            Contents
 0      7:0             pair index of the winner
 0      12:8            candidate count, 1 to 16
 0      19:16           winner's candidate rank, 0 to 15
-0      31:20           0
+0      15:13, 31:20    0
 0      63:32           winner's capacity score
 1      31:0, 63:32     singular values of columns 0 and 1
 2      31:0, 63:32     singular values of columns 2 and 3
@@ -241,7 +260,16 @@ The register port uses a four-phase handshake on ``clk_reg``. The host raises
 them until ``reg_ack`` is 1. The block executes the access in the core domain
 and raises ``reg_ack``, with the read data on ``reg_rdata``. The host then
 lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may start
-once ``reg_ack`` is 0. An access takes about ten ``clk_reg`` cycles.
+once ``reg_ack`` is 0.
+
+While both domains run, the host sees ``reg_ack`` at 1 at the fourth
+``clk_reg`` edge after the edge that first samples ``reg_req`` at 1, for every
+register but ``HDATA``. Each of the two synchronizers on the way can resolve
+one edge late, so the bound is the sixth edge. When ``reg_req`` rises again
+in the cycle in which ``reg_ack`` falls, the block first lowers its previous
+acknowledge level through two more synchronizers, and ``reg_ack`` is seen at
+the fifth edge, or the ninth at the latest. Section 6.2 gives the time that
+an ``HDATA`` read adds.
 
 A request is taken when ``reg_req`` is 1, ``reg_ack`` is 0 and both the
 register and the core domains are out of reset. A request in flight when
@@ -261,7 +289,8 @@ ignored.
 6.2 Register map
 ----------------
 
-The table lists the registers. RW registers read back what was written.
+The table lists the registers. RW registers read back the bits that they
+hold. Every bit that the map does not list reads 0.
 Counter registers saturate at their largest value, and a write of any value
 clears them.
 
@@ -277,8 +306,8 @@ Address  Name         Access  Reset         Contents
 0x014    FIELDS       RO/WC   0             bits 15:0 accepted reports
 0x018    REFUSED      RO/WC   0             bits 15:0 refused reports
 0x01C    ABORTS       RO/WC   0             bits 15:0 aborted fields
-0x020    OVERFLOWS    RO/WC   0             bits 8c+7:8c dropped words of
-                                            chain c
+0x020    OVERFLOWS    RO/WC   0             bits 8c+7:8c words of chain c
+                                            dropped at a full FIFO
 0x030    HADDR        RW      0             bits 7:0 pair, bits 11:8 entry
 0x034    HDATA        RO                    matrix store entry at ``HADDR``
 =======  ===========  ======  ============  ===================================

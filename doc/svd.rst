@@ -251,7 +251,8 @@ and every part a of column j becomes::
 
 which is the apply arithmetic of section 4.5 with u = w and s_i = s_q = 0.
 The shift cannot overflow, since every part of column j is below 2^(e+1). When
-alpha_j is below 64, so that sigma_j is below 8, column j of U is zero.
+alpha_j is below 64 (sigma_j below 8), column j of U is set to zero in place of
+that result.
 
 8 Capacity and winner
 =====================
