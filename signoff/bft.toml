@@ -99,6 +99,8 @@ top      = "bft_front_tb"
 files    = ["tests/extra_bench/bft_front_tb.sv"]
 plusargs = ["+test=registers", "+test=sample_reset", "+test=capacity", "+test=abort_window"]
 
+# The frozen base leaves a field started in the sample reset's hold in
+# collection, which metal revision 1 mends, so reset_hold is not run here.
 [[extra_bench]]
 top      = "bft_orders_tb"
 files    = ["tests/extra_bench/bft_orders_tb.sv"]

@@ -102,4 +102,4 @@ plusargs = ["+test=registers", "+test=sample_reset", "+test=capacity", "+test=ab
 [[extra_bench]]
 top      = "bft_orders_tb"
 files    = ["tests/extra_bench/bft_orders_tb.sv"]
-plusargs = ["+test=end_report", "+test=end_reset", "+test=same_cycle"]
+plusargs = ["+test=end_report", "+test=end_reset", "+test=same_cycle", "+test=reset_hold"]

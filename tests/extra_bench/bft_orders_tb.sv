@@ -158,6 +158,11 @@ module bft_orders_tb;
     forever #(SAMPLE_PERIOD / 2.0) clk_sample = ~clk_sample;
   end
 
+  realtime sample_edge;
+
+  always @(posedge clk_sample)
+    sample_edge = $realtime;
+
   initial begin
     clk_reg = 1'b0;
     #1.731;
@@ -835,6 +840,266 @@ module bft_orders_tb;
   endtask
 
   // =========================================================================
+  // Run: reports across the end of a sample reset's hold
+  // =========================================================================
+
+  localparam int  HOLD_SETTINGS   = 3;
+  localparam real HOLD_LOW   [HOLD_SETTINGS] = '{20.0, 20.0, 47.0};
+  localparam real HOLD_PHASE [HOLD_SETTINGS] = '{0.5, 0.3, 0.7};
+  localparam int  HOLD_FIRST_EDGE = -3;
+  localparam int  HOLD_LAST_EDGE  = 8;
+  localparam int  HOLD_END_EDGE   = 3;
+  localparam real CORE_GAP        = 0.2;
+  localparam real SAMPLE_GAP      = 0.4;
+  localparam real REPORT_TO_WORDS = 5.0;
+  localparam real RESET_TO_WORDS  = 12.0;
+
+  logic [31:0] hold_entries [PROBES];
+  real         hold_step;
+  int          hold_failed;
+  string       hold_misses;
+
+  // Distance from a time to the nearest edge of a clock, given one edge
+  function automatic real edge_gap(input realtime at, input realtime origin, input real period);
+    real offset;
+    offset = at - origin;
+    offset = offset - period * $floor(offset / period);
+    return (offset < period - offset) ? offset : period - offset;
+  endfunction
+
+  function automatic bit model_matrix(input logic [31:0] entries [PROBES]);
+    model_matrix = 1'b1;
+    for (int p = 0; p < PROBES; p++)
+      model_matrix &= entries[p] === mat_mem[PROBE_ENTRY[p]];
+  endfunction
+
+  // Pair 0 gets a random matrix from a field of two pairs, which the sample
+  // reset then aborts.
+  task automatic hold_refresh();
+    logic [31:0] status;
+    random_pair0();
+    repeat (200) @(posedge clk_core);
+    @(posedge clk_core);
+    #(0.5 * core_period);
+    rst_sample_n = 1'b0;
+    #(HOLD_LOW[0]);
+    rst_sample_n = 1'b1;
+    settle();
+    read_probes(hold_entries);
+    reg_read(ADDR_STATUS, status);
+    check(status[FIELD_ACTIVE] === 1'b0 && !model_matrix(hold_entries),
+          $sformatf("sample reset hold: setup left STATUS 0x%08h, pair 0 %s the case's matrix", status,
+                    model_matrix(hold_entries) ? "holds" : "does not hold"));
+  endtask
+
+  // One report, sampled at the given clk_core edge counted from the first
+  // edge after rst_sample_n rises (1). Returns whether pair 0 must be
+  // written again before the next trial.
+  task automatic hold_trial(input int setting, input int edge_number, inout real phase, output bit refresh);
+    logic [31:0] entries [PROBES];
+    logic [31:0] fields;
+    logic [31:0] aborts;
+    logic [31:0] refused;
+    logic [31:0] status;
+    realtime     core_origin;
+    realtime     sample_origin;
+    realtime     fall_time;
+    realtime     rise_time;
+    realtime     report_edge;
+    realtime     check_edge;
+    realtime     hold_end;
+    realtime     words_from;
+    realtime     first_word;
+    real         fall_at;
+    real         rise_at;
+    real         core_margin;
+    real         sample_margin;
+    real         rise_phase;
+    int          fall_index;
+    int          rise_index;
+    int          packet_count;
+    int          errors_before;
+    bit          packet_ok;
+    bit          planned_in_hold;
+    bit          in_hold;
+    bit          reported;
+    bit          risen;
+    bit          same;
+    bit          model;
+    string       what;
+
+    what = $sformatf("sample reset hold, setting %0d, edge %0d", setting, edge_number);
+    errors_before = errors;
+    reg_write(ADDR_FIELDS, 0);
+    reg_write(ADDR_ABORTS, 0);
+    reg_write(ADDR_REFUSED, 0);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    packets = 0;
+
+    // fall and rise at the setting's phase in a core cycle, clear of clk_sample
+    align(1'b1, phase, what);
+    core_origin   = core_edge;
+    sample_origin = sample_edge;
+    fall_index = 2;
+    while (edge_gap(core_origin + (fall_index + HOLD_PHASE[setting]) * hold_step, sample_origin,
+                    SAMPLE_PERIOD) < SAMPLE_GAP)
+      fall_index++;
+    rise_index = fall_index + int'($ceil(HOLD_LOW[setting] / hold_step));
+    while (edge_gap(core_origin + (rise_index + HOLD_PHASE[setting]) * hold_step, sample_origin,
+                    SAMPLE_PERIOD) < SAMPLE_GAP)
+      rise_index++;
+    fall_at = core_origin + (fall_index + HOLD_PHASE[setting]) * hold_step;
+    rise_at = core_origin + (rise_index + HOLD_PHASE[setting]) * hold_step;
+
+    // The check cycle begins at the core edge after the sampling edge, and
+    // the hold ends at the third core edge after the rise (Beamforming
+    // training solver interface, sections 2 and 4.1).
+    planned_in_hold = edge_number + 1 < HOLD_END_EDGE;
+    reported = 1'b0;
+    risen    = 1'b0;
+    fork
+      begin
+        #(fall_at - $realtime);
+        rst_sample_n = 1'b0;
+        fall_time   = $realtime;
+        core_margin = edge_gap(fall_time, core_edge, hold_step);
+        sample_margin = edge_gap(fall_time, sample_edge, SAMPLE_PERIOD);
+        #(rise_at - $realtime);
+        rst_sample_n = 1'b1;
+        rise_time  = $realtime;
+        rise_phase = rise_time - core_edge;
+        risen      = 1'b1;
+        if (edge_gap(rise_time, core_edge, hold_step) < core_margin)
+          core_margin = edge_gap(rise_time, core_edge, hold_step);
+        if (edge_gap(rise_time, sample_edge, SAMPLE_PERIOD) < sample_margin)
+          sample_margin = edge_gap(rise_time, sample_edge, SAMPLE_PERIOD);
+        repeat (HOLD_END_EDGE) @(posedge clk_core);
+        hold_end = $realtime;
+      end
+      begin
+        repeat (rise_index + edge_number - 1) @(posedge clk_core);
+        #(CORE_INPUT);
+        check($realtime - CORE_INPUT + hold_step >= last_word_time + QUIET_NS,
+              $sformatf("%s: report within %0.1f ns of the last word", what, QUIET_NS));
+        report_now(case_delay, 1);
+        report_edge = core_edge;
+        reported    = 1'b1;
+        @(posedge clk_core);
+        check_edge = $realtime;
+      end
+      begin
+        realtime unused;
+        real     after_edge;
+        real     word_at;
+        wait (reported && (planned_in_hold || risen));
+        words_from = report_edge + REPORT_TO_WORDS;
+        if (!planned_in_hold && words_from < rise_time + RESET_TO_WORDS)
+          words_from = rise_time + RESET_TO_WORDS;
+
+        // first valids at that time, moved clear of clk_sample edges
+        after_edge = words_from - sample_edge;
+        after_edge = after_edge - SAMPLE_PERIOD * $floor(after_edge / SAMPLE_PERIOD);
+        word_at = words_from;
+        if (after_edge < SAMPLE_INPUT)
+          word_at = words_from + SAMPLE_INPUT - after_edge;
+        else if (SAMPLE_PERIOD - after_edge < SAMPLE_INPUT)
+          word_at = words_from + SAMPLE_PERIOD - after_edge + SAMPLE_INPUT;
+        #(word_at - SAMPLE_INPUT - $realtime);
+        first_word = $realtime + SAMPLE_INPUT;
+        send_words(1'b0, unused);
+      end
+    join
+    if (edge_number == HOLD_FIRST_EDGE)
+      $display("[%0t] hold %0d: rst_sample_n low %0.3f ns, rise %0.3f ns after clk_core and %0.3f ns after clk_sample",
+               $time, setting, rise_time - fall_time, rise_phase,
+               rise_time - sample_origin - SAMPLE_PERIOD * $floor((rise_time - sample_origin) / SAMPLE_PERIOD));
+
+    // the placement the trial relies on
+    in_hold = check_edge < hold_end;
+    check(core_margin >= CORE_GAP && sample_margin >= SAMPLE_GAP,
+          $sformatf("%s: a reset edge lies %0.3f ns from clk_core and %0.3f ns from clk_sample", what,
+                    core_margin, sample_margin));
+    check(rise_time - fall_time >= HOLD_LOW[setting] - 0.0005,
+          $sformatf("%s: rst_sample_n low for %0.3f ns", what, rise_time - fall_time));
+    check(in_hold == planned_in_hold,
+          $sformatf("%s: check cycle at %0.3f ns, hold ends at %0.3f ns, expected %s the hold", what,
+                    check_edge, hold_end, planned_in_hold ? "inside" : "after"));
+    check(first_word >= report_edge + REPORT_TO_WORDS - 0.0005
+          && (in_hold || first_word >= rise_time + RESET_TO_WORDS - 0.0005),
+          $sformatf("%s: first word at %0.3f ns, report at %0.3f ns, rise at %0.3f ns", what, first_word,
+                    report_edge, rise_time));
+
+    wait_packet(packet_count, packet_ok);
+    settle();
+    read_probes(entries);
+    reg_read(ADDR_FIELDS, fields);
+    reg_read(ADDR_ABORTS, aborts);
+    reg_read(ADDR_REFUSED, refused);
+    reg_read(ADDR_STATUS, status);
+    same  = 1'b1;
+    for (int p = 0; p < PROBES; p++)
+      same &= entries[p] === hold_entries[p];
+    model = model_matrix(entries);
+
+    // outcome against the check cycle
+    check_value(fields, 1, {what, ": FIELDS"});
+    check_value(refused, 0, {what, ": REFUSED"});
+    check(status[FIELD_ACTIVE] === 1'b0, $sformatf("%s: field still in collection, STATUS 0x%08h", what, status));
+    if (in_hold) begin
+      check_value(aborts, 1, {what, ": ABORTS"});
+      check(status[ABORTED] === 1'b1, $sformatf("%s: STATUS 0x%08h without ABORTED", what, status));
+      check(packet_count == 0, $sformatf("%s: %0d packets from an aborted field", what, packet_count));
+      check(same, $sformatf("%s: pair 0 changed by an aborted field", what));
+    end else begin
+      check_value(aborts, 0, {what, ": ABORTS"});
+      check(status[ABORTED] === 1'b0, $sformatf("%s: STATUS 0x%08h with ABORTED", what, status));
+      check(packet_count == 1 && packet_ok,
+            $sformatf("%s: %0d packets, %s the case's packet", what, packet_count, packet_ok ? "matching" : "not matching"));
+      check(model, $sformatf("%s: pair 0 does not hold the case's matrix", what));
+    end
+
+    $display("[%0t] hold %0d edge %2d: report %7.3f ns after the rise, check cycle %s, FIELDS +%0d, ABORTS +%0d, REFUSED +%0d, %0d packets%s, pair 0 %s, STATUS 0x%08h, %s",
+             $time, setting, edge_number, report_edge - rise_time, in_hold ? "inside the hold" : "after the hold ",
+             fields, aborts, refused, packet_count, (packet_count > 0) ? (packet_ok ? " (case)" : " (wrong)") : "",
+             same ? "unchanged" : model ? "case matrix" : "other", status, (errors == errors_before) ? "pass" : "FAIL");
+    if (errors != errors_before) begin
+      hold_failed++;
+      hold_misses = {hold_misses, $sformatf(" %0d/%0d", setting, edge_number)};
+    end
+    refresh = !same || status[FIELD_ACTIVE] !== 1'b0;
+  endtask
+
+  task automatic run_reset_hold();
+    realtime first_edge;
+    bit      refresh;
+    int      trials;
+    load_case();
+    @(posedge clk_core);
+    #0.001;
+    first_edge = core_edge;
+    repeat (100) @(posedge clk_core);
+    #0.001;
+    hold_step = (core_edge - first_edge) / 100.0;
+
+    hold_failed = 0;
+    hold_misses = "";
+    trials      = 0;
+    refresh     = 1'b1;
+    for (int s = 0; s < HOLD_SETTINGS; s++) begin
+      real phase;
+      phase = -1.0;
+      for (int n = HOLD_FIRST_EDGE; n <= HOLD_LAST_EDGE; n++) begin
+        if (refresh)
+          hold_refresh();
+        hold_trial(s, n, phase, refresh);
+        trials++;
+      end
+    end
+    $display("[%0t] done sample reset hold: %0d of %0d trials failed%s%s", $time, hold_failed, trials,
+             (hold_failed > 0) ? ", setting/edge" : "", hold_misses);
+  endtask
+
+  // =========================================================================
   // Main
   // =========================================================================
 
@@ -855,6 +1120,7 @@ module bft_orders_tb;
     beat_count = 0;
     monitor_on = 1'b0;
     last_word_time = 0;
+    sample_edge = 0;
     rst_core_n = 1'b1;
     rst_sample_n = 1'b1;
     rst_reg_n = 1'b1;
@@ -887,6 +1153,7 @@ module bft_orders_tb;
       "end_report": run_end_report();
       "end_reset":  run_end_reset();
       "same_cycle": run_same_cycle();
+      "reset_hold": run_reset_hold();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
