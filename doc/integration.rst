@@ -284,7 +284,9 @@ The front end must keep all four rx valids low from 20 ns before until 5 ns
 after the core clock edge that samples a synchronizer report, and it must
 send the first training subfield of each chain after that window. The core
 clock must have run without a stop for at least 150 cycles before that edge,
-because a FIFO can hold 64 words when the clock restarts. A field
+because a FIFO can hold 64 words when the clock restarts, and the first word
+of a field must come at least 12 ns after ``rst_sample_n`` or ``rst_core_n``
+rises, because no word is taken before then. A field
 whose chains drift apart by more than the stated skew limit is aborted.
 
 5 Power

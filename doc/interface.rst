@@ -96,8 +96,8 @@ this. The resets may be asserted in any order and overlap freely.
 A reset of one domain alone has these effects on the others:
 
 * ``rst_sample_n`` alone aborts a field in collection, which counts in
-  ``ABORTS``. A report accepted during it starts a field that is aborted at
-  once. A refinement, a pending result packet and the registers are not
+  ``ABORTS``. A report checked while the core domain is in the sample reset
+  is accepted and starts a field that is aborted at once. A refinement, a pending result packet and the registers are not
   affected.
 * ``rst_reg_n`` alone drops a register request in flight. Register values,
   fields, refinements and packets are not affected. A dropped write that
@@ -131,6 +131,11 @@ FIFO can hold 64 words when the core clock restarts, and 150 cycles empty a
 full FIFO that still receives words at the sample rate until the 20 ns
 window, at either speed grade. Each chain counts its own samples from the
 first sample of its first word after the report.
+
+A write side takes its first word at the fourth ``clk_sample`` edge after
+``rst_sample_n`` or ``rst_core_n`` rises, or at the fifth when its
+synchronizer resolves late, up to 11.4 ns after the rise. The first word of a
+field must therefore come at least 12 ns after either input rises.
 
 4 Synchronizer report
 =====================
@@ -471,3 +476,10 @@ and the outcomes of sections 4.1 and 7 hold unchanged. The two derivatives
 are told apart from the block and from each other by the top cell of their
 hand-off views (*Integration notes*, sections 11 and 12), and metal revision
 1 from the base by ``ID`` (section 6.2).
+
+The base layout (``bft``) differs from the other three in two points. Its
+``STATUS.DONE`` reads 0 (section 6.2), and a report checked in one of the
+last two core cycles of the sample reset's hold in the core domain starts a
+field that is not aborted. That field collects from the words taken after
+the reset, so it can miss its first word and give a wrong packet, or stay in
+collection until the next report.

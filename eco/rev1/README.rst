@@ -9,12 +9,14 @@ bft metal revision 1
 1 Design
 ========
 
-Metal revision 1 is the base layout of release 1.3 with one functional change,
-made on the metal layers alone by reconnecting spare cells of the base. It
-adds ``STATUS`` bit 12, ``DONE``, which is set when the last beat of a result
-packet is transferred and cleared by a write of 1, and sets ``ID`` bits 7:4,
-``REVISION``, to 1, so ``ID`` reads 0xBF70001T. The registers are specified in
-*Beamforming training solver interface*, sections 6.2 and 7.
+Metal revision 1 is the base layout of release 1.3 with two functional
+changes, made on the metal layers alone by reconnecting spare cells of the
+base. It adds ``STATUS`` bit 12, ``DONE``, which is set when the last beat of
+a result packet is transferred and cleared by a write of 1, and sets ``ID``
+bits 7:4, ``REVISION``, to 1, so ``ID`` reads 0xBF70001T. It also aborts a
+field whose report was checked while the core domain held the sample reset,
+which the base leaves in collection. The registers and the reset are
+specified in *Beamforming training solver interface*, sections 2, 6.2 and 7.
 
 2 Patches
 =========
@@ -34,6 +36,8 @@ Patch               Contents
                     ``DONE``, and ``check_model.py`` checks them
 ``30_tb.patch``     the testbench's expected ``ID`` and ``DONE`` values and
                     its cases for them
+``40_rtl.patch``    ``bft_corr.sv`` registers the sample reset and aborts a
+                    field whose ``field_start`` follows a check cycle in it
 ==================  ==========================================================
 
 3 Applying the series
