@@ -37,14 +37,15 @@ signoff run signoff/$block.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function > "$logs/function.log" 2>&1 &
 function_pid=$!
 
-# Function of each metal revision, on its patched copy of the sources
+# Function and coverage of each metal revision, on its patched copy of the
+# sources, which runs the further testbenches listed for it
 revision_pids=""
 for config in signoff/${block}_rev*.toml; do
     [ -e "$config" ] || continue
     case $config in *.limits.toml) continue ;; esac
     name=$(basename "$config" .toml)
     (make revision-src REVISION=${name#${block}_} && \
-     signoff run "$config" --only lock,design,bench --out build/signoff/ci-$name) > "$logs/$name.log" 2>&1 &
+     signoff run "$config" --only lock,design,bench,coverage --out build/signoff/ci-$name) > "$logs/$name.log" 2>&1 &
     revision_pids="$revision_pids $name:$!"
 done
 

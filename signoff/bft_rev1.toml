@@ -35,12 +35,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The patch changes the pins of 59 nets (the revision stage's net list).
+# The patch changes the pins of 147 nets (the revision stage's net list).
 # The router may move a few neighbours to close its own violations: one
 # tenth of the patch's nets, rounded up, is allowed for them.
 [[goal]]
 figure = "nets_rerouted"
-max    = 65
+max    = 162
 
 # ----------------------------------------------------------------------------
 # Modes
