@@ -118,13 +118,17 @@ rc_correlation:
 # The finishing stage's extraction, or another SPEF of the same layout
 SLACK_SPEF ?= $(BLOCK_BUILD)/final/$(DESIGN_NAME)_SS.spef
 
+# A metal revision's stage report, whose patch pins have no stage estimate
+SLACK_PATCH_REPORT ?=
+
 .PHONY: slack_correlation
 slack_correlation:
 	$(call run_check,slack_correlation,$(CHECK_LAYOUT_ENV) $(PYTHON) scripts/check_slack_correlation.py \
 	    --final-db $(BLOCK_BUILD)/final/$(DESIGN_NAME).odb --final-spef $(SLACK_SPEF) \
 	    --groute-db $(BLOCK_BUILD)/groute/$(DESIGN_NAME).odb --cts-db $(BLOCK_BUILD)/cts/$(DESIGN_NAME).odb \
 	    --place-db $(BLOCK_BUILD)/place/$(DESIGN_NAME).odb --margins $(wildcard $(BLOCK_DIR)/margins*.tcl) \
-	    --count 200 --work $(CHECKS_DIR)/slack_correlation --tool '$(CHECK_LAYOUT_RUN)')
+	    --count 200 --work $(CHECKS_DIR)/slack_correlation --tool '$(CHECK_LAYOUT_RUN)' \
+	    $(if $(SLACK_PATCH_REPORT),--patch-report $(SLACK_PATCH_REPORT)))
 
 # ---------------------------------------------------------------------------
 # Scan enable

@@ -185,6 +185,7 @@ revision: $(REVISION_SYNTH) $(REVISION_FINAL_DB) $(REVISION_FINAL_GDS)
 # build folder links to the base's stages, and the checks that compare
 # routed timing with the stages' estimates read those.
 REVISION_VARS = BUILD_DIR=$(REVISION_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_JSON=$(REVISION_DESIGN) \
+                SLACK_PATCH_REPORT=$(REVISION_STAGE_DIR)/revision.rpt \
                 SCAN_ENABLE_SPEF_PATTERNS="$(BUILD_DIR)/signoff/$(DESIGN_NAME)_$(REVISION)/parasitics/CORNER.spef \
                 $(REVISION_FINAL_DIR)/$(DESIGN_NAME)_CORNER.spef"
 

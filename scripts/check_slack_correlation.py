@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import math
 import os
 import pathlib
 import re
@@ -14,6 +15,7 @@ import sys
 
 KEY = "slack_correlation"
 MARGIN = re.compile(r"^\s*set\s+(\w+)_setup_margin\s+(\S+)", re.M)
+PATCH_PIN = re.compile(r"^timing\s+round\s+\d+\s+(\S+)", re.M)
 
 
 FAILED = []
@@ -69,6 +71,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--count", type=int, default=200)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--patch-report", help="a metal revision's stage report, whose timed patch pins are left out")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work)
@@ -94,6 +97,19 @@ def main():
         finish(False, "routed timing unavailable")
     print(f"info {'final':<44} {len(final)} worst endpoints of {args.final_db}, "
           f"{min(final.values()):.1f} to {max(final.values()):.1f} ps")
+
+    # A metal revision's patch pins were tied in the base's stages, so they
+    # have no estimate to compare. The revision stage times them itself.
+    if args.patch_report:
+        if not pathlib.Path(args.patch_report).is_file():
+            item(False, "inputs", f"{args.patch_report} is missing")
+            finish(False, "inputs missing")
+        patch_pins = set(PATCH_PIN.findall(pathlib.Path(args.patch_report).read_text()))
+        if not patch_pins:
+            item(False, "patch", f"no timed patch pin in {args.patch_report}")
+            finish(False, "patch pins unavailable")
+        for name in sorted(patch_pins & final.keys()):
+            print(f"info {name:<44} patch pin, routed {final.pop(name):8.1f} ps, timed by the revision stage")
 
     # Each earlier stage on the same endpoints
     estimates = {}
@@ -150,6 +166,11 @@ def main():
     rows += [(stage, f"{stage} routed", slacks) for stage, slacks in on_routed.items()]
     for stage, label, slacks in rows:
         differences = [slacks[name] - routed for name, routed in final.items() if slacks.get(name) is not None]
+        unbounded = len(differences)
+        differences = [value for value in differences if math.isfinite(value)]
+        unbounded -= len(differences)
+        if unbounded:
+            ok &= item(False, label, f"{unbounded} endpoints without a finite estimate")
         if len(differences) < 2:
             ok &= item(False, label, f"{len(differences)} endpoints timed")
             continue
