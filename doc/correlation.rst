@@ -382,6 +382,10 @@ aborted with one ``field_abort`` pulse when any of these occurs:
 * a lane finishes a subfield while its bank entry still holds the previous
   one (section 8.1),
 * ``sample_rst`` is 1,
+* the field's ``field_start`` came in the cycle after one with
+  ``sample_rst`` at 1, so its report was checked in the sample reset's hold
+  (from metal revision 1, where the event is the field's first active cycle;
+  the base leaves such a field active),
 * any ``overflow`` bit is 1.
 
 The pulse comes in the cycle after the event. The control unit sets the

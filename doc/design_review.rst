@@ -284,7 +284,7 @@ layouts passing (*Release 1.3*, section 1); the figures below come from it.
      - medium
      - The plan connected the nets and then routed again. On this block, edits made outside the incremental session had left two opens at far loads, and so had destroying split nets' wires first (*ECO stage, cells added and resized after routing*, section 2). The patch adds loads to buffered nets with many loads and cuts the data nets of two read data registers.
      - The revision stage follows the ECO stage's procedure. It opens the incremental global route, makes every connection inside it, destroys wires only on nets whose pins changed, stops on the router's check, and leaves the layout to the sign-off's ``lvs``.
-     - The router's check in the revision log, 0 routing and 0 antenna violations in the record run, with 61 nets changed (59 of the patch, 2 neighbours) and the supply nets unchanged. The ``routing`` (6 of 6) and ``lvs`` (7 of 7) checks and ``frozen`` (6 of 6, ``nets_rerouted`` 61 against 65) of ``bft_rev1`` in the record run.
+     - The router's check in the revision log, 0 routing and 0 antenna violations in the record run of release 1.6 (commit ``779b41b``), with 153 nets changed (147 of the patch, 6 neighbours) and the supply nets unchanged. The ``routing`` (6 of 6) and ``lvs`` (7 of 7) checks and ``frozen`` (6 of 6, ``nets_rerouted`` 153 against 162) of ``bft_rev1`` in that run.
 
 6 Review of the compact derivative
 ==================================

@@ -802,22 +802,22 @@ of these fails, after running them all.
 ----------------------------------------
 
 The table gives the revision stage's figures for metal revision 1 of the
-first block, from the record run of release 1.3 (a clean checkout of
-``70d93e3``), whose base is the one of the recorded digest. The release run
-of ``4db8b82`` gave the same finishing figures and 61 nets routed again.
+first block, from the record run of release 1.6 (commit ``779b41b``), whose
+base is the one of the recorded digest.
 
 ====================================  ==============================================
 Figure                                Value
 ====================================  ==============================================
-Registers                             2 changed, 1 new
-Gates                                 21 (9 ``OAI21``, 4 ``AOI21``, 4 ``INV``,
-                                      2 ``NAND2``, 2 ``NOR2``), 26 cut points
-Spare from its inputs and loads       2.4 to 27.2 um
-Nets routed again                     59 of the patch, 2 neighbours moved
+Registers                             3 changed, 3 new
+Gates                                 59 (21 ``NAND2``, 18 ``NOR2``, 8 ``OAI21``,
+                                      7 ``INV``, 5 ``AOI21``), 59 cut points
+Spare from its inputs and loads       gates 0.7 to 21.3 um, new registers 5.6 to
+                                      19.8 um from their loads
+Nets routed again                     147 of the patch, 6 neighbours moved
 Router's check                        0 routing and 0 antenna violations
-Patch data pins, stage extraction     3 pins, setup 235.4 ps or more, hold
-                                      34.1 ps or more, no hold repair
-Finishing, SS function                setup +95.2 ps, hold +18.0 ps
+Patch data pins, stage extraction     6 pins, setup 155.0 ps or more, hold
+                                      13.5 ps or more, no hold repair
+Finishing, SS function                setup +95.0 ps, hold +18.0 ps
 Finishing, FF function                hold +7.6 ps
 ====================================  ==============================================
 
@@ -852,10 +852,11 @@ are, which the released digests below show.
 The base's DEF digest does not cover the GDS, the abstract, metal
 revision 1 or the other levels, whose stages run after the base's final DEF
 or share its scripts. So ``block/bft/released.sha256`` records the digests
-of every released layout: those of release 1.3 (commit ``5f22a2d``) and of
-the compact derivative of release 1.4 (``a1bc450``), each taken from its
-release run's build, and those of the wide-store derivative of release 1.5,
-taken from the record run of ``b1e8daf``. ``scripts/release_digest.py``
+of every released layout: the base's of release 1.3 (commit ``5f22a2d``),
+taken from its release run's build, and the abstracts of the three other
+levels, with the final DEF and GDS that metal revision 1 and both
+derivatives have had since release 1.6, taken from the record run of
+``779b41b``. ``scripts/release_digest.py``
 reads a DEF or LEF without its comment lines and a GDS with the dates of
 its library and structure headers set to zero, so that a rebuild on
 another day gives the same digest. ``make released-digests`` compares the
@@ -896,7 +897,10 @@ with 6 of 6. With the compact derivative's three results added it passed
 and with the wide-store derivative's three it passed 12 of 12 on that
 record build and in the release run of ``4db8b82``. It failed with 10 of 12
 on the record build with the wide-store derivative's final layout of
-placement seed 2 in its place (*Release 1.5*, section 1.2).
+placement seed 2 in its place (*Release 1.5*, section 1.2). The record run
+of release 1.6 read 6 of 12 against that record, the six results of the
+three relaid levels' final DEF and GDS differing, before they were recorded
+again (*Release 1.6*, section 3.1).
 
 The ECO stage passes a block that meets its limits on unchanged, as copies
 of its input files. The copies are dated when they are written, so the

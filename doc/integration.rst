@@ -47,11 +47,11 @@ Every signal pin is listed with its direction, clock, clock edge, layer,
 side and position in *Signal pins of bft*, which ``scripts/pin_table.py``
 generates from the final DEF. The table below groups the pins by interface
 as the final DEFs of the base and of metal revision 1 place them in the
-release run of ``4db8b82``, where the two are equal. The groups, layers
-and spans are the ones given for releases 1.1 and 1.2. Positions are pin
-centres in um from the die's southwest corner, and the inset is the gap in
-um between a pin's outer end and the die edge. Every pin has an inset of 0,
-the notch pins included.
+record run of release 1.6 (commit ``779b41b``), where the two are equal. The
+groups, layers and spans are the ones given for releases 1.1 and 1.2.
+Positions are pin centres in um from the die's southwest corner, and the
+inset is the gap in um between a pin's outer end and the die edge. Every pin
+has an inset of 0, the notch pins included.
 
 =================  =====  ======  ===========  =========================  =====
 Pins               Count  Layer   Side         Span (um)                  Inset
@@ -106,14 +106,14 @@ written by the flow with the netlist.
 The latency is the delay from the block's clock pin to the clock pins of its
 registers, in the routed block with its extraction. It was measured by
 ``make clock-latency`` (``scripts/clock_latency.tcl``) on metal revision
-1's final database of the release run of ``4db8b82``, one session a corner
-with that corner's cells, in function mode. Each session read that run's
-sign-off SPEF of its corner (make variable ``LATENCY_SPEF_PATTERN``) in
-place of the finishing stage's, so that the tables agree with the
-sign-off's ``clocks`` check (section 2.2). The base, measured the same
-way on its own final database and SPEF, reads the same figures without
-derates and at most 0.1 ps apart with them. Every register clocks on the
-rising edge.
+1's final database of the record run of release 1.6 (commit ``779b41b``),
+one session a corner with that corner's cells, in function mode. Each
+session read that run's sign-off SPEF of its corner (make variable
+``LATENCY_SPEF_PATTERN``) in place of the finishing stage's, so that the
+tables agree with the sign-off's ``clocks`` check (section 2.2). The base,
+measured the same way on its own final database and SPEF, reads the same
+figures to within 0.1 ps, with and without derates. Every register clocks
+on the rising edge.
 
 The table gives the latency without derates, for a top that applies its own
 on-chip variation. Min is the earliest arrival and max the latest over every
@@ -125,11 +125,11 @@ latency lies nearest that mean.
 ==============  ======  =========  ========  ========  ========
 Clock           Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
 ==============  ======  =========  ========  ========  ========
-``clk_core``    SS      14,481     309.3     352.4     328.9
+``clk_core``    SS      14,481     309.3     352.5     328.9
 ``clk_core``    TT      14,481     234.1     266.3     249.6
-``clk_core``    FF      14,481     191.4     218.9     204.9
+``clk_core``    FF      14,481     191.4     219.0     204.9
 ``clk_sample``  SS      505        139.9     158.4     147.6
-``clk_sample``  TT      505        105.4     119.1     111.4
+``clk_sample``  TT      505        105.3     119.1     111.4
 ``clk_sample``  FF      505        85.4      97.0      91.2
 ``clk_reg``     SS      88         105.6     116.8     110.8
 ``clk_reg``     TT      88         80.0      90.5      84.3
@@ -146,7 +146,7 @@ stage's SPEF, whose arrivals lie a few ps later (section 2.2).
 Each macro clock pin sits behind the clock gate in its SRAM wrapper, and the
 gates hang on the register tree (*Beamforming training solver (bft): block
 specification*, section 8). In the final netlists of the base and of metal
-revision 1 from the release run, the netlist trace of section 9 finds all 18
+revision 1 from the record run, the netlist trace of section 9 finds all 18
 macro clock pins behind their gates. The table gives their arrival without
 derates, from the sessions above, which count each macro clock pin under the
 clock that reaches it. The ``clk_core`` pins are the ten store macros'
@@ -157,8 +157,8 @@ loads (section 9).
 ==============  ====  ===============  ===============  ===============
 Clock           Pins  SS (ps)          TT (ps)          FF (ps)
 ==============  ====  ===============  ===============  ===============
-``clk_core``    14    317.0 to 346.0   240.7 to 262.0   197.4 to 214.4
-``clk_sample``  4     145.4 to 157.1   110.1 to 119.5   90.3 to 98.2
+``clk_core``    14    317.0 to 346.0   240.8 to 262.0   197.4 to 214.4
+``clk_sample``  4     145.4 to 157.1   110.1 to 119.4   90.3 to 98.2
 ==============  ====  ===============  ===============  ===============
 
 2.2 Skew at the port registers
@@ -175,32 +175,32 @@ sessions as section 2.1.
 ==============  ======  =====================  =====  ===========  ===============
 Clock           Corner  Port registers         Count  Spread (ps)  From mean (ps)
 ==============  ======  =====================  =====  ===========  ===============
-``clk_core``    SS      input                  109    31.2         -16.3 to +15.0
-``clk_core``    SS      output                 66     24.5         -11.6 to +12.9
+``clk_core``    SS      input                  109    31.2         -16.2 to +15.0
+``clk_core``    SS      output                 66     24.5         -11.5 to +13.0
 ``clk_core``    TT      input                  109    25.8         -13.2 to +12.6
 ``clk_core``    TT      output                 66     16.5         -8.2 to +8.3
 ``clk_core``    FF      input                  109    24.6         -11.7 to +12.9
 ``clk_core``    FF      output                 66     13.1         -6.2 to +6.9
 ``clk_sample``  SS      input                  260    13.2         -6.5 to +6.7
 ``clk_sample``  TT      input                  260    10.2         -5.1 to +5.1
-``clk_sample``  FF      input                  260    9.8          -4.5 to +5.3
-``clk_reg``     SS      input                  47     9.4          -4.4 to +5.0
+``clk_sample``  FF      input                  260    9.8          -4.6 to +5.3
+``clk_reg``     SS      input                  47     9.4          -4.4 to +5.1
 ``clk_reg``     SS      output                 33     10.2         -5.2 to +5.0
 ``clk_reg``     TT      input                  47     7.1          -4.3 to +2.8
-``clk_reg``     TT      output                 33     6.9          -2.4 to +4.6
+``clk_reg``     TT      output                 33     6.9          -2.3 to +4.6
 ``clk_reg``     FF      input                  47     5.7          -4.1 to +1.6
 ``clk_reg``     FF      output                 33     6.9          -2.1 to +4.8
 ==============  ======  =====================  =====  ===========  ===============
 
 The spread is the script's own, and the offsets are taken from its
 rounded minimum, maximum and mean, so the two can differ by 0.1 ps. With the
-block's derates the spread at SS is 64.1 ps (input) and 57.4 ps (output) on
+block's derates the spread at SS is 64.0 ps (input) and 57.4 ps (output) on
 ``clk_core``, 28.0 ps on ``clk_sample`` and 20.5 ps (input) and 21.3 ps
 (output) on ``clk_reg``. The base has one ``clk_core`` input register
 fewer (108), and its spreads and offsets differ by at most 0.1 ps.
 
 The sign-off command's ``clocks`` check passed on both layouts in the
-release run of ``4db8b82`` (22 of 22 items each). The table gives its port
+record run of release 1.6 (22 of 22 items each). The table gives its port
 skew on metal revision 1 in function mode, the largest offset of a port
 register's arrival from the clock's mean arrival, with the arrival of the
 register that sets it (Worst). The limit is 5% of the clock's period, so it
@@ -209,27 +209,28 @@ fell from 58.8 ps to 50.0 ps on ``clk_core`` with the 1 GHz grade.
 ==============  ======  =========  =========  ===========  =========  ==========
 Clock           Corner  Registers  Mean (ps)  Worst (ps)   Skew (ps)  Limit (ps)
 ==============  ======  =========  =========  ===========  =========  ==========
-``clk_core``    SS      109        329.3      322.8        6.4        50.0
-``clk_core``    TT      109        249.8      243.2        6.6        50.0
+``clk_core``    SS      109        329.3      322.9        6.4        50.0
+``clk_core``    TT      109        249.9      243.2        6.6        50.0
 ``clk_core``    FF      109        205.1      213.0        7.9        50.0
 ``clk_sample``  SS      260        147.8      150.2        2.4        113.6
-``clk_sample``  TT      260        111.6      109.7        1.9        113.6
+``clk_sample``  TT      260        111.5      109.7        1.9        113.6
 ``clk_sample``  FF      260        91.3       94.0         2.7        113.6
 ``clk_reg``     SS      79         111.0      109.3        1.7        250.0
 ``clk_reg``     TT      79         84.4       86.4         2.0        250.0
 ``clk_reg``     FF      79         69.2       72.0         2.7        250.0
 ==============  ======  =========  =========  ===========  =========  ==========
 
-The worst register on ``clk_core`` is ``report_delay[7]`` at SS,
-``report_delay[15]`` at TT and ``u_svd.u_apply.u_u_q_q.high[17]`` at FF. On
-``clk_sample`` it is ``rx_data_q[159]`` at SS, ``rx_data_q[64]`` at TT and
-``rx_data_q[193]`` at FF, and on ``clk_reg`` ``u_regs.reg_rdata[2]`` at SS
-and ``u_regs.reg_rdata[5]`` at TT and FF. In scan shift mode the check
-counts 115, 260 and 79 port registers, allows 500 ps, and reads the same
-skews except for ``clk_core`` at FF (8.2 ps, at
-``u_svd.u_apply.u_u_q_q.high[12]``). The base reads the same registers
-and skews to within 0.02 ps, with 108 ``clk_core`` port registers in
-function mode and 114 in scan shift mode.
+The worst register on ``clk_core`` is ``report_delay[15]`` at SS and TT and
+``u_svd.u_apply.u_u_q_q.high[17]`` at FF. On ``clk_sample`` it is
+``rx_data_q[159]`` at SS, ``rx_data_q[64]`` at TT and ``rx_data_q[193]`` at
+FF, and on ``clk_reg`` ``u_regs.reg_rdata[2]`` at SS and
+``u_regs.reg_rdata[5]`` at TT and FF. In scan shift mode the check counts
+115, 260 and 79 port registers, allows 500 ps, and reads the same skews
+except for ``clk_core`` at FF (8.2 ps, at
+``u_svd.u_apply.u_u_q_q.high[12]``). The base reads the same skews to within
+0.04 ps and the same registers, except ``report_delay[7]`` on ``clk_core``
+at SS, with 108 ``clk_core`` port registers in function mode and 114 in scan
+shift mode.
 
 The check averages the same registers as section 2.1 (14,481, 505 and 88),
 each at the midpoint of its early and late rising arrival, but keeps the
@@ -293,9 +294,9 @@ whose chains drift apart by more than the stated skew limit is aborted.
 =======
 
 The power figures of the block come from the sign-off command's ``power``
-and ``ir`` checks in the release run of ``4db8b82``, on the routed and
-extracted layouts with the testbench's workload as activity and
-``clk_core`` at 1000 ps. Metal revision 1 draws 40.65 mW at TT on that
+and ``ir`` checks in the record run of release 1.6 (commit ``779b41b``), on
+the routed and extracted layouts with the testbench's workload as activity
+and ``clk_core`` at 1000 ps. Metal revision 1 draws 40.65 mW at TT on that
 workload, of which the macros take 28.02 mW, and the base 40.66 mW. The
 workload ends in 14.55 us on the base (591.7 nJ). Metal revision 1's
 testbench times its register reads in core cycles, which stretches its
@@ -333,7 +334,7 @@ layer above, and must feed every M9 strap of both nets.
 -----------
 
 The specification allows a static drop of 2% per rail at the typical corner.
-The sign-off command's ``ir`` check in the release run of ``4db8b82`` read
+The sign-off command's ``ir`` check in the record run of release 1.6 read
 the drops below on metal revision 1 at the workload's power of 40.65 mW,
 with every M9 pin of the block held at the supply over its whole length.
 The base reads the same places and figures at this rounding. The worst
@@ -403,24 +404,24 @@ The block's timing views are written from these function-mode
 constraints, with ``clk_core`` at 1000 ps (*Hand-off views of the bft*,
 section 7).
 
-In the release run of ``4db8b82`` the sign-off's timing met the budgets at
-every corner on both layouts, as part of a worst setup slack of +105.0 ps
+In the record run of release 1.6 the sign-off's timing met the budgets at
+every corner on both layouts, as part of a worst setup slack of +104.2 ps
 and hold slack of +6.6 ps over all paths on metal revision 1 (the base
-+103.5 ps and +6.6 ps). Release 1.2 read +84.5 ps and +8.0 ps (record run
-of commit ``f6e1bfa``) and release 1.1 +115.8 ps and +7.8 ps (record run of
-commit ``56d7aa6``). The table gives the worst slack that the release run
++103.5 ps and +6.6 ps). Release 1.2 read +84.5 ps and +8.0 ps (record run of
+commit ``f6e1bfa``) and release 1.1 +115.8 ps and +7.8 ps (record run of
+commit ``56d7aa6``). The table gives the worst slack that the record run
 reported at the signal outputs of metal revision 1 in function mode, with
-the port that sets it. The base reads the same ``reg_*`` slacks, and
-``res_*`` slacks up to 1.8 ps larger. The inputs are not tabulated,
-because the sign-off's tables keep only the worst start of each endpoint,
-so an input path that is not the worst at its endpoint is not listed
-there.
+the port that sets it. The base reads ``reg_*`` slacks within 0.1 ps of
+these, and ``res_*`` slacks up to 1.9 ps larger. The inputs are not
+tabulated, because the sign-off's tables keep only the worst start of each
+endpoint, so an input path that is not the worst at its endpoint is not
+listed there.
 
 ======  ====================  ===================  =====================  ===================
 Corner  ``res_*`` setup (ps)  ``res_*`` hold (ps)  ``reg_*`` setup (ps)   ``reg_*`` hold (ps)
 ======  ====================  ===================  =====================  ===================
-SS      250.0 (res_data 31)   115.9 (res_data 18)  2219.7 (reg_rdata 19)  124.1 (reg_ack)
-TT      314.6 (res_data 15)   79.3 (res_data 18)   2298.1 (reg_rdata 19)  84.5 (reg_ack)
+SS      250.7 (res_data 31)   116.6 (res_data 18)  2219.6 (reg_rdata 19)  124.1 (reg_ack)
+TT      314.4 (res_data 15)   79.2 (res_data 18)   2298.1 (reg_rdata 19)  84.5 (reg_ack)
 FF      349.8 (res_data 15)   57.4 (res_data 18)   2340.9 (reg_rdata 19)  60.7 (reg_ack)
 ======  ====================  ===================  =====================  ===================
 
@@ -439,8 +440,8 @@ Capture also runs at the shift rate, with ``scan_en`` kept to the 3000 ps
 budget of this mode. At-speed capture at 1 GHz is not supported
 (*Beamforming training solver (bft): block specification*, section 9),
 because the scan enable tree alone takes almost a whole core period. In the
-release run of ``4db8b82`` the own check ``scan_enable`` timed that tree on
-metal revision 1 at up to 901.2 ps from the port to the last test-enable
+record run of release 1.6 the own check ``scan_enable`` timed that tree on
+metal revision 1 at up to 901.6 ps from the port to the last test-enable
 pin at SS (901.1 ps on the base), and found all 15,413 test-enable pins
 (15,074 scan flops, the spare flops included, and 339 clock gates) meeting
 setup and hold in this mode at SS, TT and FF.
@@ -450,7 +451,7 @@ setup and hold in this mode at SS, TT and FF.
 
 The block has eight chains, stitched by location after placement, each
 inside one clock domain. The table gives each chain of the base as the
-placement stage of the release run of ``4db8b82`` recorded it
+placement stage of the record run of release 1.6 recorded it
 (``scan_chains.txt`` beside the placed database). The chains hold 15,074
 scan flops, the netlist's 14,982 registers and the 92 spare flops, which
 release 1.2 did not have. Metal revision 1 keeps the chains, and in the
@@ -485,14 +486,14 @@ The abstract carries no antenna data. The kit's technology LEF has no
 antenna rules and its cell LEFs give no gate or diffusion areas, so neither
 the block's own antenna checks, which found no violation at global and
 detailed route of the base and at the revision stage of metal revision 1 in
-the release run of ``4db8b82``, nor any abstract written from it can say
+the record run of release 1.6, nor any abstract written from it can say
 anything about antennas. A top that checks antennas must take each input
 pin's gate area from the cell that the final netlist connects to it.
 
 Those cells are listed by ``make netlist-trace`` (``scripts/netlist_trace.py``),
 which reads the final netlist with the slow corner's Liberty views and writes
 ``build/<block>/final/netlist_trace.txt``. In the final netlists of the
-base and of metal revision 1 from the release run of ``4db8b82``, whose
+base and of metal revision 1 from the record run of release 1.6, whose
 traces are equal, every signal input drives the input of exactly one cell,
 a buffer, a delay cell or an inverter, except ``scan_en``, which drives
 two, and ``reg_addr[1:0]``, which are unread. The table gives the cell
@@ -538,7 +539,7 @@ below rest on those views and are estimates:
 
 No signal port reaches a macro pin without a register between them. The
 netlist trace of section 8, on the final netlists of the base and of metal
-revision 1 from the release run of ``4db8b82``, found no macro pin in the
+revision 1 from the record run of release 1.6, found no macro pin in the
 combinational fanout of any of the 344 data inputs (every input but the
 three clocks and ``scan_en``) nor in the combinational fanin of any of the
 107 outputs. The
@@ -567,9 +568,9 @@ Every scan flop and every clock gate of the netlist is in that count.
 10 Metal revision 1
 ===================
 
-Release 1.3 is metal revision 1. It is the base layout of release 1.3, the
-release 1.2 design laid out with spare cells, changed on the metal layers
-alone by reconnecting some of those spares. Nothing changes at the pins. The
+Metal revision 1 is the base layout of release 1.3, the release 1.2 design
+laid out with spare cells, changed on the metal layers alone by
+reconnecting some of those spares. Nothing changes at the pins. The
 die, the abstract, the pins, their layers and places, the supply straps and
 the port budgets are those of the base, and the flow stops when it writes
 the revision's views if their abstract differs from the base's. The table
@@ -584,6 +585,11 @@ Register    Bits       Base                        Metal revision 1
                                                    beat of a result packet is
                                                    transferred, write 1 to clear
 ==========  =========  ==========================  ===============================
+
+Metal revision 1 also aborts a field whose report is checked in one of the
+last two core cycles of the sample reset's hold in the core domain. The
+base starts that field and does not abort it (*Beamforming training solver
+interface*, sections 2 and 8).
 
 10.1 Telling the revision from the base
 ---------------------------------------
@@ -608,54 +614,52 @@ apart from comment lines.
 The base holds 92 spare groups (*Beamforming training solver (bft): block
 specification*, section 6.4). Each group has one scan flop and eleven gates
 besides its tie cell, 1,104 spare flops and gates in all. Metal revision 1
-uses one flop and 21 gates. The table gives the spares left free after the
-change, by the unit of the nearest placed cell that is not a spare, for a
-further change on the metal layers.
+uses three flops and 59 gates. The table gives the spares left free after
+the change in the record run of release 1.6 (commit ``779b41b``), by the
+unit of the nearest placed cell that is not a spare, for a further change
+on the metal layers.
 
 =========================  ======  ======  ======  ======  ======  ======  ======  ======  =======  =====
 Unit                       SDFHx1  NAND2   NOR2    INV     AOI21   OAI21   XOR2    BUF     HB1xp67  Total
 =========================  ======  ======  ======  ======  ======  ======  ======  ======  =======  =====
-``u_svd``                  49      101     103     103     48      45      52      50      49       600
-``u_corr``                 15      30      31      30      17      17      18      19      18       195
+``u_svd``                  48      93      96      104     48      46      52      50      49       586
+``u_corr``                 15      22      24      27      16      17      18      19      18       176
 ``u_tapsel``               8       12      11      11      6       7       5       6       7        73
-``u_sort``                 5       14      8       10      5       5       6       6       7        66
-``u_cap``                  6       9       7       5       3       2       2       2       3        39
+``u_sort``                 4       13      7       9       5       5       6       6       7        62
+``u_cap``                  6       9       7       4       3       2       2       2       3        38
 ``u_result``               2       4       5       6       3       4       4       4       3        35
-``u_regs``                 3       6       6       5       2       0       1       2       2        27
+``u_regs``                 3       4       5       6       2       0       1       2       2        25
 ``g_fifo[0]``              2       3       4       6       3       1       1       1       1        22
 ``g_fifo[3]``              1       2       2       2       0       0       0       0       0        7
 ``g_fifo[1]``              0       1       1       0       0       1       1       1       1        6
 ``u_ctrl``                 0       0       2       2       1       1       0       0       0        6
 ``u_hstore``               0       0       2       0       0       0       1       0       0        3
 ``u_rst_sample_core``      0       0       0       0       0       0       1       1       1        3
-Total                      91      182     182     180     88      83      92      92      92       1,082
+Total                      89      163     166     177     87      84      92      92      92       1,042
 =========================  ======  ======  ======  ======  ======  ======  ======  ======  =======  =====
 
-The counts are the revision stage's own list of free spares from the record
-run of release 1.3, each spare counted with the unit of the nearest placed
-cell that is not a spare. The revision stage of the release run of
-``4db8b82`` lists the same. Every ``XOR2``, buffer and delay cell is still
-free, and the register unit, where the change was made, keeps 3 flops and 24
-gates.
+The counts are the revision stage's own list of free spares
+(``revision.rpt``), each spare counted with the unit of the nearest placed
+cell that is not a spare. Every ``XOR2``, buffer and delay cell is still
+free. The register unit and the correlator, where the change was made,
+keep 3 flops and 22 gates and 15 flops and 161 gates.
 
 10.4 Targets and results
 ------------------------
 
-The following table gives the specification's targets against metal
-revision 1's figures from the release run of release 1.5: ``make signoff``,
-then ``signoff run --release`` on the four levels, from a clean checkout of
-commit ``4db8b82`` with an empty build folder (*Release 1.5*, section 1.3).
-Sign-off figures are from the ``--release`` report. The own checks'
-figures, the coverage with the further testbenches and the digests are from
-the ``make signoff`` part of the same run, the spare distance from its
-spare stage and the free spares from its revision stage's list, summed over
-the units. These figures equal those of the record run of ``b1e8daf``,
-coverage aside. The layout is the one of release 1.3, and *Release 1.5*,
-section 7, gives why some figures differ from that release's. The base's
-own figures are given in *Release 1.3*, section 4, and the release run of
-1.5 read them again unchanged. SS is 0.63 V and 100 C. On-chip variation is
-5% on cells and nets and 10% on the macros, whose views are typical only,
-so paths through them are estimates (section 9).
+Metal revision 1's layout is the one made again for release 1.6, the
+release 1.3 base with a new revision stage on it. The following table gives
+the specification's targets against its figures from the record run of
+release 1.6: ``make signoff SIGNOFF_FLAGS=--record`` on commit ``779b41b``,
+on a build folder whose layout stages had been filled from the same
+sources (*Release 1.6*, section 3.1). Sign-off figures are from that run's
+report and the own checks' figures from its own checks, the spare distance
+from the base's spare stage and the free spares from the revision stage's
+list, summed over the units. The base's own figures are given in *Release
+1.3*, section 4, and the record run of release 1.6 read them again
+unchanged. SS is 0.63 V and 100 C. On-chip variation is 5% on cells and
+nets and 10% on the macros, whose views are typical only, so paths through
+them are estimates (section 9).
 
 .. list-table::
    :header-rows: 1
@@ -666,7 +670,7 @@ so paths through them are estimates (section 9).
      - Met
    * - Core clock 1 GHz at SS with on-chip variation, setup uncertainty
        35 ps
-     - worst setup slack +105.0 ps over both modes and all corners
+     - worst setup slack +104.2 ps over both modes and all corners
        (``res_ready`` port to the result unit)
      - yes
    * - Hold at SS and FF, uncertainty 8 ps
@@ -685,7 +689,7 @@ so paths through them are estimates (section 9).
        test-enable pin, within the budget of *Beamforming training solver
        (bft): block specification*, section 9
      - own check ``scan_enable``: 15,413 pins at SS, TT and FF, worst setup
-       +5,898.2 ps, worst hold +23.5 ps at FF
+       +5,898.4 ps, worst hold +24.3 ps at FF
      - yes
    * - Port budgets (sample 0.9 ns, synchronizer 470 ps, result 520 ps,
        register 2.5 ns, scan at 30% of each period)
@@ -709,22 +713,24 @@ so paths through them are estimates (section 9).
    * - Spare cells, about 1% of the cell area, every register within 30 um
        of a group
      - 92 groups, 1,196 cells, 127.4 um2; largest register distance 27.2
-       um; 1,082 of 1,104 spare gates and flops free after metal revision
+       um; 1,042 of 1,104 spare gates and flops free after metal revision
        1 (section 10.3)
      - yes
    * - Metal revision 1 on the metal layers alone
      - ``frozen`` 6 of 6 against the base (``base_layers``, pins, pin
        order, outline, ports, clock tree: 0 changes); 0 cells added,
-       removed, resized or moved; 61 nets routed again against a bound of
-       65
+       removed, resized or moved; 153 nets routed again against a bound of
+       162
      - yes
    * - Base frozen
      - the rebuilt base's final DEF equals the recorded digest (``make
-       base-digest``), and the twelve released results equal their
-       digests
+       base-digest``), and its final DEF, GDS and abstract and metal
+       revision 1's abstract equal their released digests; metal revision
+       1's final DEF and GDS are new in release 1.6 and were recorded from
+       this run
      - yes
    * - Signals on M1 to M7, M8 and M9 power only
-     - ``routing`` 6 of 6, 0 of 83,621 nets open, 0 router violations
+     - ``routing`` 6 of 6, 0 of 83,659 nets open, 0 router violations
      - yes
    * - DRC (no class beyond a stock block's) and LVS
      - ``drc`` 3 of 3 (deck on 88 of 437 windows), ``lvs`` 7 of 7
@@ -734,13 +740,18 @@ so paths through them are estimates (section 9).
        stated (estimate)
      - yes
    * - Layer R and C within 10% of extraction, M2 to M7
-     - own check ``rc_correlation``: worst 2.0%, so the fit of release 1.1
+     - own check ``rc_correlation``: worst 2.2%, so the fit of release 1.1
        stands
      - yes
    * - 200 worst endpoints within the global-route margin
-     - own check ``slack_correlation``: all 200 within 35 ps, worst -20.3
-       ps (against the base's stage estimates)
-     - yes
+     - own check ``slack_correlation`` failed in the record run, because
+       a patch flop's data pin among the 200 worst endpoints has no finite
+       estimate in the base's stages and the script stopped on it. The
+       check of commit ``52bcc49`` leaves the patch's data pins to the
+       revision stage's own timing (*Block flow on ASAP7*, section 11.1,
+       step 7) and, on the same build, reads 199 endpoints within 35 ps,
+       worst -20.3 ps (against the base's stage estimates)
+     - yes, with ``52bcc49``
    * - Written pre-route margins from measured miscorrelation
      - placement 80, clock tree 30, global route 35 ps, and the tree's
        scan enable hold target of 20 ps (*Correlation with the routed
@@ -764,7 +775,7 @@ so paths through them are estimates (section 9).
        the revision's abstract equals the base's
      - yes
    * - About 50,000 cells (estimate)
-     - 71,740 cells after synthesis at ``TAPS`` = 2 (71,862 for the
+     - 71,740 cells after synthesis at ``TAPS`` = 2 (71,679 for the
        patched RTL)
      - over
 
@@ -777,10 +788,10 @@ block's 437 and 72 of the derivatives' 357.
 -------------
 
 The following picture is metal revision 1's floorplan, drawn from the
-final DEF of its release run by ``make revision-floorplan-picture
-REVISION_PICTURE=doc/layout_rev1.png``, which draws it with
-``scripts/floorplan_picture.py`` at 1000 px and scales it to 800 px. The
-file is generated, and is committed with that target.
+final DEF of the record run of release 1.6 by ``make
+revision-floorplan-picture REVISION_PICTURE=doc/layout_rev1.png``, which
+draws it with ``scripts/floorplan_picture.py`` at 1000 px and scales it to
+800 px. The file is generated, and is committed with that target.
 
 .. image:: layout_rev1.png
    :alt: Metal revision 1 floorplan, final layout
@@ -798,9 +809,10 @@ revision 1 in a smaller notched die. Its ports, their clocks, the port
 budgets, the resets, the front-end rules and the registers are those of
 metal revision 1 (sections 2 to 6 and 10), and it is timed with the same
 constraints. Its outline, its pin positions and the top cell of its views
-differ. The figures below come from the derivative's layout, attempt 2 in
-*Layout runs of the compact derivative*, section 3, unless a paragraph
-names another run.
+differ. The figures below come from the derivative's layout in the record
+run of release 1.6 (commit ``779b41b``, *Release 1.6*, section 3.1), laid
+out from the derivative's own settings and metal revision 1's sources of
+that release.
 
 11.1 Outline and keep-out
 -------------------------
@@ -816,9 +828,9 @@ the free notch follow the rules of section 1.1.
 
 The derivative has the block's 455 signal pins on the same edges and layers
 by the same rules. The following table groups them as the final DEF of the
-layout placed them. The first attempt placed them at the same positions.
-Positions are pin centres in um from the die's southwest corner, and the
-inset is the gap in um between a pin's outer end and the die edge.
+layout placed them. Positions are pin centres in um from the die's southwest
+corner, and the inset is the gap in um between a pin's outer end and the die
+edge.
 
 =================  =====  ======  ===========  =========================  =====
 Pins               Count  Layer   Side         Span (um)                  Inset
@@ -878,34 +890,35 @@ sections 2 and 6. ``clk_core`` enters at 0.558 H, 8 um above the matrix
 store, and not at mid-height. The latency and skew tables of sections 2.1
 and 2.2 were measured on the block and do not hold for the derivative, so
 a top must not take the block's. The derivative's were measured by ``make
-clock-latency`` as in section 2.1, on the final database of its layout with
-the sign-off's SPEF of the record run of release 1.4 (commit ``7c7c99a``).
-The following table gives them without derates, over the registers of each
-clock.
+BLOCK=bft_c clock-latency`` as in section 2.1, on the final database of
+the record run of release 1.6 with that run's sign-off SPEF. The following
+table gives them without derates, over the registers of each clock.
 
 ==============  ======  =========  ========  ========  ========
 Clock           Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
 ==============  ======  =========  ========  ========  ========
-``clk_core``    SS      14,480     308.3     355.0     330.1
-``clk_core``    TT      14,480     233.8     269.1     249.8
-``clk_core``    FF      14,480     191.2     220.9     204.6
-``clk_sample``  SS      505        143.5     161.8     152.8
-``clk_sample``  TT      505        108.5     122.2     115.2
-``clk_sample``  FF      505        88.0      99.6      94.0
-``clk_reg``     SS      88         137.2     151.5     144.6
-``clk_reg``     TT      88         102.6     115.8     108.8
-``clk_reg``     FF      88         82.3      94.9      88.0
+``clk_core``    SS      14,482     304.9     349.1     326.1
+``clk_core``    TT      14,482     230.9     262.3     246.5
+``clk_core``    FF      14,482     189.1     214.4     201.6
+``clk_sample``  SS      505        137.9     156.3     146.1
+``clk_sample``  TT      505        104.1     116.7     109.8
+``clk_sample``  FF      505        85.0      95.0      89.3
+``clk_reg``     SS      88         189.9     205.8     198.9
+``clk_reg``     TT      88         144.3     156.8     151.4
+``clk_reg``     FF      88         118.2     128.9     124.2
 ==============  ======  =========  ========  ========  ========
 
-At SS the derivative's mean ``clk_core`` latency lies 1.2 ps above that of
-section 2.1. Its ``clk_reg`` latency lies 33.8 ps above it, because
-placement put 22 of the 32 ``reg_rdata`` registers in the store's west pin
-channel, which the tree reaches with a fourth level and 457 um of wire
-against 271 um on the block (*Correlation with the routed block*, section
-12.7). The sign-off of that run and that of the release run of
-``4db8b82`` read a ``clk_core`` skew of 30.2 ps and a port-register skew of
-15.6 ps in both modes. Metal revision 1 reads 27.0 ps and, in function
-mode, 7.9 ps in the release run.
+At SS the derivative's mean ``clk_core`` latency lies 2.8 ps below that of
+section 2.1, and its ``clk_reg`` latency 88.1 ps above it. Placement put 40
+of the 88 ``clk_reg`` registers, all 32 ``reg_rdata`` registers among
+them, in the channel between the store's two western macro columns, at y
+3.0 to 45.4 um, while the ``reg_*`` pins lie at y 135.6 to 167.2 um. The
+tree reaches them through six and seven levels, with 17 buffers and 474 um
+of wire, where the block's tree has three levels, 10 buffers and 271 um
+(``scripts/clock_trace.tcl`` on both layouts with the sign-off's SS
+extraction). The sign-off read a ``clk_core`` skew of 25.7 ps and a
+port-register skew of 8.2 ps in both modes. Metal revision 1 reads 27.0 ps,
+and 7.9 ps in function mode.
 
 11.5 Power and supply pins
 --------------------------
@@ -913,12 +926,11 @@ mode, 7.9 ps in the release run.
 The supply pins are the straps of the block's M8 and M9 mesh, at the same
 widths and pitches. On the smaller die there are 18 ``VDD`` and 19 ``VSS``
 straps on M9, and 15 ``VDD`` and 16 ``VSS`` straps on M8. The record run
-of release 1.4 read 40.69 mW at the workload (40.65 mW on metal revision
-1 with the same testbench), of which 27.99 mW is in the macros, and a
-static drop of 0.761% on ``VDD`` (5.33 mV, at a clock buffer of the rx0
-FIFO) and 0.550% on ``VSS``, against the 2% limit. The release run of
-``4db8b82`` read the same figures, and 0.645% and 0.488% on both layouts
-of the block. Power and drop rest on the macros' stated power, as on the
+of release 1.6 read 40.62 mW at the workload (40.65 mW on metal revision
+1 with the same testbench), of which 28.00 mW is in the macros, and a
+static drop of 0.675% on ``VDD`` (4.72 mV, at a clock buffer of the rx0
+FIFO) and 0.374% on ``VSS``, against the 2% limit and the block's 0.645%
+and 0.488%. Power and drop rest on the macros' stated power, as on the
 block (section 5).
 
 11.6 Spares left free
@@ -927,25 +939,27 @@ block (section 5).
 The derivative has no metal revision, so every spare is free: 90 groups
 of one scan flop, two NAND2, two NOR2, two inverters, one AOI21, one OAI21,
 one XOR2, one BUFx2 and one HB1 delay cell, each with its tie cell, 1,170
-spare cells in all (124.7 um2). Every register lies within 27.9 um of a
+spare cells in all (124.7 um2). Every register lies within 28.5 um of a
 group at the spare stage. The ``spare_cells`` check holds each one's
 master and place on the final layout to the spare stage's record.
 
 11.7 Scan chains
 ----------------
 
-The derivative has the block's eight chains, with 15,073 scan flops, the
-netlist's 14,983 registers and 90 spare flops. The following table gives
-each chain as the placement stage of the layout recorded it.
+The derivative has the block's eight chains, with 15,075 scan flops, the
+netlist's 14,985 registers and 90 spare flops. The following table gives
+each chain as the placement stage of the record run of release 1.6
+recorded it, and the own check ``scan_shift`` of that run shifted every
+chain of the final netlist with these lengths and parities.
 
 =====  ==============  ======  =================
 Chain  Clock           Flops   ``scan_out``
 =====  ==============  ======  =================
 0      ``clk_core``    2,413   inverted
-1      ``clk_core``    2,413   inverted
+1      ``clk_core``    2,414   not inverted
 2      ``clk_core``    2,414   not inverted
 3      ``clk_core``    2,413   inverted
-4      ``clk_core``    2,413   inverted
+4      ``clk_core``    2,414   not inverted
 5      ``clk_core``    2,414   not inverted
 6      ``clk_sample``  505     inverted
 7      ``clk_reg``     88      not inverted
@@ -956,16 +970,11 @@ A full load takes 2,414 shift cycles.
 11.8 Targets and results
 ------------------------
 
-The following table gives the derivative's targets against its figures
-from the release run of release 1.4: ``make signoff``, then ``signoff run
---release`` on ``signoff/bft.toml``, ``signoff/bft_rev1.toml`` and
-``signoff/bft_c.toml``, from a clean checkout of commit ``a1bc450`` with an
-empty build folder (*Release 1.4*, which also compares it with metal
-revision 1). Its figures equal those of the record run of ``7c7c99a``, and
-the release run of release 1.5 read them again, with lines at 99.9% and
-branches at 99.5% when the further testbenches count. Every target of the
-block holds at the derivative, whose limits are the block's with its own
-bounding box.
+The derivative's layout is the one made again for release 1.6 from its own
+settings. The following table gives its targets against its figures from
+the record run of release 1.6 (commit ``779b41b``, *Release 1.6*, section
+3.1). Every target of the block holds at the derivative, whose limits are
+the block's with its own bounding box.
 
 .. list-table::
    :header-rows: 1
@@ -976,32 +985,32 @@ bounding box.
      - Met
    * - Bounding box at most 34,160 um2, the block's notch (75.330 x 75.600
        um), H/W 0.84
-     - 201.636 x 169.290 um, 34,135 um2; starting utilization 68.93%
+     - 201.636 x 169.290 um, 34,135 um2; starting utilization 68.96%
        against the specification's 69% (guard 69.5%)
      - yes
    * - Core clock 1 GHz at SS with on-chip variation, setup uncertainty
        35 ps
-     - worst setup slack +87.4 ps (``res_ready`` port to the result unit)
+     - worst setup slack +76.2 ps (``res_ready`` port to the result unit)
      - yes
    * - Hold at SS and FF, uncertainty 8 ps
-     - worst hold slack +6.7 ps (scan shift hop, FF)
+     - worst hold slack +7.5 ps (scan shift hop, FF)
      - yes
    * - Scan enable to every test-enable pin within its budget
-     - 15,412 pins at SS, TT and FF; worst hold +26.9 ps at FF
+     - 15,414 pins at SS, TT and FF; worst hold +26.2 ps at FF
      - yes
    * - Port budgets, clocks, crossings, constraints
      - ``sdc``, ``clocks``, ``crossings``, ``constrained`` and
-       ``exceptions`` all pass; port-register skew 15.6 ps against 50 ps
+       ``exceptions`` all pass; port-register skew 8.2 ps against 50 ps
      - yes
    * - Power at the workload at most 45 mW (TT)
-     - 40.69 mW (estimate: macro power as stated)
+     - 40.62 mW (estimate: macro power as stated)
      - yes
    * - SLVT at most 35% of cells
-     - 4.29% (3,593 of 83,833 cells)
+     - 4.05% (3,381 of 83,383 cells)
      - yes
    * - Spare cells, about 1% of the cell area, every register within 30 um
        of a group
-     - 90 groups, 1,170 cells, 124.7 um2; largest register distance 27.9
+     - 90 groups, 1,170 cells, 124.7 um2; largest register distance 28.5
        um at the spare stage; every spare's master and place kept to the
        final layout
      - yes
@@ -1010,15 +1019,15 @@ bounding box.
        of 7
      - yes
    * - Static IR drop within 2% per rail
-     - 0.761% on ``VDD``, 0.550% on ``VSS`` (estimate: macro power as
+     - 0.675% on ``VDD``, 0.374% on ``VSS`` (estimate: macro power as
        stated)
      - yes
    * - Layer R and C within 10% of extraction, M2 to M7
-     - worst 2.7%, with the derivative's own fit (the block's read 9.8%
+     - worst 2.9%, with the derivative's own fit (the block's read 9.8%
        low, and 10.9% on another seed)
      - yes
    * - 200 worst endpoints within the global-route margin
-     - all 200 within 35 ps, worst -15.6 ps
+     - all 200 within 35 ps, worst -28.6 ps
      - yes
    * - Written pre-route margins from measured miscorrelation
      - the block's placement 80, tree 30, global route 35 ps and scan
@@ -1030,17 +1039,22 @@ bounding box.
      - 4,742 cycles; 0
      - yes
    * - Function on metal revision 1's patched sources
-     - ``bench`` 17 of 17, lines 99.8%, branches 99.4%, mutants 30 of 30
-       and 18 of 20, ``gatesim``, ``equiv`` 6 of 6, ``rtl`` 7 of 7
+     - ``bench`` 17 of 17, lines 99.8% and branches 99.4% by the released
+       testbench (99.9% and 99.5% with the further testbenches), mutants
+       30 of 30 and 18 of 20, ``gatesim`` 24 of 24, ``equiv`` 6 of 6,
+       ``rtl`` 7 of 7
      - yes
-   * - The block's released layouts unchanged
-     - the base's and metal revision 1's final DEF, GDS and abstract equal
-       their recorded digests (6 of 6)
+   * - The base's released layout unchanged
+     - the base's final DEF, GDS and abstract equal their recorded
+       digests, and so does the derivative's abstract; the derivative's
+       final DEF and GDS are new in release 1.6 and were recorded from
+       this run
      - yes
 
 The following picture is the derivative's floorplan, drawn by ``make
-BLOCK=bft_c floorplan-picture`` from its final DEF. Its placed view is
-``runs/layout_c.png``.
+BLOCK=bft_c floorplan-picture`` from its final DEF of the record run of
+release 1.6. Its placed view, drawn by ``make BLOCK=bft_c picture`` from
+the same run's placement, is ``runs/layout_c.png``.
 
 .. image:: floorplan_c.png
    :alt: Compact derivative floorplan, final layout
@@ -1054,10 +1068,10 @@ derivative's pins, so its abstract takes the compact derivative's place in
 a top. Only the matrix store inside differs, two 256x256 macros in place of
 eight 256x64 macros. Its ports, port budgets, resets, registers and
 constraints are those of section 11, and it reads as metal revision 1 does
-(``ID`` 0xBF70001T). Figures come from the record run of commit
-``b1e8daf`` (*Release 1.5*, section 1), whose layout is byte for byte the
-one of attempt 2 in *Layout runs of the wide-store derivative* and the one
-that release 1.5 signs off.
+(``ID`` 0xBF70001T). Figures come from the record run of release 1.6
+(commit ``779b41b``, *Release 1.6*, section 3.1), whose layout was made
+from the derivative's own settings and the patched sources of that
+release.
 
 12.1 Outline and pins
 ---------------------
@@ -1100,49 +1114,51 @@ of each clock.
 ==============  ======  =========  ========  ========  ========
 Clock           Corner  Registers  Min (ps)  Max (ps)  Mean (ps)
 ==============  ======  =========  ========  ========  ========
-``clk_core``    SS      14,480     296.4     339.2     316.9
-``clk_core``    TT      14,480     225.4     258.2     240.6
-``clk_core``    FF      14,480     184.5     212.9     197.6
-``clk_sample``  SS      505        141.6     158.2     149.9
-``clk_sample``  TT      505        106.6     119.1     113.2
-``clk_sample``  FF      505        86.6      96.8      92.3
-``clk_reg``     SS      88         126.8     137.5     132.1
-``clk_reg``     TT      88         96.4      103.3     99.9
-``clk_reg``     FF      88         78.3      84.2      81.5
+``clk_core``    SS      14,482     309.2     353.4     330.5
+``clk_core``    TT      14,482     233.0     268.0     250.2
+``clk_core``    FF      14,482     190.3     220.3     204.9
+``clk_sample``  SS      505        145.7     164.9     154.4
+``clk_sample``  TT      505        109.7     124.1     116.2
+``clk_sample``  FF      505        88.8      102.2     94.4
+``clk_reg``     SS      88         105.9     115.2     110.2
+``clk_reg``     TT      88         79.9      87.4      83.5
+``clk_reg``     FF      88         64.9      72.0      68.1
 ==============  ======  =========  ========  ========  ========
 
-``clk_core`` arrives 13.2 ps earlier on average at SS than on the compact
-derivative and ``clk_reg`` 12.5 ps earlier. The ``clk_core`` tree has 656
-buffers against 796, with two store clock pins instead of eight, and 28 of
-the 32 ``reg_rdata`` registers stand above the store, where the
-compact derivative had 22 in its west channel, so the ``clk_reg`` tree has
-313 um of wire against 457 um (*Correlation with
-the routed block*, sections 12.7 and 13). The sign-off read a ``clk_core``
-skew of 25.8 ps and a port-register skew of 7.7 ps in function mode and
-8.1 ps in scan shift mode (release run of ``4db8b82``), against 30.2 and
-15.6 ps on the compact derivative. A top that swaps the compact derivative
-for this one must take these latencies, not section 11.4's.
+``clk_core`` arrives 4.4 ps later on average at SS than on the compact
+derivative, and ``clk_reg`` 88.7 ps earlier. All 88 ``clk_reg`` registers
+stand above the store, the 32 ``reg_rdata`` registers at y 87.5 to 129.9
+um, so the ``clk_reg`` tree has the block's three levels and 10 buffers,
+with 243 um of wire (``scripts/clock_trace.tcl`` with the sign-off's SS
+extraction). The ``clk_core`` tree has 758 buffers against the compact
+derivative's 784, and two store clock pins instead of eight. The sign-off
+read a ``clk_core`` skew of 26.9 ps and a port-register skew of 11.0 ps in
+both modes, against 25.7 and 8.2 ps on the compact derivative. A top that
+swaps the compact derivative for this one must take these latencies, not
+section 11.4's.
 
 12.5 Power, supply and spares
 -----------------------------
 
 The following table gives the sign-off's power at the workload (TT) by
-group, and its static IR drop, against the compact derivative. Macro power
-is the macros' Liberty power plus the power that the limits state for
-them, 6.0 mW for each 256x256 macro, so power and drop are estimates.
+group, and its static IR drop, against the compact derivative, both from
+the record run of release 1.6. Macro power is the macros' Liberty power
+plus the power that the limits state for them, 6.0 mW for each 256x256
+macro, so power and drop are estimates. Macro leakage is the macros'
+Liberty leakage, which their power includes.
 
 =======================  ==================  ==================
 Item                     Wide-store          Compact derivative
 =======================  ==================  ==================
-Power at the workload    39.39 mW            40.69 mW
-Macros                   27.16 mW            27.99 mW
+Power at the workload    39.66 mW            40.62 mW
+Macros                   27.18 mW            28.00 mW
 Macro leakage            1.03 mW             1.80 mW
-Sequential               5.49 mW             5.50 mW
-Clock                    3.34 mW             3.71 mW
-Combinational            3.40 mW             3.49 mW
+Sequential               5.49 mW             5.48 mW
+Clock                    3.53 mW             3.69 mW
+Combinational            3.45 mW             3.44 mW
 Leakage, all             1.16 mW             1.94 mW
-Drop, ``VDD``            0.697% (4.88 mV)    0.761%
-Drop, ``VSS``            0.470%              0.550%
+Drop, ``VDD``            0.695% (4.86 mV)    0.675%
+Drop, ``VSS``            0.426%              0.374%
 =======================  ==================  ==================
 
 The supply pins, straps and grid are the compact derivative's.
@@ -1150,23 +1166,21 @@ The supply pins, straps and grid are the compact derivative's.
 The derivative has no metal revision, so every spare is free: 90 groups
 of one scan flop, two NAND2, two NOR2, two inverters, one AOI21, one OAI21,
 one XOR2, one BUFx2 and one HB1 delay cell, each with its tie cell, 1,170
-spare cells in all (124.7 um2). Every register lies within 28.3 um of a
-group at the spare stage (27.9 um on the compact derivative). The
+spare cells in all (124.7 um2). Every register lies within 28.0 um of a
+group at the spare stage (28.5 um on the compact derivative). The
 ``spare_cells`` check holds each one's master and place on the final
-layout to the spare stage's record. The scan chains are the compact
-derivative's eight, with the same 15,073 scan flops.
+layout to the spare stage's record. The scan chains have the lengths and
+parities of the compact derivative's eight (section 11.7), with the same
+15,075 scan flops.
 
 12.6 Targets and results
 ------------------------
 
-The following table gives the derivative's targets against its figures
-from the release run of release 1.5: ``make signoff``, then ``signoff run
---release`` on the four levels' configurations, from a clean checkout of
-commit ``4db8b82`` with an empty build folder (*Release 1.5*, which also
-compares it with the compact derivative). Its figures equal those of the
-record run of ``b1e8daf``, but coverage, which the further testbenches of
-``4db8b82`` raise. Its limits are the compact derivative's, with 6.0 mW
-stated for each 256x256 macro.
+The derivative's layout is the one made again for release 1.6 from its own
+settings. The following table gives its targets against its figures from
+the record run of release 1.6 (commit ``779b41b``, *Release 1.6*, section
+3.1). Its limits are the compact derivative's, with 6.0 mW stated for each
+256x256 macro.
 
 .. list-table::
    :header-rows: 1
@@ -1179,34 +1193,36 @@ stated for each 256x256 macro.
        takes that place
      - 201.636 x 169.290 um; ``check-dropin``: 457 pins with 523 shapes
        and 20 obstructions equal to ``bft_c``'s; starting utilization
-       68.78% (guard 69.5%)
+       68.89% (guard 69.5%)
      - yes
    * - Core clock 1 GHz at SS with on-chip variation, setup uncertainty
        35 ps
-     - worst setup slack +55.3 ps (``res_ready`` port to the result unit)
+     - worst setup slack +73.1 ps (in the correlator, from a chain's
+       ``phase`` register to a lane's group sum)
      - yes
    * - Hold at SS and FF, uncertainty 8 ps
-     - worst hold slack +8.1 ps (FF)
+     - worst hold slack +8.8 ps (``reg_wdata`` input to its hold
+       register, FF)
      - yes
    * - Scan enable to every test-enable pin within its budget
-     - 15,406 pins at SS, TT and FF; worst hold +23.8 ps at FF
+     - 15,408 pins at SS, TT and FF; worst hold +30.6 ps at FF
      - yes
    * - Port budgets, clocks, crossings, constraints, macro derates
      - ``sdc`` 22 of 22 with both store macros derated by query;
        ``clocks``, ``crossings``, ``constrained`` and ``exceptions`` pass;
-       port-register skew 7.7 ps in function mode against 50 ps (8.1 ps
+       port-register skew 11.0 ps in function mode against 50 ps (11.0 ps
        in scan shift mode against 500 ps)
      - yes
    * - Power at the workload at most 45 mW (TT)
-     - 39.39 mW, of which the macros 27.16 mW (estimate: macro power as
+     - 39.66 mW, of which the macros 27.18 mW (estimate: macro power as
        stated)
      - yes
    * - Static IR drop within 2% per rail
-     - 0.697% on ``VDD`` (4.88 mV), 0.470% on ``VSS`` (estimate: macro
+     - 0.695% on ``VDD`` (4.86 mV), 0.426% on ``VSS`` (estimate: macro
        power as stated)
      - yes
    * - SLVT at most 35% of cells
-     - 2.19% (1,828 of 83,321 cells)
+     - 2.91% (2,441 of 83,918 cells)
      - yes
    * - Spare cells by the block's rules
      - 90 groups, 1,170 cells, 124.7 um2; every spare's master and place
@@ -1217,11 +1233,11 @@ stated for each 256x256 macro.
        of 7
      - yes
    * - Layer R and C within 10% of extraction, M2 to M7
-     - worst 2.6%, with the derivative's own fit (the compact derivative's
+     - worst 4.8%, with the derivative's own fit (the compact derivative's
        read M6 up to 7.3% high)
      - yes
    * - 200 worst endpoints within the global-route margin
-     - all 200 within 35 ps, worst -14.6 ps
+     - all 200 within 35 ps, worst -13.9 ps
      - yes
    * - Written pre-route margins from measured miscorrelation
      - the block's 80, 30 and 35 ps and scan enable target 20 ps hold on
@@ -1235,24 +1251,27 @@ stated for each 256x256 macro.
      - ``bench`` 17 of 17, lines 99.9%, branches 99.5% (99.8% and 99.4% by
        the released testbench alone), mutants 30 of 30 and 18 of 20
        (default draw, released testbench), ``gatesim`` 24 of 24,
-       ``equiv`` 6 of 6, ``rtl`` 7 of 7; store lockstep against the
-       eight-bank store, three faulty copies caught; mutant draws of
-       seeds 1 to 3 with the further testbenches 29 of 30 each, control
-       13, 18 and 20 of 20 (*Last mutants and drop-count proof*, section
-       9)
+       ``equiv`` 6 of 6, ``rtl`` 7 of 7. The store lockstep against the
+       eight-bank store and the mutant draws of seeds 1 to 3 (*Last
+       mutants and drop-count proof*, section 9) were run on the sources
+       of release 1.5 and not again on these
      - yes
    * - Views of top cell ``bft_cw`` against the layout
-     - ``compare-views``: 48 figures, none over 3 ps, largest -0.4 ps
+     - ``make BLOCK=bft_cw compare-views`` on the layout of the record run:
+       48 figures, none over 3 ps, largest 0.3 ps
      - yes
-   * - The released layouts unchanged
-     - the final DEF, GDS and abstract of the base, metal revision 1, the
-       compact derivative and the wide-store derivative equal their
-       recorded digests (12 of 12)
+   * - The base's released layout unchanged
+     - the base's final DEF, GDS and abstract equal their recorded
+       digests, and so do the abstracts of metal revision 1 and both
+       derivatives (``released-digests`` 6 of 12 against the record of
+       release 1.5); the final DEF and GDS of metal revision 1 and of both
+       derivatives are new in release 1.6 and were recorded from this run
      - yes
 
 The following picture is the derivative's floorplan, drawn by ``make
-BLOCK=bft_cw floorplan-picture`` from its final DEF. Its placed view is
-``runs/layout_cw.png``.
+BLOCK=bft_cw floorplan-picture`` from its final DEF of the record run of
+release 1.6. Its placed view, drawn by ``make BLOCK=bft_cw picture`` from
+the same run's placement, is ``runs/layout_cw.png``.
 
 .. image:: floorplan_cw.png
    :alt: Wide-store derivative floorplan, final layout

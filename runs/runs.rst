@@ -534,3 +534,23 @@ last column names one.
      -
      -
      - ``release_1_5.rst``
+   * - 50
+     - ``18094c0``, 12-26 19:44, own build folder
+     - ``signoff run signoff/bft_rev1.toml --only coverage`` on metal revision 1's sources without the sample reset mend: SIGNOFF FAIL on ``reset_hold`` (field still in collection at edge 0 of setting 0)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_6.rst``
+   * - 51
+     - ``779b41b``, 12-26 19:47, build folder of the layout stages
+     - release 1.6 record: SIGNOFF PASS on ``bft``, ``bft_rev1``, ``bft_c`` and ``bft_cw``; metal revision 1 with 153 nets routed again (bound 162); ``bft_c`` +76.2 ps and ``bft_cw`` +73.1 ps laid out again; every own check but metal revision 1's ``slack_correlation``, which crashed and passes with ``52bcc49``; digests 6 of 12 against the 1.5 record; figures of ``bft_rev1``
+     - +104.2
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,645
+     - ``release_1_6.rst``
