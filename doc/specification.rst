@@ -111,8 +111,8 @@ The workload figures come from the release 1.1 and 1.2 record runs. The
 testbench is the same in both. The one cycle between them lies in the step
 from the last word's capture to its FIFO write, one sample period, which
 holds two core edges at 850 MHz and three at 1 GHz in the sign-off's run
-(*Last mutants and drop-count proof*, section 6). In the release run of
-``4db8b82`` the base reads 4,743 cycles, and metal revision 1 and both
+(*Last mutants and drop-count proof*, section 6). In the record run of
+release 1.6 the base reads 4,743 cycles, and metal revision 1 and both
 derivatives read 4,742. Their testbench is metal revision 1's patched copy,
 whose change in release 1.4 moved the count (*Release 1.4*, section 1, and
 *Last mutants and drop-count proof*, section 7.6).
@@ -417,9 +417,9 @@ the case analysis on ``scan_en`` lifted.
 
 At-speed capture at the functional core rate is not supported. The shift
 budget alone is three core periods, and the scan enable tree takes up to
-901 ps from the port to its last pin at SS on the base and metal revision 1,
-984 ps on the compact derivative and 772 ps on the wide-store derivative
-(own check ``scan_enable`` in the release run of ``4db8b82``), so the enable
+902 ps from the port to its last pin at SS on the base and metal revision 1,
+1,056 ps on the compact derivative and 968 ps on the wide-store derivative
+(own check ``scan_enable`` in the record run of release 1.6), so the enable
 could not settle within a 1000 ps core cycle with its setup even if it
 switched at the clock edge.
 
@@ -444,9 +444,10 @@ kept with the block's files.
 11 Metal revision 1
 ===================
 
-Metal revision 1 is release 1.3. It starts from the base layout of that
-release, which is the release 1.2 design laid out with spare cells, and is
-changed on the metal layers alone. Its new logic is made by reconnecting
+Metal revision 1 was first released in release 1.3 and changed in release
+1.6. It starts from the base layout of release 1.3, which is the release
+1.2 design laid out with spare cells, and is changed on the metal layers
+alone. Its new logic is made by reconnecting
 spare cells of the base, and every cell keeps its place and its master. The
 revision adds these functions:
 
@@ -457,7 +458,9 @@ revision adds these functions:
 * a stated bound on the acknowledge of an ``HDATA`` read, which changes no
   logic and holds for the base as well,
 * a corrected statement on a write that clears and is taken again after a
-  reset of the register domain alone.
+  reset of the register domain alone,
+* from release 1.6, the abort of a field whose report is checked while the
+  core domain holds the sample reset, which the base leaves in collection.
 
 The base reads ``REVISION`` as 0 and ``STATUS`` bit 12 as 0. The registers
 and the cases in which requests meet are specified in *Beamforming training
@@ -476,11 +479,10 @@ metal revision 1's function in a smaller die. Its netlist is synthesized
 and scan-inserted from the same patched copy of the sources that the
 sign-off of metal revision 1 checks, so ``ID`` reads 0xBF70001T and
 ``STATUS`` has ``DONE``. ``TAPS`` stays 2, and no RTL changes. The
-derivative's netlist has 71,671 cells, of which 14,983 are registers
-(record run of ``7c7c99a`` and release run of ``4db8b82``). Figures of the
-layout in this section come from attempt 2 in *Layout runs of the compact
-derivative*, section 3, which is the derivative's layout. The released
-digests hold it, and the release runs of releases 1.4 and 1.5 rebuilt it.
+derivative's layout is the one laid out again from the same settings for
+release 1.6, and the released digests hold it. Its figures in this section
+come from the record run of release 1.6 (commit ``779b41b``), in which the
+netlist has 71,731 cells, of which 14,985 are registers.
 
 The derivative keeps every target of the block at release 1.3: the clocks,
 modes and constraints of sections 3 and 3.1, the port budgets, the SLVT
@@ -519,12 +521,12 @@ The smaller outline is the purpose of the release, so the derivative's
 starting utilization is not the block's 53%. By the formula of section 6.4,
 with the layout's cells, spares and taps, it is
 
-    (11,536.6 + 124.7 + 117.4 + 7,276.5) um2 / 27,643.5 um2 = 68.93%
+    (11,543.0 + 124.7 + 117.4 + 7,276.5) um2 / 27,643.5 um2 = 68.96%
 
 against 52.81% on the block. This is the derivative's stated starting
 utilization of 69%, and the utilization guard holds it at 69.5% or less.
 The floorplan stage, which counts the scan flops' extra area before the
-swap and the taps by estimate, prints 68.7% by the same formula.
+swap and the taps by estimate, prints 68.8% by the same formula.
 
 12.3 Regions and macros
 -----------------------
@@ -540,26 +542,26 @@ region's units exceed a density of 0.66 of its free rows, or when the
 matrix read leaves the east channel less than 0.15 W from the notch's
 inner corner.
 
-The following table gives the two regions and the floorplan's figures for
-the layout.
+The following table gives the two regions and the figures that the
+floorplan stage printed in the record run of release 1.6.
 
 ===========  ===============================  ===============================  ===================
 Region       Boxes (um)                       Units                            Cells in free rows
 ===========  ===============================  ===============================  ===================
-SVD          0 to 126.31 by 86.45 to 169.29,  ``u_svd``, ``u_vstore``,         6,933 um2 in
+SVD          0 to 126.31 by 86.45 to 169.29,  ``u_svd``, ``u_vstore``,         6,928 um2 in
              and the store's pin channels     ``u_result``, ``u_regs``,        11,517 um2 (0.60)
              (17.80 to 34.22 and 67.66 to     ``u_hstore``
              84.07 by 0 to 86.45)
-Correlator   100.79 to 201.64 by 0 to 93.69   the four FIFOs, ``u_corr``,      4,604 um2 in
-                                              ``u_tapsel``, ``u_sort``,        7,628 um2 (0.60)
+Correlator   100.79 to 201.64 by 0 to 93.69   the four FIFOs, ``u_corr``,      4,615 um2 in
+                                              ``u_tapsel``, ``u_sort``,        7,628 um2 (0.61)
                                               ``u_ctrl``, ``u_cap``
 ===========  ===============================  ===============================  ===================
 
 The matrix read leaves the east channel 42.2 um from the notch's inner
 corner, against 0.15 W = 30.2 um. The regions set the macro placement and
-the density guard. No placement constraint holds a unit in its region, and
-the placed density of each region is recorded in *Layout runs of the
-compact derivative*, section 5.
+the density guard. No placement constraint holds a unit in its region.
+The placed density of each region on the layouts made with these regions
+is recorded in *Layout runs of the compact derivative*, section 5.
 
 The macros are placed as in the following table. The matrix store is the
 block's, four columns of two with 16.416 um pin channels, and its top with
@@ -612,18 +614,18 @@ Clock           Points (x, y)                   Place
 
 The power grid is the block's, with the same layers, widths and pitches.
 The macros' power density is unchanged, and the standard cells' rises by
-about 44%, which scales the block's drop of 0.645% (release run of
-``4db8b82``) to an estimate of about 0.93%, within the 2% limit. The
-sign-off's ``ir`` check measured 0.761% on ``VDD`` in the record run of
-release 1.4 (``7c7c99a``) and again in the release run of ``4db8b82``, so
-the block's strap pitches were kept (*Integration notes*, section 11.5).
+about 44%, which scales the block's drop of 0.645% to an estimate of about
+0.93%, within the 2% limit. In the record run of release 1.6 the
+sign-off's ``ir`` check measured 0.675% on ``VDD`` on the derivative and
+0.645% on the block, so the block's strap pitches are kept (*Integration
+notes*, section 11.5).
 
 12.6 Spare cells
 ----------------
 
 The derivative carries the block's spare groups, shared out by the same
-weights and distance. The figures of the layout's spare stage, equal in the
-release run of ``4db8b82``, are given in the following table.
+weights and distance. The figures of the layout's spare stage in the record
+run of release 1.6 are given in the following table.
 
 ===================================  ===========================================
 Item                                 Value
@@ -631,7 +633,7 @@ Item                                 Value
 Groups by weight                     90
 Groups added for reach               0
 Spare cells                          1,170 in 90 groups, 124.7 um2
-Largest register distance            27.87 um at the spare stage
+Largest register distance            28.48 um at the spare stage
 ===================================  ===========================================
 
 13 Wide-store derivative
@@ -647,9 +649,10 @@ those of metal revision 1 and the compact derivative, cycle for cycle at
 the ports (*Beamforming training solver interface*, section 8). Its sources
 are metal revision 1's patched copy with a further series, ``eco/cw``, that
 changes the store and adds the wrapper ``bft_ram_256x256`` with its clock
-gate. The block's RTL stays at 036882d. The netlist has 71,783 cells, of
-which 14,983 are registers (record run of ``b1e8daf`` and release run of
-``4db8b82``).
+gate. The block's RTL stays at 036882d. The derivative's layout is the
+one laid out again from the same settings for release 1.6. Its figures in
+this section come from the record run of release 1.6 (commit ``779b41b``),
+in which the netlist has 72,018 cells, of which 14,985 are registers.
 
 The derivative keeps every target of the compact derivative (section 12.1)
 at the same outline and bounding box, 34,135.0 um2 against the limit of
@@ -747,16 +750,16 @@ control inputs (20 against 80 on the compact derivative) fall outside the
 band.
 
 The regions are the compact derivative's, re-derived with the new store.
-The floorplan stage printed the following densities in the release run of
-``4db8b82``.
+The floorplan stage printed the following densities in the record run of
+release 1.6.
 
 ===========  ==================================  ===============================  ===================
 Region       Boxes (um)                          Units                            Cells in free rows
 ===========  ==================================  ===============================  ===================
-SVD          0 to 126.31 by 86.18 to 169.29,     ``u_svd``, ``u_vstore``,         6,937 um2 in
+SVD          0 to 126.31 by 86.18 to 169.29,     ``u_svd``, ``u_vstore``,         6,955 um2 in
              and the channel, 34.33 to 64.52     ``u_result``, ``u_regs``,        10,885 um2 (0.64)
              by 0 to 86.18                       ``u_hstore``
-Correlator   97.77 to 201.64 by 0 to 93.69       the four FIFOs, ``u_corr``,      4,600 um2 in
+Correlator   97.77 to 201.64 by 0 to 93.69       the four FIFOs, ``u_corr``,      4,611 um2 in
                                                  ``u_tapsel``, ``u_sort``,        7,905 um2 (0.58)
                                                  ``u_ctrl``, ``u_cap``
 ===========  ==================================  ===============================  ===================
@@ -778,8 +781,9 @@ FIFOs, chains 3, 2, 0, 1  x 102.600, 132.462, 162.324,      R0           under t
                           192.186, y 64.608                              edge, west to east
 ========================  ================================  ===========  ==========================
 
-No placement constraint holds a unit in its region. Where the units land is
-recorded in *Layout runs of the wide-store derivative*, section 5.
+No placement constraint holds a unit in its region. Where the units land
+on the layouts made with these regions is recorded in *Layout runs of the
+wide-store derivative*, section 5.
 
 13.5 Pins and clocks
 --------------------
@@ -808,7 +812,7 @@ uW/um2 against 2.14 on the compact derivative.
 ----------------
 
 The spare groups follow the block's rules: 90 groups by weight, none added
-for reach, 124.66 um2, with the largest register distance 28.29 um at the
-spare stage (release run of ``4db8b82``). The reach of a register that the
+for reach, 124.66 um2, with the largest register distance 28.01 um at the
+spare stage. The reach of a register that the
 first placement leaves over a store macro is measured from the macro's edge
 (``spare_reach_from_macro_edge``).
