@@ -554,3 +554,13 @@ last column names one.
      - 0
      - 12,645
      - ``release_1_6.rst``
+   * - 52
+     - ``23d7509``, 12-26 21:50, clean clone
+     - CI with an empty ``HOME``: ``check: 20 passed, 0 failed`` in 14.5 minutes beside the release run, metal revision 1's coverage with ``reset_hold`` included
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_6.rst``
