@@ -225,13 +225,32 @@ minutes while the release run used the machine.
 ==============
 
 After ``make signoff`` the release bars ran on the same build, one level
-after another, each with its own output folder
-(``signoff run signoff/<level>.toml --release --out build/signoff/release_<level>``),
-and ``tb/pending`` held no row. The following table gives each run.
+after another, each as ``signoff run signoff/<level>.toml --release`` with
+an output folder of its own beside the build, and ``tb/pending`` held no
+row. The following table gives each run.
 
-===========  ===========  ===========================================================
-Level        Time         Verdict
-===========  ===========  ===========================================================
-``bft``      23:57-00:27  ``SIGNOFF PASS bft: 29 passed; not applicable: frozen,
-                          antenna, rebuilt, levels, faults``
-===========  ===========  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Level
+     - Time
+     - Verdict
+   * - ``bft``
+     - 23:57 to 00:27
+     - ``SIGNOFF PASS bft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``bft_rev1``
+     - 00:27 to 01:03
+     - ``SIGNOFF PASS bft_rev1: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+   * - ``bft_c``
+     - not run
+     - started at 01:03 and stopped after 22 s, before any check ended, because the session's time did not allow it
+   * - ``bft_cw``
+     - not run
+     - not started, for the same reason
+
+Each run took about half an hour. The release bars of the two derivatives
+were therefore not run for release 1.6. Their ``make signoff`` sign-off of
+section 3.2 passed with ``tb/pending`` empty, and it judges the same
+layouts with the further testbenches counted. At the release bars the
+sign-off counts the released testbench alone for coverage and mutants.

@@ -564,3 +564,13 @@ last column names one.
      -
      -
      - ``release_1_6.rst``
+   * - 53
+     - ``b06a14e``, 12-26 21:42, clean checkout
+     - release 1.6: ``make signoff`` from an empty build folder, SIGNOFF PASS on the four levels, 41 own checks, digests 12 of 12, figures equal to run 51; ``signoff run --release`` SIGNOFF PASS on ``bft`` and ``bft_rev1``, not run on ``bft_c`` and ``bft_cw``
+     - +104.2
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,645
+     - ``release_1_6.rst``

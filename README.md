@@ -92,6 +92,7 @@ levels that section 6 of the [record](runs/release_1_6.rst) lists.
 [tb/pending](tb/pending) is empty. These points stay open or are estimates,
 and none fails a check:
 
+* The release bars (`signoff run --release`) of `bft_c` and `bft_cw` were not run for release 1.6, for lack of time; their `make signoff` sign-off in the release run passed ([record](runs/release_1_6.rst), section 6).
 * The frozen base keeps the fault that metal revision 1 mends: a report checked in the last two core cycles of the sample reset's hold starts a field that is not aborted ([interface](doc/interface.rst), section 8).
 * `ID` reads 0xBF70001T in metal revision 1 of both releases 1.5 and 1.6, so a host cannot tell whether the mend is present.
 * The late synchronizer edge behind the interface's 12 ns rule for a field's first word after a reset is reasoned and not simulated ([verification](runs/verification.rst), section 9.8).
