@@ -273,8 +273,12 @@ register but ``HDATA``. Each of the two synchronizers on the way can resolve
 one edge late, so the bound is the sixth edge. When ``reg_req`` rises again
 in the cycle in which ``reg_ack`` falls, the block first lowers its previous
 acknowledge level through two more synchronizers, and ``reg_ack`` is seen at
-the fifth edge, or the ninth at the latest. Section 6.2 gives the time that
-an ``HDATA`` read adds.
+the fifth edge, or the ninth at the latest. After ``clk_core`` restarts from
+a stop, the block may first lower the acknowledge level of the access before
+the stop, so an access whose ``reg_req`` is first sampled within six
+``clk_reg`` edges of the restart sees ``reg_ack`` by the eighth edge, or the
+twelfth at the latest. Section 6.2 gives the time that an ``HDATA`` read
+adds.
 
 A request is taken when ``reg_req`` is 1, ``reg_ack`` is 0 and both the
 register and the core domains are out of reset. A request in flight when
@@ -480,6 +484,5 @@ hand-off views (*Integration notes*, sections 11 and 12), and metal revision
 The base layout (``bft``) differs from the other three in two points. Its
 ``STATUS.DONE`` reads 0 (section 6.2), and a report checked in one of the
 last two core cycles of the sample reset's hold in the core domain starts a
-field that is not aborted. That field collects from the words taken after
-the reset, so it can miss its first word and give a wrong packet, or stay in
-collection until the next report.
+field that is not aborted. That field collects as one accepted after the
+reset.

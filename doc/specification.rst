@@ -460,7 +460,8 @@ revision adds these functions:
 * a corrected statement on a write that clears and is taken again after a
   reset of the register domain alone,
 * from release 1.6, the abort of a field whose report is checked while the
-  core domain holds the sample reset, which the base leaves in collection.
+  core domain holds the sample reset, a field that the base starts and does
+  not abort.
 
 The base reads ``REVISION`` as 0 and ``STATUS`` bit 12 as 0. The registers
 and the cases in which requests meet are specified in *Beamforming training

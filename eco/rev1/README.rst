@@ -15,8 +15,9 @@ base. It adds ``STATUS`` bit 12, ``DONE``, which is set when the last beat of
 a result packet is transferred and cleared by a write of 1, and sets ``ID``
 bits 7:4, ``REVISION``, to 1, so ``ID`` reads 0xBF70001T. It also aborts a
 field whose report was checked while the core domain held the sample reset,
-which the base leaves in collection. The registers and the reset are
-specified in *Beamforming training solver interface*, sections 2, 6.2 and 7.
+a field that the base starts and does not abort. The registers and the reset
+are specified in *Beamforming training solver interface*, sections 2, 6.2
+and 7.
 
 2 Patches
 =========
